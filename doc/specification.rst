@@ -1,0 +1,445 @@
+==========================================
+ELA trace capture subsystem: specification
+==========================================
+
+1 Design
+========
+
+The embedded logic analyzer (ELA) captures up to 1,024 probe bits of the drive-controller SoC at 125 MHz. It compresses them by
+byte-change encoding, stores the records in on-chip SRAM and returns them over a debug stream. It is built in IHP SG13G2 as two
+levels. The top level ``ela_top`` is the signed-off block. The partition ``ela_slice`` is hardened once and placed four times as
+``u_slice0`` to ``u_slice3``. The design holds 18 SRAM macros: four RM_IHPSG13_1P_512x64_c2_bm_bist in each slice and two
+RM_IHPSG13_1P_256x48_c2_bm_bist in the top.
+
+Ports, registers and debug packets are given in the interface description (*ELA trace capture subsystem: interface*). This
+document gives the behaviour behind them, the floorplan and the clocking.
+
+1.1 Sizing parameter
+--------------------
+
+The sample width ``SAMPLE_BYTES`` sets most of the area. It ranges from 8 to 16 (64 to 128 bits) and is a parameter of
+``ela_slice`` with its value set in ``ela_pkg``. It is chosen once, after the first synthesis of the full design: of the values
+whose outline fits 7 mm2 (synthesized cell area at 62% utilization, with macro halos and SRAM strips), the one whose total comes
+nearest to 120,000 cells is taken. The record format keeps its 16-bit byte-change mask at every width, with the unused bits zero.
+The value in force and its derivation are recorded in section 9.
+
+2 Clocks, resets and modes
+==========================
+
+The design has two clocks, which are asynchronous to each other.
+
+=========== ========== ============= ============== ========================== ================
+Clock       Port       Period, func  Period, shift  Setup uncertainty          Hold uncertainty
+=========== ========== ============= ============== ========================== ================
+capture     ``clk``    8.000 ns      40 ns          0.24 ns func, 1.2 ns shift 0.05 ns
+debug       ``dbg_clk`` 13.333 ns    40 ns          0.40 ns func, 1.2 ns shift 0.05 ns
+=========== ========== ============= ============== ========================== ================
+
+The two modes are listed below.
+
+======== ============== ============ =====================================================
+Mode     ``test_mode``  ``scan_en``  Use
+======== ============== ============ =====================================================
+func     0              0            normal operation
+shift    1              1            scan shift at 25 MHz, each clock from its own pin
+======== ============== ============ =====================================================
+
+No scan chain mixes the two clock domains, so no lockup latch is needed between domains. Timing is closed at the slow corner
+(slow_1p08V_125C) and the fast corner (fast_1p32V_m40C) with 5% OCV on cells and nets. Power is given at the typical corner.
+
+2.1 Resets
+----------
+
+Each domain has its own active-low reset: ``rst_n`` for the capture domain and ``dbg_rst_n`` for the debug domain. A reset is
+asserted asynchronously and released through a two-stage synchronizer (``ela_sync``) in every partition that uses it. In
+``test_mode`` the synchronizers are bypassed and the reset is taken from its pin.
+
+Each domain also receives the other domain's reset through a synchronizer, so that a reset of one domain alone leaves the other
+consistent. While either reset is asserted:
+
+* both ends of both asynchronous FIFOs are held empty,
+* the readout controller abandons the line or log transfer it is sending,
+* the debug port holds ``dbg_in_ready`` and ``dbg_out_valid`` low,
+* a ring packet already started is completed, and its answer is discarded.
+
+A capture in progress survives a debug reset. A capture reset stops the capture and clears every slice, the sequencer and the
+log pointers, but leaves the SRAM contents as they are. After a capture reset alone, the debug port completes the response of
+the command that was in flight as described in section 7.3, so the host stays in step with the stream. The first packet after
+both resets have ended starts clean.
+
+The minimum length of each reset is 8 cycles of ``clk`` and 8 cycles of ``dbg_clk``, whichever is longer (107 ns at the nominal
+periods). This covers the two-stage synchronizer of the other domain, one cycle in which the FIFO ends and the packet engines
+are cleared, and a margin of the same size for a clock that runs up to 1% slow. A reset shorter than this is not supported.
+
+3 Slice
+=======
+
+A slice takes its 256 probe bits as eight 32-bit ports, ``probe0`` to ``probe7``, already retimed to ``clk``. Probe byte ``p``
+(0 to 31) is bits ``8*(p%4)+7 : 8*(p%4)`` of port ``probe(p/4)``. One sample is taken every cycle while the slice captures, and
+no sample is lost whether compression is on or off.
+
+3.1 Pipeline
+------------
+
+Stage numbers count from the clock edge that captures the probe ports.
+
+======= =========================== ==================================================================================
+Stage   Unit                        Work
+======= =========================== ==================================================================================
+1       probe register              registers the 256 probe bits at the slice pins
+2       select crossbar             picks each sample byte from any of the 32 probe bytes
+3       change encoder, comparators masked byte compare with the previous sample, cycle delta, line accounting,
+                                    records to emit, two value/mask/edge comparators registered as ``match[1:0]``
+4 to 6  byte compactor              packs the changed bytes to the low end of the record
+7 to 8  barrel packer               places each record at the running byte offset of a 32-byte line
+9       SRAM write                  writes a full line into the four 512x64 SRAMs at one address
+======= =========================== ==================================================================================
+
+Sample ``n`` is the sample captured by the probe register at clock edge ``n``. Sample byte ``b`` of sample ``n`` is probe byte
+``SELECT[b]`` of the same sample.
+
+3.2 Comparators
+---------------
+
+Each slice has two comparators, each with a value, a mask and an edge vector of ``8*SAMPLE_BYTES`` bits. Comparator ``c``
+matches sample ``n`` when every bit ``i`` of the sample meets both conditions below.
+
+* If ``MASK[i]`` is 1, sample bit ``i`` equals ``VALUE[i]``.
+* If ``EDGE[i]`` is 1, sample bit ``i`` differs from bit ``i`` of sample ``n-1``.
+
+With all mask and edge bits zero the comparator always matches. ``match[c]`` for sample ``n`` is registered at edge ``n+2`` and
+appears at the slice output from then on, whether or not the slice captures.
+
+3.3 Records
+-----------
+
+The change encoder compares each captured sample with the previous sample, byte by byte, under ``BYTE_MASK``. It emits records,
+each made of a 16-bit byte-change mask, a 16-bit delta and the bytes that the mask names. Records are stored little-endian:
+mask low byte, mask high byte, delta low byte, delta high byte, then the data bytes in ascending byte order.
+
+Every record has a time, which is the sample that it describes. The delta of a record is its time minus the time of the previous
+record of the same segment. For the first record of a segment the previous time is taken as the sample before the segment's
+first sample. The record kinds are listed in this table.
+
+=================== =================== ====================== ================================================================
+Kind                Mask                Delta                  Meaning
+=================== =================== ====================== ================================================================
+data record         non-zero            0 to 65,534            the named masked bytes changed, or a full record (all masked bytes)
+trigger marker      0                   1 to 65,534            the trigger reached the slice at the sample of this time
+idle record         0                   65,535                 no record for 65,534 samples; time advances by 65,534
+end of data         0                   0                      the rest of the line is empty
+=================== =================== ====================== ================================================================
+
+For each captured sample the encoder emits, in this order:
+
+1. a trigger marker, if ``cap_trig`` is seen with this sample (section 3.6);
+2. a data record, if a masked byte changed from the previous sample, or a full record is due;
+3. an idle record, if neither of the above is emitted and 65,534 samples have passed since the time of the last record.
+
+A data record that follows a marker of the same sample has a delta of 0. A full record carries every byte that ``BYTE_MASK``
+selects, with the mask equal to ``BYTE_MASK``, even where a byte did not change. A full record is due:
+
+* for the first sample of a segment,
+* for the closing sample of a segment (section 3.5),
+* for every sample while compression is off (``CONFIG.compress`` = 0),
+* for the first data record after a keyframe line begins (section 3.4).
+
+With compression off every sample gives a full record. Bytes that ``BYTE_MASK`` leaves out never appear in a record. With a
+``BYTE_MASK`` of zero no data record is written, and the trace holds only markers and idle records.
+
+A record is 4 to 20 bytes long. One sample adds at most 24 bytes (a marker and a full record), less than the 31 payload bytes of a
+line, so at most one line is completed per cycle and the single-port SRAMs are never short of write bandwidth.
+
+3.4 Lines
+---------
+
+A line is 32 bytes. Byte 0 is the line header and bytes 1 to 31 are payload. Records are written into the payload bytes one
+after another and run on from the last payload byte of one line into byte 1 of the next line of the segment.
+
+=========== ==============================================================================================================
+Header bits Content
+=========== ==============================================================================================================
+4:0         byte offset (1 to 31) of the first record that starts in this line, or 0 when no record starts in it
+6:5         zero
+7           keyframe: the full record due by the keyframe rule, or the segment's first record, starts in this line
+=========== ==============================================================================================================
+
+Line byte ``j`` is held in SRAM ``j/8`` (``u_mem0`` to ``u_mem3``) at bits ``8*(j%8)+7 : 8*(j%8)``, and a line is written to
+all four SRAMs at one address, the line number.
+
+The keyframe rule makes old data readable after the circular buffer has overwritten the segment's first record. Whenever the
+byte stream enters a line whose number is a multiple of 4, a keyframe becomes due. The first data record that starts after that
+point is written as a full record, and bit 7 is set in the header of the line in which it starts. A marker or an idle record
+does not take the keyframe. Bit 7 is set by this rule and by the segment's first record only, whether compression is on or off.
+
+3.5 Segments
+------------
+
+The buffer of 512 lines is split into ``2**k`` equal segments, with ``k`` from 0 to 6 set in ``CONFIG.segments`` (1 to 64
+segments of 512 to 8 lines). Segment ``s`` holds lines ``s*size`` to ``s*size + size - 1``. A segment records circularly: after
+its last line the stream goes on at its first line and overwrites the oldest data.
+
+A capture starts with segment 0. Each segment records until its trigger and goes on until the top closes it, after that
+segment's programmed post-trigger count. The top holds the counts, so that all four slices close a segment in the same cycle and
+segment ``K`` holds trigger ``K`` in every slice.
+
+A segment is closed by ``cap_next``, or by ``cap_run`` falling. The sample with which the slice sees the close is the closing
+sample. It is written as a full record, and the bytes after it in its line are set to zero, which reads as end of data. That
+line is then written. After ``cap_next`` the next sample is the first sample of the next segment, which starts at byte 1 of the
+segment's first line. After ``cap_run`` falls, or after the last segment has closed, no further sample is captured.
+
+The write pointer ``wptr`` of a slice is the number of the line that holds the last byte of the records emitted so far in the
+current segment, and the segment's first line before its first record. It comes from the line accounting of stage 3 and changes
+by at most one line per cycle within a segment. The close line of a segment is ``wptr`` after its closing record. A segment has
+wrapped when its stream has gone on from its last line to its first line at least once.
+
+A slice raises ``cap_idle`` once it does not capture and its last line has been written. ``cap_idle`` is 1 after reset.
+
+3.6 Trigger marker
+------------------
+
+When ``cap_trig`` reaches a slice, the encoder writes a trigger marker ahead of the sample that it is then encoding. For a
+trigger caused by sample ``n`` the marker's time is sample ``n+4``, in every slice (section 5.2).
+
+3.7 SRAM timing
+---------------
+
+The 512x64 macro gives read data 6.42 ns after its clock at the slow corner, so ``A_DOUT`` is registered by flip-flops placed at
+the macro pins with no logic between. The macro needs up to 1.05 ns of hold on ``A_DIN`` and 0.97 ns on ``A_ADDR`` at the slow
+corner. The SRAM inputs are therefore launched from falling-edge registers beside the macro, which leaves half a period for
+setup (at most 0.85 ns on ``A_WEN``) and half a period of hold margin. The same holds for the 256x48 macros. ``A_DLY`` is tied
+to 1, the BIST pins to their inactive values and the bit mask to all ones. A read issued at edge ``t`` gives its data in the
+DOUT registers after edge ``t+2``.
+
+3.8 Configuration ring
+----------------------
+
+Configuration reaches each slice over a 16-bit ring with a valid bit. The ring runs from the top through ``u_slice0``,
+``u_slice1``, ``u_slice2`` and ``u_slice3`` back to the top. Each slice has an input register and an output register, with the
+decode and the insertion of read data between them. The ring packet is given in the interface description. Writes to a slice's
+capture settings while it captures, or before it is idle, are refused with an error status.
+
+4 Top
+=====
+
+4.1 Trigger sequencer
+---------------------
+
+The sequencer has 16 states, numbered 0 to 15. Each state has two condition slots and a 16-bit counter load value. The inputs
+of a condition are the eight comparator matches (input ``2*k+c`` is ``match[c]`` of slice ``k``), the two ``xtrig_in`` bits
+(inputs 8 and 9) and the counter-zero flag (input 10). A slot selects any of these inputs and combines them either by OR (any)
+or by AND (all). An OR of no inputs is false, and an AND of no inputs is true.
+
+While the capture runs, the sequencer evaluates the two slots of its current state once per cycle. Slot 0 takes priority: when
+both slots are enabled and true, only slot 0 acts. A slot that acts performs every action that it enables:
+
+* go to its next state,
+* trigger,
+* stop the capture,
+* log (a log entry of kind LOG),
+* pulse ``xtrig_out[1:0]`` for one cycle with the given bits,
+* load the counter with the current state's load value.
+
+The counter counts down by one per cycle while it is not zero. The counter-zero flag is 1 when it is zero. A capture starts in
+state 0 with the counter at zero.
+
+4.2 Segment controller
+----------------------
+
+The segment controller holds the 64 post-trigger counts of 16 bits and the current segment. A segment is in its pre-trigger part
+until its trigger, and then in its post-trigger part. A trigger action in the pre-trigger part asserts ``cap_trig`` to all four
+slices. With post-trigger count ``N`` the controller asserts ``cap_next`` ``N+1`` cycles after ``cap_trig``, so the closing
+sample is the ``(N+1)``-th sample after the marker's sample. A trigger action in the post-trigger part is a missed trigger.
+
+When the last segment closes, ``cap_run`` falls with ``cap_next``. A stop action, or a write of ``CONTROL.stop``, lowers
+``cap_run`` at once, and this closes the current segment.
+
+4.3 Timestamp
+-------------
+
+The 48-bit timestamp counts ``clk`` cycles. It is zero while the capture domain is in reset and counts up by one at every edge
+after that. The timestamp of sample ``n`` is the count at edge ``n``.
+
+4.4 Trigger log
+---------------
+
+The trigger log has 256 entries in the two 256x48 SRAMs. One holds the timestamp, the other the entry kind, the sequencer state,
+four per-slice flags and the four slices' 9-bit write pointers. The entry format is in the interface description.
+
+============ ============================== ============================== ==============================================
+Kind         Written at                     Timestamp                      Pointers and flags
+============ ============================== ============================== ==============================================
+TRIGGER      each trigger                   the trigger sample             ``wptr`` after the marker's sample; wrap flags
+CLOSE        each segment close             the closing sample             the close lines; wrap flags
+LOG          each log action                the sample that caused it      ``wptr`` after that sample's records; wrap flags
+MISSED       the first missed trigger of    the trigger sample             as for LOG
+             each segment
+============ ============================== ============================== ==============================================
+
+Entries 0 to 127 are kept for the segments. Entry ``2*s`` holds the TRIGGER entry and entry ``2*s+1`` the CLOSE entry of
+segment ``s``. Entries 128 to 255 hold LOG and MISSED entries in the order of their timestamps. They fill from entry 128 at the
+start of a capture, and once entry 255 is written further LOG and MISSED entries are dropped and ``STATUS.log_overflow`` is set.
+
+The SRAMs take one entry per cycle. Segment entries are never dropped and take the write port first. A trigger and its
+segment's close never fall in one cycle, except when one slot triggers and stops at once, and the second of those two entries
+is then written in the next cycle. LOG and MISSED entries wait in a queue of four for a free cycle. An entry that finds the
+queue full is dropped and sets ``STATUS.log_overflow``.
+
+The state in an entry is the sequencer state in the cycle of the event, before any state change that the event's slot makes.
+The wrap flag of slice ``k`` is 1 when the current segment of slice ``k`` has wrapped.
+
+4.5 Ring master and readout controller
+--------------------------------------
+
+The ring master sends one ring packet at a time and waits for it to return before it sends the next. The readout controller
+requests one line at a time from a slice (``rd_req`` and ``rd_line``) and forwards the four 64-bit beats that come back on
+``rd_valid`` and ``rd_data``, beat ``k`` holding SRAM ``k`` and so line bytes ``8*k`` to ``8*k+7``. Line numbers count modulo
+512 and log entries modulo 256. Readout of a slice and of the log is allowed only while the capture is stopped, every slice is
+idle and no log entry is waiting. A request at any other time is answered with the status NOT_IDLE and no data.
+
+4.6 Debug port
+--------------
+
+The debug port runs on ``dbg_clk``. It holds the packet decoder, the response formatter and two asynchronous FIFOs with
+Gray-coded pointers: 32 bits inbound, for commands, and 64 bits outbound, for responses. Commands are executed in the capture
+domain one at a time, in the order received. Every command gets exactly one response.
+
+5 Trigger loop
+==============
+
+5.1 Edges
+---------
+
+The trigger loop is fixed. A stop must reach all four slices within 6 cycles of a sample arriving at a probe port, so no
+stage may be added on these wires. The table below lists, for a sample captured at edge 1, the register that each edge loads.
+
+====== ===============================================================
+Edge   Register
+====== ===============================================================
+1      slice probe register
+2      slice sample register
+3      slice ``match`` register, at the slice output
+4      top match register (and ``xtrig_in`` register), at the top input
+5      sequencer ``cap_run``, ``cap_trig`` and ``cap_next`` registers
+6      slice run and trigger registers, at the slice input
+====== ===============================================================
+
+Every signal between partitions is a flop-to-flop path with no logic at either end. The four slices see ``cap_run``,
+``cap_trig`` and ``cap_next`` in the same cycle.
+
+5.2 Consequences
+----------------
+
+The slice acts on its run and trigger registers while it encodes sample ``n+4``. So:
+
+* the trigger marker's time is the trigger sample plus 4;
+* after a stop caused by sample ``n``, sample ``n+4`` is the closing sample and the last sample captured;
+* the closing sample of a segment whose trigger sample is ``n`` and whose post-trigger count is ``N`` is sample ``n+N+5``;
+* ``cap_run`` rising at edge ``e`` makes sample ``e`` the first sample of the capture.
+
+6 Configuration
+===============
+
+Configuration is written and read through the debug port. Registers of the top are handled in the top. Registers of a slice are
+reached over the ring, which also carries the read data back. The host must program ``CONFIG.segments`` of every slice equal to
+``SEGMENTS`` of the top before a start. The register maps are in the interface description.
+
+7 Debug protocol
+================
+
+7.1 Flow
+--------
+
+Every command is one 32-bit word. The debug port accepts a command only when no earlier command is waiting for its response,
+so ``dbg_in_ready`` stays low from the acceptance of a command until the last word of its response has been taken. A response
+is one header word, followed by data words and, for trace and log reads, a trailer word. The header gives the number of data
+words that follow it, so the host can frame every response.
+
+7.2 Errors
+----------
+
+A command that cannot be carried out is answered with an error status in its header, no data words, and a trailer where the
+opcode has one. Status codes are listed in the interface description.
+
+7.3 Capture reset during a command
+----------------------------------
+
+The response formatter keeps the word counts of the response in flight on ``dbg_clk``. When the capture domain alone is reset
+while a command waits for its response:
+
+* if the header has not been sent, the formatter sends a header with status ABORTED and no data words, and a trailer for
+  trace and log reads;
+* if the header has been sent, the formatter sends zero words up to the data length that the header gave, then a trailer with
+  status ABORTED.
+
+No word is sent while the capture domain is in reset. The response is completed after the reset ends, so the host always
+receives exactly the framing that it expects.
+
+8 Floorplan, clocks and power
+=============================
+
+8.1 Floorplan
+-------------
+
+The floorplan follows the data flow. Probe bits enter at the north and east edges and reach the slices' spine-facing edges, and
+the slices face the top's control logic at the die center. The top region is a cross of a vertical spine and a horizontal band,
+each about 200 um wide. The slices are placed mirrored (``u_slice0`` R0 northwest, ``u_slice1`` MY northeast, ``u_slice2``
+R180 southeast, ``u_slice3`` MX southwest) so that one abstract serves all four. Slice ``u_sliceK`` takes probe ports 8K to
+8K+7 of the list ``probe_n0`` to ``probe_n15``, ``probe_e0`` to ``probe_e15``.
+
+In its own frame a slice's east edge faces the spine and its south edge the band. Probe pins lie on the east edge, control,
+ring and readout pins on the south edge near the inner corner, and the clock pin at the middle of the south edge. The four
+512x64 SRAMs stand in one column along the slice's west edge with their pin edges facing south, each followed by a logic strip
+about 100 um tall that holds that macro's falling-edge input registers and DOUT registers. The two 256x48 SRAMs sit in the
+band's west arm, clear of the probe wires.
+
+The 512 north probe wires run down the upper spine. The east probe wires run west on Metal5 over ``u_slice2`` to the lower
+spine. The debug, cross-trigger and clock wires from the southwest pins run east on Metal5 over ``u_slice3`` to the lower
+spine, where the debug port and the first trunk buffer sit. The slices keep a corridor free of Metal5 straps along their outer
+edge for these wires.
+
+8.2 Clock tree
+--------------
+
+A scripted H-tree carries ``clk`` from the southwest pin to one tap per slice, the slice's clock pin. The trunk runs east on
+wide Metal5 over ``u_slice3`` to the spine, north up the spine on TopMetal1 to the die center, and from there the H bar runs
+along the band on Metal5 to the four taps at equal wire length and buffer count. A fifth branch from the center feeds the top's
+own registers through a tree balanced to the slices' registers. The budgets at the slow corner are 2.6 ns from the pin to the
+taps and 2.0 ns inside a slice, within the 5.1 ns insertion limit. Tap arrivals agree within 150 ps at both corners, and skew
+over all sinks stays within 0.7 ns. ``dbg_clk`` gets an ordinary tree over the debug domain.
+
+8.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers, so insertion delay does not shorten them. Every slice port is
+registered at the slice pin. A path between the top and a slice is split as shown below, in ns of the 8.0 ns period.
+
+============================= ================= ================= =====================================================
+Slice ports                   Slice input delay Slice output delay Derivation
+============================= ================= ================= =====================================================
+``probe0`` to ``probe7``      6.0 max, 0.1 min                    4.2 outside the top, 1.8 across the top, 2.0 in slice
+other inputs                  4.0 max, 0.1 min                    top register and wire 4.0, slice pin to register 4.0
+outputs                                         4.0 max, 0.1 min  slice register to pin 4.0, wire and top register 4.0
+``scan_in``, ``scan_out``     12.0 (shift)      12.0 (shift)      as the top's scan ports
+============================= ================= ================= =====================================================
+
+The minimum of 0.1 ns is below the fastest clock-to-output of a register at the fast corner, so the hold check at each slice
+pin is no easier than the real path.
+
+8.4 Power
+---------
+
+Slices route signals on Metal1 to Metal4 and carry their grid on Metal5 and TopMetal1, with Metal5 straps crossing the SRAMs'
+Metal4 supply pins. The top routes signals up to Metal5 and the clock trunk on Metal5 and TopMetal1, and carries power on Metal5
+to TopMetal2, with TopMetal2 straps across the die that join the slices' TopMetal1 pins. TopMetal2 lines wider than 5 um keep
+5 um apart where they run side by side for over 50 um. The static IR drop limit of 3% is shared out as 2.0% inside a slice and
+1.0% in the top, since the drops add.
+
+9 Sizes
+=======
+
+The slice's first estimate is 1,200 by 1,200 um and the die's 2,600 by 2,600 um (6.76 mm2). Utilization is the standard-cell
+area over the core less macros and their halos, and partitions start at 62%. Four 512x64 macros with 20 um halos take about
+762,900 um2 of a slice. The outline is fixed at RTL freeze from the synthesized cell areas, at most 7 mm2 with an aspect ratio
+of 1.0 to 1.25, which caps a slice at about 1,210 um a side. The synthesized counts and the choice of ``SAMPLE_BYTES`` are
+recorded in the runs table.

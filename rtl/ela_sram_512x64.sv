@@ -1,0 +1,62 @@
+// ---------------------------------------------------------------
+// ela_sram_512x64.sv  Line store macro with its pin registers
+// ---------------------------------------------------------------
+module ela_sram_512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic        enable_q;
+  logic        write_q;
+  logic [8:0]  addr_q;
+  logic [63:0] wdata_q;
+  logic [63:0] dout;
+
+  // Inputs launched on the falling edge: the macro's hold on
+  // A_DIN and A_ADDR is then met by half a period.
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q  <= 1'b0;
+    end else begin
+      enable_q <= enable;
+      write_q  <= write;
+    end
+  end
+
+  always_ff @(negedge clk) begin
+    addr_q  <= addr;
+    wdata_q <= wdata;
+  end
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable_q),
+    .A_WEN       (write_q),
+    .A_REN       (~write_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (wdata_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Read data registered at the macro pins
+  always_ff @(posedge clk) begin
+    rdata <= dout;
+  end
+
+endmodule

@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------
+# ela_slice.toml  Sign-off set-up of the capture slice
+# ---------------------------------------------------------------
+include = "signoff/ela_slice.limits.toml"
+design  = "designs/ela_slice.json"
+
+[files]
+synth = "build/ela_slice/synth.v"
+def   = "build/ela_slice/final.def"
+gds   = "build/ela_slice/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Port budgets, derived in the specification, section 8.3
+[[timing.port]]
+name      = ["probe*"]
+modes     = ["func"]
+input_ns  = [0.1, 6.0]
+
+[[timing.port]]
+name      = ["ring_in_*", "cap_run", "cap_trig", "cap_next", "rd_req", "rd_line*"]
+modes     = ["func"]
+input_ns  = [0.1, 4.0]
+
+[[timing.port]]
+name      = ["ring_out_*", "match*", "wptr*", "cap_idle", "rd_valid", "rd_data*"]
+modes     = ["func"]
+output_ns = [0.1, 4.0]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "shift"]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
