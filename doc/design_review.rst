@@ -1,0 +1,82 @@
+=============================================
+ELA trace capture subsystem: design review
+=============================================
+
+1 Method
+========
+
+The plan was reviewed before design work in independent passes, each given only the requirements and the plan, and each working
+concrete cases through it: ordinary operation, limits and errors and mode changes, and the budgets. A second review of the plan
+added the cases of section 3. Each row gives the failing case, its severity, the fix now in the specification, and the test or
+run that covers it. A bench run named here is a ``+test=`` run of the top-level testbench.
+
+2 Findings of the first review
+==============================
+
+The findings of the first review are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+R1   Byte 0 changes every cycle, bytes 1 to 15  High     The first data record that starts at or after  bench ``keyframe``
+     never do. After 10,000 cycles the only              a line whose number is a multiple of 4 is a
+     record holding bytes 1 to 15 is                     full record, flagged in bit 7 of the header.
+     overwritten and they are lost.                      Line accounting is done in the change encoder.
+R2   A busy slice puts the trigger sample 0 to  High     A trigger marker (zero mask, non-zero delta)   bench ``marker``
+     4 lines after the logged line; a quiet              at trigger sample + 4 in every slice.
+     slice spans thousands of cycles per line.
+R3   Two runs on an 8-line segment, one wrapped High     Each segment close writes a CLOSE log entry    bench ``segments``
+     and one not, leave the same pointers.               with every slice's close line and wrap flag.
+R4   Post-trigger counts in lines close a busy  Medium   Counts in samples, held in the top, which      bench ``segments``
+     slice's segment after 199 cycles and a              closes the segment in all four slices with
+     quiet one's after 794,000.                          ``cap_next``.
+R5   One ring register per slice leaves no      Low      An input and an output register per slice,     bench ``ring``; flat
+     place for the read-data mux.                        the decode and insertion between them.         timing (not yet run)
+R6   A debug reset empties the outbound FIFO    High     Each domain receives the other's reset through bench ``resets``
+     while the readout pushes the rest of a              a synchronizer; both FIFO ends are held empty
+     line; a capture reset joins two responses.          and the packet engines abandon their packet
+                                                         while either is active; minimum reset length.
+R7   A read accepted when ``cap_run`` falls     Medium   ``cap_idle`` per slice once its last line is   bench ``readout_gate``
+     meets the last line writes on the SRAM              written; readout only when all four are idle.
+     port.
+R8   ``xtrig_out`` misses 3.5 ns when counted   No fault Port budgets count from the mean clock         top sign-off timing
+     from the clock pin.                                 arrival at the registers.                      (not yet run)
+R9   Four macros with halos leave 420,000 um2   High     Post-trigger counts move to the top;           first synthesis, runs
+     of cells at 62%, too little for 25,000              ``SAMPLE_BYTES`` is set from the synthesized   table
+     cells at 20 um2.                                    area against 7 mm2.
+R10  660 vertical probe wires on 500 usable     High     East probes run on Metal5 over ``u_slice2``;   top global route (not yet
+     tracks of the lower spine.                          both log SRAMs in the band's west arm.         run)
+R11  106 west-edge pins and the trunk in a      High     No south channel; the debug, cross-trigger and top global route (not yet
+     40 um south channel.                                clock wires run on Metal5 over ``u_slice3``.   run); floorplan check
+R12  Two delay cells on each of 1,300 SRAM      High     Falling-edge registers launch every SRAM       hold-buffer share (not
+     inputs take the 2% hold-buffer share.               input.                                         yet run)
+R13  Facing SRAM pairs pass 268 nets through    Medium   One column of macros facing the same way, each slice global route (not
+     one 160 um channel mouth.                           with its own register strip.                   yet run)
+==== ========================================== ======== ============================================== ==========================
+
+3 Cases of the second review
+============================
+
+The cases of the second review are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Case Failing case                               Severity Fix or reason                                  Covered by
+==== ========================================== ======== ============================================== ==========================
+S1   A trigger condition that stays true for    High     Entries 0 to 127 are kept for each segment's   bench ``log``
+     300 cycles of a post-trigger count logs             TRIGGER and CLOSE entry. Only the first
+     300 missed triggers and overwrites the              missed trigger of a segment is logged, in the
+     segments' close entries.                            general area with LOG entries, behind a queue
+                                                         of four that drops and flags on overflow.
+S2   A capture reset after two of four beats    High     One command word per command and one command   bench ``resets``
+     leaves the host taking the next response's          in flight. The formatter counts the response
+     beats as the missing ones.                          on ``dbg_clk`` and completes it with zero
+                                                         words and a trailer with status ABORTED.
+S3   A segment that overwrites its marker       Medium   The closing sample is a full record, so its    bench ``segments``
+     cannot be dated, and zero bytes after the           delta dates the data; the rest of the close
+     end read as markers with delta 0.                   line is zero, and zero mask with zero delta
+                                                         means end of data. Marker deltas are never 0.
+S4   A marker due at exactly 65,535 quiet       Medium   The idle record is written after 65,534 quiet  bench ``overflow``
+     cycles reads as the idle record; a marker           samples, coded 65,535, and is left out when a
+     first in a keyframe line takes the                  marker carries that delta. The keyframe goes
+     keyframe.                                           to the first data record after any marker.
+==== ========================================== ======== ============================================== ==========================
