@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------
+# tools.mk  Tool commands for the make flow
+# ---------------------------------------------------------------
+
+# Thread budget
+THREADS ?= 4
+CPUS    ?= 0-3
+PIN      = taskset -c $(CPUS)
+
+# Kit views
+IHP        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF   = $(IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF   = $(IHP)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SLOW_LIB   = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB   = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB    = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_VIEWS = $(IHP)/sg13g2_sram
+
+# Synthesis
+# The kit platform bars sg13g2_lgcp_1, sg13g2_sighold, sg13g2_slgcp_1 and sg13g2_dfrbp_2. The RTL
+# places sg13g2_slgcp_1 itself, so synth.tcl frees it again. Scan flops are barred because the
+# layout flow swaps them in.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+SYNTH_EFFORT  ?= medium
+SYNTH_RUN      = $(PIN) gatesyn tools/synth.tcl
+
+# Place and route
+PNR_RUN = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
+
+# Pictures and views that the router cannot write
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -threads $(THREADS) -no_splash -exit
+
+# Early sign-off
+SIGNOFF = signoff
