@@ -1,0 +1,20 @@
+# ---------------------------------------------------------------
+# ela_slice_shift.sdc  Slice constraints, scan shift
+# ---------------------------------------------------------------
+
+# Capture clock
+create_clock -name clk -period 40.000 [get_ports clk]
+set_clock_uncertainty -setup 1.20 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# Mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ela_slice_ports.sdc
+
+# Scan ports
+set_input_delay  {*}$outside -max 12.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min  0.1 [get_ports scan_in*]
+set_output_delay {*}$outside -max 12.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min  0.1 [get_ports scan_out*]

@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------
+# ela_top_shift.sdc  Top constraints, scan shift
+# ---------------------------------------------------------------
+
+# Capture clock
+create_clock -name clk -period 40.000 [get_ports clk]
+set_clock_uncertainty -setup 1.20 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# Debug clock
+create_clock -name dbg_clk -period 40.000 [get_ports dbg_clk]
+set_clock_uncertainty -setup 1.20 [get_clocks dbg_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks dbg_clk]
+
+# Mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ela_top_ports.sdc
+
+# Scan ports
+set_input_delay  {*}$capture -max 12.0 $capture_scan_in
+set_input_delay  {*}$capture -min 0.0 $capture_scan_in
+set_input_delay  {*}$debug   -max 12.0 $debug_scan_in
+set_input_delay  {*}$debug   -min 0.0 $debug_scan_in
+set_output_delay {*}$capture -max 12.0 $capture_scan_out
+set_output_delay {*}$capture -min 0.0 $capture_scan_out
+set_output_delay {*}$debug   -max 12.0 $debug_scan_out
+set_output_delay {*}$debug   -min 0.0 $debug_scan_out

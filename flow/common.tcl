@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------
+# common.tcl  Views, tracks and stage saving for both levels
+# ---------------------------------------------------------------
+
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set level      $::env(LEVEL)
+set build      $::env(BUILD)
+
+# Views of one corner
+# blocks is a list of {lef liberty} pairs, with CORNER in the Liberty name. After read_db the
+# LEF views are in the database already, so with_lef is 0 there.
+proc read_views {corner macros blocks {with_lef 1}} {
+    global kit
+    set cells  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set arrays [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+    if {$with_lef} {
+        read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+        read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+        foreach macro $macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
+        foreach {lef lib} $blocks { read_lef $lef }
+    }
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_$arrays.lib }
+    foreach {lef lib} $blocks { read_liberty [string map [list CORNER $corner] $lib] }
+}
+
+# Routing tracks
+# Metal1 to Metal5 get the cells' own grid (0.48 um across, 0.42 um up) in place of the
+# platform's, which misses the pins and slows the router.
+proc make_ela_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+}
+
+# Wire parasitics for estimates
+proc set_ela_wire_rc {} {
+    global platform
+    source $platform/setRC.tcl
+}
+
+# Supply nets
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Database and DEF of a stage
+proc save_stage {name} {
+    global build
+    write_db  $build/$name.odb
+    write_def $build/$name.def
+}
+
+# Instances by name pattern
+proc instances_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc microns {dbu} {
+    expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}

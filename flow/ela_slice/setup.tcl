@@ -1,0 +1,40 @@
+# ---------------------------------------------------------------
+# setup.tcl  Slice settings and design loading
+# ---------------------------------------------------------------
+
+# Outline
+# The first estimate is 1,200 um square. The outline is fixed from the synthesized area once
+# the RTL is frozen; override with SLICE_SIZE.
+set slice_size   [expr {[info exists ::env(SLICE_SIZE)] && $::env(SLICE_SIZE) ne "" ? $::env(SLICE_SIZE) : 1200.0}]
+set site_width   0.48
+set row_height   3.78
+set core_inset_x [expr {6 * $site_width}]
+set core_inset_y $row_height
+
+# Line store
+set memory_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+set memory_pattern {*u_mem[0-3].u_macro}
+set strip_height   100.0
+set macro_halo     4.0
+set fence_fill     0.55
+
+# Corridor along the outer (north) edge
+# The top runs its west-edge debug, cross-trigger and clock wires (about 110) and the east
+# probes over the lower slices on Metal5. 100 um holds 238 Metal5 tracks, twice the first group.
+set corridor_height 100.0
+
+# Layers
+set signal_layers   Metal1-Metal4
+set pin_layer_east  Metal3
+set pin_layer_south Metal4
+
+# Scan
+set scan_chains {clk clk clk clk}
+set sync_first  {*.stage1$*}
+
+# Timing views
+set sdc_file constraints/ela_slice_func.sdc
+
+# Views
+set macros $memory_master
+set blocks {}

@@ -1,0 +1,95 @@
+# ---------------------------------------------------------------
+# stages.mk  Stage rules, redone when input content changes
+# ---------------------------------------------------------------
+
+.SECONDEXPANSION:
+.SECONDARY:
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# Design lists
+# designs/LEVEL.json names the RTL; DESIGN_JSON_LEVEL points elsewhere for a trial.
+design_json = $(or $(DESIGN_JSON_$(1)),designs/$(1).json)
+rtl_files   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                  $(call design_json,$(1)) 2>/dev/null)
+
+# Content digests
+# A digest file is rewritten only when the hashes of its inputs change, so each stage reruns on a
+# change of content and never on a new date alone.
+define refresh_digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "settings $(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Per level
+macros_ela_slice = RM_IHPSG13_1P_512x64_c2_bm_bist
+macros_ela_top   = RM_IHPSG13_1P_256x48_c2_bm_bist
+blackbox_ela_top = ela_slice
+slice_views      = build/ela_slice/views/ela_slice.lef $(foreach corner,slow typ fast,build/ela_slice/views/ela_slice_$(corner).lib)
+views_ela_top    = $(slice_views)
+settings         = SLICE_SIZE=$(SLICE_SIZE) DIE_SIZE=$(DIE_SIZE)
+export SLICE_SIZE DIE_SIZE
+
+flow_common = flow/common.tcl flow/scan.tcl flow/stages.mk
+
+# 1 Synthesis
+build/%/1_synth.digest: FORCE $$(call design_json,$$*) $$(call rtl_files,$$*) \
+        constraints/$$*_func.sdc constraints/$$*_ports.sdc tools/synth.tcl tools/tools.mk
+	$(call refresh_digest)
+
+build/%/synth.v: build/%/1_synth.digest
+	@mkdir -p build/$*/reports build/$*/logs
+	@test -n "$(call rtl_files,$*)" || { echo "no RTL list in $(call design_json,$*)"; exit 1; }
+	printf '%s\n' $(call rtl_files,$*) > build/$*/reports/synth_files.txt
+	SYNTH_TOP=$* SYNTH_NETLIST=$@ SYNTH_REPORTS=build/$*/reports SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_FILE_LIST=build/$*/reports/synth_files.txt SYNTH_SDC=constraints/$*_func.sdc SYNTH_BLACKBOX="$(blackbox_$*)" \
+	SYNTH_LIBS="$(SLOW_LIB) $(foreach macro,$(macros_$*),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(macros_$*),$(SRAM_VIEWS)/lef/$(macro).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	    $(SYNTH_RUN) > build/$*/logs/1_synth.log 2>&1 || { tail -20 build/$*/logs/1_synth.log; exit 1; }
+	@grep -h -E 'FLOW-040' build/$*/logs/1_synth.log || true
+
+# 2 Floorplan, power grid and scan swap
+build/%/2_floorplan.digest: FORCE build/%/synth.v $(flow_common) flow/floorplan.tcl \
+        flow/$$*/setup.tcl flow/$$*/floorplan.tcl flow/$$*/pdn.tcl $$(views_$$*)
+	$(call refresh_digest,$(settings))
+
+build/%/2_floorplan.odb: build/%/2_floorplan.digest
+	@mkdir -p build/$*/logs
+	LEVEL=$* BUILD=build/$* NETLIST=build/$*/synth.v \
+	    $(PNR_RUN) -log build/$*/logs/2_floorplan.log flow/floorplan.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$*/logs/2_floorplan.log; exit 1; }
+
+# 3 Placement, scan stitching and repair
+build/%/3_place.digest: FORCE build/%/2_floorplan.odb $(flow_common) flow/place.tcl \
+        flow/$$*/setup.tcl flow/$$*/place.tcl constraints/$$*_func.sdc constraints/$$*_ports.sdc
+	$(call refresh_digest,$(settings))
+
+build/%/3_place.odb: build/%/3_place.digest
+	LEVEL=$* BUILD=build/$* \
+	    $(PNR_RUN) -log build/$*/logs/3_place.log flow/place.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$*/logs/3_place.log; exit 1; }
+
+build/%/2_floorplan.def: build/%/2_floorplan.odb ;
+build/%/3_place.def: build/%/3_place.odb ;
+
+# 4 Slice abstract for the top
+build/ela_slice/4_abstract.digest: FORCE build/ela_slice/3_place.odb $(flow_common) flow/abstract.tcl \
+        flow/ela_slice/setup.tcl constraints/ela_slice_func.sdc constraints/ela_slice_ports.sdc
+	$(call refresh_digest)
+
+build/ela_slice/views/ela_slice.lef: build/ela_slice/4_abstract.digest
+	@mkdir -p $(@D) build/ela_slice/logs
+	for corner in slow typ fast; do \
+	    LEVEL=ela_slice BUILD=build/ela_slice CORNER=$$corner \
+	        $(PNR_RUN) -log build/ela_slice/logs/4_abstract_$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
+	        || { tail -20 build/ela_slice/logs/4_abstract_$$corner.log; exit 1; }; \
+	done
+
+build/ela_slice/views/ela_slice_%.lib: build/ela_slice/views/ela_slice.lef ;
+
+# Pictures
+runs/%_place.png: build/%/3_place.def flow/picture.tcl
+	LEVEL=$* BUILD=build/$* IMAGE=$@ $(VIEW_RUN) flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
+	    || { tail -20 build/$*/logs/picture.log; exit 1; }
