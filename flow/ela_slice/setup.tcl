@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# setup.tcl  Slice settings and design loading
+# setup.tcl  Slice settings
 # ---------------------------------------------------------------
 
 # Outline

@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------
+# abstract.tcl  Slice LEF and Liberty views for the top
+# ---------------------------------------------------------------
+
+source flow/common.tcl
+source flow/ela_slice/setup.tcl
+
+set corner $::env(CORNER)
+set views  $build/views
+read_views $corner $macros $blocks 0
+read_db $build/3_place.odb
+
+# Timing view
+# Written from the constraints without port drivers, since the model would count the driver
+# into every arc, and with this corner alone loaded, so that its clock-to-output is its own.
+set ::ela_views_without_drivers 1
+read_sdc $sdc_file
+set_ela_wire_rc
+estimate_parasitics -placement
+write_timing_model -library_name ela_slice_$corner $views/ela_slice_$corner.lib
+
+if {$corner eq "slow"} {
+    # Physical view
+    # Metal1 to Metal4 belong to the slice and are closed whole. Metal5 keeps only the grid
+    # straps, so the top can route between them and through the corridor along the outer edge.
+    # TopMetal1 carries the supply pins and no obstruction.
+    write_abstract_lef -bloat_factor 0 $views/ela_slice.shapes.lef
+    set die [[ord::get_db_block] getDieArea]
+    set whole [format "     RECT  %.3f %.3f %.3f %.3f ;" [microns [$die xMin]] [microns [$die yMin]] \
+                   [microns [$die xMax]] [microns [$die yMax]]]
+    set in [open $views/ela_slice.shapes.lef]
+    set out [open $views/ela_slice.lef w]
+    set layer ""
+    set in_obs 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^  OBS} $line]} {
+            set in_obs 1
+            puts $out $line
+            foreach closed {Metal1 Metal2 Metal3 Metal4} {
+                puts $out "    LAYER $closed ;"
+                puts $out $whole
+            }
+            continue
+        }
+        if {$in_obs && [regexp {^  END} $line]} { set in_obs 0 }
+        if {$in_obs} {
+            regexp {^\s+LAYER (\S+)} $line -> layer
+            if {$layer ne "Metal5"} continue
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    file delete $views/ela_slice.shapes.lef
+}

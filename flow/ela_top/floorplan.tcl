@@ -1,0 +1,119 @@
+# ---------------------------------------------------------------
+# floorplan.tcl  Top outline, slices, log memories and pins
+# ---------------------------------------------------------------
+
+# Outline
+set core_top   [expr {$die_size - $core_inset_y}]
+set core_right [expr {$die_size - $core_inset_x}]
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_size $die_size] \
+    -core_area [list $core_inset_x $core_inset_y $core_right $core_top]
+make_ela_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Slices
+# One abstract serves all four: mirrored so that each slice's east edge faces the spine and
+# its south edge the band. Each abuts the die edge on its two outer sides, outside the core,
+# so they are placed in the database directly.
+set far [expr {$die_size - $slice_size}]
+set corners [dict create northwest [list 0 $far] northeast [list $far $far] \
+                         southeast [list $far 0] southwest [list 0 0]]
+set block [ord::get_db_block]
+foreach {name orientation corner} $slice_places {
+    set slice [$block findInst $name]
+    lassign [dict get $corners $corner] x y
+    $slice setOrient $orientation
+    $slice setLocation [dbu $x] [dbu $y]
+    $slice setPlacementStatus FIRM
+    set box [$slice getBBox]
+    utl::report [format "%-9s %-5s %-10s (%7.1f %7.1f) (%7.1f %7.1f)" $name $orientation $corner \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Trigger log memories
+# Both stand side by side in the band's west arm, centred in the band, pin edge down, clear of
+# the probe wires in the spine and over the east slices.
+set band_bottom $slice_size
+set logs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_matching $log_pattern]]
+set log_width  [microns [[[lindex $logs 0] getMaster] getWidth]]
+set log_height [microns [[[lindex $logs 0] getMaster] getHeight]]
+set log_bottom [expr {$band_bottom + ($cross_width - $log_height) / 2}]
+set log_bottom [expr {$core_inset_y + round(($log_bottom - $core_inset_y) / $row_height) * $row_height}]
+set x $core_inset_x
+foreach log $logs {
+    place_macro -macro_name [$log getName] -location [list $x $log_bottom] -orientation R0
+    $log setPlacementStatus FIRM
+    set x [expr {$x + $log_width + $log_halo}]
+}
+
+# Halos
+cut_rows -halo_width_x $log_halo -halo_width_y $log_halo
+
+# Register fences below the log memories
+foreach log $logs {
+    set prefix [string range [$log getName] 0 [string last . [$log getName]]]
+    set members {}
+    set area 0.0
+    foreach inst [instances_matching "$prefix*"] {
+        if {$inst eq $log} continue
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    lassign [$log getLocation] left bottom
+    set rows [expr {max(2, int(ceil($area / ($log_width * $fence_fill) / $row_height)))}]
+    set top    [expr {[microns $bottom] - $log_halo}]
+    set top    [expr {$core_inset_y + floor(($top - $core_inset_y) / $row_height) * $row_height}]
+    set low    [expr {$top - $rows * $row_height}]
+    set name   [lindex [split [string trimright $prefix .] .] end]_fence
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $left [dbu $low] [expr {$left + [dbu $log_width]}] [dbu $top]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    utl::report [format "%-14s %4d cells, %8.0f um2, fence %5.1f um tall" $name [llength $members] $area [expr {$top - $low}]]
+}
+
+# Pins
+# Probe pins enter north at the spine and east beside u_slice2. The clock, reset, debug and
+# cross-trigger pins sit at the south end of the west edge, inside the corridor that the
+# slice below keeps free of Metal5 straps, and reach the lower spine over u_slice3 on Metal5.
+# Test and scan pins sit south at the spine's foot.
+set spine_left  $slice_size
+set spine_right [expr {$slice_size + $cross_width}]
+set north_pins {}
+set east_pins {}
+for {set port 0} {$port < 16} {incr port} {
+    for {set bit 0} {$bit < 32} {incr bit} {
+        lappend north_pins "probe_n$port\[$bit\]"
+        lappend east_pins  "probe_e$port\[$bit\]"
+    }
+}
+set west_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(xtrig_|dbg_|rst_n$)} $name]} { lappend west_pins $name }
+    if {[regexp {^(scan_|test_mode$)} $name]}   { lappend south_pins $name }
+}
+#
+# The pin placer finds no slots where a slice abuts the edge, so the Metal5 pins on the west
+# and east edges are set one by one on Metal5 tracks.
+proc place_edge_column {pins x from to} {
+    set pitch 0.42
+    set step [expr {max(1, int(($to - $from) / $pitch / [llength $pins]))}]
+    set track [expr {int(ceil($from / $pitch))}]
+    foreach pin $pins {
+        place_pin -pin_name $pin -layer Metal5 -location [list $x [expr {$track * $pitch}]] -pin_size {2.0 0.3}
+        incr track $step
+    }
+}
+place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 5.0 [expr {$corridor_height - 5.0}]
+place_edge_column $east_pins $die_size 10.0 [expr {$slice_size - 10.0}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_left + 5}]-[expr {$spine_right - 5}]
+set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:[expr {$spine_left + 5}]-[expr {$spine_right - 5}] -group -order
+place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -min_distance 0.48 -corner_avoidance 0
+
+# Scan flops
+swap_scan_flops scan_en

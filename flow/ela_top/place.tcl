@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------
+# place.tcl  Top placement, scan stitching and repair
+# ---------------------------------------------------------------
+
+read_sdc $sdc_file
+set_ela_wire_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global placement
+# Synthesis chose its buffers before the cells had places; repair builds them anew from the placement.
+remove_buffers
+global_placement -density 0.70 -pad_left 1 -pad_right 1
+
+# Scan chains
+stitch_scan_chains $scan_chains $sync_first
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_design_area

@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------
+# setup.tcl  Top settings
+# ---------------------------------------------------------------
+
+# Outline
+# Four slices and the cross between them: die = 2 x slice + spine. The spine and the band are
+# about 200 um each, set by the 512 north probe wires on 61% of the upper spine's vertical tracks.
+set slice_size  [expr {[info exists ::env(SLICE_SIZE)] && $::env(SLICE_SIZE) ne "" ? $::env(SLICE_SIZE) : 1200.0}]
+set die_size    [expr {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne "" ? $::env(DIE_SIZE) : 2600.0}]
+set cross_width [expr {$die_size - 2 * $slice_size}]
+set site_width   0.48
+set row_height   3.78
+set core_inset_x [expr {6 * $site_width}]
+set core_inset_y $row_height
+
+# Slices, name, orientation and corner
+set slice_places {
+    u_slice0  R0    northwest
+    u_slice1  MY    northeast
+    u_slice2  R180  southeast
+    u_slice3  MX    southwest
+}
+set slice_halo 2.0
+
+# Trigger log memories
+set log_master  RM_IHPSG13_1P_256x48_c2_bm_bist
+set log_pattern {*u_log*.u_macro}
+set log_halo    4.0
+set fence_fill  0.55
+
+# Corridor over the lower slices, in the slice's own frame along its north edge
+set corridor_height 100.0
+
+# Layers
+set signal_layers Metal1-Metal5
+set clock_layers  Metal5-TopMetal1
+
+# Scan
+set scan_chains {clk clk clk dbg_clk}
+set sync_first  {*.stage1$*}
+
+# Timing views
+set sdc_file constraints/ela_top_func.sdc
+
+# Views
+set macros $log_master
+set blocks {build/ela_slice/views/ela_slice.lef build/ela_slice/views/ela_slice_CORNER.lib}
