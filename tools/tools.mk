@@ -7,14 +7,12 @@ THREADS ?= 4
 CPUS    ?= 0-3
 PIN      = taskset -c $(CPUS)
 
-# Kit views
-IHP        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF   = $(IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF   = $(IHP)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SLOW_LIB   = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-FAST_LIB   = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-TYP_LIB    = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SRAM_VIEWS = $(IHP)/sg13g2_sram
+# Kit views, as the flow platform and sign-off hold them
+IHP        = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF   = $(IHP)/lef/sg13g2_tech.lef
+CELL_LEF   = $(IHP)/lef/sg13g2_stdcell.lef
+SLOW_LIB   = $(IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_VIEWS = $(IHP)
 
 # Synthesis
 # The kit platform bars sg13g2_lgcp_1, sg13g2_sighold, sg13g2_slgcp_1 and sg13g2_dfrbp_2. The RTL
