@@ -2,7 +2,8 @@
 # common.tcl  Views, tracks and stage saving for both levels
 # ---------------------------------------------------------------
 
-set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Views come from the flow platform's copy of the kit, which sign-off reads too. Its
+# technology LEF has fixed vias only, and a DEF written with the kit's via rules does not read.
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set level      $::env(LEVEL)
 set build      $::env(BUILD)
@@ -11,17 +12,17 @@ set build      $::env(BUILD)
 # blocks is a list of {lef liberty} pairs, with CORNER in the Liberty name. After read_db the
 # LEF views are in the database already, so with_lef is 0 there.
 proc read_views {corner macros blocks {with_lef 1}} {
-    global kit
+    global platform
     set cells  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set arrays [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     if {$with_lef} {
-        read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-        read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-        foreach macro $macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
+        read_lef $platform/lef/sg13g2_tech.lef
+        read_lef $platform/lef/sg13g2_stdcell.lef
+        foreach macro $macros { read_lef $platform/lef/$macro.lef }
         foreach {lef lib} $blocks { read_lef $lef }
     }
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-    foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_$arrays.lib }
+    read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+    foreach macro $macros { read_liberty $platform/lib/${macro}_$arrays.lib }
     foreach {lef lib} $blocks { read_liberty [string map [list CORNER $corner] $lib] }
 }
 
