@@ -8,16 +8,9 @@ set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
 # Mode
+# Functional operation holds the test controls low, which selects the synchronized resets
+# and the functional data inputs of every scan flop.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ela_slice_ports.sdc
-
-# Scan ports
-# The chains are stitched into the functional registers, so scan_out carries a live register
-# in this mode too and keeps the ordinary output budget. scan_in gets 2.0 ns because the chain
-# heads are the falling-edge SRAM input registers, which check it at mid-period.
-set_input_delay  {*}$outside -max 2.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0.1 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.1 [get_ports scan_out*]

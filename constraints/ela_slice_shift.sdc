@@ -8,6 +8,8 @@ set_clock_uncertainty -setup 1.20 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
 # Mode
+# Scan shift holds both test controls high: the resets come straight from their pins and
+# every scan flop loads from its chain.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -15,6 +17,6 @@ source constraints/ela_slice_ports.sdc
 
 # Scan ports
 set_input_delay  {*}$outside -max 12.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min  0.1 [get_ports scan_in*]
+set_input_delay  {*}$outside -min  0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 12.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min  0.1 [get_ports scan_out*]
+set_output_delay {*}$outside -min  0.0 [get_ports scan_out*]

@@ -13,19 +13,9 @@ set_clock_uncertainty -setup 0.40 [get_clocks dbg_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks dbg_clk]
 
 # Mode
+# Functional operation holds the test controls low, which selects the synchronized resets
+# and the functional data inputs of every scan flop.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ela_top_ports.sdc
-
-# Scan ports
-# The chains run through functional registers, so the scan outputs are live in this mode too.
-# Scan inputs get 2.0 ns because chain heads can be falling-edge registers, checked at mid-period.
-set_input_delay  {*}$capture -max 2.0 $capture_scan_in
-set_input_delay  {*}$capture -min 0.0 $capture_scan_in
-set_input_delay  {*}$debug   -max 2.0 $debug_scan_in
-set_input_delay  {*}$debug   -min 0.0 $debug_scan_in
-set_output_delay {*}$capture -max 4.0 $capture_scan_out
-set_output_delay {*}$capture -min 0.0 $capture_scan_out
-set_output_delay {*}$debug   -max 4.0 $debug_scan_out
-set_output_delay {*}$debug   -min 0.0 $debug_scan_out

@@ -19,12 +19,13 @@ set capture [at_mean_arrival clk]
 set debug   [at_mean_arrival dbg_clk]
 
 # Scan port groups
-# Chain 3 of the top shifts on dbg_clk. Chains 0 to 2 and the slices' chains shift on clk.
-set capture_bits {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
+# Bits 0 to 15 carry the slices' chains and bits 16 to 18 the top's capture chains, all on
+# clk. Bit 19 is the top's debug chain, on dbg_clk.
+set capture_bits {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
 set capture_scan_in  [get_ports [lmap bit $capture_bits {format {scan_in[%d]} $bit}]]
 set capture_scan_out [get_ports [lmap bit $capture_bits {format {scan_out[%d]} $bit}]]
-set debug_scan_in    [get_ports {scan_in[3]}]
-set debug_scan_out   [get_ports {scan_out[3]}]
+set debug_scan_in    [get_ports {scan_in[19]}]
+set debug_scan_out   [get_ports {scan_out[19]}]
 
 # Probe ports
 set probes [get_ports {probe_n* probe_e*}]

@@ -13,6 +13,8 @@ set_clock_uncertainty -setup 1.20 [get_clocks dbg_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks dbg_clk]
 
 # Mode
+# Scan shift holds both test controls high: the resets come straight from their pins and
+# every scan flop loads from its chain.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

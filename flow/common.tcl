@@ -76,3 +76,74 @@ proc microns {dbu} {
 proc dbu {microns} {
     expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# Registers at macro pins
+# Each register wired straight to a pin of the macro is set in the rows just below the macro,
+# as near its pin as the row allows, and held FIRM through global placement. The macro's pin
+# edge is its bottom edge, and rows are filled from the macro down. Read data registers go
+# first, since the read path binds and the input registers have half a period to spare.
+proc place_pin_registers {macro halo row_count} {
+    set block [ord::get_db_block]
+    set box [$macro getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+
+    # Rows below the macro, nearest first
+    set rows {}
+    foreach row [$block getRows] {
+        set y [[$row getBBox] yMin]
+        if {$y + $row_height <= [$box yMin] - [dbu $halo] && $y + $row_height > [$box yMin] - [dbu $halo] - $row_count * $row_height} {
+            lappend rows [list $y $row]
+        }
+    }
+    set rows [lsort -integer -decreasing -index 0 $rows]
+
+    # Registers by pin position
+    set wanted {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getITerms]] > 3} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $macro || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+            if {[[$other getMTerm] getName] ni {D Q}} continue
+            if {[dict exists $wanted $inst]} continue
+            dict set wanted $inst [list [expr {[[$other getMTerm] getName] eq "D" ? 0 : 1}] $x]
+        }
+    }
+    set order [lmap inst [dict keys $wanted] { list $inst {*}[dict get $wanted $inst] }]
+    set order [lsort -integer -index 1 [lsort -integer -index 2 $order]]
+
+    set ends [lrepeat [llength $rows] $left]
+    set placed 0
+    foreach item $order {
+        lassign $item inst kind x
+        set width [[$inst getMaster] getWidth]
+        set origin [expr {$left + (($x - $width / 2 - $left) / $site_width) * $site_width}]
+        for {set r 0} {$r < [llength $rows]} {incr r} {
+            set start [expr {max($origin, [lindex $ends $r])}]
+            if {$start + $width > $right} continue
+            lassign [lindex $rows $r] y row
+            $inst setOrient [$row getOrient]
+            $inst setLocation $start $y
+            $inst setPlacementStatus FIRM
+            lset ends $r [expr {$start + $width}]
+            incr placed
+            break
+        }
+    }
+    return [list $placed [dict size $wanted]]
+}
+
+proc release_pin_registers {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}

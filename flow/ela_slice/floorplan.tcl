@@ -35,6 +35,10 @@ if {$top_edge < $core_inset_y - $strip_height / 2} {
     utl::error FLW 21 "the line store column needs [expr {$core_top - $top_edge}] um, the core has [expr {$core_top - $core_inset_y}]"
 }
 
+# Scan flops
+# Swapped before the fences and pin registers, since a swapped flop is a new instance.
+swap_scan_flops scan_en
+
 # Halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -62,7 +66,9 @@ foreach memory $memories {
     odb::dbBox_create $region [dbu $core_inset_x] [dbu $bottom] [dbu [expr {$core_inset_x + $memory_width}]] [dbu $top]
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
-    utl::report [format "%-12s %4d cells, %8.0f um2, fence %5.1f um tall" $name [llength $members] $area [expr {$top - $bottom}]]
+    lassign [place_pin_registers $memory $macro_halo $rows] placed wanted
+    utl::report [format "%-12s %4d cells, %8.0f um2, fence %5.1f um tall, %d of %d pin registers set" \
+        $name [llength $members] $area [expr {$top - $bottom}] $placed $wanted]
 }
 
 # Pins
@@ -85,6 +91,3 @@ set_io_pin_constraint -pin_names $probe_pins -region right:$probe_from-[expr {$s
 set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:$inner_from-[expr {$core_right - 2.0}] -group -order
 place_pin -pin_name clk -layer $pin_layer_south -location [list [expr {$slice_size / 2}] 0] -pin_size {0.3 2.0}
 place_pins -hor_layers $pin_layer_east -ver_layers $pin_layer_south -min_distance 1.0
-
-# Scan flops
-swap_scan_flops scan_en

@@ -46,6 +46,10 @@ foreach log $logs {
     set x [expr {$x + $log_width + $log_halo}]
 }
 
+# Scan flops
+# Swapped before the fences and pin registers, since a swapped flop is a new instance.
+swap_scan_flops scan_en
+
 # Halos
 cut_rows -halo_width_x $log_halo -halo_width_y $log_halo
 
@@ -71,7 +75,9 @@ foreach log $logs {
     odb::dbBox_create $region $left [dbu $low] [expr {$left + [dbu $log_width]}] [dbu $top]
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
-    utl::report [format "%-14s %4d cells, %8.0f um2, fence %5.1f um tall" $name [llength $members] $area [expr {$top - $low}]]
+    lassign [place_pin_registers $log $log_halo $rows] placed wanted
+    utl::report [format "%-14s %4d cells, %8.0f um2, fence %5.1f um tall, %d of %d pin registers set" \
+        $name [llength $members] $area [expr {$top - $low}] $placed $wanted]
 }
 
 # Pins
@@ -114,6 +120,3 @@ place_edge_column $east_pins $die_size 10.0 [expr {$slice_size - 10.0}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_left + 5}]-[expr {$spine_right - 5}]
 set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:[expr {$spine_left + 5}]-[expr {$spine_right - 5}] -group -order
 place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -min_distance 0.48 -corner_avoidance 0
-
-# Scan flops
-swap_scan_flops scan_en

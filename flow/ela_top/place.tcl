@@ -15,6 +15,8 @@ global_placement -density 0.70 -pad_left 1 -pad_right 1
 stitch_scan_chains $scan_chains $sync_first
 
 # Repair
+# The registers at macro pins are free again, so that repair can size them.
+release_pin_registers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0
