@@ -80,3 +80,44 @@ S4   A marker due at exactly 65,535 quiet       Medium   The idle record is writ
      first in a keyframe line takes the                  marker carries that delta. The keyframe goes
      keyframe.                                           to the first data record after any marker.
 ==== ========================================== ======== ============================================== ==========================
+
+4 Review of the specification
+=============================
+
+The specification changed the plan in places (one-word commands, response framing, the idle record, the log layout). It was
+reviewed in the same way, by a pass that had no part in it and got only the requirements, the plan and the specification. Its
+findings are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+P1   A capture reset withdraws a word on offer, High     Both FIFO ends are reset together by either    bench ``resets``
+     or is seen unsynchronized by the debug              reset and released through each end's own
+     port, or lets a stale FIFO word out.                synchronizer. The port sees a capture reset
+                                                         through a synchronizer, keeps a word on offer
+                                                         until taken, and answers a command accepted
+                                                         in that window with ABORTED.
+P2   A closing record completes one line and    Medium   The close line is written in the next cycle,   bench ``segments``
+     the padded close line in one cycle.                 which never completes a line of its own.
+P3   A segment closed before its trigger keeps  Medium   CLOSE entries carry a triggered flag.          bench ``log``
+     a TRIGGER entry of an earlier capture.
+P4   ``SEGMENTS`` of the top and a slice        Medium   Each slice keeps its own line ranges, advances bench ``errors``
+     differ, and two readings give different             only on ``cap_next`` and stops only when
+     traces or a stopped slice.                          ``cap_run`` falls.
+P5   The sequencer could act on matches of      Medium   It evaluates the captured samples only.        bench ``sequencer``
+     samples before the capture's first.
+P6   CONTROL written with 0x3 while capturing.  Medium   Stop first, then start or BUSY.                bench ``errors``
+P7   Close-line header offset and a padding     Low      Padding is no record; decoding stops at the    bench ``segments``
+     tail under 4 bytes.                                 end of the close line.
+P8   A trigger in the cycle that decides        Low      The post-trigger part includes that cycle.     bench ``log``
+     ``cap_next``.
+P9   LOG and MISSED from one slot.              Low      MISSED is queued first.                        bench ``log``
+P10  The ring under a capture reset.            Low      Stated: a capture reset clears the ring.       bench ``resets``
+P11  An odd ``SAMPLE_BYTES`` splits a           Low      Even values only.                              lint at 8, 12 and 16
+     comparator register.
+P12  An asynchronous reset in the SRAM's setup  Low      The macro enables are cleared by a falling     gate simulation (not yet
+     window cuts a write short.                          edge, never asynchronously.                    run)
+P13  Unstated values: ``xtrig_out`` latency,    Low      Each is stated in the specification or the     bench ``sequencer``,
+     state in a CLOSE entry, trailer after an            interface description.                         ``errors``
+     error, LOG target, refused WRITE data.
+==== ========================================== ======== ============================================== ==========================

@@ -83,7 +83,7 @@ Opcode   Command    Fields
 1        WRITE      27:24 target, 23:16 register address, 15:0 data
 2        READ       27:24 target, 23:16 register address
 3        TRACE      27:24 target (1 to 4), 23:15 first line, 8:0 number of lines less one (1 to 512 lines)
-4        LOG        23:16 first entry, 7:0 number of entries less one (1 to 256 entries)
+4        LOG        23:16 first entry, 7:0 number of entries less one (1 to 256 entries); 27:24 ignored
 ======== ========== ======================================================================================
 
 2.1 Responses
@@ -96,10 +96,11 @@ Bits    Header field
 ======= ===========================================================================================
 63:60   opcode of the command
 59:56   status
-55:52   target of the command
+55:52   target of the command (0 for LOG)
 51:32   number of data words that follow the header (excluding the trailer)
 31:16   register address, first line or first entry of the command
-15:0    register data: the value read (READ) or written (WRITE); zero otherwise
+15:0    register data: the value read (READ, 0 on an error) or the data of the command (WRITE, whatever the status);
+        zero otherwise
 ======= ===========================================================================================
 
 The responses of each command are listed in this table.
@@ -115,7 +116,7 @@ LOG      header, 2 data words per entry (the timestamp word, then the info word)
 other    header with status BAD_OPCODE and 0 data words
 ======== ============================================================================================
 
-The trailer is ``{opcode, status, 56'b0}``. Status codes are given in this table.
+The trailer is ``{opcode, status, 56'b0}``. After an error header the trailer repeats the header's status. Status codes are given in this table.
 
 ====== ============= ===============================================================================
 Code   Name          Meaning
@@ -126,7 +127,7 @@ Code   Name          Meaning
 3      NOT_IDLE      TRACE or LOG while the capture runs, a slice is not idle or a log entry waits
 4      BAD_OPCODE    opcode not in the table above
 5      ABORTED       the capture domain was reset while the command waited (specification, section 7.3)
-6      BAD_TARGET    target not in 0 to 4, or TRACE to target 0
+6      BAD_TARGET    WRITE or READ to a target above 4, or TRACE to a target outside 1 to 4
 ====== ============= ===============================================================================
 
 When an error is found before the header is sent, the data length in the header is 0. A TRACE or LOG response with status
@@ -144,7 +145,8 @@ Bits    Info field
 47:46   kind: 0 TRIGGER, 1 CLOSE, 2 LOG, 3 MISSED
 45:42   sequencer state
 41:38   wrap flags, bit ``38+k`` for slice ``k``
-37:36   zero
+37      zero
+36      triggered: in a CLOSE entry, the segment had its trigger; zero in other kinds
 35:0    write pointers, bits ``9*k+8 : 9*k`` for slice ``k``
 ======= ==================================================================
 
@@ -199,9 +201,10 @@ Address       Name             Access Reset   Kind    Fields
 0x84 + 8q     COUNT_LOAD[q]    RW     0       cap     counter load value of state ``q``
 ============= ================ ====== ======= ======= ===============================================================
 
-(1) A write of CONTROL with bit 0 set while the capture runs or a slice is not idle is refused with BUSY. Bit 1 is always
-accepted and stops a running capture. A start clears the sequencer state, the counter, the current segment, the closed count,
-``log_overflow`` and ``LOG_COUNT``, and raises ``cap_run``. Start and stop in one write is a start followed at once by a stop.
+(1) Bit 1 is carried out first and stops a running capture; it has no effect otherwise. Bit 0 then starts a capture if none
+was running at the write and every slice is idle, and is refused with BUSY otherwise. A write of 0x3 while capturing therefore
+stops the capture and is answered BUSY, and while idle it starts a capture. A start clears the sequencer state, the counter, the
+current segment, the closed count, ``log_overflow`` and ``LOG_COUNT``, and raises ``cap_run``.
 
 The condition and action fields are given below.
 
@@ -266,6 +269,14 @@ Two commands in a row                                   the second is accepted a
 The host and the ring on one slice register             never together: the ring carries one packet at a time
 Debug reset during a TRACE response                     response abandoned; capture and SRAM contents unchanged
 Capture reset during any command                        the response is completed with status ABORTED
-Capture reset while a command word is offered           not accepted while in reset; accepted after the reset ends
-Reset of either domain while a ring packet travels      a debug reset lets it finish; a capture reset clears the ring
+Capture reset while a command word is offered           accepted only before ``dbg_in_ready`` falls, two ``dbg_clk``
+                                                        edges after ``rst_n``, and then answered ABORTED; otherwise
+                                                        held until the reset has ended
+Capture reset while a response word is on offer         the word stays on offer until taken; the rest follows 7.3 of
+                                                        the specification
+Reset of either domain while a ring packet travels      a debug reset lets it finish; a capture reset clears the ring,
+                                                        whose registers all lie in the capture domain
+Stop (slot or CONTROL) and a trigger action together    marker and closing record of the same sample
+Trigger action in the cycle that decides ``cap_next``   missed
+LOG and MISSED entries from one slot                    MISSED is queued first
 ======================================================= ===================================================================

@@ -17,7 +17,8 @@ document gives the behaviour behind them, the floorplan and the clocking.
 1.1 Sizing parameter
 --------------------
 
-The sample width ``SAMPLE_BYTES`` sets most of the area. It ranges from 8 to 16 (64 to 128 bits) and is a parameter of
+The sample width ``SAMPLE_BYTES`` sets most of the area. It takes the even values from 8 to 16 (64 to 128 bits), so that each
+comparator vector is a whole number of 16-bit registers. It is a parameter of
 ``ela_slice`` with its value set in ``ela_pkg``. It is chosen once, after the first synthesis of the full design: of the values
 whose outline fits 7 mm2 (synthesized cell area at 62% utilization, with macro halos and SRAM strips), the one whose total comes
 nearest to 120,000 cells is taken. The record format keeps its 16-bit byte-change mask at every width, with the unused bits zero.
@@ -55,12 +56,18 @@ asserted asynchronously and released through a two-stage synchronizer (``ela_syn
 ``test_mode`` the synchronizers are bypassed and the reset is taken from its pin.
 
 Each domain also receives the other domain's reset through a synchronizer, so that a reset of one domain alone leaves the other
-consistent. While either reset is asserted:
+consistent. The rules are these.
 
-* both ends of both asynchronous FIFOs are held empty,
-* the readout controller abandons the line or log transfer it is sending,
-* the debug port holds ``dbg_in_ready`` and ``dbg_out_valid`` low,
-* a ring packet already started is completed, and its answer is discarded.
+* Both ends of both asynchronous FIFOs are reset by either reset. The reset is asserted at both ends at once and released at
+  each end through that end's own synchronizer, so neither end can read a stale word.
+* While either reset is seen in the capture domain, the readout controller abandons the line or log transfer it is sending.
+  A ring packet already started is completed and its answer discarded. The ring itself lies in the capture domain and is
+  cleared by a capture reset.
+* The debug port sees a capture reset through a synchronizer, two ``dbg_clk`` edges after ``rst_n`` falls. From then until
+  two ``dbg_clk`` edges after the capture domain's own synchronizer has released it, ``dbg_in_ready`` is low and no new word is
+  offered. A word already on offer stays on offer until it is taken, and it counts as sent.
+* A command accepted before ``dbg_in_ready`` falls is the command in flight, and is answered as section 7.3 describes.
+* During a debug reset ``dbg_in_ready`` and ``dbg_out_valid`` are low.
 
 A capture in progress survives a debug reset. A capture reset stops the capture and clears every slice, the sequencer and the
 log pointers, but leaves the SRAM contents as they are. After a capture reset alone, the debug port completes the response of
@@ -148,7 +155,10 @@ With compression off every sample gives a full record. Bytes that ``BYTE_MASK`` 
 ``BYTE_MASK`` of zero no data record is written, and the trace holds only markers and idle records.
 
 A record is 4 to 20 bytes long. One sample adds at most 24 bytes (a marker and a full record), less than the 31 payload bytes of a
-line, so at most one line is completed per cycle and the single-port SRAMs are never short of write bandwidth.
+line, so an ordinary sample completes at most one line. A closing sample can complete two: the line that its record fills and
+the padded close line. The close line is then written in the next cycle. That cycle's sample is the first of the next segment
+or none, which adds at most 24 bytes from byte 1 of a new line and completes no line, so the single-port SRAMs are never short
+of write bandwidth.
 
 3.4 Lines
 ---------
@@ -170,7 +180,12 @@ all four SRAMs at one address, the line number.
 The keyframe rule makes old data readable after the circular buffer has overwritten the segment's first record. Whenever the
 byte stream enters a line whose number is a multiple of 4, a keyframe becomes due. The first data record that starts after that
 point is written as a full record, and bit 7 is set in the header of the line in which it starts. A marker or an idle record
-does not take the keyframe. Bit 7 is set by this rule and by the segment's first record only, whether compression is on or off.
+does not take the keyframe, because it carries no bytes and a reader starting in that line would have no base values. The
+keyframe can therefore start in a later line than the one that made it due. Bit 7 is set by this rule and by the segment's first
+record only, whether compression is on or off.
+
+The zero padding after a closing record is not a record, so it sets no header offset. A reader decodes a segment up to the
+end of its close line, or up to an end-of-data code, whichever comes first.
 
 3.5 Segments
 ------------
@@ -182,6 +197,10 @@ its last line the stream goes on at its first line and overwrites the oldest dat
 A capture starts with segment 0. Each segment records until its trigger and goes on until the top closes it, after that
 segment's programmed post-trigger count. The top holds the counts, so that all four slices close a segment in the same cycle and
 segment ``K`` holds trigger ``K`` in every slice.
+
+The slice takes its line ranges from its own ``CONFIG.segments``, and the host must program it equal to the top's
+``SEGMENTS``. A slice advances its segment only on ``cap_next``, counting modulo its own segment count, and stops only when
+``cap_run`` falls, so a mismatch gives a trace that cannot be decoded but never stops or hangs a slice.
 
 A segment is closed by ``cap_next``, or by ``cap_run`` falling. The sample with which the slice sees the close is the closing
 sample. It is written as a full record, and the bytes after it in its line are set to zero, which reads as end of data. That
@@ -230,7 +249,9 @@ of a condition are the eight comparator matches (input ``2*k+c`` is ``match[c]``
 (inputs 8 and 9) and the counter-zero flag (input 10). A slot selects any of these inputs and combines them either by OR (any)
 or by AND (all). An OR of no inputs is false, and an AND of no inputs is true.
 
-While the capture runs, the sequencer evaluates the two slots of its current state once per cycle. Slot 0 takes priority: when
+While the capture runs, the sequencer evaluates the two slots of its current state once per cycle, on the matches of
+captured samples only. The first sample that it evaluates is the capture's first sample, and the last is the sample before the
+closing sample of the capture. Slot 0 takes priority: when
 both slots are enabled and true, only slot 0 acts. A slot that acts performs every action that it enables:
 
 * go to its next state,
@@ -239,6 +260,9 @@ both slots are enabled and true, only slot 0 acts. A slot that acts performs eve
 * log (a log entry of kind LOG),
 * pulse ``xtrig_out[1:0]`` for one cycle with the given bits,
 * load the counter with the current state's load value.
+
+An ``xtrig_out`` pulse is registered with ``cap_run``, ``cap_trig`` and ``cap_next``, so a pulse caused by sample ``n`` is
+on ``xtrig_out`` for the cycle after edge ``n+4``.
 
 The counter counts down by one per cycle while it is not zero. The counter-zero flag is 1 when it is zero. A capture starts in
 state 0 with the counter at zero.
@@ -250,9 +274,11 @@ The segment controller holds the 64 post-trigger counts of 16 bits and the curre
 until its trigger, and then in its post-trigger part. A trigger action in the pre-trigger part asserts ``cap_trig`` to all four
 slices. With post-trigger count ``N`` the controller asserts ``cap_next`` ``N+1`` cycles after ``cap_trig``, so the closing
 sample is the ``(N+1)``-th sample after the marker's sample. A trigger action in the post-trigger part is a missed trigger.
+The post-trigger part includes the cycle in which ``cap_next`` is decided, so a trigger action in that cycle is missed too.
 
 When the last segment closes, ``cap_run`` falls with ``cap_next``. A stop action, or a write of ``CONTROL.stop``, lowers
-``cap_run`` at once, and this closes the current segment.
+``cap_run`` at once, and this closes the current segment. A stop in the same cycle as a trigger action in the pre-trigger part
+carries out the trigger too, so the marker and the closing record fall on the same sample.
 
 4.3 Timestamp
 -------------
@@ -285,8 +311,11 @@ segment's close never fall in one cycle, except when one slot triggers and stops
 is then written in the next cycle. LOG and MISSED entries wait in a queue of four for a free cycle. An entry that finds the
 queue full is dropped and sets ``STATUS.log_overflow``.
 
-The state in an entry is the sequencer state in the cycle of the event, before any state change that the event's slot makes.
-The wrap flag of slice ``k`` is 1 when the current segment of slice ``k`` has wrapped.
+The state in an entry is the state that the sequencer holds in the cycle in which it decides the event, before any state
+change that the event's slot makes. The wrap flag of slice ``k`` is 1 when the current segment of slice ``k`` has wrapped. A
+CLOSE entry also carries a triggered flag, set when the segment had its trigger, so that a TRIGGER entry left from an earlier
+capture is not taken for this capture's. When one slot logs and misses a trigger in the same cycle, the MISSED entry is queued
+first.
 
 4.5 Ring master and readout controller
 --------------------------------------

@@ -18,20 +18,15 @@ module ela_sram_512x64 (
   logic [63:0] dout;
 
   // Inputs launched on the falling edge: the macro's hold on
-  // A_DIN and A_ADDR is then met by half a period.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_q <= 1'b0;
-      write_q  <= 1'b0;
-    end else begin
-      enable_q <= enable;
-      write_q  <= write;
-    end
-  end
-
+  // A_DIN and A_ADDR is then met by half a period.  The enables
+  // are cleared by a falling edge, never by the asynchronous
+  // reset, so a reset cannot cut a write short in the macro's
+  // setup window.
   always_ff @(negedge clk) begin
-    addr_q  <= addr;
-    wdata_q <= wdata;
+    enable_q <= enable & rst_n;
+    write_q  <= write & rst_n;
+    addr_q   <= addr;
+    wdata_q  <= wdata;
   end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
