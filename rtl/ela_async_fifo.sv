@@ -64,7 +64,8 @@ module ela_async_fifo #(
 
   // Storage, one clock gate per entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
 
     ela_clock_gate u_gate (
       .clk       (write_clk),
@@ -74,8 +75,10 @@ module ela_async_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[e] <= write_data;
+      entry <= write_data;
     end
+
+    assign storage[e] = entry;
   end
 
   // ---------------------------------------------------------------

@@ -224,23 +224,287 @@ module ela_top (
   );
 
   // ---------------------------------------------------------------
-  // Capture-side units
+  // Slice and cross-trigger input registers
   // ---------------------------------------------------------------
 
-  // Held idle until the command unit and the capture control are in place
-  assign command_pop    = 1'b0;
-  assign response_valid = 1'b0;
-  assign response_data  = 64'd0;
-  assign cap_run        = 1'b0;
-  assign cap_trig       = 1'b0;
-  assign cap_next       = 1'b0;
-  assign rd_line        = 9'd0;
-  assign ring_valid[0]  = 1'b0;
-  assign ring_data[0]   = 16'd0;
-  assign xtrig_out      = 2'd0;
+  logic [7:0] match;
+  logic [1:0] xtrig;
 
-  for (genvar k = 0; k < 4; k++) begin : g_request
-    assign slice_rd_req[k] = 1'b0;
+  always_ff @(posedge clk or negedge capture_rst_n) begin
+    if (!capture_rst_n) begin
+      match <= '0;
+      xtrig <= '0;
+    end else begin
+      match <= {slice_match[3], slice_match[2], slice_match[1], slice_match[0]};
+      xtrig <= xtrig_in;
+    end
   end
+
+  // ---------------------------------------------------------------
+  // Command execution
+  // ---------------------------------------------------------------
+
+  logic        reg_request;
+  logic        reg_write;
+  logic [7:0]  reg_address;
+  logic [15:0] reg_data;
+  logic        reg_ack;
+  logic [3:0]  reg_status;
+  logic [15:0] reg_rdata;
+  logic        ring_request;
+  logic        ring_write;
+  logic [1:0]  ring_hops;
+  logic [7:0]  ring_address;
+  logic [15:0] ring_wdata;
+  logic        ring_ready;
+  logic        ring_answer;
+  logic [1:0]  ring_status;
+  logic [15:0] ring_rdata;
+  logic        readout_allowed;
+  logic        readout_start;
+  logic        readout_log;
+  logic [1:0]  readout_slice;
+  logic [8:0]  readout_first;
+  logic [8:0]  readout_count;
+  logic        readout_push;
+  logic [63:0] readout_data;
+  logic        readout_done;
+
+  ela_command_unit u_command (
+    .clk             (clk),
+    .rst_n           (link_rst_n),
+    .command_valid   (command_valid),
+    .command_data    (command_data),
+    .command_pop     (command_pop),
+    .response_valid  (response_valid),
+    .response_data   (response_data),
+    .response_ready  (response_ready),
+    .reg_request     (reg_request),
+    .reg_write       (reg_write),
+    .reg_address     (reg_address),
+    .reg_data        (reg_data),
+    .reg_ack         (reg_ack),
+    .reg_status      (reg_status),
+    .reg_rdata       (reg_rdata),
+    .ring_request    (ring_request),
+    .ring_write      (ring_write),
+    .ring_hops       (ring_hops),
+    .ring_address    (ring_address),
+    .ring_data       (ring_wdata),
+    .ring_ready      (ring_ready),
+    .ring_answer     (ring_answer),
+    .ring_status     (ring_status),
+    .ring_rdata      (ring_rdata),
+    .readout_allowed (readout_allowed),
+    .readout_start   (readout_start),
+    .readout_log     (readout_log),
+    .readout_slice   (readout_slice),
+    .readout_first   (readout_first),
+    .readout_count   (readout_count),
+    .readout_push    (readout_push),
+    .readout_data    (readout_data),
+    .readout_done    (readout_done)
+  );
+
+  ela_ring_master u_ring_master (
+    .clk            (clk),
+    .rst_n          (capture_rst_n),
+    .request        (ring_request),
+    .write          (ring_write),
+    .hops           (ring_hops),
+    .address        (ring_address),
+    .data           (ring_wdata),
+    .ready          (ring_ready),
+    .answer         (ring_answer),
+    .answer_status  (ring_status),
+    .answer_data    (ring_rdata),
+    .ring_out_valid (ring_valid[0]),
+    .ring_out_data  (ring_data[0]),
+    .ring_in_valid  (ring_valid[4]),
+    .ring_in_data   (ring_data[4])
+  );
+
+  // ---------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------
+
+  logic        running;
+  logic        all_idle;
+  logic        log_busy;
+  logic [3:0]  sequencer_state;
+  logic        log_overflow;
+  logic [7:0]  closed_count;
+  logic [8:0]  log_count;
+  logic        config_write;
+  logic [7:0]  config_address;
+  logic [15:0] config_data;
+  logic [15:0] post_count_rdata;
+  logic [15:0] sequencer_rdata;
+  logic [2:0]  segments;
+  logic        start;
+  logic        stop;
+
+  ela_top_regs u_regs (
+    .clk              (clk),
+    .rst_n            (capture_rst_n),
+    .scan_en          (scan_en),
+    .request          (reg_request),
+    .write            (reg_write),
+    .address          (reg_address),
+    .data             (reg_data),
+    .ack              (reg_ack),
+    .status           (reg_status),
+    .rdata            (reg_rdata),
+    .running          (running),
+    .all_idle         (all_idle),
+    .log_busy         (log_busy),
+    .sequencer_state  (sequencer_state),
+    .log_overflow     (log_overflow),
+    .closed_count     (closed_count),
+    .log_count        (log_count),
+    .config_write     (config_write),
+    .config_address   (config_address),
+    .config_data      (config_data),
+    .post_count_rdata (post_count_rdata),
+    .sequencer_rdata  (sequencer_rdata),
+    .segments         (segments),
+    .start            (start),
+    .stop             (stop)
+  );
+
+  // ---------------------------------------------------------------
+  // Trigger loop
+  // ---------------------------------------------------------------
+
+  logic       act_trigger;
+  logic       act_stop;
+  logic       act_log;
+  logic       event_trigger;
+  logic       event_close;
+  logic       event_open;
+  logic       event_missed;
+  logic [5:0] event_segment;
+
+  assign running = cap_run;
+
+  ela_sequencer u_sequencer (
+    .clk            (clk),
+    .rst_n          (capture_rst_n),
+    .scan_en        (scan_en),
+    .config_write   (config_write),
+    .config_address (config_address),
+    .config_data    (config_data),
+    .read_address   (reg_address[6:0]),
+    .read_data      (sequencer_rdata),
+    .running        (running),
+    .start          (start),
+    .match          (match),
+    .xtrig          (xtrig),
+    .act_trigger    (act_trigger),
+    .act_stop       (act_stop),
+    .act_log        (act_log),
+    .state          (sequencer_state),
+    .xtrig_out      (xtrig_out)
+  );
+
+  ela_segment_ctrl u_segment_ctrl (
+    .clk            (clk),
+    .rst_n          (capture_rst_n),
+    .scan_en        (scan_en),
+    .config_write   (config_write),
+    .config_address (config_address),
+    .config_data    (config_data),
+    .read_index     (reg_address[5:0]),
+    .read_data      (post_count_rdata),
+    .segments       (segments),
+    .start          (start),
+    .stop           (stop),
+    .act_trigger    (act_trigger),
+    .act_stop       (act_stop),
+    .cap_run        (cap_run),
+    .cap_trig       (cap_trig),
+    .cap_next       (cap_next),
+    .slice_idle     ({slice_idle[3], slice_idle[2], slice_idle[1], slice_idle[0]}),
+    .all_idle       (all_idle),
+    .closed_count   (closed_count),
+    .event_trigger  (event_trigger),
+    .event_close    (event_close),
+    .event_open     (event_open),
+    .event_missed   (event_missed),
+    .event_segment  (event_segment)
+  );
+
+  // ---------------------------------------------------------------
+  // Timestamp and trigger log
+  // ---------------------------------------------------------------
+
+  logic [47:0] timestamp;
+  logic        log_read;
+  logic [7:0]  log_address;
+  logic        log_valid;
+  logic [47:0] log_time;
+  logic [47:0] log_info;
+
+  ela_timestamp u_timestamp (
+    .clk   (clk),
+    .rst_n (capture_rst_n),
+    .count (timestamp)
+  );
+
+  ela_trigger_log u_trigger_log (
+    .clk           (clk),
+    .rst_n         (capture_rst_n),
+    .scan_en       (scan_en),
+    .segments      (segments),
+    .timestamp     (timestamp),
+    .slice_wptr    (slice_wptr),
+    .start         (start),
+    .event_trigger (event_trigger),
+    .event_close   (event_close),
+    .event_open    (event_open),
+    .event_missed  (event_missed),
+    .event_log     (act_log),
+    .event_state   (sequencer_state),
+    .event_segment (event_segment),
+    .busy          (log_busy),
+    .overflow      (log_overflow),
+    .entry_count   (log_count),
+    .read_request  (log_read),
+    .read_address  (log_address),
+    .read_valid    (log_valid),
+    .read_time     (log_time),
+    .read_info     (log_info)
+  );
+
+  // ---------------------------------------------------------------
+  // Readout
+  // ---------------------------------------------------------------
+
+  assign readout_allowed = !running && all_idle && !log_busy;
+
+  ela_readout u_readout (
+    .clk         (clk),
+    .rst_n       (capture_rst_n),
+    .link_rst_n  (link_rst_n),
+    .scan_en     (scan_en),
+    .start       (readout_start),
+    .log_mode    (readout_log),
+    .slice       (readout_slice),
+    .first       (readout_first),
+    .count       (readout_count),
+    .done        (readout_done),
+    .fifo_free   (response_free),
+    .push        (readout_push),
+    .push_data   (readout_data),
+    .rd_req      ({slice_rd_req[3], slice_rd_req[2], slice_rd_req[1], slice_rd_req[0]}),
+    .rd_line     (rd_line),
+    .rd_valid    ({slice_rd_valid[3], slice_rd_valid[2], slice_rd_valid[1], slice_rd_valid[0]}),
+    .rd_data     (slice_rd_data),
+    .log_read    (log_read),
+    .log_address (log_address),
+    .log_valid   (log_valid),
+    .log_time    (log_time),
+    .log_info    (log_info)
+  );
 
 endmodule
