@@ -69,6 +69,10 @@ proc instances_matching {pattern} {
     return $found
 }
 
+proc sort_by_name {insts} {
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts
+}
+
 proc microns {dbu} {
     expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }

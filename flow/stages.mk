@@ -48,6 +48,7 @@ build/%/synth.v: build/%/1_synth.digest
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(macros_$*),$(SRAM_VIEWS)/lef/$(macro).lef)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	    $(SYNTH_RUN) > build/$*/logs/1_synth.log 2>&1 || { tail -20 build/$*/logs/1_synth.log; exit 1; }
+	@cp build/$*/logs/1_synth.log build/$*/logs/1_synth.$$(date +%Y%m%d-%H%M%S).log
 	@grep -h -E 'FLOW-040' build/$*/logs/1_synth.log || true
 
 # 2 Floorplan, power grid and scan swap
@@ -60,6 +61,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.digest
 	LEVEL=$* BUILD=build/$* NETLIST=build/$*/synth.v \
 	    $(PNR_RUN) -log build/$*/logs/2_floorplan.log flow/floorplan.tcl > /dev/null 2>&1 \
 	    || { tail -20 build/$*/logs/2_floorplan.log; exit 1; }
+	@cp build/$*/logs/2_floorplan.log build/$*/logs/2_floorplan.$$(date +%Y%m%d-%H%M%S).log
 
 # 3 Placement, scan stitching and repair
 build/%/3_place.digest: FORCE build/%/2_floorplan.odb $(flow_common) flow/place.tcl \
@@ -70,6 +72,7 @@ build/%/3_place.odb: build/%/3_place.digest
 	LEVEL=$* BUILD=build/$* \
 	    $(PNR_RUN) -log build/$*/logs/3_place.log flow/place.tcl > /dev/null 2>&1 \
 	    || { tail -20 build/$*/logs/3_place.log; exit 1; }
+	@cp build/$*/logs/3_place.log build/$*/logs/3_place.$$(date +%Y%m%d-%H%M%S).log
 
 build/%/2_floorplan.def: build/%/2_floorplan.odb ;
 build/%/3_place.def: build/%/3_place.odb ;

@@ -14,8 +14,7 @@ set_routing_layers -signal $signal_layers
 # Line store column
 # The four macros stand in one column against the outer (west) edge, pin edge down, each with
 # a logic strip of strip_height below it. Macro bottoms are snapped to the row grid.
-set memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-                  [instances_matching $memory_pattern]]
+set memories [sort_by_name [instances_matching $memory_pattern]]
 if {[llength $memories] != 4} {
     utl::error FLW 20 "expected four line store macros, found [llength $memories]"
 }

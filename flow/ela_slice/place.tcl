@@ -4,6 +4,11 @@
 
 read_sdc $sdc_file
 set_ela_wire_rc
+
+# Repair limit
+# The cells' own limit is 2.5 ns, which lets repair leave small cells on long wires. The flow
+# holds nets to 0.75 ns; sign-off keeps to Liberty's limit.
+set_max_transition 0.75 [current_design]
 set_routing_layers -signal $signal_layers
 
 # Global placement

@@ -19,8 +19,16 @@ set far [expr {$die_size - $slice_size}]
 set corners [dict create northwest [list 0 $far] northeast [list $far $far] \
                          southeast [list $far 0] southwest [list 0 0]]
 set block [ord::get_db_block]
-foreach {name orientation corner} $slice_places {
-    set slice [$block findInst $name]
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ela_slice"} { lappend slices $inst }
+}
+set slices [sort_by_name $slices]
+if {[llength $slices] != 4} {
+    utl::error FLW 30 "expected four slices, found [llength $slices]"
+}
+foreach slice $slices {orientation corner} $slice_places {
+    set name [$slice getName]
     lassign [dict get $corners $corner] x y
     $slice setOrient $orientation
     $slice setLocation [dbu $x] [dbu $y]
@@ -34,7 +42,7 @@ foreach {name orientation corner} $slice_places {
 # Both stand side by side in the band's west arm, centred in the band, pin edge down, clear of
 # the probe wires in the spine and over the east slices.
 set band_bottom $slice_size
-set logs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_matching $log_pattern]]
+set logs [sort_by_name [instances_matching $log_pattern]]
 set log_width  [microns [[[lindex $logs 0] getMaster] getWidth]]
 set log_height [microns [[[lindex $logs 0] getMaster] getHeight]]
 set log_bottom [expr {$band_bottom + ($cross_width - $log_height) / 2}]

@@ -4,12 +4,19 @@
 
 read_sdc $sdc_file
 set_ela_wire_rc
+
+# Repair limit
+# The cells' own limit is 2.5 ns, which lets repair leave small cells on long wires. The flow
+# holds nets to 0.75 ns; sign-off keeps to Liberty's limit.
+set_max_transition 0.75 [current_design]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global placement
 # Synthesis chose its buffers before the cells had places; repair builds them anew from the placement.
+# The readout's 64-bit mux of the four slices feeds the debug FIFO at the spine's foot, 1.3 mm
+# away, and only timing-driven placement keeps that path short.
 remove_buffers
-global_placement -density 0.70 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
 # Scan chains
 stitch_scan_chains $scan_chains $sync_first

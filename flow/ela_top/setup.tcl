@@ -13,12 +13,12 @@ set row_height   3.78
 set core_inset_x [expr {6 * $site_width}]
 set core_inset_y $row_height
 
-# Slices, name, orientation and corner
+# Slices in instance name order (slice 0 to 3), orientation and corner
 set slice_places {
-    u_slice0  R0    northwest
-    u_slice1  MY    northeast
-    u_slice2  R180  southeast
-    u_slice3  MX    southwest
+    R0    northwest
+    MY    northeast
+    R180  southeast
+    MX    southwest
 }
 set slice_halo 2.0
 
