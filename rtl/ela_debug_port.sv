@@ -8,7 +8,7 @@ module ela_debug_port (
   input  logic        dbg_clk,
   input  logic        dbg_rst_n,
   input  logic        dbg_link_rst_n,
-  input  logic        peer_capture_rst_n,
+  input  logic        capture_rst_n,
   input  logic        dbg_in_valid,
   output logic        dbg_in_ready,
   input  logic [31:0] dbg_in_data,
@@ -45,12 +45,12 @@ module ela_debug_port (
   logic        done;
 
   // Capture reset as a level on dbg_clk
-  // The peer reset is asserted asynchronously, so it is synchronized once more before the
-  // packet engines use it as a condition. It reads as active while this domain is in reset.
+  // Taken from the capture domain's own synchronized reset, so the port sees the capture side
+  // released only after it really is. It reads as active while this domain is in reset.
   ela_sync #(.RESET_VALUE(1'b1)) u_capture_reset (
     .clk   (dbg_clk),
     .rst_n (dbg_rst_n),
-    .d     (~peer_capture_rst_n),
+    .d     (~capture_rst_n),
     .q     (capture_reset)
   );
 

@@ -120,11 +120,9 @@ module ela_response_formatter
   end
 
   // Output register
-  // A word not yet taken when the capture reset is seen is withdrawn and made up again later.
+  // A word on offer when the capture reset is seen stays on offer until taken, and counts as sent.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (capture_reset) begin
       out_valid <= 1'b0;
     end else if (forward || generate_word) begin
       out_valid <= 1'b1;

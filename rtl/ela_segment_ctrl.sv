@@ -35,6 +35,7 @@ module ela_segment_ctrl (
   output logic        event_close,
   output logic        event_open,
   output logic        event_missed,
+  output logic        event_triggered,
   output logic [5:0]  event_segment
 );
 
@@ -91,6 +92,9 @@ module ela_segment_ctrl (
   assign event_open    = expire;
   assign event_close   = expire || stop_now;
   assign event_segment = segment;
+
+  // A trigger carried out with a stop counts for the segment that the stop closes.
+  assign event_triggered = post || event_trigger;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -124,6 +124,8 @@ module ela_sequencer (
   // ---------------------------------------------------------------
 
   logic [15:0] counter;
+  logic [2:0]  run_delay;
+  logic        evaluate;
   logic [10:0] inputs;
   logic [12:0] cond0;
   logic [12:0] cond1;
@@ -140,8 +142,22 @@ module ela_sequencer (
   assign true0 = cond0[12] && (cond0[11] ? ((inputs & cond0[10:0]) == cond0[10:0]) : |(inputs & cond0[10:0]));
   assign true1 = cond1[12] && (cond1[11] ? ((inputs & cond1[10:0]) == cond1[10:0]) : |(inputs & cond1[10:0]));
 
+  // Captured samples only
+  // The matches in this cycle belong to the sample of three edges ago, so evaluation follows
+  // the run flag three cycles late: from the capture's first sample up to the one before its
+  // closing sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_delay <= '0;
+    end else begin
+      run_delay <= {run_delay[1:0], running};
+    end
+  end
+
+  assign evaluate = run_delay[2];
+
   // Slot 0 has priority
-  assign acts   = running && (true0 || true1);
+  assign acts   = evaluate && (true0 || true1);
   assign action = true0 ? slot0_action[state] : slot1_action[state];
 
   assign act_trigger = acts && action[5];
@@ -164,7 +180,7 @@ module ela_sequencer (
       end
       if (acts && action[10]) begin
         counter <= count_load[state];
-      end else if (running && counter != 16'd0) begin
+      end else if (evaluate && counter != 16'd0) begin
         counter <= counter - 16'd1;
       end
     end

@@ -205,7 +205,7 @@ module ela_top (
     .dbg_clk            (dbg_clk),
     .dbg_rst_n          (debug_rst_n),
     .dbg_link_rst_n     (dbg_link_rst_n),
-    .peer_capture_rst_n (peer_capture_rst_n),
+    .capture_rst_n      (capture_rst_n),
     .dbg_in_valid       (dbg_in_valid),
     .dbg_in_ready       (dbg_in_ready),
     .dbg_in_data        (dbg_in_data),
@@ -383,6 +383,7 @@ module ela_top (
   logic       event_close;
   logic       event_open;
   logic       event_missed;
+  logic       event_triggered;
   logic [5:0] event_segment;
 
   assign running = cap_run;
@@ -430,8 +431,9 @@ module ela_top (
     .event_trigger  (event_trigger),
     .event_close    (event_close),
     .event_open     (event_open),
-    .event_missed   (event_missed),
-    .event_segment  (event_segment)
+    .event_missed    (event_missed),
+    .event_triggered (event_triggered),
+    .event_segment   (event_segment)
   );
 
   // ---------------------------------------------------------------
@@ -464,6 +466,7 @@ module ela_top (
     .event_open    (event_open),
     .event_missed  (event_missed),
     .event_log     (act_log),
+    .event_triggered (event_triggered),
     .event_state   (sequencer_state),
     .event_segment (event_segment),
     .busy          (log_busy),

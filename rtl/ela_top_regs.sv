@@ -57,7 +57,6 @@ module ela_top_regs
   logic [15:0] read_value;
   logic        segments_write;
   logic        segments_clk;
-  logic        stop_after_start;
 
   // Address classes
   assign is_post_count      = (address[7:6] == 2'b01);
@@ -157,18 +156,15 @@ module ela_top_regs
   end
 
   // Start and stop
-  // A write of both bits starts the capture and stops it one cycle later.
+  // The stop bit acts first and only on a running capture, so a start in the same write is
+  // refused while running and carried out alone while idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start            <= 1'b0;
-      stop             <= 1'b0;
-      stop_after_start <= 1'b0;
+      start <= 1'b0;
+      stop  <= 1'b0;
     end else begin
-      start            <= write_accepted && start_wanted;
-      stop_after_start <= write_accepted && start_wanted && data[1];
-      stop             <= stop_after_start ||
-                          (request && write && (address == ADDR_CONTROL) && data[1] &&
-                           !(start_wanted && !start_refused));
+      start <= write_accepted && start_wanted;
+      stop  <= request && write && (address == ADDR_CONTROL) && data[1] && running;
     end
   end
 

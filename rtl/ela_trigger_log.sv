@@ -20,6 +20,7 @@ module ela_trigger_log
   input  logic        event_open,
   input  logic        event_missed,
   input  logic        event_log,
+  input  logic        event_triggered,
   input  logic [3:0]  event_state,
   input  logic [5:0]  event_segment,
 
@@ -88,6 +89,7 @@ module ela_trigger_log
   logic       stage_open [5];
   logic       stage_missed [5];
   logic       stage_log [5];
+  logic       stage_triggered [5];
   logic [3:0] stage_state [5];
   logic [5:0] stage_segment [5];
   logic [3:0] stage_start;
@@ -100,6 +102,7 @@ module ela_trigger_log
       stage_open    <= '{default: '0};
       stage_missed  <= '{default: '0};
       stage_log     <= '{default: '0};
+      stage_triggered <= '{default: '0};
       stage_state   <= '{default: '0};
       stage_segment <= '{default: '0};
       stage_start   <= '0;
@@ -109,6 +112,7 @@ module ela_trigger_log
       stage_open[0]    <= event_open;
       stage_missed[0]  <= event_missed;
       stage_log[0]     <= event_log;
+      stage_triggered[0] <= event_triggered;
       stage_state[0]   <= event_state;
       stage_segment[0] <= event_segment;
       for (int i = 1; i < 5; i++) begin
@@ -117,6 +121,7 @@ module ela_trigger_log
         stage_open[i]    <= stage_open[i-1];
         stage_missed[i]  <= stage_missed[i-1];
         stage_log[i]     <= stage_log[i-1];
+        stage_triggered[i] <= stage_triggered[i-1];
         stage_state[i]   <= stage_state[i-1];
         stage_segment[i] <= stage_segment[i-1];
       end
@@ -151,6 +156,7 @@ module ela_trigger_log
   logic [47:0] time_trigger;
   logic [47:0] time_close;
   logic [41:0] fields_now;
+  logic [41:0] fields_close;
   logic [41:0] fields_past;
   logic [95:0] trigger_entry;
   logic [95:0] close_entry;
@@ -163,11 +169,12 @@ module ela_trigger_log
   assign time_trigger = timestamp - 48'd8;
   assign time_close   = timestamp - 48'd4;
 
-  assign fields_now  = {wrap, 2'b00, wptr_last[3], wptr_last[2], wptr_last[1], wptr_last[0]};
+  assign fields_now   = {wrap, 2'b00, wptr_last[3], wptr_last[2], wptr_last[1], wptr_last[0]};
+  assign fields_close = {wrap, 1'b0, stage_triggered[4], wptr_last[3], wptr_last[2], wptr_last[1], wptr_last[0]};
   assign fields_past = {history[3][39:36], 2'b00, history[3][35:0]};
 
   assign trigger_entry = {time_trigger, LOG_TRIGGER, stage_state[4], fields_now};
-  assign close_entry   = {time_close,   LOG_CLOSE,   stage_state[4], fields_now};
+  assign close_entry   = {time_close,   LOG_CLOSE,   stage_state[4], fields_close};
   assign missed_entry  = {time_trigger, LOG_MISSED,  stage_state[4], fields_past};
   assign log_entry     = {time_trigger, LOG_ACTION,  stage_state[4], fields_past};
 
