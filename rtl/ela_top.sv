@@ -58,8 +58,7 @@ module ela_top (
 
   logic capture_rst_n;
   logic debug_rst_n;
-  logic peer_debug_rst_n;
-  logic peer_capture_rst_n;
+  logic either_rst_n;
   logic link_rst_n;
   logic dbg_link_rst_n;
 
@@ -77,24 +76,25 @@ module ela_top (
     .rst_n_sync (debug_rst_n)
   );
 
-  // Each domain's view of the other domain's reset
-  ela_reset_sync u_reset_debug_on_clk (
+  // Link reset, one per domain
+  // The FIFO ends and packet engines take either reset at once and leave it through their own
+  // domain's synchronizer. The pins are combined ahead of the synchronizers, so that no gate
+  // joins two clocked reset nets.
+  assign either_rst_n = rst_n & dbg_rst_n;
+
+  ela_reset_sync u_reset_link (
     .clk        (clk),
-    .rst_n      (dbg_rst_n),
+    .rst_n      (either_rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (peer_debug_rst_n)
+    .rst_n_sync (link_rst_n)
   );
 
-  ela_reset_sync u_reset_capture_on_dbg_clk (
+  ela_reset_sync u_reset_dbg_link (
     .clk        (dbg_clk),
-    .rst_n      (rst_n),
+    .rst_n      (either_rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (peer_capture_rst_n)
+    .rst_n_sync (dbg_link_rst_n)
   );
-
-  // FIFO ends and packet engines are held while either domain is in reset.
-  assign link_rst_n     = capture_rst_n & peer_debug_rst_n;
-  assign dbg_link_rst_n = debug_rst_n & peer_capture_rst_n;
 
   // ---------------------------------------------------------------
   // Probe mapping
