@@ -19,18 +19,26 @@ early: build/$(LEVEL)/3_place.def
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $<
 
 floorplan-check: build/$(LEVEL)/3_place.def
-	$(VIEW_RUN) scripts/check_floorplan.tcl $(LEVEL) $< 2>&1 | tee build/$(LEVEL)/logs/floorplan_check.log; \
+	LEVEL=$(LEVEL) BUILD=build/$(LEVEL) DEF=$< $(VIEW_RUN) scripts/check_floorplan.tcl 2>&1 \
+	    | grep -E '^(PASS|FAIL|floorplan check|\[ERROR|Error)' | tee build/$(LEVEL)/logs/floorplan_check.log; \
 	    exit $${PIPESTATUS[0]}
 
+# The check must fail on a slice with a turned macro, a probe pin on the wrong edge and a
+# grid strap in the corridor.
 floorplan-check-bad: build/ela_slice/3_place.def
 	@mkdir -p build/ela_slice/bad
-	$(VIEW_RUN) tests/cases/slice_bad_floorplan.tcl build/ela_slice/3_place.def build/ela_slice/bad/3_place.def
-	@if $(VIEW_RUN) scripts/check_floorplan.tcl ela_slice build/ela_slice/bad/3_place.def \
-	        > build/ela_slice/bad/floorplan_check.log 2>&1; then \
+	LEVEL=ela_slice BUILD=build/ela_slice DEF=build/ela_slice/3_place.def BAD_DEF=build/ela_slice/bad/3_place.def \
+	    $(VIEW_RUN) tests/cases/slice_bad_floorplan.tcl > build/ela_slice/bad/make_bad.log 2>&1
+	@if LEVEL=ela_slice BUILD=build/ela_slice DEF=build/ela_slice/bad/3_place.def \
+	        $(VIEW_RUN) scripts/check_floorplan.tcl > build/ela_slice/bad/floorplan_check.log 2>&1; then \
 	    echo "floorplan check passed a bad floorplan"; exit 1; \
-	else \
-	    grep FAIL build/ela_slice/bad/floorplan_check.log; echo "floorplan check caught the bad floorplan"; \
 	fi
+	@grep -E '^FAIL' build/ela_slice/bad/floorplan_check.log
+	@for item in "macro orientation" "pins probes" "corridor"; do \
+	    grep -q "^FAIL  $$item" build/ela_slice/bad/floorplan_check.log \
+	        || { echo "floorplan check missed: $$item"; exit 1; }; \
+	done
+	@echo "floorplan check caught the bad floorplan"
 
 picture: runs/$(LEVEL)_place.png
 

@@ -8,6 +8,12 @@ set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set level      $::env(LEVEL)
 set build      $::env(BUILD)
 
+# A number from the environment, else its default
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
 # Views of one corner
 # blocks is a list of {lef liberty} pairs, with CORNER in the Liberty name. After read_db the
 # LEF views are in the database already, so with_lef is 0 there.

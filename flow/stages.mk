@@ -28,8 +28,8 @@ macros_ela_top   = RM_IHPSG13_1P_256x48_c2_bm_bist
 blackbox_ela_top = ela_slice
 slice_views      = build/ela_slice/views/ela_slice.lef $(foreach corner,slow typ fast,build/ela_slice/views/ela_slice_$(corner).lib)
 views_ela_top    = $(slice_views)
-settings         = SLICE_SIZE=$(SLICE_SIZE) DIE_SIZE=$(DIE_SIZE)
-export SLICE_SIZE DIE_SIZE
+settings         = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
+export SLICE_WIDTH SLICE_HEIGHT
 
 flow_common = flow/common.tcl flow/scan.tcl flow/stages.mk
 

@@ -3,10 +3,10 @@
 # ---------------------------------------------------------------
 
 # Outline
-set core_top   [expr {$slice_size - $core_inset_y}]
-set core_right [expr {$slice_size - $core_inset_x}]
+set core_top   [expr {$slice_height - $core_inset_y}]
+set core_right [expr {$slice_width - $core_inset_x}]
 initialize_floorplan -site CoreSite \
-    -die_area  [list 0 0 $slice_size $slice_size] \
+    -die_area  [list 0 0 $slice_width $slice_height] \
     -core_area [list $core_inset_x $core_inset_y $core_right $core_top]
 make_ela_tracks
 set_routing_layers -signal $signal_layers
@@ -84,9 +84,9 @@ foreach bterm [$block getBTerms] {
     if {[string match probe* $name] || $name eq "clk" || [$bterm getSigType] in {POWER GROUND}} continue
     lappend south_pins $name
 }
-set inner_from [expr {$slice_size * 0.55}]
-set probe_from [expr {$slice_size * 0.10}]
-set_io_pin_constraint -pin_names $probe_pins -region right:$probe_from-[expr {$slice_size - $corridor_height}] -group -order
+set inner_from [expr {$slice_width * 0.55}]
+set probe_from [expr {$slice_height * 0.10}]
+set_io_pin_constraint -pin_names $probe_pins -region right:$probe_from-[expr {$slice_height - $corridor_height}] -group -order
 set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:$inner_from-[expr {$core_right - 2.0}] -group -order
-place_pin -pin_name clk -layer $pin_layer_south -location [list [expr {$slice_size / 2}] 0] -pin_size {0.3 2.0}
+place_pin -pin_name clk -layer $pin_layer_south -location [list [expr {$slice_width / 2}] 0] -pin_size {0.3 2.0}
 place_pins -hor_layers $pin_layer_east -ver_layers $pin_layer_south -min_distance 1.0

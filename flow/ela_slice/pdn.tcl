@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # corridor along the north edge keeps every Metal5 track. Metal5 straps stop below the corridor.
 set strap5_pitch  30.0
 set strap5_offset 10.0
-set strap5_count  [expr {int(($slice_size - 2 * $core_inset_y - $corridor_height - $strap5_offset) / $strap5_pitch)}]
+set strap5_count  [expr {int(($slice_height - 2 * $core_inset_y - $corridor_height - $strap5_offset) / $strap5_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins

@@ -3,9 +3,13 @@
 # ---------------------------------------------------------------
 
 # Outline
-# The first estimate is 1,200 um square. The outline is fixed from the synthesized area once
-# the RTL is frozen; override with SLICE_SIZE.
-set slice_size   [expr {[info exists ::env(SLICE_SIZE)] && $::env(SLICE_SIZE) ne "" ? $::env(SLICE_SIZE) : 1200.0}]
+# The height holds the line store column: four macros of 191.34 um, each with its 4 um halo
+# and a logic strip of about 100 um, which leaves a core 1192.44 um tall. The width puts the
+# 366,558 um2 of standard cells after the scan swap at 62% of the core less the macros and
+# their halos (631,889 um2): 1,223,112 um2 of core, 1025.7 um wide, and 1032 um with the
+# core insets. SLICE_WIDTH and SLICE_HEIGHT override both for a trial.
+set slice_width  [setting SLICE_WIDTH 1032.0]
+set slice_height [setting SLICE_HEIGHT 1200.0]
 set site_width   0.48
 set row_height   3.78
 set core_inset_x [expr {6 * $site_width}]

@@ -3,10 +3,17 @@
 # ---------------------------------------------------------------
 
 # Outline
-set core_top   [expr {$die_size - $core_inset_y}]
-set core_right [expr {$die_size - $core_inset_x}]
+set slice_master [[ord::get_db] findMaster ela_slice]
+set slice_width  [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set die_width    [expr {2 * $slice_width + $cross_width}]
+set die_height   [expr {2 * $slice_height + $cross_width}]
+utl::report [format "Die %.1f x %.1f um, %.3f mm2, aspect %.3f" $die_width $die_height \
+    [expr {$die_width * $die_height / 1e6}] [expr {max($die_width, $die_height) / min($die_width, $die_height)}]]
+set core_top   [expr {$die_height - $core_inset_y}]
+set core_right [expr {$die_width - $core_inset_x}]
 initialize_floorplan -site CoreSite \
-    -die_area  [list 0 0 $die_size $die_size] \
+    -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_inset_x $core_inset_y $core_right $core_top]
 make_ela_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,9 +22,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # One abstract serves all four: mirrored so that each slice's east edge faces the spine and
 # its south edge the band. Each abuts the die edge on its two outer sides, outside the core,
 # so they are placed in the database directly.
-set far [expr {$die_size - $slice_size}]
-set corners [dict create northwest [list 0 $far] northeast [list $far $far] \
-                         southeast [list $far 0] southwest [list 0 0]]
+set far_x [expr {$die_width - $slice_width}]
+set far_y [expr {$die_height - $slice_height}]
+set corners [dict create northwest [list 0 $far_y] northeast [list $far_x $far_y] \
+                         southeast [list $far_x 0] southwest [list 0 0]]
 set block [ord::get_db_block]
 set slices {}
 foreach inst [$block getInsts] {
@@ -41,7 +49,7 @@ foreach slice $slices {orientation corner} $slice_places {
 # Trigger log memories
 # Both stand side by side in the band's west arm, centred in the band, pin edge down, clear of
 # the probe wires in the spine and over the east slices.
-set band_bottom $slice_size
+set band_bottom $slice_height
 set logs [sort_by_name [instances_matching $log_pattern]]
 set log_width  [microns [[[lindex $logs 0] getMaster] getWidth]]
 set log_height [microns [[[lindex $logs 0] getMaster] getHeight]]
@@ -93,8 +101,8 @@ foreach log $logs {
 # cross-trigger pins sit at the south end of the west edge, inside the corridor that the
 # slice below keeps free of Metal5 straps, and reach the lower spine over u_slice3 on Metal5.
 # Test and scan pins sit south at the spine's foot.
-set spine_left  $slice_size
-set spine_right [expr {$slice_size + $cross_width}]
+set spine_left  $slice_width
+set spine_right [expr {$slice_width + $cross_width}]
 set north_pins {}
 set east_pins {}
 for {set port 0} {$port < 16} {incr port} {
@@ -124,7 +132,7 @@ proc place_edge_column {pins x from to} {
     }
 }
 place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 5.0 [expr {$corridor_height - 5.0}]
-place_edge_column $east_pins $die_size 10.0 [expr {$slice_size - 10.0}]
+place_edge_column $east_pins $die_width 10.0 [expr {$slice_height - 10.0}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_left + 5}]-[expr {$spine_right - 5}]
 set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:[expr {$spine_left + 5}]-[expr {$spine_right - 5}] -group -order
 place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -min_distance 0.48 -corner_avoidance 0

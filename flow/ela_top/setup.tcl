@@ -3,11 +3,10 @@
 # ---------------------------------------------------------------
 
 # Outline
-# Four slices and the cross between them: die = 2 x slice + spine. The spine and the band are
-# about 200 um each, set by the 512 north probe wires on 61% of the upper spine's vertical tracks.
-set slice_size  [expr {[info exists ::env(SLICE_SIZE)] && $::env(SLICE_SIZE) ne "" ? $::env(SLICE_SIZE) : 1200.0}]
-set die_size    [expr {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne "" ? $::env(DIE_SIZE) : 2600.0}]
-set cross_width [expr {$die_size - 2 * $slice_size}]
+# Four slices and the cross between them: the die is two slices and the cross each way, with
+# the slice size taken from its abstract. The spine and the band are 200 um each, set by the
+# 512 north probe wires on 61% of the upper spine's vertical tracks.
+set cross_width  200.0
 set site_width   0.48
 set row_height   3.78
 set core_inset_x [expr {6 * $site_width}]
