@@ -85,7 +85,7 @@ proc sort_serpentine {insts band} {
 # scan_in bit drives nothing yet, and a free scan_out bit is tied or open. Flops of each clock
 # are cut into that clock's chains in serpentine order. Inside a chain the falling-edge flops
 # come first, so that no rising-edge flop feeds a falling-edge one. A chain never ends on a
-# synchronizer's first stage (sync_first, a name pattern).
+# synchronizer's first stage (sync_first, a name pattern) or on a flop that drives a port.
 proc stitch_scan_chains {chains sync_first {band_um 40}} {
     set block [ord::get_db_block]
     set band [dbu $band_um]
@@ -135,9 +135,10 @@ proc stitch_scan_chains {chains sync_first {band_um 40}} {
             foreach inst $part {
                 if {[dict exists $falling $inst]} { lappend head $inst } else { lappend tail $inst }
             }
-            set chain [concat $head $tail]
-            if {[llength $chain] > 1 && [string match $sync_first [[lindex $chain end] getName]]} {
-                set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+            if {[llength $tail]} {
+                set chain [concat $head [fit_tail $tail $sync_first]]
+            } else {
+                set chain [fit_tail $head $sync_first]
             }
             set index [lindex $indexes $k]
             connect_chain $chain [lindex $free_in $index] [lindex $free_out $index]
@@ -149,6 +150,18 @@ proc stitch_scan_chains {chains sync_first {band_um 40}} {
         utl::report [format "Chain %-12s %-8s %6d flops, %4d on the falling edge" $port $clock $length $falling]
     }
     return $report
+}
+
+# The last flop that may end a chain is moved to its end.
+proc fit_tail {flops sync_first} {
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $flops $index]
+        set q [[$inst findITerm Q] getNet]
+        if {[string match $sync_first [$inst getName]]} continue
+        if {$q ne "NULL" && [llength [$q getBTerms]]} continue
+        return [concat [lreplace $flops $index $index] [list $inst]]
+    }
+    utl::error FLW 13 "no flop can end a chain"
 }
 
 proc connect_chain {chain scan_in scan_out} {

@@ -6,8 +6,8 @@
 set slice_master [[ord::get_db] findMaster ela_slice]
 set slice_width  [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
-set die_width    [expr {2 * $slice_width + $cross_width}]
-set die_height   [expr {2 * $slice_height + $cross_width}]
+set die_width    [expr {2 * $slice_width + $spine_width}]
+set die_height   [expr {2 * $slice_height + $band_height}]
 utl::report [format "Die %.1f x %.1f um, %.3f mm2, aspect %.3f" $die_width $die_height \
     [expr {$die_width * $die_height / 1e6}] [expr {max($die_width, $die_height) / min($die_width, $die_height)}]]
 set core_top   [expr {$die_height - $core_inset_y}]
@@ -47,19 +47,21 @@ foreach slice $slices {orientation corner} $slice_places {
 }
 
 # Trigger log memories
-# Both stand side by side in the band's west arm, centred in the band, pin edge down, clear of
-# the probe wires in the spine and over the east slices.
+# Both stand in the band's west arm against the west edge, one above the other, pin edge down,
+# each with its register fence below it, clear of the probe wires in the spine and over the
+# east slices.
 set band_bottom $slice_height
 set logs [sort_by_name [instances_matching $log_pattern]]
 set log_width  [microns [[[lindex $logs 0] getMaster] getWidth]]
 set log_height [microns [[[lindex $logs 0] getMaster] getHeight]]
-set log_bottom [expr {$band_bottom + ($cross_width - $log_height) / 2}]
-set log_bottom [expr {$core_inset_y + round(($log_bottom - $core_inset_y) / $row_height) * $row_height}]
-set x $core_inset_x
+set band_top [expr {$band_bottom + $band_height}]
+set log_top  [expr {$band_top - $log_halo}]
 foreach log $logs {
-    place_macro -macro_name [$log getName] -location [list $x $log_bottom] -orientation R0
+    set bottom [expr {$log_top - $log_height}]
+    set bottom [expr {$core_inset_y + floor(($bottom - $core_inset_y) / $row_height) * $row_height}]
+    place_macro -macro_name [$log getName] -location [list $core_inset_x $bottom] -orientation R0
     $log setPlacementStatus FIRM
-    set x [expr {$x + $log_width + $log_halo}]
+    set log_top [expr {$bottom - $log_halo - ($band_height / 2 - $log_height - 2 * $log_halo)}]
 }
 
 # Scan flops
@@ -102,7 +104,7 @@ foreach log $logs {
 # slice below keeps free of Metal5 straps, and reach the lower spine over u_slice3 on Metal5.
 # Test and scan pins sit south at the spine's foot.
 set spine_left  $slice_width
-set spine_right [expr {$slice_width + $cross_width}]
+set spine_right [expr {$slice_width + $spine_width}]
 set north_pins {}
 set east_pins {}
 for {set port 0} {$port < 16} {incr port} {

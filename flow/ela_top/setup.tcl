@@ -3,10 +3,13 @@
 # ---------------------------------------------------------------
 
 # Outline
-# Four slices and the cross between them: the die is two slices and the cross each way, with
-# the slice size taken from its abstract. The spine and the band are 200 um each, set by the
-# 512 north probe wires on 61% of the upper spine's vertical tracks.
-set cross_width  200.0
+# Four slices and the cross between them, with the slice size taken from its abstract. The
+# spine is 200 um wide, set by the 512 north probe wires on 61% of the upper spine's vertical
+# tracks. The band holds the two log memories stacked in its west arm, which at 1032 um is too
+# narrow for them side by side: each takes 118.78 um, two 4 um halos and a 22.7 um register
+# fence below its pins, 299 um for both, so the band is 300 um tall.
+set spine_width 200.0
+set band_height 300.0
 set site_width   0.48
 set row_height   3.78
 set core_inset_x [expr {6 * $site_width}]
