@@ -165,7 +165,7 @@ module ela_slice #(
   logic [B-1:0]   rec_mask;
   logic [15:0]    rec_delta;
   logic [8*B-1:0] rec_bytes;
-  logic [4:0]     rec_offset;
+  logic [4:0]     rec_start;
   logic           rec_write;
   logic           rec_flush;
   logic [8:0]     rec_number;
@@ -190,7 +190,7 @@ module ela_slice #(
     .rec_mask     (rec_mask),
     .rec_delta    (rec_delta),
     .rec_bytes    (rec_bytes),
-    .rec_offset   (rec_offset),
+    .rec_start    (rec_start),
     .line_write   (rec_write),
     .line_flush   (rec_flush),
     .line_number  (rec_number),
@@ -207,7 +207,7 @@ module ela_slice #(
 
   logic                      string_any;
   logic [8*STRING_BYTES-1:0] string_bytes;
-  logic [4:0]                string_offset;
+  logic [4:0]                string_start;
   logic                      string_write;
   logic                      string_flush;
   logic [8:0]                string_number;
@@ -223,14 +223,14 @@ module ela_slice #(
     .rec_mask    (rec_mask),
     .rec_delta   (rec_delta),
     .rec_bytes   (rec_bytes),
-    .rec_offset  (rec_offset),
+    .rec_start   (rec_start),
     .line_write  (rec_write),
     .line_flush  (rec_flush),
     .line_number (rec_number),
     .line_header (rec_header),
     .out_any     (string_any),
     .out_string  (string_bytes),
-    .out_offset  (string_offset),
+    .out_start   (string_start),
     .out_write   (string_write),
     .out_flush   (string_flush),
     .out_number  (string_number),
@@ -253,7 +253,7 @@ module ela_slice #(
     .scan_en     (scan_en),
     .in_any      (string_any),
     .in_string   (string_bytes),
-    .in_offset   (string_offset),
+    .in_start    (string_start),
     .in_write    (string_write),
     .in_flush    (string_flush),
     .in_number   (string_number),

@@ -15,7 +15,7 @@ module ela_slice_compactor #(
   input  logic [SAMPLE_BYTES-1:0]   rec_mask,
   input  logic [15:0]               rec_delta,
   input  logic [8*SAMPLE_BYTES-1:0] rec_bytes,
-  input  logic [4:0]                rec_offset,
+  input  logic [4:0]                rec_start,
   input  logic                      line_write,
   input  logic                      line_flush,
   input  logic [8:0]                line_number,
@@ -24,7 +24,7 @@ module ela_slice_compactor #(
   // Byte string of the sample
   output logic                      out_any,
   output logic [8*STRING_BYTES-1:0] out_string,
-  output logic [4:0]                out_offset,
+  output logic [4:0]                out_start,
   output logic                      out_write,
   output logic                      out_flush,
   output logic [8:0]                out_number,
@@ -63,33 +63,45 @@ module ela_slice_compactor #(
   endfunction
 
   // ---------------------------------------------------------------
-  // Stage 4: shift of each selected byte
+  // Stage 4: selected bytes and their counts of skipped bytes
   // ---------------------------------------------------------------
 
-  logic [B-1:0][$bits(element_t)-1:0] elements4_next;
-  logic [B-1:0][$bits(element_t)-1:0] elements4;
-  logic                               marker4;
-  logic                               body4;
-  logic [B-1:0]                       mask4;
-  logic [15:0]                        delta4;
-  logic [4:0]                         offset4;
-  logic                               write4;
-  logic                               flush4;
-  logic [8:0]                         number4;
-  logic [7:0]                         header4;
+  // The skipped bytes below a byte are counted inside its group of four here, and the groups
+  // below are added in stage 5, which keeps each stage to one short add.
+  localparam int GROUPS = B / 4;
+
+  logic [B-1:0]              valid4_next;
+  logic [B-1:0][1:0]         in_group4_next;
+  logic [8*B-1:0]            data4_next;
+  logic [GROUPS-1:0][2:0]    group_skipped4_next;
+  logic [B-1:0]              valid4;
+  logic [B-1:0][1:0]         in_group4;
+  logic [8*B-1:0]            data4;
+  logic [GROUPS-1:0][2:0]    group_skipped4;
+  logic                      marker4;
+  logic                      body4;
+  logic [B-1:0]              mask4;
+  logic [15:0]               delta4;
+  logic [4:0]                start4;
+  logic                      write4;
+  logic                      flush4;
+  logic [8:0]                number4;
+  logic [7:0]                header4;
 
   always_comb begin
-    element_t element;
-    logic [SHIFT_BITS-1:0] skipped;
-    skipped = '0;
-    for (int b = 0; b < B; b++) begin
-      element.valid     = rec_mask[b];
-      element.shift     = rec_mask[b] ? skipped : '0;
-      element.data      = rec_mask[b] ? rec_bytes[8*b +: 8] : 8'd0;
-      elements4_next[b] = element;
-      if (!rec_mask[b]) begin
-        skipped = skipped + 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_skipped4_next[g] = '0;
+      for (int i = 0; i < 4; i++) begin
+        group_skipped4_next[g] = group_skipped4_next[g] + {2'b00, ~rec_mask[4 * g + i]};
       end
+    end
+    for (int b = 0; b < B; b++) begin
+      in_group4_next[b] = '0;
+      for (int i = 4 * (b / 4); i < b; i++) begin
+        in_group4_next[b] = in_group4_next[b] + {1'b0, ~rec_mask[i]};
+      end
+      valid4_next[b]       = rec_mask[b];
+      data4_next[8*b +: 8] = rec_mask[b] ? rec_bytes[8*b +: 8] : 8'd0;
     end
   end
 
@@ -117,33 +129,53 @@ module ela_slice_compactor #(
   end
 
   always_ff @(posedge stage4_clk) begin
-    elements4 <= elements4_next;
-    mask4     <= rec_mask;
-    delta4    <= rec_delta;
-    offset4   <= rec_offset;
-    number4   <= line_number;
-    header4   <= line_header;
+    valid4         <= valid4_next;
+    in_group4      <= in_group4_next;
+    data4          <= data4_next;
+    group_skipped4 <= group_skipped4_next;
+    mask4          <= rec_mask;
+    delta4         <= rec_delta;
+    start4         <= rec_start;
+    number4        <= line_number;
+    header4        <= line_header;
   end
 
   // ---------------------------------------------------------------
-  // Stage 5: moves by 1 and 2
+  // Stage 5: whole shift, moves by 1 and 2
   // ---------------------------------------------------------------
 
-  logic [B-1:0][$bits(element_t)-1:0] elements5_next;
-  logic [B-1:0][$bits(element_t)-1:0] elements5;
+  logic [GROUPS-1:0][SHIFT_BITS-1:0]  groups_below;
+  logic [B-1:0][$bits(element_t)-1:0] elements4;
+  logic [B-1:0][$bits(element_t)-1:0] moved5;
+  logic [B-1:0]                       valid5;
+  logic [B-1:0][SHIFT_BITS-3:0]       shift_high5;
+  logic [8*B-1:0]                     data5;
   logic                               marker5;
   logic                               body5;
   logic [B-1:0]                       mask5;
   logic [15:0]                        delta5;
-  logic [4:0]                         offset5;
+  logic [4:0]                         start5;
   logic                               write5;
   logic                               flush5;
   logic [8:0]                         number5;
   logic [7:0]                         header5;
 
   always_comb begin
-    elements5_next = compact_level(elements4, 0);
-    elements5_next = compact_level(elements5_next, 1);
+    element_t element;
+    for (int g = 0; g < GROUPS; g++) begin
+      groups_below[g] = '0;
+      for (int h = 0; h < g; h++) begin
+        groups_below[g] = groups_below[g] + SHIFT_BITS'(group_skipped4[h]);
+      end
+    end
+    for (int b = 0; b < B; b++) begin
+      element.valid = valid4[b];
+      element.shift = valid4[b] ? groups_below[b / 4] + SHIFT_BITS'(in_group4[b]) : '0;
+      element.data  = data4[8*b +: 8];
+      elements4[b]  = element;
+    end
+    moved5 = compact_level(elements4, 0);
+    moved5 = compact_level(moved5, 1);
   end
 
   logic stage5_clk;
@@ -170,12 +202,16 @@ module ela_slice_compactor #(
   end
 
   always_ff @(posedge stage5_clk) begin
-    elements5 <= elements5_next;
-    mask5     <= mask4;
-    delta5    <= delta4;
-    offset5   <= offset4;
-    number5   <= number4;
-    header5   <= header4;
+    for (int b = 0; b < B; b++) begin
+      valid5[b]       <= moved5[b][$bits(element_t)-1];
+      shift_high5[b]  <= moved5[b][SHIFT_BITS+7:10];
+      data5[8*b +: 8] <= moved5[b][7:0];
+    end
+    mask5   <= mask4;
+    delta5  <= delta4;
+    start5  <= start4;
+    number5 <= number4;
+    header5 <= header4;
   end
 
   // ---------------------------------------------------------------
@@ -190,7 +226,13 @@ module ela_slice_compactor #(
   logic [8*STRING_BYTES-1:0]          string_next;
 
   always_comb begin
-    elements6 = elements5;
+    element_t element;
+    for (int b = 0; b < B; b++) begin
+      element.valid = valid5[b];
+      element.shift = {shift_high5[b], 2'b00};
+      element.data  = data5[8*b +: 8];
+      elements6[b]  = element;
+    end
     for (int level = 2; level < SHIFT_BITS; level++) begin
       elements6 = compact_level(elements6, level);
     end
@@ -238,7 +280,7 @@ module ela_slice_compactor #(
   );
 
   always_ff @(posedge stage6_clk) begin
-    out_offset <= offset5;
+    out_start  <= start5;
     out_number <= number5;
     out_header <= header5;
   end

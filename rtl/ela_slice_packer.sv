@@ -12,7 +12,7 @@ module ela_slice_packer #(
   // Byte string of the sample
   input  logic                      in_any,
   input  logic [8*STRING_BYTES-1:0] in_string,
-  input  logic [4:0]                in_offset,
+  input  logic [4:0]                in_start,
   input  logic                      in_write,
   input  logic                      in_flush,
   input  logic [8:0]                in_number,
@@ -34,7 +34,6 @@ module ela_slice_packer #(
   // Stage 7: shift by the offset's low two bits
   // ---------------------------------------------------------------
 
-  logic [4:0]              amount;
   logic [8*FINE_BYTES-1:0] fine_next;
   logic [8*FINE_BYTES-1:0] fine;
   logic                    any7;
@@ -44,8 +43,7 @@ module ela_slice_packer #(
   logic [8:0]              number7;
   logic [7:0]              header7;
 
-  assign amount    = in_offset - 5'd1;
-  assign fine_next = {24'h0, in_string} << (8 * amount[1:0]);
+  assign fine_next = {24'h0, in_string} << (8 * in_start[1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,7 +69,7 @@ module ela_slice_packer #(
   );
 
   always_ff @(posedge stage7_clk) begin
-    coarse7 <= amount[4:2];
+    coarse7 <= in_start[4:2];
     number7 <= in_number;
     header7 <= in_header;
   end
