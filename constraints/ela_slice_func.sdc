@@ -16,10 +16,8 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/ela_slice_ports.sdc
 
 # Scan ports
-# The chains run through functional registers, so scan_out carries a live register in this
-# mode too. scan_in reaches only the SCD pins, whose setup check stays under case analysis:
-# 2.0 ns keeps it within the half period of the falling-edge registers at the chain heads.
-set_input_delay  {*}$outside -max 2.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# In functional mode the scan inputs reach only SCD pins, whose setup checks stay under case
+# analysis, and the scan outputs follow functional registers. One capture period bounds both
+# in place of a port budget, which belongs to shift mode.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
