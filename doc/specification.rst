@@ -156,7 +156,7 @@ With compression off every sample gives a full record. Bytes that ``BYTE_MASK`` 
 
 A record is 4 to 20 bytes long. One sample adds at most 24 bytes (a marker and a full record), less than the 31 payload bytes of a
 line, so an ordinary sample completes at most one line. A closing sample can complete two: the line that its record fills and
-the padded close line. The close line is then written in the next cycle. That cycle's sample is the first of the next segment
+the padded close line. The close line is therefore always written in the cycle after the closing sample. That cycle's sample is the first of the next segment
 or none, which adds at most 24 bytes from byte 1 of a new line and completes no line, so the single-port SRAMs are never short
 of write bandwidth.
 
@@ -205,7 +205,9 @@ The slice takes its line ranges from its own ``CONFIG.segments``, and the host m
 A segment is closed by ``cap_next``, or by ``cap_run`` falling. The sample with which the slice sees the close is the closing
 sample. It is written as a full record, and the bytes after it in its line are set to zero, which reads as end of data. That
 line is then written. After ``cap_next`` the next sample is the first sample of the next segment, which starts at byte 1 of the
-segment's first line. After ``cap_run`` falls, or after the last segment has closed, no further sample is captured.
+segment's first line. After ``cap_run`` falls no further sample is captured. The top lowers ``cap_run`` with the last segment's
+``cap_next``. A segment closed with no record at all (a zero ``BYTE_MASK`` and no marker) writes an all-zero line at its first
+line, which is its close line.
 
 The write pointer ``wptr`` of a slice is the number of the line that holds the last byte of the records emitted so far in the
 current segment, and the segment's first line before its first record. It comes from the line accounting of stage 3 and changes
