@@ -242,10 +242,6 @@ module ela_command_unit
             state <= IDLE;
           end
         end
-
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end

@@ -168,10 +168,6 @@ module ela_readout (
           entry_busy <= 1'b0;
           state      <= LOG;
         end
-
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end

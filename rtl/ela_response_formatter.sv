@@ -50,12 +50,10 @@ module ela_response_formatter
 
   // Last word of the response
   always_comb begin
-    last_word = 1'b0;
     case (phase)
-      PHASE_HEADER:  last_word = (out_data[51:32] == 20'd0) & ~trailer;
-      PHASE_DATA:    last_word = (remaining == 20'd1) & ~trailer;
-      PHASE_TRAILER: last_word = 1'b1;
-      default:       last_word = 1'b0;
+      PHASE_HEADER: last_word = (out_data[51:32] == 20'd0) & ~trailer;
+      PHASE_DATA:   last_word = (remaining == 20'd1) & ~trailer;
+      default:      last_word = 1'b1;
     endcase
   end
 

@@ -95,10 +95,6 @@ module ela_ring_master
             state       <= IDLE;
           end
         end
-
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
