@@ -15,6 +15,18 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ela_slice_ports.sdc
 
+# Capture-domain ports
+set probes   [get_ports probe*]
+set controls [get_ports {ring_in_* cap_run cap_trig cap_next rd_req rd_line*}]
+set results  [get_ports {ring_out_* match* wptr* cap_idle rd_valid rd_data*}]
+
+set_input_delay  {*}$outside -max 6.0 $probes
+set_input_delay  {*}$outside -min 0.1 $probes
+set_input_delay  {*}$outside -max 4.0 $controls
+set_input_delay  {*}$outside -min 0.1 $controls
+set_output_delay {*}$outside -max 4.0 $results
+set_output_delay {*}$outside -min 0.1 $results
+
 # Scan ports
 # In functional mode the scan inputs reach only SCD pins, whose setup checks stay under case
 # analysis, and the scan outputs follow functional registers. One capture period bounds both

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# ela_slice_ports.sdc  Slice derates, drivers and port budgets
+# ela_slice_ports.sdc  Slice derates, drivers, loads and reset
 # ---------------------------------------------------------------
 
 # On-chip variation
@@ -14,20 +14,9 @@ if {![info exists ::ela_views_without_drivers] || !$::ela_views_without_drivers}
 }
 set_load 0.020 [all_outputs]
 
-# Capture-domain ports
+# Port budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-set probes   [get_ports probe*]
-set controls [get_ports {ring_in_* cap_run cap_trig cap_next rd_req rd_line*}]
-set results  [get_ports {ring_out_* match* wptr* cap_idle rd_valid rd_data*}]
-
-set_input_delay  {*}$outside -max 6.0 $probes
-set_input_delay  {*}$outside -min 0.1 $probes
-set_input_delay  {*}$outside -max 4.0 $controls
-set_input_delay  {*}$outside -min 0.1 $controls
-set_output_delay {*}$outside -max 4.0 $results
-set_output_delay {*}$outside -min 0.1 $results
 
 # Asynchronous reset
 # rst_n is asserted asynchronously and released through the slice's own synchronizer, so it

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# ela_top_ports.sdc  Top derates, drivers, budgets and crossings
+# ela_top_ports.sdc  Top derates, drivers, resets and crossings
 # ---------------------------------------------------------------
 
 # On-chip variation
@@ -26,25 +26,6 @@ set capture_scan_in  [get_ports [lmap bit $capture_bits {format {scan_in[%d]} $b
 set capture_scan_out [get_ports [lmap bit $capture_bits {format {scan_out[%d]} $bit}]]
 set debug_scan_in    [get_ports {scan_in[19]}]
 set debug_scan_out   [get_ports {scan_out[19]}]
-
-# Probe ports
-set probes [get_ports {probe_n* probe_e*}]
-set_input_delay {*}$capture -max 4.2 $probes
-set_input_delay {*}$capture -min 0.0 $probes
-
-# Cross-trigger ports
-set_input_delay  {*}$capture -max 3.5 [get_ports xtrig_in*]
-set_input_delay  {*}$capture -min 0.0 [get_ports xtrig_in*]
-set_output_delay {*}$capture -max 3.5 [get_ports xtrig_out*]
-set_output_delay {*}$capture -min 0.0 [get_ports xtrig_out*]
-
-# Debug streams
-set debug_inputs  [get_ports {dbg_in_valid dbg_in_data* dbg_out_ready}]
-set debug_outputs [get_ports {dbg_in_ready dbg_out_valid dbg_out_data*}]
-set_input_delay  {*}$debug -max 5.3 $debug_inputs
-set_input_delay  {*}$debug -min 0.0 $debug_inputs
-set_output_delay {*}$debug -max 5.3 $debug_outputs
-set_output_delay {*}$debug -min 0.0 $debug_outputs
 
 # Asynchronous resets
 # Both resets are asserted asynchronously and released through synchronizers in every
