@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# common.tcl  Views, tracks and stage saving for both levels
+# common.tcl  Shared procs of the layout flow
 # ---------------------------------------------------------------
 
 # Views come from the flow platform's copy of the kit, which sign-off reads too. Its
