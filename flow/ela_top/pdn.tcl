@@ -18,8 +18,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Slices
+# The core grid's TopMetal2 straps run on over the slices, and this grid only adds the vias
+# down to their TopMetal1 pins.
 define_pdn_grid -macro -name slices -cells ela_slice -halo $slice_halo -grid_over_boundary
-add_pdn_stripe -grid slices -layer TopMetal2 -width 4.00 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 
 # Trigger log memories
