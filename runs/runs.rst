@@ -27,6 +27,7 @@ S7     1ece851  ela_slice  placement  -0.04     -0.04     --     --        --   
 T6     1ece851  ela_top    placement  +0.64     0.00      --     --        --   5,531,195   scan ports bounded in func
 S8     2aa24c1  ela_slice  placement  -0.04     -0.04     --     --        --   1,006,093   shift bounds, slice RTL b135a8c
 T7     2aa24c1  ela_top    placement  +0.75     0.00      --     --        --   5,530,041   shift bounds, slice RTL b135a8c
+T8     194f516  ela_top    placement  +0.75     0.00      --     --        --   5,530,001   slices joined to the top grid
 =====  =======  =========  =========  ========  ========  =====  ========  ===  ==========  ================================
 
 2. Records
@@ -49,3 +50,17 @@ Record                                 Runs        Decision
 
 ``ela_slice_place.png`` and ``ela_top_place.png`` show the placed levels of the last run,
 drawn from the placement DEF.
+
+4. Open items
+-------------
+
+The items below were seen in these runs and are not yet mended.
+
+- The top's grid leaves two row pieces below the log memories (about 65 cells) cut off from
+  the rest of VDD and VSS (PSM-9098 in the floorplan log).
+- The slice's worst path (-0.04 ns, run S8) runs from the reset synchronizer through a chain
+  of 20 repair buffers on the reset net into a falling-edge SRAM enable register. The reset
+  net gets a chain of buffers from repair, not a tree.
+- Hold, clock tree synthesis, global and detailed routing, and the early sign-off through the
+  project's own sign-off configurations were not run. The early runs passed (SIGNOFF PARTIAL)
+  only with func and shift modes added to a copy of each configuration.
