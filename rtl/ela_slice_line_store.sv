@@ -53,7 +53,6 @@ module ela_slice_line_store (
 
   ela_sram_512x64 u_mem0 (
     .clk   (clk),
-    .rst_n (rst_n),
     .enable(enable[0]),
     .write (line_write),
     .addr  (address),
@@ -63,7 +62,6 @@ module ela_slice_line_store (
 
   ela_sram_512x64 u_mem1 (
     .clk   (clk),
-    .rst_n (rst_n),
     .enable(enable[1]),
     .write (line_write),
     .addr  (address),
@@ -73,7 +71,6 @@ module ela_slice_line_store (
 
   ela_sram_512x64 u_mem2 (
     .clk   (clk),
-    .rst_n (rst_n),
     .enable(enable[2]),
     .write (line_write),
     .addr  (address),
@@ -83,7 +80,6 @@ module ela_slice_line_store (
 
   ela_sram_512x64 u_mem3 (
     .clk   (clk),
-    .rst_n (rst_n),
     .enable(enable[3]),
     .write (line_write),
     .addr  (address),

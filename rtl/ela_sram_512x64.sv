@@ -3,7 +3,6 @@
 // ---------------------------------------------------------------
 module ela_sram_512x64 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -19,12 +18,12 @@ module ela_sram_512x64 (
 
   // Inputs launched on the falling edge: the macro's hold on
   // A_DIN and A_ADDR is then met by half a period.  The enables
-  // are cleared by a falling edge, never by the asynchronous
-  // reset, so a reset cannot cut a write short in the macro's
-  // setup window.
+  // have no reset of their own: they follow reset registers
+  // upstream at the next falling edge, so a reset cannot cut a
+  // write short in the macro's setup window.
   always_ff @(negedge clk) begin
-    enable_q <= enable & rst_n;
-    write_q  <= write & rst_n;
+    enable_q <= enable;
+    write_q  <= write;
     addr_q   <= addr;
     wdata_q  <= wdata;
   end

@@ -393,7 +393,6 @@ module ela_trigger_log
 
   ela_sram_256x48 u_log_time (
     .clk   (clk),
-    .rst_n (rst_n),
     .enable(port_enable),
     .write (port_write),
     .addr  (port_address),
@@ -403,7 +402,6 @@ module ela_trigger_log
 
   ela_sram_256x48 u_log_info (
     .clk   (clk),
-    .rst_n (rst_n),
     .enable(port_enable),
     .write (port_write),
     .addr  (port_address),

@@ -4,6 +4,15 @@
 include = "signoff/ela_slice.limits.toml"
 design  = "designs/ela_slice.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ela_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ela_slice_shift.sdc"]
+
 [files]
 synth = "build/ela_slice/synth.v"
 def   = "build/ela_slice/final.def"

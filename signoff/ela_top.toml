@@ -4,6 +4,15 @@
 include = "signoff/ela_top.limits.toml"
 design  = "designs/ela_top.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ela_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ela_top_shift.sdc"]
+
 [files]
 synth = "build/ela_top/synth.v"
 def   = "build/ela_top/final.def"
