@@ -15,6 +15,7 @@ package ela_model_pkg;
   typedef logic [4*8*B-1:0] quad_t;
 
   localparam bmask_t FULL_MASK = bmask_t'((32'd1 << B) - 1);
+  localparam logic [63:0] ALL_ONES = 64'hFFFF_FFFF_FFFF_FFFF;
 
   // Timing bounds that the specification leaves to the design. The slices are
   // idle and the log queue drained within IDLE_LATENCY cycles of the closing
@@ -201,6 +202,10 @@ package ela_model_pkg;
     longint   fit_reset;
     int       start_id;
 
+    // Diagnostic only: a keyframe that is due forces a full record at the
+    // next sample even when no masked byte changed.
+    bit       kf_forced;
+
     // report control
     bit       report;
     int       mismatches;
@@ -257,6 +262,7 @@ package ela_model_pkg;
       end
       tsbase = 0;
       report = 0;
+      kf_forced = 0;
       tag = "";
       reset_capture_domain();
     endfunction
@@ -479,6 +485,7 @@ package ela_model_pkg;
       if (c_bmask[k] != '0) begin
         chg = sc.changes(k, x) & c_bmask[k];
         full = (x == s_segstart[k]) || closing || !c_compress[k];
+        if (kf_forced && (s_kfdue[k] || (s_off[k] == 32 && (s_line[k] + 1) % 4 == 0))) full = 1;
         if (full || chg != '0) begin
           make_room(k);
           take = s_kfdue[k];
@@ -581,7 +588,7 @@ package ela_model_pkg;
     function void capture();
       bit run_q, r_run, r_trig, r_next;
       logic [1:0] r_xout;
-      bit do_trig, do_close, do_log, do_missed, was_post;
+      bit do_trig, do_close, do_log, do_missed, was_post, full, ended;
       longint n, trig_n, x;
       logic [3:0] st_before;
       logic [15:0] cond, act;
@@ -627,16 +634,19 @@ package ela_model_pkg;
       s_unsure_from = (fit_reset >= 0) ? fit_reset - RESET_MARGIN : 64'h7FFF_FFFF_FFFF_FFFF;
       run_q = 0;
 
+      ended = 0;
       for (x = fit_e; ; x++) begin
         if (fit_reset >= 0 && x >= fit_reset) begin
-          cap_by_reset = 1;
-          cap_end = x;
+          if (!ended) begin
+            cap_by_reset = 1;
+            cap_end = x;
+          end
           break;
         end
         if (x > sc.last) begin
           cap_error = 1;
-          cap_msg = $sformatf("capture started at at_edge %0d has not ended by at_edge %0d", fit_e, sc.last);
-          cap_end = x;
+          cap_msg = $sformatf("capture started at edge %0d has not ended by edge %0d", fit_e, sc.last);
+          if (!ended) cap_end = x;
           break;
         end
         r_run = run_q;
@@ -651,7 +661,12 @@ package ela_model_pkg;
         trig_n = 0;
         n = x - 4;
         if (x == fit_e) r_run = 1;
-        else if (run_q) begin
+
+        // The sequencer evaluates the captured samples from the first up to the
+        // one before the closing sample. The last three come after cap_run has
+        // fallen, when trigger and stop no longer act.
+        if (n >= fit_e && (run_q || (ended && n < cap_end))) begin
+          full = run_q;
           in = {c_cnt == 0, sc.xtrig(n + 3), sc.match_bits(n)};
           q = int'(c_state);
           slot = -1;
@@ -659,7 +674,7 @@ package ela_model_pkg;
           else if (slot_true(treg[8'h82 + 8*q], in)) slot = 1;
           act = (slot >= 0) ? treg[8'h81 + 8*q + 2*slot] : 16'h0;
           was_post = c_post;
-          if (act[5]) begin
+          if (act[5] && full) begin
             if (!c_post) begin
               r_trig = 1;
               c_post = 1;
@@ -671,11 +686,11 @@ package ela_model_pkg;
               do_missed = 1;
             end
           end
-          if (was_post && x == c_close_at) begin
+          if (full && was_post && x == c_close_at) begin
             r_next = 1;
             do_close = 1;
           end
-          if (act[6]) begin
+          if (act[6] && full) begin
             r_run = 0;
             do_close = 1;
           end
@@ -707,6 +722,7 @@ package ela_model_pkg;
           en.index = 8'(2*c_seg + 1);
           en.ts = stamp(x);
           en.info = info_word(LOG_CLOSE, st_before, 1, x);
+          en.info[36] = c_post;
           en.sure = (x < s_unsure_from);
           segq.push_back(en);
           closed++;
@@ -731,10 +747,11 @@ package ela_model_pkg;
         end
         log_cycle(news);
         run_q = r_run;
-        if (!r_run) begin
+        if (!r_run && !ended) begin
+          ended = 1;
           cap_end = x;
-          break;
         end
+        if (ended && x >= cap_end + 3) break;
       end
 
       // drain the log queue, or lose it to the reset
@@ -842,7 +859,7 @@ package ela_model_pkg;
       mismatches++;
       if (report && printed < 25) begin
         printed++;
-        $display("MISMATCH %s txn %0d cmd %08h accepted at at_edge %0d: %s", tag, t.id, t.cmd, t.t_accept, what);
+        $display("MISMATCH %s txn %0d cmd %08h accepted at edge %0d: %s", tag, t.id, t.cmd, t.t_accept, what);
       end
     endfunction
 
@@ -879,7 +896,7 @@ package ela_model_pkg;
           zero_from = i;
         if (zero_from >= 0 && i <= last_data) begin
           e = '0;
-          mk = '1;
+          mk = ALL_ONES;
         end
         if (trailer && i == nd - 1 && cut && (zero_from >= 0 || t.words[i][59:56] == ST_ABORTED))
           e[59:56] = ST_ABORTED;
@@ -914,40 +931,40 @@ package ela_model_pkg;
         end
         OP_WRITE: begin
           ew.push_back(header_word(op, st, tg, 0, {8'd0, a}, t.cmd[15:0]));
-          em.push_back((st == ST_BAD_TARGET || st == ST_ABORTED) ? 64'hFFFF_FFFF_FFFF_0000 : '1);
+          em.push_back(ALL_ONES);
         end
         OP_TRACE: begin
           first = int'(t.cmd[23:15]);
           cnt = int'(t.cmd[8:0]) + 1;
           ew.push_back(header_word(op, st, tg, st == ST_OK ? 4*cnt : 0, 16'(first), 16'h0));
-          em.push_back(st == ST_ABORTED ? 64'hFFFF_FFFF_FFFF_0000 : '1);
+          em.push_back(ALL_ONES);
           if (st == ST_OK)
             for (int i = 0; i < cnt; i++) begin
               int l = (first + i) % 512;
               int k = int'(tg) - 1;
               for (int j = 0; j < 4; j++) begin
                 ew.push_back(mem[k][l][64*j +: 64]);
-                em.push_back(mem_ok[k][l] ? '1 : '0);
+                em.push_back(mem_ok[k][l] ? ALL_ONES : 64'd0);
               end
             end
           ew.push_back({op, st, 56'd0});
-          em.push_back('1);
+          em.push_back(ALL_ONES);
         end
         OP_LOG: begin
           first = int'(t.cmd[23:16]);
           cnt = int'(t.cmd[7:0]) + 1;
-          ew.push_back(header_word(op, st, tg, st == ST_OK ? 2*cnt : 0, 16'(first), 16'h0));
-          em.push_back(st == ST_ABORTED ? 64'hFFFF_FFFF_FFFF_0000 : '1);
+          ew.push_back(header_word(op, st, 4'd0, st == ST_OK ? 2*cnt : 0, 16'(first), 16'h0));
+          em.push_back(ALL_ONES);
           if (st == ST_OK)
             for (int i = 0; i < cnt; i++) begin
               int e = (first + i) % 256;
               ew.push_back({16'd0, log_ts[e]});
-              em.push_back(log_ok[e] ? '1 : '0);
+              em.push_back(log_ok[e] ? ALL_ONES : 64'd0);
               ew.push_back({16'd0, log_info[e]});
-              em.push_back(log_ok[e] ? '1 : '0);
+              em.push_back(log_ok[e] ? ALL_ONES : 64'd0);
             end
           ew.push_back({op, st, 56'd0});
-          em.push_back('1);
+          em.push_back(ALL_ONES);
         end
         default: begin
           // only the opcode, status and length of a BAD_OPCODE header are defined
@@ -977,8 +994,14 @@ package ela_model_pkg;
             bz = (tg == 0) ? win_run(wa, wb) : win_busy(wa, wb);
             if (kind == RK_NONE || kind == RK_RO) st.push_back(ST_BAD_ADDRESS);
             else if (kind == RK_CONTROL) begin
-              if (t.cmd[0] && win_busy(wa, wb) == 1) st.push_back(ST_BUSY);
-              else st.push_back(ST_OK);
+              // stop first, then a start only from idle
+              bz = win_busy(wa, wb);
+              if (!t.cmd[0] || bz == 0) st.push_back(ST_OK);
+              else if (bz == 1) st.push_back(ST_BUSY);
+              else begin
+                st.push_back(ST_OK);
+                st.push_back(ST_BUSY);
+              end
             end else if (bz == 1) st.push_back(ST_BUSY);
             else if (bz == 0) st.push_back(ST_OK);
             else begin
@@ -1063,10 +1086,17 @@ package ela_model_pkg;
     longint     xout_from;
     int         failures;
     int         captures;
+    int         last_latency;
+
+    // A long capture costs a model run per candidate, so its fit stops at the first match
+    static function bit cm_long(ela_scope sc, longint e_lo);
+      return sc.last - e_lo > 4000;
+    endfunction
 
     function new(ela_history hist);
       h = hist;
       m = new(hist);
+      last_latency = 5;
       next_ev = 0;
       xout_from = 1;
       failures = 0;
@@ -1140,6 +1170,8 @@ package ela_model_pkg;
       while (i < events.size()) begin
         int j = i + 1;
         int best = -1;
+        int ties = 0;
+        int tried = 0;
         longint best_e = 0, best_s = -1;
         longint e_lo, e_hi, s_lo, s_hi, r_edge, upto;
         ela_scope sc;
@@ -1147,8 +1179,8 @@ package ela_model_pkg;
         while (j < events.size() && !is_start(events[j])) j++;
         upto = (j < events.size()) ? events[j].txn.t_accept : now;
         // replay up to the start itself, then fit the crossing times
-        e_lo = st.t_accept + 1;
-        e_hi = (st.t_hdr > 0) ? st.t_hdr : st.t_accept + 64;
+        e_lo = st.t_accept;
+        e_hi = (st.t_hdr > 0) ? st.t_hdr + 1 : st.t_accept + 64;
         s_lo = -1;
         s_hi = -1;
         r_edge = -1;
@@ -1160,29 +1192,36 @@ package ela_model_pkg;
           end
         end
         sc = m.make_scope(e_lo - 8, upto);
-        for (longint e = e_lo; e <= e_hi; e++) begin
+        // Candidates start at the latency seen last and spread outward. For a
+        // short capture two more are tried, to report whether the fit is unique.
+        for (int c = 0; c <= 2 * (e_hi - e_lo) + 2; c++) begin
+          longint e = e_lo + last_latency + ((c % 2) ? (c + 1) / 2 : -(c / 2));
+          if (e < e_lo || e > e_hi) continue;
           for (longint s = s_lo; s <= s_hi; s++) begin
-            ela_model c = m.clone();
+            ela_model cm = m.clone();
             int score;
-            c.sc = sc;
-            c.fit_e = e;
-            c.fit_stop = s;
-            c.fit_reset = r_edge;
-            c.start_id = st.id;
-            c.report = 0;
-            c.xout_exp.delete();
-            score = replay(c, i, j, 1) + xout_check(c, st.t_accept, upto, 1);
+            cm.sc = sc;
+            cm.fit_e = e;
+            cm.fit_stop = s;
+            cm.fit_reset = r_edge;
+            cm.start_id = st.id;
+            cm.report = 0;
+            cm.xout_exp.delete();
+            score = replay(cm, i, j, 1) + xout_check(cm, st.t_accept, upto, 1);
+            tried++;
+            if (score == 0) ties++;
             if (best < 0 || score < best) begin
               best = score;
               best_e = e;
               best_s = s;
             end
             // a stop after the capture ended changes nothing
-            if (s >= 0 && c.cap_valid && c.cap_end < s) break;
+            if (s >= 0 && cm.cap_valid && cm.cap_end < s) break;
             if (s < 0) break;
           end
-          if (best == 0) break;
+          if (best == 0 && (tried >= 3 || cm_long(sc, e_lo))) break;
         end
+        if (best == 0) last_latency = int'(best_e - e_lo);
         m.sc = sc;
         m.fit_e = best_e;
         m.fit_stop = best_s;
@@ -1193,8 +1232,8 @@ package ela_model_pkg;
         total += xout_check(m, st.t_accept, upto, 0);
         captures++;
         if (m.cap_valid && m.cap_e == best_e)
-          $display("INFO %s capture %0d: start at_edge %0d (window %0d..%0d), last sample %0d%s",
-                   tag, captures, best_e, e_lo, e_hi, m.cap_end, m.cap_by_reset ? " (capture reset)" : "");
+          $display("INFO %s capture %0d: start edge %0d (window %0d..%0d, %0d fitting), last sample %0d%s",
+                   tag, captures, best_e, e_lo, e_hi, ties, m.cap_end, m.cap_by_reset ? " (capture reset)" : "");
         i = j;
       end
       next_ev = events.size();

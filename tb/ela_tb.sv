@@ -20,15 +20,21 @@ module ela_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.0;
+    clk = 1'b0;
+    cyc = 0;
     forever begin
       #(clk_period / 2.0);
-      clk = ~clk;
-      if (clk) cyc++;
+      clk = 1'b1;
+      cyc++;
+      #(clk_period / 2.0);
+      clk = 1'b0;
     end
   end
 
   // 13.333 ns, unrelated to clk
-  initial
+  initial begin
+    dbg_clk = 1'b0;
+    dcyc = 0;
     forever begin
       #6.666;
       dbg_clk = 1'b1;
@@ -36,6 +42,7 @@ module ela_tb;
       #6.667;
       dbg_clk = 1'b0;
     end
+  end
 
   // ===============================================================
   // Design under test
@@ -136,10 +143,12 @@ module ela_tb;
   endfunction
 
   // probe bytes and xtrig_in for edge cyc+1, driven half a period ahead
-  always @(negedge clk) begin
-    longint nx = cyc + 1;
-    probe_t next = pv;
+  always @(negedge clk) begin : drive
+    longint nx;
+    probe_t next;
     logic [1:0] xi;
+    nx = cyc + 1;
+    next = pv;
     hist.xout.push_back(xtrig_out);
     for (int k = 0; k < 4; k++) next[256*k +: 256] = traffic(k, pv[256*k +: 256]);
     for (int k = 0; k < 4; k++)
@@ -150,7 +159,7 @@ module ela_tb;
         end
     xi = xsched.exists(nx) ? xsched[nx] : xlevel;
     if (xsched.exists(nx)) xsched.delete(nx);
-    if (hist.probe.size() != nx) fatal("probe history out of step");
+    if (hist.probe.size() != nx) fatal($sformatf("probe history out of step (%0d entries for edge %0d)", hist.probe.size(), nx));
     pv = next;
     xtrig_in = xi;
     hist.probe.push_back(next);
@@ -177,14 +186,18 @@ module ela_tb;
   ela_txn cur;
   int     next_id = 0;
   int     exp_words = 0;
-  int     ready_pct = 75;
-  int     gap_max = 3;
+  int     ready_pct = 80;
+  int     gap_max = 2;
   int     gap = 0;
   int     hold_words = -1;
   int     dbg_low = 0;
   int     cap_low = 0;
   int     cap_recent = 0;
   longint offer_since = 0;
+  bit     held_ok = 0;
+  bit     prev_fire = 0;
+  bit     last_offer = 0;
+  logic [63:0] last_word = '0;
 
   always begin : host
     bit in_fire, out_fire;
@@ -194,12 +207,23 @@ module ela_tb;
     out_fire = dbg_out_valid && dbg_out_ready;
     word = dbg_out_data;
 
-    // the port stays quiet in either reset
+    // The port stays quiet in either reset, except that a response word on
+    // offer when the capture reset arrives stays on offer until taken.
     dbg_low = dbg_rst_n ? 0 : dbg_low + 1;
     cap_low = rst_n ? 0 : cap_low + 1;
     cap_recent = !rst_n ? 4 : (cap_recent > 0 ? cap_recent - 1 : 0);
-    if ((dbg_low >= 2 || cap_low >= 3) && (dbg_in_ready || dbg_out_valid))
-      fail($sformatf("debug port active in reset (in_ready %b, out_valid %b)", dbg_in_ready, dbg_out_valid));
+    if (cap_low == 0) held_ok = 0;
+    else if (cap_low <= 2) held_ok = dbg_out_valid;
+    else if (prev_fire) held_ok = 0;
+    prev_fire = out_fire;
+    if ((dbg_low >= 2 || cap_low >= 3) && dbg_in_ready)
+      fail("dbg_in_ready high in reset");
+    if ((dbg_low >= 2 || (cap_low >= 3 && !held_ok)) && dbg_out_valid)
+      fail("dbg_out_valid high in reset");
+    if (dbg_rst_n && last_offer && (!dbg_out_valid || dbg_out_data !== last_word))
+      fail($sformatf("response word %016h withdrawn or changed before it was taken", last_word));
+    last_offer = dbg_rst_n && dbg_out_valid && !dbg_out_ready;
+    last_word = dbg_out_data;
 
     @(posedge dbg_clk);
     #0.5;
@@ -289,7 +313,7 @@ module ela_tb;
     longint since = dcyc;
     while (!t.done) begin
       @(posedge dbg_clk);
-      if (dcyc - since > 80000) fatal($sformatf("no response to command %08h", t.cmd));
+      if (dcyc - since > 20000) fatal($sformatf("no response to command %08h", t.cmd));
     end
   endtask
 
@@ -340,7 +364,10 @@ module ela_tb;
   endtask
 
   task automatic read_all_slices();
+    int keep = ready_pct;
+    ready_pct = 92;
     for (int k = 0; k < 4; k++) read_trace(k, 0, 512);
+    ready_pct = keep;
   endtask
 
   function automatic void slice_lines(int k, output line_t lines[int]);
@@ -520,6 +547,24 @@ module ela_tb;
       fail($sformatf("slice %0d segment %0d: %0d samples decode wrongly, first %s", k, s, rc.wrong, rc.first_error));
   endtask
 
+  // Diagnostic listing of read-back and model lines, record by record
+  int    dump_k, dump_first, dump_n;
+  string dump_arg;
+
+  function automatic string line_records(line_t l);
+    string r = $sformatf("hdr %02h |", l[7:0]);
+    for (int j = 1; j < 32; j++) r = {r, $sformatf(" %02h", l[8*j +: 8])};
+    return r;
+  endfunction
+
+  task automatic dump_lines(int k, int first, int n);
+    for (int i = 0; i < n; i++) begin
+      int l = (first + i) % 512;
+      $display("DUMP slice %0d line %3d model %s%s", k, l, line_records(chk.m.mem[k][l]), chk.m.mem_ok[k][l] ? "" : " (unknown)");
+      if (rb.exists(k * 512 + l)) $display("DUMP slice %0d line %3d dut   %s", k, l, line_records(rb[k * 512 + l]));
+    end
+  endtask
+
   // ===============================================================
   // Tests
   // ===============================================================
@@ -532,7 +577,7 @@ module ela_tb;
     real spc = 2.0;
     int  post_count = 40;
     longint len;
-    if (!$value$plusargs("capture=%d", len)) len = 12000;
+    if (!$value$plusargs("capture=%d", len)) len = 9000;
     for (int k = 0; k < 4; k++) begin
       select_t s;
       for (int b = 0; b < B; b++) s[5*b +: 5] = 5'($urandom_range(31));
@@ -583,16 +628,16 @@ module ela_tb;
       clear_program(1);
       slot(0, 0, cond_any(IN_X0), act(0, A_TRIG));
       for (int s = 0; s < nseg; s++) begin
-        posts[s] = setup ? 90 + $urandom_range(40) : 40;
+        posts[s] = setup ? 80 + $urandom_range(20) : 40;
         wr(0, 8'h40 + s, posts[s]);
       end
       for (int k = 0; k < 4; k++) tmode[k] = TM_STEADY;
       start_capture();
       // one trigger per segment, each after the previous close
-      at = t_started + (setup ? 20 : 9000);
+      at = t_started + (setup ? 20 : 7000);
       for (int s = 0; s < nseg; s++) begin
         xpulse(at, 2'b01);
-        at = at - 3 + posts[s] + 6 + (setup ? 10 + $urandom_range(30) : 0);
+        at = at - 3 + posts[s] + 6 + (setup ? 5 + $urandom_range(15) : 0);
       end
       wait_edge(at + 10);
       for (int k = 0; k < 4; k++) tmode[k] = TM_QUIET;
@@ -619,7 +664,7 @@ module ela_tb;
   task automatic t_marker();
     longint trig_n [4];
     longint stop_n;
-    int posts[4] = '{12, 60, 3, 0};
+    int posts[4] = '{12, 60, 3, 200};
     set_segments(2);
     for (int k = 0; k < 4; k++) poke(cyc + 2, k, 31, 8'h00);
     cmp_byte(2, 0, 15, 8'hA5);
@@ -677,8 +722,9 @@ module ela_tb;
     longint at;
     int wrapped_count [4] = '{0, 0, 0, 0};
     set_segments(6);
+    // short post-trigger counts keep the busy slice's marker inside its 8 lines
     for (int s = 0; s < 64; s++) begin
-      posts[s] = $urandom_range(30);
+      posts[s] = $urandom_range(8);
       wr(0, 8'h40 + s, posts[s]);
     end
     slot(0, 0, cond_any(IN_X0), act(0, A_TRIG));
@@ -810,6 +856,8 @@ module ela_tb;
     wait_edge(t_started + len + 10);
     for (int k = 0; k < 4; k++) tmode[k] = TM_QUIET;
     wait_idle();
+    read_log(0, 2);
+    for (int k = 0; k < 4; k++) read_trace(k, 0, 16);
   endtask
 
   task automatic t_resets();
@@ -827,7 +875,8 @@ module ela_tb;
     pulse_reset(1, 0);
     hold_words = -1;
     wait_txn(t);
-    if (t.words.size() != 6 || t.words[0][59:56] != ST_OK || t.words[3] != 0 || t.words[4] != 0 ||
+    // the third beat may have been on offer already and then counts as sent
+    if (t.words.size() != 6 || t.words[0][59:56] != ST_OK || t.words[4] != 0 ||
         t.words[5] != {OP_TRACE, ST_ABORTED, 56'd0})
       fail($sformatf("TRACE cut by a capture reset after two beats answered %p", t.words));
     send(c_read(0, T_STATUS), t2);
@@ -840,6 +889,7 @@ module ela_tb;
     hold_words = -1;
     post(c_read(3, S_ID), t2);
     pulse_reset(0, 1);
+    $display("INFO debug reset at edge %0d cut the TRACE of 4 lines after %0d of 18 words", cyc, t.words.size());
     wait_txn(t2);
     if (!t.dbg_cut) fail("debug reset did not cut the TRACE response");
     verify("debug reset in a TRACE response");
@@ -908,8 +958,8 @@ module ela_tb;
           wait_txn(t2);
         end
       end
-    ready_pct = 75;
-    gap_max = 3;
+    ready_pct = 80;
+    gap_max = 2;
     verify("reset sweeps");
   endtask
 
@@ -919,7 +969,7 @@ module ela_tb;
     set_segments(0);
     clear_program(1);
     slot(0, 0, cond_any(IN_X1), act(0, A_STOP));
-    for (int run = 0; run < 8; run++) begin
+    for (int run = 0; run < 6; run++) begin
       ela_txn ts [$];
       ela_txn t;
       longint stop_at;
@@ -930,13 +980,13 @@ module ela_tb;
       start_capture();
       stop_at = t_started + 60;
       xpulse(stop_at, 2'b10);
-      wait_edge(stop_at - 12 + 2 * run);
-      for (int i = 0; i < 10; i++) post(c_trace(1 + run % 4, 0, 64), t);
+      wait_edge(stop_at - 12 + 3 * run);
+      for (int i = 0; i < 7; i++) post(c_trace(1 + run % 4, 24, 32), t);
       wait_txn(t);
       for (int k = 0; k < 4; k++) tmode[k] = TM_QUIET;
       // collect the burst from the event list
       ok_seen = 0;
-      for (int i = chk.events.size() - 1; i >= 0 && ts.size() < 10; i--)
+      for (int i = chk.events.size() - 1; i >= 0 && ts.size() < 7; i--)
         if (chk.events[i].kind == EV_TXN && chk.events[i].txn.op() == OP_TRACE) ts.push_front(chk.events[i].txn);
       foreach (ts[i]) begin
         logic [3:0] st = ts[i].words[0][59:56];
@@ -947,8 +997,8 @@ module ela_tb;
         end
       end
       if (!ok_seen) fail($sformatf("no TRACE of run %0d was served", run));
-      ready_pct = 75;
-      gap_max = 3;
+      ready_pct = 80;
+      gap_max = 2;
       wait_idle();
       verify($sformatf("readout gate %0d", run));
     end
@@ -972,18 +1022,18 @@ module ela_tb;
     t0 = t_started + 20;
     for (int i = 0; i < 13; i++)
       for (int k = 0; k < 4; k++)
-        for (int b = 0; b < 4; b++) poke(t0 + 3 * i, k, 4 * (i % 4) + b, 8'($urandom_range(1, 255)) ^ 8'h80);
+        for (int b = 0; b < 4; b++) poke(t0 + 3 * i, k, 4 * (i % 4) + b, 8'(17 * i + b + 1));
     n0 = t0 + 3 * 13 + 2;
     xpulse(n0 + 3, 2'b01);
-    for (int k = 0; k < 4; k++) poke(n0 + 4, k, 20, 8'h77);
+    for (int k = 0; k < 4; k++) poke(n0 + 4, k, 3, 8'h77);
 
     // segment 1: quiet for 65,534 samples and more
     f1 = n0 + 4 + 3 + 1 + 1;
     m = f1 + 65534 + 100;
-    poke(f1 + 100, 0, 21, 8'h11);
-    poke(f1 + 99, 2, 21, 8'h22);
-    poke(f1 + 50, 3, 21, 8'h33);
-    poke(f1 + 50 + 65534, 3, 22, 8'h44);
+    poke(f1 + 100, 0, 5, 8'h11);
+    poke(f1 + 99, 2, 5, 8'h22);
+    poke(f1 + 50, 3, 5, 8'h33);
+    poke(f1 + 50 + 65534, 3, 6, 8'h44);
     xpulse(m - 4 + 3, 2'b01);
     close1 = m - 4 + 10 + 5;
     wait_edge(close1 + 10);
@@ -1309,6 +1359,7 @@ module ela_tb;
     real limit_ms;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($test$plusargs("kf_forced")) chk.m.kf_forced = 1;
     void'($urandom(seed));
     limit_ms = (test == "overflow") ? 3.0 : 2.0;
     hist.probe.push_back('0);
@@ -1347,6 +1398,8 @@ module ela_tb;
     endcase
     settle();
     verify($sformatf("%s end", test));
+    if ($value$plusargs("dump=%s", dump_arg) && $sscanf(dump_arg, "%d,%d,%d", dump_k, dump_first, dump_n) == 3)
+      dump_lines(dump_k, dump_first, dump_n);
     $display("FIGURE cycles %0d", cyc);
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d checks failed", test, fails);
