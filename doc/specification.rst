@@ -149,7 +149,7 @@ selects, with the mask equal to ``BYTE_MASK``, even where a byte did not change.
 * for the first sample of a segment,
 * for the closing sample of a segment (section 3.5),
 * for every sample while compression is off (``CONFIG.compress`` = 0),
-* for the first data record after a keyframe line begins (section 3.4).
+* for the keyframe (section 3.4), whether or not a masked byte changed.
 
 With compression off every sample gives a full record. Bytes that ``BYTE_MASK`` leaves out never appear in a record. With a
 ``BYTE_MASK`` of zero no data record is written, and the trace holds only markers and idle records.
@@ -177,12 +177,13 @@ Header bits Content
 Line byte ``j`` is held in SRAM ``j/8`` (``u_mem0`` to ``u_mem3``) at bits ``8*(j%8)+7 : 8*(j%8)``, and a line is written to
 all four SRAMs at one address, the line number.
 
-The keyframe rule makes old data readable after the circular buffer has overwritten the segment's first record. Whenever the
-byte stream enters a line whose number is a multiple of 4, a keyframe becomes due. The first data record that starts after that
-point is written as a full record, and bit 7 is set in the header of the line in which it starts. A marker or an idle record
-does not take the keyframe, because it carries no bytes and a reader starting in that line would have no base values. The
-keyframe can therefore start in a later line than the one that made it due. Bit 7 is set by this rule and by the segment's first
-record only, whether compression is on or off.
+The keyframe rule makes old data readable after the circular buffer has overwritten the segment's first record. The stream
+enters a line once the next free byte lies in it, which includes a record that ends exactly on byte 31 of the line before.
+Whenever the stream enters a line whose number is a multiple of 4, a keyframe becomes due. When a marker entered the line, the
+data record of the same sample is the keyframe. Otherwise the next sample gives it. The keyframe is a full record, written
+whether or not a masked byte changed, and bit 7 is set in the header of the line in which it starts. A marker or an idle record
+never takes the keyframe, because it carries no bytes and a reader starting in that line would have no base values. Bit 7 is set by this rule and by the segment's first record
+only, whether compression is on or off.
 
 The zero padding after a closing record is not a record, so it sets no header offset. A reader decodes a segment up to the
 end of its close line, or up to an end-of-data code, whichever comes first.
