@@ -577,7 +577,7 @@ module ela_tb;
     real spc = 2.0;
     int  post_count = 40;
     longint len;
-    if (!$value$plusargs("capture=%d", len)) len = 9000;
+    if (!$value$plusargs("capture=%d", len)) len = 28000;
     for (int k = 0; k < 4; k++) begin
       select_t s;
       for (int b = 0; b < B; b++) s[5*b +: 5] = 5'($urandom_range(31));
