@@ -101,15 +101,7 @@ proc place_pin_registers {macro halo row_count} {
     set site_width [$site getWidth]
     set row_height [$site getHeight]
 
-    # Rows below the macro, nearest first
-    set rows {}
-    foreach row [$block getRows] {
-        set y [[$row getBBox] yMin]
-        if {$y + $row_height <= [$box yMin] - [dbu $halo] && $y + $row_height > [$box yMin] - [dbu $halo] - $row_count * $row_height} {
-            lappend rows [list $y $row]
-        }
-    }
-    set rows [lsort -integer -decreasing -index 0 $rows]
+    set rows [free_rows_below $macro $halo $row_count]
 
     # Registers by pin position
     set wanted {}
@@ -150,10 +142,213 @@ proc place_pin_registers {macro halo row_count} {
     return [list $placed [dict size $wanted]]
 }
 
+# Rows below a macro's halo that span the whole macro, nearest first, up to the first gap
+proc free_rows_below {macro halo count} {
+    set block [ord::get_db_block]
+    set box [$macro getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set spanning {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} continue
+        if {[$row_box yMax] > [$box yMin] - [dbu $halo]} continue
+        lappend spanning [list [$row_box yMin] $row]
+    }
+    set rows {}
+    set expected ""
+    foreach item [lsort -integer -decreasing -index 0 $spanning] {
+        lassign $item y row
+        if {$expected ne "" && $y != $expected} break
+        lappend rows $item
+        set expected [expr {$y - $row_height}]
+        if {[llength $rows] == $count} break
+    }
+    return $rows
+}
+
 proc release_pin_registers {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
             $inst setPlacementStatus PLACED
         }
     }
+}
+
+# Buffer trees
+# Reset and scan enable nets reach thousands of pins. Repair buffers them as long chains, and
+# leaves scan_en alone under case analysis, so both get a balanced tree here. The loads are cut
+# into groups of at most fanout by halving along the longer side, each group gets a buffer at
+# its centre, and the buffers become the loads of the next level up. The tree is marked
+# dont_touch, since setup repair would otherwise take it apart into chains again.
+proc split_groups {loads count} {
+    if {$count <= 1} { return [list $loads] }
+    set xs [lmap item $loads { lindex $item 1 }]
+    set ys [lmap item $loads { lindex $item 2 }]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+    set low_count [expr {$count / 2}]
+    set cut [expr {int(round([llength $loads] * double($low_count) / $count))}]
+    concat [split_groups [lrange $sorted 0 $cut-1] $low_count] \
+           [split_groups [lrange $sorted $cut end] [expr {$count - $low_count}]]
+}
+
+proc iterm_location {iterm} {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc build_buffer_tree {net masters fanout prefix} {
+    set block [ord::get_db_block]
+    set added 0
+    set made [list $net]
+    for {set level 0} {$level < 12} {incr level} {
+        set cell [[ord::get_db] findMaster [lindex $masters [expr {min($level, 1)}]]]
+        set half_width [expr {[$cell getWidth] / 2}]
+        set half_height [expr {[$cell getHeight] / 2}]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads [list $iterm {*}[iterm_location $iterm]]
+        }
+        set count [expr {([llength $loads] + $fanout - 1) / $fanout}]
+        if {$count <= 1} break
+        set index 0
+        foreach group [split_groups $loads $count] {
+            set name ${prefix}_$level\_$index
+            set buffer [odb::dbInst_create $block $cell $name]
+            set branch [odb::dbNet_create $block $name]
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                lassign $item iterm x y
+                $iterm disconnect
+                $iterm connect $branch
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group] - $half_width}]
+            set y [expr {$sum_y / [llength $group] - $half_height}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm X] connect $branch
+            [$buffer findITerm A] connect $net
+            lappend made $buffer $branch
+            incr index
+            incr added
+        }
+    }
+    foreach object $made { $object setDoNotTouch 1 }
+    utl::report [format "Tree on %-28s %5d buffers" [$net getName] $added]
+    return $added
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Net above the buffers that drive this one
+proc buffer_root {net} {
+    while {[set driver [net_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# The buffers below a net go, and their loads join the net. Buffers that drive ports stay.
+proc collapse_buffers {net} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![is_buffer $inst]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && [llength [$out getBTerms]]} continue
+            if {$out ne "NULL"} {
+                foreach load [$out getITerms] {
+                    if {[$load getInst] eq $inst} continue
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} { odb::dbNet_destroy $out }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+# Nets that reach more than min_loads pins of this name through buffers, not from a tie cell
+proc tree_roots {pin min_loads} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set root [buffer_root [$iterm getNet]]
+        set driver [net_driver $root]
+        if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        dict incr counts $root
+    }
+    set found {}
+    dict for {net count} $counts {
+        if {$count > $min_loads} { lappend found $net }
+    }
+    return $found
+}
+
+# Tie cells
+# Registers without a reset have their reset pin tied high, and synthesis leaves one tie cell
+# for thousands of pins, which repair then buffers in long chains. Each group of fanout pins
+# gets a tie cell of its own instead.
+proc split_tie_nets {fanout} {
+    set block [ord::get_db_block]
+    set added 0
+    set tied {}
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        if {![llength [$net getBTerms]]} { lappend tied $net $driver }
+    }
+    foreach {net driver} $tied {
+        collapse_buffers $net
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} { lappend loads [list $iterm {*}[iterm_location $iterm]] }
+        }
+        set count [expr {([llength $loads] + $fanout - 1) / $fanout}]
+        if {$count <= 1} continue
+        set tie [$driver getInst]
+        set master [$tie getMaster]
+        set output [[$driver getMTerm] getName]
+        set index 0
+        foreach group [lrange [split_groups $loads $count] 1 end] {
+            set name [$tie getName]_copy$index
+            set copy [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block $name]
+            [$copy findITerm $output] connect $branch
+            lassign [lindex $group 0] iterm x y
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $branch
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr index
+            incr added
+        }
+    }
+    utl::report "Added $added tie cells"
+    return $added
 }

@@ -36,6 +36,10 @@ set pin_layer_south Metal4
 set scan_chains {clk clk clk clk}
 set sync_first  {*.stage1$*}
 
+# Reset and scan enable trees
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set tree_fanout 8
+
 # Timing views
 set sdc_file constraints/ela_slice_func.sdc
 

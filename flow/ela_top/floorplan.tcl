@@ -72,6 +72,8 @@ swap_scan_flops scan_en
 cut_rows -halo_width_x $log_halo -halo_width_y $log_halo
 
 # Register fences below the log memories
+# A fence keeps to the rows that run under the whole memory, since the halo of the memory or
+# slice below cuts the others short.
 foreach log $logs {
     set prefix [string range [$log getName] 0 [string last . [$log getName]]]
     set members {}
@@ -84,6 +86,7 @@ foreach log $logs {
     }
     lassign [$log getLocation] left bottom
     set rows [expr {max(2, int(ceil($area / ($log_width * $fence_fill) / $row_height)))}]
+    set rows [llength [free_rows_below $log $log_halo $rows]]
     set top    [expr {[microns $bottom] - $log_halo}]
     set top    [expr {$core_inset_y + floor(($top - $core_inset_y) / $row_height) * $row_height}]
     set low    [expr {$top - $rows * $row_height}]

@@ -21,6 +21,17 @@ global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 # Scan chains
 stitch_scan_chains $scan_chains $sync_first
 
+# Reset and scan enable trees
+set tree_nets [tree_roots RESET_B $tree_fanout]
+lappend tree_nets [[[ord::get_db_block] findBTerm scan_en] getNet]
+set index 0
+foreach net $tree_nets {
+    collapse_buffers $net
+    build_buffer_tree $net $tree_buffers $tree_fanout tree$index
+    incr index
+}
+split_tie_nets 4
+
 # Repair
 # The registers at macro pins are free again, so that repair can size them.
 release_pin_registers

@@ -41,6 +41,10 @@ set clock_layers  Metal5-TopMetal1
 set scan_chains {clk clk clk dbg_clk}
 set sync_first  {*.stage1$*}
 
+# Reset and scan enable trees
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set tree_fanout 8
+
 # Timing views
 set sdc_file constraints/ela_top_func.sdc
 
