@@ -1,18 +1,17 @@
 # ---------------------------------------------------------------
-# picture.tcl  Layout picture of a placed level
+# picture.tcl  Layout picture of one stage
 # ---------------------------------------------------------------
 
 source flow/common.tcl
 source flow/$level/setup.tcl
 
 read_views typ $macros $blocks
-read_def $build/3_place.def
+read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal4 Metal5 TopMetal1 TopMetal2} {
-    gui::set_display_controls "Layers/$layer" visible true
+# Only the upper layers are drawn, since the lower ones hide the cells and the grid. The
+# display controls of the viewer do not act without a window, so each is an option here.
+set options {}
+foreach layer {Metal1 Metal2 Metal3} {
+    lappend options -display_option [list Layers/$layer false]
 }
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Misc/Regions" visible true
-save_image -resolution [expr {[microns [[[ord::get_db_block] getDieArea] dx]] / 1400.0}] $::env(IMAGE)
+save_image -width 700 {*}$options $::env(IMAGE)

@@ -93,6 +93,10 @@ build/ela_slice/views/ela_slice.lef: build/ela_slice/4_abstract.digest
 build/ela_slice/views/ela_slice_%.lib: build/ela_slice/views/ela_slice.lef ;
 
 # Pictures
-runs/%_place.png: build/%/3_place.def flow/picture.tcl
-	LEVEL=$* BUILD=build/$* IMAGE=$@ $(VIEW_RUN) flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
-	    || { tail -20 build/$*/logs/picture.log; exit 1; }
+# The viewer writes a full-colour picture, which a palette of 256 colours makes a fifth as large.
+picture_rule = LEVEL=$(1) BUILD=build/$(1) DEF=$(2) IMAGE=build/$(1)/picture.png $(VIEW_RUN) flow/picture.tcl \
+	    > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }; \
+	python3 flow/png_palette.py build/$(1)/picture.png $(3)
+
+runs/%_place.png: build/%/3_place.def flow/picture.tcl flow/png_palette.py
+	$(call picture_rule,$*,$<,$@)
