@@ -52,3 +52,10 @@ name      = ["*"]
 modes     = ["func", "shift"]
 driver    = "sg13g2_buf_4"
 load_ff   = 20.0
+
+# Scan chains, stitched in layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the chains between the scan ports, which the RTL ties off; scan_en is low in functional mode"

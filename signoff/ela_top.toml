@@ -36,3 +36,10 @@ scheme = "reset"
 from   = ["rst_n", "dbg_rst_n"]
 modes  = ["func"]
 reason = "outside pins, released through ela_reset_sync in each domain"
+
+# Scan chains, stitched in layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the chains between the scan ports, which the RTL ties off; scan_en is low in functional mode"
