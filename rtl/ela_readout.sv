@@ -118,12 +118,9 @@ module ela_readout (
       entry_busy <= 1'b0;
       line_owned <= 1'b0;
       done       <= 1'b0;
-      rd_req     <= '0;
-      rd_line    <= '0;
       log_read   <= 1'b0;
     end else begin
       done     <= 1'b0;
-      rd_req   <= '0;
       log_read <= 1'b0;
       case (state)
         IDLE: begin
@@ -140,8 +137,6 @@ module ela_readout (
           end
           if (issue_line) begin
             line_owned    <= 1'b1;
-            rd_req[slice] <= 1'b1;
-            rd_line       <= position;
             position      <= position + 9'd1;
             left          <= left - 10'd1;
           end else if (left == 10'd0 && !line_busy) begin
@@ -169,6 +164,23 @@ module ela_readout (
           state      <= LOG;
         end
       endcase
+    end
+  end
+
+  // Line requests
+  // Kept on the capture reset with line_busy: a debug reset between the request and the
+  // slice's sampling edge would otherwise cut the pulse and leave line_busy waiting for beats
+  // that never come.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req  <= '0;
+      rd_line <= '0;
+    end else begin
+      rd_req <= '0;
+      if (issue_line) begin
+        rd_req[slice] <= 1'b1;
+        rd_line       <= position;
+      end
     end
   end
 
