@@ -8,11 +8,12 @@ LEVEL ?= ela_slice
 include tools/tools.mk
 include flow/stages.mk
 
-.PHONY: synth floorplan place abstract early floorplan-check floorplan-check-bad picture clean-level
+.PHONY: synth floorplan place cts abstract early floorplan-check floorplan-check-bad picture clean-level
 
 synth:           build/$(LEVEL)/synth.v
 floorplan:       build/$(LEVEL)/2_floorplan.odb
 place:           build/$(LEVEL)/3_place.odb
+cts:             build/$(LEVEL)/4_cts.odb
 abstract:        build/ela_slice/views/ela_slice.lef
 
 early: build/$(LEVEL)/3_place.def

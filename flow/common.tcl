@@ -17,19 +17,33 @@ proc setting {name default} {
 # Views of one corner
 # blocks is a list of {lef liberty} pairs, with CORNER in the Liberty name. After read_db the
 # LEF views are in the database already, so with_lef is 0 there.
-proc read_views {corner macros blocks {with_lef 1}} {
+proc corner_libraries {corner macros blocks} {
     global platform
     set cells  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set arrays [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+    set files [list $platform/lib/sg13g2_stdcell_$cells.lib]
+    foreach macro $macros { lappend files $platform/lib/${macro}_$arrays.lib }
+    foreach {lef lib} $blocks { lappend files [string map [list CORNER $corner] $lib] }
+    return $files
+}
+
+proc read_views {corner macros blocks {with_lef 1}} {
+    global platform
     if {$with_lef} {
         read_lef $platform/lef/sg13g2_tech.lef
         read_lef $platform/lef/sg13g2_stdcell.lef
         foreach macro $macros { read_lef $platform/lef/$macro.lef }
         foreach {lef lib} $blocks { read_lef $lef }
     }
-    read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-    foreach macro $macros { read_liberty $platform/lib/${macro}_$arrays.lib }
-    foreach {lef lib} $blocks { read_liberty [string map [list CORNER $corner] $lib] }
+    foreach file [corner_libraries $corner $macros $blocks] { read_liberty $file }
+}
+
+# Both timing corners, for the stages that repair hold
+proc read_corner_views {macros blocks} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach file [corner_libraries $corner $macros $blocks] { read_liberty -corner $corner $file }
+    }
 }
 
 # Routing tracks
@@ -351,4 +365,41 @@ proc split_tie_nets {fanout} {
     }
     utl::report "Added $added tie cells"
     return $added
+}
+
+# Worst setup and hold slack at each corner, and the setup TNS
+proc report_corner_slacks {} {
+    foreach corner {slow fast} {
+        foreach {side check} {max setup min hold} {
+            set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+            set slack none
+            if {[llength $paths]} { set slack [format %+.3f [expr {[[lindex $paths 0] slack] * 1e9}]] }
+            utl::report [format "Slack %-5s %-6s %s ns" $corner $check $slack]
+        }
+    }
+    report_tns
+}
+
+# Nets of a clock from its port through buffers, inverters and clock gates
+proc clock_network_nets {port} {
+    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set found {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || $net in $found} continue
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output ""
+            switch -glob [[$inst getMaster] getName] {
+                sg13g2_buf_*   { set output X }
+                sg13g2_inv_*   { set output Y }
+                sg13g2_slgcp_* -
+                sg13g2_lgcp_*  { if {[[$iterm getMTerm] getName] eq "CLK"} { set output GCLK } }
+            }
+            if {$output ne ""} { lappend pending [[$inst findITerm $output] getNet] }
+        }
+    }
+    return $found
 }

@@ -74,8 +74,20 @@ build/%/3_place.odb: build/%/3_place.digest
 	    || { tail -20 build/$*/logs/3_place.log; exit 1; }
 	@cp build/$*/logs/3_place.log build/$*/logs/3_place.$$(date +%Y%m%d-%H%M%S).log
 
+# 4 Clock trees, setup and hold repair
+build/%/4_cts.digest: FORCE build/%/3_place.odb $(flow_common) flow/cts.tcl flow/$$*/setup.tcl \
+        $$(wildcard flow/$$*/clock.tcl) constraints/$$*_func.sdc constraints/$$*_ports.sdc
+	$(call refresh_digest)
+
+build/%/4_cts.odb: build/%/4_cts.digest
+	LEVEL=$* BUILD=build/$* \
+	    $(PNR_RUN) -log build/$*/logs/4_cts.log flow/cts.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$*/logs/4_cts.log; exit 1; }
+	@cp build/$*/logs/4_cts.log build/$*/logs/4_cts.$$(date +%Y%m%d-%H%M%S).log
+
 build/%/2_floorplan.def: build/%/2_floorplan.odb ;
 build/%/3_place.def: build/%/3_place.odb ;
+build/%/4_cts.def: build/%/4_cts.odb ;
 
 # 4 Slice abstract for the top
 build/ela_slice/4_abstract.digest: FORCE build/ela_slice/3_place.odb $(flow_common) flow/abstract.tcl \

@@ -29,6 +29,7 @@ set corridor_height 100.0
 
 # Layers
 set signal_layers   Metal1-Metal4
+set clock_layers    Metal3-Metal4
 set pin_layer_east  Metal3
 set pin_layer_south Metal4
 
@@ -39,6 +40,13 @@ set sync_first  {*.stage1$*}
 # Reset and scan enable trees
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set tree_fanout 8
+
+# Clock trees
+# The tree's own skew is bounded at 0.15 ns, and hold is repaired to 0.1 ns at both corners,
+# the margin that the SRAM inputs needed in earlier IHP blocks.
+set tree_options {-sink_clustering_size 8 -max_skew 0.15}
+set plain_tree_clocks {}
+set hold_margin 0.1
 
 # Timing views
 set sdc_file constraints/ela_slice_func.sdc

@@ -45,6 +45,13 @@ set sync_first  {*.stage1$*}
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set tree_fanout 8
 
+# Clock trees
+# The tree's own skew is bounded at 0.15 ns, and hold is repaired to 0.1 ns at both corners,
+# the margin that the SRAM inputs needed in earlier IHP blocks.
+set tree_options {-sink_clustering_size 8 -max_skew 0.15}
+set plain_tree_clocks {dbg_clk}
+set hold_margin 0.1
+
 # Timing views
 set sdc_file constraints/ela_top_func.sdc
 
