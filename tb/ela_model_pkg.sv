@@ -202,10 +202,6 @@ package ela_model_pkg;
     longint   fit_reset;
     int       start_id;
 
-    // Diagnostic only: a keyframe that is due forces a full record at the
-    // next sample even when no masked byte changed.
-    bit       kf_forced;
-
     // report control
     bit       report;
     int       mismatches;
@@ -262,7 +258,6 @@ package ela_model_pkg;
       end
       tsbase = 0;
       report = 0;
-      kf_forced = 0;
       tag = "";
       reset_capture_domain();
     endfunction
@@ -398,25 +393,32 @@ package ela_model_pkg;
       mem_ok[k][s_line[k]] = (x < s_unsure_from);
     endfunction
 
-    function void advance_line(int k);
+    function int next_line(int k);
       int nl = s_line[k] + 1;
-      if (nl == s_first[k] + s_size[k]) begin
-        nl = s_first[k];
-        s_wrapped[k] = 1;
-      end
+      return (nl == s_first[k] + s_size[k]) ? s_first[k] : nl;
+    endfunction
+
+    function void advance_line(int k);
+      int nl = next_line(k);
+      if (nl == s_first[k]) s_wrapped[k] = 1;
       s_line[k] = nl;
       s_off[k] = 1;
       s_buf[k] = '0;
       s_hfirst[k] = '0;
       s_hkf[k] = 0;
-      if (nl % 4 == 0) s_kfdue[k] = 1;
     endfunction
 
-    function void make_room(int k);
+    // line of the next free byte
+    function int free_line(int k);
+      return (s_off[k] == 32) ? next_line(k) : s_line[k];
+    endfunction
+
+    // Returns 1 when the record takes the stream into a line whose number is a
+    // multiple of 4, a record that ends on byte 31 of the line before included.
+    function bit put_record(int k, logic [159:0] rec, int len, bit take_kf, longint x);
+      int from;
       if (s_off[k] == 32) advance_line(k);
-    endfunction
-
-    function void put_record(int k, logic [159:0] rec, int len, bit take_kf, longint x);
+      from = s_line[k];
       if (s_hfirst[k] == 0) s_hfirst[k] = 5'(s_off[k]);
       if (take_kf || s_firstrec[k]) s_hkf[k] = 1;
       s_firstrec[k] = 0;
@@ -427,6 +429,7 @@ package ela_model_pkg;
         s_wptr[k] = s_line[k];
         if (s_off[k] == 32) store_line(k, x);
       end
+      return free_line(k) != from && free_line(k) % 4 == 0;
     endfunction
 
     function void open_segment(int k, int s, longint x);
@@ -448,7 +451,7 @@ package ela_model_pkg;
     endfunction
 
     function void slice_step(int k, longint x, bit run, bit trig, bit nxt);
-      bit closing, emitted, full, take;
+      bit closing, emitted, full, key, key_next;
       bmask_t chg, m;
       sample_t cur;
       logic [159:0] rec;
@@ -469,14 +472,18 @@ package ela_model_pkg;
       end
       closing = nxt || !run;
       emitted = 0;
+      key_next = 0;
+
+      // A keyframe due from an earlier sample, or from this sample's marker,
+      // is taken by this sample's data record.
+      key = s_kfdue[k];
 
       // trigger marker
       if (trig) begin
-        make_room(k);
         d = x - s_last[k];
         rec = '0;
         rec[31:16] = 16'(d);
-        put_record(k, rec, 4, 0, x);
+        if (put_record(k, rec, 4, 0, x)) key = 1;
         s_last[k] = x;
         emitted = 1;
       end
@@ -484,15 +491,8 @@ package ela_model_pkg;
       // data record
       if (c_bmask[k] != '0) begin
         chg = sc.changes(k, x) & c_bmask[k];
-        full = (x == s_segstart[k]) || closing || !c_compress[k];
-        if (kf_forced && (s_kfdue[k] || (s_off[k] == 32 && (s_line[k] + 1) % 4 == 0))) full = 1;
+        full = (x == s_segstart[k]) || closing || !c_compress[k] || key;
         if (full || chg != '0) begin
-          make_room(k);
-          take = s_kfdue[k];
-          if (take) begin
-            full = 1;
-            s_kfdue[k] = 0;
-          end
           m = full ? c_bmask[k] : chg;
           cur = sc.sample(k, x);
           d = x - s_last[k];
@@ -505,7 +505,8 @@ package ela_model_pkg;
               rec[8*len +: 8] = cur[8*b +: 8];
               len++;
             end
-          put_record(k, rec, len, take, x);
+          key_next = put_record(k, rec, len, key, x);
+          key = 0;
           s_last[k] = x;
           emitted = 1;
         end
@@ -513,12 +514,12 @@ package ela_model_pkg;
 
       // idle record
       if (!emitted && x - s_last[k] == 65534) begin
-        make_room(k);
         rec = '0;
         rec[31:16] = 16'hFFFF;
-        put_record(k, rec, 4, 0, x);
+        key_next = put_record(k, rec, 4, 0, x);
         s_last[k] = x;
       end
+      s_kfdue[k] = key || key_next;
 
       // close: pad the open line with end of data and write it
       if (closing) begin

@@ -1017,18 +1017,20 @@ module ela_tb;
     wr(0, 8'h41, 10);
     start_capture();
 
-    // segment 0: thirteen records of 8 bytes after the first full record fill
-    // lines 0 to 3 exactly, so the marker is the first record of line 4
+    // Segment 0, laid out for 16 sample bytes. Thirteen records of 8 bytes after
+    // the first full record end on byte 31 of line 3, so the next sample is the
+    // keyframe of line 4. Twelve more and one of 5 bytes leave the marker at
+    // byte 29 of line 7, and the marker's own sample is the keyframe of line 8.
     t0 = t_started + 20;
-    for (int i = 0; i < 13; i++)
+    for (int i = 0; i < 25; i++)
       for (int k = 0; k < 4; k++)
-        for (int b = 0; b < 4; b++) poke(t0 + 3 * i, k, 4 * (i % 4) + b, 8'(17 * i + b + 1));
-    n0 = t0 + 3 * 13 + 2;
+        for (int b = 0; b < 4; b++) poke(t0 + 3 * i + (i >= 13 ? 4 : 0), k, 4 * (i % 4) + b, 8'(17 * i + b + 1));
+    for (int k = 0; k < 4; k++) poke(t0 + 79, k, 3, 8'h77);
+    n0 = t0 + 80;
     xpulse(n0 + 3, 2'b01);
-    for (int k = 0; k < 4; k++) poke(n0 + 4, k, 3, 8'h77);
 
     // segment 1: quiet for 65,534 samples and more
-    f1 = n0 + 4 + 3 + 1 + 1;
+    f1 = n0 + 3 + 5 + 1;
     m = f1 + 65534 + 100;
     poke(f1 + 100, 0, 5, 8'h11);
     poke(f1 + 99, 2, 5, 8'h22);
@@ -1040,16 +1042,26 @@ module ela_tb;
     wait_idle();
     read_log(0, 4);
     for (int k = 0; k < 4; k++) begin
-      read_trace(k, 0, 8);
+      read_trace(k, 0, 10);
       read_trace(k, 256, 6);
     end
     verify("overflow");
 
-    // explicit record checks
+    // keyframe lines of segment 0
     for (int k = 0; k < 4; k++) begin
       line_t l4 = rb[k * 512 + 4];
-      if (l4[7:0] != 8'h81 || l4[23:8] != 16'h0 || l4[55:40] != FULL_MASK)
-        fail($sformatf("slice %0d line 4 (header %02h) does not start with a marker and a keyframe", k, l4[7:0]));
+      line_t l7 = rb[k * 512 + 7];
+      line_t l8 = rb[k * 512 + 8];
+      sample_t s4 = crossbar(hist.probe_at(t0 + 37), k, cfg_sel[k]);
+      sample_t s8 = crossbar(hist.probe_at(n0 + 4), k, cfg_sel[k]);
+      if (l4[7:0] != 8'h81 || l4[23:8] != FULL_MASK || l4[39:24] != 16'd1 || l4[40 +: 128] != s4[127:0])
+        fail($sformatf("slice %0d line 4 (header %02h) does not start with the full record of the next sample", k, l4[7:0]));
+      if (l4[168 +: 16] != 16'h00F0 || l4[184 +: 16] != 16'd6)
+        fail($sformatf("slice %0d line 4: the record behind the keyframe is not a plain change record", k));
+      if (l7[232 +: 16] != 16'h0 || {l8[15:8], l7[248 +: 8]} != 16'd5)
+        fail($sformatf("slice %0d: the marker does not run from byte 29 of line 7 into line 8", k));
+      if (l8[7:0] != 8'h82 || l8[16 +: 16] != FULL_MASK || l8[32 +: 16] != 16'd0 || l8[48 +: 128] != s8[127:0])
+        fail($sformatf("slice %0d line 8 (header %02h) does not hold the marker's sample as its keyframe", k, l8[7:0]));
     end
     begin
       ela_decoder dc [4];
@@ -1057,6 +1069,11 @@ module ela_tb;
       bit wr_;
       int cl;
       for (int k = 0; k < 4; k++) begin
+        dc[k] = new;
+        rc[k] = new;
+        decode_seg(k, 0, dc[k], rc[k], wr_, cl);
+        if (rc[k].markers.size() != 1 || rc[k].markers[0] != n0 + 4)
+          fail($sformatf("slice %0d: marker of segment 0 at %p, expected %0d", k, rc[k].markers, n0 + 4));
         dc[k] = new;
         rc[k] = new;
         decode_seg(k, 1, dc[k], rc[k], wr_, cl);
@@ -1359,7 +1376,6 @@ module ela_tb;
     real limit_ms;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if ($test$plusargs("kf_forced")) chk.m.kf_forced = 1;
     void'($urandom(seed));
     limit_ms = (test == "overflow") ? 3.0 : 2.0;
     hist.probe.push_back('0);
