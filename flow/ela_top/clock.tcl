@@ -42,9 +42,11 @@ lassign [box_center $die] center_x center_y
 lassign [box_center [$port_term getBBox]] port_x port_y
 
 # Slice latency
-# Top registers are balanced to the slices' registers, which the slice's timing view places a
-# max_clock_tree_path behind its clock pin, tabled by the edge at the pin.
-proc slice_latency {lib_name pin_name slew} {
+# Top registers are balanced to the middle of the slices' registers, which the slice's timing
+# view places between a min and a max_clock_tree_path behind its clock pin, tabled by the edge
+# at the pin. Balanced to the max path, the slices' earliest registers launched 0.04 ns of hold
+# misses into the top at the fast corner.
+proc slice_latency {lib_name pin_name kind slew} {
     set file [open $lib_name]
     set text [read $file]
     close $file
@@ -53,7 +55,7 @@ proc slice_latency {lib_name pin_name slew} {
     set end [string first "\n    pin(" $text [expr {$start + 1}]]
     set pin_text [string range $text $start $end]
     foreach group [lrange [split [string map {"timing()" \x01} $pin_text] \x01] 1 end] {
-        if {![string match "*max_clock_tree_path*" $group] || ![string match "*positive_unate*" $group]} continue
+        if {![string match "*${kind}_clock_tree_path*" $group] || ![string match "*positive_unate*" $group]} continue
         if {![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $group -> template values]} continue
         set values [split [string map {" " ""} $values] ,]
         if {[llength $values] == 1} { return [lindex $values 0] }
@@ -64,7 +66,7 @@ proc slice_latency {lib_name pin_name slew} {
         lassign [lrange $values [expr {$i - 1}] $i] y0 y1
         return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
     }
-    utl::error FLW 42 "H-tree: no max_clock_tree_path on $pin_name in $lib_name"
+    utl::error FLW 42 "H-tree: no ${kind}_clock_tree_path on $pin_name in $lib_name"
 }
 set slice_lib [string map {CORNER slow} [lindex $blocks 1]]
 set clock_pin [[[lindex $taps 0] getMTerm] getName]
@@ -330,7 +332,8 @@ proc add_delay {driver} {
 proc latency_gap {} {
     global taps branch slice_lib clock_pin
     set slew [get_property [sta::find_pin [[lindex $taps 0] getName]] slew_max_rise]
-    set slices [expr {[mean_latency $taps] + [slice_latency $slice_lib $clock_pin $slew]}]
+    set inside [expr {([slice_latency $slice_lib $clock_pin min $slew] + [slice_latency $slice_lib $clock_pin max $slew]) / 2}]
+    set slices [expr {[mean_latency $taps] + $inside}]
     set top [mean_latency [clock_sinks [[$branch findITerm X] getNet]]]
     list [expr {$slices - $top}] $slices $top
 }
