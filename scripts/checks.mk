@@ -1,0 +1,109 @@
+# ---------------------------------------------------------------
+# checks.mk  Measurement scripts against the project's targets
+# ---------------------------------------------------------------
+
+clock_runs       = check-clock-slow check-clock-fast
+holdshare_runs   = check-holdshare-ela_slice check-holdshare-ela_top
+utilization_runs = check-utilization-ela_slice check-utilization-ela_top
+flat_runs        = $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-$(mode)-$(corner)))
+
+.PHONY: checks checks-bad check-clock check-holdshare check-utilization check-tm2 check-layers check-flat \
+        $(clock_runs) $(holdshare_runs) $(utilization_runs) $(flat_runs)
+
+CHECKS     = build/checks
+CHECK_RUN  = $(VIEW_RUN)
+TIMING_RUN = $(PNR_RUN)
+
+# Inputs
+# Each level is measured on its latest layout and on the parasitics and netlist that sign-off
+# writes, CORNER standing for the corner. Any of them can be given on the command line.
+check_def     = $(firstword $(wildcard build/$(1)/6_final.def build/$(1)/final.def build/$(1)/5_route.def \
+                    build/$(1)/4_cts.def build/$(1)/3_place.def) build/$(1)/3_place.def)
+DEF_ela_slice       ?= $(call check_def,ela_slice)
+DEF_ela_top         ?= $(call check_def,ela_top)
+SPEF_ela_slice      ?= build/signoff/ela_slice/parasitics/CORNER.spef
+SPEF_ela_top        ?= build/signoff/ela_top/parasitics/CORNER.spef
+NETLIST_ela_slice   ?= build/signoff/ela_slice/layout/final.v
+NETLIST_ela_top     ?= build/signoff/ela_top/layout/final.v
+BEFORE_HOLD_ela_slice ?=
+BEFORE_HOLD_ela_top   ?=
+GUIDES_ela_top      ?=
+
+# One run of a script: LEVEL, the script and the log name, then environment settings.
+# The log keeps every line, and make fails with the script.
+define check
+	@mkdir -p $(CHECKS)
+	@echo "== $(2) $(1) $(4)"
+	@LEVEL=$(1) BUILD=build/$(1) $(4) $(if $(filter flat_timing,$(2)),$(TIMING_RUN),$(CHECK_RUN)) \
+	    scripts/$(2).tcl > $(CHECKS)/$(3).log 2>&1; status=$$?; \
+	    grep -E '^(FIGURE|NOTE|FAIL|PASS)' $(CHECKS)/$(3).log; \
+	    grep -qE '^(PASS|FAIL) $(2)' $(CHECKS)/$(3).log || { tail -5 $(CHECKS)/$(3).log; echo "FAIL $(2) did not finish"; exit 1; }; \
+	    exit $$status
+endef
+
+checks: check-clock check-holdshare check-utilization check-tm2 check-layers check-flat
+
+# Clock at both corners
+# One target a run, so that make -k reports every corner.
+check-clock: $(clock_runs)
+$(clock_runs): check-clock-%:
+	$(call check,ela_top,clock_taps,clock_taps_$*,CORNER=$* DEF=$(DEF_ela_top) SPEF=$(SPEF_ela_top))
+	$(call check,ela_top,clock_insertion_skew,clock_insertion_skew_$*,CORNER=$* DEF=$(DEF_ela_top) SPEF=$(SPEF_ela_top))
+
+check-holdshare: $(holdshare_runs)
+$(holdshare_runs): check-holdshare-%:
+	$(call check,$*,hold_buffer_share,hold_share_$*,DEF=$(DEF_$*) BEFORE_DEF=$(BEFORE_HOLD_$*))
+
+check-utilization: $(utilization_runs)
+$(utilization_runs): check-utilization-%:
+	$(call check,$*,utilization_channels,utilization_$*,DEF=$(DEF_$*))
+
+check-tm2:
+	$(call check,ela_top,tm2_spacing,tm2_spacing,DEF=$(DEF_ela_top))
+
+check-layers:
+	$(call check,ela_top,top_layers,top_layers,DEF=$(DEF_ela_top) GUIDES=$(GUIDES_ela_top))
+
+# Flat timing
+# Both levels' netlists, each slice instance with the slice's parasitics, in every mode and
+# corner (check-flat-func-slow and so on).
+flat_inputs = TOP_NETLIST=$(NETLIST_ela_top) SLICE_NETLIST=$(NETLIST_ela_slice) TOP_SPEF=$(SPEF_ela_top) SLICE_SPEF=$(SPEF_ela_slice)
+
+check-flat: $(flat_runs)
+$(flat_runs): check-flat-%:
+	$(call check,ela_top,flat_timing,flat_timing_$*,MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) REPORT=$(CHECKS)/flat_timing_$*.rpt $(flat_inputs))
+
+# Bad inputs
+# Every script must fail on its case in tests/cases, for the fault that the case holds. The
+# clock cases need a layout with a clock tree (CLOCK_DEF).
+BAD       = $(CHECKS)/bad
+CLOCK_DEF ?= $(firstword $(wildcard build/ela_top/4_cts.def) build/ela_top/4_cts.def)
+
+define expect_fail
+	@mkdir -p $(BAD)
+	@if LEVEL=$(1) BUILD=build/$(1) $(4) $(if $(filter flat_timing,$(2)),$(TIMING_RUN),$(CHECK_RUN)) \
+	        scripts/$(2).tcl > $(BAD)/$(2)_$(1).log 2>&1; then \
+	    echo "FAIL $(2) passed its bad case"; exit 1; \
+	fi
+	@grep -q '^FAIL   .*$(3)' $(BAD)/$(2)_$(1).log || { tail -5 $(BAD)/$(2)_$(1).log; echo "FAIL $(2) missed: $(3)"; exit 1; }
+	@echo "PASS $(2) caught: $(3)"
+endef
+
+define make_bad
+	@mkdir -p $(BAD)
+	LEVEL=$(1) BUILD=build/$(1) DEF=$(2) BAD_DEF=$(BAD)/$(3).def $(CHECK_RUN) tests/cases/$(3).tcl \
+	    > $(BAD)/$(3).log 2>&1 || { tail -5 $(BAD)/$(3).log; exit 1; }
+endef
+
+checks-bad:
+	$(call make_bad,ela_top,$(CLOCK_DEF),bad_clock_tap)
+	$(call expect_fail,ela_top,clock_taps,tap arrivals spread,CORNER=slow DEF=$(BAD)/bad_clock_tap.def)
+	$(call expect_fail,ela_top,clock_insertion_skew,skew,CORNER=slow DEF=$(BAD)/bad_clock_tap.def)
+	$(call make_bad,ela_slice,$(DEF_ela_slice),bad_hold_cells)
+	$(call expect_fail,ela_slice,hold_buffer_share,hold cells take,DEF=$(BAD)/bad_hold_cells.def)
+	$(call make_bad,ela_top,$(DEF_ela_top),bad_no_cells)
+	$(call expect_fail,ela_top,utilization_channels,plain channel,DEF=$(BAD)/bad_no_cells.def)
+	$(call make_bad,ela_top,$(DEF_ela_top),bad_tm2_lines)
+	$(call expect_fail,ela_top,tm2_spacing,um apart,DEF=$(BAD)/bad_tm2_lines.def)
+	$(call expect_fail,ela_top,top_layers,on TopMetal1,DEF=$(DEF_ela_top) GUIDES=tests/cases/bad_top_layers.guide)
+	$(call expect_fail,ela_top,flat_timing,setup,MODE=func CORNER=slow SDC=tests/cases/bad_flat_timing.sdc REPORT=$(BAD)/flat_timing.rpt $(flat_inputs))
