@@ -218,7 +218,6 @@ drive_net $center $center_net
 lappend trunk_nets $center_net
 set tap_nets {}
 foreach side {west east} sign {-1 1} {
-    set last $center
     set net $center_net
     for {set i 1} {$i <= $bar_count} {incr i} {
         set x [expr {$center_x + $sign * $i * $junction_x / ($bar_count + 1)}]
@@ -227,7 +226,6 @@ foreach side {west east} sign {-1 1} {
         set net [clock_net clk_htree_${side}$i]
         drive_net $repeater $net
         lappend trunk_nets $net
-        set last $repeater
     }
     set junction [place_clock_buffer clk_htree_${side} [expr {$center_x + $sign * $junction_x}] $center_y]
     load_net $junction $net
@@ -278,10 +276,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Built on the branch net and the gated nets alone, so the trunk is not buffered again. The
 # gated nets go first: built in one call with the branch net, the registers behind the 160
 # gates came 0.7 ns after the rest, since the branch was balanced before their trees existed.
-# The kit's fanout limit of 8 binds the clusters.
-set tree_options {-buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_skew 0.15}
-clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] {*}$tree_options
-clock_tree_synthesis -clk_nets [list [$branch_net getName]] {*}$tree_options
+# The level's tree options (clusters of eight, skew bound) apply, with the trunk's cells.
+set branch_options [list -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 {*}$tree_options]
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] {*}$branch_options
+clock_tree_synthesis -clk_nets [list [$branch_net getName]] {*}$branch_options
 estimate_parasitics -placement
 
 # Arrivals
