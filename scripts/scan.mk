@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------
+# scan.mk  Scan shift simulation of a level's netlist
+# ---------------------------------------------------------------
+
+.PHONY: scan-shift scan-shift-bad
+
+# Netlists
+# DFT_NETLIST is the level's netlist and DFT_SLICE_NETLIST the slice's inside the top. Both
+# default to a netlist written from a stage's DEF; a routed netlist can be given instead.
+DFT_STAGE         ?= 3_place
+DFT_NETLIST       ?= build/dft/$(LEVEL)/$(DFT_STAGE).v
+DFT_SLICE_NETLIST ?= build/dft/ela_slice/$(DFT_STAGE).v
+DFT_THREADS       ?= 2
+
+KIT_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+dft_level  = $(patsubst %/,%,$(dir $(1)))
+
+build/dft/%.v: build/%.def scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	LEVEL=$(call dft_level,$*) BUILD=build/$(call dft_level,$*) DEF=$< NETLIST=$@ \
+	    $(VIEW_RUN) scripts/scan_shift.tcl > build/dft/$*.log 2>&1 \
+	    || { tail -20 build/dft/$*.log; exit 1; }
+
+# Chain records
+# Chains are stitched at placement, so the placement log holds the list for every later stage.
+# The top's bits 0 to 15 run through the slices, four chains to a slice.
+scan_chains_ela_slice   = build/ela_slice/logs/3_place.log
+scan_chains_ela_top     = build/ela_top/logs/3_place.log build/ela_slice/logs/3_place.log@0,4,8,12
+scan_netlists_ela_slice = $(DFT_NETLIST)
+scan_netlists_ela_top   = $(DFT_NETLIST) $(DFT_SLICE_NETLIST)
+scan_macros_ela_slice   = RM_IHPSG13_1P_512x64_c2_bm_bist
+scan_macros_ela_top     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Flush run: $(1) work folder, $(2) netlists
+scan_shift_run = $(PIN) python3 scripts/scan_shift.py --top $(LEVEL) --work $(1) --threads $(DFT_THREADS) \
+	    $(foreach netlist,$(2),--netlist $(netlist)) \
+	    $(foreach record,$(scan_chains_$(LEVEL)),--chains $(record)) \
+	    --cell-lib $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    $(foreach macro,$(scan_macros_$(LEVEL)),--macro-lib $(KIT_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+
+scan-shift: $(scan_netlists_$(LEVEL))
+	@mkdir -p build/dft/$(LEVEL)
+	$(call scan_shift_run,build/dft/$(LEVEL)/scan_shift,$^) | tee build/dft/$(LEVEL)/scan_shift.rpt; \
+	    exit $${PIPESTATUS[0]}
+
+# The flush must fail on a netlist with one chain link cut.
+scan-shift-bad: $(scan_netlists_$(LEVEL))
+	@mkdir -p build/dft/$(LEVEL)/bad
+	python3 tests/cases/scan_cut_link.py $(DFT_NETLIST) build/dft/$(LEVEL)/bad/cut_link.v \
+	    > build/dft/$(LEVEL)/bad/cut_link.log
+	@cat build/dft/$(LEVEL)/bad/cut_link.log
+	@if $(call scan_shift_run,build/dft/$(LEVEL)/bad/scan_shift,build/dft/$(LEVEL)/bad/cut_link.v \
+	        $(filter-out $(DFT_NETLIST),$^)) > build/dft/$(LEVEL)/bad/scan_shift.rpt; then \
+	    cat build/dft/$(LEVEL)/bad/scan_shift.rpt; echo "scan shift passed a cut chain"; exit 1; \
+	fi
+	@grep -E 'FAIL|^scan shift' build/dft/$(LEVEL)/bad/scan_shift.rpt
+	@test "$$(grep -c 'FAIL' build/dft/$(LEVEL)/bad/scan_shift.rpt)" = 1 \
+	    && grep -q 'FAIL  pattern lost' build/dft/$(LEVEL)/bad/scan_shift.rpt \
+	    || { echo "scan shift failed for another reason than the cut chain"; exit 1; }
+	@echo "scan shift caught the cut chain"
