@@ -182,10 +182,10 @@ package ela_model_pkg;
     logic [3:0] seq_state;
     int         closed;
     bit         log_ovf;
-    bit         log_unsure;
-    bit         ovf_unsure;
     int         log_count;
     int         log_ptr;
+    int         log_taken;
+    longint     log_end;
 
     // slice state after the capture
     int  sl_seg  [4];
@@ -285,10 +285,10 @@ package ela_model_pkg;
       seq_state = 0;
       closed = 0;
       log_ovf = 0;
-      log_unsure = 0;
-      ovf_unsure = 0;
       log_count = 0;
       log_ptr = 128;
+      log_taken = 0;
+      log_end = 0;
       sl_unsure = 0;
     endfunction
 
@@ -523,8 +523,7 @@ package ela_model_pkg;
 
       // close: pad the open line with end of data and write it
       if (closing) begin
-        if (s_off[k] > 1 && s_off[k] < 32) store_line(k, x);
-        else if (s_off[k] == 1) mem_ok[k][s_line[k]] = 0;
+        if (s_off[k] < 32) store_line(k, x);
         if (run && nxt) s_newseg[k] = 1;
         else s_cap[k] = 0;
       end
@@ -552,28 +551,28 @@ package ela_model_pkg;
 
     function void log_write(entry_t en, bit general);
       if (general) begin
-        if (log_ptr > 255) begin
-          log_ovf = 1;
-          return;
-        end
         en.index = 8'(log_ptr);
         log_ptr++;
         log_count++;
-        en.sure = en.sure && !log_unsure;
       end
       log_ts[en.index] = en.ts;
       log_info[en.index] = en.info;
       log_ok[en.index] = en.sure;
     endfunction
 
-    function void log_cycle(entry_t news[$]);
+    // One write per cycle, segment entries first. A new entry is dropped when
+    // four wait after this cycle's write, or when 128 have been taken.
+    function void log_cycle(entry_t news[$], longint x);
       if (segq.size() != 0) log_write(segq.pop_front(), 0);
       else if (genq.size() != 0) log_write(genq.pop_front(), 1);
       foreach (news[i]) begin
-        if (genq.size() >= 4) log_ovf = 1;
-        else genq.push_back(news[i]);
-        if (genq.size() >= 3) log_unsure = 1;
+        if (genq.size() >= 4 || log_taken >= 128) log_ovf = 1;
+        else begin
+          genq.push_back(news[i]);
+          log_taken++;
+        end
       end
+      if (segq.size() != 0 || genq.size() != 0) log_end = x;
     endfunction
 
     // ---------------------------------------------------------------
@@ -621,9 +620,9 @@ package ela_model_pkg;
       closed = 0;
       log_ptr = 128;
       log_count = 0;
+      log_taken = 0;
+      log_end = 0;
       log_ovf = 0;
-      log_unsure = 0;
-      ovf_unsure = 0;
       segq.delete();
       genq.delete();
       cap_valid = 1;
@@ -746,7 +745,7 @@ package ela_model_pkg;
           en.sure = (x < s_unsure_from) && (n >= fit_e);
           news.push_back(en);
         end
-        log_cycle(news);
+        log_cycle(news, x);
         run_q = r_run;
         if (!r_run && !ended) begin
           ended = 1;
@@ -763,8 +762,7 @@ package ela_model_pkg;
         segq.delete();
         genq.delete();
       end else begin
-        while (segq.size() != 0 || genq.size() != 0) log_cycle(news);
-        if (log_ptr == 256 && !log_ovf) ovf_unsure = 1;
+        while (segq.size() != 0 || genq.size() != 0) log_cycle(news, ++x);
       end
 
       seq_state = c_state;
@@ -804,6 +802,17 @@ package ela_model_pkg;
       return 2;
     endfunction
 
+    // Readout also waits for the log queue. An entry that waits in the model's
+    // cycle x waits in the design at least until then, so a request answered
+    // by then was decided while it waited.
+    function int win_read(longint a, longint b);
+      int bz = win_busy(a, b);
+      if (!cap_valid || cap_by_reset) return bz;
+      if (a > cap_e + 1 && b <= log_end) return 1;
+      if (bz == 0 && a <= log_end + IDLE_LATENCY) return 2;
+      return bz;
+    endfunction
+
     // ---------------------------------------------------------------
     // Register reads: value and the bits that can be judged
     // ---------------------------------------------------------------
@@ -823,11 +832,10 @@ package ela_model_pkg;
             m[1] = (bz == 1);
             m[15:2] = '0;
           end
-          if (log_unsure || ovf_unsure) m[6] = 0;
         end
         T_LOG_COUNT: begin
           v = 16'(log_count);
-          if (bz != 0 || log_unsure) m = '0;
+          if (bz != 0) m = '0;
         end
         default:     v = treg[a];
       endcase
@@ -967,10 +975,10 @@ package ela_model_pkg;
           ew.push_back({op, st, 56'd0});
           em.push_back(ALL_ONES);
         end
+        // no target, address or data in a BAD_OPCODE header
         default: begin
-          // only the opcode, status and length of a BAD_OPCODE header are defined
           ew.push_back(header_word(op, st, 4'd0, 0, 16'd0, 16'd0));
-          em.push_back({8'hFF, 4'h0, 20'hFFFFF, 32'h0});
+          em.push_back(ALL_ONES);
         end
       endcase
     endfunction
@@ -1014,7 +1022,7 @@ package ela_model_pkg;
         OP_TRACE, OP_LOG: begin
           if (op == OP_TRACE && (tg == 0 || tg > 4)) st.push_back(ST_BAD_TARGET);
           else begin
-            bz = win_busy(wa, wb);
+            bz = win_read(wa, wb);
             if (bz == 1) st.push_back(ST_NOT_IDLE);
             else if (bz == 0) st.push_back(ST_OK);
             else begin

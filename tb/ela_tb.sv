@@ -968,7 +968,8 @@ module ela_tb;
     int saw_not_idle = 0;
     set_segments(0);
     clear_program(1);
-    slot(0, 0, cond_any(IN_X1), act(0, A_STOP));
+    slot(0, 0, cond_any(IN_X1), act(0, A_STOP | A_LOG));
+    slot(0, 1, cond_any(IN_X0), act(0, A_LOG));
     for (int run = 0; run < 6; run++) begin
       ela_txn ts [$];
       ela_txn t;
@@ -978,8 +979,9 @@ module ela_tb;
       ready_pct = 100;
       gap_max = 0;
       start_capture();
+      // log entries up to the last sample that the sequencer evaluates
       stop_at = t_started + 60;
-      xpulse(stop_at, 2'b10);
+      for (longint x = stop_at - 4; x <= stop_at + 8; x++) xpulse(x, (x == stop_at) ? 2'b11 : 2'b01);
       wait_edge(stop_at - 12 + 3 * run);
       for (int i = 0; i < 7; i++) post(c_trace(1 + run % 4, 24, 32), t);
       wait_txn(t);
@@ -1137,6 +1139,51 @@ module ela_tb;
       if (lb_info[2 * s][47:46] != LOG_TRIGGER || lb_info[2 * s + 1][47:46] != LOG_CLOSE)
         fail($sformatf("segment entries of segment %0d are not TRIGGER and CLOSE", s));
     $display("INFO log: %0d LOG entries and %0d MISSED in the general area", logs, missed);
+
+    // exactly 128 entries, so the general area fills without a drop; slice 3
+    // records nothing and closes on an all-zero line
+    set_segments(0);
+    set_mask(3, 16'h0000);
+    clear_program(2);
+    slot(0, 0, cond_any(IN_X1), act(0, A_LOG));
+    slot(0, 1, cond_any(IN_X0), act(0, A_STOP));
+    start_capture();
+    t0 = t_started + 10;
+    for (longint x = t0; x < t0 + 128; x++) xpulse(x, 2'b10);
+    xpulse(t0 + 140, 2'b01);
+    wait_edge(t0 + 160);
+    wait_idle();
+    rd(0, T_STATUS, v);
+    if (v[6]) fail("log_overflow set by exactly 128 entries");
+    rd(0, T_LOG_COUNT, v);
+    if (v != 128) fail($sformatf("LOG_COUNT is %0d after 128 LOG actions", v));
+    read_log(128, 128);
+    read_trace(3, 0, 2);
+    verify("log of 128 entries");
+    if (rb[3 * 512] != '0) fail("slice 3 with no record did not close on an all-zero line");
+
+    // One slot triggers and logs on every sample of 64 segments with a post-trigger
+    // count of 0. Segment entries then take every write, so the queue fills:
+    // LOG, then MISSED and LOG of one sample, then LOG, and the rest is dropped.
+    set_segments(6);
+    for (int s = 0; s < 64; s++) wr(0, 8'h40 + s, 0);
+    slot(0, 0, cond_any(IN_X0), act(0, A_TRIG | A_LOG));
+    slot(0, 1, 16'h0000, 16'h0000);
+    start_capture();
+    t0 = t_started + 10;
+    for (longint x = t0; x < t0 + 160; x++) xpulse(x, 2'b01);
+    wait_edge(t0 + 180);
+    wait_idle();
+    rd(0, T_STATUS, v);
+    if (!v[6] || v[15:8] != 8'd64) fail($sformatf("STATUS %04h after 64 segments and a full queue", v));
+    read_log(0, 256);
+    for (int k = 0; k < 4; k++) read_trace(k, 0, 16);
+    verify("log queue");
+    if (lb_info[128][47:46] != LOG_ACTION || lb_info[129][47:46] != LOG_MISSED ||
+        lb_info[130][47:46] != LOG_ACTION || lb_info[131][47:46] != LOG_ACTION)
+      fail("the general area does not start with LOG, MISSED, LOG, LOG");
+    if (lb_ts[129] != lb_ts[128] + 1 || lb_ts[130] != lb_ts[129] || lb_ts[131] != lb_ts[130] + 1)
+      fail("the first four general entries do not stamp samples n, n+1, n+1, n+2");
   endtask
 
   // ---------------- errors ----------------
