@@ -28,5 +28,8 @@ PNR_RUN = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
 # Pictures and views that the router cannot write
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -threads $(THREADS) -no_splash -exit
 
+# GDS merge of the routed DEF with the cell and macro layouts
+GDS_RUN = $(PIN) klayout -zz -r
+
 # Early sign-off
 SIGNOFF = signoff
