@@ -16,17 +16,31 @@ KIT_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 KIT_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 dft_level  = $(patsubst %/,%,$(dir $(1)))
 
-build/dft/%.v: build/%.def scripts/scan_shift.tcl
+# Netlists and chain records from the layout
+# The layout is taken as it stands. A stage's DEF is no prerequisite, so that a simulation never
+# starts the layout flow; the netlist is written again whenever the DEF is newer. Chains are
+# stitched at placement, so the placement log holds the chain list of every later stage, and a
+# copy of its chain lines is kept beside each netlist.
+build/dft/%.v: FORCE
+	@test -f build/$*.def || { echo "no layout build/$*.def"; exit 1; }
 	@mkdir -p $(@D)
-	LEVEL=$(call dft_level,$*) BUILD=build/$(call dft_level,$*) DEF=$< NETLIST=$@ \
-	    $(VIEW_RUN) scripts/scan_shift.tcl > build/dft/$*.log 2>&1 \
-	    || { tail -20 build/dft/$*.log; exit 1; }
+	@if [ ! -f $@ ] || [ ! -f build/dft/$*.chains ] || [ build/$*.def -nt $@ ] || [ scripts/scan_shift.tcl -nt $@ ]; then \
+	    echo "netlist $@ from build/$*.def"; \
+	    grep '^Chain ' build/$(call dft_level,$*)/logs/3_place.log > build/dft/$*.chains; \
+	    LEVEL=$(call dft_level,$*) BUILD=build/$(call dft_level,$*) DEF=build/$*.def NETLIST=$@.new \
+	        $(VIEW_RUN) scripts/scan_shift.tcl > build/dft/$*.log 2>&1 \
+	        || { tail -20 build/dft/$*.log; exit 1; }; \
+	    mv $@.new $@; \
+	fi
 
-# Chain records
-# Chains are stitched at placement, so the placement log holds the list for every later stage.
+build/dft/%.chains: build/dft/%.v ;
+
 # The top's bits 0 to 15 run through the slices, four chains to a slice.
-scan_chains_ela_slice   = build/ela_slice/logs/3_place.log
-scan_chains_ela_top     = build/ela_top/logs/3_place.log build/ela_slice/logs/3_place.log@0,4,8,12
+DFT_CHAINS       ?= $(basename $(DFT_NETLIST)).chains
+DFT_SLICE_CHAINS ?= $(basename $(DFT_SLICE_NETLIST)).chains
+
+scan_chains_ela_slice   = $(DFT_CHAINS)
+scan_chains_ela_top     = $(DFT_CHAINS) $(DFT_SLICE_CHAINS)@0,4,8,12
 scan_netlists_ela_slice = $(DFT_NETLIST)
 scan_netlists_ela_top   = $(DFT_NETLIST) $(DFT_SLICE_NETLIST)
 scan_macros_ela_slice   = RM_IHPSG13_1P_512x64_c2_bm_bist

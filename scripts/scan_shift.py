@@ -86,19 +86,19 @@ def read_ports(netlist, top):
 # Netlist copy for Verilator
 # The tie cells that placement splits off carry the names of their nets, which Verilator refuses,
 # so such instances are renamed in a copy.
-def prepare_netlist(netlist, work):
+def prepare_netlist(netlist, work, index):
     lines = open(netlist).read().splitlines(keepends=True)
     wires = set()
     for line in lines:
         match = re.match(r"^\s*(?:wire|input|output)\s+(?:\[\d+:\d+\]\s+)?(\\\S+|\w+)\s*;", line)
         if match:
             wires.add(match.group(1))
-    for index, line in enumerate(lines):
+    for number, line in enumerate(lines):
         match = re.match(r"^(\s*\w+\s+)(\\\S+|\w+)(\s*\()", line)
         if match and match.group(2) in wires and not match.group(1).strip() in ("module", "wire", "input", "output"):
             name = match.group(2)
-            lines[index] = match.group(1) + name + "_cell" + match.group(3) + line[match.end():]
-    copy = os.path.join(work, os.path.basename(netlist))
+            lines[number] = match.group(1) + name + "_cell" + match.group(3) + line[match.end():]
+    copy = os.path.join(work, f"netlist{index}.v")
     with open(copy, "w") as out:
         out.writelines(lines)
     return copy
@@ -224,7 +224,7 @@ def main():
     cycles = 2 * longest + 64
     models = write_models(args.work, args.cell_lib, args.macro_lib, args.threads)
     bench = write_bench(args.work, args.top, ports, chains, cycles)
-    netlists = [prepare_netlist(netlist, args.work) for netlist in args.netlist]
+    netlists = [prepare_netlist(netlist, args.work, index) for index, netlist in enumerate(args.netlist)]
 
     # Build and run
     work = os.path.abspath(args.work)
