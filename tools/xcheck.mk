@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------
+# xcheck.mk  Four-state reset check of a level's netlist
+# ---------------------------------------------------------------
+
+.PHONY: xcheck xcheck-bad
+
+# Netlists as for the scan shift run (scripts/scan.mk writes them from the layout)
+DFT_STAGE         ?= 3_place
+DFT_NETLIST       ?= build/dft/$(LEVEL)/$(DFT_STAGE).v
+DFT_SLICE_NETLIST ?= build/dft/ela_slice/$(DFT_STAGE).v
+DFT_THREADS       ?= 2
+
+# Kit models
+XCHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+XCHECK_SRAM  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+xcheck_models = $(XCHECK_CELLS)/sg13g2_udp.v $(XCHECK_CELLS)/sg13g2_stdcell.v \
+	$(XCHECK_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(1),$(XCHECK_SRAM)/$(macro).v)
+
+# Per level
+xcheck_clocks_ela_slice   = clk:8.0
+xcheck_clocks_ela_top     = clk:8.0 dbg_clk:13.333
+xcheck_outputs_ela_slice  = ring_out_valid match wptr cap_idle rd_valid
+xcheck_outputs_ela_top    = dbg_in_ready dbg_out_valid xtrig_out
+xcheck_chains_ela_top     = $(basename $(DFT_NETLIST)).chains $(basename $(DFT_SLICE_NETLIST)).chains@0,4,8,12
+xcheck_netlists_ela_slice = $(DFT_NETLIST)
+xcheck_netlists_ela_top   = $(DFT_NETLIST) $(DFT_SLICE_NETLIST)
+xcheck_macros_ela_slice   = RM_IHPSG13_1P_512x64_c2_bm_bist
+xcheck_macros_ela_top     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+xcheck_cut_ela_slice      = wptr[0]
+xcheck_cut_ela_top        = dbg_out_valid
+
+# Run: $(1) work folder, $(2) netlists
+xcheck_run = $(PIN) python3 tools/xcheck.py --top $(LEVEL) --work $(1) --threads $(DFT_THREADS) \
+	    $(foreach netlist,$(2),--netlist $(netlist)) \
+	    $(foreach model,$(call xcheck_models,$(xcheck_macros_$(LEVEL))),--model $(model)) \
+	    $(foreach clock,$(xcheck_clocks_$(LEVEL)),--clock $(clock)) \
+	    $(foreach record,$(xcheck_chains_$(LEVEL)),--chains $(record)) --outputs "$(xcheck_outputs_$(LEVEL))"
+
+xcheck: $(xcheck_netlists_$(LEVEL))
+	@mkdir -p build/dft/$(LEVEL)
+	$(call xcheck_run,build/dft/$(LEVEL)/xcheck,$^) | tee build/dft/$(LEVEL)/xcheck.rpt; exit $${PIPESTATUS[0]}
+
+# The check must fail on a netlist in which one control flop's reset is cut.
+xcheck-bad: $(xcheck_netlists_$(LEVEL))
+	@mkdir -p build/dft/$(LEVEL)/bad
+	python3 tests/cases/xcheck_cut_reset.py $(DFT_NETLIST) build/dft/$(LEVEL)/bad/cut_reset.v \
+	    '$(xcheck_cut_$(LEVEL))' > build/dft/$(LEVEL)/bad/cut_reset.log
+	@cat build/dft/$(LEVEL)/bad/cut_reset.log
+	@if $(call xcheck_run,build/dft/$(LEVEL)/bad/xcheck,build/dft/$(LEVEL)/bad/cut_reset.v \
+	        $(filter-out $(DFT_NETLIST),$^)) > build/dft/$(LEVEL)/bad/xcheck.rpt; then \
+	    cat build/dft/$(LEVEL)/bad/xcheck.rpt; echo "xcheck passed a cut reset"; exit 1; \
+	fi
+	@grep -E 'FAIL|^xcheck' build/dft/$(LEVEL)/bad/xcheck.rpt
+	@grep -q 'FAIL $(firstword $(subst [, ,$(xcheck_cut_$(LEVEL)))) unknown' build/dft/$(LEVEL)/bad/xcheck.rpt \
+	    || { echo "xcheck failed for another reason than the cut reset"; exit 1; }
+	@echo "xcheck caught the cut reset"
