@@ -233,6 +233,13 @@ def main():
              "--build-jobs", str(args.threads), "-O1",
              *[os.path.abspath(path) for path in models + netlists], os.path.abspath(bench)]
     run(build, os.path.join(work, "build.log"), args.threads)
+
+    # Two-state simulation resolves a net with two drivers without a sign, so that is a failure.
+    with open(os.path.join(work, "build.log")) as log:
+        shorts = [line.strip() for line in log if line.startswith("%Warning-MULTIDRIVEN")]
+    if shorts:
+        print("\n".join(shorts[:10]))
+        fail(f"{len(shorts)} nets with more than one driver, see {work}/build.log")
     run([os.path.join(work, "obj", "scan_shift"), "+verilator+rand+reset+2", "+verilator+seed+7"],
         os.path.join(work, "run.log"), args.threads, work)
 
