@@ -132,7 +132,8 @@ def write_models(work, cell_lib, macro_libs, threads):
 # Testbench
 # Each clock shifts its chains on its own pin. scan_in changes and scan_out is read 5 ns after
 # the falling edge, so that a bit taken by a falling-edge head leaves the chain as many cycles
-# later as the chain has flops, the same as in a chain of rising-edge flops.
+# later as the chain has flops, the same as in a chain of rising-edge flops. A falling-edge flop
+# behind a rising-edge one would take its bit in the same cycle and shorten the chain by one.
 def write_bench(work, top, ports, chains, cycles):
     clocks = sorted({clock for clock, _, _ in chains.values()})
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
@@ -257,7 +258,7 @@ def main():
 
     # Verdicts
     failures = 0
-    print(f"{'Chain':<13} {'Clock':<8} {'Recorded':>8} {'Measured':>8} {'Compared':>8}  Result")
+    print(f"{'Chain':<13} {'Clock':<8} {'Falling':>7} {'Recorded':>8} {'Measured':>8} {'Compared':>8}  Result")
     for bit in sorted(chains):
         clock, length, falling = chains[bit]
         stream_in, stream_out = streams.get(bit, ([], []))
@@ -276,7 +277,7 @@ def main():
         verdict = "FAIL  " + ", ".join(problems) if problems else "PASS"
         failures += bool(problems)
         measured = "--" if delay is None else str(delay)
-        print(f"{f'scan_in[{bit}]':<13} {clock:<8} {length:>8} {measured:>8} {compared:>8}  {verdict}")
+        print(f"{f'scan_in[{bit}]':<13} {clock:<8} {falling:>7} {length:>8} {measured:>8} {compared:>8}  {verdict}")
     print(f"scan shift: {failures} of {len(chains)} chains failed" if failures
           else f"scan shift: all {len(chains)} chains passed")
     sys.exit(1 if failures else 0)
