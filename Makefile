@@ -8,13 +8,17 @@ LEVEL ?= ela_slice
 include tools/tools.mk
 include flow/stages.mk
 
-.PHONY: synth floorplan place cts abstract early floorplan-check floorplan-check-bad picture clean-level
+.PHONY: synth floorplan place cts grt route final gds views route-all early floorplan-check floorplan-check-bad picture clean-level
 
 synth:           build/$(LEVEL)/synth.v
 floorplan:       build/$(LEVEL)/2_floorplan.odb
 place:           build/$(LEVEL)/3_place.odb
 cts:             build/$(LEVEL)/4_cts.odb
-abstract:        build/ela_slice/views/ela_slice.lef
+grt:             build/$(LEVEL)/5_grt.odb
+route:           build/$(LEVEL)/5_route.odb
+final:           build/$(LEVEL)/6_final.odb
+gds:             build/$(LEVEL)/final.gds
+views:           build/ela_slice/views/ela_slice.lef
 
 early: build/$(LEVEL)/3_place.def
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $<
@@ -41,7 +45,12 @@ floorplan-check-bad: build/ela_slice/3_place.def
 	done
 	@echo "floorplan check caught the bad floorplan"
 
-picture: runs/$(LEVEL)_place.png
+picture: runs/$(LEVEL)_place.png runs/$(LEVEL)_final.png
+
+# Both levels from RTL to GDS: the slice with its views, then the top on them
+route-all:
+	$(MAKE) LEVEL=ela_slice gds views
+	$(MAKE) LEVEL=ela_top gds
 
 clean-level:
 	rm -rf build/$(LEVEL)

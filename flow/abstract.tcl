@@ -8,15 +8,17 @@ source flow/ela_slice/setup.tcl
 set corner $::env(CORNER)
 set views  $build/views
 read_views $corner $macros $blocks 0
-read_db $build/3_place.odb
+read_db $build/6_final.odb
 
 # Timing view
 # Written from the constraints without port drivers, since the model would count the driver
 # into every arc, and with this corner alone loaded, so that its clock-to-output is its own.
+# The clock tree's latency goes into the model with the extracted wires.
 set ::ela_views_without_drivers 1
+set ::clock_tree_built 1
 read_sdc $sdc_file
-set_ela_wire_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 write_timing_model -library_name ela_slice_$corner $views/ela_slice_$corner.lib
 
 if {$corner eq "slow"} {

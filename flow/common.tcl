@@ -7,6 +7,7 @@
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set level      $::env(LEVEL)
 set build      $::env(BUILD)
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # A number from the environment, else its default
 proc setting {name default} {
@@ -402,4 +403,41 @@ proc clock_network_nets {port} {
         }
     }
     return $found
+}
+
+# Diodes at a hardened block's pins
+# The block's abstract has no antenna figures, so the router cannot see a long wire into its
+# inputs or out to the gates that it drives. A diode beside each such pin covers both.
+proc protect_block_pins {diode masters} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            set places {}
+            if {[$iterm isInputSignal]} {
+                lappend places [$iterm getAvgXY]
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend places [$load getAvgXY] }
+                }
+            }
+            foreach place $places {
+                lassign $place found x y
+                if {!$found} continue
+                set diode_inst [odb::dbInst_create $block $master "pin_diode_$count"]
+                set kept [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                [$diode_inst findITerm A] connect $net
+                $net setDoNotTouch $kept
+                $diode_inst setLocation $x $y
+                $diode_inst setPlacementStatus PLACED
+                incr count
+            }
+        }
+    }
+    utl::report "Placed $count diodes at block pins"
 }

@@ -29,7 +29,7 @@ blackbox_ela_top = ela_slice
 slice_views      = build/ela_slice/views/ela_slice.lef $(foreach corner,slow typ fast,build/ela_slice/views/ela_slice_$(corner).lib)
 views_ela_top    = $(slice_views)
 settings         = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
-export SLICE_WIDTH SLICE_HEIGHT
+export SLICE_WIDTH SLICE_HEIGHT ALLOW_OVERFLOW
 
 flow_common = flow/common.tcl flow/scan.tcl flow/stages.mk
 
@@ -85,21 +85,72 @@ build/%/4_cts.odb: build/%/4_cts.digest
 	    || { tail -20 build/$*/logs/4_cts.log; exit 1; }
 	@cp build/$*/logs/4_cts.log build/$*/logs/4_cts.$$(date +%Y%m%d-%H%M%S).log
 
+# 5 Global route, antennas, repair on routed estimates and fill
+build/%/5_grt.digest: FORCE build/%/4_cts.odb $(flow_common) flow/grt.tcl flow/$$*/setup.tcl \
+        constraints/$$*_func.sdc constraints/$$*_ports.sdc
+	$(call refresh_digest,ALLOW_OVERFLOW=$(ALLOW_OVERFLOW))
+
+build/%/5_grt.odb: build/%/5_grt.digest
+	LEVEL=$* BUILD=build/$* \
+	    $(PNR_RUN) -log build/$*/logs/5_grt.log flow/grt.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$*/logs/5_grt.log; exit 1; }
+	@cp build/$*/logs/5_grt.log build/$*/logs/5_grt.$$(date +%Y%m%d-%H%M%S).log
+
+# 6 Detailed route
+build/%/5_route.digest: FORCE build/%/5_grt.odb $(flow_common) flow/route.tcl flow/$$*/setup.tcl
+	$(call refresh_digest)
+
+build/%/5_route.odb: build/%/5_route.digest
+	LEVEL=$* BUILD=build/$* \
+	    $(PNR_RUN) -log build/$*/logs/5_route.log flow/route.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$*/logs/5_route.log; exit 1; }
+	@cp build/$*/logs/5_route.log build/$*/logs/5_route.$$(date +%Y%m%d-%H%M%S).log
+
+# 7 Checks, extraction, timing and netlist
+build/%/6_final.digest: FORCE build/%/5_route.odb $(flow_common) flow/final.tcl flow/$$*/setup.tcl \
+        constraints/$$*_func.sdc constraints/$$*_ports.sdc
+	$(call refresh_digest,ALLOW_OVERFLOW=$(ALLOW_OVERFLOW))
+
+build/%/6_final.odb: build/%/6_final.digest
+	LEVEL=$* BUILD=build/$* \
+	    $(PNR_RUN) -log build/$*/logs/6_final.log flow/final.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$*/logs/6_final.log; exit 1; }
+	@cp build/$*/logs/6_final.log build/$*/logs/6_final.$$(date +%Y%m%d-%H%M%S).log
+
+build/%/final.def build/%/final.v build/%/final.spef: build/%/6_final.odb ;
+
+# 8 GDS
+# The routed DEF is read with the LEF views and each cell is replaced by its own layout.
+gds_lefs_ela_slice  = $(TECH_LEF) $(CELL_LEF) $(IHP)/lef/$(macros_ela_slice).lef
+gds_lefs_ela_top    = $(TECH_LEF) $(CELL_LEF) $(IHP)/lef/$(macros_ela_top).lef build/ela_slice/views/ela_slice.lef
+gds_cells_ela_slice = $(IHP)/gds/sg13g2_stdcell.gds $(IHP)/gds/$(macros_ela_slice).gds
+gds_cells_ela_top   = $(IHP)/gds/sg13g2_stdcell.gds $(IHP)/gds/$(macros_ela_top).gds build/ela_slice/final.gds
+
+build/%/final.gds: build/%/final.def flow/gds.py $$(gds_cells_$$*)
+	$(GDS_RUN) flow/gds.py -rd layout_def=$< -rd out_gds=$@ -rd top_name=$* -rd layer_map=$(IHP)/sg13g2.map \
+	    -rd lef_files="$(gds_lefs_$*)" -rd gds_files="$(gds_cells_$*)" > build/$*/logs/7_gds.log 2>&1 \
+	    || { tail -20 build/$*/logs/7_gds.log; rm -f $@; exit 1; }
+
 build/%/2_floorplan.def: build/%/2_floorplan.odb ;
 build/%/3_place.def: build/%/3_place.odb ;
 build/%/4_cts.def: build/%/4_cts.odb ;
+build/%/5_grt.def: build/%/5_grt.odb ;
+build/%/5_route.def: build/%/5_route.odb ;
+build/%/6_final.def: build/%/6_final.odb ;
 
-# 4 Slice abstract for the top
-build/ela_slice/4_abstract.digest: FORCE build/ela_slice/3_place.odb $(flow_common) flow/abstract.tcl \
-        flow/ela_slice/setup.tcl constraints/ela_slice_func.sdc constraints/ela_slice_ports.sdc
+# 9 Slice views for the top, from the routed slice
+build/ela_slice/views.digest: FORCE build/ela_slice/6_final.odb build/ela_slice/final.spef $(flow_common) \
+        flow/abstract.tcl flow/ela_slice/setup.tcl constraints/ela_slice_func.sdc constraints/ela_slice_ports.sdc
 	$(call refresh_digest)
 
-build/ela_slice/views/ela_slice.lef: build/ela_slice/4_abstract.digest
+# Each corner's timing view is written in a session of its own, since with several corners
+# loaded every view takes the slow corner's clock-to-output.
+build/ela_slice/views/ela_slice.lef: build/ela_slice/views.digest
 	@mkdir -p $(@D) build/ela_slice/logs
 	for corner in slow typ fast; do \
 	    LEVEL=ela_slice BUILD=build/ela_slice CORNER=$$corner \
-	        $(PNR_RUN) -log build/ela_slice/logs/4_abstract_$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
-	        || { tail -20 build/ela_slice/logs/4_abstract_$$corner.log; exit 1; }; \
+	        $(PNR_RUN) -log build/ela_slice/logs/8_views_$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
+	        || { tail -20 build/ela_slice/logs/8_views_$$corner.log; exit 1; }; \
 	done
 
 build/ela_slice/views/ela_slice_%.lib: build/ela_slice/views/ela_slice.lef ;
@@ -111,4 +162,7 @@ picture_rule = LEVEL=$(1) BUILD=build/$(1) DEF=$(2) IMAGE=build/$(1)/picture.png
 	python3 flow/png_palette.py build/$(1)/picture.png $(3)
 
 runs/%_place.png: build/%/3_place.def flow/picture.tcl flow/png_palette.py
+	$(call picture_rule,$*,$<,$@)
+
+runs/%_final.png: build/%/6_final.def flow/picture.tcl flow/png_palette.py
 	$(call picture_rule,$*,$<,$@)

@@ -48,6 +48,13 @@ set tree_options {-sink_clustering_size 8 -max_skew 0.15}
 set plain_tree_clocks {}
 set hold_margin 0.1
 
+# Routing
+# Metal3 is the only horizontal layer above the rails, so global routing keeps little of it
+# in reserve. Half of Metal1 is held back for the rails and pins.
+set grt_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.1 Metal4 0.1}
+set diode_blocks    {}
+set route_time_limit 1200
+
 # Timing views
 set sdc_file constraints/ela_slice_func.sdc
 

@@ -52,6 +52,13 @@ set tree_options {-sink_clustering_size 8 -max_skew 0.15}
 set plain_tree_clocks {dbg_clk}
 set hold_margin 0.1
 
+# Routing
+# Half of Metal1 is held back for the rails and pins, and a third of Metal2 and Metal3, which
+# the cells' pins crowd.
+set grt_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set diode_blocks    {ela_slice}
+set route_time_limit 2400
+
 # Timing views
 set sdc_file constraints/ela_top_func.sdc
 

@@ -1,0 +1,18 @@
+# ---------------------------------------------------------------
+# route.tcl  Detailed route stage
+# ---------------------------------------------------------------
+
+source flow/common.tcl
+source flow/$level/setup.tcl
+
+read_corner_views $macros $blocks
+read_db $build/5_grt.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route
+# The router repairs antennas at its end. A time limit stops a route that does not converge,
+# with the violations that are left.
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+utl::report "Router violations: [detailed_route_num_drvs]"
+
+save_stage 5_route
