@@ -126,16 +126,55 @@ foreach bterm [$block getBTerms] {
 }
 #
 # The pin placer finds no slots where a slice abuts the edge, so the Metal5 pins on the west
-# and east edges are set one by one on Metal5 tracks.
+# and east edges are set one by one on Metal5 tracks, two tracks apart at least. Over a slice
+# the wire from a pin can only run straight along Metal5, so tracks that a slice's Metal5 strap
+# covers are skipped.
 proc place_edge_column {pins x from to} {
     set pitch 0.42
-    set step [expr {max(1, int(($to - $from) / $pitch / [llength $pins]))}]
-    set track [expr {int(ceil($from / $pitch))}]
+    set keep_out {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {![[$inst getMaster] isBlock] || [dbu $x] < [$box xMin] || [dbu $x] > [$box xMax]} continue
+        foreach shape [[$inst getMaster] getObstructions] {
+            if {[[$shape getTechLayer] getName] ne "Metal5"} continue
+            set rect [$shape getBox]
+            [$inst getTransform] apply $rect
+            lappend keep_out [expr {[microns [$rect yMin]] - 0.5}] [expr {[microns [$rect yMax]] + 0.5}]
+        }
+    }
+    set free {}
+    set first [expr {int(ceil($from / $pitch))}]
+    set last  [expr {int(floor($to / $pitch))}]
+    for {set track $first} {$track <= $last} {incr track} {
+        set y [expr {$track * $pitch}]
+        set blocked 0
+        foreach {low high} $keep_out {
+            if {$y > $low && $y < $high} { set blocked 1; break }
+        }
+        if {!$blocked} { dict set free $track 1 }
+    }
+    if {[dict size $free] < 2 * [llength $pins] - 1} {
+        utl::error FLW 31 "[llength $pins] pins need tracks at $x um, [dict size $free] are free"
+    }
+    set step [expr {max(2, [dict size $free] / [llength $pins])}]
+    set spread [dict keys $free]
+    set index 0
     foreach pin $pins {
+        set wanted [lindex $spread [expr {min($index, [llength $spread] - 1)}]]
+        incr index $step
+        set track ""
+        for {set offset 0} {$offset <= $last - $first} {incr offset} {
+            foreach candidate [list [expr {$wanted + $offset}] [expr {$wanted - $offset}]] {
+                if {[dict exists $free $candidate]} { set track $candidate; break }
+            }
+            if {$track ne ""} break
+        }
+        if {$track eq ""} { utl::error FLW 32 "no free track left for $pin" }
+        foreach taken [list [expr {$track - 1}] $track [expr {$track + 1}]] { dict unset free $taken }
         place_pin -pin_name $pin -layer Metal5 -location [list $x [expr {$track * $pitch}]] -pin_size {2.0 0.3}
-        incr track $step
     }
 }
+
 place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 5.0 [expr {$corridor_height - 5.0}]
 place_edge_column $east_pins $die_width 10.0 [expr {$slice_height - 10.0}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_left + 5}]-[expr {$spine_right - 5}]
