@@ -7,8 +7,9 @@ LEVEL ?= ela_slice
 
 include tools/tools.mk
 include flow/stages.mk
+include scripts/checks.mk scripts/scan.mk
 
-.PHONY: synth floorplan place cts grt route final gds views route-all early floorplan-check floorplan-check-bad picture clean-level
+.PHONY: synth floorplan place cts grt route final gds abstract views route-all early floorplan-check floorplan-check-bad picture clean-level
 
 synth:           build/$(LEVEL)/synth.v
 floorplan:       build/$(LEVEL)/2_floorplan.odb
@@ -18,7 +19,7 @@ grt:             build/$(LEVEL)/5_grt.odb
 route:           build/$(LEVEL)/5_route.odb
 final:           build/$(LEVEL)/6_final.odb
 gds:             build/$(LEVEL)/final.gds
-views:           build/ela_slice/views/ela_slice.lef
+abstract views:  build/ela_slice/views/ela_slice.lef
 
 early: build/$(LEVEL)/3_place.def
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $<
