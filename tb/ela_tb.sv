@@ -577,15 +577,21 @@ module ela_tb;
     real spc = 2.0;
     int  post_count = 40;
     longint len;
+    int order [4][32];
     if (!$value$plusargs("capture=%d", len)) len = 28000;
+    // the two passes together sample every probe byte of every slice
     for (int k = 0; k < 4; k++) begin
-      select_t s;
-      for (int b = 0; b < B; b++) s[5*b +: 5] = 5'($urandom_range(31));
-      set_select(k, s);
+      for (int p = 0; p < 32; p++) order[k][p] = p;
+      order[k].shuffle();
     end
     slot(0, 0, cond_any(IN_X0), act(0, A_TRIG));
     wr(0, 8'h40, post_count);
     for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 4; k++) begin
+        select_t s;
+        for (int b = 0; b < B; b++) s[5*b +: 5] = 5'(order[k][(pass * B + b) % 32]);
+        set_select(k, s);
+      end
       if (pass == 1) for (int k = 0; k < 4; k++) set_config(k, 0);
       for (int k = 0; k < 4; k++) tmode[k] = TM_BUSY;
       start_capture();
@@ -672,6 +678,7 @@ module ela_tb;
     for (int s = 0; s < 4; s++) wr(0, 8'h40 + s, posts[s]);
     slot(0, 0, cond_any(in_m(2, 0)), act(0, A_TRIG));
     slot(0, 1, cond_any(in_m(3, 1)), act(0, A_STOP));
+    set_mask(0, 16'hA5C3);
     tmode[0] = TM_BUSY;
     tmode[1] = TM_BUSY;
     tmode[2] = TM_SPARSE;
@@ -728,6 +735,7 @@ module ela_tb;
       wr(0, 8'h40 + s, posts[s]);
     end
     slot(0, 0, cond_any(IN_X0), act(0, A_TRIG));
+    set_mask(0, 16'h5A3C);
     tmode[0] = TM_BUSY;
     tmode[1] = TM_RANDOM;
     tpct[1] = 8;
@@ -947,7 +955,10 @@ module ela_tb;
         ready_pct = 100;
         gap_max = 0;
         @(negedge dbg_clk);
-        post((d % 2) ? c_trace(1 + d % 4, 2 * d, 2) : c_read(4, S_SELECT + d % B), t);
+        // a WRITE stores the value that SELECT already holds, so a cut one changes nothing
+        if (d % 2) post(c_trace(1 + d % 4, 2 * d, 2), t);
+        else if (d % 4 == 2) post(c_write(4, S_SELECT + d % B, 16'hA5E0 | (d % B)), t);
+        else post(c_read(4, S_SELECT + d % B), t);
         repeat (d / 2 + 1) @(posedge dbg_clk);
         #(1.3 + 0.7 * (d % 2));
         post(c_read(0, T_ID), t2);
@@ -1093,6 +1104,30 @@ module ela_tb;
       for (int k = 0; k < 4; k++)
         if (rc[k].markers.size() != 1 || rc[k].markers[0] != m)
           fail($sformatf("slice %0d: marker of segment 1 at %p, expected %0d", k, rc[k].markers, m));
+    end
+
+    // Slice 0 without a byte mask or compression: every sample is full but gives
+    // no data record. A marker that falls 65,534 samples into segment 1 takes
+    // the place of the idle record due with it.
+    set_mask(0, 16'h0000);
+    set_config(0, 0);
+    wr(0, 8'h40, 0);
+    wr(0, 8'h41, 0);
+    start_capture();
+    n0 = t_started + 20;
+    xpulse(n0 + 3, 2'b01);
+    f1 = n0 + 5 + 1;
+    m = f1 + 65533;
+    xpulse(m - 4 + 3, 2'b01);
+    wait_edge(m + 20);
+    wait_idle();
+    read_log(0, 4);
+    read_trace(0, 256, 2);
+    verify("overflow without a byte mask");
+    begin
+      line_t l = rb[256];
+      if (l[7:0] != 8'h81 || l[39:8] != 32'hFFFE_0000 || l[255:40] != '0)
+        fail($sformatf("slice 0: segment 1 does not hold the marker alone with delta 65,534 (%s)", line_records(l)));
     end
   endtask
 
@@ -1352,6 +1387,44 @@ module ela_tb;
     read_log(0, 4);
     read_log(128, 8);
     verify("sequencer counter");
+
+    // Program 4: every comparator bit on its own. Comparator 0 compares all bits
+    // with a value and comparator 1 wants every bit toggled. The sample walks
+    // one bit away from each in turn, and a match pulses xtrig_out.
+    begin
+      sample_t base [4];
+      sample_t cur [4];
+      clear_program(4);
+      for (int k = 0; k < 4; k++) begin
+        for (int w = 0; w < W; w++) base[k][16*w +: 16] = 16'($urandom);
+        for (int w = 0; w < W; w++) begin
+          wr(k + 1, S_CMP0_VALUE + w, base[k][16*w +: 16]);
+          wr(k + 1, S_CMP0_MASK + w, 16'hFFFF);
+          wr(k + 1, S_CMP0_EDGE + w, 16'h0000);
+          wr(k + 1, S_CMP1_MASK + w, 16'h0000);
+          wr(k + 1, S_CMP1_EDGE + w, 16'hFFFF);
+        end
+      end
+      slot(0, 0, cond_any(in_m(0, 0) | in_m(1, 0) | in_m(2, 0) | in_m(3, 0)), act(0, 0, 1));
+      slot(0, 1, cond_any(in_m(0, 1) | in_m(1, 1) | in_m(2, 1) | in_m(3, 1)), act(0, 0, 2));
+      for (int k = 0; k < 4; k++) tmode[k] = TM_QUIET;
+      start_capture();
+      t0 = t_started + 20;
+      for (int i = 0; i <= 8 * B; i++)
+        for (int k = 0; k < 4; k++) begin
+          cur[k] = (i == 0) ? base[k] : base[k] ^ (sample_t'(1) << (i - 1));
+          for (int b = 0; b < B; b++) poke(t0 + i, k, b, cur[k][8*b +: 8]);
+        end
+      for (int i = 0; i <= 8 * B; i++)
+        for (int k = 0; k < 4; k++) begin
+          cur[k] = (i == 0) ? ~cur[k] : cur[k] ^ ~(sample_t'(1) << (i - 1));
+          for (int b = 0; b < B; b++) poke(t0 + 8 * B + 2 + i, k, b, cur[k][8*b +: 8]);
+        end
+      wait_edge(t0 + 16 * B + 10);
+      wr(0, T_CONTROL, 2);
+      wait_idle();
+      verify("sequencer comparator bits");
+    end
   endtask
 
   // ---------------- random ----------------
