@@ -4,31 +4,46 @@ Runs
 1. Table
 --------
 
-Every run below reached placement at the slow corner (slow_1p08V_125C) with ideal clocks,
-5% derates and the functional constraints. Hold, global routing and detailed routing were not
-run yet, so those columns are empty. Area is the placed design area, macros included. Runs
-named in a record below decided a change of the flow.
+Runs up to placement were timed at the slow corner (slow_1p08V_125C) with ideal clocks, 5%
+derates and the functional constraints. From the clock tree stage on, clocks are propagated and
+both the slow and the fast corner (fast_1p32V_m40C) are loaded, so that WNS and TNS are the slow
+corner's setup figures and Hold is the fast corner's worst hold slack. Overflow is the global
+router's total, in tracks, and DRC the detailed router's violation count. Area is the design
+area that the stage reports, macros included. Runs named in a record below decided a change of
+the flow, and trial runs that were not kept are marked so.
 
-=====  =======  =========  =========  ========  ========  =====  ========  ===  ==========  ================================
-Run    Commit   Level      Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC  Area (um2)  Change
-=====  =======  =========  =========  ========  ========  =====  ========  ===  ==========  ================================
-S1     4c565ee  ela_slice  placement  -0.22     -0.85     --     --        --   986,120     first full RTL, 1200 um slice
-S2     d512bb9  ela_slice  placement  +0.30     0.00      --     --        --   986,137     registers at macro pins
-T1     d512bb9  ela_top    placement  -1.36     -13.39    --     --        --   6,323,678   first full RTL, 2600 um die
-T2     2f25010  ela_top    placement  +0.66     0.00      --     --        --   6,322,205   timing-driven placement
-S3     2f25010  ela_slice  placement  -4.02     -33.69    --     --        --   989,038     timing-driven, not kept
-S4     2f25010  ela_slice  placement  -0.92     -0.92     --     --        --   985,739     RTL update, no slew limit
-S5     2f25010  ela_slice  placement  +0.13     0.00      --     --        --   998,054     0.75 ns repair slew limit
-T3     2f25010  ela_top    placement  +0.46     0.00      --     --        --   6,342,996   0.75 ns repair slew limit
-S6     75e1203  ela_slice  placement  +0.30     0.00      --     --        --   1,004,538   derived 1032 x 1200 um slice
-T4     75e1203  ela_top    placement  +0.17     0.00      --     --        --   5,537,438   2264 x 2600 um die
-T5     e3ad927  ela_top    placement  -0.45     -1.85     --     --        --   5,530,923   300 um band, stacked log memories
-S7     1ece851  ela_slice  placement  -0.04     -0.04     --     --        --   1,006,093   scan ports bounded in func
-T6     1ece851  ela_top    placement  +0.64     0.00      --     --        --   5,531,195   scan ports bounded in func
-S8     2aa24c1  ela_slice  placement  -0.04     -0.04     --     --        --   1,006,093   shift bounds, slice RTL b135a8c
-T7     2aa24c1  ela_top    placement  +0.75     0.00      --     --        --   5,530,041   shift bounds, slice RTL b135a8c
-T8     194f516  ela_top    placement  +0.75     0.00      --     --        --   5,530,001   slices joined to the top grid
-=====  =======  =========  =========  ========  ========  =====  ========  ===  ==========  ================================
+=====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
+Run    Commit   Level      Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC     Area (um2)  Change
+=====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
+S1     4c565ee  ela_slice  placement  -0.22     -0.85     --     --        --      986,120     first full RTL, 1200 um slice
+S2     d512bb9  ela_slice  placement  +0.30     0.00      --     --        --      986,137     registers at macro pins
+T1     d512bb9  ela_top    placement  -1.36     -13.39    --     --        --      6,323,678   first full RTL, 2600 um die
+T2     2f25010  ela_top    placement  +0.66     0.00      --     --        --      6,322,205   timing-driven placement
+S3     2f25010  ela_slice  placement  -4.02     -33.69    --     --        --      989,038     timing-driven, not kept
+S4     2f25010  ela_slice  placement  -0.92     -0.92     --     --        --      985,739     RTL update, no slew limit
+S5     2f25010  ela_slice  placement  +0.13     0.00      --     --        --      998,054     0.75 ns repair slew limit
+T3     2f25010  ela_top    placement  +0.46     0.00      --     --        --      6,342,996   0.75 ns repair slew limit
+S6     75e1203  ela_slice  placement  +0.30     0.00      --     --        --      1,004,538   derived 1032 x 1200 um slice
+T4     75e1203  ela_top    placement  +0.17     0.00      --     --        --      5,537,438   2264 x 2600 um die
+T5     e3ad927  ela_top    placement  -0.45     -1.85     --     --        --      5,530,923   300 um band, stacked log memories
+S7     1ece851  ela_slice  placement  -0.04     -0.04     --     --        --      1,006,093   scan ports bounded in func
+T6     1ece851  ela_top    placement  +0.64     0.00      --     --        --      5,531,195   scan ports bounded in func
+S8     2aa24c1  ela_slice  placement  -0.04     -0.04     --     --        --      1,006,093   shift bounds, slice RTL b135a8c
+T7     2aa24c1  ela_top    placement  +0.75     0.00      --     --        --      5,530,041   shift bounds, slice RTL b135a8c
+T8     194f516  ela_top    placement  +0.75     0.00      --     --        --      5,530,001   slices joined to the top grid
+S9     fda95fc  ela_slice  placement  +0.57     0.00      --     --        --      1,006,349   reset and scan enable trees
+T9     fda95fc  ela_top    placement  +0.75     0.00      --     --        --      5,536,141   trees, fences on whole rows
+S10    7351b5a  ela_slice  clock      +0.43     0.00      +0.10  --        --      1,025,525   tree from the clock pin
+T10    7351b5a  ela_top    clock      +0.87     0.00      +0.10  --        --      5,595,283   H-tree and dbg_clk tree
+S11    2bda67d  ela_slice  global     --        --        --     48,641    --      --          trial, first layer shares
+S12    2bda67d  ela_slice  global     -0.13     -0.27     +0.08  35,748    --      1,045,139   lower layer shares
+S13    2bda67d  ela_slice  global     --        --        --     22,378    --      --          trial, 1190 um slice
+S14    2bda67d  ela_slice  global     --        --        --     14,844    --      --          trial, 1190 um, lower shares
+S15    2bda67d  ela_slice  global     --        --        --     59,097    --      --          trial, strips at 35%
+S16    2bda67d  ela_slice  global     --        --        --     34,315    --      --          trial, strips at 20%
+S17    2bda67d  ela_slice  final      +0.02     0.00      +0.09  35,748    47,662  1,045,139   detailed route stopped at 20 min
+T11    7d17989  ela_top    global     -0.02     --        +0.08  8,021     --      --          trial on the S17 views
+=====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
 ----------
@@ -43,6 +58,7 @@ Record                                 Runs        Decision
 ``slew_limit.rst``                     S4, S5, T3  0.75 ns slew limit for repair at both levels
 ``outline.rst``                        S6, T4, T5  slice, band and die from the synthesized area
 ``scan_inputs_functional.rst``         T5, T6      scan ports bounded by one period in func
+``slice_routing_congestion.rst``       S11 to S17  the slice does not route in its floorplan
 =====================================  ==========  =================================================
 
 3. Pictures
@@ -56,11 +72,12 @@ drawn from the placement DEF.
 
 The items below were seen in these runs and are not yet mended.
 
-- The top's grid leaves two row pieces below the log memories (about 65 cells) cut off from
-  the rest of VDD and VSS (PSM-9098 in the floorplan log).
-- The slice's worst path (-0.04 ns, run S8) runs from the reset synchronizer through a chain
-  of 20 repair buffers on the reset net into a falling-edge SRAM enable register. The reset
-  net gets a chain of buffers from repair, not a tree.
-- Hold, clock tree synthesis, global and detailed routing, and the early sign-off through the
-  project's own sign-off configurations were not run. The early runs passed (SIGNOFF PARTIAL)
-  only with func and shift modes added to a copy of each configuration.
+- The slice does not route in its floorplan (run S17 and ``slice_routing_congestion.rst``).
+  Every later figure of the slice, its GDS and its views come from a trial that went on past
+  global routing with ``ALLOW_OVERFLOW=1``, so they carry the router's 47,662 violations.
+- The top overflows by 8,021 tracks at global routing (run T11), near the log memories'
+  register fences in the band's west arm. Each fence is four rows tall, and its nets leave it
+  eastward only.
+- The SRAM Liberty files give the data outputs a capacitance limit of 6.4e-14 pF, which no load
+  meets, so the electrical report lists every ``A_DOUT`` pin at both levels.
+- No layout has passed sign-off's slack and electrical checks yet.
