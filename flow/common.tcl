@@ -193,8 +193,9 @@ proc release_pin_registers {} {
 # Reset and scan enable nets reach thousands of pins. Repair buffers them as long chains, and
 # leaves scan_en alone under case analysis, so both get a balanced tree here. The loads are cut
 # into groups of at most fanout by halving along the longer side, each group gets a buffer at
-# its centre, and the buffers become the loads of the next level up. The tree is marked
-# dont_touch, since setup repair would otherwise take it apart into chains again.
+# its centre, and the buffers become the loads of the next level up, each level with the next
+# larger buffer of masters. The tree is marked dont_touch, since setup repair would otherwise
+# take it apart into chains again.
 proc split_groups {loads count} {
     if {$count <= 1} { return [list $loads] }
     set xs [lmap item $loads { lindex $item 1 }]
@@ -219,7 +220,7 @@ proc build_buffer_tree {net masters fanout prefix} {
     set added 0
     set made [list $net]
     for {set level 0} {$level < 12} {incr level} {
-        set cell [[ord::get_db] findMaster [lindex $masters [expr {min($level, 1)}]]]
+        set cell [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
         set half_width [expr {[$cell getWidth] / 2}]
         set half_height [expr {[$cell getHeight] / 2}]
         set loads {}

@@ -40,6 +40,7 @@ report_clock_skew
 # Repair
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -40,6 +40,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

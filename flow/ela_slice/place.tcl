@@ -31,9 +31,11 @@ foreach net $tree_nets {
 split_tie_nets 4
 
 # Repair
-# The registers at macro pins are free again, so that repair can size them.
+# The registers at macro pins are free again, so that repair can size them. Every port gets a
+# buffer, which sign-off asks for at each port that switches.
 release_pin_registers
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 0.0
 

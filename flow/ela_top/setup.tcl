@@ -42,7 +42,7 @@ set scan_chains {clk clk clk dbg_clk}
 set sync_first  {*.stage1$*}
 
 # Reset and scan enable trees
-set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout 8
 
 # Clock trees
