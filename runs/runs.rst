@@ -58,6 +58,7 @@ Record                                 Runs        Decision
 ``slew_limit.rst``                     S4, S5, T3  0.75 ns slew limit for repair at both levels
 ``outline.rst``                        S6, T4, T5  slice, band and die from the synthesized area
 ``scan_inputs_functional.rst``         T5, T6      scan ports bounded by one period in func
+``reset_tree.rst``                     S9, T9      balanced trees on the reset and scan enable nets
 ``slice_routing_congestion.rst``       S11 to S17  the slice does not route in its floorplan
 =====================================  ==========  =================================================
 
@@ -78,6 +79,8 @@ The items below were seen in these runs and are not yet mended.
 - The top overflows by 8,021 tracks at global routing (run T11), near the log memories'
   register fences in the band's west arm. Each fence is four rows tall, and its nets leave it
   eastward only.
-- The SRAM Liberty files give the data outputs a capacitance limit of 6.4e-14 pF, which no load
-  meets, so the electrical report lists every ``A_DOUT`` pin at both levels.
-- No layout has passed sign-off's slack and electrical checks yet.
+- Sign-off's slack and electrical checks on the slice trial (run S17) found a setup miss of
+  0.21 ns on four endpoints (a probe register into the crossbar's change count), two scan
+  enable tree nets with 3.2 ns of slew, one inverter with nine loads and 81 ports without a
+  buffer. The flow now buffers every port and repairs limits after hold repair, which is not
+  yet checked by sign-off.
