@@ -18,10 +18,10 @@ The findings of the first review are listed in this table.
 ==== ========================================== ======== ============================================== ==========================
 Row  Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================
-R1   Byte 0 changes every cycle, bytes 1 to 15  High     The first data record that starts at or after  bench ``keyframe``
-     never do. After 10,000 cycles the only              a line whose number is a multiple of 4 is a
-     record holding bytes 1 to 15 is                     full record, flagged in bit 7 of the header.
-     overwritten and they are lost.                      Line accounting is done in the change encoder.
+R1   Byte 0 changes every cycle, bytes 1 to 15  High     Once the stream enters a line whose number is  bench ``keyframe``
+     never do. After 10,000 cycles the only              a multiple of 4, the next sample gives a full
+     record holding bytes 1 to 15 is                     record, flagged in bit 7 of the header. Line
+     overwritten and they are lost.                      accounting is done in the change encoder.
 R2   A busy slice puts the trigger sample 0 to  High     A trigger marker (zero mask, non-zero delta)   bench ``marker``
      4 lines after the logged line; a quiet              at trigger sample + 4 in every slice.
      slice spans thousands of cycles per line.
@@ -77,8 +77,9 @@ S3   A segment that overwrites its marker       Medium   The closing sample is a
                                                          means end of data. Marker deltas are never 0.
 S4   A marker due at exactly 65,535 quiet       Medium   The idle record is written after 65,534 quiet  bench ``overflow``
      cycles reads as the idle record; a marker           samples, coded 65,535, and is left out when a
-     first in a keyframe line takes the                  marker carries that delta. The keyframe goes
-     keyframe.                                           to the first data record after any marker.
+     first in a keyframe line takes the                  marker carries that delta. A marker never
+     keyframe.                                           takes the keyframe: the full record of its own
+                                                         sample follows it.
 ==== ========================================== ======== ============================================== ==========================
 
 4 Review of the specification

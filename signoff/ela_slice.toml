@@ -21,6 +21,10 @@ gds   = "build/ela_slice/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The top's log memories, which the bench builds around the slice
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # Port budgets, derived in the specification, section 8.3
 [[timing.port]]
 name      = ["probe*"]
