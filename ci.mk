@@ -9,10 +9,10 @@ SIGNOFF_OUT = build/signoff
 ci: ci-function ci-flow ci-early ci-floorplan
 	@echo "ci: every check ran"
 
-# Function: lock, design list and bench at both levels
+# Function: lock, design list, bench and mutants at both levels
 ci-function:
-	signoff run signoff/ela_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_ela_slice
-	signoff run signoff/ela_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_ela_top
+	signoff run signoff/ela_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function_ela_slice
+	signoff run signoff/ela_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function_ela_top
 
 # Flow at full size
 ci-flow:
