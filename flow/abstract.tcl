@@ -7,18 +7,26 @@ source flow/ela_slice/setup.tcl
 
 set corner $::env(CORNER)
 set views  $build/views
+# The views come from the routed slice. VIEWS_FROM names an earlier stage for a top that has
+# to start before the slice routes; its wires are then estimated, and before the tree its
+# clock is ideal.
+set stage  [setting VIEWS_FROM 6_final]
 read_views $corner $macros $blocks 0
-read_db $build/6_final.odb
+read_db $build/$stage.odb
 
 # Timing view
 # Written from the constraints without port drivers, since the model would count the driver
 # into every arc, and with this corner alone loaded, so that its clock-to-output is its own.
-# The clock tree's latency goes into the model with the extracted wires.
 set ::ela_views_without_drivers 1
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$stage ni {2_floorplan 3_place}}]
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+if {$stage eq "6_final"} {
+    read_spef $build/final.spef
+} else {
+    set_ela_wire_rc
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ela_slice_$corner $views/ela_slice_$corner.lib
 
 if {$corner eq "slow"} {

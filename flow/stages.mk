@@ -29,7 +29,7 @@ blackbox_ela_top = ela_slice
 slice_views      = build/ela_slice/views/ela_slice.lef $(foreach corner,slow typ fast,build/ela_slice/views/ela_slice_$(corner).lib)
 views_ela_top    = $(slice_views)
 settings         = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
-export SLICE_WIDTH SLICE_HEIGHT ALLOW_OVERFLOW
+export SLICE_WIDTH SLICE_HEIGHT ALLOW_OVERFLOW VIEWS_FROM
 
 flow_common = flow/common.tcl flow/scan.tcl flow/stages.mk
 
@@ -139,9 +139,14 @@ build/%/5_route.def: build/%/5_route.odb ;
 build/%/6_final.def: build/%/6_final.odb ;
 
 # 9 Slice views for the top, from the routed slice
-build/ela_slice/views.digest: FORCE build/ela_slice/6_final.odb build/ela_slice/final.spef $(flow_common) \
+# VIEWS_FROM=3_place or 4_cts gives early views, from which the top can be placed before the
+# slice routes.
+VIEWS_FROM  ?= 6_final
+views_source = build/ela_slice/$(VIEWS_FROM).odb $(if $(filter 6_final,$(VIEWS_FROM)),build/ela_slice/final.spef)
+
+build/ela_slice/views.digest: FORCE $(views_source) $(flow_common) \
         flow/abstract.tcl flow/ela_slice/setup.tcl constraints/ela_slice_func.sdc constraints/ela_slice_ports.sdc
-	$(call refresh_digest)
+	$(call refresh_digest,VIEWS_FROM=$(VIEWS_FROM))
 
 # Each corner's timing view is written in a session of its own, since with several corners
 # loaded every view takes the slow corner's clock-to-output.
