@@ -43,6 +43,8 @@ S15    2bda67d  ela_slice  global     --        --        --     59,097    --   
 S16    2bda67d  ela_slice  global     --        --        --     34,315    --      --          trial, strips at 20%
 S17    2bda67d  ela_slice  final      +0.02     0.00      +0.09  35,748    47,662  1,045,139   detailed route stopped at 20 min
 T11    7d17989  ela_top    global     -0.02     --        +0.08  8,021     --      --          trial on the S17 views
+T12    7d17989  ela_top    final      -0.22     -0.41     +0.08  8,021     16,151  5,605,473   clean route-all on S17's views
+S18    90d874b  ela_slice  final      -0.73     -1.74     +0.09  36,566    56,533  1,047,345   port buffers, larger tree buffers
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -62,13 +64,38 @@ Record                                 Runs        Decision
 ``slice_routing_congestion.rst``       S11 to S17  the slice does not route in its floorplan
 =====================================  ==========  =================================================
 
-3. Pictures
+3. Full flow
+------------
+
+``make route-all ALLOW_OVERFLOW=1`` was run once from a clean clone at commit 7d17989, pinned
+to four threads on cores 0 to 3 while other runs shared the machine. It took 43 min 21 s from
+RTL to both GDS files. The stages and their wall times are listed in this table.
+
+=================================  ==========  ==========
+Stage                              ela_slice   ela_top
+=================================  ==========  ==========
+Synthesis                          5 s         7 s
+Floorplan and placement            17 s        11 s
+Clock trees, setup and hold        42 s        45 s
+Global route, antennas, fill       72 s        52 s
+Detailed route                     20 min      18 min 33 s
+Checks, extraction, netlist        4 s         4 s
+GDS                                9 s         26 s
+Views, three corners               26 s        --
+=================================  ==========  ==========
+
+Both detailed routes ended on violations: the slice's at its 20-minute limit with 47,662, as in
+run S17, and the top's when further passes no longer gained, with 16,151 (run T12). A flow that
+routes clean will spend less time there, and the limits of 20 and 40 minutes bound the whole
+run at about 70 minutes.
+
+4. Pictures
 -----------
 
 ``ela_slice_place.png`` and ``ela_top_place.png`` show the placed levels of the last run,
 drawn from the placement DEF.
 
-4. Open items
+5. Open items
 -------------
 
 The items below were seen in these runs and are not yet mended.
@@ -76,9 +103,9 @@ The items below were seen in these runs and are not yet mended.
 - The slice does not route in its floorplan (run S17 and ``slice_routing_congestion.rst``).
   Every later figure of the slice, its GDS and its views come from a trial that went on past
   global routing with ``ALLOW_OVERFLOW=1``, so they carry the router's 47,662 violations.
-- The top overflows by 8,021 tracks at global routing (run T11), near the log memories'
-  register fences in the band's west arm. Each fence is four rows tall, and its nets leave it
-  eastward only.
+- The top overflows by 8,021 tracks at global routing (runs T11 and T12), near the log
+  memories' register fences in the band's west arm, and its detailed route stopped with 16,151
+  violations. Each fence is four rows tall, and its nets leave it eastward only.
 - Sign-off's slack and electrical checks on the slice trial (run S17) found a setup miss of
   0.21 ns on four endpoints (a probe register into the crossbar's change count), two scan
   enable tree nets with 3.2 ns of slew, one inverter with nine loads and 81 ports without a
