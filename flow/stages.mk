@@ -29,6 +29,10 @@ blackbox_ela_top = ela_slice
 slice_views      = build/ela_slice/views/ela_slice.lef $(foreach corner,slow typ fast,build/ela_slice/views/ela_slice_$(corner).lib)
 views_ela_top    = $(slice_views)
 settings         = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
+
+# VIEWS_FROM=3_place or 4_cts gives early views, from which the top can be placed before the
+# slice routes.
+VIEWS_FROM      ?= 6_final
 export SLICE_WIDTH SLICE_HEIGHT ALLOW_OVERFLOW VIEWS_FROM
 
 flow_common = flow/common.tcl flow/scan.tcl flow/stages.mk
@@ -139,9 +143,6 @@ build/%/5_route.def: build/%/5_route.odb ;
 build/%/6_final.def: build/%/6_final.odb ;
 
 # 9 Slice views for the top, from the routed slice
-# VIEWS_FROM=3_place or 4_cts gives early views, from which the top can be placed before the
-# slice routes.
-VIEWS_FROM  ?= 6_final
 views_source = build/ela_slice/$(VIEWS_FROM).odb $(if $(filter 6_final,$(VIEWS_FROM)),build/ela_slice/final.spef)
 
 build/ela_slice/views.digest: FORCE $(views_source) $(flow_common) \
