@@ -73,7 +73,8 @@ foreach memory $memories {
 # Pins
 # In its own frame the slice faces the spine with its east edge and the band with its south
 # edge. Probe pins take the east edge in bit order. Control, ring, readout and test pins sit on
-# the south edge toward the inner corner, and the clock pin at the middle of the south edge.
+# the south edge toward the inner corner, east of the macro column, so that their wires stay
+# out of the lowest strip. The clock pin sits at the middle of the south edge.
 set probe_pins {}
 for {set port 0} {$port < 8} {incr port} {
     for {set bit 0} {$bit < 32} {incr bit} { lappend probe_pins "probe$port\[$bit\]" }
@@ -84,7 +85,7 @@ foreach bterm [$block getBTerms] {
     if {[string match probe* $name] || $name eq "clk" || [$bterm getSigType] in {POWER GROUND}} continue
     lappend south_pins $name
 }
-set inner_from [expr {$slice_width * 0.55}]
+set inner_from [expr {$core_inset_x + $memory_width + $macro_halo + 2.0}]
 set probe_from [expr {$slice_height * 0.10}]
 set_io_pin_constraint -pin_names $probe_pins -region right:$probe_from-[expr {$slice_height - $corridor_height}] -group -order
 set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:$inner_from-[expr {$core_right - 2.0}] -group -order
