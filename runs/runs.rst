@@ -45,6 +45,7 @@ S17    2bda67d  ela_slice  final      +0.02     0.00      +0.09  35,748    47,66
 T11    7d17989  ela_top    global     -0.02     --        +0.08  8,021     --      --          trial on the S17 views
 T12    7d17989  ela_top    final      -0.22     -0.41     +0.08  8,021     16,151  5,605,473   clean route-all on S17's views
 S18    90d874b  ela_slice  final      -0.73     -1.74     +0.09  36,566    56,533  1,047,345   port buffers, larger tree buffers
+S19    d6b1168  ela_slice  global     -2.03     -71.09    -0.06  32,425    --      1,050,865   trial, band pins east of macros
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -61,7 +62,7 @@ Record                                 Runs        Decision
 ``outline.rst``                        S6, T4, T5  slice, band and die from the synthesized area
 ``scan_inputs_functional.rst``         T5, T6      scan ports bounded by one period in func
 ``reset_tree.rst``                     S9, T9      balanced trees on the reset and scan enable nets
-``slice_routing_congestion.rst``       S11 to S17  the slice does not route in its floorplan
+``slice_routing_congestion.rst``       S11 to S19  the slice does not route in its floorplan
 =====================================  ==========  =================================================
 
 3. Full flow
@@ -106,6 +107,10 @@ The items below were seen in these runs and are not yet mended.
 - The top overflows by 8,021 tracks at global routing (runs T11 and T12), near the log
   memories' register fences in the band's west arm, and its detailed route stopped with 16,151
   violations. Each fence is four rows tall, and its nets leave it eastward only.
+- Sign-off's slack and electrical checks on the top of run T12 found the log memories' data
+  outputs loaded with up to 279 fF against their 64 fF limit, three of their tied inputs at
+  0.76 ns of slew against 0.60 ns, and a setup miss of 0.41 ns on the log read path (26
+  endpoints, 2.74 ns in all). The wires of those nets detour round the overflow at the fences.
 - Sign-off's slack and electrical checks on the slice trial (run S17) found a setup miss of
   0.21 ns on four endpoints (a probe register into the crossbar's change count), two scan
   enable tree nets with 3.2 ns of slew, one inverter with nine loads and 81 ports without a

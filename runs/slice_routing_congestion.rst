@@ -62,7 +62,13 @@ S13    1190    0.9, 0.65, 0.15, 0.15   open                   22,378      864 (4
 S14    1190    0.5, 0.3, 0.1, 0.1      open                   14,844      864 (504)
 S15    1190    0.9, 0.65, 0.15, 0.15   35% density limit      59,097      2,325 (888)
 S16    1190    0.5, 0.3, 0.1, 0.1      20% density limit      34,315      not given
+S19    1032    0.5, 0.3, 0.1, 0.1      open, band pins east   32,425      not given
 =====  ======  ======================  =====================  ==========  ==============
+
+Run S19 moved the slice's control, ring and readout pins east of the macro column, out of the
+lowest strip, which the flow keeps. Setup and hold at global routing are left out of the
+table, because the repair on routes that detour round this much overflow is not meaningful
+(run S19 read -2.03 ns after it).
 
 The crossing figures are the router's own count for the region that it named, with the tracks
 that it counted across that region's edge in brackets. With the strips held to a low density
