@@ -1269,6 +1269,8 @@ package ela_model_pkg;
     string  err;
     bit     ok;
     longint t_last;
+    int     end_line;
+    int     end_byte;
 
     // Walks the retained lines of a segment from the oldest record start to the
     // end of data in the close line. Times are relative to the first record.
@@ -1283,6 +1285,8 @@ package ela_model_pkg;
       ok = 1;
       err = "";
       t_last = 0;
+      end_line = -1;
+      end_byte = 0;
       n = wrapped ? size : close - first + 1;
       l0 = wrapped ? first + ((close - first + 1) % size) : first;
       for (int i = 0; i < n; i++) begin
@@ -1358,6 +1362,10 @@ package ela_model_pkg;
         return;
       end
       t_last = t;
+
+      // line and byte that follow the last record
+      end_line = line_at[pos - 1];
+      end_byte = (pos - 1) % 31 + 2;
     endfunction
   endclass
 

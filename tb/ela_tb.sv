@@ -775,6 +775,121 @@ module ela_tb;
     end
     $display("INFO wrapped segments per slice: %0d %0d %0d %0d", wrapped_count[0], wrapped_count[1], wrapped_count[2], wrapped_count[3]);
     if (wrapped_count[0] == 0 || wrapped_count[3] == 64) fail("the run did not mix wrapped and unwrapped segments");
+
+    // Burst over the marker. Slice 2 changes every byte on the 20 samples that
+    // follow each marker, 400 bytes against the 248 of a segment, and is quiet
+    // until the close, so only the closing record dates its data.
+    begin
+      int burst_k = 2;
+      int post_count = 1000;
+      longint close_n [3];
+      longint stop_n;
+      set_segments(6);
+      for (int s = 0; s < 2; s++) wr(0, 8'h40 + s, post_count);
+      slot(0, 1, cond_any(IN_X1), act(0, A_STOP));
+      for (int b = 0; b < B; b++) poke(cyc + 2, burst_k, b, 8'h00);
+      start_capture();
+      at = t_started + 20;
+      for (int s = 0; s < 2; s++) begin
+        trig_n[s] = at - 3;
+        xpulse(at, 2'b01);
+        for (int i = 0; i < 20; i++)
+          for (int b = 0; b < B; b++) poke(trig_n[s] + 5 + i, burst_k, b, 8'(17 * (i + 1) + 3 * b + 64 * s));
+        close_n[s] = trig_n[s] + post_count + 5;
+        at = close_n[s] + 30;
+      end
+
+      // segment 2 has no trigger and closes on a stop
+      stop_n = close_n[1] + 20;
+      xpulse(stop_n + 3, 2'b10);
+      close_n[2] = stop_n + 4;
+      wait_edge(close_n[2] + 10);
+      wait_idle();
+      read_log(0, 6);
+      for (int k = 0; k < 4; k++) read_trace(k, 0, 24);
+      verify("segments burst");
+
+      for (int s = 0; s < 3; s++) begin
+        if (s < 2 && longint'(lb_ts[2 * s]) + tsbase != trig_n[s])
+          fail($sformatf("burst segment %0d: TRIGGER stamp gives sample %0d, trigger %0d was driven", s, longint'(lb_ts[2*s]) + tsbase, trig_n[s]));
+        if (longint'(lb_ts[2 * s + 1]) + tsbase != close_n[s])
+          fail($sformatf("burst segment %0d: CLOSE stamp gives sample %0d, closing sample is %0d", s, longint'(lb_ts[2*s+1]) + tsbase, close_n[s]));
+        for (int k = 0; k < 4; k++) begin
+          ela_decoder dc = new;
+          ela_recovery rc = new;
+          bit wrapped;
+          int close;
+          int markers = (s < 2 && k != burst_k) ? 1 : 0;
+          longint anchor_abs = -1;
+          longint anchor_rel = 0;
+          drec_t last;
+          sample_t truth;
+          line_t cl;
+          decode_seg(k, s, dc, rc, wrapped, close);
+          if (!dc.ok) continue;
+
+          // markers: none left in the burst slice, none made from padding
+          if (rc.markers.size() != markers || (markers == 1 && rc.markers[0] != trig_n[s] + 4))
+            fail($sformatf("slice %0d burst segment %0d holds markers %p, expected %0d at %0d", k, s, rc.markers, markers, trig_n[s] + 4));
+          if (k == burst_k && s < 2) begin
+            if (!wrapped) fail($sformatf("burst segment %0d of slice %0d did not wrap", s, k));
+            if (rc.first_known < 0 || rc.first_known > trig_n[s] + 23)
+              fail($sformatf("burst segment %0d of slice %0d keeps no burst sample (first known %0d)", s, k, rc.first_known));
+          end
+
+          // closing record: full, with the bytes of the closing sample
+          last = dc.recs[dc.recs.size() - 1];
+          truth = crossbar(hist.probe_at(close_n[s]), k, cfg_sel[k]);
+          if (last.kind != DR_DATA || last.mask != cfg_mask[k])
+            fail($sformatf("slice %0d burst segment %0d ends on mask %04h, not the full closing record", k, s, last.mask));
+          for (int b = 0; b < B; b++)
+            if (cfg_mask[k][b] && last.data[8*b +: 8] != truth[8*b +: 8])
+              fail($sformatf("slice %0d burst segment %0d: byte %0d of the closing record is %02h, sample %0d gave %02h",
+                             k, s, b, last.data[8*b +: 8], close_n[s], truth[8*b +: 8]));
+
+          // Time of the closing record from a record of known sample: the
+          // last unique burst sample, the marker, or the first record of an
+          // unwrapped segment 2.
+          if (k == burst_k && s < 2) begin
+            for (int i = 18; i >= 0 && anchor_abs < 0; i--) begin
+              sample_t v = crossbar(hist.probe_at(trig_n[s] + 5 + i), k, cfg_sel[k]);
+              foreach (dc.recs[r])
+                if (dc.recs[r].kind == DR_DATA && dc.recs[r].mask == FULL_MASK && dc.recs[r].data == v) begin
+                  anchor_abs = trig_n[s] + 5 + i;
+                  anchor_rel = dc.recs[r].t;
+                end
+            end
+          end else if (s < 2) begin
+            foreach (dc.recs[r])
+              if (dc.recs[r].kind == DR_MARKER) begin
+                anchor_abs = longint'(lb_ts[2 * s]) + tsbase + 4;
+                anchor_rel = dc.recs[r].t;
+              end
+          end else if (!wrapped) begin
+            anchor_abs = longint'(lb_ts[3]) + tsbase + 1;
+            anchor_rel = 0;
+          end
+          if (anchor_abs < 0)
+            fail($sformatf("slice %0d burst segment %0d holds no record of known sample", k, s));
+          else if (anchor_abs + dc.t_last - anchor_rel != close_n[s])
+            fail($sformatf("slice %0d burst segment %0d: closing record dated %0d, closing sample is %0d",
+                           k, s, anchor_abs + dc.t_last - anchor_rel, close_n[s]));
+
+          // end of data after the closing record
+          cl = rb[k * 512 + close];
+          if (dc.end_line != close)
+            fail($sformatf("slice %0d burst segment %0d: closing record ends in line %0d, close line is %0d", k, s, dc.end_line, close));
+          else
+            for (int j = dc.end_byte; j < 32; j++)
+              if (cl[8*j +: 8] != 8'h00)
+                fail($sformatf("slice %0d burst segment %0d: byte %0d of close line %0d is %02h after the closing record",
+                               k, s, j, close, cl[8*j +: 8]));
+          if (k == burst_k)
+            $display("INFO burst segment %0d of slice %0d: %0d records kept, close line %0d padded from byte %0d",
+                     s, k, dc.recs.size(), close, dc.end_byte);
+        end
+      end
+    end
   endtask
 
   // ---------------- ring ----------------
