@@ -45,7 +45,9 @@ S17    2bda67d  ela_slice  final      +0.02     0.00      +0.09  35,748    47,66
 T11    7d17989  ela_top    global     -0.02     --        +0.08  8,021     --      --          trial on the S17 views
 T12    7d17989  ela_top    final      -0.22     -0.41     +0.08  8,021     16,151  5,605,473   clean route-all on S17's views
 S18    90d874b  ela_slice  final      -0.73     -1.74     +0.09  36,566    56,533  1,047,345   port buffers, larger tree buffers
-S19    d6b1168  ela_slice  global     -2.03     -71.09    -0.06  32,425    --      1,050,865   trial, band pins east of macros
+S19    d6b1168  ela_slice  global     -2.03     -71.09    -0.06  32,425    --      1,050,865   band pins east of macros
+S20    d6b1168  ela_slice  final      -2.40     -45.47    +0.03  32,425    53,755  1,050,865   clean route-all, 8 threads
+T13    d6b1168  ela_top    final      -0.65     -8.18     +0.09  8,476     11,880  5,601,824   clean route-all on S20's views
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -89,6 +91,10 @@ Both detailed routes ended on violations: the slice's at its 20-minute limit wit
 run S17, and the top's when further passes no longer gained, with 16,151 (run T12). A flow that
 routes clean will spend less time there, and the limits of 20 and 40 minutes bound the whole
 run at about 70 minutes.
+
+A second clean run at commit d6b1168, on eight threads on cores 0 to 7, took 29 min 48 s (runs
+S20 and T13). The slice's detailed route stopped after 7 minutes, when further passes no longer
+gained, and the top's took 18 minutes.
 
 4. Pictures
 -----------
