@@ -6,6 +6,10 @@
 
 SIGNOFF_OUT = build/signoff
 
+# The top is placed against the slice's views from placement, so that CI does not wait for
+# the slice's detailed route.
+CI_MAKE = $(MAKE) VIEWS_FROM=3_place
+
 ci: ci-function ci-flow ci-early ci-floorplan
 	@echo "ci: every check ran"
 
@@ -16,17 +20,17 @@ ci-function:
 
 # Flow at full size
 ci-flow:
-	$(MAKE) place LEVEL=ela_slice
-	$(MAKE) abstract
-	$(MAKE) place LEVEL=ela_top
+	$(CI_MAKE) place LEVEL=ela_slice
+	$(CI_MAKE) abstract
+	$(CI_MAKE) place LEVEL=ela_top
 
 # Constraints and taps on the placed databases
 ci-early: ci-flow
-	$(MAKE) early LEVEL=ela_slice
-	$(MAKE) early LEVEL=ela_top
+	$(CI_MAKE) early LEVEL=ela_slice
+	$(CI_MAKE) early LEVEL=ela_top
 
 # Floorplan and scan targets, and the check seen failing on a bad floorplan
 ci-floorplan: ci-flow
-	$(MAKE) floorplan-check LEVEL=ela_slice
-	$(MAKE) floorplan-check LEVEL=ela_top
-	$(MAKE) floorplan-check-bad
+	$(CI_MAKE) floorplan-check LEVEL=ela_slice
+	$(CI_MAKE) floorplan-check LEVEL=ela_top
+	$(CI_MAKE) floorplan-check-bad
