@@ -41,7 +41,14 @@ read_rtl {*}$options {*}$files
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Build
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages go to SYNTH_STAGES where it is set. They guide the equivalence check and leave
+# the netlist as it is.
+set build_options [list -effort $env(SYNTH_EFFORT)]
+if {[info exists env(SYNTH_STAGES)] && $env(SYNTH_STAGES) ne ""} {
+    file delete -force $env(SYNTH_STAGES)
+    lappend build_options -stages $env(SYNTH_STAGES)
+}
+synthesize {*}$build_options
 
 # Results
 report_results               > $reports/synth_results.rpt

@@ -20,7 +20,7 @@ SRAM_VIEWS = $(IHP)
 # layout flow swaps them in.
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
 SYNTH_EFFORT  ?= medium
-SYNTH_RUN      = $(PIN) gatesyn tools/synth.tcl
+SYNTH_RUN      = SYNTH_STAGES=$(@D)/stages $(PIN) gatesyn tools/synth.tcl
 
 # Place and route
 PNR_RUN = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
