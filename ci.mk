@@ -2,7 +2,7 @@
 # ci.mk  Checks run on every landing
 # ---------------------------------------------------------------
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equiv
 
 SIGNOFF_OUT = build/signoff
 
@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 # the slice's detailed route.
 CI_MAKE = $(MAKE) VIEWS_FROM=3_place
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan ci-equiv
 	@echo "ci: every check ran"
 
 # Function: lock, design list, bench and mutants at both levels
@@ -34,3 +34,9 @@ ci-floorplan: ci-flow
 	$(CI_MAKE) floorplan-check LEVEL=ela_slice
 	$(CI_MAKE) floorplan-check LEVEL=ela_top
 	$(CI_MAKE) floorplan-check-bad
+
+# The last netlist of the flow proved equal to the RTL, and the proof seen failing on a changed gate
+ci-equiv: ci-flow
+	$(CI_MAKE) equiv LEVEL=ela_slice
+	$(CI_MAKE) equiv LEVEL=ela_top
+	$(CI_MAKE) equiv-bad
