@@ -157,6 +157,69 @@ proc place_pin_registers {macro halo row_count} {
     return [list $placed [dict size $wanted]]
 }
 
+# Registers at an east pin edge
+# For a macro turned to face east: each register wired straight to a macro pin is set in the
+# fence column from left to right, in the row nearest its pin or the next free row out from it,
+# and held FIRM through global placement. Only registers of the macro's own wrapper (prefix)
+# count. Read data registers go first.
+proc place_pin_registers_east {macro prefix left right} {
+    set block [ord::get_db_block]
+    set left [dbu $left]
+    set right [dbu $right]
+    set box [$macro getBBox]
+
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > $left || [$row_box xMax] < $right} continue
+        if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} continue
+        lappend rows [list [$row_box yMin] $row]
+    }
+    set rows [lsort -integer -index 0 $rows]
+    if {![llength $rows]} { return [list 0 0] }
+    set row_height [[[lindex $rows 0 1] getSite] getHeight]
+    set first_y [lindex $rows 0 0]
+
+    set wanted {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} continue
+        set pin_box [$iterm getBBox]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $macro || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+            if {![string match $prefix* [$inst getName]] || [[$other getMTerm] getName] ni {D Q}} continue
+            if {[dict exists $wanted $inst]} continue
+            dict set wanted $inst [list [expr {[[$other getMTerm] getName] eq "D" ? 0 : 1}] $y]
+        }
+    }
+    set order [lmap inst [dict keys $wanted] { list $inst {*}[dict get $wanted $inst] }]
+    set order [lsort -integer -index 1 [lsort -integer -index 2 $order]]
+
+    set ends [lrepeat [llength $rows] $left]
+    set placed 0
+    foreach item $order {
+        lassign $item inst kind y
+        set width [[$inst getMaster] getWidth]
+        set target [expr {max(0, min([llength $rows] - 1, ($y - $first_y) / $row_height))}]
+        for {set step 0} {$step < 2 * [llength $rows]} {incr step} {
+            set r [expr {$target + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+            if {$r < 0 || $r >= [llength $rows]} continue
+            set start [lindex $ends $r]
+            if {$start + $width > $right} continue
+            set row [lindex $rows $r 1]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $start [lindex $rows $r 0]
+            $inst setPlacementStatus FIRM
+            lset ends $r [expr {$start + $width}]
+            incr placed
+            break
+        }
+    }
+    return [list $placed [dict size $wanted]]
+}
+
 # Rows below a macro's halo that span the whole macro, nearest first, up to the first gap
 proc free_rows_below {macro halo count} {
     set block [ord::get_db_block]
@@ -179,6 +242,106 @@ proc free_rows_below {macro halo count} {
         if {[llength $rows] == $count} break
     }
     return $rows
+}
+
+# Master rectangle in the design
+# The corners are turned by the instance's orientation and moved onto its box. Plain numbers
+# serve both databases, the router's and the viewer's, whose rectangle types differ.
+proc placed_rect {inst x0 y0 x1 y1} {
+    set turn [dict get {R0 {1 0 0 1} R90 {0 -1 1 0} R180 {-1 0 0 -1} R270 {0 1 -1 0}
+                        MY {-1 0 0 1} MX {1 0 0 -1} MXR90 {0 1 1 0} MYR90 {0 -1 -1 0}} [$inst getOrient]]
+    lassign $turn a b c d
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set w [$master getWidth]
+    set h [$master getHeight]
+    set dx [expr {[$box xMin] - min(0, $a * $w + $b * $h)}]
+    set dy [expr {[$box yMin] - min(0, $c * $w + $d * $h)}]
+    set xs [list [expr {$a * $x0 + $b * $y0}] [expr {$a * $x1 + $b * $y1}]]
+    set ys [list [expr {$c * $x0 + $d * $y0}] [expr {$c * $x1 + $d * $y1}]]
+    list [expr {[tcl::mathfunc::min {*}$xs] + $dx}] [expr {[tcl::mathfunc::min {*}$ys] + $dy}] \
+         [expr {[tcl::mathfunc::max {*}$xs] + $dx}] [expr {[tcl::mathfunc::max {*}$ys] + $dy}]
+}
+
+# Vias on macro supply pins
+# For each supply pin of a macro: the grid's vias from Metal4 that land on its bars below
+# limit (a database y), the bars below limit, and how many of them have one. The list holds
+# four items a pin.
+proc macro_supply_vias {memory limit} {
+    set found {}
+    foreach mterm [[$memory getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set net [[$memory findITerm [$mterm getName]] getNet]
+        set cuts {}
+        if {$net ne "NULL"} {
+            foreach swire [$net getSWires] {
+                foreach shape [$swire getWires] {
+                    if {![$shape isVia]} continue
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+                    if {[[$via getBottomLayer] getName] eq "Metal4"} { lappend cuts $shape }
+                }
+            }
+        }
+        set vias 0
+        set bars 0
+        set reached 0
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                lassign [placed_rect $memory [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+                if {$y1 > $limit} continue
+                incr bars
+                set hits 0
+                foreach cut $cuts {
+                    if {[$cut xMin] < $x1 && [$cut xMax] > $x0 && [$cut yMin] < $y1 && [$cut yMax] > $y0} { incr hits }
+                }
+                incr vias $hits
+                if {$hits} { incr reached }
+            }
+        }
+        lappend found [$mterm getName] $vias $bars $reached
+    }
+    return $found
+}
+
+# Cells that serve a fence
+# Buffers, tie cells and tree buffers that the flow adds are in no group, so legalization
+# would push them out of an exclusive fence whose registers they drive. A cell whose outputs
+# drive members of one group alone joins that group, and a chain of them joins from its end
+# back. Groups whose names match the pattern take part.
+proc join_fence_drivers {pattern} {
+    set block [ord::get_db_block]
+    set member_of {}
+    foreach group [$block getGroups] {
+        if {![string match $pattern [$group getName]]} continue
+        foreach inst [$group getInsts] { dict set member_of $inst $group }
+    }
+    set joined 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set groups {}
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[llength [[$iterm getNet] getBTerms]]} { set outside 1 }
+                foreach other [[$iterm getNet] getITerms] {
+                    if {$other eq $iterm} continue
+                    if {![dict exists $member_of [$other getInst]]} { set outside 1; break }
+                    dict set groups [dict get $member_of [$other getInst]] 1
+                }
+            }
+            if {$outside || [dict size $groups] != 1} continue
+            set group [dict keys $groups]
+            $group addInst $inst
+            dict set member_of $inst $group
+            incr joined
+            set again 1
+        }
+    }
+    utl::report "Joined $joined cells to the fences $pattern"
+    return $joined
 }
 
 proc release_pin_registers {} {

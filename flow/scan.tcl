@@ -67,11 +67,13 @@ proc clock_source {inst} {
 
 # Serpentine order
 # Flops are sorted in horizontal bands, left to right and right to left in turn, so that each
-# chain link stays short after global placement.
-proc sort_serpentine {insts band} {
+# chain link stays short after global placement. With across x the bands stand upright and are
+# walked up and down instead.
+proc sort_serpentine {insts band {across y}} {
     set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
+        if {$across eq "x"} { lassign [list $y $x] x y }
         set row [expr {$y / $band}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
@@ -86,7 +88,7 @@ proc sort_serpentine {insts band} {
 # are cut into that clock's chains in serpentine order. Inside a chain the falling-edge flops
 # come first, so that no rising-edge flop feeds a falling-edge one. A chain never ends on a
 # synchronizer's first stage (sync_first, a name pattern) or on a flop that drives a port.
-proc stitch_scan_chains {chains sync_first {band_um 40}} {
+proc stitch_scan_chains {chains sync_first {band_um 40} {across y}} {
     set block [ord::get_db_block]
     set band [dbu $band_um]
 
@@ -120,7 +122,7 @@ proc stitch_scan_chains {chains sync_first {band_um 40}} {
     set report {}
     foreach clock [lsort -unique $chains] {
         set members [expr {[dict exists $flops $clock] ? [dict get $flops $clock] : {}}]
-        set ordered [sort_serpentine [lmap item $members { lindex $item 0 }] $band]
+        set ordered [sort_serpentine [lmap item $members { lindex $item 0 }] $band $across]
         set falling {}
         foreach item $members { if {[lindex $item 1]} { dict set falling [lindex $item 0] 1 } }
         set indexes [lsearch -all $chains $clock]

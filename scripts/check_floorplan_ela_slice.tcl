@@ -13,20 +13,38 @@ set used [utilization $macro_halo]
 verdict "utilization" [expr {$used >= 0.55 && $used <= 0.80}] \
     [format "%.1f%% of the core less macros and halos (62%% at the floorplan, at most 80%% placed)" [expr {100 * $used}]]
 
-# Line store column
+# Line store row
+# The four macros stand side by side along the north edge, turned so that each pin edge faces
+# east, toward the back of the next macro or the east edge, never another pin edge.
 set memories [sort_by_name [instances_matching $memory_pattern]]
-set lefts [lsort -unique [lmap memory $memories { [$memory getBBox] xMin }]]
+set bottoms [lsort -unique [lmap memory $memories { [$memory getBBox] yMin }]]
+set tops    [lmap memory $memories { [$memory getBBox] yMax }]
 set orients [lsort -unique [lmap memory $memories { $memory getOrient }]]
-verdict "macro column" [expr {[llength $memories] == 4 && [llength $lefts] == 1 && [microns [lindex $lefts 0]] < 10.0}] \
-    "[llength $memories] macros, left edges at [lmap x $lefts {microns $x}] um, against the west edge"
-verdict "macro orientation" [expr {$orients eq "R0"}] "orientations $orients, every pin edge down, so no two face each other"
+verdict "macro row" [expr {[llength $memories] == 4 && [llength $bottoms] == 1 && $height - [microns [tcl::mathfunc::max {*}$tops]] < 10.0}] \
+    "[llength $memories] macros, bottom edges at [lmap y $bottoms {microns $y}] um, against the north edge"
+verdict "macro orientation" [expr {$orients eq "R90"}] "orientations $orients, every pin edge east, so no two face each other"
 check_halos $memories $macro_halo
 
 # Pins
-check_pin_group probes {^probe\d\[} east [expr {0.05 * $height}] [expr {$height - $corridor_height}]
+# Probe pins keep to the main region below the macro row.
+set main_top [expr {[microns [lindex $bottoms 0]] - $macro_halo}]
+check_pin_group probes {^probe\d\[} east [expr {0.05 * $height}] $main_top
 check_pin_group clock {^clk$} south [expr {0.45 * $width}] [expr {0.55 * $width}]
 check_pin_group band {^(ring_|cap_|match|wptr|rd_|rst_n|test_mode|scan_)} south [expr {0.5 * $width}] $width
 check_pin_layers {Metal3 Metal4}
+
+# Supply vias
+# Every supply pin of every macro must be reached from the grid.
+set missing {}
+set least {}
+foreach memory $memories {
+    foreach {pin vias bars reached} [macro_supply_vias $memory [dbu [expr {$height - $corridor_height}]]] {
+        if {$vias == 0} { lappend missing "[$memory getName]/$pin" }
+        lappend least $vias
+    }
+}
+verdict "supply vias" [expr {[llength $least] == 12 && ![llength $missing]}] \
+    "[llength $least] macro supply pins, at least [tcl::mathfunc::min {*}$least] vias each[expr {[llength $missing] ? ", none on: $missing" : ""}]"
 
 # Grid
 # No Metal5 strap may enter the corridor along the north edge, and the supply pins are on TopMetal1.

@@ -16,8 +16,17 @@ set_routing_layers -signal $signal_layers
 remove_buffers
 global_placement -density 0.70 -pad_left 1 -pad_right 1
 
+# Strips
+# Blockages keep general logic out of the strips through global placement and a first
+# legalization, which moves the cells that global placement left over them. They go before
+# the trees and repair, so that the buffers and tie cells of the strip registers can sit
+# beside them instead of in the main region.
+detailed_placement
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+
 # Scan chains
-stitch_scan_chains $scan_chains $sync_first
+# Upright bands, so that no link runs from one strip to the next across a macro.
+stitch_scan_chains $scan_chains $sync_first 40 x
 
 # Reset and scan enable trees
 set tree_nets [tree_roots RESET_B $tree_fanout]
@@ -30,6 +39,9 @@ foreach net $tree_nets {
 }
 split_tie_nets 4
 
+# Tree buffers and tie cells of the crossbar's registers go into its fence.
+join_fence_drivers crossbar_*
+
 # Repair
 # The registers at macro pins are free again, so that repair can size them. Every port gets a
 # buffer, which sign-off asks for at each port that switches.
@@ -38,6 +50,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 0.0
+join_fence_drivers crossbar_*
 
 # Legal placement
 detailed_placement

@@ -3,11 +3,11 @@
 # ---------------------------------------------------------------
 
 # Outline
-# The height holds the line store column: four macros of 191.34 um, each with its 4 um halo
-# and a logic strip of about 100 um, which leaves a core 1192.44 um tall. The width puts the
-# 366,558 um2 of standard cells after the scan swap at 62% of the core less the macros and
-# their halos (631,889 um2): 1,223,112 um2 of core, 1025.7 um wide, and 1032 um with the
-# core insets. SLICE_WIDTH and SLICE_HEIGHT override both for a trial.
+# The height holds the line store row: four upright macros of 784.48 um with their 4 um halos,
+# which leaves a main region 400.46 um tall below them. The width puts the 366,558 um2 of
+# standard cells after the scan swap at 62% of the core less the macros and their halos
+# (631,889 um2): 1,223,112 um2 of core, 1025.7 um wide, and 1032 um with the core insets.
+# SLICE_WIDTH and SLICE_HEIGHT override both for a trial.
 set slice_width  [setting SLICE_WIDTH 1032.0]
 set slice_height [setting SLICE_HEIGHT 1200.0]
 set site_width   0.48
@@ -16,11 +16,18 @@ set core_inset_x [expr {6 * $site_width}]
 set core_inset_y $row_height
 
 # Line store
+# The macros are turned (R90) so that the pin edge faces east. The strips share out the row's
+# width left over by the macros and their halos.
 set memory_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 set memory_pattern {*u_mem[0-3].u_macro}
-set strip_height   100.0
+set memory_orient  R90
 set macro_halo     4.0
 set fence_fill     0.55
+
+# Byte crossbar
+# The fence is filled to 72%. At 80% the AND-OR array overflowed its own routing.
+set crossbar_pattern {u_crossbar.*}
+set crossbar_fill    0.72
 
 # Corridor along the outer (north) edge
 # The top runs its west-edge debug, cross-trigger and clock wires (about 110) and the east

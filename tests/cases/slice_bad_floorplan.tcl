@@ -9,10 +9,14 @@ read_views typ $macros $blocks
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
-# A line store macro turned upside down, so its pins face the macro below
+# A line store macro turned the other way, so its pins face those of the macro to its west
 set memory [lindex [sort_by_name [instances_matching $memory_pattern]] 1]
+set box [$memory getBBox]
+set left [$box xMin]
+set bottom [$box yMin]
 $memory setPlacementStatus PLACED
-$memory setOrient MX
+$memory setOrient R270
+$memory setLocation $left $bottom
 $memory setPlacementStatus FIRM
 
 # A probe pin moved to the west edge
