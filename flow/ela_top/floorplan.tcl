@@ -124,12 +124,14 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^(xtrig_|dbg_|rst_n$)} $name]} { lappend west_pins $name }
     if {[regexp {^(scan_|test_mode$)} $name]}   { lappend south_pins $name }
 }
-#
+
+# Edge columns
 # The pin placer finds no slots where a slice abuts the edge, so the Metal5 pins on the west
-# and east edges are set one by one on Metal5 tracks, two tracks apart at least. Over a slice
-# the wire from a pin can only run straight along Metal5, so tracks that a slice's Metal5 strap
-# covers are skipped.
-proc place_edge_column {pins x from to} {
+# and east edges are set one by one on Metal5 tracks, spacing tracks apart at least. Over a
+# slice the wire from a pin can only run straight along Metal5, so tracks that a slice's Metal5
+# strap covers are skipped. Pins one track apart are as narrow as the layer allows. Each pin
+# is centred 1 um inside the edge, so that its whole shape lies in the die.
+proc free_edge_tracks {x from to} {
     set pitch 0.42
     set keep_out {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -143,9 +145,7 @@ proc place_edge_column {pins x from to} {
         }
     }
     set free {}
-    set first [expr {int(ceil($from / $pitch))}]
-    set last  [expr {int(floor($to / $pitch))}]
-    for {set track $first} {$track <= $last} {incr track} {
+    for {set track [expr {int(ceil($from / $pitch))}]} {$track <= int(floor($to / $pitch))} {incr track} {
         set y [expr {$track * $pitch}]
         set blocked 0
         foreach {low high} $keep_out {
@@ -153,15 +153,25 @@ proc place_edge_column {pins x from to} {
         }
         if {!$blocked} { dict set free $track 1 }
     }
-    if {[dict size $free] < 2 * [llength $pins] - 1} {
+    return $free
+}
+
+proc place_edge_column {pins x from to {spacing 2}} {
+    set pitch 0.42
+    set first [expr {int(ceil($from / $pitch))}]
+    set last  [expr {int(floor($to / $pitch))}]
+    set free  [free_edge_tracks $x $from $to]
+    if {[dict size $free] < $spacing * ([llength $pins] - 1) + 1} {
         utl::error FLW 31 "[llength $pins] pins need tracks at $x um, [dict size $free] are free"
     }
-    set step [expr {max(2, [dict size $free] / [llength $pins])}]
+    set height [expr {$spacing > 1 ? 0.3 : 0.2}]
+    set inside [expr {$x > 0 ? $x - 1.0 : $x + 1.0}]
     set spread [dict keys $free]
-    set index 0
+    set index 0.0
+    set step [expr {max($spacing, double([dict size $free]) / [llength $pins])}]
     foreach pin $pins {
-        set wanted [lindex $spread [expr {min($index, [llength $spread] - 1)}]]
-        incr index $step
+        set wanted [lindex $spread [expr {min(int($index), [llength $spread] - 1)}]]
+        set index [expr {$index + $step}]
         set track ""
         for {set offset 0} {$offset <= $last - $first} {incr offset} {
             foreach candidate [list [expr {$wanted + $offset}] [expr {$wanted - $offset}]] {
@@ -170,13 +180,92 @@ proc place_edge_column {pins x from to} {
             if {$track ne ""} break
         }
         if {$track eq ""} { utl::error FLW 32 "no free track left for $pin" }
-        foreach taken [list [expr {$track - 1}] $track [expr {$track + 1}]] { dict unset free $taken }
-        place_pin -pin_name $pin -layer Metal5 -location [list $x [expr {$track * $pitch}]] -pin_size {2.0 0.3}
+        for {set taken [expr {$track - $spacing + 1}]} {$taken < $track + $spacing} {incr taken} { dict unset free $taken }
+        place_pin -pin_name $pin -layer Metal5 -location [list $inside [expr {$track * $pitch}]] -pin_size [list 2.0 $height]
     }
 }
 
+# Slice pin behind a port, through buffers
+proc slice_pin_of {port} {
+    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "ela_slice"} { return $iterm }
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    utl::error FLW 33 "$port reaches no slice pin"
+}
+
 place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 5.0 [expr {$corridor_height - 5.0}]
-place_edge_column $east_pins $die_width 10.0 [expr {$slice_height - 10.0}]
+
+# East probes
+# They cross u_slice2 straight west on Metal5, in the order of the slice pins that they feed.
+# The span is centred on the window of those pins, as far as the slice's top allows, and
+# widened until the pins take half of its free tracks. With every free track of the window
+# taken, the router's Metal5 rows over u_slice2 filled up and wires turned upright over the
+# slice, where no upright layer is open. Wires from beyond the window climb in the lower spine.
+set targets {}
+foreach pin $east_pins {
+    lassign [[slice_pin_of $pin] getAvgXY] found x y
+    lappend targets [list $pin [microns $y]]
+}
+set targets [lsort -real -index 1 $targets]
+set middle [expr {([lindex $targets 0 1] + [lindex $targets end 1]) / 2}]
+for {set half 10.0} {$half < $slice_height / 2} {set half [expr {$half + 10.0}]} {
+    set east_high [expr {min($slice_height - 10.0, $middle + $half)}]
+    set east_low  [expr {max(10.0, $east_high - 2 * $half)}]
+    if {[dict size [free_edge_tracks $die_width $east_low $east_high]] >= 2 * [llength $targets]} break
+}
+place_edge_column [lmap target $targets { lindex $target 0 }] $die_width $east_low $east_high 1
+utl::report [format "East probes: %d pins between %.2f and %.2f um, slice pins between %.2f and %.2f um" \
+    [llength $targets] $east_low $east_high [lindex $targets 0 1] [lindex $targets end 1]]
+
+# East probe buffers
+# Left to repair, the port buffers would land at the nearest rows to the pins, in the band's
+# east arm, and each wire would climb over u_slice2, where it has no upright layer. Each port
+# gets its buffer in the spine at its pin's height instead, so that the climb to the slice pin
+# falls in the spine. The buffers are held in place through global placement and kept by the
+# later buffer passes.
+set east_buffers 0
+foreach target $targets {
+    set pin [lindex $target 0]
+    set net [[$block findBTerm $pin] getNet]
+    set y [microns [[[lindex [[$block findBTerm $pin] getBPins] 0] getBBox] yCenter]]
+    lassign [[slice_pin_of $pin] getAvgXY] found x
+    set x [expr {[microns $x] > $slice_width + $spine_width / 2 ? $spine_right - 8.0 : $spine_left + 8.0}]
+    set name [string map {[ _ ] {}} $pin]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list $x $y] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    foreach iterm [[[$block findBTerm $pin] getNet] getITerms] {
+        set buffer [$iterm getInst]
+        $buffer setPlacementStatus FIRM
+        $buffer setDoNotTouch 1
+        incr east_buffers
+    }
+    [[$block findBTerm $pin] getNet] setDoNotTouch 1
+}
+utl::report "East probes: $east_buffers port buffers set in the spine"
+
+# Upper spine
+# The 512 north probe wires run down the upper spine to the slices' probe windows by the band,
+# and take about three quarters of its upright tracks above them. Logic there is held to a low
+# density, so that the rest of those tracks serve it. The port buffers keep a band of full
+# density along the north edge.
+set north_reach 0.0
+foreach pin $north_pins {
+    lassign [[slice_pin_of $pin] getAvgXY] found x y
+    set north_reach [expr {max($north_reach, [microns $y])}]
+}
+set north_from [expr {$north_reach + 10.0}]
+set north_to   [expr {$die_height - 40.0}]
+create_blockage -region [list $spine_left $north_from $spine_right $north_to] -max_density 25
+utl::report [format "Upper spine: logic from %.2f to %.2f um held to 25%%" $north_from $north_to]
+
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_left + 5}]-[expr {$spine_right - 5}]
 set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:[expr {$spine_left + 5}]-[expr {$spine_right - 5}] -group -order
 place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -min_distance 0.48 -corner_avoidance 0
