@@ -50,8 +50,9 @@ R11  106 west-edge pins and the trunk in a      High     No south channel; the d
      40 um south channel.                                clock wires run on Metal5 over ``u_slice3``.   run); floorplan check
 R12  Two delay cells on each of 1,300 SRAM      High     Falling-edge registers launch every SRAM       hold-buffer share (not
      inputs take the 2% hold-buffer share.               input.                                         yet run)
-R13  Facing SRAM pairs pass 268 nets through    Medium   One column of macros facing the same way, each slice global route (not
-     one 160 um channel mouth.                           with its own register strip.                   yet run)
+R13  Facing SRAM pairs pass 268 nets through    Medium   One column of macros facing the same way, each slice global route: the
+     one 160 um channel mouth.                           with its own register strip.                   column overflowed; see
+                                                                                                        section 5
 ==== ========================================== ======== ============================================== ==========================
 
 3 Cases of the second review
@@ -121,4 +122,29 @@ P12  An asynchronous reset in the SRAM's setup  Low      The macro enables are c
 P13  Unstated values: ``xtrig_out`` latency,    Low      Each is stated in the specification or the     bench ``sequencer``,
      state in a CLOSE entry, trailer after an            interface description.                         ``errors``
      error, LOG target, refused WRITE data.
+==== ========================================== ======== ============================================== ==========================
+
+5 Review of the slice floorplan
+===============================
+
+The plan's column of line store macros did not route (35,748 tracks of global-route overflow, run S12). A row of turned macros
+along the north edge was tried and reviewed by a pass that had no part in it, working from the trial's layout and figures. Its
+findings are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+F1   Turned R90, each macro's VDD! pin covers   Blocker  A TopMetal1 strap on each macro's VDD! band;   floorplan stage, which
+     only 38.8 um beside its pin edge, and the           the floorplan counts the vias on every supply  stops on a pin without
+     core straps missed three of the four                pin and stops on one without any.              vias
+     bands: no via at all.
+F2   917 nets cross a 400 um main region on     High     The byte crossbar and the probe registers      slice global route: 38
+     858 Metal3 tracks near the east edge; 740           fenced as one block at the east end, probe     tracks of overflow
+     of them are crossbar wires stretched over           pins by bit plane.
+     250 um.
+F3   512 top-level east probe wires meet probe  Medium   Top east pins follow the slice pins they feed  top global route (7,593
+     windows of 334 um beside the lower                  on free Metal5 tracks centred on the windows,  tracks, left at the log
+     slices; packing them needs 1,023 tracks.            port buffers in the lower spine.               memory fences)
+F4   The 62% start counts the closed strips as  Medium   Stated in the specification: the main region   no script measures it
+     free area; the main region starts at 81%.           starts at about 81%.                           yet
 ==== ========================================== ======== ============================================== ==========================

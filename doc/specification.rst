@@ -419,11 +419,21 @@ each about 200 um wide. The slices are placed mirrored (``u_slice0`` R0 northwes
 R180 southeast, ``u_slice3`` MX southwest) so that one abstract serves all four. Slice ``u_sliceK`` takes probe ports 8K to
 8K+7 of the list ``probe_n0`` to ``probe_n15``, ``probe_e0`` to ``probe_e15``.
 
-In its own frame a slice's east edge faces the spine and its south edge the band. Probe pins lie on the east edge, control,
-ring and readout pins on the south edge near the inner corner, and the clock pin at the middle of the south edge. The four
-512x64 SRAMs stand in one column along the slice's west edge with their pin edges facing south, each followed by a logic strip
-about 100 um tall that holds that macro's falling-edge input registers and DOUT registers. The two 256x48 SRAMs sit in the
-band's west arm, clear of the probe wires.
+In its own frame a slice's east edge faces the spine and its south edge the band. The four 512x64 SRAMs stand upright in one
+row along the slice's north edge, turned (R90) so that their pin edges face east, and the pins of each face the back of the
+next. Each is followed on its pin side by an upright strip about 58 um wide that holds only that macro's falling-edge input
+registers and DOUT registers, with their tie cells and buffers, and opens south into the main region. The main region, about
+400 um tall across the slice's width, holds the rest of the logic. The byte crossbar, with the probe registers, the select
+decode and the crossbar's output registers, is fenced as one block at its east end, so that its 4,096 selection wires stay
+inside the block and only the 128 sample bits and their change flags leave it westward. Probe pins lie on the east edge beside
+the main region, ordered by bit plane. Control, ring and readout pins lie on the south edge east of the line store, and the
+clock pin at the middle of the south edge. The two 256x48 SRAMs sit in the band's west arm, clear of the probe wires.
+
+The plan placed the four macros in one column along the west edge, pins facing south, each with a 100 um strip below it. That
+column does not route: each strip opened only eastward on Metal3, and the 240 um logic column beside the macros could not hold
+the logic, so about 1,400 nets crossed about 900 tracks (35,748 tracks of global-route overflow). The row turns the strips'
+long runs onto Metal2 and Metal4 and gives the logic one region beside both pin edges. The start utilization of 62% counts the
+strips as free area, although they take only their macro's registers, so the main region itself starts at about 81%.
 
 The 512 north probe wires run down the upper spine. The east probe wires run west on Metal5 over ``u_slice2`` to the lower
 spine. The debug, cross-trigger and clock wires from the southwest pins run east on Metal5 over ``u_slice3`` to the lower
@@ -461,8 +471,10 @@ pin is no easier than the real path.
 8.4 Power
 ---------
 
-Slices route signals on Metal1 to Metal4 and carry their grid on Metal5 and TopMetal1, with Metal5 straps crossing the SRAMs'
-Metal4 supply pins. The top routes signals up to Metal5 and the clock trunk on Metal5 and TopMetal1, and carries power on Metal5
+Slices route signals on Metal1 to Metal4 and carry their grid on Metal5 and TopMetal1. In the row the SRAMs' Metal4 supply
+pins run east-west and are crossed by upright TopMetal1 straps through via stacks, with a strap of its own on each macro's
+VDD! band, which covers only the 38.8 um beside the pin edge. No Metal5 shape of the slice lies in the corridor along its
+north edge. The top routes signals up to Metal5 and the clock trunk on Metal5 and TopMetal1, and carries power on Metal5
 to TopMetal2, with TopMetal2 straps across the die that join the slices' TopMetal1 pins. TopMetal2 lines wider than 5 um keep
 5 um apart where they run side by side for over 50 um. The static IR drop limit of 3% is shared out as 2.0% inside a slice and
 1.0% in the top, since the drops add.
