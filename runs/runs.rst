@@ -48,6 +48,9 @@ S18    90d874b  ela_slice  final      -0.73     -1.74     +0.09  36,566    56,53
 S19    d6b1168  ela_slice  global     -2.03     -71.09    -0.06  32,425    --      1,050,865   band pins east of macros
 S20    d6b1168  ela_slice  final      -2.40     -45.47    +0.03  32,425    53,755  1,050,865   clean route-all, 8 threads
 T13    d6b1168  ela_top    final      -0.65     -8.18     +0.09  8,476     11,880  5,601,824   clean route-all on S20's views
+S21    7674ab5  ela_slice  global     +0.07     0.00      +0.05  38        --      1,012,293   macro row, fenced crossbar
+S22    7674ab5  ela_slice  route      --        --        --     38        0       --          detailed route, 4 threads
+T14    7674ab5  ela_top    global     +0.05     0.00      +0.00  7,651     --      --          trial, east pins by slice pin
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -65,6 +68,7 @@ Record                                 Runs        Decision
 ``scan_inputs_functional.rst``         T5, T6      scan ports bounded by one period in func
 ``reset_tree.rst``                     S9, T9      balanced trees on the reset and scan enable nets
 ``slice_routing_congestion.rst``       S11 to S19  the slice does not route in its floorplan
+``slice_floorplan_row.rst``            S21 to T14  macro row, crossbar fence, east probe pins
 =====================================  ==========  =================================================
 
 3. Full flow
@@ -107,9 +111,9 @@ drawn from the placement DEF.
 
 The items below were seen in these runs and are not yet mended.
 
-- The slice does not route in its floorplan (run S17 and ``slice_routing_congestion.rst``).
-  Every later figure of the slice, its GDS and its views come from a trial that went on past
-  global routing with ``ALLOW_OVERFLOW=1``, so they carry the router's 47,662 violations.
+- The slice routes in its row floorplan (runs S21 and S22, ``slice_floorplan_row.rst``), but
+  its later stages, GDS and views have not been rebuilt from that route, nor checked by
+  sign-off.
 - The top overflows by 8,021 tracks at global routing (runs T11 and T12), near the log
   memories' register fences in the band's west arm, and its detailed route stopped with 16,151
   violations. Each fence is four rows tall, and its nets leave it eastward only.
