@@ -172,5 +172,4 @@ The top was not routed in detail, and its spine still overflows at the top of th
 windows, along the north edge and below the band, about as much as before the change. The
 band's west arm, by the log memories, keeps most of the top's overflow. The lowest east probe
 wires climb about 400 um in the lower spine, since u_slice2's top cuts the span short. The
-slice's views for the top and its routed figures have not been through sign-off. The
-specification's floorplan section still describes the macro column.
+slice's views for the top and its routed figures have not been through sign-off.
