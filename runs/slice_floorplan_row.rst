@@ -73,12 +73,9 @@ below.
          Slack slow  setup  +0.070 ns
          Slack fast  hold   +0.048 ns
 
-    S22  [INFO DRT-0199]   Number of violations = 0.
-         [INFO LPN-0001] detailed_route: wall 533.10 s, cpu 1177.30 s, peak 832 MB
-         Router violations: 0
+    S22  Router violations: 0
 
     E2   Total           480249        237357           49.42%             5 /  4 / 115
-         [INFO DRT-0199]   Number of violations = 0.
          Router violations: 0
 
 4. Cause
