@@ -2,15 +2,12 @@
 # ci.mk  Checks run on every landing
 # ---------------------------------------------------------------
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equiv
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equiv ci-route-gate
 
 SIGNOFF_OUT = build/signoff
+CI_MAKE     = $(MAKE)
 
-# The top is placed against the slice's views from placement, so that CI does not wait for
-# the slice's detailed route.
-CI_MAKE = $(MAKE) VIEWS_FROM=3_place
-
-ci: ci-function ci-flow ci-early ci-floorplan ci-equiv
+ci: ci-function ci-flow ci-route-gate ci-early ci-floorplan ci-equiv
 	@echo "ci: every check ran"
 
 # Function: lock, design list, bench and mutants at both levels
@@ -19,10 +16,24 @@ ci-function:
 	signoff run signoff/ela_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function_ela_top
 
 # Flow at full size
+# The slice runs to GDS and its views. The top goes as far as it can: its global route still
+# overflows at the log memory fences, an open item, so it is carried past the overflow there
+# and stops before detailed routing.
 ci-flow:
-	$(CI_MAKE) place LEVEL=ela_slice
-	$(CI_MAKE) abstract
+	$(CI_MAKE) gds LEVEL=ela_slice
+	$(CI_MAKE) views
 	$(CI_MAKE) place LEVEL=ela_top
+	$(CI_MAKE) grt LEVEL=ela_top ALLOW_OVERFLOW=1
+
+# Router violations, antennas, wiring faults and slack of the routed slice against the open
+# items, and the gate seen failing on a bad route
+ci-route-gate: ci-flow
+	python3 scripts/route_gate.py ela_slice build/ela_slice/logs signoff/pending
+	@if python3 scripts/route_gate.py ela_slice tests/cases/route_gate tests/cases/route_gate/pending; then \
+	    echo "route gate passed a bad route"; exit 1; \
+	else \
+	    echo "route gate caught the bad route"; \
+	fi
 
 # Constraints and taps on the placed databases
 ci-early: ci-flow
