@@ -51,6 +51,7 @@ T13    d6b1168  ela_top    final      -0.65     -8.18     +0.09  8,476     11,88
 S21    7674ab5  ela_slice  global     +0.07     0.00      +0.05  38        --      1,012,293   macro row, fenced crossbar
 S22    7674ab5  ela_slice  route      --        --        --     38        0       --          detailed route, 4 threads
 T14    7674ab5  ela_top    global     +0.05     0.00      +0.00  7,651     --      --          trial, east pins by slice pin
+S23    7674ab5  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   extracted, GDS and routed views
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records

@@ -170,3 +170,20 @@ windows, along the north edge and below the band, about as much as before the ch
 band's west arm, by the log memories, keeps most of the top's overflow. The lowest east probe
 wires climb about 400 um in the lower spine, since u_slice2's top cuts the span short. The
 slice's views for the top and its routed figures have not been through sign-off.
+
+8. Final stage of the routed slice
+----------------------------------
+
+The final stage on S22's route (run S23, commit 7674ab5, eight threads) found no antenna
+violation and no wiring fault, and wrote the GDS and the slice's routed views. Its lines on
+extracted wires were these.
+
+::
+
+    Router violations: 0
+    Antenna violations: 0
+    Wiring faults: 0
+    Slack slow  setup  +0.018 ns
+    Slack slow  hold   +0.181 ns
+    Slack fast  setup  +1.043 ns
+    Slack fast  hold   +0.104 ns
