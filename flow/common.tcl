@@ -397,7 +397,9 @@ proc build_buffer_tree {net masters fanout prefix} {
         foreach group [split_groups $loads $count] {
             set name ${prefix}_$level\_$index
             set buffer [odb::dbInst_create $block $cell $name]
-            set branch [odb::dbNet_create $block $name]
+            # Named apart from its driver: a netlist with a cell and a net of one name does
+            # not read back.
+            set branch [odb::dbNet_create $block ${name}_out]
             set sum_x 0
             set sum_y 0
             foreach item $group {
@@ -515,7 +517,7 @@ proc split_tie_nets {fanout} {
         foreach group [lrange [split_groups $loads $count] 1 end] {
             set name [$tie getName]_copy$index
             set copy [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_out]
             [$copy findITerm $output] connect $branch
             lassign [lindex $group 0] iterm x y
             foreach item $group {

@@ -148,9 +148,11 @@ proc place_clock_buffer {name x y} {
     return $inst
 }
 
+# A net never takes its driver's name: a netlist with a cell and a net of one name does not
+# read back.
 proc clock_net {name} {
     global block
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     return $net
 }
