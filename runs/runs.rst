@@ -52,6 +52,7 @@ S21    7674ab5  ela_slice  global     +0.07     0.00      +0.05  38        --   
 S22    7674ab5  ela_slice  route      --        --        --     38        0       --          detailed route, 4 threads
 T14    7674ab5  ela_top    global     +0.05     0.00      +0.00  7,651     --      --          trial, east pins by slice pin
 S23    7674ab5  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   extracted, GDS and routed views
+S24    d6e159a  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   nets named apart from cells
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
