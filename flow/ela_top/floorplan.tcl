@@ -47,21 +47,27 @@ foreach slice $slices {orientation corner} $slice_places {
 }
 
 # Trigger log memories
-# Both stand in the band's west arm against the west edge, one above the other, pin edge down,
-# each with its register fence below it, clear of the probe wires in the spine and over the
-# east slices.
+# Both stand in the band's west arm, clear of the probe wires in the spine and over the east
+# slices. The upper memory lies against the west edge and the upper slice, pin edge down. The
+# lower one is mirrored against the lower slice, pin edge up, and moved east as far as its
+# halo allows, so that the two overlap by only 169 um and each fence opens onto free rows on
+# its long side as well as at its east end. The lower memory keeps 1 um in hand, since the
+# macro placer rounds its origin up onto the track grid.
 set band_bottom $slice_height
+set band_top    [expr {$band_bottom + $band_height}]
 set logs [sort_by_name [instances_matching $log_pattern]]
 set log_width  [microns [[[lindex $logs 0] getMaster] getWidth]]
 set log_height [microns [[[lindex $logs 0] getMaster] getHeight]]
-set band_top [expr {$band_bottom + $band_height}]
-set log_top  [expr {$band_top - $log_halo}]
+lassign $logs upper_log lower_log
+place_macro -macro_name [$upper_log getName] -orientation R0 \
+    -location [list $core_inset_x [expr {$band_top - $slice_halo - $log_height}]]
+place_macro -macro_name [$lower_log getName] -orientation MX \
+    -location [list [expr {$slice_width - $log_halo - $log_width - 1.0}] [expr {$band_bottom + $slice_halo}]]
 foreach log $logs {
-    set bottom [expr {$log_top - $log_height}]
-    set bottom [expr {$core_inset_y + floor(($bottom - $core_inset_y) / $row_height) * $row_height}]
-    place_macro -macro_name [$log getName] -location [list $core_inset_x $bottom] -orientation R0
     $log setPlacementStatus FIRM
-    set log_top [expr {$bottom - $log_halo - ($band_height / 2 - $log_height - 2 * $log_halo)}]
+    set box [$log getBBox]
+    utl::report [format "%-34s %-3s (%7.2f %7.2f) (%7.2f %7.2f)" [$log getName] [$log getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
 # Scan flops
@@ -71,9 +77,71 @@ swap_scan_flops scan_en
 # Halos
 cut_rows -halo_width_x $log_halo -halo_width_y $log_halo
 
-# Register fences below the log memories
-# A fence keeps to the rows that run under the whole memory, since the halo of the memory or
-# slice below cuts the others short.
+# Register fences between the pin edges
+# Each fence takes the rows next to its memory's pin edge. The two rows left between the
+# fences are open to the placer, and give the wires that leave a fence along its length room to
+# turn east.
+proc place_registers_in_rows {macro rows} {
+    set block [ord::get_db_block]
+    set box [$macro getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set site_width [[[lindex $rows 0] getSite] getWidth]
+    set wanted {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getITerms]] > 3} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $macro || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+            if {[[$other getMTerm] getName] ni {D Q}} continue
+            if {[dict exists $wanted $inst]} continue
+            dict set wanted $inst [list [expr {[[$other getMTerm] getName] eq "D" ? 0 : 1}] $x]
+        }
+    }
+    set order [lmap inst [dict keys $wanted] { list $inst {*}[dict get $wanted $inst] }]
+    set order [lsort -integer -index 1 [lsort -integer -index 2 $order]]
+
+    set ends [lrepeat [llength $rows] $left]
+    set placed 0
+    foreach item $order {
+        lassign $item inst kind x
+        set width [[$inst getMaster] getWidth]
+        set origin [expr {$left + (($x - $width / 2 - $left) / $site_width) * $site_width}]
+        for {set r 0} {$r < [llength $rows]} {incr r} {
+            set start [expr {max($origin, [lindex $ends $r])}]
+            if {$start + $width > $right} continue
+            set row [lindex $rows $r]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $start [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            lset ends $r [expr {$start + $width}]
+            incr placed
+            break
+        }
+    }
+    return [list $placed [dict size $wanted]]
+}
+
+set low_edge  [expr {[[$lower_log getBBox] yMax] + [dbu $log_halo]}]
+set high_edge [expr {[[$upper_log getBBox] yMin] - [dbu $log_halo]}]
+set middle_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [[$upper_log getBBox] xMin] || [$box xMax] < [[$lower_log getBBox] xMax]} continue
+    if {[$box yMin] < $low_edge || [$box yMax] > $high_edge} continue
+    lappend middle_rows [list [$box yMin] $row]
+}
+set middle_rows [lmap item [lsort -integer -index 0 $middle_rows] { lindex $item 1 }]
+if {[llength $middle_rows] < 2 * $fence_rows + 2} {
+    utl::error FLW 34 "[llength $middle_rows] rows between the log memories, the fences need [expr {2 * $fence_rows + 2}]"
+}
+set rows_of [dict create \
+    $upper_log [lreverse [lrange $middle_rows end-[expr {$fence_rows - 1}] end]] \
+    $lower_log [lrange $middle_rows 0 [expr {$fence_rows - 1}]]]
+
 foreach log $logs {
     set prefix [string range [$log getName] 0 [string last . [$log getName]]]
     set members {}
@@ -84,21 +152,19 @@ foreach log $logs {
         set master [$inst getMaster]
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    lassign [$log getLocation] left bottom
-    set rows [expr {max(2, int(ceil($area / ($log_width * $fence_fill) / $row_height)))}]
-    set rows [llength [free_rows_below $log $log_halo $rows]]
-    set top    [expr {[microns $bottom] - $log_halo}]
-    set top    [expr {$core_inset_y + floor(($top - $core_inset_y) / $row_height) * $row_height}]
-    set low    [expr {$top - $rows * $row_height}]
-    set name   [lindex [split [string trimright $prefix .] .] end]_fence
+    set rows [dict get $rows_of $log]
+    set low  [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
+    set high [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
+    set box  [$log getBBox]
+    set name [lindex [split [string trimright $prefix .] .] end]_fence
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $left [dbu $low] [expr {$left + [dbu $log_width]}] [dbu $top]
+    odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
-    lassign [place_pin_registers $log $log_halo $rows] placed wanted
-    utl::report [format "%-14s %4d cells, %8.0f um2, fence %5.1f um tall, %d of %d pin registers set" \
-        $name [llength $members] $area [expr {$top - $low}] $placed $wanted]
+    lassign [place_registers_in_rows $log $rows] placed wanted
+    utl::report [format "%-14s %4d cells, %8.0f um2, fence %5.1f um tall from %.2f um, %d of %d pin registers set" \
+        $name [llength $members] $area [microns [expr {$high - $low}]] [microns $low] $placed $wanted]
 }
 
 # Pins

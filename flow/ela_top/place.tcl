@@ -41,6 +41,55 @@ buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 0.0
 
+# Cells on the log memories' nets
+# Repair gives each tied memory pin a tie cell of its own, some 150 for each memory, and
+# buffers read data. Legalization sets such cells east of the memory, outside its fence, and
+# their wires then run the fence's length to the pins. A cell whose signal nets reach only one
+# memory and its fence joins that fence instead. The tie cells and their nets are then held,
+# since the clock stage's repair would otherwise split them out again.
+set block [ord::get_db_block]
+set fence_of {}
+foreach log [instances_matching $log_pattern] {
+    set prefix [string range [$log getName] 0 [string last . [$log getName]]]
+    set group [$block findGroup [lindex [split [string trimright $prefix .] .] end]_fence]
+    dict set fence_of $log $group
+    foreach inst [$group getInsts] { dict set fence_of $inst $group }
+}
+set joined 0
+set held 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isSpecial] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[llength [$net getBTerms]]} { dict set groups none 1 }
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                set owner [expr {[dict exists $fence_of [$other getInst]] ? [dict get $fence_of [$other getInst]] : "none"}]
+                dict set groups $owner 1
+            }
+        }
+        if {[dict size $groups] != 1 || [dict exists $groups none]} continue
+        set group [dict keys $groups]
+        $group addInst $inst
+        dict set fence_of $inst $group
+        incr joined
+        set again 1
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+            }
+            incr held
+        }
+    }
+}
+utl::report "Log memories: $joined cells joined to their fences, $held of them tie cells"
+
 # Legal placement
 detailed_placement
 check_placement -verbose

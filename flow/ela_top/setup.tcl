@@ -5,9 +5,10 @@
 # Outline
 # Four slices and the cross between them, with the slice size taken from its abstract. The
 # spine is 200 um wide, set by the 512 north probe wires on 61% of the upper spine's vertical
-# tracks. The band holds the two log memories stacked in its west arm, which at 1032 um is too
-# narrow for them side by side: each takes 118.78 um, two 4 um halos and a 22.7 um register
-# fence below its pins, 299 um for both, so the band is 300 um tall.
+# tracks. The band holds the two log memories in its west arm, which at 1032 um is too narrow
+# for them side by side, so they face each other across its middle: each takes 118.78 um,
+# 2 um to its slice, a 4 um halo and a register fence of five 3.78 um rows at its pin edge,
+# and two free rows lie between the fences, 295 um for both, so the band is 300 um tall.
 set spine_width 200.0
 set band_height 300.0
 set site_width   0.48
@@ -28,7 +29,7 @@ set slice_halo 2.0
 set log_master  RM_IHPSG13_1P_256x48_c2_bm_bist
 set log_pattern {*u_log*.u_macro}
 set log_halo    4.0
-set fence_fill  0.55
+set fence_rows  5
 
 # Corridor over the lower slices, in the slice's own frame along its north edge
 set corridor_height 100.0
