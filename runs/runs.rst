@@ -53,6 +53,7 @@ S22    7674ab5  ela_slice  route      --        --        --     38        0    
 T14    7674ab5  ela_top    global     +0.05     0.00      +0.00  7,651     --      --          trial, east pins by slice pin
 S23    7674ab5  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   extracted, GDS and routed views
 S24    d6e159a  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   nets named apart from cells
+T15    348d952  ela_top    global     +0.23     0.00      +0.10  962       --      5,594,588   log memories face, 5-row fences
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -71,6 +72,7 @@ Record                                 Runs        Decision
 ``reset_tree.rst``                     S9, T9      balanced trees on the reset and scan enable nets
 ``slice_routing_congestion.rst``       S11 to S19  the slice does not route in its floorplan
 ``slice_floorplan_row.rst``            S21 to T14  macro row, crossbar fence, east probe pins
+``top_log_memories.rst``               T15         log memories face, fences take their cells
 =====================================  ==========  =================================================
 
 3. Full flow
