@@ -192,6 +192,11 @@ proc connect_chain {chain scan_in scan_out} {
     if {$old ne "NULL"} {
         $scan_out disconnect
         remove_idle_drivers $old
+        # A tie net that still has loads keeps the port's name, and a written netlist would
+        # then join it to the port again, tie cell and all.
+        if {[$old getName] eq [$scan_out getName]} {
+            $old rename "[string map {[ _ ] {}} [$scan_out getName]]_tie"
+        }
     }
     if {[llength [$previous getBTerms]]} {
         utl::error FLW 12 "last flop of chain [$scan_in getName] already drives a port"
