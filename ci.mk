@@ -17,13 +17,14 @@ ci-function:
 
 # Flow at full size
 # The slice runs to GDS and its views. The top goes as far as it can: its global route still
-# overflows at the log memory fences, an open item, so it is carried past the overflow there
-# and stops before detailed routing.
+# overflows, an open item, so it is carried past the overflow there and stops before detailed
+# routing. The overflow setting counts in the slice's stages too, so the routed slice is held
+# as it stands while the top goes on.
 ci-flow:
 	$(CI_MAKE) gds LEVEL=ela_slice
 	$(CI_MAKE) views
 	$(CI_MAKE) place LEVEL=ela_top
-	$(CI_MAKE) grt LEVEL=ela_top ALLOW_OVERFLOW=1
+	$(CI_MAKE) grt LEVEL=ela_top ALLOW_OVERFLOW=1 -o build/ela_slice/6_final.odb
 
 # Router violations, antennas, wiring faults and slack of the routed slice against the open
 # items, and the gate seen failing on a bad route
