@@ -53,6 +53,7 @@ S22    7674ab5  ela_slice  route      --        --        --     38        0    
 T14    7674ab5  ela_top    global     +0.05     0.00      +0.00  7,651     --      --          trial, east pins by slice pin
 S23    7674ab5  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   extracted, GDS and routed views
 S24    d6e159a  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   nets named apart from cells
+S25    5495be4  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   scan output tie net renamed
 T15    348d952  ela_top    global     +0.23     0.00      +0.10  962       --      5,594,588   log memories face, 5-row fences
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
