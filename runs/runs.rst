@@ -74,6 +74,7 @@ Record                                 Runs        Decision
 ``slice_routing_congestion.rst``       S11 to S19  the slice does not route in its floorplan
 ``slice_floorplan_row.rst``            S21 to T14  macro row, crossbar fence, east probe pins
 ``top_log_memories.rst``               T15         log memories face, fences take their cells
+``slice_signoff.rst``                  S25         first whole sign-off of the slice: three checks fail
 =====================================  ==========  =================================================
 
 3. Full flow
@@ -116,18 +117,13 @@ drawn from the placement DEF.
 
 The items below were seen in these runs and are not yet mended.
 
-- The slice routes in its row floorplan (runs S21 and S22, ``slice_floorplan_row.rst``), but
-  its later stages, GDS and views have not been rebuilt from that route, nor checked by
-  sign-off.
-- The top overflows by 8,021 tracks at global routing (runs T11 and T12), near the log
-  memories' register fences in the band's west arm, and its detailed route stopped with 16,151
-  violations. Each fence is four rows tall, and its nets leave it eastward only.
-- Sign-off's slack and electrical checks on the top of run T12 found the log memories' data
-  outputs loaded with up to 279 fF against their 64 fF limit, three of their tied inputs at
-  0.76 ns of slew against 0.60 ns, and a setup miss of 0.41 ns on the log read path (26
-  endpoints, 2.74 ns in all). The wires of those nets detour round the overflow at the fences.
-- Sign-off's slack and electrical checks on the slice trial (run S17) found a setup miss of
-  0.21 ns on four endpoints (a probe register into the crossbar's change count), two scan
-  enable tree nets with 3.2 ns of slew, one inverter with nine loads and 81 ports without a
-  buffer. The flow now buffers every port and repairs limits after hold repair, which is not
-  yet checked by sign-off.
+- The slice's whole sign-off (run S25, ``slice_signoff.rst``) fails on setup at the slow
+  corner (-0.273 ns, three endpoints into the crossbar's change count), on gate simulation
+  from one random start, and on the missing run record.
+- The top overflows by 962 tracks at global routing (run T15): in the spine at the north probe
+  windows, over the upper slices, and in the band's west arm where the two log memory fences
+  meet. It was not routed in detail on this floorplan.
+- The log memories' data outputs exceed their 64 fF load limit after repair on 96 outputs in
+  every top trial (``top_log_memories.rst``).
+- The hold-buffer share of the top is 2.28% after its clock tree stage (run T10), against 2%,
+  measured before the slice's routed views existed.
