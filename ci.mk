@@ -18,13 +18,12 @@ ci-function:
 # Flow at full size
 # The slice runs to GDS and its views. The top goes as far as it can: its global route still
 # overflows, an open item, so it is carried past the overflow there and stops before detailed
-# routing. The overflow setting counts in the slice's stages too, so the routed slice is held
-# as it stands while the top goes on.
+# routing. The overflow setting names the top alone, so the routed slice stays as it is.
 ci-flow:
 	$(CI_MAKE) gds LEVEL=ela_slice
 	$(CI_MAKE) views
 	$(CI_MAKE) place LEVEL=ela_top
-	$(CI_MAKE) grt LEVEL=ela_top ALLOW_OVERFLOW=1 -o build/ela_slice/6_final.odb
+	$(CI_MAKE) grt LEVEL=ela_top ALLOW_OVERFLOW_ela_top=1
 
 # Router violations, antennas, wiring faults and slack of the routed slice against the open
 # items, and the gate seen failing on a bad route

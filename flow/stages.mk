@@ -35,6 +35,11 @@ settings         = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
 VIEWS_FROM      ?= 6_final
 export SLICE_WIDTH SLICE_HEIGHT ALLOW_OVERFLOW VIEWS_FROM
 
+# Overflow permission of one level (ALLOW_OVERFLOW_ela_top=1), or of every level
+# (ALLOW_OVERFLOW=1). Kept per level so that a top taken past its overflow leaves the slice's
+# stages as they are.
+overflow = $(or $(ALLOW_OVERFLOW_$(1)),$(ALLOW_OVERFLOW))
+
 flow_common = flow/common.tcl flow/scan.tcl flow/stages.mk
 
 # 1 Synthesis
@@ -92,10 +97,10 @@ build/%/4_cts.odb: build/%/4_cts.digest
 # 5 Global route, antennas, repair on routed estimates and fill
 build/%/5_grt.digest: FORCE build/%/4_cts.odb $(flow_common) flow/grt.tcl flow/$$*/setup.tcl \
         constraints/$$*_func.sdc constraints/$$*_ports.sdc
-	$(call refresh_digest,ALLOW_OVERFLOW=$(ALLOW_OVERFLOW))
+	$(call refresh_digest,ALLOW_OVERFLOW=$(call overflow,$*))
 
 build/%/5_grt.odb: build/%/5_grt.digest
-	LEVEL=$* BUILD=build/$* \
+	LEVEL=$* BUILD=build/$* ALLOW_OVERFLOW=$(call overflow,$*) \
 	    $(PNR_RUN) -log build/$*/logs/5_grt.log flow/grt.tcl > /dev/null 2>&1 \
 	    || { tail -20 build/$*/logs/5_grt.log; exit 1; }
 	@cp build/$*/logs/5_grt.log build/$*/logs/5_grt.$$(date +%Y%m%d-%H%M%S).log
@@ -113,10 +118,10 @@ build/%/5_route.odb: build/%/5_route.digest
 # 7 Checks, extraction, timing and netlist
 build/%/6_final.digest: FORCE build/%/5_route.odb $(flow_common) flow/final.tcl flow/$$*/setup.tcl \
         constraints/$$*_func.sdc constraints/$$*_ports.sdc
-	$(call refresh_digest,ALLOW_OVERFLOW=$(ALLOW_OVERFLOW))
+	$(call refresh_digest,ALLOW_OVERFLOW=$(call overflow,$*))
 
 build/%/6_final.odb: build/%/6_final.digest
-	LEVEL=$* BUILD=build/$* \
+	LEVEL=$* BUILD=build/$* ALLOW_OVERFLOW=$(call overflow,$*) \
 	    $(PNR_RUN) -log build/$*/logs/6_final.log flow/final.tcl > /dev/null 2>&1 \
 	    || { tail -20 build/$*/logs/6_final.log; exit 1; }
 	@cp build/$*/logs/6_final.log build/$*/logs/6_final.$$(date +%Y%m%d-%H%M%S).log
