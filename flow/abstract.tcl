@@ -22,9 +22,9 @@ set ::clock_tree_built [expr {$stage ni {2_floorplan 3_place}}]
 read_sdc $sdc_file
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 if {$stage eq "6_final"} {
-    read_spef $build/final.spef
+    read_spef $build/[expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"}]
 } else {
-    set_ela_wire_rc
+    set_ela_wire_rc $corner
     estimate_parasitics -placement
 }
 write_timing_model -library_name ela_slice_$corner $views/ela_slice_$corner.lib

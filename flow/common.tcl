@@ -59,9 +59,31 @@ proc make_ela_tracks {} {
 }
 
 # Wire parasitics for estimates
-proc set_ela_wire_rc {} {
-    global platform
-    source $platform/setRC.tcl
+# Wire estimates
+# The platform's layer values are nominal. Sign-off times the slow corner with 12% more
+# capacitance and the fast corner with 12% less, so the estimates take the same factors, and
+# repair sees the loads that sign-off will. With both corners defined each gets its own values,
+# else the session's one corner is named.
+set rc_scale {slow 1.12 typ 1.00 fast 0.88}
+
+proc set_ela_wire_rc {{corner ""}} {
+    global platform rc_scale
+    set channel [open $platform/setRC.tcl]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set corners [expr {$corner eq "" ? {slow fast} : [list $corner]}]
+    foreach name $corners {
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
+            set words [regexp -all -inline {\S+} $line]
+            set index [lsearch $words -capacitance]
+            if {$index >= 0} {
+                lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * [dict get $rc_scale $name]}]
+            }
+            if {$corner eq ""} { lappend words -corner $name }
+            {*}$words
+        }
+    }
 }
 
 # Supply nets

@@ -31,7 +31,18 @@ write_verilog $build/final.v
 set fault_option [expr {[setting ALLOW_OVERFLOW 0] ? "-allow_connection_faults" : ""}]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$fault_option
 write_spef $build/final.spef
-read_spef $build/final.spef
+
+# Corner parasitics
+# Extraction gives nominal values. Each timing corner gets its capacitance scaled as sign-off
+# scales it (rc_scale), in a SPEF of its own.
+set applied 1.0
+foreach corner {slow fast} {
+    set factor [expr {[dict get $rc_scale $corner] / $applied}]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set applied [dict get $rc_scale $corner]
+    write_spef $build/final_$corner.spef
+    read_spef -corner $corner $build/final_$corner.spef
+}
 report_corner_slacks
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded

@@ -126,7 +126,7 @@ build/%/6_final.odb: build/%/6_final.digest
 	    || { tail -20 build/$*/logs/6_final.log; exit 1; }
 	@cp build/$*/logs/6_final.log build/$*/logs/6_final.$$(date +%Y%m%d-%H%M%S).log
 
-build/%/final.def build/%/final.v build/%/final.spef: build/%/6_final.odb ;
+build/%/final.def build/%/final.v build/%/final.spef build/%/final_slow.spef build/%/final_fast.spef: build/%/6_final.odb ;
 
 # 8 GDS
 # The routed DEF is read with the LEF views and each cell is replaced by its own layout.
@@ -148,7 +148,7 @@ build/%/5_route.def: build/%/5_route.odb ;
 build/%/6_final.def: build/%/6_final.odb ;
 
 # 9 Slice views for the top, from the routed slice
-views_source = build/ela_slice/$(VIEWS_FROM).odb $(if $(filter 6_final,$(VIEWS_FROM)),build/ela_slice/final.spef)
+views_source = build/ela_slice/$(VIEWS_FROM).odb $(if $(filter 6_final,$(VIEWS_FROM)),build/ela_slice/final.spef build/ela_slice/final_slow.spef build/ela_slice/final_fast.spef)
 
 build/ela_slice/views.digest: FORCE $(views_source) $(flow_common) \
         flow/abstract.tcl flow/ela_slice/setup.tcl constraints/ela_slice_func.sdc constraints/ela_slice_ports.sdc

@@ -74,7 +74,7 @@ proc read_layout {corner {timed 1}} {
         read_spef $spef
         note "parasitics from $spef"
     } else {
-        set_ela_wire_rc
+        set_ela_wire_rc $corner
         estimate_parasitics -placement
         note "parasitics estimated from the placement"
     }

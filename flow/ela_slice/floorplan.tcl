@@ -185,8 +185,11 @@ utl::report [format "crossbar_fence %5d cells, %8.0f um2 at %.0f%%, x %.2f to %.
 # In its own frame the slice faces the spine with its east edge and the band with its south
 # edge. Probe pins take the east edge beside the main region, a bit plane at a time (bit k of
 # each of the 32 probe bytes, from bit 0 up), so that each plane of the crossbar keeps to one
-# band. Control, ring, readout and test pins sit on the south edge toward the inner corner, and
-# the clock pin at the middle of the south edge.
+# band. Control, ring, readout and test pins sit on the south edge toward the inner corner and
+# end just short of the crossbar fence. The top's log memories fill its band's west arm up to
+# 604 um from the outer edge, so these pins must stay east of that, and they are set two Metal4
+# tracks apart, closer than the pin placer's spacing allows. The clock pin sits at the middle of
+# the south edge.
 set probe_pins {}
 for {set bit 0} {$bit < 8} {incr bit} {
     for {set byte 0} {$byte < 32} {incr byte} {
@@ -199,8 +202,15 @@ foreach bterm [$block getBTerms] {
     if {[string match probe* $name] || $name eq "clk" || [$bterm getSigType] in {POWER GROUND}} continue
     lappend south_pins $name
 }
-set inner_from [expr {$slice_width * 0.55}]
-set_io_pin_constraint -pin_names $probe_pins -region right:$probe_from-$probe_to -group -order
-set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:$inner_from-[expr {$core_right - 2.0}] -group -order
+set south_pitch [expr {2 * $site_width}]
+set south_to    [expr {floor(($crossbar_left - 2.0) / $south_pitch) * $south_pitch}]
+set south_from  [expr {$south_to - $south_pitch * ([llength $south_pins] - 1)}]
+set x $south_from
+foreach pin [lsort -dictionary $south_pins] {
+    place_pin -pin_name $pin -layer $pin_layer_south -location [list $x 0] -pin_size {0.3 2.0}
+    set x [expr {$x + $south_pitch}]
+}
+utl::report [format "South pins: %d from %.2f to %.2f um" [llength $south_pins] $south_from $south_to]
 place_pin -pin_name clk -layer $pin_layer_south -location [list [expr {$slice_width / 2}] 0] -pin_size {0.3 2.0}
+set_io_pin_constraint -pin_names $probe_pins -region right:$probe_from-$probe_to -group -order
 place_pins -hor_layers $pin_layer_east -ver_layers $pin_layer_south -min_distance 1.0

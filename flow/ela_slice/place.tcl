@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 read_sdc $sdc_file
-set_ela_wire_rc
+set_ela_wire_rc slow
 
 # Repair limit
 # The cells' own limit is 2.5 ns, which lets repair leave small cells on long wires. The flow
