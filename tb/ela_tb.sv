@@ -13,8 +13,9 @@ module ela_tb;
   real    clk_period = 8.0;
   logic   clk = 1'b0;
   logic   dbg_clk = 1'b0;
-  logic   rst_n = 1'b0;
-  logic   dbg_rst_n = 1'b0;
+  logic   rst_n = 1'b1;
+  logic   dbg_rst_n = 1'b1;
+  bit     powered = 0;
   longint cyc = 0;
   longint dcyc = 0;
 
@@ -202,6 +203,7 @@ module ela_tb;
   always begin : host
     bit in_fire, out_fire;
     logic [63:0] word;
+    wait (powered);
     @(negedge dbg_clk);
     in_fire = dbg_in_valid && dbg_in_ready;
     out_fire = dbg_out_valid && dbg_out_ready;
@@ -1620,7 +1622,18 @@ module ela_tb;
     hist.xout.push_back('0);
     cfg_reset_view();
     chk.add_reset(0, 0);
-    #(50.3);
+
+    // Power-up reset
+    // The clocks run for a few cycles before both resets are asserted for their minimum length.
+    // In two-state simulation a reset net that starts low never falls, so registers on a gated
+    // clock would keep their random start values, where in silicon the reset level clears them.
+    // Outputs are judged from the assertion on.
+    #(40.3);
+    rst_n = 1'b0;
+    dbg_rst_n = 1'b0;
+    powered = 1;
+    chk.xout_from = cyc + 1;
+    #(107.0);
     rst_n = 1'b1;
     dbg_rst_n = 1'b1;
     tsbase = cyc + 2;
