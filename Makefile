@@ -12,7 +12,7 @@ include tools/xcheck.mk
 include tools/eqcheck.mk
 include ci.mk
 
-.PHONY: synth floorplan place cts grt route final gds abstract views route-all early floorplan-check floorplan-check-bad picture clean-level
+.PHONY: synth floorplan place cts grt route eco final gds abstract views route-all early floorplan-check floorplan-check-bad picture clean-level
 
 synth:           build/$(LEVEL)/synth.v
 floorplan:       build/$(LEVEL)/2_floorplan.odb
@@ -20,6 +20,7 @@ place:           build/$(LEVEL)/3_place.odb
 cts:             build/$(LEVEL)/4_cts.odb
 grt:             build/$(LEVEL)/5_grt.odb
 route:           build/$(LEVEL)/5_route.odb
+eco:             build/$(LEVEL)/5_eco.odb
 final:           build/$(LEVEL)/6_final.odb
 gds:             build/$(LEVEL)/final.gds
 abstract views:  build/ela_slice/views/ela_slice.lef
@@ -58,3 +59,32 @@ route-all:
 
 clean-level:
 	rm -rf build/$(LEVEL)
+
+# Sign-off
+# Both levels from the RTL to GDS and views, the sign-off command on each level, then the
+# project's own scripts on the routed layouts: measurements, their bad cases, the scan flush and
+# the four-state reset run. Every part runs, and make fails at the end if any part failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+signoff_parts  = signoff-ela_slice signoff-ela_top checks checks-bad scan-routed xcheck-routed
+
+.PHONY: signoff signoff-ela_slice signoff-ela_top scan-routed xcheck-routed
+
+signoff:
+	$(MAKE) route-all
+	@failed=""; \
+	for part in $(signoff_parts); do $(MAKE) $$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part ran and passed"
+
+signoff-ela_slice signoff-ela_top: signoff-%:
+	$(PIN) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+scan-routed:
+	$(MAKE) scan-shift LEVEL=ela_slice DFT_STAGE=6_final
+	$(MAKE) scan-shift LEVEL=ela_top DFT_STAGE=6_final
+
+xcheck-routed:
+	$(MAKE) xcheck LEVEL=ela_slice DFT_STAGE=6_final
+	$(MAKE) xcheck LEVEL=ela_top DFT_STAGE=6_final

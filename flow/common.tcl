@@ -86,6 +86,30 @@ proc set_ela_wire_rc {{corner ""}} {
     }
 }
 
+# Extracted parasitics
+# Extraction gives nominal values, written to PREFIX.spef. Each timing corner gets its
+# capacitance scaled as sign-off scales it (rc_scale), by the capacitance unit of a copy
+# PREFIX_CORNER.spef, which is read back for that corner. ALLOW_OVERFLOW=1 lets a trial's
+# shorts through.
+proc extract_corner_parasitics {prefix} {
+    global platform rc_scale
+    set fault_option [expr {[setting ALLOW_OVERFLOW 0] ? "-allow_connection_faults" : ""}]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$fault_option
+    write_spef $prefix.spef
+    set channel [open $prefix.spef]
+    set text [read $channel]
+    close $channel
+    foreach corner {slow fast} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $rc_scale $corner] PF" scaled]} {
+            utl::error FLW 40 "no capacitance unit of 1 PF in $prefix.spef"
+        }
+        set channel [open ${prefix}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
 # Supply nets
 proc connect_supplies {} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power

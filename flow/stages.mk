@@ -115,8 +115,22 @@ build/%/5_route.odb: build/%/5_route.digest
 	    || { tail -20 build/$*/logs/5_route.log; exit 1; }
 	@cp build/$*/logs/5_route.log build/$*/logs/5_route.$$(date +%Y%m%d-%H%M%S).log
 
-# 7 Checks, extraction, timing and netlist
-build/%/6_final.digest: FORCE build/%/5_route.odb $(flow_common) flow/final.tcl flow/$$*/setup.tcl \
+# 7 Timing repair on extracted wires, and the nets it touched routed again
+build/%/5_eco.digest: FORCE build/%/5_route.odb $(flow_common) flow/extract.tcl flow/eco.tcl flow/$$*/setup.tcl \
+        constraints/$$*_func.sdc constraints/$$*_ports.sdc
+	$(call refresh_digest,ALLOW_OVERFLOW=$(call overflow,$*))
+
+build/%/5_eco.odb: build/%/5_eco.digest
+	LEVEL=$* BUILD=build/$* STAGE=5_route ALLOW_OVERFLOW=$(call overflow,$*) \
+	    $(PNR_RUN) -log build/$*/logs/5_extract.log flow/extract.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$*/logs/5_extract.log; exit 1; }
+	LEVEL=$* BUILD=build/$* \
+	    $(PNR_RUN) -log build/$*/logs/5_eco.log flow/eco.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$*/logs/5_eco.log; exit 1; }
+	@cp build/$*/logs/5_eco.log build/$*/logs/5_eco.$$(date +%Y%m%d-%H%M%S).log
+
+# 8 Checks, extraction, timing and netlist
+build/%/6_final.digest: FORCE build/%/5_eco.odb $(flow_common) flow/final.tcl flow/$$*/setup.tcl \
         constraints/$$*_func.sdc constraints/$$*_ports.sdc
 	$(call refresh_digest,ALLOW_OVERFLOW=$(call overflow,$*))
 
@@ -128,7 +142,7 @@ build/%/6_final.odb: build/%/6_final.digest
 
 build/%/final.def build/%/final.v build/%/final.spef build/%/final_slow.spef build/%/final_fast.spef: build/%/6_final.odb ;
 
-# 8 GDS
+# 9 GDS
 # The routed DEF is read with the LEF views and each cell is replaced by its own layout.
 gds_lefs_ela_slice  = $(TECH_LEF) $(CELL_LEF) $(IHP)/lef/$(macros_ela_slice).lef
 gds_lefs_ela_top    = $(TECH_LEF) $(CELL_LEF) $(IHP)/lef/$(macros_ela_top).lef build/ela_slice/views/ela_slice.lef
@@ -147,7 +161,7 @@ build/%/5_grt.def: build/%/5_grt.odb ;
 build/%/5_route.def: build/%/5_route.odb ;
 build/%/6_final.def: build/%/6_final.odb ;
 
-# 9 Slice views for the top, from the routed slice
+# 10 Slice views for the top, from the routed slice
 views_source = build/ela_slice/$(VIEWS_FROM).odb $(if $(filter 6_final,$(VIEWS_FROM)),build/ela_slice/final.spef build/ela_slice/final_slow.spef build/ela_slice/final_fast.spef)
 
 build/ela_slice/views.digest: FORCE $(views_source) $(flow_common) \

@@ -11,7 +11,11 @@ from pathlib import Path
 
 
 def read_figures(logs):
+    # The routed layout's last router run is the ECO's where it routed again
     route = (logs / "5_route.log").read_text()
+    eco = logs / "5_eco.log"
+    if eco.exists() and re.search(r"^Router violations: \d+", eco.read_text(), re.M):
+        route = eco.read_text()
     final = (logs / "6_final.log").read_text()
     figures = {}
 
@@ -20,6 +24,7 @@ def read_figures(logs):
         "router_violations": (route, r"^Router violations: (\d+)"),
         "antenna_violations": (final, r"^Antenna violations: (\d+)"),
         "wiring_faults": (final, r"^Wiring faults: (\d+)"),
+        "wiring_loops": (final, r"^Wiring loops: (\d+)"),
     }
     for name, (text, pattern) in patterns.items():
         found = re.findall(pattern, text, re.M)
@@ -44,6 +49,9 @@ def pending_keys(path):
 
 
 def listed(keys, level, check):
+    # Sign-off's checks go by level:check, the project's own figures by name_level
+    if ":" not in check and f"{check}_{level}" in keys:
+        return True
     return any(key in keys for key in (f"{level}:{check}", f"ela_*:{check}", f"{level}:*"))
 
 
@@ -59,6 +67,8 @@ def main():
         misses.append("routing")
     if figures["antenna_violations"]:
         misses.append("antenna")
+    if figures["wiring_loops"]:
+        misses.append("wiring_loops")
     if min(value for name, value in figures.items() if name.startswith("slack_")) < 0:
         misses.append("slack")
 

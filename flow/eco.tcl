@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------
+# eco.tcl  Timing repair on the routed layout
+# ---------------------------------------------------------------
+
+source flow/common.tcl
+source flow/$level/setup.tcl
+
+read_corner_views $macros $blocks
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_max_transition 0.75 [current_design]
+
+# Extracted timing
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route_$corner.spef
+}
+report_corner_slacks
+
+# Cells before repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Margins are small, since the wires are now extracted as sign-off extracts them.
+set eco_setup_margin 0.05
+set eco_hold_margin  0.05
+
+# Setup first, then hold. The fillers come out so that new and resized cells find room, and go
+# back in after.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Rewiring
+# Every net on a cell that is new, resized or moved loses its wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+
+# Nets that the wiring check faults (a loop or a dead end the router left) are routed again too.
+tee -quiet -file $build/reports/5_eco_wiring.rpt {check_wiring -verbose}
+set channel [open $build/reports/5_eco_wiring.rpt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^[A-Z][a-z]+ (\S+) (Metal|Via|TopMetal|TopVia)} $line -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
+}
+close $channel
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+utl::report "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+if {[dict size $touched]} {
+    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    utl::report "Router violations: [detailed_route_num_drvs]"
+} else {
+    utl::report "ECO: no change, the route stage's wires stand"
+}
+
+save_stage 5_eco
