@@ -47,22 +47,19 @@ foreach slice $slices {orientation corner} $slice_places {
 }
 
 # Trigger log memories
-# Both stand in the band's west arm, clear of the probe wires in the spine and over the east
-# slices. The upper memory lies against the west edge and the upper slice, pin edge down. The
-# lower one is mirrored against the lower slice, pin edge up, and moved east as far as its
-# halo allows, so that the two overlap by only 169 um and each fence opens onto free rows on
-# its long side as well as at its east end. The lower memory keeps 1 um in hand, since the
-# macro placer rounds its origin up onto the track grid.
+# Both stand at the west end of the band's west arm, so that the slices' band pins between
+# 613 and 742 um lie east of them. The upper memory lies against the upper slice, pin edge
+# down, and the lower one is mirrored against the lower slice, pin edge up, so that their
+# fences face each other across the band's middle.
 set band_bottom $slice_height
 set band_top    [expr {$band_bottom + $band_height}]
 set logs [sort_by_name [instances_matching $log_pattern]]
-set log_width  [microns [[[lindex $logs 0] getMaster] getWidth]]
 set log_height [microns [[[lindex $logs 0] getMaster] getHeight]]
 lassign $logs upper_log lower_log
 place_macro -macro_name [$upper_log getName] -orientation R0 \
     -location [list $core_inset_x [expr {$band_top - $slice_halo - $log_height}]]
 place_macro -macro_name [$lower_log getName] -orientation MX \
-    -location [list [expr {$slice_width - $log_halo - $log_width - 1.0}] [expr {$band_bottom + $slice_halo}]]
+    -location [list $core_inset_x [expr {$band_bottom + $slice_halo}]]
 foreach log $logs {
     $log setPlacementStatus FIRM
     set box [$log getBBox]
@@ -297,6 +294,10 @@ utl::report [format "East probes: %d pins between %.2f and %.2f um, slice pins b
 # gets its buffer in the spine at its pin's height instead, so that the climb to the slice pin
 # falls in the spine. The buffers are held in place through global placement and kept by the
 # later buffer passes.
+# The wire from the pin to its buffer crosses u_slice2 on Metal5, about 1 mm, and has no
+# higher layer to jump to. Each buffer input therefore gets a diode beside it. Antenna repair
+# after global routing cannot add it, since these nets are held.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set east_buffers 0
 foreach target $targets {
     set pin [lindex $target 0]
@@ -313,25 +314,65 @@ foreach target $targets {
         $buffer setDoNotTouch 1
         incr east_buffers
     }
+    set diode [odb::dbInst_create $block $diode_master ${name}_diode]
+    [$diode findITerm A] connect [[$block findBTerm $pin] getNet]
+    $diode setLocation [dbu [expr {$x < $slice_width + $spine_width / 2 ? $x + 4.0 : $x - 4.0}]] [dbu $y]
+    $diode setPlacementStatus FIRM
     [[$block findBTerm $pin] getNet] setDoNotTouch 1
 }
 utl::report "East probes: $east_buffers port buffers set in the spine"
 
-# Upper spine
-# The 512 north probe wires run down the upper spine to the slices' probe windows by the band,
-# and take about three quarters of its upright tracks above them. Logic there is held to a low
-# density, so that the rest of those tracks serve it. The port buffers keep a band of full
-# density along the north edge.
+# North probes
+# They run down the upper spine on Metal2 and Metal4 to the probe windows of the upper
+# slices, u_slice0's in the west half and u_slice1's in the east half. Each half is ordered by
+# the height of the slice pins, so that the wire that turns into its slice first runs nearest
+# that slice, and no wire crosses another on its way down. Neighbours in that order share one
+# track, one on each layer.
+set spine_middle [expr {$slice_width + $spine_width / 2}]
+set halves {west {} east {}}
 set north_reach 0.0
 foreach pin $north_pins {
     lassign [[slice_pin_of $pin] getAvgXY] found x y
+    dict lappend halves [expr {[microns $x] < $spine_middle ? "west" : "east"}] [list $pin [microns $y]]
     set north_reach [expr {max($north_reach, [microns $y])}]
 }
+set pitch 0.48
+set pin_y [expr {$die_height - 1.0}]
+foreach {half from to} [list west [expr {$spine_left + 5.0}] [expr {$spine_middle - 1.0}] \
+                             east [expr {$spine_right - 5.0}] [expr {$spine_middle + 1.0}]] {
+    set targets [lsort -real -decreasing -index 1 [dict get $halves $half]]
+    set pairs [expr {([llength $targets] + 1) / 2}]
+    set first [expr {round($from / $pitch)}]
+    set last  [expr {round($to / $pitch)}]
+    set step  [expr {double($last - $first) / max(1, $pairs - 1)}]
+    if {abs($step) < 1.0} {
+        utl::error FLW 35 "[llength $targets] north probes need $pairs tracks in the $half half"
+    }
+    set index 0
+    foreach target $targets {
+        set track [expr {$first + round(($index / 2) * $step)}]
+        set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+        place_pin -pin_name [lindex $target 0] -layer $layer -location [list [expr {$track * $pitch}] $pin_y] \
+            -pin_size {0.2 2.0}
+        incr index
+    }
+}
+
+# Upper spine
+# The 512 north probe wires take about three quarters of the upper spine's upright tracks
+# above the probe windows. Below the north port buffers the rows there are removed, so that no
+# logic, supply rail or rail via stack stands in their way.
 set north_from [expr {$north_reach + 10.0}]
 set north_to   [expr {$die_height - 40.0}]
-create_blockage -region [list $spine_left $north_from $spine_right $north_to] -max_density 25
-utl::report [format "Upper spine: logic from %.2f to %.2f um held to 25%%" $north_from $north_to]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [dbu $spine_left] || [$box xMax] > [dbu $spine_right]} continue
+    if {[$box yMin] < [dbu $north_from] || [$box yMax] > [dbu $north_to]} continue
+    odb::dbRow_destroy $row
+    incr removed
+}
+utl::report [format "Upper spine: %d rows removed between %.2f and %.2f um" $removed $north_from $north_to]
 
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$spine_left + 5}]-[expr {$spine_right - 5}]
 set_io_pin_constraint -pin_names [lsort -dictionary $south_pins] -region bottom:[expr {$spine_left + 5}]-[expr {$spine_right - 5}] -group -order
 place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -min_distance 0.48 -corner_avoidance 0

@@ -14,7 +14,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.00 -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail's via stack up to a TopMetal1 strap is held to two cuts across. A stack as wide as
+# the strap closes about eight upright tracks of Metal2 and Metal4 along every strap, and the
+# lower spine and the rows between the log memories overflowed there.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Slices
