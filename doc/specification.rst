@@ -207,8 +207,9 @@ A segment is closed by ``cap_next``, or by ``cap_run`` falling. The sample with 
 sample. It is written as a full record, and the bytes after it in its line are set to zero, which reads as end of data. That
 line is then written. After ``cap_next`` the next sample is the first sample of the next segment, which starts at byte 1 of the
 segment's first line. After ``cap_run`` falls no further sample is captured. The top lowers ``cap_run`` with the last segment's
-``cap_next``. A segment closed with no record at all (a zero ``BYTE_MASK`` and no marker) writes an all-zero line at its first
-line, which is its close line.
+``cap_next``. A slice that sees ``cap_run`` fall does not advance its segment, even when ``cap_next`` comes with it, so after the
+capture its ``STATUS`` gives the segment that closed last and ``wptr`` that segment's close line. A segment closed with no record
+at all (a zero ``BYTE_MASK`` and no marker) writes an all-zero line at its first line, which is its close line.
 
 The write pointer ``wptr`` of a slice is the number of the line that holds the last byte of the records emitted so far in the
 current segment, and the segment's first line before its first record. It comes from the line accounting of stage 3 and changes

@@ -190,7 +190,6 @@ package ela_model_pkg;
     // slice state after the capture
     int  sl_seg  [4];
     int  sl_wptr [4];
-    bit  sl_unsure;
 
     // expected xtrig_out, by at_edge
     logic [1:0] xout_exp [longint];
@@ -289,7 +288,6 @@ package ela_model_pkg;
       log_ptr = 128;
       log_taken = 0;
       log_end = 0;
-      sl_unsure = 0;
     endfunction
 
     static function int top_kind(logic [7:0] a);
@@ -630,7 +628,6 @@ package ela_model_pkg;
       cap_by_reset = 0;
       cap_error = 0;
       cap_msg = "";
-      sl_unsure = 0;
       s_unsure_from = (fit_reset >= 0) ? fit_reset - RESET_MARGIN : 64'h7FFF_FFFF_FFFF_FFFF;
       run_q = 0;
 
@@ -770,9 +767,6 @@ package ela_model_pkg;
         sl_seg[k] = s_seg[k];
         sl_wptr[k] = s_wptr[k];
       end
-      // The specification does not say where a slice's segment and pointer rest
-      // after its last segment closes by cap_next, so both are left unchecked.
-      sl_unsure = (closed == c_nseg);
     endfunction
 
     // ---------------------------------------------------------------
@@ -851,11 +845,10 @@ package ela_model_pkg;
           if (r == 1) v[1:0] = 2'b01;
           if (r != 0) m[7:2] = '0;
           if (r == 2) m[1:0] = '0;
-          if (sl_unsure) m[7:2] = '0;
         end
         S_WPTR: begin
           v = 16'(sl_wptr[k]);
-          if (r != 0 || sl_unsure) m = '0;
+          if (r != 0) m = '0;
         end
         default:  v = sreg[k][a];
       endcase
