@@ -750,9 +750,16 @@ package ela_model_pkg;
         end
         if (ended && x >= cap_end + 3) break;
       end
+      end_capture(x);
+    endfunction
+
+    // The end of a capture is taken in a function of its own. Verilator 5.046 carries the
+    // constants assigned to members before the capture loop past the loop, because the method
+    // calls in its body hide the assignments, and read c_state, closed and cap_by_reset as 0 here.
+    function void end_capture(longint x);
+      entry_t news[$];
 
       // drain the log queue, or lose it to the reset
-      news.delete();
       if (cap_by_reset) begin
         foreach (segq[i]) log_ok[segq[i].index] = 0;
         for (int i = 0; i < genq.size() && log_ptr + i < 256; i++) log_ok[log_ptr + i] = 0;
