@@ -54,9 +54,9 @@ set plain_tree_clocks {dbg_clk}
 set hold_margin 0.1
 
 # Routing
-# Half of Metal1 is held back for the rails and pins, and a third of Metal2 and Metal3, which
-# the cells' pins crowd.
-set grt_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Half of Metal1 is held back for the rails and pins, a third of Metal2 and a fifth of Metal3,
+# which the cells' pins crowd. Metal5 has no cell pins and keeps none back.
+set grt_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.0}
 set diode_blocks    {ela_slice}
 set route_time_limit 2400
 
