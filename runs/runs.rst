@@ -55,8 +55,10 @@ S23    7674ab5  ela_slice  final      +0.02     0.00      +0.10  38        0    
 S24    d6e159a  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   nets named apart from cells
 S25    5495be4  ela_slice  final      +0.02     0.00      +0.10  38        0       1,012,293   scan output tie net renamed
 T15    348d952  ela_top    global     +0.23     0.00      +0.10  962       --      5,594,588   log memories face, 5-row fences
+S26    e3fd901  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,534   corner capacitance, ECO stage
 T16    7aa00fd  ela_top    global     +0.39     0.00      +0.10  7         0       5,608,323   memories west, north pins ordered
 T17    bfdb768  ela_top    final      +0.52     0.00      +0.11  59        0       5,607,066   routed on the rebuilt slice views
+T18    ef7e10f  ela_top    final      +0.50     0.00      +0.11  0         0       5,607,068   Metal3 and Metal5 reserves lower
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -76,8 +78,9 @@ Record                                 Runs        Decision
 ``slice_routing_congestion.rst``       S11 to S19  the slice does not route in its floorplan
 ``slice_floorplan_row.rst``            S21 to T14  macro row, crossbar fence, east probe pins
 ``top_log_memories.rst``               T15         log memories face, fences take their cells
-``top_routing.rst``                    T16, T17    memories west, upper spine cleared, top routes
-``slice_signoff.rst``                  S25         first whole sign-off of the slice: three checks fail
+``top_routing.rst``                    T16 to T18  memories west, upper spine cleared, top routes
+``slice_signoff.rst``                  S25, S26    whole sign-off of the slice: three misses, then none
+``slice_timing_eco.rst``               S26         sign-off's corner capacitance in the flow, ECO stage
 =====================================  ==========  =================================================
 
 3. Full flow

@@ -84,3 +84,41 @@ run made with ``--record``, which this run was not.
 -----------
 
 No fix was tried for either failure. The top has no whole run, since it does not route.
+
+5. Second whole run
+-------------------
+
+Run S26 repeated the whole sign-off, with ``--record``, on the slice rebuilt at commit e3fd901:
+corner capacitance in the flow's estimates and extraction, the ECO stage, and the band pins at
+613 to 742 um (``slice_timing_eco.rst``). The bench was the one of commit 969ad86, whose clocks
+run before both resets are asserted, so that every synchronized reset net falls from a random
+start. The run again passed 26 checks. The three that failed failed only because the open
+items still named them: each had no failing item left.
+
+::
+
+    FAIL  slack        39 of 40 items passed, 170 s
+            fail pending/*: nothing fails under the pending row ela_slice:slack: remove the row
+    FAIL  gatesim      24 of 25 items passed, 520 s
+            fail pending/*: nothing fails under the pending row ela_slice:gatesim: remove the row
+    PASS  drc          3 of 3 items passed, 1173 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row ela_slice:record: remove the row
+            note: 15 figures were written to runs/signoff.csv, not compared
+
+Its figures are listed in this table, against run S25.
+
+===========================  =============  =============
+Figure                       S25            S26
+===========================  =============  =============
+Setup slack, slow corner     -0.273 ns      +0.182 ns
+Hold slack, fast corner      +0.079 ns      +0.097 ns
+Static IR drop, VDD          0.24 %         0.196 %
+Power on the workload        37.3 mW        37.1 mW
+DRC violations               0              0
+Gate simulation items        18 of 24       24 of 24
+Lines, branches covered      100 %, 99.3 %  100 %, 99.3 %
+===========================  =============  =============
+
+The three rows were removed from the open items after the run. The mutant survivors were the
+same six as in run S25.
