@@ -5,30 +5,31 @@
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equiv ci-route-gate
 
 SIGNOFF_OUT = build/signoff
-CI_MAKE     = $(MAKE)
+
+# CI runs alone on the build machine and takes the thread count of the committed runs, since
+# the router's result depends on it.
+CI_MAKE     = $(MAKE) THREADS=8 CPUS=0-7
 
 ci: ci-function ci-flow ci-route-gate ci-early ci-floorplan ci-equiv
 	@echo "ci: every check ran"
 
-# Function: lock, design list, bench and mutants at both levels
+# Function: lock, design list, bench, mutants and coverage at both levels
 ci-function:
-	signoff run signoff/ela_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function_ela_slice
-	signoff run signoff/ela_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function_ela_top
+	signoff run signoff/ela_slice.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_slice
+	signoff run signoff/ela_top.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_top
 
 # Flow at full size
-# The slice runs to GDS and its views. The top goes as far as it can: its global route still
-# overflows, an open item, so it is carried past the overflow there and stops before detailed
-# routing. The overflow setting names the top alone, so the routed slice stays as it is.
+# Both levels run through detailed routing, the ECO stage and GDS, the slice with its views first.
 ci-flow:
 	$(CI_MAKE) gds LEVEL=ela_slice
 	$(CI_MAKE) views
-	$(CI_MAKE) place LEVEL=ela_top
-	$(CI_MAKE) grt LEVEL=ela_top ALLOW_OVERFLOW_ela_top=1
+	$(CI_MAKE) gds LEVEL=ela_top
 
-# Router violations, antennas, wiring faults and slack of the routed slice against the open
+# Router violations, antennas, wiring faults and slack of both routed levels against the open
 # items, and the gate seen failing on a bad route
 ci-route-gate: ci-flow
 	python3 scripts/route_gate.py ela_slice build/ela_slice/logs signoff/pending
+	python3 scripts/route_gate.py ela_top build/ela_top/logs signoff/pending
 	@if python3 scripts/route_gate.py ela_slice tests/cases/route_gate tests/cases/route_gate/pending; then \
 	    echo "route gate passed a bad route"; exit 1; \
 	else \
