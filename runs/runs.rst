@@ -59,6 +59,7 @@ S26    e3fd901  ela_slice  final      +0.13     0.00      +0.10  220       0    
 T16    7aa00fd  ela_top    global     +0.39     0.00      +0.10  7         0       5,608,323   memories west, north pins ordered
 T17    bfdb768  ela_top    final      +0.52     0.00      +0.11  59        0       5,607,066   routed on the rebuilt slice views
 T18    ef7e10f  ela_top    final      +0.50     0.00      +0.11  0         0       5,607,068   Metal3 and Metal5 reserves lower
+T19    2f2897c  ela_top    final      +0.55     0.00      +0.11  6         0       5,607,175   ECO stage, project build
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
