@@ -427,8 +427,13 @@ registers and DOUT registers, with their tie cells and buffers, and opens south 
 400 um tall across the slice's width, holds the rest of the logic. The byte crossbar, with the probe registers, the select
 decode and the crossbar's output registers, is fenced as one block at its east end, so that its 4,096 selection wires stay
 inside the block and only the 128 sample bits and their change flags leave it westward. Probe pins lie on the east edge beside
-the main region, ordered by bit plane. Control, ring and readout pins lie on the south edge east of the line store, and the
-clock pin at the middle of the south edge. The two 256x48 SRAMs sit in the band's west arm, clear of the probe wires.
+the main region, ordered by bit plane. The 135 control, ring, readout and test pins lie on the south edge from 613 to 742 um,
+two Metal4 tracks apart, ending just west of the crossbar fence, and the clock pin at the middle of the south edge.
+
+The two 256x48 SRAMs stand at the west end of the band's west arm, clear of the probe wires. The upper one lies pin edge down
+against ``u_slice0`` and the lower one is mirrored, pin edge up, against ``u_slice3``, so that their register fences face each
+other across the band. Both end with their halos 604 um from the west edge, short of the slices' band pins above and below
+them, which would otherwise have to escape between the memory and the slice edge.
 
 The plan placed the four macros in one column along the west edge, pins facing south, each with a 100 um strip below it. That
 column does not route: each strip opened only eastward on Metal3, and the 240 um logic column beside the macros could not hold
@@ -436,8 +441,11 @@ the logic, so about 1,400 nets crossed about 900 tracks (35,748 tracks of global
 long runs onto Metal2 and Metal4 and gives the logic one region beside both pin edges. The start utilization of 62% counts the
 strips as free area, although they take only their macro's registers, so the main region itself starts at about 81%.
 
-The 512 north probe wires run down the upper spine. The east probe wires run west on Metal5 over ``u_slice2`` to the lower
-spine. The debug, cross-trigger and clock wires from the southwest pins run east on Metal5 over ``u_slice3`` to the lower
+The 512 north probe wires run down the upper spine. Their pins are set in the order of the slice pins that they feed, those
+of ``u_slice0`` in the spine's west half and those of ``u_slice1`` in its east half, with the pin whose slice pin is highest
+nearest its slice, so that no two wires cross. The upper spine has no cell rows between the slices' probe windows and the
+north port buffers, and so leaves its Metal2 and Metal4 tracks to these wires. The east probe wires run west on Metal5 over
+``u_slice2`` to the lower spine. The debug, cross-trigger and clock wires from the southwest pins run east on Metal5 over ``u_slice3`` to the lower
 spine, where the debug port and the first trunk buffer sit. The slices keep a corridor free of Metal5 straps along their outer
 edge for these wires.
 

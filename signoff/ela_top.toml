@@ -4,6 +4,9 @@
 include = "signoff/ela_top.limits.toml"
 design  = "designs/ela_top.json"
 
+# The top's layout holds the four slices flat, about five times the slice's work in the decks.
+patience = 4
+
 # Modes
 [[mode]]
 name = "func"
