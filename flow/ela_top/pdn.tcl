@@ -7,10 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # TopMetal2 straps cross the whole die and join the slices' TopMetal1 pins. They stay at
-# 4 um, under the 5 um width above which the kit asks 5 um between parallel lines.
+# 4 um, under the 5 um width above which the kit asks 5 um between parallel lines. They are
+# also the top's supply pins, where the chip around it feeds the grid.
 set strap_pitch  50.0
 set strap_offset 20.0
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.00 -pitch $strap_pitch -offset $strap_offset
