@@ -4,17 +4,16 @@ Top routing
 1. Result
 ---------
 
-The top now routes. On the rebuilt slice views (run T17) global routing ends with 59 tracks of
-overflow, all of them in the rows between the two log memories, and the detailed router
-clears them in 30 s with no violation. The final stage finds no antenna or wiring fault, and
-the extracted slow corner keeps +0.523 ns of setup slack and the fast corner +0.107 ns of
-hold slack. Run T15, the last top run before these changes, overflowed by 962 tracks on the
-older slice views and was not routed in detail.
+The top now routes. On the rebuilt slice views (run T18) global routing ends with no overflow,
+and the detailed router finishes in 36 s with no violation. The final stage finds no antenna or
+wiring fault, and the extracted slow corner keeps +0.501 ns of setup slack and the fast corner
++0.108 ns of hold slack. Run T15, the last top run before these changes, overflowed by 962
+tracks on the older slice views and was not routed in detail.
 
 2. Floorplan
 ------------
 
-Five changes were made to the top floorplan and its power grid:
+Six changes were made to the top floorplan and its power grid, and one to global routing:
 
 - Both log memories stand at the west end of the band's west arm, the upper one pin edge
   down against ``u_slice0`` and the lower one mirrored, pin edge up, against ``u_slice3``.
@@ -30,8 +29,11 @@ Five changes were made to the top floorplan and its power grid:
   ten that the strap's width allowed.
 - Each east probe buffer gets a diode on its input, set beside it and held through global
   placement like the buffer.
+- The TopMetal2 straps of the core grid are the top's supply pins.
+- Global routing holds back a fifth of Metal3 instead of a third, and nothing of Metal5,
+  which has no cell pins.
 
-The floorplan stage of run T17 placed the memories and fences as this table gives.
+The floorplan stage of run T18 placed the memories and fences as this table gives.
 
 ==================  ======  =====================  ==================  =========================
 Memory              Orient  Box (um)               Fence (um)          Pin registers at pins
@@ -123,8 +125,8 @@ so they are held like the buffers.
 
 Each trial ran the floorplan, placement, clock trees and global routing with its repair, from
 the top netlist of run T15. Trials E1 to A3 used the slice views of run S25 with the 135 band
-pins moved to their new places, and E5 the views of the slice rebuilt with those pins (commit
-b4a0ee5). Overflow is the router's, in
+pins moved to their new places, and E5 and E6 the views of the slice rebuilt with those pins
+(commit b4a0ee5). Overflow is the router's, in
 tracks, for Metal1 to Metal5 and in total. West arm, upper spine and lower spine are sums over
 the congestion report for those regions, which do not add up to the total. CTS is the slow
 setup slack after the clock stage, Global the slow setup slack after global routing's repair
@@ -155,20 +157,28 @@ A3     E4, lower memory as in run T15        82 / 33 / 93 /       723    0      
                                              55 / 443 = 706
 E5     E4 on the rebuilt slice views         6 / 1 / 28 / 1 /     57     0      0      +1.22  +0.39   +0.10
        (run T17)                             23 = 59
+E6     E5, a fifth of Metal3 and nothing of  0 / 0 / 0 / 0 /      23     3      5      +1.22  +0.39   +0.10
+       Metal5 held back (run T18)            0 = 0
 =====  ====================================  ===================  =====  =====  =====  =====  ======  =====
 
-Four more trials on E5 tried to clear the rows between the memories and did not gain. A hard
-placement blockage on the two free rows between the fences raised the overflow to 2,756
-tracks, and a 50% blockage to 519, since the cells that the placer sets there serve the wires
-that leave both fences. A log memory halo of 2 um, which gives two more rows between the
-memories, gave 81. Routability-driven global placement gave the same 59 tracks.
+Four more trials on E5 tried to clear the rows between the memories in the floorplan and did
+not gain. A hard placement blockage on the two free rows between the fences raised the
+overflow to 2,756 tracks, and a 50% blockage to 519, since the cells that the placer sets there
+serve the wires that leave both fences. A log memory halo of 2 um, which gives two more rows
+between the memories, gave 81. Routability-driven global placement gave the same 59 tracks.
+
+The reserves of E6 were chosen from four more trials on E5. Metal3 at 0.2 alone gave 31
+tracks, Metal5 at 0 alone 9, Metal3 at 0.25 with Metal5 at 0 gave 4, and Metal1 at 0.4,
+Metal3 at 0.25 and Metal5 at 0.05 together 18. In E6 the congestion report still lists 31
+gcells with 36 units, from the router's pass before it assigns layers, where the layer table
+gives none.
 
 5. Detailed route
 -----------------
 
-E3 was routed in detail with 4 threads, E4 and E5 with 5. The routes and the final stage gave the
-figures in this table, from the route, timing repair and final stages of the flow (E5) or from
-the route stage and extraction at nominal capacitance (E3, E4).
+E3 was routed in detail with 4 threads, E4 to E6 with 5. The routes and the final stage gave
+the figures in this table, from the route, timing repair and final stages of the flow (E5, E6)
+or from the route stage and extraction at nominal capacitance (E3, E4).
 
 =====  ===========  ==========  ========  ========  =============  ============
 Trial  Route (s)    Violations  Antennas  Wiring    Slow setup     Fast hold
@@ -177,11 +187,20 @@ Trial  Route (s)    Violations  Antennas  Wiring    Slow setup     Fast hold
 E3     78           0           489       0         --             --
 E4     29           0           0         0         +0.93          +0.09
 E5     30           0           0         0         +0.52          +0.11
+E6     36           0           0         0         +0.50          +0.11
 =====  ===========  ==========  ========  ========  =============  ============
 
-In E5 the timing repair on extracted wires touched 200 nets, which routed again with no
-violation. Run T13, the last detailed route of the top, ended after 18 minutes with 11,880
-violations.
+In E5 and E6 the timing repair on extracted wires touched 200 and 210 nets, which routed
+again with no violation. Run T13, the last detailed route of the top, ended after 18 minutes
+with 11,880 violations.
+
+Sign-off's placement, grid, routing, electrical and slack checks were run on the final DEF of
+E6, in the copy. Routing, electrical and slack found nothing. The slack check gave +0.536 ns
+of setup, and +0.005 ns of hold in scan shift at the fast corner (+0.097 ns in the functional
+mode). Both listed the pending rows of the top's routing and slack
+as no longer failing. The grid check failed VDD and VSS, which had no pin where the grid
+can be fed, and passed all seven items once the TopMetal2 straps became pins. That change
+leaves the figures of E6 as they were.
 
 6. Not checked
 --------------
@@ -194,7 +213,9 @@ was not run on the new grid.
 
 The rows between the two fences are still the fullest place of the die, and the overflow
 there depends on the placement: between trials that left the band's west arm as it was, it
-moved between 7 and 59 tracks.
+moved between 7 and 59 tracks. Without the overflow permission the global route stage ran
+through as well, on E5 with 27 tracks and on E6 with 6, and its log shows the routes
+planned twice.
 The memories' data outputs still exceed their capacitance limit on 96 outputs. The top was not
 taken through sign-off, and no GDS was written from these routes.
 
