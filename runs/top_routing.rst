@@ -207,17 +207,20 @@ leaves the figures of E6 as they were.
 
 The rail via stacks of two cuts raise the static drop. The flow's own analysis (its default
 bump pattern, typical corner, after global routing) gave a worst drop on VSS of 0.64% with two
-cuts, 0.55% with four and 0.44% with ten, and on VDD 0.37%, 0.35% and 0.33%, against the top's
-budget of 1%. These figures come from the layouts of E3, E2 and run T15. Sign-off's drop check
-was not run on the new grid.
+cuts, 0.55% with four and 0.44% with ten, and on VDD 0.37%, 0.35% and 0.33%, on the layouts of
+E3, E2 and run T15. Sign-off's power and drop checks on the final layout of E6, fed at the
+TopMetal2 pins, passed with 15.6 mW and a worst drop of 0.31% on each net against the top's
+budget of 1%. They count the slices only by what their Liberty views state.
 
 The rows between the two fences are still the fullest place of the die, and the overflow
 there depends on the placement: between trials that left the band's west arm as it was, it
 moved between 7 and 59 tracks. Without the overflow permission the global route stage ran
 through as well, on E5 with 27 tracks and on E6 with 6, and its log shows the routes
 planned twice.
-The memories' data outputs still exceed their capacitance limit on 96 outputs. The top was not
-taken through sign-off, and no GDS was written from these routes.
+
+The flow's final report still lists 96 data outputs of the memories over their capacitance
+limit, which sign-off's electrical check does not fail. Sign-off's antenna, DRC and LVS checks
+were not run on these routes, nor a whole sign-off of the top.
 
 The runs went through the flow's stage scripts, not through make, in a copy of the repository
 with its own build folder.
