@@ -194,13 +194,13 @@ In E5 and E6 the timing repair on extracted wires touched 200 and 210 nets, whic
 again with no violation. Run T13, the last detailed route of the top, ended after 18 minutes
 with 11,880 violations.
 
-Sign-off's placement, grid, routing, electrical and slack checks were run on the final DEF of
-E6, in the copy. Routing, electrical and slack found nothing. The slack check gave +0.536 ns
-of setup, and +0.005 ns of hold in scan shift at the fast corner (+0.097 ns in the functional
-mode). Both listed the pending rows of the top's routing and slack
-as no longer failing. The grid check failed VDD and VSS, which had no pin where the grid
-can be fed, and passed all seven items once the TopMetal2 straps became pins. That change
-leaves the figures of E6 as they were.
+Sign-off's placement, grid, routing, antenna, macros, parasitics, corners, clocks, electrical,
+slack, constrained and sdc checks were run on the final DEF of E6, in the copy. The grid check
+failed VDD and VSS at first, since neither had a pin where the grid can be fed, and passed all
+seven items once the TopMetal2 straps became pins, which left the figures of E6 as they were.
+Every other check passed. The slack check gave +0.536 ns of setup, and +0.005 ns of hold in
+scan shift at the fast corner (+0.097 ns in the functional mode). The routing, antenna and
+slack checks listed the top's pending rows for them as no longer failing.
 
 6. Not checked
 --------------
@@ -219,8 +219,8 @@ through as well, on E5 with 27 tracks and on E6 with 6, and its log shows the ro
 planned twice.
 
 The flow's final report still lists 96 data outputs of the memories over their capacitance
-limit, which sign-off's electrical check does not fail. Sign-off's antenna, DRC and LVS checks
-were not run on these routes, nor a whole sign-off of the top.
+limit, which sign-off's electrical check does not fail. Sign-off's DRC and LVS checks were not
+run on these routes, nor a whole sign-off of the top.
 
 The runs went through the flow's stage scripts, not through make, in a copy of the repository
 with its own build folder.
