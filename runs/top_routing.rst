@@ -45,8 +45,8 @@ Memory              Orient  Box (um)               Fence (um)          Pin regis
 ==================  ======  =====================  ==================  =========================
 
 The memory halos end at 603.78 um, and the band pins of ``u_slice0`` and ``u_slice3`` start at
-613.44 um. The clock pins of these slices, at 516 um, still lie under the memories, and the
-clock trunk reaches them from above. The floorplan check now fails a memory in front of the
+613.44 um. The clock pins of these slices, at 516 um, still lie under the memories, and their
+clock tap wires reach them on Metal5 in the 2 um between memory and slice. The floorplan check now fails a memory in front of the
 band pins and a north probe pin out of order.
 
 3. Causes
@@ -86,9 +86,8 @@ row, where trial E4 has none.
 
 The upper spine carries the 512 north probe wires over about 1 mm. With its rows kept and
 held to 25% (trial A1), the rails stay with their via stacks, and the upper spine sums 173
-units of congestion. With the rows removed it has none.
-The rows below the probe windows (1,500 to 1,892 um) keep the logic that the placer puts next
-to the slices.
+units of congestion. With the rows removed it has none. The rows beside the probe windows
+(1,500 to 1,892 um) keep the logic that the placer puts next to the slices.
 
 3.4 Rail via stacks
 ...................
@@ -126,12 +125,12 @@ so they are held like the buffers.
 Each trial ran the floorplan, placement, clock trees and global routing with its repair, from
 the top netlist of run T15. Trials E1 to A3 used the slice views of run S25 with the 135 band
 pins moved to their new places, and E5 and E6 the views of the slice rebuilt with those pins
-(commit b4a0ee5). Overflow is the router's, in
-tracks, for Metal1 to Metal5 and in total. West arm, upper spine and lower spine are sums over
-the congestion report for those regions, which do not add up to the total. CTS is the slow
-setup slack after the clock stage, Global the slow setup slack after global routing's repair
-and Hold the fast hold slack after global routing, in ns. The fast hold slack after the clock
-stage was +0.10 ns in every trial, and +0.097 ns in E1. The trials are listed in this table.
+(commit b4a0ee5). Overflow is the router's, in tracks, for Metal1 to Metal5 and in total.
+West arm, upper spine and lower spine are sums over the congestion report for those regions,
+which do not add up to the total. CTS is the slow setup slack after the clock stage, Global the
+slow setup slack after global routing's repair and Hold the fast hold slack after global
+routing, in ns. The fast hold slack after the clock stage was +0.10 ns in every trial, and
++0.097 ns in E1. The trials are listed in this table.
 
 =====  ====================================  ===================  =====  =====  =====  =====  ======  =====
 Trial  Change                                Overflow M1 / M2 /   West   Upper  Lower  CTS    Global  Hold
