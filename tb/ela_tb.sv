@@ -1225,26 +1225,45 @@ module ela_tb;
 
     // Slice 0 without a byte mask or compression: every sample is full but gives
     // no data record. A marker that falls 65,534 samples into segment 1 takes
-    // the place of the idle record due with it.
+    // the place of the idle record due with it. The segment closes 65,534
+    // samples after the marker, so the closing sample is full in every slice
+    // and meets the next idle record: slice 0 writes the idle record there, and
+    // the other slices a full record with delta 65,534 and no idle record.
     set_mask(0, 16'h0000);
     set_config(0, 0);
     wr(0, 8'h40, 0);
-    wr(0, 8'h41, 0);
+    wr(0, 8'h41, 65533);
     start_capture();
     n0 = t_started + 20;
     xpulse(n0 + 3, 2'b01);
     f1 = n0 + 5 + 1;
     m = f1 + 65533;
     xpulse(m - 4 + 3, 2'b01);
-    wait_edge(m + 20);
+    close1 = m + 65534;
+    wait_edge(close1 + 20);
     wait_idle();
     read_log(0, 4);
-    read_trace(0, 256, 2);
+    for (int k = 0; k < 4; k++) read_trace(k, 256, 2);
     verify("overflow without a byte mask");
     begin
       line_t l = rb[256];
-      if (l[7:0] != 8'h81 || l[39:8] != 32'hFFFE_0000 || l[255:40] != '0)
-        fail($sformatf("slice 0: segment 1 does not hold the marker alone with delta 65,534 (%s)", line_records(l)));
+      if (l[7:0] != 8'h81 || l[39:8] != 32'hFFFE_0000 || l[71:40] != 32'hFFFF_0000 || l[255:72] != '0)
+        fail($sformatf("slice 0: segment 1 does not hold the marker with delta 65,534 and the idle record of its close (%s)",
+                       line_records(l)));
+    end
+    for (int k = 1; k < 4; k++) begin
+      ela_decoder dc = new;
+      ela_recovery rc = new;
+      bit wr_;
+      int cl;
+      int n;
+      decode_seg(k, 1, dc, rc, wr_, cl);
+      n = dc.recs.size();
+      if (!(n == 3 && dc.recs[1].kind == DR_MARKER && dc.recs[2].kind == DR_DATA && dc.recs[2].mask == FULL_MASK &&
+            dc.recs[2].t - dc.recs[1].t == 65534))
+        fail($sformatf("slice %0d: the closing record 65,534 samples after the marker is not a full record with that delta", k));
+      if (rc.markers.size() != 1 || rc.markers[0] != m)
+        fail($sformatf("slice %0d: marker of segment 1 at %p, expected %0d", k, rc.markers, m));
     end
   endtask
 
