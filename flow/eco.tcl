@@ -64,6 +64,28 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
+
+# The detailed router may take a signal net up to the clock's top layer. Such nets are routed
+# again below the signal range's top, which the router then keeps to.
+set signal_top [lindex [split $signal_layers -] end]
+set order [lmap layer [[ord::get_db_tech] getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
+set shape [odb::dbShape]
+set raised 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        if {[lsearch $order [[$shape getTechLayer] getName]] > [lsearch $order $signal_top]} {
+            dict set touched [$net getName] $net
+            incr raised
+            break
+        }
+    }
+}
+utl::report "ECO: $raised signal nets above $signal_top"
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -72,7 +94,8 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 if {[dict size $touched]} {
-    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1 \
+        -top_routing_layer $signal_top
     utl::report "Router violations: [detailed_route_num_drvs]"
 } else {
     utl::report "ECO: no change, the route stage's wires stand"

@@ -198,6 +198,7 @@ foreach iterm [concat $top_sinks $taps] { $iterm disconnect }
 set foot [place_clock_buffer clk_htree_foot $center_x $port_y]
 load_net $foot $root_net
 set trunk_nets [list $root_net]
+set upright_nets {}
 set last $foot
 for {set i 1} {$i <= $spine_count} {incr i} {
     set y [expr {$port_y + $i * $spine_length / ($spine_count + 1)}]
@@ -206,6 +207,7 @@ for {set i 1} {$i <= $spine_count} {incr i} {
     drive_net $last $net
     load_net $repeater $net
     lappend trunk_nets $net
+    lappend upright_nets $net
     set last $repeater
 }
 set center [place_clock_buffer clk_htree_center $center_x $center_y]
@@ -213,6 +215,7 @@ set net [clock_net clk_htree_spine]
 drive_net $last $net
 load_net $center $net
 lappend trunk_nets $net
+lappend upright_nets $net
 
 # H bar
 set center_net [clock_net clk_htree_center]
@@ -234,6 +237,7 @@ foreach side {west east} sign {-1 1} {
     set junction_net [clock_net clk_htree_${side}]
     drive_net $junction $junction_net
     lappend trunk_nets $junction_net
+    lappend upright_nets $junction_net
     foreach tap $taps point $tap_points {
         lassign $point x y toward
         if {($x - $center_x) * $sign < 0} continue
@@ -265,11 +269,14 @@ foreach inst [$block getInsts] {
 }
 
 # Routing guidance
-# Trunk and tap nets get double width and spacing. The clock layer range keeps every net
-# between trunk buffers on Metal5 and TopMetal1; tap nets end on a slice pin and take the
-# signal layers for their last few microns.
+# The clock layer range keeps every net between trunk buffers on Metal5 and TopMetal1; tap nets
+# end on a slice pin and take the signal layers for their last few microns. The runs along
+# Metal5 (the port's run, the H bar and the taps) get double width and spacing. The upright
+# runs of the spine and the legs get no rule: with it the global router found no TopMetal1
+# track for them and took Metal2 and Metal4, and TopMetal1 lines are 1.64 um wide already.
 create_ndr -name clk_htree_rule -width *2 -spacing *2
 foreach net [concat $trunk_nets $tap_nets] {
+    if {[lsearch -exact $upright_nets $net] >= 0} continue
     assign_ndr -ndr clk_htree_rule -net [$net getName]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers

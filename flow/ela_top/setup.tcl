@@ -4,12 +4,13 @@
 
 # Outline
 # Four slices and the cross between them, with the slice size taken from its abstract. The
-# spine is 200 um wide, set by the 512 north probe wires on 61% of the upper spine's vertical
-# tracks. The band holds the two log memories in its west arm, which at 1032 um is too narrow
+# spine is about 200 um wide, set by the 512 north probe wires on 61% of the upper spine's
+# vertical tracks, and a whole number of 0.96 um steps, so that the mirrored east slices keep
+# their band pins, two Metal4 tracks apart, on the top's Metal4 tracks. The band holds the two log memories in its west arm, which at 1032 um is too narrow
 # for them side by side, so they face each other across its middle: each takes 118.78 um,
 # 2 um to its slice, a 4 um halo and a register fence of five 3.78 um rows at its pin edge,
 # and two free rows lie between the fences, 295 um for both, so the band is 300 um tall.
-set spine_width 200.0
+set spine_width 199.68
 set band_height 300.0
 set site_width   0.48
 set row_height   3.78
