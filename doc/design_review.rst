@@ -148,3 +148,31 @@ F3   512 top-level east probe wires meet probe  Medium   Top east pins follow th
 F4   The 62% start counts the closed strips as  Medium   Stated in the specification: the main region   no script measures it
      free area; the main region starts at 81%.           starts at about 81%.                           yet
 ==== ========================================== ======== ============================================== ==========================
+
+6 Review of the top floorplan
+=============================
+
+The top's global route overflowed by 962 tracks on the plan's band (run T15). The slices' band pins were moved clear of the log
+memories, both memories were set at the west end of the band, the north probe pins were ordered by the slice pins that they
+feed, and the upper spine lost its rows (``runs/top_routing.rst``). The routed result (run T19) was reviewed by a pass that had
+no part in the change, working from the layout, its logs and its own timing queries. Its findings are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+G1   The H-tree spine and legs are routed on    High     No wide rule on the upright trunk nets, which  ``make check-layers`` on
+     Metal4, 1,902 um of the trunk, and not on           the global router then keeps on TopMetal1.     the routed top
+     TopMetal1: the wide rule left the global
+     router no TopMetal1 track.
+G2   16 signal nets carry 55.4 um of TopMetal1, Medium   The ECO stage routes every signal net above    ``make check-layers`` on
+     some over the slices at their band pins.            Metal5 again with Metal5 as the top layer.     the routed top
+G3   With a 200 um spine the mirrored slices'   Low      Spine of 199.68 um, a whole number of 0.96 um  top detailed route, no
+     band pins lie 0.32 um off the top's Metal4          steps.                                         violation
+     tracks, so none can be reached on a track.
+G4   283 of the 512 north probe ports have no   Low      None in the layout, since timing passes with   the interface
+     buffer at the north edge; their pin loads           0.42 ns of slew. The pin load is stated for    description's port table
+     reach 0.258 pF at the slow corner.                  integration.
+==== ========================================== ======== ============================================== ==========================
+
+The pass also found the top's cell rows at 62.6% overall, tap arrivals within 2 ps, hold on every path between the top and the
+slices at +0.195 ns or more at the fast corner, no antenna violation, and a hold-buffer share of 0.60%, on run T19's layout.
