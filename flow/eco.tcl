@@ -66,7 +66,7 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 
 # The detailed router may take a signal net up to the clock's top layer. Such nets are routed
-# again below the signal range's top, which the router then keeps to.
+# again, within the level's obstructions on that layer.
 set signal_top [lindex [split $signal_layers -] end]
 set order [lmap layer [[ord::get_db_tech] getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
 set shape [odb::dbShape]
@@ -94,8 +94,7 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 if {[dict size $touched]} {
-    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1 \
-        -top_routing_layer $signal_top
+    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
     utl::report "Router violations: [detailed_route_num_drvs]"
 } else {
     utl::report "ECO: no change, the route stage's wires stand"

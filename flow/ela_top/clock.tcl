@@ -281,6 +281,67 @@ foreach net [concat $trunk_nets $tap_nets] {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# TopMetal1 keep-out
+# TopMetal1 belongs to the trunk. Routing obstructions cover it everywhere but along the upright
+# runs, 10 um either side of their buffers, since the detailed router otherwise takes signal
+# nets up to it beside the slices' band pins and over the slices.
+set margin [dbu 10.0]
+set keep {}
+foreach net $upright_nets {
+    set boxes [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
+    lappend keep [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
+                       [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
+                       [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
+                       [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
+}
+set die [$block getDieArea]
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+
+# The Metal5 edge pins on the west and east edges lie over a slice, where the top has no other
+# layer, and the global router steps some of their wires into the next gcell row beside the
+# pin, which then needs TopMetal1 (runs T20 and T21: shorts on Metal5). TopMetal1 stays open
+# over the slice in the band of rows of each pin column, 10 um beyond its end pins.
+set slice_width [microns [[[ord::get_db] findMaster ela_slice] getWidth]]
+foreach side {west east} {
+    set ys {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "Metal5"} continue
+                if {($side eq "west" && [$box xMin] == [$die xMin]) || ($side eq "east" && [$box xMax] == [$die xMax])} {
+                    lappend ys [$box yMin] [$box yMax]
+                }
+            }
+        }
+    }
+    if {![llength $ys]} continue
+    set x0 [expr {$side eq "west" ? [$die xMin] : [$die xMax] - [dbu $slice_width]}]
+    set x1 [expr {$side eq "west" ? [$die xMin] + [dbu $slice_width] : [$die xMax]}]
+    lappend keep [list $x0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}] $x1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+set edges [list [$die xMin] [$die xMax]]
+foreach area $keep { lappend edges [lindex $area 0] [lindex $area 2] }
+set edges [lsort -integer -unique $edges]
+set obstructions 0
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set low [$die yMin]
+    foreach area [lsort -integer -index 1 $keep] {
+        lassign $area x0 y0 x1 y1
+        if {$x0 >= $right || $x1 <= $left} continue
+        if {$y0 > $low} {
+            odb::dbObstruction_create $block $top_metal $left $low $right $y0
+            incr obstructions
+        }
+        set low [expr {max($low, $y1)}]
+    }
+    if {$low < [$die yMax]} {
+        odb::dbObstruction_create $block $top_metal $left $low $right [$die yMax]
+        incr obstructions
+    }
+}
+utl::report "TopMetal1 kept for [llength $upright_nets] upright trunk runs and the two edge pin bands, $obstructions obstructions elsewhere"
+
 # Tree below the fifth branch
 # Built on the branch net and the gated nets alone, so the trunk is not buffered again. The
 # gated nets go first: built in one call with the branch net, the registers behind the 160
