@@ -969,6 +969,38 @@ module ela_tb;
     post(c_read(0, 8'h81), t);
     wait_txn(t);
     verify("ring during capture");
+
+    // Select sweep: SELECT[b] = (b + r) % 32 over r = 0 to 31 brings every probe byte
+    // to every sample byte of every slice, and each capture drives every probe bit
+    // both ways.
+    for (int k = 0; k < 4; k++) begin
+      set_mask(k, FULL_MASK);
+      set_config(k, 1);
+    end
+    ready_pct = 100;
+    gap_max = 0;
+    for (int r = 0; r < 32; r++) begin
+      longint at;
+      for (int k = 0; k < 4; k++)
+        for (int b = 0; b < B; b++) begin
+          cfg_sel[k][5*b +: 5] = 5'((b + r) % 32);
+          post(c_write(k + 1, S_SELECT + b, (b + r) % 32), t);
+        end
+      wait_txn(t);
+      start_capture();
+      at = t_started + 4;
+      for (int i = 0; i < 4; i++)
+        for (int k = 0; k < 4; k++)
+          for (int p = 0; p < 32; p++) poke(at + i, k, p, 8'(i == 0 ? 8'h00 : i == 1 ? 8'hFF : i == 2 ? 8'h55 : 8'hAA) ^ 8'(p));
+      xpulse(at + 6, 2'b01);
+      wait_edge(at + 16);
+      wait_idle();
+      read_log(0, 2);
+      for (int k = 0; k < 4; k++) read_trace(k, 0, int'(lb_info[1][9*k +: 9]) + 1);
+    end
+    ready_pct = 80;
+    gap_max = 2;
+    verify("select sweep");
   endtask
 
   // ---------------- resets ----------------
