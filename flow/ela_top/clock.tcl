@@ -283,9 +283,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TopMetal1 keep-out
 # TopMetal1 belongs to the trunk. Routing obstructions cover it everywhere but along the upright
-# runs, 10 um either side of their buffers, since the detailed router otherwise takes signal
-# nets up to it beside the slices' band pins and over the slices.
-set margin [dbu 10.0]
+# runs, 40 um either side of their buffers, since the detailed router otherwise takes signal
+# nets up to it beside the slices' band pins and over the slices. With 10 um the spine's column
+# held one power strap and eleven tracks, and the router ran the spine on Metal4 (run T23).
+set margin [dbu 40.0]
 set keep {}
 foreach net $upright_nets {
     set boxes [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
@@ -300,8 +301,9 @@ set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 # The Metal5 edge pins on the west and east edges lie over a slice, where the top has no other
 # layer, and the global router steps some of their wires into the next gcell row beside the
 # pin, which then needs TopMetal1 (runs T20 and T21: shorts on Metal5). TopMetal1 stays open
-# over the slice in the band of rows of each pin column, 10 um beyond its end pins.
-set slice_width [microns [[[ord::get_db] findMaster ela_slice] getWidth]]
+# over the slice within 30 um of the edge, in the band of rows of each pin column and 10 um
+# beyond its end pins. Open across the slice's width, it drew long signal runs (run T22).
+set pin_reach [dbu 30.0]
 foreach side {west east} {
     set ys {}
     foreach bterm [$block getBTerms] {
@@ -315,9 +317,9 @@ foreach side {west east} {
         }
     }
     if {![llength $ys]} continue
-    set x0 [expr {$side eq "west" ? [$die xMin] : [$die xMax] - [dbu $slice_width]}]
-    set x1 [expr {$side eq "west" ? [$die xMin] + [dbu $slice_width] : [$die xMax]}]
-    lappend keep [list $x0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}] $x1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    set x0 [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $pin_reach}]
+    set x1 [expr {$side eq "west" ? [$die xMin] + $pin_reach : [$die xMax]}]
+    lappend keep [list $x0 [expr {[tcl::mathfunc::min {*}$ys] - [dbu 10.0]}] $x1 [expr {[tcl::mathfunc::max {*}$ys] + [dbu 10.0]}]]
 }
 
 set edges [list [$die xMin] [$die xMax]]
