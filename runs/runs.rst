@@ -60,6 +60,11 @@ T16    7aa00fd  ela_top    global     +0.39     0.00      +0.10  7         0    
 T17    bfdb768  ela_top    final      +0.52     0.00      +0.11  59        0       5,607,066   routed on the rebuilt slice views
 T18    ef7e10f  ela_top    final      +0.50     0.00      +0.11  0         0       5,607,068   Metal3 and Metal5 reserves lower
 T19    2f2897c  ela_top    final      +0.55     0.00      +0.11  6         0       5,607,175   ECO stage, project build
+T20    c48e493  ela_top    route      --        --        --     15        4       --          trial, TopMetal1 for the trunk
+T21    c48e493  ela_top    route      --        --        --     6         1       --          trial, 10 um edge columns open
+T22    3a86f6c  ela_top    final      +0.72     0.00      +0.11  5         0       --          edge pin bands open over slices
+T23    3a86f6c  ela_top    final      +0.62     0.00      +0.10  5         0       --          trial, 30 um of edge pin bands
+T24    9236216  ela_top    final      +0.62     0.00      +0.11  7         0       5,604,442   trunk columns 40 um wide
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -82,6 +87,7 @@ Record                                 Runs        Decision
 ``top_routing.rst``                    T16 to T18  memories west, upper spine cleared, top routes
 ``slice_signoff.rst``                  S25, S26    whole sign-off of the slice: three misses, then none
 ``slice_timing_eco.rst``               S26         sign-off's corner capacitance in the flow, ECO stage
+``top_trunk_layers.rst``               T19 to T24  trunk and signal layers of the top, TopMetal1 kept
 =====================================  ==========  =================================================
 
 3. Full flow

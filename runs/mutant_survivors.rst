@@ -1,0 +1,153 @@
+Mutant survivors of both levels
+===============================
+
+1. Result
+---------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and the
+testbench must catch 26 and 14 of them. Both levels passed the bars with survivors: six at the
+slice and four at the top. Each survivor was first judged against the specification. Three
+change a port under a legal input sequence and are now caught by new cases in runs overflow
+and ring. The other seven change nothing that the top's ports can show, for the reasons given
+in section 3, and stay survivors.
+
+The scores of the mutant draws are compared in this table.
+
+=========  ====================  ====================  =========================
+Level      Before (all, control)  After (all, control)   Survivors after
+=========  ====================  ====================  =========================
+ela_slice  26/30, 18/20          SLICE_AFTER           SLICE_SURVIVORS
+ela_top    27/30, 19/20          TOP_AFTER             TOP_SURVIVORS
+=========  ====================  ====================  =========================
+
+2. Survivors caught by new cases
+--------------------------------
+
+Every case was shown on a scratch copy of the RTL in which the mutant was applied by hand and
+selected with a plusarg, built as sign-off builds the testbench. The run fails with the mutant
+and passes without it, from a zero start and from an all-ones start. The cases and their
+outcome are listed in this table.
+
+======  =======  ==============================================  ===========  ==================================
+Number  Level    Mutant                                          Run          Outcome with the mutant
+======  =======  ==============================================  ===========  ==================================
+28      slice    ``u_encoder.data_full`` stuck at 0 in           overflow     slices 1 to 3 code the closing
+                 ``~data_full`` (``idle_full``)                               record with delta 65,535
+90      slice    ``~cap_trig & ~data_full`` stuck at 0           overflow     slice 0 loses the idle record of
+                 (``idle_full``)                                              its closing sample
+16      top      ``u_slice2.probes[205]`` stuck at 1 in the      ring         two TRACE words differ in the
+                 select of sample byte 7                                      select sweep
+======  =======  ==============================================  ===========  ==================================
+
+Mutants 28 and 90 change only a sample that is full and meets the idle record, that is, 65,534
+samples after the last record. The second capture of run overflow already had such a stretch,
+ending in a marker that takes the idle record's place. Segment 1 of that capture now closes
+65,534 samples after the marker (post-trigger count 65,533), so the closing sample is full in
+every slice and has the idle record due. Slice 0, with no byte mask and no compression, must
+write the idle record there, and slices 1 to 3 a full record with delta 65,534. Both are
+checked directly and by the model.
+
+Mutant 16 reaches a port only when sample byte 7 of slice 2 selects probe byte 25 and bit 5 of
+that byte is 0. The runs put each probe byte on a few sample bytes only (the reset order, the
+two workload passes and one random draw), so most pairs of sample byte and probe byte were never
+tried. Run ring now ends with a select sweep: in 32 captures ``SELECT[b]`` is set to
+(b + r) mod 32 in every slice, and four samples drive every probe byte with 0x00, 0xFF, 0x55 and
+0xAA, each XORed with the byte number. Each capture is read back and compared with the model, so
+a stuck bit on any of the 512 select paths of a slice is caught.
+
+The failing lines of the demonstration are shown below.
+
+.. code-block:: text
+
+    mutant 28:  CHECK FAILED ...: slice 1: the closing record 65,534 samples after the marker is
+                not a full record with that delta
+    mutant 90:  CHECK FAILED ...: slice 0: segment 1 does not hold the marker with delta 65,534
+                and the idle record of its close (hdr 81 | 00 00 fe ff 00 00 00 00 ...)
+    mutant 16:  CHECK FAILED ...: select sweep: 2 response words or xtrig_out cycles differ from
+                the model
+
+3. Survivors that no top port can show
+--------------------------------------
+
+Each of these was applied by hand in the same way and passed all twelve runs from a zero start
+and from an all-ones start.
+
+Slice 4, ``u_line_store.sequence_bits`` never reset.
+    The read sequence shifts in the read request on every edge, and the request register is held
+    at 0 by the slice's reset, so the six bits are clear after six edges of a reset that lasts at
+    least eight cycles plus the two synchronizer edges. Until then ``rd_valid`` and ``rd_data``
+    are held in reset, and an SRAM read changes no contents.
+
+Slice 5, ``u_compactor.marker5`` never reset.
+    The register copies ``marker4``, which is held at 0 in reset, so it is clear after the first
+    edge of the reset. A stale value can only clock the stage 6 position registers during reset,
+    and these are loaded again in the same edge as every later ``out_any`` or ``out_write``.
+
+Slice 11, ``u_reset_sync.u_sync.stage1`` stuck at 1.
+    The slice leaves reset one edge before the top. All slice inputs then still hold their reset
+    values, so the only difference is ``match``, which rises one cycle early after each capture
+    reset, with the comparators at their reset settings. That is visible at the slice's own pin,
+    but in the top it reaches only the match register for one cycle, and the sequencer reads
+    that register only while a capture runs. A capture cannot start within many cycles of a
+    reset, since START must cross the debug FIFO.
+
+Slice 91, ``run_in`` never reset.
+    ``run_in`` copies ``cap_run``, which the top's segment controller clears at once when
+    ``rst_n`` falls and holds low until a START, so the register is 0 after the first edge of any
+    capture reset. The slice's other registers are held in reset during that edge.
+
+Top 14, ``u_slice0`` comparator 0 reset taken from the pin (``test_mode`` stuck at 1).
+    The comparator leaves reset two edges before the rest, so ``match[0]`` of slice 0 rises two
+    cycles early after a capture reset. The top's match register is still in reset at the first
+    of these edges and takes the early value for one cycle, which the sequencer ignores outside
+    a capture. In scan mode the mutant and the design are the same.
+
+Top 23, ``u_debug_port.u_inbound.g_sync[1].u_read_to_write.stage1`` inverted.
+    Bit 1 of the read pointer is inverted on its way to the debug side, so the inbound FIFO's
+    ``write_ready`` falls only when exactly one command waits and the read pointer is 3 or 7.
+    Then the packet decoder already holds ``dbg_in_ready`` low, since one command is in flight,
+    and the read pointer update arrives before the last response word can be taken.
+    ``write_free`` of that FIFO is unused.
+
+Top 101, ``segment == last_segment`` stuck at 0 in the next value of ``u_segment_ctrl.segment``.
+    The segment counter steps past the last segment when that segment closes. ``cap_run`` falls
+    in the same edge, every later event needs ``cap_run``, and a START clears the counter, so
+    the value is never used. The segment of the closing entries is taken before the step.
+
+Mutants 11 and 14 would be caught by a testbench of the slice alone that checks ``match`` in
+the first cycles after a reset. That needs a bench of its own for ``ela_slice``.
+
+4. Run times
+------------
+
+The twelve runs were built as sign-off builds them and run one after another on one core,
+with the machine at a load of about 2. The processor time of each run is listed in this table.
+The longest run stays well inside the limit of 40 s per run. Repeats of the same build differed
+by up to 30 %, so only the change of run ring stands clear of the spread. Run overflow
+simulates 65,533 more cycles, of quiet probes.
+
+================  ==========  ==========
+Run               Before (s)  After (s)
+================  ==========  ==========
+workload                 5.9        6.4
+keyframe                 3.0        3.1
+marker                   1.1        1.0
+segments                 1.8        1.4
+ring                     1.8        4.4
+resets                   1.0        1.0
+readout_gate             0.9        0.6
+overflow                 8.0        8.8
+log                      0.5        0.6
+errors                   0.2        0.2
+sequencer                0.4        0.5
+random seed=7            1.6        1.7
+total                   26.2       29.7
+================  ==========  ==========
+
+5. Not checked
+--------------
+
+The hand-applied mutants were written to match sign-off's text and were not taken from its
+netlists. For mutant 16, sample byte 7 was read from sign-off's mutated netlist. The arguments
+of section 3 were not confirmed by a proof, since sign-off's own proofs did not finish in their
+time limit.

@@ -1,0 +1,70 @@
+Top routing layers of the trunk and the signals
+===============================================
+
+1. Result
+---------
+
+The top of run T19 routed clean, but its H-tree trunk ran mostly on Metal4 and sixteen signal
+nets used TopMetal1, against the specification's layers (the top routes signals up to Metal5,
+over the slices only on Metal5, and its clock trunk on Metal5 and TopMetal1). In run T24 the
+trunk runs 1,188 um on TopMetal1 and 2,304 um on Metal5, but its lower spine net still runs
+672 um on Metal4, and one signal net keeps 5 um of TopMetal1. TopMetal1 is obstructed for
+other nets except along the trunk's upright runs and near the west and east edge pins, where
+the router needs it to step a wire between gcell rows over a slice.
+
+2. Cause
+--------
+
+The trunk's nets carried a rule of double width and spacing. With it, the global router found
+no TopMetal1 track for the upright runs and took Metal2 and Metal4 (guides of
+``clk_htree_spine_net``: 447 um on Metal4 and 317 um on Metal2, no TopMetal1). Without the rule
+the same net got 691 um of TopMetal1 guides. The rule is kept on the runs along Metal5 (the
+port's run, the H bar and the taps).
+
+The detailed router may use every layer up to the clock's top layer, TopMetal1, for any net,
+and took signal nets up to it for short steps beside the slices' band pins and over the
+slices. A second detailed route with Metal5 as its top layer, in the ECO stage, could not
+finish: 114 Metal5 violations stayed after 18 iterations, so that attempt was dropped.
+
+Routing obstructions on TopMetal1 everywhere but along the trunk's upright runs left two edge
+pins (``dbg_out_ready``, ``probe_e5[13]``) whose global routes step into the next gcell row
+beside the pin, over a slice, where the top has no other upright layer. The detailed router
+then shorted them on Metal5:
+
+::
+
+    violation type: Short
+        srcs: net:dbg_out_ready net:dbg_out_valid
+        bbox = (3.7000, 89.7800) - (3.9000, 89.9800) on Layer Metal5
+
+3. Runs
+-------
+
+The runs are listed in this table. Setup is the slow corner's and hold the fast corner's, after
+the final stage, in ns. TopMetal1 segments are those that ``make check-layers`` faults.
+
+=====  ==================================================  ========  ======  =====  ================
+Run    TopMetal1 for other nets                            Router    Setup   Hold   TopMetal1 faults
+=====  ==================================================  ========  ======  =====  ================
+T19    open everywhere; trunk with the wide rule           0         +0.554  +0.109  38 trunk, 16 nets
+T20    closed but along the trunk's upright runs           4 shorts  --      --     --
+T21    T20, with 10 um open along the west and east edges  1 short   --      --     --
+T22    T20, open over the slices in the edge pin bands     0         +0.717  +0.106  21
+T23    T20, open within 30 um of the edge pins             0         +0.615  +0.104  9
+T24    T23, trunk columns 40 um either side, not 10        0         +0.616  +0.106  12
+=====  ==================================================  ========  ======  =====  ================
+
+In T23 no signal net was left on TopMetal1, but the detailed router ran both spine nets on
+Metal4 although their global routes lay on TopMetal1 (``clk_htree_spine_net`` 670 um of
+TopMetal1 guides, no TopMetal1 wire). The spine's column then held one power strap and eleven
+TopMetal1 tracks. With 40 um columns (T24) the upper spine net took TopMetal1, but the lower
+one, ``clk_htree_spine1_net``, still runs 672 um on Metal4, and one east probe net takes 5 um
+of TopMetal1 beside its pin. Of the trunk, 1,188 um lie on TopMetal1, 2,304 um on Metal5 and
+763 um below. These twelve faults stay open (``signoff/pending``, key ``top_layers``). Timing
+does not depend on them: the taps of run T19 agreed within 2 ps.
+
+4. Not checked
+--------------
+
+The edge pins' steps could also be avoided by the global router alone, if it kept each pin's
+wire in the pin's own gcell row; no setting for that was found.
