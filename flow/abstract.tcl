@@ -57,6 +57,8 @@ if {$corner eq "slow"} {
             regexp {^\s+LAYER (\S+)} $line -> layer
             if {$layer ne "Metal5"} continue
         }
+        # Without an origin the GDS merge mirrors the slice about its corner instead of its box.
+        if {[regexp {^  FOREIGN } $line]} { puts $out "  ORIGIN 0 0 ;" }
         puts $out $line
     }
     close $in

@@ -33,12 +33,41 @@ lef  = "build/ela_slice/views/ela_slice.lef"
 gds  = "build/ela_slice/final.gds"
 lib  = { slow = "build/ela_slice/views/ela_slice_slow.lib", fast = "build/ela_slice/views/ela_slice_fast.lib", typical = "build/ela_slice/views/ela_slice_typ.lib" }
 
-# The reset inputs and the debug domain
+# Crossings
+# The slices synchronize their reset pin inside (ela_reset_sync), which the slice's own
+# sign-off checks, so at this level the pin is the end of the raw reset.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*.rst_n"]
+modes  = ["func"]
+reason = "reset pin of a hardened slice, released through the slice's own ela_reset_sync"
+
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "dbg_rst_n"]
+from   = ["rst_n", "dbg_rst_n", "u_reset_capture.u_sync.stage2"]
 modes  = ["func"]
-reason = "outside pins, released through ela_reset_sync in each domain"
+reason = "outside pins, and the capture reset as the debug domain receives it, each released through ela_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_debug_port.u_inbound.read_gray", "u_debug_port.u_inbound.write_gray", "u_debug_port.u_outbound.read_gray", "u_debug_port.u_outbound.write_gray"]
+modes  = ["func"]
+reason = "Gray-coded pointers of the two asynchronous FIFOs, each bit through a two-stage ela_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_debug_port.u_inbound.g_entry[*].entry", "u_debug_port.u_outbound.g_entry[*].entry"]
+to     = ["u_command.command", "u_debug_port.u_formatter.out_data"]
+modes  = ["func"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan data inputs, not read in functional mode, where scan_en is held at 0"
 
 # Scan chains, stitched in layout
 [[inserted]]
