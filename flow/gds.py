@@ -3,13 +3,20 @@
 # ---------------------------------------------------------------
 # klayout -zz -r flow/gds.py -rd layout_def=DEF -rd out_gds=GDS -rd top_name=NAME
 #     -rd lef_files="LEF ..." -rd gds_files="GDS ..." -rd layer_map=MAP
+import os
 import sys
 
 import pya
 
+# The reader takes a relative LEF path from the DEF's folder, and skips a file it does not find
+# there without an error, so every path is made absolute.
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
-lefdef.lef_files = lef_files.split()
+lefdef.lef_files = [os.path.abspath(path) for path in lef_files.split()]
+absent = [path for path in lefdef.lef_files if not os.path.isfile(path)]
+if absent:
+    print(f"LEF files not found: {' '.join(absent)}", file=sys.stderr)
+    sys.exit(1)
 lefdef.map_file = layer_map
 lefdef.read_lef_with_def = False
 

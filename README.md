@@ -3,33 +3,44 @@
 An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz. It captures up to 1,024 probe bits, compresses
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
-as `u_slice0` to `u_slice3`. The design is **not signed off**: the open items are listed in `signoff/pending`. The slice routes
-with no router violation; the top does not route yet, since its global route still overflows by 962 tracks
-(`runs/slice_floorplan_row.rst`, `runs/top_log_memories.rst`).
+as `u_slice0` to `u_slice3`. Both levels are routed to GDS from a clean checkout. The slice's whole sign-off passes; the design
+as a whole is **not signed off**, and its open items are listed in `signoff/pending`.
 
-![Placed top level](runs/ela_top_place.png)
+![Routed top level](runs/ela_top_final.png)
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are listed in `runs/runs.rst`.
+Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and the sign-off runs' figures in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice routed: +0.018 ns in the flow (nominal RC), -0.273 ns in sign-off (maximum RC, 3 endpoints); top after global route: +0.23 ns | S25, sign-off; T15 |
-| Hold at the fast corner | WNS at least 0 | slice routed: +0.079 ns in sign-off; top after global route: +0.10 ns | sign-off of the slice at f491e3a; T15 |
-| Samples per capture cycle, sustained | at least 1.0 | 1.0 | bench `workload`, commit 0217553 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; lines 100%, branches 98.9% top and 99.3% slice; mutants 27/30 and 19/20 top, 26/30 and 18/20 slice | sign-off bench, coverage, mutants at commit 7ffd622 |
-| Die area | at most 7.0 mm2, aspect 1.0 to 1.25 | 6.11 mm2, 2264 x 2700 um, aspect 1.19 | `runs/outline.rst` |
-| Partition utilization at start | 62% | 62% of the free core at floorplan | `runs/outline.rst` |
-| Tap arrivals | within 150 ps | 4 ps slow, 22 ps fast, placement parasitics | T10, `make check-clock` |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | 2.78 ns, 0.20 ns at the slow corner, placement parasitics | T10, `make check-clock` |
-| Hold buffers | under 2% of cell area | slice 0.86%, top 2.28% | S10, T10, `make check-holdshare` |
-| Routing | no overflow, no violations | slice: 38 tracks of global-route overflow, 0 router violations, 0 antenna violations; top: 962 tracks of overflow, not routed | S25, T15 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.24% (2.9 mV); top not run | sign-off of the slice at commit f491e3a |
-| DRC, LVS, antennas | clean | slice: DRC, LVS and antennas pass; top not routed | sign-off of the slice at commit f491e3a |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 29 checks; top: TOP_VERDICT | S26 (`runs/slice_signoff.rst`); TOP_RUN |
+| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.182 ns; top TOP_SETUP | sign-off of S26 and TOP_RUN |
+| Hold at the fast corner | WNS at least 0 | slice +0.097 ns; top TOP_HOLD | sign-off of S26 and TOP_RUN |
+| Samples per capture cycle, sustained | at least 1.0 | 1.0 | bench `workload` |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: 15 of 15 runs, lines 100%, branches 99.3%, mutants pass; top: TOP_FUNCTION | sign-off of S26 and TOP_RUN |
+| Die area | at most 7.0 mm2, aspect 1.0 to 1.25 | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193 | T24, `runs/outline.rst` |
+| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.6% routed; top 50.5% | `make check-utilization` on S26, T24 |
+| Tap arrivals | within 150 ps at both corners | TOP_TAPS | `make check-clock` on TOP_RUN |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | TOP_INSERTION | `make check-clock` on TOP_RUN |
+| Hold buffers | under 2% of cell area | slice 0.81%, top 0.31% | `make check-holdshare` on S26, T24 |
+| Routing | no overflow, no violations | slice: 0 router violations, 0 antenna violations, 1 wiring loop; top: 0 router violations, 0 antenna violations | S26, T24 |
+| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | 12 faults: 672 um of the lower spine on Metal4, one net with 5 um of TopMetal1 | `make check-layers` on T24 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T24 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.196%; top TOP_IR | sign-off of S26 and TOP_RUN |
+| DRC, LVS | clean | slice: both pass; top: TOP_DRC | sign-off of S26 and TOP_RUN |
+| Flat timing across both levels | setup and hold met on every path | FLAT_TIMING | `make check-flat` on TOP_RUN |
+| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: TOP_DFT | `make scan-routed xcheck-routed` |
 
-The synthesized design holds 79,177 standard cells (71,533 without buffers) and 18 macros, against about 120,000 cells
-planned; `SAMPLE_BYTES` is therefore at its largest value, 16 (`runs/outline.rst`).
+## RTL freeze
+
+The RTL is frozen at commit 9191da6, the last commit that changed `rtl/`. The sign-off runs of both levels, the routed layouts
+and the measurements above call for no RTL change. Later RTL changes need a reason from a report, a review or a failing test.
+The outline is derived from the synthesized areas at the starting utilization of 62% (`runs/outline.rst`): a slice of 1032 x
+1200 um, a spine of 199.68 um and a band of 300 um, so a die of 2263.68 x 2700 um (6.112 mm2, aspect 1.193). The synthesized
+design holds 79,177 standard cells (71,533 without buffers) and 18 macros, against about 120,000 cells planned, so
+`SAMPLE_BYTES` is at its largest value, 16.
 
 ## Use
 
@@ -37,9 +48,16 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the flow at full size through placement, the
-early sign-off on both placed databases and the floorplan check. Other targets: `make synth|place|cts|grt|route|gds
-LEVEL=ela_slice|ela_top`, `make checks` (the project's own measurements), `make scan-shift`, `make xcheck`.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through
+detailed routing, the ECO stage and GDS at both levels, a gate that holds each routed level's router violations, antennas,
+wiring faults and slack to `signoff/pending`, the early sign-off on both placed databases, the floorplan and scan check, and
+the equivalence of each level's last netlist to its RTL. Each of the project's checks is also run once on a bad input there.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the sign-off command on each level, and then
+the project's own scripts on the routed layouts: tap arrivals, insertion delay and skew, hold-buffer share, utilization and
+channels, TopMetal2 spacing, routing layers, flat timing across both levels, the scan shift through every chain and the
+four-state reset check, each with its bad-input case. No SDC sets a clock-path transition limit, so no clock-slew script is
+needed. Other targets: `make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views`, `make checks`.
 
 The build needs the installed sign-off command `signoff`, which is the project's sign-off, and the tools named in
 `tools/README.rst`, which lists their versions and the step that each runs. Open tools (OpenROAD, KLayout, Verilator, Yosys) and
@@ -57,4 +75,5 @@ the IHP SG13G2 kit at `$PDK_ROOT` do the rest. `build/` holds every product and 
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configuration and design lists |
 | `runs/` | run table, run records and layout pictures |
+| `tests/cases/` | bad inputs for the project's own checks |
 | `tools/` | tool commands, synthesis script and tool notes |
