@@ -149,7 +149,7 @@ gds_lefs_ela_top    = $(TECH_LEF) $(CELL_LEF) $(IHP)/lef/$(macros_ela_top).lef b
 gds_cells_ela_slice = $(IHP)/gds/sg13g2_stdcell.gds $(IHP)/gds/$(macros_ela_slice).gds
 gds_cells_ela_top   = $(IHP)/gds/sg13g2_stdcell.gds $(IHP)/gds/$(macros_ela_top).gds build/ela_slice/final.gds
 
-build/%/final.gds: build/%/final.def flow/gds.py $$(gds_cells_$$*)
+build/%/final.gds: build/%/final.def flow/gds.py $$(gds_cells_$$*) $$(gds_lefs_$$*)
 	$(GDS_RUN) flow/gds.py -rd layout_def=$< -rd out_gds=$@ -rd top_name=$* -rd layer_map=$(IHP)/sg13g2.map \
 	    -rd lef_files="$(gds_lefs_$*)" -rd gds_files="$(gds_cells_$*)" > build/$*/logs/7_gds.log 2>&1 \
 	    || { tail -20 build/$*/logs/7_gds.log; rm -f $@; exit 1; }
