@@ -88,6 +88,9 @@ proc clock_sinks {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
+        # A cell with no output (an antenna diode) takes no clock.
+        if {![[$inst getMaster] isBlock] &&
+            ![llength [lmap mterm [[$inst getMaster] getMTerms] { expr {[$mterm getIoType] eq "OUTPUT" ? 1 : [continue]} }]]} continue
         set next {}
         if {![[$inst getMaster] isBlock]} {
             foreach output [$inst getITerms] {
