@@ -52,5 +52,9 @@ for path in gds_files.split():
 for cell in list(layout.top_cells()):
     if cell.name != top_name:
         layout.prune_cell(cell.cell_index(), -1)
-layout.write(out_gds)
+# Without dates, a merge of the same layout gives the same file, and the sign-off of a slice
+# stays valid for the top that reads its GDS.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_gds, save)
 print(f"{out_gds}: {len(placed)} kinds of cell placed, {layout.cells()} cells written")

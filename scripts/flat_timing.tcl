@@ -20,6 +20,8 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
 read_verilog [input_file SLICE_NETLIST]
 read_verilog [input_file TOP_NETLIST]
 link_design ela_top
+# The trees are built, so port budgets count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
 read_sdc [setting SDC constraints/ela_top_$mode.sdc]
 set_propagated_clock [all_clocks]
 
