@@ -22,16 +22,16 @@ Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and 
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: 15 of 15 runs, lines 100%, branches 99.3%, mutants pass; top: TOP_FUNCTION | sign-off of S26 and TOP_RUN |
 | Die area | at most 7.0 mm2, aspect 1.0 to 1.25 | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193 | T24, `runs/outline.rst` |
 | Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.6% routed; top 50.5% | `make check-utilization` on S26, T24 |
-| Tap arrivals | within 150 ps at both corners | TOP_TAPS | `make check-clock` on TOP_RUN |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | TOP_INSERTION | `make check-clock` on TOP_RUN |
+| Tap arrivals | within 150 ps at both corners | 12 ps slow (1.261 to 1.273 ns), 5 ps fast | `make check-clock` on T24, sign-off parasitics |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.643 ns, skew 0.312 ns slow; 1.100 ns, 0.145 ns fast | `make check-clock` on T24, sign-off parasitics |
 | Hold buffers | under 2% of cell area | slice 0.81%, top 0.31% | `make check-holdshare` on S26, T24 |
 | Routing | no overflow, no violations | slice: 0 router violations, 0 antenna violations, 1 wiring loop; top: 0 router violations, 0 antenna violations | S26, T24 |
 | Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | 12 faults: 672 um of the lower spine on Metal4, one net with 5 um of TopMetal1 | `make check-layers` on T24 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T24 |
 | Static IR drop | 2.0% slice, 1.0% top | slice 0.196%; top TOP_IR | sign-off of S26 and TOP_RUN |
 | DRC, LVS | clean | slice: both pass; top: TOP_DRC | sign-off of S26 and TOP_RUN |
-| Flat timing across both levels | setup and hold met on every path | FLAT_TIMING | `make check-flat` on TOP_RUN |
-| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: TOP_DFT | `make scan-routed xcheck-routed` |
+| Flat timing across both levels | setup and hold met on every path | setup +0.181 ns slow, hold +0.086 ns fast (func); +3.313 ns, +0.068 ns (shift); every path between partitions and the top met | `make check-flat` on T24 and S26, sign-off parasitics |
+| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S26, T24 |
 
 ## RTL freeze
 
