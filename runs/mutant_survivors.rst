@@ -6,19 +6,20 @@ Mutant survivors of both levels
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and the
 testbench must catch 26 and 14 of them. Both levels passed the bars with survivors: six at the
-slice and four at the top. Each survivor was first judged against the specification. Three
-change a port under a legal input sequence and are now caught by new cases in runs overflow
-and ring. The other seven change nothing that the top's ports can show, for the reasons given
-in section 3, and stay survivors.
+slice and four at the top, numbered as in sign-off's mutant lists. Each survivor was judged
+against the specification. Three change a port of the top under a legal input sequence and are
+now caught by new cases in runs overflow and ring. The other seven change nothing that the
+top's ports can show, for the reasons given in section 3, and stay survivors.
 
 The scores of the mutant draws are compared in this table.
 
-=========  ====================  ====================  =========================
-Level      Before (all, control)  After (all, control)   Survivors after
-=========  ====================  ====================  =========================
-ela_slice  26/30, 18/20          SLICE_AFTER           SLICE_SURVIVORS
-ela_top    27/30, 19/20          TOP_AFTER             TOP_SURVIVORS
-=========  ====================  ====================  =========================
+=========  =====================  =====================  ================  ================
+Level      Before (all, control)  After (all, control)   Survivors before  Survivors after
+=========  =====================  =====================  ================  ================
+ela_slice  26/30, 18/20           27/30, 19/20           4, 5, 11, 28,     4, 5, 11, 91
+                                                         90, 91
+ela_top    27/30, 19/20           28/30, 19/20           14, 16, 23, 101   14, 23, 101
+=========  =====================  =====================  ================  ================
 
 2. Survivors caught by new cases
 --------------------------------
@@ -115,7 +116,7 @@ Top 101, ``segment == last_segment`` stuck at 0 in the next value of ``u_segment
     the value is never used. The segment of the closing entries is taken before the step.
 
 Mutants 11 and 14 would be caught by a testbench of the slice alone that checks ``match`` in
-the first cycles after a reset. That needs a bench of its own for ``ela_slice``.
+the first cycles after a reset.
 
 4. Run times
 ------------
@@ -147,7 +148,14 @@ total                   26.2       29.7
 5. Not checked
 --------------
 
-The hand-applied mutants were written to match sign-off's text and were not taken from its
-netlists. For mutant 16, sample byte 7 was read from sign-off's mutated netlist. The arguments
-of section 3 were not confirmed by a proof, since sign-off's own proofs did not finish in their
-time limit.
+The hand-applied mutants were written from sign-off's description of each mutant, not taken
+from its netlists. Only the sample byte of mutant 16 was read from sign-off's mutated netlist.
+The arguments of section 3 were not confirmed by a proof, since sign-off's own proofs did not
+finish within their time limit.
+
+After the change the slice's bench item reports that the runs took 42 s in all, over the 40 s
+above which gate simulation and mutants slow down. It passes, and no single run comes near its
+limit (overflow is the longest at 14.2 s of wall time under the load of the sign-off run). The
+top's bench item passes with no such note.
+
+Mutants 11 and 14 stay open until a bench of the slice alone exists.
