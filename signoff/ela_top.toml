@@ -7,6 +7,12 @@ design  = "designs/ela_top.json"
 # The top's layout holds the four slices flat, about five times the slice's work in the decks.
 patience = 4
 
+# The kit's extra rules are left out, as a release run leaves them out above 10,000 cells: on
+# the whole die they had taken 40 GB of the machine's 47 after 45 minutes, and were stopped.
+# The slice, whose layout the top holds four times, passes them in its own sign-off.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
@@ -27,11 +33,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The slice's routed netlist stands for it in the top's gate simulation. Its RTL holds two
+# immediate assertions, which a random start fires in the first cycles, before reset has acted.
 [[macro]]
-name = "ela_slice"
-lef  = "build/ela_slice/views/ela_slice.lef"
-gds  = "build/ela_slice/final.gds"
-lib  = { slow = "build/ela_slice/views/ela_slice_slow.lib", fast = "build/ela_slice/views/ela_slice_fast.lib", typical = "build/ela_slice/views/ela_slice_typ.lib" }
+name  = "ela_slice"
+model = "build/ela_slice/final.v"
+lef   = "build/ela_slice/views/ela_slice.lef"
+gds   = "build/ela_slice/final.gds"
+lib   = { slow = "build/ela_slice/views/ela_slice_slow.lib", fast = "build/ela_slice/views/ela_slice_fast.lib", typical = "build/ela_slice/views/ela_slice_typ.lib" }
 
 # Crossings
 # The slices synchronize their reset pin inside (ela_reset_sync), which the slice's own
