@@ -122,3 +122,23 @@ Lines, branches covered      100 %, 99.3 %  100 %, 99.3 %
 
 The three rows were removed from the open items after the run. The mutant survivors were the
 same six as in run S25.
+
+6. Runs on the final slice
+--------------------------
+
+The slice's layout did not change after run S26, but its GDS was merged again with new dates
+and its bench gained two cases (the idle record at a segment close in run overflow, and a
+select sweep in run ring). Two more whole runs were made on the layout of S26: at 16:57 on the
+first GDS (SIGNOFF PASS, 29 checks) and at 18:37 on the merged one and the new bench, which the
+top's sign-off reads.
+
+::
+
+    PASS  bench        15 of 15 items passed
+            note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      24 of 24 items passed, 1606 s
+    PASS  drc          3 of 3 items passed, 1528 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The mutant score of this run is 27 of 30 and 19 of 20 (``mutant_survivors.rst``).
