@@ -10,11 +10,12 @@ SIGNOFF_OUT = build/signoff
 # the router's result depends on it.
 CI_MAKE     = $(MAKE) THREADS=8 CPUS=0-7
 
-ci: ci-function ci-flow ci-route-gate ci-early ci-floorplan ci-equiv
+ci: ci-flow ci-function ci-route-gate ci-early ci-floorplan ci-equiv
 	@echo "ci: every check ran"
 
 # Function: lock, design list, bench, mutants and coverage at both levels
-ci-function:
+# The top simulates each slice as the slice's routed netlist, so the flow runs first.
+ci-function: ci-flow
 	signoff run signoff/ela_slice.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_slice
 	signoff run signoff/ela_top.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_top
 
