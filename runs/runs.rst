@@ -88,6 +88,8 @@ Record                                 Runs        Decision
 ``slice_signoff.rst``                  S25, S26    whole sign-off of the slice: three misses, then none
 ``slice_timing_eco.rst``               S26         sign-off's corner capacitance in the flow, ECO stage
 ``top_trunk_layers.rst``               T19 to T24  trunk and signal layers of the top, TopMetal1 kept
+``top_signoff.rst``                    T24         first whole sign-off of the top: DRC fails on M5.e
+``mutant_survivors.rst``               S26, T24    survivors answered by cases or argued unobservable
 =====================================  ==========  =================================================
 
 3. Full flow

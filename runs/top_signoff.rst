@@ -76,4 +76,40 @@ Crossings, equivalence, rtl                 pass
 4. Last attempt
 ---------------
 
-TOP_LAST_ATTEMPT
+The third attempt, at commit 62fccc0 on the layout of T24, ran every check with ``--record``
+and ended with 29 checks passed and DRC failed.
+
+::
+
+    PASS  slack        45 of 45 items passed, 234 s
+    PASS  lvs          11 of 11 items passed, 1277 s
+    FAIL  drc          3 of 4 items passed, 1382 s
+            fail rule/M5.e: 47 of '5.17. M5.e Min. space of Metal5 lines if, at least one line is
+            wider than 0.195 um and the parallel run is more than 1.0 um is 0.24 um' at
+            (1314.83, 492.45) in ela_top, (1314.83, 537.40) in ela_top, (1333.60, 610.47) ...
+    PASS  gatesim      24 of 24 items passed, 1536 s
+    PASS  mutants      2 of 2 items passed, 1832 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL ela_top (not signed off): 29 passed; failed: drc
+
+Each M5.e marker lies between a top Metal5 wire that crosses ``u_slice2`` (for example a wire
+from 1229.2 to 2261.9 um at y 492.14 to 492.34 um) and one of the slice's via pads under its
+TopMetal1 straps, 3.65 um wide, 0.215 um away where 0.24 um is needed. The slice's abstract
+gives these pads to the router as Metal5 obstructions, and the router keeps to them only the
+default spacing of 0.21 um. The fix is to widen the abstract's Metal5 obstructions by the
+difference, or to give them a design-rule width, and to route the top again; it was not made
+in this run. The item stands in the open items.
+
+The run's figures are listed in this table and recorded in ``runs/signoff.csv``.
+
+============================================  ==================================
+Figure                                        Value
+============================================  ==================================
+Setup, slow corner (top's own paths, ports)   +0.645 ns
+Hold, fast corner, func / shift               +0.103 ns / +0.038 ns
+Static IR drop, VDD / VSS                     0.457 % / 0.328 % (limit 1 %)
+Power on the workload, slices included        164.3 mW
+Lines, branches covered                       100 %, 98.8 %
+Mutants caught                                28 of 30, 19 of 20
+Clock-pin slew at the typical corner          40 ps (limit 150 ps)
+============================================  ==================================
