@@ -132,13 +132,13 @@ drawn from the placement DEF.
 
 The items below were seen in these runs and are not yet mended.
 
-- The slice's whole sign-off (run S25, ``slice_signoff.rst``) fails on setup at the slow
-  corner (-0.273 ns, three endpoints into the crossbar's change count), on gate simulation
-  from one random start, and on the missing run record.
-- The top overflows by 962 tracks at global routing (run T15): in the spine at the north probe
-  windows, over the upper slices, and in the band's west arm where the two log memory fences
-  meet. It was not routed in detail on this floorplan.
-- The log memories' data outputs exceed their 64 fF load limit after repair on 96 outputs in
-  every top trial (``top_log_memories.rst``).
-- The hold-buffer share of the top is 2.28% after its clock tree stage (run T10), against 2%,
-  measured before the slice's routed views existed.
+- The top's DRC finds 47 markers of M5.e, where top Metal5 wires over ``u_slice2`` pass
+  0.215 um from the slice's wide via pads (``top_signoff.rst``).
+- The lower half of the H-tree spine runs 672 um on Metal4, and one east probe net takes 5 um
+  of TopMetal1 beside its pin (run T24, ``top_trunk_layers.rst``).
+- The flow's final report lists the log memories' 96 data outputs over their 64 fF load limit
+  (``top_log_memories.rst``); sign-off's electrical check passes them.
+- The slice keeps one wiring loop, closed through a cell's pin shape (run S26).
+
+The slice's setup miss, its gate simulation failures and the missing record of run S25, the
+top's overflow of run T15 and its hold-buffer share of run T10 (2.28%, now 0.31%) are mended.
