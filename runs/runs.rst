@@ -124,8 +124,9 @@ gained, and the top's took 18 minutes.
 4. Pictures
 -----------
 
-``ela_slice_place.png`` and ``ela_top_place.png`` show the placed levels of the last run,
-drawn from the placement DEF.
+``ela_slice_place.png`` and ``ela_top_place.png`` show the placed levels of the last runs (S26,
+T24), drawn from the placement DEF, and ``ela_slice_final.png`` and ``ela_top_final.png`` the
+routed ones.
 
 5. Open items
 -------------

@@ -59,7 +59,8 @@ the equivalence of each level's last netlist to its RTL. Each of the project's c
 the project's own scripts on the routed layouts: tap arrivals, insertion delay and skew, hold-buffer share, utilization and
 channels, TopMetal2 spacing, routing layers, flat timing across both levels, the scan shift through every chain and the
 four-state reset check, each with its bad-input case. No SDC sets a clock-path transition limit, so no clock-slew script is
-needed. Other targets: `make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views`, `make checks`.
+needed. The top's sign-off simulates each slice as the slice's routed netlist, since the slice RTL's immediate assertions fire
+from a random start before reset has acted, so the top's function checks come after the flow. Other targets: `make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views`, `make checks`.
 
 The build needs the installed sign-off command `signoff`, which is the project's sign-off, and the tools named in
 `tools/README.rst`, which lists their versions and the step that each runs. Open tools (OpenROAD, KLayout, Verilator, Yosys) and
