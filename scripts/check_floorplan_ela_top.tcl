@@ -55,7 +55,8 @@ foreach slice [list [lindex $slices 0] [lindex $slices 3]] {
     foreach iterm [$slice getITerms] {
         if {[$iterm isSpecial] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
         lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
-        if {abs($y0 - $edge) < 1.0 || abs($y1 - $edge) < 1.0} { lappend band_pins [list [expr {($x0 + $x1) / 2}] $upper] }
+        # A pin within 1 um of the edge faces the band; the slice's pins straddle its edge.
+        if {$y0 <= $edge + 1.0 && $y1 >= $edge - 1.0} { lappend band_pins [list [expr {($x0 + $x1) / 2}] $upper] }
     }
 }
 set covered 0
