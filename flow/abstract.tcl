@@ -56,6 +56,13 @@ if {$corner eq "slow"} {
         if {$in_obs} {
             regexp {^\s+LAYER (\S+)} $line -> layer
             if {$layer ne "Metal5"} continue
+            # Metal5 shapes of the slice are mostly wider than 0.195 um, beside which the kit asks
+            # 0.24 um (M5.e). The router keeps the default 0.21 um to an obstruction, so each
+            # obstruction is 0.03 um larger on every side.
+            if {[regexp {^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;} $line -> lead x0 y0 x1 y1]} {
+                set line [format "%s%.3f %.3f %.3f %.3f ;" $lead [expr {$x0 - 0.03}] [expr {$y0 - 0.03}] \
+                              [expr {$x1 + 0.03}] [expr {$y1 + 0.03}]]
+            }
         }
         # Without an origin the GDS merge mirrors the slice about its corner instead of its box.
         if {[regexp {^  FOREIGN } $line]} { puts $out "  ORIGIN 0 0 ;" }

@@ -65,6 +65,7 @@ T21    c48e493  ela_top    route      --        --        --     6         1    
 T22    3a86f6c  ela_top    final      +0.72     0.00      +0.11  5         0       --          edge pin bands open over slices
 T23    3a86f6c  ela_top    final      +0.62     0.00      +0.10  5         0       --          trial, 30 um of edge pin bands
 T24    9236216  ela_top    final      +0.62     0.00      +0.11  7         0       5,604,442   trunk columns 40 um wide
+T25    b4789ca  ela_top    final      +0.67     0.00      +0.10  11        0       5,602,174   slice Metal5 obstructions 0.03 um wider
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -133,8 +134,8 @@ routed ones.
 
 The items below were seen in these runs and are not yet mended.
 
-- The top's DRC finds 47 markers of M5.e, where top Metal5 wires over ``u_slice2`` pass
-  0.215 um from the slice's wide via pads (``top_signoff.rst``).
+- The whole sign-off of the top's layout with the wider slice obstructions (run T25) is not yet
+  made; its DRC alone passes (``top_signoff.rst``).
 - The lower half of the H-tree spine runs 672 um on Metal4, and one east probe net takes 5 um
   of TopMetal1 beside its pin (run T24, ``top_trunk_layers.rst``).
 - The flow's final report lists the log memories' 96 data outputs over their 64 fF load limit

@@ -96,9 +96,13 @@ Each M5.e marker lies between a top Metal5 wire that crosses ``u_slice2`` (for e
 from 1229.2 to 2261.9 um at y 492.14 to 492.34 um) and one of the slice's via pads under its
 TopMetal1 straps, 3.65 um wide, 0.215 um away where 0.24 um is needed. The slice's abstract
 gives these pads to the router as Metal5 obstructions, and the router keeps to them only the
-default spacing of 0.21 um. The fix is to widen the abstract's Metal5 obstructions by the
-difference, or to give them a design-rule width, and to route the top again; it was not made
-in this run. The item stands in the open items.
+default spacing of 0.21 um.
+
+The abstract's Metal5 obstructions are now 0.03 um wider on every side. Run T25 took the top
+again from the floorplan to GDS on these views, in a scratch copy of the build at six threads:
+global route with 11 tracks of overflow, detailed route and ECO with no violation, slow setup
++0.674 ns and fast hold +0.096 ns after the final stage. The sign-off command's DRC alone on
+T25's GDS passed every rule of the main deck (739 s); its other checks were not run on T25.
 
 The run's figures are listed in this table and recorded in ``runs/signoff.csv``.
 

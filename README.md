@@ -3,9 +3,10 @@
 An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz. It captures up to 1,024 probe bits, compresses
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
-as `u_slice0` to `u_slice3`. Both levels are routed to GDS from a clean checkout. The slice's whole sign-off passes, and the
-top's passes 29 checks and fails DRC on 47 Metal5 spacing markers beside the slices' via pads. The design is **not signed
-off**, and its open items are listed in `signoff/pending`.
+as `u_slice0` to `u_slice3`. Both levels are routed to GDS from a clean checkout. The slice's whole sign-off passes. The
+top's passed 29 checks and failed DRC on 47 Metal5 spacing markers beside the slices' via pads (run T24); with wider Metal5
+obstructions in the slice's abstract the top's DRC passes (run T25), but its whole sign-off on that layout is not yet made.
+The design is **not signed off**, and its open items are listed in `signoff/pending`.
 
 ![Routed top level](runs/ela_top_final.png)
 
@@ -31,7 +32,7 @@ Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and 
 | Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | 12 faults: 672 um of the lower spine on Metal4, one net with 5 um of TopMetal1 | `make check-layers` on T24 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T24 |
 | Static IR drop | 2.0% slice, 1.0% top | slice 0.196%; top 0.457% (VDD), 0.328% (VSS) | sign-off of S26 and T24 |
-| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: LVS passes, DRC 47 markers of M5.e, extra rules left out as at a release | sign-off of S26 and T24 |
+| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: LVS passes, DRC 47 markers of M5.e on T24 and none on T25, extra rules left out as at a release | sign-off of S26, T24; DRC alone on T25 |
 | Flat timing across both levels | setup and hold met on every path | setup +0.181 ns slow, hold +0.086 ns fast (func); +3.313 ns, +0.068 ns (shift); every path between partitions and the top met | `make check-flat` on T24 and S26, sign-off parasitics |
 | Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S26, T24 |
 
