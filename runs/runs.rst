@@ -65,7 +65,7 @@ T21    c48e493  ela_top    route      --        --        --     6         1    
 T22    3a86f6c  ela_top    final      +0.72     0.00      +0.11  5         0       --          edge pin bands open over slices
 T23    3a86f6c  ela_top    final      +0.62     0.00      +0.10  5         0       --          trial, 30 um of edge pin bands
 T24    9236216  ela_top    final      +0.62     0.00      +0.11  7         0       5,604,442   trunk columns 40 um wide
-T25    b4789ca  ela_top    final      +0.67     0.00      +0.10  11        0       5,602,174   slice Metal5 obstructions 0.03 um wider
+T25    a1b08bd  ela_top    final      +0.67     0.00      +0.10  11        0       5,602,174   slice Metal5 obstructions 0.03 um wider
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
