@@ -102,7 +102,22 @@ The abstract's Metal5 obstructions are now 0.03 um wider on every side. Run T25 
 again from the floorplan to GDS on these views, in a scratch copy of the build at six threads:
 global route with 11 tracks of overflow, detailed route and ECO with no violation, slow setup
 +0.674 ns and fast hold +0.096 ns after the final stage. The sign-off command's DRC alone on
-T25's GDS passed every rule of the main deck (739 s); its other checks were not run on T25.
+T25's GDS passed every rule of the main deck (739 s). A whole run on T25 followed, from that
+scratch copy, where the lock check had no reference to compare and was not applicable:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 179 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_slice3/scan_en 2.68 ns (at most
+            2.342), pin_diode_1542/A 2.615 ns (at most 2.507)
+    PASS  drc          4 of 4 items passed
+    PASS  lvs
+    SIGNOFF FAIL ela_top (not signed off): 28 passed; failed: electrical
+
+Its setup slack was +0.728 ns, its hold slack +0.080 ns in func and +0.015 ns in shift at the
+fast corner, and its drop 0.28% on each supply. The scan enable net into ``u_slice3`` and one
+diode on it are slower than their limits there; in T24 the same check passed. The layout
+that the committed flow builds at eight threads has not had a whole run yet.
 
 The run's figures are listed in this table and recorded in ``runs/signoff.csv``.
 

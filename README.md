@@ -5,7 +5,7 @@ them by byte-change encoding, keeps the records in 18 SRAM macros and returns th
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
 as `u_slice0` to `u_slice3`. Both levels are routed to GDS from a clean checkout. The slice's whole sign-off passes. The
 top's passed 29 checks and failed DRC on 47 Metal5 spacing markers beside the slices' via pads (run T24); with wider Metal5
-obstructions in the slice's abstract the top's DRC passes (run T25), but its whole sign-off on that layout is not yet made.
+obstructions in the slice's abstract its DRC and LVS pass and only two slew limits on one scan enable net fail (run T25).
 The design is **not signed off**, and its open items are listed in `signoff/pending`.
 
 ![Routed top level](runs/ela_top_final.png)
