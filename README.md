@@ -17,7 +17,7 @@ Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 29 checks; top: 29 checks pass, DRC fails (47 markers of M5.e) | S26 (`runs/slice_signoff.rst`); T24 (`runs/top_signoff.rst`) |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 29 checks; top: 29 checks pass and DRC fails (47 markers of M5.e) on T24, 28 pass and electrical fails (2 slews) on T25 | S26 (`runs/slice_signoff.rst`); T24, T25 (`runs/top_signoff.rst`) |
 | Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.182 ns; top +0.645 ns | sign-off of S26 and T24 |
 | Hold at the fast corner | WNS at least 0 | slice +0.097 ns; top +0.103 ns (func), +0.038 ns (shift) | sign-off of S26 and T24 |
 | Samples per capture cycle, sustained | at least 1.0 | 1.0 | bench `workload` |
