@@ -22,11 +22,41 @@ global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 stitch_scan_chains $scan_chains $sync_first
 
 # Reset and scan enable trees
+# The tree places each buffer at the centre of its loads and takes a slice's load at the
+# slice's centre, 600 um from its pin, so one branch ended far from the pin on a long wire.
+# Each slice's scan enable pin gets a buffer of its own in the band, 10 um off the pin, which
+# the tree then takes as a load where it stands.
+set block [ord::get_db_block]
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set tree_nets [tree_roots RESET_B $tree_fanout]
-lappend tree_nets [[[ord::get_db_block] findBTerm scan_en] getNet]
-set index 0
+lappend tree_nets $scan_en_net
 foreach net $tree_nets {
     collapse_buffers $net
+}
+
+set die [$block getDieArea]
+set band_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set offset [expr {10 * [$block getDbUnitsPerMicron]}]
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach iterm [$scan_en_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$pin_buffer getWidth] / 2}]
+    set y [expr {[$pin yMin] > $band_middle ? [$pin yMin] - $offset - [$pin_buffer getHeight] : [$pin yMax] + $offset}]
+    set name [[$iterm getInst] getName]_scan_en_buffer
+    set buffer [odb::dbInst_create $block $pin_buffer $name]
+    set branch [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $scan_en_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::report "Scan enable buffer $name at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+
+set index 0
+foreach net $tree_nets {
     build_buffer_tree $net $tree_buffers $tree_fanout tree$index
     incr index
 }
