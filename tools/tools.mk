@@ -23,7 +23,10 @@ SYNTH_EFFORT  ?= medium
 SYNTH_RUN      = SYNTH_STAGES=$(@D)/stages $(PIN) gatesyn tools/synth.tcl
 
 # Place and route
-PNR_RUN = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
+# The hooks give the router's own commands that the flow calls (per-net layers).
+PNR_RUN      = $(PIN) laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # Pictures and views that the router cannot write
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -threads $(THREADS) -no_splash -exit
