@@ -9,6 +9,27 @@ set level      $::env(LEVEL)
 set build      $::env(BUILD)
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
+# Router commands beyond OpenROAD's, where the tool set gives a file of them
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+} else {
+    proc hold_net_layers {nets layers} {
+        utl::warn FLOW 1 "No per-net layer command: [llength $nets] nets are left to the level's layer ranges"
+    }
+    proc mend_routes {} {
+        utl::warn FLOW 2 "No route mending command: rings and markers stay as routed"
+    }
+}
+
+# Layers of single nets, from the level's pairs of name pattern and layer range
+proc apply_net_layers {pairs} {
+    foreach {pattern layers} $pairs {
+        set nets [get_nets -quiet $pattern]
+        utl::report "Layers $layers for [llength $nets] nets $pattern"
+        if {[llength $nets]} { hold_net_layers $nets $layers }
+    }
+}
+
 # A number from the environment, else its default
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }

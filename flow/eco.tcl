@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_net_layers $net_layers
 set_max_transition 0.75 [current_design]
 
 # Extracted timing
@@ -66,11 +67,12 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 
 # The detailed router may take a signal net up to the clock's top layer. Such nets are routed
-# again, within the level's obstructions on that layer.
+# again, held to the signal layers.
 set signal_top [lindex [split $signal_layers -] end]
 set order [lmap layer [[ord::get_db_tech] getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
 set shape [odb::dbShape]
 set raised 0
+set raised_names {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     set shapes [odb::dbWireShapeItr]
@@ -79,12 +81,16 @@ foreach net [$block getNets] {
         if {[$shape isVia]} continue
         if {[lsearch $order [[$shape getTechLayer] getName]] > [lsearch $order $signal_top]} {
             dict set touched [$net getName] $net
+            lappend raised_names [$net getName]
             incr raised
             break
         }
     }
 }
 utl::report "ECO: $raised signal nets above $signal_top"
+if {$raised} {
+    hold_net_layers [get_nets $raised_names] $signal_layers
+}
 
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -99,5 +105,8 @@ if {[dict size $touched]} {
 } else {
     utl::report "ECO: no change, the route stage's wires stand"
 }
+
+# Rings of wire through a pin shape, which routing the net again can close anew
+mend_routes
 
 save_stage 5_eco

@@ -22,6 +22,7 @@ if {[llength $diode_blocks]} {
 }
 
 # Global route
+apply_net_layers $net_layers
 foreach {layer share} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }

@@ -8,6 +8,7 @@ source flow/$level/setup.tcl
 read_corner_views $macros $blocks
 read_db $build/5_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_net_layers $net_layers
 
 # Route
 # The router repairs antennas at its end. A time limit stops a route that does not converge,

@@ -37,6 +37,7 @@ set corridor_height 100.0
 # Layers
 set signal_layers   Metal1-Metal4
 set clock_layers    Metal3-Metal4
+set net_layers      {}
 set pin_layer_east  Metal3
 set pin_layer_south Metal4
 

@@ -39,6 +39,13 @@ set corridor_height 100.0
 set signal_layers Metal1-Metal5
 set clock_layers  Metal5-TopMetal1
 
+# The upright runs of the trunk (spine and legs) keep to the trunk layers in both routers.
+# Left to the clock range, the global router gave the lower spine 209 um of Metal4 and the
+# detailed router ran both spine nets mostly on Metal4. The runs along Metal5 keep their
+# rule of double width and spacing alone, since with a layer range as well the H bar took
+# 986 um of Metal3 and Metal4 through the band.
+set net_layers {clk_htree_spine*_net Metal5-TopMetal1 clk_htree_east_net Metal5-TopMetal1 clk_htree_west_net Metal5-TopMetal1}
+
 # Scan
 set scan_chains {clk clk clk dbg_clk}
 set sync_first  {*.stage1$*}
