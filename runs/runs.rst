@@ -66,6 +66,8 @@ T22    3a86f6c  ela_top    final      +0.72     0.00      +0.11  5         0    
 T23    3a86f6c  ela_top    final      +0.62     0.00      +0.10  5         0       --          trial, 30 um of edge pin bands
 T24    9236216  ela_top    final      +0.62     0.00      +0.11  7         0       5,604,442   trunk columns 40 um wide
 T25    a1b08bd  ela_top    final      +0.67     0.00      +0.10  11        0       5,602,174   slice Metal5 obstructions 0.03 um wider
+T26    e2a4f72  ela_top    final      +0.51     0.00      +0.10  13        0       5,603,834   scan enable buffers at the slice pins
+T27    85f9b6d  ela_top    final      +0.47     0.00      +0.10  13        0       5,603,842   trunk layer ranges, route mending
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -88,8 +90,8 @@ Record                                 Runs        Decision
 ``top_routing.rst``                    T16 to T18  memories west, upper spine cleared, top routes
 ``slice_signoff.rst``                  S25, S26    whole sign-off of the slice: three misses, then none
 ``slice_timing_eco.rst``               S26         sign-off's corner capacitance in the flow, ECO stage
-``top_trunk_layers.rst``               T19 to T24  trunk and signal layers of the top, TopMetal1 kept
-``top_signoff.rst``                    T24         first whole sign-off of the top: DRC fails on M5.e
+``top_trunk_layers.rst``               T19 to T27  trunk and signal layers of the top, layer ranges
+``top_signoff.rst``                    T24 to T27  whole top sign-offs: DRC, slew, then none fail
 ``mutant_survivors.rst``               S26, T24    survivors answered by cases or argued unobservable
 =====================================  ==========  =================================================
 
@@ -134,13 +136,11 @@ routed ones.
 
 The items below were seen in these runs and are not yet mended.
 
-- The whole sign-off of the top's layout with the wider slice obstructions (run T25) is not yet
-  made; its DRC alone passes (``top_signoff.rst``).
-- The lower half of the H-tree spine runs 672 um on Metal4, and one east probe net takes 5 um
-  of TopMetal1 beside its pin (run T24, ``top_trunk_layers.rst``).
 - The flow's final report lists the log memories' 96 data outputs over their 64 fF load limit
   (``top_log_memories.rst``); sign-off's electrical check passes them.
-- The slice keeps one wiring loop, closed through a cell's pin shape (run S26).
+- The slice keeps one wiring loop, closed through a cell's pin shape (run S26), which the
+  route-mending pass does not open.
 
 The slice's setup miss, its gate simulation failures and the missing record of run S25, the
-top's overflow of run T15 and its hold-buffer share of run T10 (2.28%, now 0.31%) are mended.
+top's overflow of run T15, its hold-buffer share of run T10 (2.28%, now 0.42%), the DRC
+markers of run T24, the slews of run T25 and the trunk layers of runs T19 to T26 are mended.

@@ -16,16 +16,16 @@ ela_slice,timed_endpoints,19663
 ela_slice,wire_length_um,1.70753e+06
 ela_top,bench_cycles,105577
 ela_top,bench_samples_per_cycle,1
-ela_top,cell_area_um2,509142
+ela_top,cell_area_um2,508542
 ela_top,core_area_um2,6.07688e+06
 ela_top,die_area_um2,6.11194e+06
-ela_top,excepted_endpoints,9040
+ela_top,excepted_endpoints,9067
 ela_top,exceptions,14
-ela_top,hold_slack_ns,0.038287
+ela_top,hold_slack_ns,0.014427
 ela_top,max_delays_ns,8
 ela_top,period_ns,8
-ela_top,power_mw,164.256
-ela_top,setup_slack_ns,0.644909
+ela_top,power_mw,163.858
+ela_top,setup_slack_ns,0.523131
 ela_top,synth_cells,12889
-ela_top,timed_endpoints,29098
-ela_top,wire_length_um,3.06354e+06
+ela_top,timed_endpoints,29125
+ela_top,wire_length_um,3.03273e+06

@@ -1,5 +1,5 @@
-First whole sign-off of the top
-===============================
+Whole sign-offs of the top
+==========================
 
 1. Result
 ---------
@@ -134,3 +134,45 @@ Lines, branches covered                       100 %, 98.8 %
 Mutants caught                                28 of 30, 19 of 20
 Clock-pin slew at the typical corner          40 ps (limit 150 ps)
 ============================================  ==================================
+
+5. Runs T26 and T27
+-------------------
+
+The scan enable tree placed each buffer at the centre of its loads and took a slice's
+``scan_en`` load at the slice's centre, 600 um from its pin, so the branch into ``u_slice3``
+ended on a long wire. Each slice's pin now gets a buffer of its own in the band, 10 um off the
+pin, which the tree then takes as a load where it stands (run T26, commit e2a4f72). The
+sign-off command's slack and electrical checks alone on T26 passed, with the two slews of T25
+gone. Run T27 (commit 85f9b6d) added the trunk's layer ranges and the route-mending pass
+(``top_trunk_layers.rst``), and its whole run, on a build of both levels at eight threads from
+an empty build folder, passed.
+
+::
+
+    PASS  electrical   19 of 19 items passed, 72 s
+    PASS  slack        45 of 45 items passed, 72 s
+    PASS  lvs          11 of 11 items passed, 526 s
+    PASS  drc          3 of 3 items passed, 584 s
+    PASS  ir           2 of 2 items passed, 658 s
+    PASS  gatesim      24 of 24 items passed, 722 s
+    PASS  mutants      2 of 2 items passed, 878 s
+    SIGNOFF PASS ela_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The slice of this build is the layout of run S26, file for file, and its whole run on it gave
+SIGNOFF PASS with 29 checks again. The figures of T27's run are listed in this table and
+recorded in ``runs/signoff.csv``.
+
+============================================  ==================================
+Figure                                        Value
+============================================  ==================================
+Setup, slow corner (top's own paths, ports)   +0.523 ns
+Hold, fast corner, worst of both modes        +0.014 ns (shift, ``scan_in[16]``)
+Static IR drop, VDD / VSS                     0.287 % / 0.277 % (limit 1 %)
+Power on the workload, slices included        163.9 mW
+Lines, branches covered                       100 %, 98.8 %
+Mutants caught                                28 of 30, 19 of 20
+============================================  ==================================
+
+The worst hold path runs from the scan input port ``scan_in[16]`` through its port buffer to a
+debug FIFO register in shift mode, with 14 ps to spare. In func the worst hold slack is
++0.370 ns at the fast corner.

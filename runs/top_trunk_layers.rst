@@ -10,7 +10,9 @@ over the slices only on Metal5, and its clock trunk on Metal5 and TopMetal1). In
 trunk runs 1,188 um on TopMetal1 and 2,304 um on Metal5, but its lower spine net still runs
 672 um on Metal4, and one signal net keeps 5 um of TopMetal1. TopMetal1 is obstructed for
 other nets except along the trunk's upright runs and near the west and east edge pins, where
-the router needs it to step a wire between gcell rows over a slice.
+the router needs it to step a wire between gcell rows over a slice. Since run T27 the trunk's
+upright nets and the rerouted signal nets carry layer ranges of their own, and the check
+passes.
 
 2. Cause
 --------
@@ -62,6 +64,32 @@ one, ``clk_htree_spine1_net``, still runs 672 um on Metal4, and one east probe n
 of TopMetal1 beside its pin. Of the trunk, 1,188 um lie on TopMetal1, 2,304 um on Metal5 and
 763 um below. These twelve faults stay open (``signoff/pending``, key ``top_layers``). Timing
 does not depend on them: the taps of run T19 agreed within 2 ps.
+
+In run T27 the upright runs of the trunk (both spine nets and the two leg nets) carry a layer
+range of Metal5 to TopMetal1 of their own, which the global and the detailed router keep to
+outside the ways into pins (``hold_net_layers`` in ``flow/ela_top/setup.tcl``). The signal nets
+that the ECO stage routes again because they reached TopMetal1 are held to Metal1 to Metal5 the
+same way. The layer check then passes.
+
+::
+
+    FIGURE trunk_Metal4_um                    52
+    FIGURE trunk_Metal5_um                    2476
+    FIGURE trunk_TopMetal1_um                 1894
+    PASS top_layers
+
+The 52 um below Metal5 are the trunk buffers' ways into their pins. A layer range on every
+trunk net, the runs along Metal5 included, was tried first on a scratch copy of T26: the spine
+then lay on TopMetal1, but the H bar's net took 986 um of Metal3 and Metal4 through the band and
+the port's net 103 um of Metal1, so the runs along Metal5 keep their rule of double width and
+spacing alone.
+
+=====  ==================================================  ========  ======  =====  ================
+Run    Trunk and signal layers                             Router    Setup   Hold   Layer faults
+=====  ==================================================  ========  ======  =====  ================
+T26    T24's, with the slices' scan enable buffers          0         +0.505  +0.099  13
+T27    upright trunk nets and rerouted signals held        0         +0.471  +0.096  0
+=====  ==================================================  ========  ======  =====  ================
 
 4. Not checked
 --------------

@@ -3,10 +3,9 @@
 An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz. It captures up to 1,024 probe bits, compresses
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
-as `u_slice0` to `u_slice3`. Both levels are routed to GDS from a clean checkout. The slice's whole sign-off passes. The
-top's passed 29 checks and failed DRC on 47 Metal5 spacing markers beside the slices' via pads (run T24); with wider Metal5
-obstructions in the slice's abstract its DRC and LVS pass and only two slew limits on one scan enable net fail (run T25).
-The design is **not signed off**, and its open items are listed in `signoff/pending`.
+as `u_slice0` to `u_slice3`. Both levels are routed to GDS from a clean checkout, and the whole sign-off of each level
+passes on the build of runs S26 and T27, as do the project's own scripts. One item stays open in `signoff/pending`: a
+wiring loop that the router closes through a cell's pin shape in the slice, with no open or short.
 
 ![Routed top level](runs/ela_top_final.png)
 
@@ -17,24 +16,24 @@ Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 29 checks; top: 29 checks pass and DRC fails (47 markers of M5.e) on T24, 28 pass and electrical fails (2 slews) on T25 | S26 (`runs/slice_signoff.rst`); T24, T25 (`runs/top_signoff.rst`) |
-| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.182 ns; top +0.645 ns | sign-off of S26 and T24 |
-| Hold at the fast corner | WNS at least 0 | slice +0.097 ns; top +0.103 ns (func), +0.038 ns (shift) | sign-off of S26 and T24 |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks | S26 (`runs/slice_signoff.rst`); T27 (`runs/top_signoff.rst`) |
+| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.182 ns; top +0.523 ns | sign-off of S26 and T27 |
+| Hold at the fast corner | WNS at least 0 | slice +0.097 ns; top +0.370 ns (func), +0.014 ns (shift) | sign-off of S26 and T27 |
 | Samples per capture cycle, sustained | at least 1.0 | 1.0 | bench `workload` |
-| Power on the workload | no target | slice 37.1 mW; top 164.3 mW, slices included | sign-off of S26 and T24 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: 12 of 12 runs, lines 100%, branches 99.3%, mutants 27/30 and 19/20; top: 12 of 12 runs, lines 100%, branches 98.8%, mutants 28/30 and 19/20 | sign-off of S26 and T24, `runs/mutant_survivors.rst` |
-| Die area | at most 7.0 mm2, aspect 1.0 to 1.25 | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193 | T24, `runs/outline.rst` |
-| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.6% routed; top 50.5% | `make check-utilization` on S26, T24 |
-| Tap arrivals | within 150 ps at both corners | 12 ps slow (1.261 to 1.273 ns), 5 ps fast | `make check-clock` on T24, sign-off parasitics |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.643 ns, skew 0.312 ns slow; 1.100 ns, 0.145 ns fast | `make check-clock` on T24, sign-off parasitics |
-| Hold buffers | under 2% of cell area | slice 0.81%, top 0.31% | `make check-holdshare` on S26, T24 |
-| Routing | no overflow, no violations | slice: 0 router violations, 0 antenna violations, 1 wiring loop; top: 0 router violations, 0 antenna violations | S26, T24 |
-| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | 12 faults: 672 um of the lower spine on Metal4, one net with 5 um of TopMetal1 | `make check-layers` on T24 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T24 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.196%; top 0.457% (VDD), 0.328% (VSS) | sign-off of S26 and T24 |
-| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: LVS passes, DRC 47 markers of M5.e on T24 and none on T25, extra rules left out as at a release | sign-off of S26, T24; DRC alone on T25 |
-| Flat timing across both levels | setup and hold met on every path | setup +0.181 ns slow, hold +0.086 ns fast (func); +3.313 ns, +0.068 ns (shift); every path between partitions and the top met | `make check-flat` on T24 and S26, sign-off parasitics |
-| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S26, T24 |
+| Power on the workload | no target | slice 37.1 mW; top 163.9 mW, slices included | sign-off of S26 and T27 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: 12 of 12 runs, lines 100%, branches 99.3%, mutants 27/30 and 19/20; top: 12 of 12 runs, lines 100%, branches 98.8%, mutants 28/30 and 19/20 | sign-off of S26 and T27, `runs/mutant_survivors.rst` |
+| Die area | at most 7.0 mm2, aspect 1.0 to 1.25 | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193 | T27, `runs/outline.rst` |
+| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.6% routed; top 50.4% | `make check-utilization` on S26, T27 |
+| Tap arrivals | within 150 ps at both corners | 29 ps slow (1.109 to 1.139 ns), 24 ps fast | `make check-clock` on T27, sign-off parasitics |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.509 ns, skew 0.333 ns slow; 1.044 ns, 0.158 ns fast | `make check-clock` on T27, sign-off parasitics |
+| Hold buffers | under 2% of cell area | slice 0.81%, top 0.42% | `make check-holdshare` on S26, T27 |
+| Routing | no overflow, no violations | slice: 0 router violations, 0 antenna violations, 1 wiring loop; top: 0 router violations, 0 antenna violations, no wiring fault | S26, T27 |
+| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | trunk 1,894 um on TopMetal1, 2,476 um on Metal5, 52 um of pin access below; no signal on TopMetal1 | `make check-layers` on T27 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T27 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.196%; top 0.287% (VDD), 0.277% (VSS) | sign-off of S26 and T27 |
+| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S26 and T27 |
+| Flat timing across both levels | setup and hold met on every path | setup +0.181 ns slow, hold +0.090 ns fast (func); +3.089 ns, +0.071 ns (shift); every path between partitions and the top met | `make check-flat` on T27 and S26, sign-off parasitics |
+| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S26, T27 |
 
 ## RTL freeze
 
