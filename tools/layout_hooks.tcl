@@ -16,3 +16,27 @@ proc mend_routes {} {
     set left [finish_route]
     utl::report "Route mending: $left markers left"
 }
+
+# Wiring faults
+# Each fault of the router's wiring check as {kind net layer x y}, with x and y in microns. The
+# report also goes to the file, and one without its closing count, or with another number of
+# faults, stops the run.
+proc wiring_faults {file} {
+    tee -quiet -file $file {check_wiring -verbose}
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {check_wiring: (\d+) faults} $text -> count]} {
+        utl::error FLOW 3 "no fault count in $file"
+    }
+    set faults {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^([A-Z][A-Za-z]+) (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} $line -> kind net layer x y]} {
+            lappend faults [list $kind $net $layer $x $y]
+        }
+    }
+    if {[llength $faults] != $count} {
+        utl::error FLOW 4 "$file lists [llength $faults] wiring faults against a count of $count"
+    }
+    return $faults
+}
