@@ -19,6 +19,9 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     proc mend_routes {} {
         utl::warn FLOW 2 "No route mending command: rings and markers stay as routed"
     }
+    proc wiring_faults {file} {
+        utl::error FLOW 3 "No wiring check command: $file cannot be written"
+    }
 }
 
 # Layers of single nets, from the level's pairs of name pattern and layer range

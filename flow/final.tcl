@@ -17,17 +17,11 @@ check_placement -verbose
 set antennas [check_antennas -report_file $build/reports/6_final_antenna.rpt]
 # A loop is a ring that the router closes, often through a cell's own pin shape. It is no open
 # or short, so it is counted apart from the other wiring faults.
-tee -quiet -file $build/reports/6_final_wiring.rpt {check_wiring -verbose}
-set channel [open $build/reports/6_final_wiring.rpt]
-set wiring [read $channel]
-close $channel
-if {![regexp {check_wiring: (\d+) faults} $wiring -> opens]} {
-    utl::error FLW 41 "no fault count in $build/reports/6_final_wiring.rpt"
-}
-set loops [regexp -all -line {^Loop } $wiring]
+set faults [wiring_faults $build/reports/6_final_wiring.rpt]
+set loops [llength [lsearch -all -index 0 $faults Loop]]
 drt::check_drc -output_file $build/reports/6_final_drc.rpt
 utl::report "Antenna violations: $antennas"
-utl::report "Wiring faults: [expr {$opens - $loops}]"
+utl::report "Wiring faults: [expr {[llength $faults] - $loops}]"
 utl::report "Wiring loops: $loops"
 
 # The database and DEF are written before extraction, which drops the router's patches.
