@@ -3,8 +3,10 @@
 # ---------------------------------------------------------------
 
 # Thread budget
-THREADS ?= 4
-CPUS    ?= 0-3
+# Eight threads on cores 0 to 7, as the committed runs and CI take them. The router's results
+# depend on both.
+THREADS ?= 8
+CPUS    ?= 0-7
 PIN      = taskset -c $(CPUS)
 
 # Kit views, as the flow platform and sign-off hold them
