@@ -105,49 +105,4 @@ if {[dict size $touched]} {
 # Rings of wire through a pin shape, which routing the net again can close anew
 mend_routes
 
-# Rings that stay
-# A ring through a pin shape comes back each time its net is routed again, since the way into
-# the pin is the same. The cell whose pin holds it moves along its row, to 2, -2, 4 and -4
-# sites from its place, and its nets are routed again until the ring is gone (run S27).
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach shift [list 2 -4 6 -8] {
-    set ringed {}
-    foreach fault [wiring_faults $build/reports/5_eco_rings.rpt] {
-        lassign $fault kind name layer x y
-        if {$kind ne "Loop"} continue
-        set point_x [expr {round($x * [$block getDbUnitsPerMicron])}]
-        set point_y [expr {round($y * [$block getDbUnitsPerMicron])}]
-        foreach iterm [[$block findNet $name] getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-            set box [$inst getBBox]
-            if {$point_x >= [$box xMin] && $point_x <= [$box xMax] && $point_y >= [$box yMin] && $point_y <= [$box yMax]} {
-                dict set ringed [$inst getName] $inst
-            }
-        }
-    }
-    if {![dict size $ringed]} break
-
-    remove_fillers
-    global_route -start_incremental
-    dict for {name inst} $ringed {
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $shift * $site_width}] $y
-        utl::report "ECO: $name moved [expr {$shift * $site_width / double([$block getDbUnitsPerMicron])}] um off a ring"
-    }
-    detailed_placement
-    dict for {name inst} $ringed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-    utl::report "Router violations: [detailed_route_num_drvs]"
-}
-
 save_stage 5_eco

@@ -15,10 +15,11 @@ rtl_files   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 
 # Content digests
 # A digest file is rewritten only when the hashes of its inputs change, so each stage reruns on a
-# change of content and never on a new date alone.
+# change of content and never on a new date alone. The thread count and the cores count as
+# inputs, since the top's placement differed between eight threads on cores 0 to 7 and on 8 to 14.
 define refresh_digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "settings $(1)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "settings $(1)"; echo "threads $(THREADS) on cores $(CPUS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -26,6 +27,8 @@ endef
 macros_ela_slice = RM_IHPSG13_1P_512x64_c2_bm_bist
 macros_ela_top   = RM_IHPSG13_1P_256x48_c2_bm_bist
 blackbox_ela_top = ela_slice
+# Every stage of the top reads the slice's timing views, so each has them among its inputs: the
+# LEF alone leaves the floorplan unchanged when only the slice's timing moves.
 slice_views      = build/ela_slice/views/ela_slice.lef $(foreach corner,slow typ fast,build/ela_slice/views/ela_slice_$(corner).lib)
 views_ela_top    = $(slice_views)
 settings         = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
@@ -74,7 +77,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.digest
 
 # 3 Placement, scan stitching and repair
 build/%/3_place.digest: FORCE build/%/2_floorplan.odb $(flow_common) flow/place.tcl \
-        flow/$$*/setup.tcl flow/$$*/place.tcl constraints/$$*_func.sdc constraints/$$*_ports.sdc
+        flow/$$*/setup.tcl flow/$$*/place.tcl constraints/$$*_func.sdc constraints/$$*_ports.sdc $$(views_$$*)
 	$(call refresh_digest,$(settings))
 
 build/%/3_place.odb: build/%/3_place.digest
@@ -85,7 +88,7 @@ build/%/3_place.odb: build/%/3_place.digest
 
 # 4 Clock trees, setup and hold repair
 build/%/4_cts.digest: FORCE build/%/3_place.odb $(flow_common) flow/cts.tcl flow/$$*/setup.tcl \
-        $$(wildcard flow/$$*/clock.tcl) constraints/$$*_func.sdc constraints/$$*_ports.sdc
+        $$(wildcard flow/$$*/clock.tcl) constraints/$$*_func.sdc constraints/$$*_ports.sdc $$(views_$$*)
 	$(call refresh_digest)
 
 build/%/4_cts.odb: build/%/4_cts.digest
@@ -96,7 +99,7 @@ build/%/4_cts.odb: build/%/4_cts.digest
 
 # 5 Global route, antennas, repair on routed estimates and fill
 build/%/5_grt.digest: FORCE build/%/4_cts.odb $(flow_common) flow/grt.tcl flow/$$*/setup.tcl \
-        constraints/$$*_func.sdc constraints/$$*_ports.sdc
+        constraints/$$*_func.sdc constraints/$$*_ports.sdc $$(views_$$*)
 	$(call refresh_digest,ALLOW_OVERFLOW=$(call overflow,$*))
 
 build/%/5_grt.odb: build/%/5_grt.digest
@@ -106,7 +109,7 @@ build/%/5_grt.odb: build/%/5_grt.digest
 	@cp build/$*/logs/5_grt.log build/$*/logs/5_grt.$$(date +%Y%m%d-%H%M%S).log
 
 # 6 Detailed route
-build/%/5_route.digest: FORCE build/%/5_grt.odb $(flow_common) flow/route.tcl flow/$$*/setup.tcl
+build/%/5_route.digest: FORCE build/%/5_grt.odb $(flow_common) flow/route.tcl flow/$$*/setup.tcl $$(views_$$*)
 	$(call refresh_digest)
 
 build/%/5_route.odb: build/%/5_route.digest
@@ -117,7 +120,7 @@ build/%/5_route.odb: build/%/5_route.digest
 
 # 7 Timing repair on extracted wires, and the nets it touched routed again
 build/%/5_eco.digest: FORCE build/%/5_route.odb $(flow_common) flow/extract.tcl flow/eco.tcl flow/$$*/setup.tcl \
-        constraints/$$*_func.sdc constraints/$$*_ports.sdc
+        constraints/$$*_func.sdc constraints/$$*_ports.sdc $$(views_$$*)
 	$(call refresh_digest,ALLOW_OVERFLOW=$(call overflow,$*))
 
 build/%/5_eco.odb: build/%/5_eco.digest
@@ -131,7 +134,7 @@ build/%/5_eco.odb: build/%/5_eco.digest
 
 # 8 Checks, extraction, timing and netlist
 build/%/6_final.digest: FORCE build/%/5_eco.odb $(flow_common) flow/final.tcl flow/$$*/setup.tcl \
-        constraints/$$*_func.sdc constraints/$$*_ports.sdc
+        constraints/$$*_func.sdc constraints/$$*_ports.sdc $$(views_$$*)
 	$(call refresh_digest,ALLOW_OVERFLOW=$(call overflow,$*))
 
 build/%/6_final.odb: build/%/6_final.digest
