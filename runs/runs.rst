@@ -66,8 +66,10 @@ T22    3a86f6c  ela_top    final      +0.72     0.00      +0.11  5         0    
 T23    3a86f6c  ela_top    final      +0.62     0.00      +0.10  5         0       --          trial, 30 um of edge pin bands
 T24    9236216  ela_top    final      +0.62     0.00      +0.11  7         0       5,604,442   trunk columns 40 um wide
 T25    a1b08bd  ela_top    final      +0.67     0.00      +0.10  11        0       5,602,174   slice Metal5 obstructions 0.03 um wider
-T26    e2a4f72  ela_top    final      +0.51     0.00      +0.10  13        0       5,603,834   scan enable buffers at the slice pins
-T27    85f9b6d  ela_top    final      +0.47     0.00      +0.10  13        0       5,603,842   trunk layer ranges, route mending
+T26    e2a4f72  ela_top    final      +0.51     0.00      +0.10  11        0       5,603,834   scan enable buffers at the slice pins
+T27    85f9b6d  ela_top    final      +0.47     0.00      +0.10  11        0       5,603,842   trunk layer ranges, route mending
+S27    ee91570  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,534   cell moved off a ring, not kept
+T28    ee91570  ela_top    final      +0.37     0.00      +0.10  36        0       5,604,166   on S27's views, 7 layer faults
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -93,36 +95,35 @@ Record                                 Runs        Decision
 ``top_trunk_layers.rst``               T19 to T27  trunk and signal layers of the top, layer ranges
 ``top_signoff.rst``                    T24 to T27  whole top sign-offs: DRC, slew, then none fail
 ``mutant_survivors.rst``               S26, T24    survivors answered by cases or argued unobservable
+``slice_wiring_loop.rst``              S26 to T28  the slice's wiring loop stays listed
 =====================================  ==========  =================================================
 
 3. Full flow
 ------------
 
-``make route-all ALLOW_OVERFLOW=1`` was run once from a clean clone at commit 7d17989, pinned
-to four threads on cores 0 to 3 while other runs shared the machine. It took 43 min 21 s from
-RTL to both GDS files. The stages and their wall times are listed in this table.
+CI's script (``.ci/run``) was run from a clean clone of commit 86487a4 with an empty HOME, on
+eight threads pinned to cores 0 to 7, and took 18 min 22 s: packages, the flow of both levels
+to GDS and views, the bench, mutants and coverage of both levels, the route gates, the early
+sign-off runs, the floorplan checks and the equivalence proofs. The flow's stages took these
+wall times, read from the dates of the stage logs.
 
 =================================  ==========  ==========
 Stage                              ela_slice   ela_top
 =================================  ==========  ==========
-Synthesis                          5 s         7 s
-Floorplan and placement            17 s        11 s
-Clock trees, setup and hold        42 s        45 s
-Global route, antennas, fill       72 s        52 s
-Detailed route                     20 min      18 min 33 s
-Checks, extraction, netlist        4 s         4 s
-GDS                                9 s         26 s
-Views, three corners               26 s        --
+Synthesis and floorplan            about 2 s   7 s
+Placement and scan stitching       6 s         6 s
+Clock trees, setup and hold        18 s        18 s
+Global route, antennas, fill       9 s         7 s
+Detailed route                     5 min 36 s  11 s
+Extraction, ECO, final stage       12 s        7 s
+GDS and views                      13 s        7 s
 =================================  ==========  ==========
 
-Both detailed routes ended on violations: the slice's at its 20-minute limit with 47,662, as in
-run S17, and the top's when further passes no longer gained, with 16,151 (run T12). A flow that
-routes clean will spend less time there, and the limits of 20 and 40 minutes bound the whole
-run at about 70 minutes.
-
-A second clean run at commit d6b1168, on eight threads on cores 0 to 7, took 29 min 48 s (runs
-S20 and T13). The slice's detailed route stopped after 7 minutes, when further passes no longer
-gained, and the top's took 18 minutes.
+Both levels routed with no violation, and the top's and the slice's final databases equal
+those of runs T27 and S26 file for file. With the same inputs the flow repeats exactly, but the
+top's placement moves with the slice's timing views and with the number of cores: on eight
+threads pinned to cores 8 to 14, and on the views of run S27, it came out different, and
+either way the routes that followed failed the layer check (``slice_wiring_loop.rst``).
 
 4. Pictures
 -----------
