@@ -31,7 +31,7 @@ R4   Post-trigger counts in lines close a busy  Medium   Counts in samples, held
      slice's segment after 199 cycles and a              closes the segment in all four slices with
      quiet one's after 794,000.                          ``cap_next``.
 R5   One ring register per slice leaves no      Low      An input and an output register per slice,     bench ``ring``; flat
-     place for the read-data mux.                        the decode and insertion between them.         timing (not yet run)
+     place for the read-data mux.                        the decode and insertion between them.         timing, run T27
 R6   A debug reset empties the outbound FIFO    High     Each domain receives the other's reset through bench ``resets``
      while the readout pushes the rest of a              a synchronizer; both FIFO ends are held empty
      line; a capture reset joins two responses.          and the packet engines abandon their packet
@@ -40,16 +40,16 @@ R7   A read accepted when ``cap_run`` falls     Medium   ``cap_idle`` per slice 
      meets the last line writes on the SRAM              written; readout only when all four are idle.
      port.
 R8   ``xtrig_out`` misses 3.5 ns when counted   No fault Port budgets count from the mean clock         top sign-off timing
-     from the clock pin.                                 arrival at the registers.                      (not yet run)
+     from the clock pin.                                 arrival at the registers.                      of run T27
 R9   Four macros with halos leave 420,000 um2   High     Post-trigger counts move to the top;           first synthesis, runs
      of cells at 62%, too little for 25,000              ``SAMPLE_BYTES`` is set from the synthesized   table
      cells at 20 um2.                                    area against 7 mm2.
-R10  660 vertical probe wires on 500 usable     High     East probes run on Metal5 over ``u_slice2``;   top global route (not yet
-     tracks of the lower spine.                          both log SRAMs in the band's west arm.         run)
-R11  106 west-edge pins and the trunk in a      High     No south channel; the debug, cross-trigger and top global route (not yet
-     40 um south channel.                                clock wires run on Metal5 over ``u_slice3``.   run); floorplan check
-R12  Two delay cells on each of 1,300 SRAM      High     Falling-edge registers launch every SRAM       hold-buffer share (not
-     inputs take the 2% hold-buffer share.               input.                                         yet run)
+R10  660 vertical probe wires on 500 usable     High     East probes run on Metal5 over ``u_slice2``;   top global route (run
+     tracks of the lower spine.                          both log SRAMs in the band's west arm.         T27, routed clean)
+R11  106 west-edge pins and the trunk in a      High     No south channel; the debug, cross-trigger and top global route (run
+     40 um south channel.                                clock wires run on Metal5 over ``u_slice3``.   T27); floorplan check
+R12  Two delay cells on each of 1,300 SRAM      High     Falling-edge registers launch every SRAM       hold-buffer share,
+     inputs take the 2% hold-buffer share.               input.                                         0.81% slice, 0.42% top
 R13  Facing SRAM pairs pass 268 nets through    Medium   One column of macros facing the same way, each slice global route: the
      one 160 um channel mouth.                           with its own register strip.                   column overflowed; see
                                                                                                         section 5
@@ -117,8 +117,8 @@ P9   LOG and MISSED from one slot.              Low      MISSED is queued first.
 P10  The ring under a capture reset.            Low      Stated: a capture reset clears the ring.       bench ``resets``
 P11  An odd ``SAMPLE_BYTES`` splits a           Low      Even values only.                              lint at 8, 12 and 16
      comparator register.
-P12  An asynchronous reset in the SRAM's setup  Low      The macro enables are cleared by a falling     gate simulation (not yet
-     window cuts a write short.                          edge, never asynchronously.                    run)
+P12  An asynchronous reset in the SRAM's setup  Low      The macro enables are cleared by a falling     gate simulation of
+     window cuts a write short.                          edge, never asynchronously.                    S26 and T27
 P13  Unstated values: ``xtrig_out`` latency,    Low      Each is stated in the specification or the     bench ``sequencer``,
      state in a CLOSE entry, trailer after an            interface description.                         ``errors``
      error, LOG target, refused WRITE data.

@@ -72,7 +72,7 @@ the IHP SG13G2 kit at `$PDK_ROOT` do the rest. `build/` holds every product and 
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow by stage and level, driven by the Makefile |
 | `scripts/` | the project's own checks |
