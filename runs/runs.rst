@@ -96,6 +96,7 @@ Record                                 Runs        Decision
 ``top_signoff.rst``                    T24 to T27  whole top sign-offs: DRC, slew, then none fail
 ``mutant_survivors.rst``               S26, T24    survivors answered by cases or argued unobservable
 ``slice_wiring_loop.rst``              S26 to T28  the slice's wiring loop stays listed
+``release_signoff.rst``                S26, T27    make signoff from a clean clone: both pass
 =====================================  ==========  =================================================
 
 3. Full flow

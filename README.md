@@ -4,8 +4,10 @@ An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
 as `u_slice0` to `u_slice3`. Both levels are routed to GDS from a clean checkout, and the whole sign-off of each level
-passes on the build of runs S26 and T27, as do the project's own scripts. One item stays open in `signoff/pending`: a
-wiring loop that the router closes through a cell's pin shape in the slice, with no open or short.
+passes on the build of runs S26 and T27, as do the project's own scripts. `make signoff` from a clean clone of commit
+726b0ec rebuilt that build file for file and ended with SIGNOFF PASS at both levels and every script passed
+(`runs/release_signoff.rst`). One item stays open in `signoff/pending`: a wiring loop that the router closes through a
+cell's pin shape in the slice, with no open or short.
 
 ![Routed top level](runs/ela_top_final.png)
 
