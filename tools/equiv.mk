@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# eqcheck.mk  Equivalence of a level's netlist to its RTL
+# equiv.mk    Equivalence of a level's netlist to its RTL
 # ---------------------------------------------------------------
 
 .PHONY: equiv equiv-bad
