@@ -9,7 +9,7 @@ include tools/tools.mk
 include flow/stages.mk
 include scripts/checks.mk scripts/scan.mk
 include tools/xcheck.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include ci.mk
 
 .PHONY: synth floorplan place cts grt route eco final gds abstract views route-all early floorplan-check floorplan-check-bad picture clean-level
