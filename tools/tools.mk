@@ -23,6 +23,8 @@ SRAM_VIEWS = $(IHP)
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
 SYNTH_EFFORT  ?= medium
 SYNTH_RUN      = SYNTH_STAGES=$(@D)/stages $(PIN) gatesyn tools/synth.tcl
+# The synthesis log's summary line: cells, area and the estimated slack
+SYNTH_SUMMARY  = grep -h -E 'FLOW-040'
 
 # Place and route
 # The hooks give the router's own commands that the flow calls (per-net layers).
