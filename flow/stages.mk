@@ -61,7 +61,7 @@ build/%/synth.v: build/%/1_synth.digest
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	    $(SYNTH_RUN) > build/$*/logs/1_synth.log 2>&1 || { tail -20 build/$*/logs/1_synth.log; exit 1; }
 	@cp build/$*/logs/1_synth.log build/$*/logs/1_synth.$$(date +%Y%m%d-%H%M%S).log
-	@grep -h -E 'FLOW-040' build/$*/logs/1_synth.log || true
+	@$(SYNTH_SUMMARY) build/$*/logs/1_synth.log || true
 
 # 2 Floorplan, power grid and scan swap
 build/%/2_floorplan.digest: FORCE build/%/synth.v $(flow_common) flow/floorplan.tcl \

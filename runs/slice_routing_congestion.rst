@@ -12,22 +12,23 @@ overflow to 14,844 tracks, which is still far from a clean route. Keeping genera
 the strips made it worse. The cause lies in the floorplan and the layer plan, and no setting of
 the flow closes it.
 
-2. Report lines
----------------
+2. Figures
+----------
 
-The global router's summary for run S12 (1032 um slice) is shown below.
+The global router's figures for run S12 (1032 um slice) are listed below, in tracks.
 
-::
+=======  ========  ========  =========  ====================
+Layer    Capacity  Demand    Usage      Overflow
+=======  ========  ========  =========  ====================
+Metal1   12,566    18,451    146.83 %   8,753
+Metal2   116,504   76,969    66.07 %    8,831
+Metal3   177,655   143,882   80.99 %    8,959
+Metal4   171,611   86,247    50.26 %    9,205
+Total    478,336   325,549   68.06 %    35,748
+=======  ========  ========  =========  ====================
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Metal1           12566         18451          146.83%             9 /  0 / 8753
-    Metal2          116504         76969           66.07%             0 /  5 / 8831
-    Metal3          177655        143882           80.99%             7 /  0 / 8959
-    Metal4          171611         86247           50.26%             0 /  4 / 9205
-    Total           478336        325549           68.06%            16 /  9 / 35748
-
-    [WARNING GRT-1285] 1404 nets must cross the edge of the area from (0.0, 108.0) to
-    (777.6, 1008.0) um, but at these settings the router counts 739 tracks across it
+The router also counted 1,404 nets that must cross the edge of the area from (0.0, 108.0) to
+(777.6, 1008.0) um, against 739 tracks across it at the flow's settings.
 
 3. Diagnosis
 ------------
