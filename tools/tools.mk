@@ -4,7 +4,7 @@
 
 # Thread budget
 # Eight threads on cores 0 to 7, as the committed runs and CI take them. The router's results
-# depend on both.
+# depend on the thread count.
 THREADS ?= 8
 CPUS    ?= 0-7
 PIN      = taskset -c $(CPUS)
