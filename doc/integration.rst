@@ -81,6 +81,6 @@ The hold buffers take 0.81% of the slice's cell area and 0.42% of the top's, aga
 
 The slice keeps one wiring loop, a ring of Metal1 that the router closes through the output
 pin of one cell. It is no open and no short, and DRC and LVS pass. The top's routes keep to
-their layers in run T27, but another placement of the same netlist (seen on other cores and on
-slightly changed slice views) left five short segments off their layers. The loop is listed
+their layers in run T27, but the placement that followed slightly changed slice views left
+five short segments off their layers. The loop is listed
 in ``signoff/pending``, and both are described in the run records.

@@ -15,11 +15,11 @@ rtl_files   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 
 # Content digests
 # A digest file is rewritten only when the hashes of its inputs change, so each stage reruns on a
-# change of content and never on a new date alone. The thread count and the cores count as
-# inputs, since the top's placement differed between eight threads on cores 0 to 7 and on 8 to 14.
+# change of content and never on a new date alone. The thread count counts as an input, since
+# the router's results depend on it.
 define refresh_digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "settings $(1)"; echo "threads $(THREADS) on cores $(CPUS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "settings $(1)"; echo "threads $(THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 

@@ -122,9 +122,9 @@ GDS and views                      13 s        7 s
 
 Both levels routed with no violation, and the top's and the slice's final databases equal
 those of runs T27 and S26 file for file. With the same inputs the flow repeats exactly, but the
-top's placement moves with the slice's timing views and with the number of cores: on eight
-threads pinned to cores 8 to 14, and on the views of run S27, it came out different, and
-either way the routes that followed failed the layer check (``slice_wiring_loop.rst``).
+top's placement moves with small changes of the slice's timing views: on the views of run S27
+it came out different, and the routes that followed failed the layer check
+(``slice_wiring_loop.rst``).
 
 4. Pictures
 -----------

@@ -41,10 +41,13 @@ where T27 on S26's views had none.
 3. Cause
 --------
 
-The same seven faults came from S26's views when the top ran on eight threads pinned to cores
-8 to 14. In both cases the top's placement was the same file, and it differs from T27's. The
-top thus lands in one of at least two placements, and the change of one slice cell, like the
-change of cores, moved it to the one whose routes break the layer rule. The faults are the
+The top's placement on S27's views differs from T27's, and the change of one slice cell moved
+it to one whose routes break the layer rule. A later build on S26's views showed the same seven
+faults at first, but its placement was a stale file from S27's views: the placement stage's
+digest did not hold the slice's timing views, which only the floorplan stage read into its
+digest, and the floorplan database does not change with them. Every top stage's digest now
+holds them (commit c6b4461), and the top on S26's views is T27's again, on cores 0 to 7 and on
+cores 8 to 14 alike. The faults are the
 router's: the fifth branch's stub and the H bar's approach to the west junction leave
 Metal5, and two edge pin wires step through TopMetal1 where the global router moves them
 into the next gcell row over a slice.
