@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Targets
+# Outline at RTL freeze: 1032 x 1200 um, from the synthesized area at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1238400

@@ -73,9 +73,10 @@ driver = "sg13g2_buf_4"
 load_ff = 20.0
 
 # Targets
+# Outline at RTL freeze: 2263.68 x 2700 um, from the synthesized areas at 62% partition utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6112000
 
 [[goal]]
 figure = "bench_samples_per_cycle"
