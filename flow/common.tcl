@@ -5,6 +5,11 @@
 # Views come from the flow platform's copy of the kit, which sign-off reads too. Its
 # technology LEF has fixed vias only, and a DEF written with the kit's via rules does not read.
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Memory timing views are read from the kit. The platform's copies give each memory output a
+# max_capacitance of 6.4e-14 in a library whose load unit is 1 pF, so the timer held every
+# output to a limit of nearly nothing. The kit gives 0.064 pF, the value that sign-off reads.
+set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set level      $::env(LEVEL)
 set build      $::env(BUILD)
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -43,11 +48,11 @@ proc setting {name default} {
 # blocks is a list of {lef liberty} pairs, with CORNER in the Liberty name. After read_db the
 # LEF views are in the database already, so with_lef is 0 there.
 proc corner_libraries {corner macros blocks} {
-    global platform
+    global platform memory_views
     set cells  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set arrays [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     set files [list $platform/lib/sg13g2_stdcell_$cells.lib]
-    foreach macro $macros { lappend files $platform/lib/${macro}_$arrays.lib }
+    foreach macro $macros { lappend files $memory_views/${macro}_$arrays.lib }
     foreach {lef lib} $blocks { lappend files [string map [list CORNER $corner] $lib] }
     return $files
 }

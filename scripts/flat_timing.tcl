@@ -15,7 +15,7 @@ set cells  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40
 set arrays [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    read_liberty $platform/lib/${macro}_$arrays.lib
+    read_liberty $memory_views/${macro}_$arrays.lib
 }
 read_verilog [input_file SLICE_NETLIST]
 read_verilog [input_file TOP_NETLIST]
