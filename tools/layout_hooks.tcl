@@ -40,3 +40,14 @@ proc wiring_faults {file} {
     }
     return $faults
 }
+
+# Route order
+# The named nets are routed before the others and give way last. Without timing they keep to
+# the layers of their global routes.
+proc route_nets_first {nets args} {
+    if {[llength $nets]} {
+        detailed_route -first_nets $nets {*}$args
+    } else {
+        detailed_route {*}$args
+    }
+}
