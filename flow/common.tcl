@@ -27,6 +27,12 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     proc wiring_faults {file} {
         utl::error FLOW 3 "No wiring check command: $file cannot be written"
     }
+    proc route_nets_first {nets args} {
+        if {[llength $nets]} {
+            utl::warn FLOW 5 "No route order command: [llength $nets] nets are routed with the rest"
+        }
+        detailed_route {*}$args
+    }
 }
 
 # Layers of single nets, from the level's pairs of name pattern and layer range
@@ -36,6 +42,32 @@ proc apply_net_layers {pairs} {
         utl::report "Layers $layers for [llength $nets] nets $pattern"
         if {[llength $nets]} { hold_net_layers $nets $layers }
     }
+}
+
+# Signal nets on the signal layers
+# Where the clock layers reach above the signal layers, the detailed router may take any net
+# up to the clock's top layer. Every signal net is held to the signal layers instead.
+proc hold_signal_layers {signal_layers clock_layers} {
+    set order [lmap layer [[ord::get_db_tech] getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
+    set signal_top [lsearch $order [lindex [split $signal_layers -] end]]
+    set clock_top  [lsearch $order [lindex [split $clock_layers -] end]]
+    if {$clock_top <= $signal_top} return
+    set nets {}
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "SIGNAL" && ![$db_net isSpecial]} { lappend nets $net }
+    }
+    utl::report "Layers $signal_layers for [llength $nets] signal nets"
+    hold_net_layers $nets $signal_layers
+}
+
+# Detailed route, with the level's first nets
+# The nets that match the level's patterns are routed before the others and give way last, so
+# that they keep to the layers of their global routes.
+proc route_in_detail {patterns args} {
+    set first [lmap net [get_nets -quiet $patterns] { get_full_name $net }]
+    utl::report "Detailed route: [llength $first] nets first"
+    route_nets_first $first {*}$args
 }
 
 # A number from the environment, else its default

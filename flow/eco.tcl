@@ -12,6 +12,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_net_layers $net_layers
+hold_signal_layers $signal_layers $clock_layers
 set_max_transition 0.75 [current_design]
 
 # Extracted timing
@@ -96,7 +97,7 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 if {[dict size $touched]} {
-    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    route_in_detail $first_nets -output_drc $build/reports/5_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
     utl::report "Router violations: [detailed_route_num_drvs]"
 } else {
     utl::report "ECO: no change, the route stage's wires stand"

@@ -23,6 +23,7 @@ if {[llength $diode_blocks]} {
 
 # Global route
 apply_net_layers $net_layers
+hold_signal_layers $signal_layers $clock_layers
 foreach {layer share} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }

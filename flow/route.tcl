@@ -9,11 +9,12 @@ read_corner_views $macros $blocks
 read_db $build/5_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_net_layers $net_layers
+hold_signal_layers $signal_layers $clock_layers
 
 # Route
 # The router repairs antennas at its end. A time limit stops a route that does not converge,
 # with the violations that are left.
-detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+route_in_detail $first_nets -output_drc $build/reports/5_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 utl::report "Router violations: [detailed_route_num_drvs]"
 
 save_stage 5_route

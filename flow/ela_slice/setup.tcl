@@ -38,6 +38,7 @@ set corridor_height 100.0
 set signal_layers   Metal1-Metal4
 set clock_layers    Metal3-Metal4
 set net_layers      {}
+set first_nets      {}
 set pin_layer_east  Metal3
 set pin_layer_south Metal4
 

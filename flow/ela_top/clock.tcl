@@ -254,8 +254,10 @@ foreach side {west east} sign {-1 1} {
 
 # Fifth branch
 # The top's own registers, gates and log memories hang on one buffer beside the center. Its
-# net and the nets behind the clock gates and inverters are left to the tree builder.
-set branch [place_clock_buffer clk_htree_top $center_x [expr {$center_y - 4 * $edge_gap}]]
+# net and the nets behind the clock gates and inverters are left to the tree builder. The
+# buffer stands in the center's row, 1 um east of the center buffer, so that its stub is a few
+# microns long. Set 32 um below the center, the stub ran upright on Metal4 (run T28).
+set branch [place_clock_buffer clk_htree_top [expr {$center_x + $cell_width + 1.0}] $center_y]
 load_net $branch $center_net
 set branch_net [clock_net clk_htree_top]
 drive_net $branch $branch_net
@@ -298,30 +300,6 @@ foreach net $upright_nets {
 set die [$block getDieArea]
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 
-# The Metal5 edge pins on the west and east edges lie over a slice, where the top has no other
-# layer, and the global router steps some of their wires into the next gcell row beside the
-# pin, which then needs TopMetal1 (runs T20 and T21: shorts on Metal5). TopMetal1 stays open
-# over the slice within 30 um of the edge, in the band of rows of each pin column and 10 um
-# beyond its end pins. Open across the slice's width, it drew long signal runs (run T22).
-set pin_reach [dbu 30.0]
-foreach side {west east} {
-    set ys {}
-    foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] ne "Metal5"} continue
-                if {($side eq "west" && [$box xMin] == [$die xMin]) || ($side eq "east" && [$box xMax] == [$die xMax])} {
-                    lappend ys [$box yMin] [$box yMax]
-                }
-            }
-        }
-    }
-    if {![llength $ys]} continue
-    set x0 [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $pin_reach}]
-    set x1 [expr {$side eq "west" ? [$die xMin] + $pin_reach : [$die xMax]}]
-    lappend keep [list $x0 [expr {[tcl::mathfunc::min {*}$ys] - [dbu 10.0]}] $x1 [expr {[tcl::mathfunc::max {*}$ys] + [dbu 10.0]}]]
-}
-
 set edges [list [$die xMin] [$die xMax]]
 foreach area $keep { lappend edges [lindex $area 0] [lindex $area 2] }
 set edges [lsort -integer -unique $edges]
@@ -342,7 +320,16 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
         incr obstructions
     }
 }
-utl::report "TopMetal1 kept for [llength $upright_nets] upright trunk runs and the two edge pin bands, $obstructions obstructions elsewhere"
+
+# Over the slices the top has Metal5 alone. TopMetal1 is closed over each slice whole, the
+# upright runs' margins included, so that no wire can step between Metal5 rows there. The wires
+# from the edge pins get their turns in the spine, where their port buffers stand.
+foreach slice $slices {
+    set box [$slice getBBox]
+    odb::dbObstruction_create $block $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr obstructions
+}
+utl::report "TopMetal1 kept for [llength $upright_nets] upright trunk runs, $obstructions obstructions elsewhere and over the slices"
 
 # Tree below the fifth branch
 # Built on the branch net and the gated nets alone, so the trunk is not buffered again. The

@@ -266,6 +266,39 @@ proc slice_pin_of {port} {
 
 place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 5.0 [expr {$corridor_height - 5.0}]
 
+# West port buffers
+# Each debug and cross-trigger pin gets its port buffer in the lower spine at its pin's
+# height, as the east probes do, so that its wire crosses u_slice3 in its own Metal5 row and
+# turns only in the spine. Left to repair, the buffers stood at other heights, and some wires
+# stepped rows over the slice (run T28). The clock pins' first buffers stand there already,
+# and the reset pins feed synchronizers that the placer sets.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set west_buffers 0
+foreach pin $west_pins {
+    if {![regexp {^(dbg_in_|dbg_out_|xtrig_)} $pin]} continue
+    set bterm [$block findBTerm $pin]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set y [microns [[[lindex [$bterm getBPins] 0] getBBox] yCenter]]
+    set x [expr {$spine_left + 8.0}]
+    set name [string map {[ _ ] {}} $pin]
+    insert_buffer -buffer_cell [expr {$input ? "sg13g2_buf_2" : "sg13g2_buf_4"}] -net [[$bterm getNet] getName] \
+        -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_buffered
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        $buffer setPlacementStatus FIRM
+        $buffer setDoNotTouch 1
+        incr west_buffers
+    }
+    if {$input} {
+        set diode [odb::dbInst_create $block $diode_master ${name}_diode]
+        [$diode findITerm A] connect [$bterm getNet]
+        $diode setLocation [dbu [expr {$x + 4.0}]] [dbu $y]
+        $diode setPlacementStatus FIRM
+    }
+    [$bterm getNet] setDoNotTouch 1
+}
+utl::report "West pins: $west_buffers port buffers set in the spine"
+
 # East probes
 # They cross u_slice2 straight west on Metal5, in the order of the slice pins that they feed.
 # The span is centred on the window of those pins, as far as the slice's top allows, and
@@ -297,7 +330,6 @@ utl::report [format "East probes: %d pins between %.2f and %.2f um, slice pins b
 # The wire from the pin to its buffer crosses u_slice2 on Metal5, about 1 mm, and has no
 # higher layer to jump to. Each buffer input therefore gets a diode beside it. Antenna repair
 # after global routing cannot add it, since these nets are held.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set east_buffers 0
 foreach target $targets {
     set pin [lindex $target 0]

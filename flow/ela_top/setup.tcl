@@ -46,6 +46,10 @@ set clock_layers  Metal5-TopMetal1
 # 986 um of Metal3 and Metal4 through the band.
 set net_layers {clk_htree_spine*_net Metal5-TopMetal1 clk_htree_east_net Metal5-TopMetal1 clk_htree_west_net Metal5-TopMetal1}
 
+# The trunk and the wires from the west and east edge pins are routed first, so that they keep
+# to the layers of their global routes. Over a slice those wires have Metal5 alone.
+set first_nets {clk clk_htree_* probe_e* dbg_* xtrig_* rst_n}
+
 # Scan
 set scan_chains {clk clk clk dbg_clk}
 set sync_first  {*.stage1$*}
