@@ -109,7 +109,8 @@ build/%/5_grt.odb: build/%/5_grt.digest
 	@cp build/$*/logs/5_grt.log build/$*/logs/5_grt.$$(date +%Y%m%d-%H%M%S).log
 
 # 6 Detailed route
-build/%/5_route.digest: FORCE build/%/5_grt.odb $(flow_common) flow/route.tcl flow/$$*/setup.tcl $$(views_$$*)
+build/%/5_route.digest: FORCE build/%/5_grt.odb $(flow_common) flow/route.tcl flow/$$*/setup.tcl \
+        $$(wildcard flow/$$*/lanes.tcl) $$(views_$$*)
 	$(call refresh_digest)
 
 build/%/5_route.odb: build/%/5_route.digest

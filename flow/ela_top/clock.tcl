@@ -194,8 +194,17 @@ foreach iterm [concat $top_sinks $taps] { $iterm disconnect }
 
 # Trunk
 # The port drives the run east over the southwest slice, which has no rows, to the foot of the
-# spine. From there the spine runs north to the center with its repeaters.
-set foot [place_clock_buffer clk_htree_foot $center_x $port_y]
+# spine. From there the spine runs north to the center with its repeaters. The foot stands just
+# inside the spine, where the run leaves the slice. At the spine's middle, the run's last 90 um
+# crossed the crowded foot of the spine and the router took it down to Metal1 (run T29).
+set run_end $center_x
+foreach slice $slices {
+    set box [$slice getBBox]
+    if {[$box xMin] <= [[$port_term getBBox] xMin] && [$box yMin] <= [dbu $port_y] && [$box yMax] >= [dbu $port_y]} {
+        set run_end [expr {[microns [$box xMax]] + $cell_width / 2 + 2.0}]
+    }
+}
+set foot [place_clock_buffer clk_htree_foot $run_end $port_y]
 load_net $foot $root_net
 set trunk_nets [list $root_net]
 set upright_nets {}

@@ -268,33 +268,63 @@ place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 5.0 [expr {$corr
 
 # West port buffers
 # Each debug and cross-trigger pin gets its port buffer in the lower spine at its pin's
-# height, as the east probes do, so that its wire crosses u_slice3 in its own Metal5 row and
-# turns only in the spine. Left to repair, the buffers stood at other heights, and some wires
-# stepped rows over the slice (run T28). The clock pins' first buffers stand there already,
-# and the reset pins feed synchronizers that the placer sets.
+# height, so that its wire crosses u_slice3 in its own Metal5 row and turns only in the spine.
+# Left to repair, the buffers stood at other heights, and some wires stepped rows over the
+# slice (run T28). Four or five pins share a row, so the buffers and the input diodes are set
+# side by side, legal from the start, east of the clock trunk's foot buffer at the spine's edge. Stacked on one spot, they were
+# moved up to 100 um by legalization, out of their pins' rows (trial of run T29). The clock
+# pins' first buffers stand there already, and the reset pins feed synchronizers that the
+# placer sets.
+proc row_at {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $x && [$box xMax] > $x && [$box yMin] <= $y && [$box yMax] > $y} { return $row }
+    }
+    utl::error FLW 36 "no row at [microns $x] [microns $y]"
+}
+
+proc set_in_row {inst row left} {
+    set site [[$row getSite] getWidth]
+    set box [$row getBBox]
+    set left [expr {[$box xMin] + (($left - [$box xMin] + $site - 1) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus FIRM
+    return [expr {$left + [[$inst getMaster] getWidth]}]
+}
+
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set west_buffers 0
+set row_ends {}
 foreach pin $west_pins {
     if {![regexp {^(dbg_in_|dbg_out_|xtrig_)} $pin]} continue
     set bterm [$block findBTerm $pin]
     set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set y [microns [[[lindex [$bterm getBPins] 0] getBBox] yCenter]]
-    set x [expr {$spine_left + 8.0}]
+    set y [[[lindex [$bterm getBPins] 0] getBBox] yCenter]
+    set row [row_at [dbu [expr {$spine_left + 20.0}]] $y]
+    set left [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : [dbu [expr {$spine_left + 20.0}]]}]
     set name [string map {[ _ ] {}} $pin]
-    insert_buffer -buffer_cell [expr {$input ? "sg13g2_buf_2" : "sg13g2_buf_4"}] -net [[$bterm getNet] getName] \
-        -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_buffered
-    foreach iterm [[$bterm getNet] getITerms] {
-        set buffer [$iterm getInst]
-        $buffer setPlacementStatus FIRM
-        $buffer setDoNotTouch 1
-        incr west_buffers
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [expr {$input ? "sg13g2_buf_2" : "sg13g2_buf_4"}] \
+        -net [[$bterm getNet] getName] -buffer_name ${name}_buffer -net_name ${name}_buffered]]
+    set left [set_in_row $buffer $row $left]
+
+    # An output that the block also reads keeps its inner loads ahead of the port buffer.
+    if {!$input} {
+        set inner [[$buffer findITerm A] getNet]
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            $iterm disconnect
+            $iterm connect $inner
+        }
     }
+    $buffer setDoNotTouch 1
+    incr west_buffers
     if {$input} {
         set diode [odb::dbInst_create $block $diode_master ${name}_diode]
         [$diode findITerm A] connect [$bterm getNet]
-        $diode setLocation [dbu [expr {$x + 4.0}]] [dbu $y]
-        $diode setPlacementStatus FIRM
+        set left [set_in_row $diode $row $left]
     }
+    dict set row_ends $row $left
     [$bterm getNet] setDoNotTouch 1
 }
 utl::report "West pins: $west_buffers port buffers set in the spine"

@@ -44,11 +44,16 @@ set clock_layers  Metal5-TopMetal1
 # detailed router ran both spine nets mostly on Metal4. The runs along Metal5 keep their
 # rule of double width and spacing alone, since with a layer range as well the H bar took
 # 986 um of Metal3 and Metal4 through the band.
-set net_layers {clk_htree_spine*_net Metal5-TopMetal1 clk_htree_east_net Metal5-TopMetal1 clk_htree_west_net Metal5-TopMetal1}
+# The fifth branch's net, from its buffer to the root of the tree builder's tree, takes the same
+# range: the tree builder sets that root where the top's registers lie, 144 um south of the
+# branch in a trial of run T29, and the net's upright run went down on Metal4.
+set net_layers {clk_htree_spine*_net Metal5-TopMetal1 clk_htree_east_net Metal5-TopMetal1 clk_htree_west_net Metal5-TopMetal1
+                clk_htree_top_net Metal5-TopMetal1}
 
-# The trunk and the wires from the west and east edge pins are routed first, so that they keep
-# to the layers of their global routes. Over a slice those wires have Metal5 alone.
-set first_nets {clk clk_htree_* probe_e* dbg_* xtrig_* rst_n}
+# The trunk is routed first, so that it keeps to the layers of its global routes. The edge
+# pins' wires are left with the rest: routed first, each kept clear of its neighbours one
+# track away and wandered from track to track over u_slice2, with 65 shorts (trial of run T29).
+set first_nets {clk clk_htree_*}
 
 # Scan
 set scan_chains {clk clk clk dbg_clk}
