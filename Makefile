@@ -11,6 +11,7 @@ include scripts/checks.mk scripts/scan.mk
 include tools/xcheck.mk
 include tools/equiv.mk
 include ci.mk
+include flow/handoff.mk
 
 .PHONY: synth floorplan place cts grt route eco final gds abstract views route-all early floorplan-check floorplan-check-bad picture clean-level
 
@@ -88,21 +89,3 @@ scan-routed:
 xcheck-routed:
 	$(MAKE) xcheck LEVEL=ela_slice DFT_STAGE=6_final
 	$(MAKE) xcheck LEVEL=ela_top DFT_STAGE=6_final
-
-# Hand-off views
-# GDS, netlist and SPEF of both levels at each corner, the slice's LEF and Liberty views, and
-# the constraints by level and mode, gathered in one folder for chip integration.
-HANDOFF = build/handoff
-
-.PHONY: handoff
-handoff: build/ela_top/final.gds build/ela_slice/final.gds build/ela_slice/views/ela_slice.lef
-	@mkdir -p $(HANDOFF)
-	for level in ela_slice ela_top; do \
-	    cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	    cp build/$$level/final.v $(HANDOFF)/$$level.v; \
-	    cp build/$$level/final.spef $(HANDOFF)/$${level}_typ.spef; \
-	    for corner in slow fast; do cp build/$$level/final_$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
-	done
-	cp build/ela_slice/views/ela_slice.lef build/ela_slice/views/ela_slice_*.lib $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
