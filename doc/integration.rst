@@ -10,7 +10,11 @@ Figures name the run that made them, as listed in the run table of the repositor
 1 Hand-off views
 ================
 
-``make handoff`` gathers the views below into ``build/handoff`` from a build of both levels.
+``make handoff`` gathers the views below into ``build/handoff`` from a build of both levels,
+and ``MANIFEST`` lists each file with its size, its sha256 and the commit that gathered it
+(marked ``modified`` where the work tree differed from that commit). No layout stage is run.
+The top's views are rebuilt only when the content of the routed files or of their scripts
+changes.
 
 ============================================  ==========================================================
 File                                          Content
@@ -18,14 +22,95 @@ File                                          Content
 ``ela_top.gds``, ``ela_slice.gds``            layout of each level, the slice merged into the top's
 ``ela_top.v``, ``ela_slice.v``                routed netlist of each level; the top's instantiates the slice
 ``LEVEL_typ.spef``, ``_slow``, ``_fast``      extracted parasitics of each level and corner
+``ela_top.lef``                               abstract of the top, Metal1 to TopMetal2 closed over the die
+``ela_top_slow.lib``, ``_typ``, ``_fast``     timing model of the top at each corner, functional mode
 ``ela_slice.lef``                             abstract of the slice, Metal5 straps and corridor as
                                               obstructions
 ``ela_slice_slow.lib``, ``_typ``, ``_fast``   timing model of the slice at each corner
+``ela_top_MODE_CORNER.sdc``                   constraints of the top for the chip, by mode and corner
 ``ela_*_func.sdc``, ``ela_*_shift.sdc``       constraints of each level and mode, with ``_ports.sdc``
+``model_check.rst``                           slack of the top's model against flat timing
+``MANIFEST``                                  size, sha256 and commit of every file
 ============================================  ==========================================================
 
-Each corner's timing model of the slice is written in a session of its own, from the
-constraints without driving cells, so that the fast model keeps the fast clock-to-output.
+1.1 Abstract and timing models
+------------------------------
+
+The top's abstract is written from the routed database. It holds the outline of 2263.68 by
+2700 um, the 1,174 signal pins on their routed layers and places, and the TopMetal2 straps as
+the ``VDD`` and ``VSS`` pins. Each layer from Metal1 to TopMetal2 is closed by one obstruction
+over the whole die, because the block draws on all of them, so the chip routes nothing across
+the block. ``make check-abstract`` reads the LEF back and compares every pin's layer and boxes
+with the routed DEF. ``make check-abstract-bad`` must fail on a LEF with a moved pin, a pin on
+another layer and TopMetal2 left open.
+
+The timing models of both levels are written in the same way. Each corner is written in a
+session of its own from the routed layout and that corner's SPEF, so that the fast model keeps
+the fast clock-to-output. The constraints are read without driving cells, which the model
+would otherwise count into every arc. The top's models take the slices from their timing
+views and cover functional mode. The timer leaves exceptions with ``-to`` or ``-through`` out
+of a model, which affects the bound on ``scan_out`` (section 1.3).
+
+1.2 Constraints
+---------------
+
+Two kinds of SDC are handed off. The project's constraints (``ela_top_func.sdc`` and
+``ela_top_shift.sdc`` with ``ela_top_ports.sdc``, and the slice's) are those that the layout
+flow and sign-off read. They source the sign-off command's helper, which sets every port
+budget against the register nearest the mean clock arrival, so they need that helper and the
+block's netlist.
+
+The chip's constraints, ``ela_top_func_slow.sdc`` to ``ela_top_shift_fast.sdc``, are written
+by the timer (write_sdc) from the project's constraints on the routed top, with the clock
+trees built, clocks propagated and the corner's SPEF loaded. The timer writes each budget
+against a register inside the block, which a chip that reads the timing model cannot name.
+Each port delay is therefore written as a number that counts from the clock edge at the port.
+It is the budget plus the mean clock arrival for an input, and the budget less the mean
+arrival for an output. These files source nothing and read with no other file. Each gives its
+mean arrivals in its header. The mean arrivals at the block's registers, with the project's
+driving cells at the clock ports, are listed below (build of runs S26 and T27).
+
+==============  ============  ============  ============
+Clock           Slow          Typical       Fast
+==============  ============  ============  ============
+``clk``         2.164 ns      1.334 ns      0.867 ns
+``dbg_clk``     1.172 ns      0.712 ns      0.455 ns
+==============  ============  ============  ============
+
+1.3 Timing model against flat timing
+------------------------------------
+
+``make check-model`` times every port of the top at the slow and fast corners in functional
+mode under the chip's constraints of the corner. Each port is timed once from the timing model
+in a wrapper of one cell, and once from the flat netlists of both levels with each level's
+SPEF, every slice instance taking the slice's parasitics. The check fails where a budgeted
+group differs by more than 0.050 ns, and on a missing report or a line that it cannot read.
+``make check-model-bad`` must fail on each of these. The table below gives the largest
+difference of slack in each port group, model less flat, in ns, on the build of runs S26 and
+T27.
+
+============================================  =====  ===========  ===========  ===========  ===========
+Port group                                    Ports  Setup slow   Hold slow    Setup fast   Hold fast
+============================================  =====  ===========  ===========  ===========  ===========
+``probe_n*``                                  512    +0.021       -0.023       +0.014       -0.015
+``probe_e*``                                  512    -0.022       +0.019       -0.018       +0.012
+``xtrig_in``                                  2      -0.007       +0.005       -0.006       +0.003
+``xtrig_out``                                 2      -0.017       +0.012       -0.009       +0.008
+Debug inputs                                  34     -0.007       +0.006       -0.006       +0.003
+Debug outputs                                 66     -0.022       +0.016       -0.012       +0.010
+``scan_in`` (bound)                           20     +1.930       none         +0.796       none
+``scan_out`` (bound)                          20     -2.271       none         -0.897       none
+``rst_n``, ``dbg_rst_n`` (bound)              2      +1.636       none         +0.622       none
+============================================  =====  ===========  ===========  ===========  ===========
+
+The debug inputs are ``dbg_in_valid``, ``dbg_in_data`` and ``dbg_out_ready``, and the debug
+outputs ``dbg_in_ready``, ``dbg_out_valid`` and ``dbg_out_data``. The budgeted groups agree
+within 23 ps at both corners. In functional mode the scan ports and the resets carry a delay
+bound (set_max_delay with ``-ignore_clock_latency``) in place of a budget. The model holds the
+block's clock insertion delay inside its arcs, where that option cannot remove it, so on these
+ports it reads up to 1.930 ns better or 2.271 ns worse than the flat netlist. Their bounds must
+be judged on the flat netlist. ``test_mode`` and ``scan_en`` are held by case analysis and have
+no timed path.
 
 2 Pins, layers and power
 ========================
