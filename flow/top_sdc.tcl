@@ -30,8 +30,8 @@ foreach clock {clk dbg_clk} {
 # Port budgets as numbers
 # The timer writes each budget against a reference register inside the block, which a chip
 # that reads the block's Liberty model cannot name. Each delay is moved by the mean arrival
-# of its clock instead: inputs arrive that much later, and outputs are required that much
-# later, so their delay falls by it.
+# of its clock instead. Inputs arrive that much later, and outputs are required that much
+# later, so an output delay falls by it.
 write_sdc -digits 4 $sdc.written
 set in [open $sdc.written]
 set out [open $sdc w]

@@ -12,7 +12,7 @@ read_views $corner $macros $blocks 0
 read_db $build/6_final.odb
 
 # Timing view
-# Written as the slice's views are: without port drivers, which the model would count into
+# Written as the slice's views are, without port drivers, which the model would count into
 # every arc, and with this corner alone loaded, so that its clock-to-output is its own.
 set ::ela_views_without_drivers 1
 set ::clock_tree_built 1

@@ -15,7 +15,7 @@ LIMIT_NS = 0.050
 
 # Port groups
 # A group with a budget must match the flat timing. A bound (set_max_delay
-# -ignore_clock_latency) is shown only: the model holds the clock latency in its arcs.
+# -ignore_clock_latency) is only shown, since the model holds the clock latency in its arcs.
 GROUPS = [
     ("probe_n*", "budget", r"probe_n\d+\[\d+\]"),
     ("probe_e*", "budget", r"probe_e\d+\[\d+\]"),
