@@ -77,6 +77,12 @@ Clock           Slow          Typical       Fast
 ``dbg_clk``     1.172 ns      0.712 ns      0.455 ns
 ==============  ============  ============  ============
 
+The project's constraints count each budget from the register nearest the mean, whose own
+arrival lies apart from the mean. At the slow corner that register arrives at 2.056 ns early
+and 2.272 ns late for ``clk``, against a mean of 2.164 ns. For ``dbg_clk`` it arrives at
+0.900 and 0.994 ns against 1.172 ns, so the chip's files move the debug budgets by 0.178 to
+0.272 ns against the project's. Each file gives these arrivals for its corner in its header.
+
 1.3 Timing model against flat timing
 ------------------------------------
 

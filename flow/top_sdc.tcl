@@ -21,9 +21,14 @@ set spef $build/[expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"}]
 read_spef $spef
 
 # Mean clock arrivals
+# The register beside each mean is the one that the project's constraints count from.
 set means {}
+set references {}
 foreach clock {clk dbg_clk} {
     dict set means $clock [format %.4f [mean_clock_arrival $clock]]
+    set pin [lindex [at_mean_arrival $clock] 3]
+    dict set references $clock [format "%-9.4f %-9.4f %s" [get_property $pin arrival_min_rise] \
+                                    [get_property $pin arrival_max_rise] [get_full_name $pin]]
     utl::report "Mean arrival of $clock at $corner: [dict get $means $clock] ns"
 }
 
@@ -38,8 +43,12 @@ set out [open $sdc w]
 puts $out "# ela_top_${mode}_$corner.sdc: flow/top_sdc.tcl, from constraints/ela_top_$mode.sdc"
 puts $out "# on $build/6_final.odb with $spef"
 puts $out "# Port delays count from the clock edge at the port. Each holds its budget plus the mean"
-puts $out "# clock arrival at the block's registers, $corner corner:"
-dict for {clock mean} $means { puts $out [format "#   %-8s %s ns" $clock $mean] }
+puts $out "# clock arrival at the block's registers, $corner corner. The project's constraints count"
+puts $out "# from the register nearest the mean instead, whose early and late arrivals are given."
+puts $out [format "#   %-8s %-9s %-9s %-9s %s" clock "mean ns" "early ns" "late ns" register]
+dict for {clock mean} $means {
+    puts $out [format "#   %-8s %-9s %s" $clock $mean [dict get $references $clock]]
+}
 set moved 0
 while {[gets $in line] >= 0} {
     if {[regexp {^current_design } $line]} continue
