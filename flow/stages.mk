@@ -184,13 +184,20 @@ build/ela_slice/views/ela_slice.lef: build/ela_slice/views.digest
 build/ela_slice/views/ela_slice_%.lib: build/ela_slice/views/ela_slice.lef ;
 
 # Pictures
-# The viewer writes a full-colour picture, which a palette of 256 colours makes a fifth as large.
-picture_rule = LEVEL=$(1) BUILD=build/$(1) DEF=$(2) IMAGE=build/$(1)/picture.png $(VIEW_RUN) flow/picture.tcl \
+# The top's picture draws each slice from the slice's routed DEF, so that DEF is an input too.
+# The drawing is written in full colour and kept as a palette PNG.
+picture_lefs_ela_slice = $(gds_lefs_ela_slice)
+picture_lefs_ela_top   = $(gds_lefs_ela_top) $(IHP)/lef/$(macros_ela_slice).lef
+picture_defs_ela_top   = build/ela_slice/6_final.def
+picture_inputs         = flow/picture.py flow/png_palette.py $$(picture_lefs_$$*) $$(picture_defs_$$*)
+
+picture_rule = $(GDS_RUN) flow/picture.py -rd layout_def=$(2) -rd lef_files="$(picture_lefs_$(1))" \
+	    -rd block_defs="$(picture_defs_$(1))" -rd image=build/$(1)/picture.png \
 	    > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }; \
 	python3 flow/png_palette.py build/$(1)/picture.png $(3)
 
-runs/%_place.png: build/%/3_place.def flow/picture.tcl flow/png_palette.py
+runs/%_place.png: build/%/3_place.def $(picture_inputs)
 	$(call picture_rule,$*,$<,$@)
 
-runs/%_final.png: build/%/6_final.def flow/picture.tcl flow/png_palette.py
+runs/%_final.png: build/%/6_final.def $(picture_inputs)
 	$(call picture_rule,$*,$<,$@)

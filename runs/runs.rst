@@ -129,9 +129,13 @@ it came out different, and the routes that followed failed the layer check
 4. Pictures
 -----------
 
-``ela_slice_place.png`` and ``ela_top_place.png`` show the placed levels of the last runs (S26,
-T24), drawn from the placement DEF, and ``ela_slice_final.png`` and ``ela_top_final.png`` the
-routed ones.
+The pictures are drawn by ``flow/picture.py``, which ``make picture`` runs, from the build of
+runs S26 and T27: ``ela_slice_place.png`` and ``ela_top_place.png`` from the placement DEF, and
+``ela_slice_final.png`` and ``ela_top_final.png`` from the routed DEF. Standard cells are drawn
+in green, memories in orange and signal pins in purple. The nets ``clk`` and ``clk_htree_*``
+are drawn in red and widened to 8 um, which in the slice is the clock wire from its pin to the
+root buffer of its tree and in the top the H-tree trunk. In the top's pictures each slice is drawn from
+the slice's routed DEF in lighter colours and outlined in blue. The power grid is left out.
 
 5. Open items
 -------------

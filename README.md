@@ -11,6 +11,11 @@ cell's pin shape in the slice, with no open or short.
 
 ![Routed top level](runs/ela_top_final.png)
 
+The routed top of run T27, drawn without its power grid. The four slices are outlined in blue and drawn from the slice's
+own layout, with their SRAMs in beige and their cells in gray. The top's cells are green, the two trigger log SRAMs
+orange and the signal pins purple. The clock trunk, in red, runs east from the southwest pin, up the spine and along the
+H bar to its four taps.
+
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and the sign-off runs' figures in
