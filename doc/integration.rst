@@ -30,17 +30,41 @@ constraints without driving cells, so that the fast model keeps the fast clock-t
 2 Pins, layers and power
 ========================
 
-The pins stand on the edges given in the interface description (section 1.1): the probes on
-the north edge at the spine and on the east edge beside ``u_slice2``, the clock, resets, debug
-streams and cross-trigger pins at the south end of the west edge, and the scan pins at the foot
-of the spine on the south edge. The block routes signals on Metal1 to Metal5 and its clock
-trunk on Metal5 and TopMetal1. Power is carried on Metal5 to TopMetal2, and the supplies
-``VDD`` and ``VSS`` are reached on the block's TopMetal2 straps across the die (53 and 54 pin
-shapes). No TopMetal2 line of the block is wider than 4 um.
+The pins stand on the edges given in the interface description (section 1.1). They are listed
+by edge and layer in this table, which ``scripts/pin_tables.py`` writes from the routed DEF of
+the build of runs S26 and T27. Extents run from the west end of the north and south edges and
+from the south end of the east and west edges.
+
+=====  ======  ====  =========  =======  ==========================================================
+Edge   Layer   Pins  From (um)  To (um)  Ports
+=====  ======  ====  =========  =======  ==========================================================
+north  Metal2  256   1036.70    1226.98  ``probe_n0``..``probe_n15``
+north  Metal4  256   1036.70    1226.98  ``probe_n0``..``probe_n15``
+east   Metal5  512   393.86     1189.12  ``probe_e0``..``probe_e15``
+south  Metal2  42    1037.18    1057.06  ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+west   Metal5  108   4.89       95.07    ``clk``, ``dbg_clk``, ``dbg_in_data``, ``dbg_in_ready``,
+                                         ``dbg_in_valid``, ``dbg_out_data``, ``dbg_out_ready``,
+                                         ``dbg_out_valid``, ``dbg_rst_n``, ``rst_n``, ``xtrig_in``,
+                                         ``xtrig_out``
+=====  ======  ====  =========  =======  ==========================================================
+
+The block routes signals on Metal1 to Metal5 and its clock trunk on Metal5 and TopMetal1, and
+carries power on Metal5 to TopMetal2. The supplies are reached on the block's TopMetal2 straps,
+which cross the die and are also its supply pins. The same script gives them in this table.
+
+=======  =========  ======  ==========  ==========  ==========  =========  ================  ===============
+Net      Layer      Straps  Pin shapes  Width (um)  Pitch (um)  Direction  Centres (um)      Extent (um)
+=======  =========  ======  ==========  ==========  ==========  =========  ================  ===============
+``VDD``  TopMetal2  53      53          4.00        50.00       east-west  48.78 to 2648.78  2.88 to 2260.80
+``VSS``  TopMetal2  54      54          4.00        50.00       east-west  23.78 to 2673.78  2.88 to 2260.80
+=======  =========  ======  ==========  ==========  ==========  =========  ================  ===============
+
+No TopMetal2 line of the block is wider than 4 um (``make check-tm2`` on T27), so the kit's
+5 um spacing beside wide lines does not apply to the straps.
 
 The static IR drop was computed by the sign-off command with ideal supplies on these straps,
-and on the slice's TopMetal1 pins for the slice alone.
-The block's share of the drop limit is 1.0% in the top and 2.0% in a slice (specification,
+and on the slice's TopMetal1 pins for the slice alone. It is given in this table against the
+block's share of the drop limit, 1.0% in the top and 2.0% in a slice (specification,
 section 8.4).
 
 ==============================  ==================  ===================
@@ -56,10 +80,40 @@ Rail                            Top (run T27)       Slice (run S26)
 The block has the capture clock ``clk`` (8.0 ns) and the debug clock ``dbg_clk`` (13.333 ns),
 asynchronous to each other, and both run at 40 ns in scan shift. The port delays of the SDC
 count from the mean clock arrival at the block's registers, so the chip's budget at each port
-does not include the block's insertion delay (specification, section 8.3). The top's budgets are
-4.2 ns of input delay on the probe ports, 3.5 ns on the cross-trigger pins and 5.3 ns on the
-debug streams. The slice's budgets, which its timing models carry, are in the specification's
-table of port budgets.
+does not include the block's insertion delay (specification, section 8.3).
+
+The slice's constraints give every port group of the slice the budgets below, and its timing
+models are written from them. A budget counts from the mean arrival of ``clk`` at the slice's
+registers. Where a mode gives a port no budget, a bound of 8.0 ns from or to the port, with
+the clock latency ignored, stands in its place and no hold check is made.
+
+======  =========  ========  ========  =======  ===================  ============================================
+Mode    Direction  Max (ns)  Min (ns)  Clock    Reference            Ports
+======  =========  ========  ========  =======  ===================  ============================================
+func    in         6.0       0.1       ``clk``  mean arrival         ``probe0``..``probe7``
+func    in         4.0       0.1       ``clk``  mean arrival         ``ring_in_valid``, ``ring_in_data``,
+                                                                     ``cap_run``, ``cap_trig``, ``cap_next``,
+                                                                     ``rd_req``, ``rd_line``
+func    out        4.0       0.1       ``clk``  mean arrival         ``ring_out_valid``, ``ring_out_data``,
+                                                                     ``match``, ``wptr``, ``cap_idle``,
+                                                                     ``rd_valid``, ``rd_data``
+func    in         8.0       none      none     bound from the port  ``scan_in``
+func    out        8.0       none      none     bound to the port    ``scan_out``
+shift   in         12.0      0.0       ``clk``  mean arrival         ``scan_in``
+shift   out        12.0      0.0       ``clk``  mean arrival         ``scan_out``
+shift   in         8.0       none      none     bound from the port  ``probe0``..``probe7``, ``ring_in_valid``,
+                                                                     ``ring_in_data``, ``cap_run``, ``cap_trig``,
+                                                                     ``cap_next``, ``rd_req``, ``rd_line``
+shift   out        8.0       none      none     bound to the port    ``ring_out_valid``, ``ring_out_data``,
+                                                                     ``match``, ``wptr``, ``cap_idle``,
+                                                                     ``rd_valid``, ``rd_data``
+both    in         8.0       none      none     bound from the port  ``rst_n``
+======  =========  ========  ========  =======  ===================  ============================================
+
+``test_mode`` and ``scan_en`` are held at 0 in func and at 1 in shift by case analysis, and
+``clk`` is the clock's own pin. In both modes the slice's constraints drive every input
+through ``sg13g2_buf_4`` and load every output with 0.020 pF, and the timing models leave the
+driving cells out (section 1).
 
 The clock tree figures below were measured by the project's scripts on the routed top with
 the sign-off command's parasitics (run T27, ``make check-clock``).
@@ -76,7 +130,51 @@ Skew over all sinks (0.7 ns)    0.333 ns              0.158 ns
 The hold buffers take 0.81% of the slice's cell area and 0.42% of the top's, against 2%
 (``make check-holdshare`` on S26 and T27).
 
-4 Open items
+4 Driving the ports
+===================
+
+The chip drives the probe, cross-trigger and debug ports of the block within the budgets of
+the top's functional constraints, which are listed in this table. Each counts from the mean
+arrival of its clock at the top's registers.
+
+=========  ===========  ========  ========  =============================================================
+Direction  Clock        Max (ns)  Min (ns)  Ports
+=========  ===========  ========  ========  =============================================================
+in         ``clk``      4.2       0.0       ``probe_n0``..``probe_n15``, ``probe_e0``..``probe_e15``
+in         ``clk``      3.5       0.0       ``xtrig_in``
+out        ``clk``      3.5       0.0       ``xtrig_out``
+in         ``dbg_clk``  5.3       0.0       ``dbg_in_valid``, ``dbg_in_data``, ``dbg_out_ready``
+out        ``dbg_clk``  5.3       0.0       ``dbg_in_ready``, ``dbg_out_valid``, ``dbg_out_data``
+=========  ===========  ========  ========  =============================================================
+
+In scan shift these ports have a bound of 8.0 ns in place of a budget. The probe bits must
+arrive already retimed to ``clk``, each launched by a register of the chip on ``clk``, because
+the first register on every probe bit is the slice's probe register on ``clk``, with no
+synchronizer before it. The cross-trigger inputs are likewise registered on ``clk`` at the
+top's input, and the debug streams are synchronous to ``dbg_clk``.
+
+The constraints assume an ``sg13g2_buf_4`` driving every input and a load of 0.020 pF on every
+output. They set no input transition, so the transition at each input is the one that this
+buffer gives into the port's load. A weaker driver in the chip must be timed against the
+loads below.
+
+The load at each probe port was measured by ``scripts/probe_load.tcl`` on the routed top of
+the build of runs S26 and T27, with its parasitics at the typical corner. It is the wire of
+the port's net and the input pins on it, and is given in this table with the transition that
+``sg13g2_buf_4`` gives at the port.
+
+===============================  =====  ================  ================  ================  ===============
+Ports                            Nets   Load (pF)         Wire (pF)         Pins (pF)         Transition (ns)
+===============================  =====  ================  ================  ================  ===============
+``probe_n0``..``probe_n15``      512    0.0035 to 0.2310  0.0012 to 0.2280  0.0015 to 0.0228  0.017 to 0.189
+``probe_e0``..``probe_e15``      512    0.0909 to 0.3094  0.0872 to 0.3057  0.0037            0.086 to 0.248
+===============================  =====  ================  ================  ================  ===============
+
+Besides antenna diodes, the first cell on every north probe net is a buffer, inverter or delay
+cell of the top (an ``sg13g2_buf_1`` on 329 of them), and on every east probe net it is the
+``sg13g2_buf_2`` that the floorplan sets for it in the spine.
+
+5 Open items
 ============
 
 The slice keeps one wiring loop, a ring of Metal1 that the router closes through the output
