@@ -48,6 +48,10 @@ west   Metal5  108   4.89       95.07    ``clk``, ``dbg_clk``, ``dbg_in_data``, 
                                          ``xtrig_out``
 =====  ======  ====  =========  =======  ==========================================================
 
+The north and south pins lie within the spine, which runs from 1032 to 1231.68 um. The east
+probes stand beside ``u_slice2``, and the west pins in the 100 um corridor that ``u_slice3``
+keeps free of Metal5 straps.
+
 The block routes signals on Metal1 to Metal5 and its clock trunk on Metal5 and TopMetal1, and
 carries power on Metal5 to TopMetal2. The supplies are reached on the block's TopMetal2 straps,
 which cross the die and are also its supply pins. The same script gives them in this table.
