@@ -64,11 +64,13 @@ clean-level:
 # Sign-off
 # Both levels from the RTL to GDS and views, the sign-off command on each level, then the
 # project's own scripts on the routed layouts: measurements, their bad cases, the scan flush and
-# the four-state reset run. Every part runs, and make fails at the end if any part failed.
+# the four-state reset run, and the hand-off folder with the top's views and their checks.
+# Every part runs, and make fails at the end if any part failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
-signoff_parts  = signoff-ela_slice signoff-ela_top checks checks-bad scan-routed xcheck-routed
+signoff_parts  = signoff-ela_slice signoff-ela_top checks checks-bad scan-routed xcheck-routed handoff-folder \
+                 check-abstract-bad check-model-bad
 
 .PHONY: signoff signoff-ela_slice signoff-ela_top scan-routed xcheck-routed
 

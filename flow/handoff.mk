@@ -2,7 +2,7 @@
 # handoff.mk  Top views, their checks and the hand-off folder
 # ---------------------------------------------------------------
 
-.PHONY: handoff top-views check-abstract check-abstract-bad check-model check-model-bad
+.PHONY: handoff handoff-folder top-views check-abstract check-abstract-bad check-model check-model-bad
 
 TOP_VIEWS   = build/ela_top/views
 MODEL_CHECK = build/ela_top/model_check
@@ -127,7 +127,13 @@ check-model-bad: $(MODEL_CHECK)/model_check.rst
 handoff_views = $(TOP_VIEWS)/ela_top.lef $(foreach corner,$(corners),$(TOP_VIEWS)/ela_top_$(corner).lib) \
                 $(foreach mode,func shift,$(foreach corner,$(corners),$(TOP_VIEWS)/ela_top_$(mode)_$(corner).sdc))
 
-handoff: $(handoff_views) $(MODEL_CHECK)/model_check.rst check-abstract
+# The routed layouts come first, so that a clean checkout builds the whole folder. With the
+# layouts up to date their stages do nothing.
+handoff:
+	$(MAKE) route-all
+	$(MAKE) handoff-folder
+
+handoff-folder: $(handoff_views) $(MODEL_CHECK)/model_check.rst check-abstract
 	@for file in $(handoff_routed); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in ela_slice ela_top; do \
