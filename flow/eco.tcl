@@ -102,7 +102,32 @@ if {[dict size $touched]} {
     utl::report "ECO: no change, the route stage's wires stand"
 }
 
-# Rings of wire through a pin shape, which routing the net again can close anew
+# Rings through pin shapes
+# The router can enter a pin through a via whose lower metal stands a few nm out of the pin
+# shape, and lead the net on the pin layer from that via across the pin to its next load, which
+# closes a ring through the pin. Such a net loses its wires and is routed again alone, with vias
+# on the pin layer held inside their pins.
+set pin_layer [lindex [split $signal_layers -] 0]
+set ringed {}
+foreach fault [wiring_faults $build/reports/5_eco_rings.rpt] {
+    lassign $fault kind name
+    if {$kind eq "Loop" && $name ni $ringed} { lappend ringed $name }
+}
+utl::report "ECO: [llength $ringed] nets with a ring of wire through a pin"
+if {[llength $ringed]} {
+    foreach name $ringed {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::report "ECO: [join $ringed { }] routed again with vias inside $pin_layer pins"
+    detailed_route -output_drc $build/reports/5_eco_rings_drc.rpt -droute_time_limit $route_time_limit -verbose 1 \
+        -via_in_pin_bottom_layer $pin_layer -via_in_pin_top_layer $pin_layer
+    utl::report "Router violations: [detailed_route_num_drvs]"
+    set left [llength [lsearch -all -index 0 [wiring_faults $build/reports/5_eco_rings_after.rpt] Loop]]
+    utl::report "ECO: $left rings of wire left"
+}
+
+# Markers and rings that are left
 mend_routes
 
 save_stage 5_eco
