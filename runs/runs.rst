@@ -70,6 +70,10 @@ T26    e2a4f72  ela_top    final      +0.51     0.00      +0.10  11        0    
 T27    85f9b6d  ela_top    final      +0.47     0.00      +0.10  11        0       5,603,842   trunk layer ranges, route mending
 S27    ee91570  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,534   cell moved off a ring, not kept
 T28    ee91570  ela_top    final      +0.37     0.00      +0.10  36        0       5,604,166   on S27's views, 7 layer faults
+S28    dab8419  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,534   trial, S26's route, four threads
+S29    3414ea8  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,534   trial, as S28 with the ring rule
+S30    dab8419  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,541   trial, S26's ECO, four threads
+S31    3414ea8  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,541   trial, as S30 with the ring rule
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -95,7 +99,7 @@ Record                                 Runs        Decision
 ``top_trunk_layers.rst``               T19 to T27  trunk and signal layers of the top, layer ranges
 ``top_signoff.rst``                    T24 to T27  whole top sign-offs: DRC, slew, then none fail
 ``mutant_survivors.rst``               S26, T24    survivors answered by cases or argued unobservable
-``slice_wiring_loop.rst``              S26 to T28  the slice's wiring loop stays listed
+``slice_wiring_loop.rst``              S26 to S31  ringed nets routed again with vias inside pins
 ``release_signoff.rst``                S26, T27    make signoff from a clean clone: both pass
 =====================================  ==========  =================================================
 
@@ -141,7 +145,9 @@ The items below were seen in these runs and are not yet mended.
 - The flow's final report lists the log memories' 96 data outputs over their 64 fF load limit
   (``top_log_memories.rst``); sign-off's electrical check passes them.
 - The slice keeps one wiring loop, closed through a cell's pin shape (run S26), which the
-  route-mending pass does not open.
+  route-mending pass does not open. The ECO stage now routes such a net again with vias
+  inside their pins, which opened it in trial S31. No full build has yet been made with
+  that step.
 
 The slice's setup miss, its gate simulation failures and the missing record of run S25, the
 top's overflow of run T15, its hold-buffer share of run T10 (2.28%, now 0.42%), the DRC

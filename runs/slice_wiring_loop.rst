@@ -10,6 +10,11 @@ patches on Metal1 close a ring through the pin shape. The loop is no open and no
 the sign-off command's routing, DRC and LVS checks pass the slice with it. It stays open in
 ``signoff/pending``.
 
+The ECO stage now routes every net whose wiring rings a pin again alone, with vias on Metal1
+held inside their pins (commit 3414ea8). On S26's ECO database this opens the ring with no
+router violation and the same slacks (run S31). No full build has been made with it yet, so the
+loop stays listed.
+
 2. Trials
 ---------
 
@@ -38,8 +43,8 @@ where T27 on S26's views had none.
     FAIL   net probe_e7[19] on TopMetal1 at (2260.9 917.7)
     FAIL   net xtrig_in[0] on TopMetal1 at (12.9 92.4)
 
-3. Cause
---------
+3. Layer faults of run T28
+--------------------------
 
 The top's placement on S27's views differs from T27's, and the change of one slice cell moved
 it to one whose routes break the layer rule. A later build on S26's views showed the same seven
@@ -56,8 +61,101 @@ The step was taken out again, and the build returns to S26 and T27 file for file
 stays listed, since it is harmless and the layer faults are not. T27's pass of the layer check
 depends on the placement that the top lands in, which is a weakness of the flow.
 
-4. Not checked
+4. Cause of the ring
+--------------------
+
+The cell is placed flipped (MX) at (828.96 um, 189.00 um). Its output pin is a hook of Metal1:
+a stub down to the track at y = 190.26 um, an upper bar just below the track at 190.68 um, and
+an east leg down to the lower bar. The shapes that form the ring are listed below, in the
+slice's coordinates.
+
+======================================  ======  ===================  ===================
+Shape                                   Layer   x (um)               y (um)
+======================================  ======  ===================  ===================
+Pin Y, stub                             Metal1  830.74 to 831.05     190.06 to 190.56
+Pin Y, upper bar                        Metal1  830.74 to 831.56     190.40 to 190.56
+Pin Y, east leg                         Metal1  831.40 to 831.56     190.40 to 191.705
+Via to Metal2 (Via1_XY), lower metal    Metal1  830.735 to 831.025   190.155 to 190.365
+Wire from the via up to the track       Metal1  830.80 to 830.96     190.18 to 190.76
+Wire east along the track               Metal1  830.80 to 832.40     190.60 to 190.76
+Two patches in the slot                 Metal1  830.96 to 831.40     190.56 to 190.60
+======================================  ======  ===================  ===================
+
+The router enters the pin with one via stack at (830.88 um, 190.26 um) on the stub, and five of
+the net's six loads are reached from it on Metal2 to Metal4. The sixth, input A of the buffer
+``load_slew2697`` in the next cell east, is reached on Metal1 from the same via: up to the
+track at 190.68 um and east across the pin's east leg. This wire touches the pin a second time
+at the leg, which closes the ring. The slot of 0.04 um between the wire and the upper bar is
+narrower than the Metal1 spacing (0.18 um), so the router fills it with two patches (0.43 um and
+0.01 um long). They fill a notch, are not minimum-area patches and are not needed for the
+ring. The one minimum-area patch of the net at this pin is on Metal2 at the via stack (0.20 um
+by 0.52 um, for the Metal2 area of 0.144 um2), and it is no part of the ring.
+
+The lower metal of the access via stands 5 nm out of the stub on its west side (830.735 um
+against 830.74 um). When the net alone was routed again with vias on Metal1 held inside their
+pins, the router entered the pin at (829.92 um, 191.94 um) on the west leg of its lower bar
+(via Via1_YY, inside the leg) and reached the buffer on Metal2. No Metal1 of the net then lies
+beyond the via, and no ring forms. Routed again alone without that setting, on four threads,
+the net took the same ring as before.
+
+The mending pass leaves the way into the pin where it is, and with it the ring. Run on S26's
+ECO database with its details printed, it took six windows of 3 to 14 pitches round the pin,
+solved each of them and left the net's wire as it was, via on the stub and patches included,
+so the marker stayed. Given the same via-in-pin layers, it did the same. A move by
+one site (0.48 um, one track pitch) leaves the pin at the same place against the tracks, which
+agrees with the ring seen again at 831.36 um.
+
+5. Rule
+-------
+
+After the ECO stage has routed the nets it touched, it reads the wiring check again. Every net
+with a loop loses its wires and is routed again alone with ``-via_in_pin_bottom_layer`` and
+``-via_in_pin_top_layer`` set to the level's lowest signal layer (Metal1), and the check is read
+once more. The mending pass runs after it, as before. The rule holds for any net and routes
+nothing where the check finds no loop. On the ring it writes these lines to the stage log.
+
+::
+
+    ECO: 1 nets with a ring of wire through a pin
+    ECO: _05113_ routed again with vias inside Metal1 pins
+    Router violations: 0
+    ECO: 0 rings of wire left
+
+6. Runs with the rule
+---------------------
+
+Each run below took the ECO and final stages in a scratch folder, on four threads pinned to
+cores 8 to 11, with the flow of the commit named. Run S26 had eight threads on cores 0 to 7.
+On four threads S26's route database gave no ring even without the rule, so runs S30 and S31
+start from S26's ECO database, which holds the ring, with corner parasitics extracted anew.
+
+=====  =======  ====================  ======  =====  ======  ==========  ===========  =========
+Run    Commit   Input                 Routed  Loops  Faults  Violations  Setup slow   Hold fast
+                                      again                              (ns)         (ns)
+=====  =======  ====================  ======  =====  ======  ==========  ===========  =========
+S26    e3fd901  route database        --      1      0       0           +0.130       +0.101
+S28    dab8419  S26 route database    --      0      0       0           +0.130       +0.101
+S29    3414ea8  S26 route database    0       0      0       0           +0.130       +0.101
+S30    dab8419  S26 ECO database      --      1      0       0           +0.130       +0.101
+S31    3414ea8  S26 ECO database      1       0      0       0           +0.130       +0.101
+=====  =======  ====================  ======  =====  ======  ==========  ===========  =========
+
+"Routed again" counts the nets that the rule routed again, and "Faults" the wiring faults other
+than loops, both from the final stage. "Violations" is the router's count in the ECO stage.
+Every run had no DRC marker and no antenna violation in the final stage. S28 and
+S29 wrote the same ECO DEF and the same final database byte for byte, so the rule left a layout
+without a ring as it was.
+
+7. Not checked
 --------------
 
-A layout of the edge pins and of the fifth branch that keeps every wire on its layers in both
-placements was not tried.
+- No full build with the rule was made on eight threads and cores 0 to 7, where S26's ECO stage
+  closed the ring. The item stays in ``signoff/pending`` until such a build shows no loop.
+- No top was built on the views of a slice with the rule, so the layer check of T28 was not
+  repeated.
+- The via standing out of its pin was seen on this pin only. Whether the ring follows from the
+  5 nm alone or from the router's choice of the stub was not separated, and no other cell was
+  searched for a pin of the same shape against the tracks.
+- The sign-off command was not run on the layout of S31.
+- A layout of the edge pins and of the fifth branch that keeps every wire on its layers in both
+  placements was not tried.
