@@ -7,7 +7,7 @@ Memory output load limits
 The flow's final report of runs S26 and T27 listed every read data output of the SRAMs over
 its capacitance limit: the 256 ``A_DOUT`` pins of the slice's four 512x64 memories and the 96 of
 the top's two 256x48 log memories. Sign-off's electrical check passed the same layouts. From
-run S28 on, the flow reads the memories' timing views from the kit, and its final report lists
+run S32 on, the flow reads the memories' timing views from the kit, and its final report lists
 no memory output at either level.
 
 2. Cause
@@ -30,8 +30,11 @@ run-time copy of the Liberty that sign-off reads holds the same 0.064. The two c
 this value only, so the timing tables that the flow and sign-off read are the same.
 
 The loads themselves were small. The report of S26 listed the slice's outputs with at most
-0.02 pF, and that of T27 the top's with at most 0.01 pF. Each read data bit is registered or
-buffered next to its pin inside the memory's register strip or fence, so no load was moved.
+0.02 pF, and that of T27 the top's with at most 0.01 pF. Each read data bit drives one register
+or buffer in the memory's register strip or fence, which ``scripts/memory_loads.py`` finds in
+the routed DEF. In run S32 the 256 loads of the slice stand at most 10.3 um from their memory's
+outline, and in run T29 the 96 loads of the top at most 22.2 um, inside the five rows of the
+fence and the memory's 4 um halo. No load was moved.
 
 ::
 
@@ -51,12 +54,13 @@ Run    Memory views                 Slice outputs over limit    Top outputs over
 =====  ===========================  ==========================  ==========================
 S26    platform copy                256                         --
 T27    platform copy                --                          96
-S28    kit                          0                           --
+S32    kit                          0                           --
 T29    kit                          --                          0
 =====  ===========================  ==========================  ==========================
 
 4. Not checked
 --------------
 
-The distance from each ``A_DOUT`` pin to its first load was not measured apart. The limit of
-64 fF was only compared with the loads that the report gives, at the slow and the fast corner.
+The distance was measured from a load's cell to the memory's outline, not to its pin. The limit
+of 64 fF was only compared with the loads that the report gives, at the slow and the fast
+corner.

@@ -96,3 +96,59 @@ T27    upright trunk nets and rerouted signals held        0         +0.471  +0.
 
 The edge pins' steps could also be avoided by the global router alone, if it kept each pin's
 wire in the pin's own gcell row; no setting for that was found.
+
+5. Layers by construction
+-------------------------
+
+The pass of T27 rested on the placement that the top happened to land in. The top of run T28,
+built by the same flow on the slightly changed views of run S27, broke the rule seven times::
+
+    FAIL   trunk net clk_htree_center_net runs 27 um on Metal4
+    FAIL   trunk net clk_htree_center_net runs 40 um on Metal3
+    FAIL   net clknet_1_0__f_clk_htree_top_net on TopMetal1 over u_slice3 at (653.5 1192.4)
+    FAIL   net probe_e7[19] on TopMetal1 at (2260.9 917.7)
+    FAIL   net xtrig_in[0] on TopMetal1 at (12.9 92.4)
+
+Each fault has a cause that does not depend on the placement. Over a slice the top has Metal5
+alone, and the detailed router assigns the tracks of a gcell row without keeping the wires'
+order. Two edge pin wires that swap tracks must cross, which they can do only through TopMetal1
+where it is open (T28), or by a short on Metal5 where it is not (T20, T21). The TopMetal1 keep
+areas of the legs reached 30 um over the slices, where the fifth branch's tree took TopMetal1.
+The fifth branch's buffer stood 32 um below the center, so its stub ran upright in the spine
+beside the spine's own TopMetal1 run. The flow now builds the layers in:
+
+- Every signal net carries the signal layers, Metal1 to Metal5, as a range of its own in both
+  routers, so that none can reach TopMetal1.
+- TopMetal1 is closed over every slice, the margins of the trunk's upright runs included.
+- Before detailed routing, a Metal5 obstruction closes the tracks between each two neighbouring
+  edge pins across the slice beside them (``flow/ela_top/lanes.tcl``), so that every edge pin
+  wire keeps its pin's track from the edge to the spine. The global router does not see these
+  lanes. With them in the floorplan its capacity over u_slice2 equalled the wires, and global
+  routing overflowed.
+- Each debug and cross-trigger pin gets its port buffer in the lower spine at its pin's height,
+  set side by side in the pin's row, as the east probes had. Set on one spot, legalization moved
+  them up to 100 um out of their rows.
+- The trunk's foot buffer stands just inside the spine where the port's run leaves u_slice3.
+  At the spine's middle, the run's last 90 um crossed the crowded foot of the spine on Metal1.
+- The fifth branch's buffer stands in the center's row beside the center buffer, and its net to
+  the root of the top's tree carries the trunk's range of Metal5 to TopMetal1.
+- The trunk's nets are routed first and give way last, so that they keep to the layers of their
+  global routes. The edge pin nets are left with the rest: routed first, each kept a track clear
+  of its neighbours and wandered from track to track over u_slice2 with 65 shorts.
+- A route that ends with violations gets one more call, which goes on from its wires.
+
+The flow of commit bce8f76 was built twice, on the views of two different slices, and both tops
+kept every wire on its layers with no router violation. Setup is the slow corner's and hold the
+fast corner's after the final stage, in ns, and the lengths are the trunk's from ``make
+check-layers``.
+
+=====  ===========  ======  =====  ============  ===========  ============  ======  ============
+Run    Slice views  Setup   Hold   Router viol.  Layer faults  Trunk M5 um  TM1 um  Below M5 um
+=====  ===========  ======  =====  ============  ===========  ============  ======  ============
+T28    S27          +0.37   +0.10  0             7            --            --      --
+T29    S32          +1.008  +0.098 0             0             2,537         2,049   51
+T30    S26          +0.453  +0.107 0             0             2,338         1,908   51
+=====  ===========  ======  =====  ============  ===========  ============  ======  ============
+
+The trunk's pieces below Metal5 are its ways into the buffers' pins, none longer than 20 um.
+The runs after the ECO stage's ring rule are listed in the run table (T31 and T32).
