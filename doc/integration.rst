@@ -10,11 +10,11 @@ Figures name the run that made them, as listed in the run table of the repositor
 1 Hand-off views
 ================
 
-``make handoff`` gathers the views below into ``build/handoff`` from a build of both levels,
-and ``MANIFEST`` lists each file with its size, its sha256 and the commit that gathered it
-(marked ``modified`` where the work tree differed from that commit). No layout stage is run.
-The top's views are rebuilt only when the content of the routed files or of their scripts
-changes.
+``make handoff`` runs the flow of both levels, whose stages do nothing where their results are
+up to date, and gathers the views below into ``build/handoff``. ``MANIFEST`` lists each file
+with its size, its sha256 and the commit that gathered it (marked ``modified`` where the work
+tree differed from that commit). The top's views are rebuilt only when the content of the
+routed files or of their scripts changes.
 
 ============================================  ==========================================================
 File                                          Content
