@@ -104,26 +104,40 @@ if {[dict size $touched]} {
 }
 
 # Rings through pin shapes
-# The router can enter a pin through a via whose lower metal stands a few nm out of the pin
-# shape, and lead the net on the pin layer from that via across the pin to its next load, which
-# closes a ring through the pin. Such a net loses its wires and is routed again alone, with vias
-# on the pin layer held inside their pins.
-set pin_layer [lindex [split $signal_layers -] 0]
+# The router can lead a net across its own pin on the pin's layer: from an access via that
+# stands a few nm out of the pin shape across the pin to the next load (run S26), between two
+# access vias on one pin (run S33), or down onto a slice pin and back through a via beside it
+# (run T31). Each closes a ring through the pin. Such a net loses its wires and is routed again
+# alone, held to the signal layers above the ring's layer, with vias on that layer kept inside
+# their pins, so that it enters the pin once and branches above it. With the vias kept inside
+# alone, the rings of S33 and T31 came back. A ring on the top signal layer gets the vias' rule
+# alone.
 set ringed {}
 foreach fault [wiring_faults $build/reports/5_eco_rings.rpt] {
-    lassign $fault kind name
-    if {$kind eq "Loop" && $name ni $ringed} { lappend ringed $name }
+    lassign $fault kind name layer
+    if {$kind eq "Loop" && ![dict exists $ringed $name]} { dict set ringed $name $layer }
 }
-utl::report "ECO: [llength $ringed] nets with a ring of wire through a pin"
-if {[llength $ringed]} {
-    foreach name $ringed {
+utl::report "ECO: [dict size $ringed] nets with a ring of wire through a pin"
+set ring_layers [lsort -unique [dict values $ringed]]
+foreach layer $ring_layers {
+    set names [dict keys [dict filter $ringed value $layer]]
+    foreach name $names {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    utl::report "ECO: [join $ringed { }] routed again with vias inside $pin_layer pins"
+    set next [expr {[lsearch $order $layer] + 1}]
+    if {$next <= [lsearch $order $signal_top]} {
+        set above [lindex $order $next]-$signal_top
+        hold_net_layers [get_nets $names] $above
+    } else {
+        set above $signal_layers
+    }
+    utl::report "ECO: [join $names { }] routed again on $above with vias inside $layer pins"
     detailed_route -output_drc $build/reports/5_eco_rings_drc.rpt -droute_time_limit $route_time_limit -verbose 1 \
-        -via_in_pin_bottom_layer $pin_layer -via_in_pin_top_layer $pin_layer
+        -via_in_pin_bottom_layer $layer -via_in_pin_top_layer $layer
     utl::report "Router violations: [detailed_route_num_drvs]"
+}
+if {[llength $ring_layers]} {
     set left [llength [lsearch -all -index 0 [wiring_faults $build/reports/5_eco_rings_after.rpt] Loop]]
     utl::report "ECO: $left rings of wire left"
 }
