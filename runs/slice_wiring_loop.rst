@@ -4,16 +4,15 @@ Wiring loop of the slice
 1. Result
 ---------
 
-The slice's routed layout (run S26) holds one wiring loop on net ``_05113_``, at the output
-pin of the ``sg13g2_nor2_2`` cell ``_17773_`` (Metal1, 830.88 um, 190.68 um). The router's
-patches on Metal1 close a ring through the pin shape. The loop is no open and no short, and
-the sign-off command's routing, DRC and LVS checks pass the slice with it. It stays open in
-``signoff/pending``.
+The slice's routed layout of run S26 held one wiring loop on net ``_05113_``, at the output pin
+of the ``sg13g2_nor2_2`` cell ``_17773_`` (Metal1, 830.88 um, 190.68 um), where the router's
+Metal1 closed a ring through the pin shape. It was no open and no short, and the sign-off
+command's routing, DRC and LVS checks passed the slice with it.
 
-The ECO stage now routes every net whose wiring rings a pin again alone, with vias on Metal1
-held inside their pins (commit 3414ea8). On S26's ECO database this opens the ring with no
-router violation and the same slacks (run S31). No full build has been made with it yet, so the
-loop stays listed.
+The ECO stage now routes every net whose wiring rings a pin again alone, held to the signal
+layers above the ring's layer with vias on that layer kept inside their pins. The final builds
+of the slice (run S33) and of the top (runs T31 and T32) have no wiring fault and no loop, and
+the item left ``signoff/pending``.
 
 2. Trials
 ---------
@@ -111,7 +110,8 @@ agrees with the ring seen again at 831.36 um.
 After the ECO stage has routed the nets it touched, it reads the wiring check again. Every net
 with a loop loses its wires and is routed again alone with ``-via_in_pin_bottom_layer`` and
 ``-via_in_pin_top_layer`` set to the level's lowest signal layer (Metal1), and the check is read
-once more. The mending pass runs after it, as before. The rule holds for any net and routes
+once more. Section 7 gives the rule's later form, which also holds the net above the ring's
+layer. The mending pass runs after it, as before. The rule holds for any net and routes
 nothing where the check finds no loop. On the ring it writes these lines to the stage log.
 
 ::
@@ -146,16 +146,61 @@ Every run had no DRC marker and no antenna violation in the final stage. S28 and
 S29 wrote the same ECO DEF and the same final database byte for byte, so the rule left a layout
 without a ring as it was.
 
-7. Not checked
+7. Full builds
 --------------
 
-- No full build with the rule was made on eight threads and cores 0 to 7, where S26's ECO stage
-  closed the ring. The item stays in ``signoff/pending`` until such a build shows no loop.
-- No top was built on the views of a slice with the rule, so the layer check of T28 was not
-  repeated.
-- The via standing out of its pin was seen on this pin only. Whether the ring follows from the
-  5 nm alone or from the router's choice of the stub was not separated, and no other cell was
-  searched for a pin of the same shape against the tracks.
-- The sign-off command was not run on the layout of S31.
-- A layout of the edge pins and of the fifth branch that keeps every wire on its layers in both
-  placements was not tried.
+The whole slice of run S32 (eight threads, cores 0 to 7, the memories' Liberty from the kit)
+held a ring on another net, ``tree1_0_369_out``, at the output pin of a ``sg13g2_buf_4``
+(Metal1, 545.76 um, 277.2 um). Here the router entered the pin through two vias, at (546.72 um,
+276.78 um) and (545.76 um, 277.20 um), and joined them by a Metal1 wire across the pin, which
+the pin shape joins as well. The rule of section 5 routed the net again in run S33's first
+build and the ring came back, since both vias stood inside the pin. Held to Metal2 to Metal4
+for that route, the net entered the pin once and branched on Metal2, and no ring was left. The
+same hold, without the via setting, had not been needed for ``_05113_``, but it opens that ring
+too when both are given (on S26's ECO database).
+
+The top of run T31 held a ring of the same kind at a slice pin: net ``_00382_`` came down on
+Metal4 onto the pin ``ring_out_valid`` of ``u_slice3`` and went back up through a via beside
+it, touching the pin twice. With the vias on Metal4 kept inside their pins alone the ring came
+back. Held to Metal5 above it, the net entered the pin once.
+
+The rule now takes each ringed net with the layer of its ring from the wiring check, holds it
+to the signal layers above that layer, and routes it again with vias on that layer kept inside
+their pins. A ring on the level's top signal layer keeps the via setting alone. The stage logs
+of the final builds show the rule at work.
+
+::
+
+    ECO: 1 nets with a ring of wire through a pin                          (run S33)
+    ECO: tree1_0_369_out routed again on Metal2-Metal4 with vias inside Metal1 pins
+    Router violations: 0
+    ECO: 0 rings of wire left
+
+    ECO: 1 nets with a ring of wire through a pin                          (run T31)
+    ECO: _00382_ routed again on Metal5-Metal5 with vias inside Metal4 pins
+    Router violations: 0
+    ECO: 0 rings of wire left
+
+In run T32, the top on S26's views, the rule took two nets and left one ring, which the
+mending pass then opened. The final stage of S33, T31 and T32 reports no wiring fault and no
+loop, and the row left ``signoff/pending``. The layer check of the top passes on T31 and T32
+(``top_trunk_layers.rst``).
+
+=====  =======  =============  ===============  =====  ======  ==========  ===========  =========
+Run    Commit   Level          Rings routed     Loops  Faults  Violations  Setup slow   Hold fast
+                               again                                       (ns)         (ns)
+=====  =======  =============  ===============  =====  ======  ==========  ===========  =========
+S32    04a8357  ela_slice      --               1      0       0           +0.162       +0.099
+S33    4b98081  ela_slice      1                0      0       0           +0.162       +0.099
+T31    4b98081  ela_top        1                0      0       0           +1.008       +0.098
+T32    4b98081  ela_top        2                0      0       0           +0.453       +0.107
+=====  =======  =============  ===============  =====  ======  ==========  ===========  =========
+
+8. Not checked
+--------------
+
+- The rings were seen on three nets. No cell was searched for pin shapes that invite them, and
+  whether the 5 nm by which the via of ``_05113_`` stands out of its pin matters was not
+  separated from the router's choice.
+- A net held above its ring's layer takes longer ways on the upper layers. On the nets above
+  this was a few microns, and their slack was not read apart.
