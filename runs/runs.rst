@@ -74,6 +74,12 @@ S28    dab8419  ela_slice  final      +0.13     0.00      +0.10  220       0    
 S29    3414ea8  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,534   trial, as S28 with the ring rule
 S30    dab8419  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,541   trial, S26's ECO, four threads
 S31    3414ea8  ela_slice  final      +0.13     0.00      +0.10  220       0       1,014,541   trial, as S30 with the ring rule
+S32    04a8357  ela_slice  final      +0.16     0.00      +0.10  291       0       1,012,874   memories' Liberty from the kit
+T29    bce8f76  ela_top    final      +1.01     0.00      +0.10  371       0       5,596,083   layers by construction, S32's views
+T30    bce8f76  ela_top    final      +0.45     0.00      +0.11  248       0       5,606,712   as T29, on S26's views
+S33    4b98081  ela_slice  final      +0.16     0.00      +0.10  291       0       1,012,874   ring rule above the ring's layer
+T31    4b98081  ela_top    final      +1.01     0.00      +0.10  371       0       5,596,083   on S33's views, no wiring fault
+T32    4b98081  ela_top    final      +0.45     0.00      +0.11  248       0       5,606,712   as T31, on S26's views
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -96,10 +102,11 @@ Record                                 Runs        Decision
 ``top_routing.rst``                    T16 to T18  memories west, upper spine cleared, top routes
 ``slice_signoff.rst``                  S25, S26    whole sign-off of the slice: three misses, then none
 ``slice_timing_eco.rst``               S26         sign-off's corner capacitance in the flow, ECO stage
-``top_trunk_layers.rst``               T19 to T27  trunk and signal layers of the top, layer ranges
+``top_trunk_layers.rst``               T19 to T32  trunk and signal layers of the top, by construction
 ``top_signoff.rst``                    T24 to T27  whole top sign-offs: DRC, slew, then none fail
 ``mutant_survivors.rst``               S26, T24    survivors answered by cases or argued unobservable
-``slice_wiring_loop.rst``              S26 to S31  ringed nets routed again with vias inside pins
+``slice_wiring_loop.rst``              S26 to T32  ringed nets routed again above the ring's layer
+``memory_output_load.rst``             S26 to T29  memories' Liberty from the kit, no output over its limit
 ``release_signoff.rst``                S26, T27    make signoff from a clean clone: both pass
 =====================================  ==========  =================================================
 
@@ -134,7 +141,7 @@ it came out different, and the routes that followed failed the layer check
 -----------
 
 The pictures are drawn by ``flow/picture.py``, which ``make picture`` runs, from the build of
-runs S26 and T27: ``ela_slice_place.png`` and ``ela_top_place.png`` from the placement DEF, and
+runs S33 and T31: ``ela_slice_place.png`` and ``ela_top_place.png`` from the placement DEF, and
 ``ela_slice_final.png`` and ``ela_top_final.png`` from the routed DEF. Standard cells are drawn
 in green, memories in orange and signal pins in purple. The nets ``clk`` and ``clk_htree_*``
 are drawn in red and widened to 8 um, which in the slice is the clock wire from its pin to the
@@ -146,13 +153,14 @@ the slice's routed DEF in lighter colours and outlined in blue. The power grid i
 
 The items below were seen in these runs and are not yet mended.
 
-- The flow's final report lists the log memories' 96 data outputs over their 64 fF load limit
-  (``top_log_memories.rst``); sign-off's electrical check passes them.
-- The slice keeps one wiring loop, closed through a cell's pin shape (run S26), which the
-  route-mending pass does not open. The ECO stage now routes such a net again with vias
-  inside their pins, which opened it in trial S31. No full build has yet been made with
-  that step.
+- The global router of the top ends with an overflow of 371 tracks in run T31 and 248 in T32,
+  against 11 in T27. Since T27 the signal nets are held below TopMetal1 and TopMetal1 is closed
+  over the slices, and which change raised the overflow was not separated. The detailed router
+  closes both routes with no violation.
+- The top's route stage of T29 and T31 ended with one marker beside a slice pin, which the ECO
+  stage's route of the touched nets cleared.
 
 The slice's setup miss, its gate simulation failures and the missing record of run S25, the
 top's overflow of run T15, its hold-buffer share of run T10 (2.28%, now 0.42%), the DRC
-markers of run T24, the slews of run T25 and the trunk layers of runs T19 to T26 are mended.
+markers of run T24, the slews of run T25, the trunk layers of runs T19 to T28, the memory
+output loads of runs S26 and T27 and the slice's wiring loop are mended.
