@@ -68,20 +68,20 @@ Each port delay is therefore written as a number that counts from the clock edge
 It is the budget plus the mean clock arrival for an input, and the budget less the mean
 arrival for an output. These files source nothing and read with no other file. Each gives its
 mean arrivals in its header. The mean arrivals at the block's registers, with the project's
-driving cells at the clock ports, are listed below (build of runs S26 and T27).
+driving cells at the clock ports, are listed below (build of runs S33 and T31).
 
 ==============  ============  ============  ============
 Clock           Slow          Typical       Fast
 ==============  ============  ============  ============
-``clk``         2.164 ns      1.334 ns      0.867 ns
-``dbg_clk``     1.172 ns      0.712 ns      0.455 ns
+``clk``         2.200 ns      1.351 ns      0.873 ns
+``dbg_clk``     1.093 ns      0.669 ns      0.430 ns
 ==============  ============  ============  ============
 
 The project's constraints count each budget from the register nearest the mean, whose own
-arrival lies apart from the mean. At the slow corner that register arrives at 2.056 ns early
-and 2.272 ns late for ``clk``, against a mean of 2.164 ns. For ``dbg_clk`` it arrives at
-0.900 and 0.994 ns against 1.172 ns, so the chip's files move the debug budgets by 0.178 to
-0.272 ns against the project's. Each file gives these arrivals for its corner in its header.
+arrival lies apart from the mean. At the slow corner that register arrives at 2.090 ns early
+and 2.310 ns late for ``clk``, against a mean of 2.200 ns. For ``dbg_clk`` it arrives at
+0.853 and 0.943 ns against 1.093 ns, so the chip's files move the debug budgets by 0.150 to
+0.240 ns against the project's. Each file gives these arrivals for its corner in its header.
 
 1.3 Timing model against flat timing
 ------------------------------------
@@ -92,29 +92,29 @@ in a wrapper of one cell, and once from the flat netlists of both levels with ea
 SPEF, every slice instance taking the slice's parasitics. The check fails where a budgeted
 group differs by more than 0.050 ns, and on a missing report or a line that it cannot read.
 ``make check-model-bad`` must fail on each of these. The table below gives the largest
-difference of slack in each port group, model less flat, in ns, on the build of runs S26 and
-T27.
+difference of slack in each port group, model less flat, in ns, on the build of runs S33 and
+T31.
 
 ============================================  =====  ===========  ===========  ===========  ===========
 Port group                                    Ports  Setup slow   Hold slow    Setup fast   Hold fast
 ============================================  =====  ===========  ===========  ===========  ===========
-``probe_n*``                                  512    +0.021       -0.023       +0.014       -0.015
-``probe_e*``                                  512    -0.022       +0.019       -0.018       +0.012
-``xtrig_in``                                  2      -0.007       +0.005       -0.006       +0.003
-``xtrig_out``                                 2      -0.017       +0.012       -0.009       +0.008
-Debug inputs                                  34     -0.007       +0.006       -0.006       +0.003
-Debug outputs                                 66     -0.022       +0.016       -0.012       +0.010
-``scan_in`` (bound)                           20     +1.930       none         +0.796       none
-``scan_out`` (bound)                          20     -2.271       none         -0.897       none
-``rst_n``, ``dbg_rst_n`` (bound)              2      +1.636       none         +0.622       none
+``probe_n*``                                  512    -0.015       -0.014       -0.011       -0.010
+``probe_e*``                                  512    -0.031       +0.027       -0.019       +0.014
+``xtrig_in``                                  2      -0.011       +0.009       -0.008       +0.005
+``xtrig_out``                                 2      -0.016       +0.011       -0.010       +0.008
+Debug inputs                                  34     -0.008       +0.004       -0.007       +0.002
+Debug outputs                                 66     -0.022       +0.016       -0.013       +0.011
+``scan_in`` (bound)                           20     +2.283       none         +0.948       none
+``scan_out`` (bound)                          20     -2.518       none         -0.979       none
+``rst_n``, ``dbg_rst_n`` (bound)              2      +2.162       none         +0.819       none
 ============================================  =====  ===========  ===========  ===========  ===========
 
 The debug inputs are ``dbg_in_valid``, ``dbg_in_data`` and ``dbg_out_ready``, and the debug
 outputs ``dbg_in_ready``, ``dbg_out_valid`` and ``dbg_out_data``. The budgeted groups agree
-within 23 ps at both corners. In functional mode the scan ports and the resets carry a delay
+within 31 ps at both corners. In functional mode the scan ports and the resets carry a delay
 bound (set_max_delay with ``-ignore_clock_latency``) in place of a budget. The model holds the
 block's clock insertion delay inside its arcs, where that option cannot remove it, so on these
-ports it reads up to 1.930 ns better or 2.271 ns worse than the flat netlist. Their bounds must
+ports it reads up to 2.283 ns better or 2.518 ns worse than the flat netlist. Their bounds must
 be judged on the flat netlist. ``test_mode`` and ``scan_en`` are held by case analysis and have
 no timed path.
 
@@ -123,7 +123,7 @@ no timed path.
 
 The pins stand on the edges given in the interface description (section 1.1). They are listed
 by edge and layer in this table, which ``scripts/pin_tables.py`` writes from the routed DEF of
-the build of runs S26 and T27. Extents run from the west end of the north and south edges and
+the build of runs S33 and T31. Extents run from the west end of the north and south edges and
 from the south end of the east and west edges.
 
 =====  ======  ====  =========  =======  ==========================================================
@@ -254,19 +254,19 @@ buffer gives into the port's load. A weaker driver in the chip must be timed aga
 loads below.
 
 The load at each probe port was measured by ``scripts/probe_load.tcl`` on the routed top of
-the build of runs S26 and T27, with its parasitics at the typical corner. It is the wire of
+the build of runs S33 and T31, with its parasitics at the typical corner. It is the wire of
 the port's net and the input pins on it, and is given in this table with the transition that
 ``sg13g2_buf_4`` gives at the port.
 
 ===============================  =====  ================  ================  ================  ===============
 Ports                            Nets   Load (pF)         Wire (pF)         Pins (pF)         Transition (ns)
 ===============================  =====  ================  ================  ================  ===============
-``probe_n0``..``probe_n15``      512    0.0035 to 0.2310  0.0012 to 0.2280  0.0015 to 0.0228  0.017 to 0.189
-``probe_e0``..``probe_e15``      512    0.0909 to 0.3094  0.0872 to 0.3057  0.0037            0.086 to 0.248
+``probe_n0``..``probe_n15``      512    0.0038 to 0.2379  0.0012 to 0.2356  0.0015 to 0.0087  0.018 to 0.194
+``probe_e0``..``probe_e15``      512    0.0903 to 0.2163  0.0866 to 0.2126  0.0037            0.087 to 0.175
 ===============================  =====  ================  ================  ================  ===============
 
 Besides antenna diodes, the first cell on every north probe net is a buffer, inverter or delay
-cell of the top (an ``sg13g2_buf_1`` on 329 of them), and on every east probe net it is the
+cell of the top (an ``sg13g2_buf_1`` on 318 of them), and on every east probe net it is the
 ``sg13g2_buf_2`` that the floorplan sets for it in the spine.
 
 5 Open items
