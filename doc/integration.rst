@@ -154,7 +154,7 @@ Net      Layer      Straps  Pin shapes  Width (um)  Pitch (um)  Direction  Centr
 ``VSS``  TopMetal2  54      54          4.00        50.00       east-west  23.78 to 2673.78  2.88 to 2260.80
 =======  =========  ======  ==========  ==========  ==========  =========  ================  ===============
 
-No TopMetal2 line of the block is wider than 4 um (``make check-tm2`` on T27), so the kit's
+No TopMetal2 line of the block is wider than 4 um (``make check-tm2`` on T31), so the kit's
 5 um spacing beside wide lines does not apply to the straps.
 
 The static IR drop was computed by the sign-off command with ideal supplies on these straps,
@@ -163,10 +163,10 @@ block's share of the drop limit, 1.0% in the top and 2.0% in a slice (specificat
 section 8.4).
 
 ==============================  ==================  ===================
-Rail                            Top (run T27)       Slice (run S26)
+Rail                            Top (run T31)       Slice (run S33)
 ==============================  ==================  ===================
-``VDD``                         0.287 %             0.196 %
-``VSS``                         0.277 %             0.190 %
+``VDD``                         0.287 %             0.248 %
+``VSS``                         0.278 %             0.210 %
 ==============================  ==================  ===================
 
 3 Clocks and port budgets
@@ -211,19 +211,19 @@ through ``sg13g2_buf_4`` and load every output with 0.020 pF, and the timing mod
 driving cells out (section 1).
 
 The clock tree figures below were measured by the project's scripts on the routed top with
-the sign-off command's parasitics (run T27, ``make check-clock``).
+the sign-off command's parasitics (run T31, ``make check-clock``).
 
 ==============================  ====================  ====================
 Figure                          Slow corner           Fast corner
 ==============================  ====================  ====================
-Tap arrivals at the slices      1.109 to 1.139 ns     0.470 to 0.494 ns
-Tap spread (limit 150 ps)       29 ps                 24 ps
-Insertion delay (limit 5.1 ns)  2.509 ns              1.044 ns
-Skew over all sinks (0.7 ns)    0.333 ns              0.158 ns
+Tap arrivals at the slices      1.212 to 1.223 ns     0.510 to 0.516 ns
+Tap spread (limit 150 ps)       10 ps                 6 ps
+Insertion delay (limit 5.1 ns)  2.601 ns              1.052 ns
+Skew over all sinks (0.7 ns)    0.454 ns              0.147 ns
 ==============================  ====================  ====================
 
-The hold buffers take 0.81% of the slice's cell area and 0.42% of the top's, against 2%
-(``make check-holdshare`` on S26 and T27).
+The hold buffers take 0.70% of the slice's cell area (292 cells) and 0.90% of the top's (567
+cells), against 2% (``make check-holdshare`` on S33 and T31).
 
 4 Driving the ports
 ===================
@@ -272,8 +272,13 @@ cell of the top (an ``sg13g2_buf_1`` on 318 of them), and on every east probe ne
 5 Open items
 ============
 
-The slice keeps one wiring loop, a ring of Metal1 that the router closes through the output
-pin of one cell. It is no open and no short, and DRC and LVS pass. The top's routes keep to
-their layers in run T27, but the placement that followed slightly changed slice views left
-five short segments off their layers. The loop is listed
-in ``signoff/pending``, and both are described in the run records.
+Both levels route with no wiring fault, and the top keeps every wire on its layers on the
+views of two different slices (runs T31 and T32). The items below stay open.
+
+- In functional mode the top's timing model reads the bounds on the scan ports and resets up to
+  2.5 ns away from flat timing (section 1.3), so those ports must be judged on the flat
+  netlist.
+- The chip's constraint files count from the mean clock arrival, and the project's from the
+  register nearest it, so the debug budgets differ by 0.150 to 0.240 ns (section 1.2).
+- The abstract closes each layer over the whole die, pins included. No chip-level router has
+  read it.

@@ -3,15 +3,12 @@
 An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz. It captures up to 1,024 probe bits, compresses
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
-as `u_slice0` to `u_slice3`. Both levels are routed to GDS from a clean checkout, and the whole sign-off of each level
-passes on the build of runs S26 and T27, as do the project's own scripts. `make signoff` from a clean clone of commit
-726b0ec rebuilt that build file for file and ended with SIGNOFF PASS at both levels and every script passed
-(`runs/release_signoff.rst`). One item stays open in `signoff/pending`: a wiring loop that the router closes through a
-cell's pin shape in the slice, with no open or short.
+as `u_slice0` to `u_slice3`. Release 1.0 is commit c1de1a9 (tag `v1.0`). Its build, runs S33 and T31, gives SIGNOFF PASS at
+both levels, every project script passes on it, and `signoff/pending` is empty (section Release 1.0).
 
 ![Routed top level](runs/ela_top_final.png)
 
-The routed top of run T27, drawn without its power grid. The four slices are outlined in blue and drawn from the slice's
+The routed top of run T31, drawn without its power grid. The four slices are outlined in blue and drawn from the slice's
 own layout, with their SRAMs in beige and their cells in gray. The top's cells are green, the two trigger log SRAMs
 orange and the signal pins purple. The clock trunk, in red, runs east from the southwest pin, up the spine and along the
 H bar to its four taps.
@@ -19,28 +16,32 @@ H bar to its four taps.
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and the sign-off runs' figures in
-`runs/signoff.csv`.
+`runs/signoff.csv`. Every figure below comes from the build of commit c1de1a9 (runs S33 and T31).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks | S26 (`runs/slice_signoff.rst`); T27 (`runs/top_signoff.rst`) |
-| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.182 ns; top +0.523 ns | sign-off of S26 and T27 |
-| Hold at the fast corner | WNS at least 0 | slice +0.097 ns; top +0.370 ns (func), +0.014 ns (shift) | sign-off of S26 and T27 |
+| Sign-off | SIGNOFF PASS at every level | RELEASE_VERDICTS | release run (`runs/release_signoff.rst`) |
+| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.105 ns; top +1.054 ns | sign-off of S33 and T31 |
+| Hold at the fast corner | WNS at least 0 | slice +0.099 ns; top +0.093 ns (func), +0.010 ns (shift) | sign-off of S33 and T31 |
+| Hold at the slow corner | WNS at least 0 | slice +0.232 ns (func), +0.331 ns (shift); top +0.313 ns (func), +0.183 ns (shift) | sign-off of S33 and T31 |
 | Samples per capture cycle, sustained | at least 1.0 | 1.0 | bench `workload` |
-| Power on the workload | no target | slice 37.1 mW; top 163.9 mW, slices included | sign-off of S26 and T27 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: 12 of 12 runs, lines 100%, branches 99.3%, mutants 27/30 and 19/20; top: 12 of 12 runs, lines 100%, branches 98.8%, mutants 28/30 and 19/20 | sign-off of S26 and T27, `runs/mutant_survivors.rst` |
-| Die area | at most 7.0 mm2, aspect 1.0 to 1.25 | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193 | T27, `runs/outline.rst` |
-| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.6% routed; top 50.4% | `make check-utilization` on S26, T27 |
-| Tap arrivals | within 150 ps at both corners | 29 ps slow (1.109 to 1.139 ns), 24 ps fast | `make check-clock` on T27, sign-off parasitics |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.509 ns, skew 0.333 ns slow; 1.044 ns, 0.158 ns fast | `make check-clock` on T27, sign-off parasitics |
-| Hold buffers | under 2% of cell area | slice 0.81%, top 0.42% | `make check-holdshare` on S26, T27 |
-| Routing | no overflow, no violations | slice: 0 router violations, 0 antenna violations, 1 wiring loop; top: 0 router violations, 0 antenna violations, no wiring fault | S26, T27 |
-| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | trunk 1,894 um on TopMetal1, 2,476 um on Metal5, 52 um of pin access below; no signal on TopMetal1 | `make check-layers` on T27 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T27 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.196%; top 0.287% (VDD), 0.277% (VSS) | sign-off of S26 and T27 |
-| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S26 and T27 |
-| Flat timing across both levels | setup and hold met on every path | setup +0.181 ns slow, hold +0.090 ns fast (func); +3.089 ns, +0.071 ns (shift); every path between partitions and the top met | `make check-flat` on T27 and S26, sign-off parasitics |
-| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S26, T27 |
+| Power on the workload | no target | slice 37.2 mW; top 164.5 mW, slices included | sign-off of S33 and T31 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: every bench run passes, lines 100%, branches 99.3%, mutants 27/30 and 19/20; top: every bench run passes, lines 100%, branches 98.8%, mutants 28/30 and 19/20 | sign-off of S33 and T31, `runs/mutant_survivors.rst` |
+| Die area | at most 7.0 mm2, aspect 1.0 to 1.25; frozen outline 6,112,000 um2 top, 1,238,400 um2 slice | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193; slice 1032 x 1200 um | sign-off goals of S33 and T31, `runs/outline.rst` |
+| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.3% routed; top 49.6% | `make check-utilization` on S33, T31 |
+| Plain channels between partitions | at most 40 um | none: the four channels between slices are the spine (199.7 um) and the band (300 um), which hold 13% to 60% cells | `make check-utilization` on T31 |
+| Tap arrivals | within 150 ps at both corners | 10 ps slow (1.212 to 1.223 ns), 6 ps fast (0.510 to 0.516 ns) | `make check-clock` on T31, sign-off parasitics |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.601 ns, skew 0.454 ns slow; 1.052 ns, 0.147 ns fast | `make check-clock` on T31, sign-off parasitics |
+| Hold buffers | under 2% of cell area | slice 0.70%, top 0.90% | `make check-holdshare` on S33, T31 |
+| Routing | no overflow, no violations | both levels: 0 router violations, 0 antenna violations, no wiring fault or loop | S33, T31 (`runs/slice_wiring_loop.rst`) |
+| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | no signal on TopMetal1; trunk 2,049 um on TopMetal1, 2,537 um on Metal5, 51 um of pin access below; the same flow on S26's views passes too | `make check-layers` on T31 and T32 (`runs/top_trunk_layers.rst`) |
+| Memory output load | Liberty's 64 fF | no memory output over its limit in the flow's report at either level | S33, T31 (`runs/memory_output_load.rst`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T31 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.248% (VDD), 0.210% (VSS); top 0.287% (VDD), 0.278% (VSS) | sign-off of S33 and T31 |
+| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S33 and T31 |
+| Flat timing across both levels | setup and hold met on every path | func: setup +0.099 ns slow, hold +0.093 ns fast and +0.313 ns slow; shift: setup +2.954 ns slow, hold +0.079 ns fast and +0.313 ns slow; every path between partitions and the top met | `make check-flat` on S33 and T31, sign-off parasitics |
+| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S33, T31 |
+| Timing model of the top | no target | every budgeted port group within 31 ps of flat timing | `make check-model` on T31 (integration notes, section 1.3) |
 
 ## RTL freeze
 
@@ -50,6 +51,19 @@ The outline is derived from the synthesized areas at the starting utilization of
 1200 um, a spine of 199.68 um and a band of 300 um, so a die of 2263.68 x 2700 um (6.112 mm2, aspect 1.193). The synthesized
 design holds 79,177 standard cells (71,533 without buffers) and 18 macros, against about 120,000 cells planned, so
 `SAMPLE_BYTES` is at its largest value, 16.
+
+## Release 1.0
+
+Release 1.0 is commit c1de1a9, tagged `v1.0`. `make signoff SIGNOFF_FLAGS="--release --record"` was run on it from a clean clone
+beside the project's folder, so that the sign-off command compared the locked limits, with an empty HOME and eight threads on
+cores 0 to 7 (`runs/release_signoff.rst`). RELEASE_SUMMARY
+
+What is closed: both levels pass the sign-off command's release bars, every project script passes with its bad case,
+`signoff/pending` is empty, and the hand-off views are built by `make handoff` (integration notes, section 1). What is open is
+listed in the run table's open items: the top's global router ends with an overflow of 371 tracks that the detailed router
+closes, the top's timing model reads the scan and reset bounds up to 2.5 ns off flat timing, so those ports must be judged
+flat, and the chip's constraint files move the debug budgets by 0.150 to 0.240 ns against the project's, whose reference
+register arrives apart from the mean (integration notes, section 1.2).
 
 ## Use
 
@@ -65,7 +79,8 @@ the equivalence of each level's last netlist to its RTL. Each of the project's c
 `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the sign-off command on each level, and then
 the project's own scripts on the routed layouts: tap arrivals, insertion delay and skew, hold-buffer share, utilization and
 channels, TopMetal2 spacing, routing layers, flat timing across both levels, the scan shift through every chain and the
-four-state reset check, each with its bad-input case. No SDC sets a clock-path transition limit, so no clock-slew script is
+four-state reset check, each with its bad-input case, and gathers the hand-off folder with its checks. `make handoff` builds
+both levels and gathers the hand-off views into `build/handoff` with a manifest (integration notes, section 1). No SDC sets a clock-path transition limit, so no clock-slew script is
 needed. The top's sign-off simulates each slice as the slice's routed netlist, since the slice RTL's immediate assertions fire
 from a random start before reset has acted, so the top's function checks come after the flow. Other targets: `make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views`, `make checks`.
 
