@@ -4,26 +4,74 @@ Release run of make signoff
 1. Result
 ---------
 
-``make signoff SIGNOFF_FLAGS=--record`` was run from a clean clone of commit 726b0ec with an
-empty HOME, on eight threads pinned to cores 0 to 7. It rebuilt both levels from the RTL to
-GDS and views, ran the sign-off command on each level and then the project's scripts, and ended
-with every part passed in 34 min 49 s.
+Release 1.0 is commit 4a701c5. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
+clone of that commit, made beside the project's checkout so that the sign-off command compared
+the locked limits, with an empty HOME and eight threads pinned to cores 0 to 7. It rebuilt both
+levels from the RTL to GDS and views in an empty build folder, ran the sign-off command on each
+level with the release bars, then the project's scripts and the hand-off folder with its checks,
+and ended with every part passed in 32 min 0 s.
 
 ::
 
-    SIGNOFF PASS ela_slice: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
-    SIGNOFF PASS ela_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ela_top: 31 passed; not applicable: frozen, rebuilt, faults
     scan shift: all 4 chains passed
     scan shift: all 20 chains passed
+    xcheck: ela_slice passed, 5 outputs known after reset
+    xcheck: ela_top passed, 3 outputs known after reset, scan_out known after each chain's length in shift
     make signoff: every part ran and passed
 
-The final databases of the clone equal those of runs S26 and T27 file for file, and the
-figures that the command wrote to ``runs/signoff.csv`` equal the committed ones. Every project
-script passed, and each caught its bad input.
+The clone's final databases equal those of runs S33 and T31 in the project's checkout file for
+file (``final.def`` of the slice ``fcce911e…``, of the top ``c911ff52…``). Every project script
+passed and caught its bad input, the abstract and model checks among them.
 
-2. Not checked there
+2. Figures
+----------
+
+The sign-off command does not take ``--record`` together with ``--release``::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The figures were therefore recorded first, by whole runs with ``--record`` on the build of S33
+and T31 in the project's checkout (commit 4a701c5, ``runs/signoff.csv``), which gave SIGNOFF PASS
+at both levels. The release run compared its figures with them and passed its record check. The
+recorded figures changed from the build of S26 and T27 as this table gives.
+
+=====================  ==========  ==================  ==================
+Figure                 Level       S26 and T27         S33 and T31
+=====================  ==========  ==================  ==================
+setup_slack_ns         ela_slice   +0.182              +0.105
+hold_slack_ns          ela_slice   +0.097              +0.099
+power_mw               ela_slice   37.10               37.22
+setup_slack_ns         ela_top     +0.523              +1.054
+hold_slack_ns          ela_top     +0.014              +0.010
+power_mw               ela_top     163.86              164.55
+wire_length_um         ela_top     3,032,730           3,189,310
+timed_endpoints        ela_top     29,125              29,139
+excepted_endpoints     ela_top     9,067               9,081
+=====================  ==========  ==================  ==================
+
+The top's timed and excepted endpoints both rose by 14 with the same 14 exceptions and the same
+registers. Which endpoints were added was not traced.
+
+3. Against the README
+---------------------
+
+Each figure of the README's table of targets was compared with the release run's report and
+logs, line by line. All agree: setup +0.105 ns and +1.054 ns, hold at the fast corner +0.099 ns,
++0.093 ns (func) and +0.010 ns (shift), hold at the slow corner +0.232 and +0.331 ns for the
+slice and +0.313 and +0.183 ns for the top, power 37.2 and 164.5 mW, lines 100% at both levels,
+branches 99.3% and 98.8%, mutants 27 of 30 and 19 of 20, 28 of 30 and 19 of 20, IR drop 0.248%
+and 0.210%, 0.287% and 0.278%, tap spread 10 ps and 6 ps, insertion 2.601 and 1.052 ns, skew
+0.454 and 0.147 ns, hold-buffer share 0.702% and 0.895%, utilization 69.3% and 49.6%, no plain
+channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup +0.099 ns with hold
++0.093 and +0.313 ns in func and +0.079 and +0.313 ns in shift.
+
+4. Not checked there
 --------------------
 
-The clone stood outside the project's folder, where the sign-off command found no reference
-for its lock check, so that check was not applicable in this run. It passed in the whole runs
-of S26 and T27, made in the project's checkout on the same layouts.
+The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
+leaves them out. The top's abstract was read back by the project's check, not by a chip-level
+router.

@@ -107,7 +107,7 @@ Record                                 Runs        Decision
 ``mutant_survivors.rst``               S26, T24    survivors answered by cases or argued unobservable
 ``slice_wiring_loop.rst``              S26 to T32  ringed nets routed again above the ring's layer
 ``memory_output_load.rst``             S26 to T29  memories' Liberty from the kit, no output over its limit
-``release_signoff.rst``                S26, T27    make signoff from a clean clone: both pass
+``release_signoff.rst``                S33, T31    release 1.0: make signoff --release from a clean clone
 =====================================  ==========  =================================================
 
 3. Full flow

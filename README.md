@@ -3,7 +3,7 @@
 An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz. It captures up to 1,024 probe bits, compresses
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
-as `u_slice0` to `u_slice3`. Release 1.0 is commit c1de1a9 (tag `v1.0`). Its build, runs S33 and T31, gives SIGNOFF PASS at
+as `u_slice0` to `u_slice3`. Release 1.0 is commit 4a701c5 (tag `v1.0`). Its build, runs S33 and T31, gives SIGNOFF PASS at
 both levels, every project script passes on it, and `signoff/pending` is empty (section Release 1.0).
 
 ![Routed top level](runs/ela_top_final.png)
@@ -16,11 +16,11 @@ H bar to its four taps.
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and the sign-off runs' figures in
-`runs/signoff.csv`. Every figure below comes from the build of commit c1de1a9 (runs S33 and T31).
+`runs/signoff.csv`. Every figure below comes from the build of commit 4a701c5 (runs S33 and T31).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | RELEASE_VERDICTS | release run (`runs/release_signoff.rst`) |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both with the release bars and the lock compared | release run (`runs/release_signoff.rst`) |
 | Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.105 ns; top +1.054 ns | sign-off of S33 and T31 |
 | Hold at the fast corner | WNS at least 0 | slice +0.099 ns; top +0.093 ns (func), +0.010 ns (shift) | sign-off of S33 and T31 |
 | Hold at the slow corner | WNS at least 0 | slice +0.232 ns (func), +0.331 ns (shift); top +0.313 ns (func), +0.183 ns (shift) | sign-off of S33 and T31 |
@@ -54,13 +54,16 @@ design holds 79,177 standard cells (71,533 without buffers) and 18 macros, again
 
 ## Release 1.0
 
-Release 1.0 is commit c1de1a9, tagged `v1.0`. `make signoff SIGNOFF_FLAGS="--release --record"` was run on it from a clean clone
+Release 1.0 is commit 4a701c5, tagged `v1.0`. `make signoff SIGNOFF_FLAGS=--release` was run on it from a clean clone
 beside the project's folder, so that the sign-off command compared the locked limits, with an empty HOME and eight threads on
-cores 0 to 7 (`runs/release_signoff.rst`). RELEASE_SUMMARY
+cores 0 to 7 (`runs/release_signoff.rst`). It rebuilt both levels in an empty build folder, gave SIGNOFF PASS at both levels with
+30 and 31 checks, and every project script passed, in 32 min 0 s. Its databases equal those of runs S33 and T31 file for
+file. The figures that the release compares were recorded before it by whole runs with `--record`, since the command takes
+the two options only in runs of their own.
 
 What is closed: both levels pass the sign-off command's release bars, every project script passes with its bad case,
 `signoff/pending` is empty, and the hand-off views are built by `make handoff` (integration notes, section 1). What is open is
-listed in the run table's open items: the top's global router ends with an overflow of 371 tracks that the detailed router
+listed in the open items of the run table and of the integration notes: the top's global router ends with an overflow of 371 tracks that the detailed router
 closes, the top's timing model reads the scan and reset bounds up to 2.5 ns off flat timing, so those ports must be judged
 flat, and the chip's constraint files move the debug budgets by 0.150 to 0.240 ns against the project's, whose reference
 register arrives apart from the mean (integration notes, section 1.2).
