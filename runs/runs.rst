@@ -108,6 +108,7 @@ Record                                 Runs        Decision
 ``slice_wiring_loop.rst``              S26 to T32  ringed nets routed again above the ring's layer
 ``memory_output_load.rst``             S26 to T29  memories' Liberty from the kit, no output over its limit
 ``release_signoff.rst``                S33, T31    release 1.0: make signoff --release from a clean clone
+``flat_timing.rst``                    S33, T31    both levels flat: setup and hold met at both corners
 =====================================  ==========  =================================================
 
 3. Full flow
