@@ -39,7 +39,7 @@ Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and 
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T31 |
 | Static IR drop | 2.0% slice, 1.0% top | slice 0.248% (VDD), 0.210% (VSS); top 0.287% (VDD), 0.278% (VSS) | sign-off of S33 and T31 |
 | DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S33 and T31 |
-| Flat timing across both levels | setup and hold met on every path | func: setup +0.099 ns slow, hold +0.093 ns fast and +0.313 ns slow; shift: setup +2.954 ns slow, hold +0.079 ns fast and +0.313 ns slow; every path between partitions and the top met | `make check-flat` on S33 and T31, sign-off parasitics |
+| Flat timing across both levels | setup and hold met on every path | func: setup +0.099 ns slow, hold +0.093 ns fast and +0.313 ns slow; shift: setup +2.954 ns slow, hold +0.079 ns fast and +0.313 ns slow; every path between partitions and the top met | `make check-flat` on S33 and T31, sign-off parasitics (`runs/flat_timing.rst`) |
 | Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S33, T31 |
 | Timing model of the top | no target | every budgeted port group within 31 ps of flat timing | `make check-model` on T31 (integration notes, section 1.3) |
 
