@@ -1,30 +1,34 @@
 # ---------------------------------------------------------------
-# port_slacks.tcl  Setup and hold slack at every top port
+# port_slacks.tcl  Setup and hold slack at every port of a level
 # ---------------------------------------------------------------
 
 source scripts/measure.tcl
 
 set view   [setting VIEW flat]
 set corner [setting CORNER slow]
-set report [setting REPORT build/ela_top/model_check/${view}_$corner.rpt]
+set report [setting REPORT $build/port_slacks/${view}_$corner.rpt]
 set sdc    [input_file SDC]
-set top_netlist [input_file TOP_NETLIST]
+set netlist [input_file NETLIST]
 file mkdir [file dirname $report]
 
-set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set cells  [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set arrays [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 
 if {$view eq "model"} {
-    # One ela_top from its timing model
-    # The wrapper takes the routed top's port declarations, so that the model is timed on
-    # exactly the ports and buses of the layout.
+    # One cell from the level's timing model
+    # The wrapper takes the routed netlist's port declarations, so that the model is timed on
+    # the ports and buses of the layout.
     set model [input_file MODEL]
     read_liberty $model
-    set wrapper [file dirname $report]/ela_top_model.v
-    set in [open $top_netlist]
+    set wrapper [file dirname $report]/${level}_model.v
+    set in [open $netlist]
     set declarations {}
     set names {}
+    set inside 0
     while {[gets $in line] >= 0} {
+        if {[regexp "^\\s*module\\s+$level\\M" $line]} { set inside 1 }
+        if {!$inside} continue
         if {[regexp {^\s*endmodule} $line]} break
         if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> kind range name]} {
             lappend declarations "$kind $range$name;"
@@ -33,24 +37,24 @@ if {$view eq "model"} {
     }
     close $in
     set out [open $wrapper w]
-    puts $out "// ela_top_model.v: scripts/port_slacks.tcl, the ports of $top_netlist"
-    puts $out "module ela_top_model ([join $names {, }]);"
+    puts $out "// ${level}_model.v: scripts/port_slacks.tcl, the ports of $netlist"
+    puts $out "module ${level}_model ([join $names {, }]);"
     foreach line $declarations { puts $out "  $line" }
-    puts $out "  ela_top u_block ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+    puts $out "  $level u_block ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
     puts $out "endmodule"
     close $out
     read_verilog $wrapper
-    link_design ela_top_model
+    link_design ${level}_model
     note "model $model in $wrapper"
 } elseif {$view eq "flat"} {
-    # Both levels flat, as the flat timing reads them
-    set arrays [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-    foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-        read_liberty $memory_views/${macro}_$arrays.lib
+    # Every level below as its own netlist, as the flat timing reads them
+    foreach macro $macros { read_liberty $memory_views/${macro}_$arrays.lib }
+    if {$level eq "ela_top"} {
+        read_liberty $memory_views/RM_IHPSG13_1P_512x64_c2_bm_bist_$arrays.lib
+        read_verilog [input_file SLICE_NETLIST]
     }
-    read_verilog [input_file SLICE_NETLIST]
-    read_verilog $top_netlist
-    link_design ela_top
+    read_verilog $netlist
+    link_design $level
 } else {
     miss "VIEW is $view, not model or flat"
     finish port_slacks
@@ -60,15 +64,22 @@ read_sdc $sdc
 note "constraints $sdc"
 
 if {$view eq "flat"} {
-    set top_spef   [corner_file [setting TOP_SPEF ""] $corner]
-    set slice_spef [corner_file [setting SLICE_SPEF ""] $corner]
-    if {$top_spef eq "" || $slice_spef eq ""} {
-        miss "no extracted parasitics for both levels at $corner (TOP_SPEF, SLICE_SPEF)"
+    set spef [corner_file [setting SPEF ""] $corner]
+    if {$spef eq ""} {
+        miss "no extracted parasitics of $level at $corner (SPEF)"
         finish port_slacks
     }
-    read_spef $top_spef
-    foreach slice [get_cells -filter "ref_name == ela_slice" *] { read_spef -path [get_full_name $slice] $slice_spef }
-    note "parasitics $top_spef and $slice_spef"
+    read_spef $spef
+    note "parasitics $spef"
+    if {$level eq "ela_top"} {
+        set slice_spef [corner_file [setting SLICE_SPEF ""] $corner]
+        if {$slice_spef eq ""} {
+            miss "no extracted parasitics of the slice at $corner (SLICE_SPEF)"
+            finish port_slacks
+        }
+        foreach slice [get_cells -filter "ref_name == ela_slice" *] { read_spef -path [get_full_name $slice] $slice_spef }
+        note "slice parasitics $slice_spef"
+    }
 }
 
 # Slack by port
@@ -83,7 +94,7 @@ set clock_ports {}
 foreach clock [all_clocks] { foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] } }
 set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]]
 set out [open $report w]
-puts $out "# port_slacks.tcl: $view view at $corner, $sdc"
+puts $out "# port_slacks.tcl: $level, $view view at $corner, $sdc"
 puts $out "# PORT name direction setup_ns hold_ns"
 set count 0
 foreach name $ports {

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# budget_check.py  Chip constraints against the project's, flat
+# ---------------------------------------------------------------
+
+import sys
+from pathlib import Path
+
+from port_groups import CHECKS, GROUPS, group_of, number, port_kinds, read_report, rst_table
+
+level, folder, sdc_folder, table = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
+modes = ("func", "shift")
+corners = ("slow", "fast")
+
+# Rounding of the written delays (four digits) and of the reported slacks
+TOLERANCE_NS = 0.0005
+
+misses = []
+project_only = []
+
+
+def miss(text):
+    misses.append(text)
+    print(f"FAIL   {text}")
+
+
+tables = []
+for mode in modes:
+    rows = {label: {"count": 0, "kinds": set()} for label, _ in GROUPS[level]}
+    for corner in corners:
+        kinds = port_kinds(sdc_folder / f"{level}_{mode}_{corner}.sdc", miss)
+        chip = read_report(folder / f"chip_{mode}_{corner}.rpt", miss)
+        project = read_report(folder / f"project_{mode}_{corner}.rpt", miss)
+        if chip is None or project is None:
+            continue
+        for name in sorted(set(chip) ^ set(project)):
+            miss(f"port {name} in one report only, {mode} at {corner}")
+        for name in sorted(set(chip) & set(project)):
+            label = group_of(level, name)
+            if label is None:
+                miss(f"port {name} in no group")
+                continue
+            kind = kinds.get(name, "free")
+            row = rows[label]
+            row["kinds"].add(kind)
+            if corner == corners[0]:
+                row["count"] += 1
+            for check in CHECKS:
+                ours, theirs = chip[name][check], project[name][check]
+                if (ours is None) != (theirs is None):
+                    miss(f"{check} of {name}, {mode} at {corner}: chip file {ours}, project's {theirs}")
+                    continue
+                wanted = kind == "budget" or (kind == "bound" and check == "setup")
+                if ours is None:
+                    if wanted:
+                        miss(f"{name} has a {kind} in {mode} and no {check} path at {corner}")
+                    continue
+                if not wanted:
+                    miss(f"{name} ({kind}) has a {check} path in {mode} at {corner}")
+                    continue
+                key = (corner, check)
+                row[key] = min(row.get(key, ours), ours)
+                difference = ours - theirs
+                if difference > TOLERANCE_NS:
+                    miss(f"{name} {check}, {mode} at {corner}: chip file {difference:+.4f} ns looser than the project's")
+                if "difference" not in row or difference < row["difference"][0]:
+                    row["difference"] = (difference, name)
+                if ours < 0 <= theirs:
+                    project_only.append((name, mode, corner, check, ours, theirs))
+                    miss(f"{name} {check}, {mode} at {corner}: {ours:+.4f} ns, meets only the project's file")
+                elif ours < 0:
+                    miss(f"{name} {check}, {mode} at {corner}: {ours:+.4f} ns under both files")
+
+    for label, _ in GROUPS[level]:
+        if rows[label]["count"] == 0:
+            miss(f"no port in group {label}, {mode}")
+    columns = [(corner, check) for corner in corners for check in CHECKS]
+    header = ["Port group", "Ports", "Kind"] + [f"{check.capitalize()} {corner}" for corner, check in columns] \
+        + ["Chip less project"]
+    body = []
+    for label, _ in GROUPS[level]:
+        row = rows[label]
+        kind = ", ".join(sorted(row["kinds"])) or "none"
+        difference = number(row["difference"][0]) if "difference" in row else "none"
+        body.append([label, row["count"], kind] + [number(row.get(key)) for key in columns] + [difference])
+    tables.append((mode, rst_table(header, body, [22, 5, 7] + [11] * len(columns) + [17])))
+
+lines = [f".. {table.name}: scripts/budget_check.py, from the reports in {folder}", ""]
+for mode, rst in tables:
+    lines += [f"Worst slack in ns under the chip's constraints of {level}, {mode}:", ""] + rst + [""]
+if project_only:
+    lines += ["Ports that meet only the project's constraints:", ""]
+    for name, mode, corner, check, ours, theirs in project_only:
+        lines.append(f"- {name} {check}, {mode} at {corner}: {ours:+.4f} ns under the chip file, "
+                     f"{theirs:+.4f} ns under the project's; the budget holds if {-ours:.4f} ns tighter")
+table.parent.mkdir(parents=True, exist_ok=True)
+table.write_text("\n".join(lines) + "\n")
+print("\n".join(lines[2:]))
+
+if misses:
+    print(f"FAIL budget_check {level} ({len(misses)} misses)")
+    sys.exit(1)
+print(f"PASS budget_check {level}")
