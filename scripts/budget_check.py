@@ -27,8 +27,9 @@ def miss(text):
 tables = []
 for mode in modes:
     rows = {label: {"count": 0, "kinds": set()} for label, _ in GROUPS[level]}
+    bounds = {}
     for corner in corners:
-        kinds = port_kinds(sdc_folder / f"{level}_{mode}_{corner}.sdc", miss)
+        kinds = port_kinds(sdc_folder / f"{level}_{mode}_{corner}.sdc", miss, bounds)
         chip = read_report(folder / f"chip_{mode}_{corner}.rpt", miss)
         project = read_report(folder / f"project_{mode}_{corner}.rpt", miss)
         if chip is None or project is None:
@@ -60,6 +61,8 @@ for mode in modes:
                     continue
                 key = (corner, check)
                 row[key] = min(row.get(key, ours), ours)
+                if kind == "bound":
+                    row["project", key] = min(row.get(("project", key), theirs), theirs)
                 difference = ours - theirs
                 if difference > TOLERANCE_NS:
                     miss(f"{name} {check}, {mode} at {corner}: chip file {difference:+.4f} ns looser than the project's")
@@ -85,9 +88,23 @@ for mode in modes:
         body.append([label, row["count"], kind] + [number(row.get(key)) for key in columns] + [difference])
     tables.append((mode, rst_table(header, body, [22, 5, 7] + [11] * len(columns) + [17])))
 
+    # Bound ports under the project's file
+    body = []
+    for label, _ in GROUPS[level]:
+        values = sorted({bounds[name] for name in bounds if group_of(level, name) == label})
+        if values:
+            body.append([label, ", ".join(f"{value:.1f}" for value in values)]
+                        + [number(rows[label].get(("project", (corner, "setup")))) for corner in corners])
+    if body:
+        tables.append((mode, rst_table(["Port group", "Bound (ns)", "Setup slow", "Setup fast"], body, [22, 10, 11, 11])))
+
 lines = [f".. {table.name}: scripts/budget_check.py, from the reports in {folder}", ""]
 for mode, rst in tables:
-    lines += [f"Worst slack in ns under the chip's constraints of {level}, {mode}:", ""] + rst + [""]
+    if "Chip less project" in rst[1]:
+        lines += [f"Worst slack in ns under the chip's constraints of {level}, {mode}:", ""]
+    else:
+        lines += [f"Ports of {level} with a bound in {mode}, worst slack in ns under the project's constraints:", ""]
+    lines += rst + [""]
 if project_only:
     lines += ["Ports that meet only the project's constraints:", ""]
     for name, mode, corner, check, ours, theirs in project_only:

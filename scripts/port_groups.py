@@ -40,8 +40,9 @@ def group_of(level, name):
     return None
 
 
-def port_kinds(path, miss):
-    """Kind of each port named in a written SDC: budget, bound, case or clock."""
+def port_kinds(path, miss, bounds=None):
+    """Kind of each port named in a written SDC: budget, bound, case or clock. The value of
+    each bound goes into bounds."""
     if not path.is_file():
         miss(f"missing constraints {path}")
         return {}
@@ -62,7 +63,27 @@ def port_kinds(path, miss):
             if kinds.get(name, kind) != kind:
                 miss(f"port {name} is both {kinds[name]} and {kind} in {path}")
             kinds[name] = kind
+            if kind == "bound" and bounds is not None:
+                bounds[name] = float(line.split()[-1])
     return kinds
+
+
+def arc_pins(path, miss):
+    """Pins of a Liberty model that hold at least one timing group."""
+    if not path.is_file():
+        miss(f"missing model {path}")
+        return set()
+    pins = set()
+    pin = None
+    for line in path.read_text().splitlines():
+        match = re.match(r'\s*pin\("?([^")]+)"?\)\s*\{', line)
+        if match:
+            pin = match.group(1)
+        elif pin is not None and re.match(r"\s*timing\(\)\s*\{", line):
+            pins.add(pin)
+    if not pins:
+        miss(f"no timing group in {path}")
+    return pins
 
 
 def read_report(path, miss):
