@@ -66,8 +66,8 @@ puts $out "# by the clock arrival of the reference register below, $corner corne
 puts $out "# the late arrival and its -min by the early one, an output's -max by the early arrival and"
 puts $out "# its -min by the late one."
 puts $out [format "#   %-8s %-9s %-9s %s" clock "early ns" "late ns" register]
-dict for {clock times} $arrivals {
-    puts $out [format "#   %-8s %-9.4f %-9.4f %s" $clock {*}$times [dict get $references $clock]]
+foreach clock [lsort [dict keys $arrivals]] {
+    puts $out [format "#   %-8s %-9.4f %-9.4f %s" $clock {*}[dict get $arrivals $clock] [dict get $references $clock]]
 }
 set moved 0
 while {[gets $in line] >= 0} {
