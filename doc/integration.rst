@@ -13,25 +13,35 @@ Figures name the run that made them, as listed in the run table of the repositor
 ``make handoff`` runs the flow of both levels, whose stages do nothing where their results are
 up to date, and gathers the views below into ``build/handoff``. ``MANIFEST`` lists each file
 with its size, its sha256 and the commit that gathered it (marked ``modified`` where the work
-tree differed from that commit). The top's views are rebuilt only when the content of the
-routed files or of their scripts changes.
+tree differed from that commit). The views are rebuilt only when the content of the routed
+files or of their scripts changes. The files are listed in this table.
 
-============================================  ==========================================================
-File                                          Content
-============================================  ==========================================================
-``ela_top.gds``, ``ela_slice.gds``            layout of each level, the slice merged into the top's
-``ela_top.v``, ``ela_slice.v``                routed netlist of each level; the top's instantiates the slice
-``LEVEL_typ.spef``, ``_slow``, ``_fast``      extracted parasitics of each level and corner
-``ela_top.lef``                               abstract of the top, Metal1 to TopMetal2 closed over the die
-``ela_top_slow.lib``, ``_typ``, ``_fast``     timing model of the top at each corner, functional mode
-``ela_slice.lef``                             abstract of the slice, Metal5 straps and corridor as
-                                              obstructions
-``ela_slice_slow.lib``, ``_typ``, ``_fast``   timing model of the slice at each corner
-``ela_top_MODE_CORNER.sdc``                   constraints of the top for the chip, by mode and corner
-``ela_*_func.sdc``, ``ela_*_shift.sdc``       constraints of each level and mode, with ``_ports.sdc``
-``model_check.rst``                           slack of the top's model against flat timing
-``MANIFEST``                                  size, sha256 and commit of every file
-============================================  ==========================================================
+==============================================  ==========================================================
+File                                            Content
+==============================================  ==========================================================
+``ela_top.gds``, ``ela_slice.gds``              layout of each level, the slice merged into the top's
+``ela_top.v``, ``ela_slice.v``                  routed netlist of each level; the top's instantiates the slice
+``LEVEL_typ.spef``, ``_slow``, ``_fast``        extracted parasitics of each level and corner
+``ela_top.lef``                                 abstract of the top, Metal1 to TopMetal2 closed over the die
+``LEVEL_func_CORNER.lib``                       timing model of each level and corner, functional mode
+``LEVEL_shift_CORNER.lib``                      timing model of each level and corner, scan shift
+``LEVEL_MODE_CORNER.sdc``                       constraints of each level for the chip, by mode and corner
+``ela_slice.lef``                               abstract of the slice, Metal5 straps and corridor as
+                                                obstructions
+``ela_slice_slow.lib``, ``_typ``, ``_fast``     flow views of the slice, which the top's layout and sign-off read
+``ela_*_func.sdc``, ``ela_*_shift.sdc``         the project's constraints of each level and mode, with ``_ports.sdc``
+``LEVEL_budget_check.rst``                      slack of every port group under both kinds of constraints
+``LEVEL_model_check.rst``                       slack of each model against flat timing
+``MANIFEST``                                    size, sha256 and commit of every file
+==============================================  ==========================================================
+
+The chip reads the top's GDS, abstract and netlist, its model of each corner in the mode that
+it times (``ela_top_func_CORNER.lib`` or ``ela_top_shift_CORNER.lib``) and the chip's
+constraints of that mode and corner (``ela_top_MODE_CORNER.sdc``). The slice's models and
+chip constraints serve where a slice is timed on its own. ``ela_slice_slow.lib`` to
+``ela_slice_fast.lib`` are the views that the top's layout flow and the sign-off command read
+for the four slices in both modes. They keep every arc, the scan and reset arcs included, and
+are not meant for the chip's timing.
 
 1.1 Abstract and timing models
 ------------------------------
@@ -44,79 +54,192 @@ the block. ``make check-abstract`` reads the LEF back and compares every pin's l
 with the routed DEF. ``make check-abstract-bad`` must fail on a LEF with a moved pin, a pin on
 another layer and TopMetal2 left open.
 
-The timing models of both levels are written in the same way. Each corner is written in a
-session of its own from the routed layout and that corner's SPEF, so that the fast model keeps
-the fast clock-to-output. The constraints are read without driving cells, which the model
-would otherwise count into every arc. The top's models take the slices from their timing
-views and cover functional mode. The timer leaves exceptions with ``-to`` or ``-through`` out
-of a model, which affects the bound on ``scan_out`` (section 1.3).
+The timing models of both levels are written by ``flow/timing_model.tcl`` for each mode and
+corner, each in a session of its own, from the routed layout and that corner's SPEF. With
+several corners loaded every model would take the slow corner's clock-to-output. The project's
+constraints of the mode are read without driving cells, which the model would otherwise count
+into every arc. The top's sessions take the slices from their flow views, as its sign-off does.
+The whole model stays in ``build/LEVEL/models``. On the build of runs S33 and T31 the slice's
+whole functional model equals its flow view at every corner except for the library name.
+
+A model holds the block's clock insertion delay inside its arcs. A bound set with
+``-ignore_clock_latency`` removes that delay in flat timing but cannot remove it from an arc,
+and an asynchronous reset has no budget to time against. ``scripts/model_arcs.py`` therefore
+keeps timing groups only on the ports that have a budget in the model's mode, and on the clock
+pins. Every other pin stays declared with no timing group. The ports without arcs are listed
+in this table.
+
+=======  =====  ==================================================================================
+Level    Mode   Ports with no arc
+=======  =====  ==================================================================================
+top      func   ``scan_in``, ``scan_out``, ``rst_n``, ``dbg_rst_n``, ``test_mode``, ``scan_en``
+top      shift  ``probe_n*``, ``probe_e*``, ``xtrig_in``, ``xtrig_out``, the debug inputs and outputs,
+                ``rst_n``, ``dbg_rst_n``, ``test_mode``, ``scan_en``
+slice    func   ``scan_in``, ``scan_out``, ``rst_n``, ``test_mode``, ``scan_en``
+slice    shift  ``probe0``..``probe7``, the control inputs and result outputs, ``rst_n``,
+                ``test_mode``, ``scan_en``
+=======  =====  ==================================================================================
+
+The ports held by case analysis have no arc in either mode. The bounds on the other ports
+without an arc must be judged on the flat netlists, and the figures that meet them are given in
+section 1.3.
 
 1.2 Constraints
 ---------------
 
 Two kinds of SDC are handed off. The project's constraints (``ela_top_func.sdc`` and
 ``ela_top_shift.sdc`` with ``ela_top_ports.sdc``, and the slice's) are those that the layout
-flow and sign-off read. They source the sign-off command's helper, which sets every port
-budget against the register nearest the mean clock arrival, so they need that helper and the
-block's netlist.
+flow and sign-off read. They source the sign-off command's helper, which names the register
+nearest the mean clock arrival as the reference pin of every port delay, so they need that
+helper and the block's netlist.
 
-The chip's constraints, ``ela_top_func_slow.sdc`` to ``ela_top_shift_fast.sdc``, are written
-by the timer (write_sdc) from the project's constraints on the routed top, with the clock
-trees built, clocks propagated and the corner's SPEF loaded. The timer writes each budget
-against a register inside the block, which a chip that reads the timing model cannot name.
-Each port delay is therefore written as a number that counts from the clock edge at the port.
-It is the budget plus the mean clock arrival for an input, and the budget less the mean
-arrival for an output. These files source nothing and read with no other file. Each gives its
-mean arrivals in its header. The mean arrivals at the block's registers, with the project's
-driving cells at the clock ports, are listed below (build of runs S33 and T31).
+The chip's constraints, ``LEVEL_MODE_CORNER.sdc``, are written by ``flow/chip_sdc.tcl`` from the
+project's constraints on the routed level. The corner's SPEF is read before the constraints, so
+that the helper picks its register on the routed wires, and again after them. The timer then
+writes the constraints, and each port delay is moved by the clock arrival of its reference
+register so that it counts from the clock edge at the port. These files source nothing and name
+no pin inside the block. The timer uses the reference register's arrivals as follows, which was
+found by comparing the full clock paths of ``dbg_in_valid``, ``dbg_in_ready``, ``xtrig_in[0]``
+and ``xtrig_out[0]`` on the routed top and is confirmed for every port by the budget check.
 
-==============  ============  ============  ============
-Clock           Slow          Typical       Fast
-==============  ============  ============  ============
-``clk``         2.200 ns      1.351 ns      0.873 ns
-``dbg_clk``     1.093 ns      0.669 ns      0.430 ns
-==============  ============  ============  ============
+=========  ============  =========================================  ===========================
+Direction  Delay         Reference arrival taken                    Written as
+=========  ============  =========================================  ===========================
+in         ``-max``      late arrival (``arrival_max_rise``)        budget + late
+in         ``-min``      early arrival (``arrival_min_rise``)       budget + early
+out        ``-max``      early arrival, setup check                 budget - early
+out        ``-min``      late arrival, hold check                   budget - late
+=========  ============  =========================================  ===========================
 
-The project's constraints count each budget from the register nearest the mean, whose own
-arrival lies apart from the mean. At the slow corner that register arrives at 2.090 ns early
-and 2.310 ns late for ``clk``, against a mean of 2.200 ns. For ``dbg_clk`` it arrives at
-0.853 and 0.943 ns against 1.093 ns, so the chip's files move the debug budgets by 0.150 to
-0.240 ns against the project's. Each file gives these arrivals for its corner in its header.
+The reference registers and their arrivals at the rising clock edge are listed below (build of
+runs S33 and T31). Each level picks the same register in both modes, and each file gives its
+corner's register and arrivals in its header.
 
-1.3 Timing model against flat timing
-------------------------------------
+=====  ===========  ======  ==========  =========  =================================================================
+Level  Clock        Corner  Early (ns)  Late (ns)  Register
+=====  ===========  ======  ==========  =========  =================================================================
+top    ``clk``      slow    2.0902      2.3103     ``u_debug_port.u_outbound.g_entry[5].entry[2]$_DFF_P_``
+top    ``clk``      typ     1.2836      1.4187     ``u_segment_ctrl.g_post[62].count_q[13]$_DFF_PP0_``
+top    ``clk``      fast    0.8292      0.9165     ``u_command.command[22]$_DFFE_PP0P_``
+top    ``dbg_clk``  slow    0.8531      0.9429     ``u_debug_port.u_decoder.target[1]$_DFFE_PP0P_``
+top    ``dbg_clk``  typ     0.5166      0.5710     ``u_debug_port.u_decoder.target[1]$_DFFE_PP0P_``
+top    ``dbg_clk``  fast    0.3287      0.3633     ``u_debug_port.u_decoder.target[1]$_DFFE_PP0P_``
+slice  ``clk``      slow    1.2503      1.3819     ``u_ring_node.g_cmp[1].g_vector[1].g_word[7].bits[11]$_DFF_PP0_``
+slice  ``clk``      typ     0.7595      0.8395     ``u_packer.line_data[75]$_DFF_P_``
+slice  ``clk``      fast    0.4787      0.5291     ``u_packer.line_data[227]$_DFF_P_``
+=====  ===========  ======  ==========  =========  =================================================================
 
-``make check-model`` times every port of the top at the slow and fast corners in functional
-mode under the chip's constraints of the corner. Each port is timed once from the timing model
-in a wrapper of one cell, and once from the flat netlists of both levels with each level's
-SPEF, every slice instance taking the slice's parasitics. The check fails where a budgeted
-group differs by more than 0.050 ns, and on a missing report or a line that it cannot read.
-``make check-model-bad`` must fail on each of these. The table below gives the largest
-difference of slack in each port group, model less flat, in ns, on the build of runs S33 and
-T31.
+The timer credits clock reconvergence pessimism between an output's launching register and the
+reference register, and a number cannot carry that credit. An output's slack under the chip's
+constraints is therefore lower than under the project's by that credit, by up to 0.106 ns. It
+The timer gives no such credit on inputs, whose slack is the same under both. The delay bounds and the
+asynchronous resets are written as the project sets them (``set_max_delay -ignore_clock_latency``
+with ``set_false_path -hold``).
 
-============================================  =====  ===========  ===========  ===========  ===========
-Port group                                    Ports  Setup slow   Hold slow    Setup fast   Hold fast
-============================================  =====  ===========  ===========  ===========  ===========
-``probe_n*``                                  512    -0.015       -0.014       -0.011       -0.010
-``probe_e*``                                  512    -0.031       +0.027       -0.019       +0.014
-``xtrig_in``                                  2      -0.011       +0.009       -0.008       +0.005
-``xtrig_out``                                 2      -0.016       +0.011       -0.010       +0.008
-Debug inputs                                  34     -0.008       +0.004       -0.007       +0.002
-Debug outputs                                 66     -0.022       +0.016       -0.013       +0.011
-``scan_in`` (bound)                           20     +2.283       none         +0.948       none
-``scan_out`` (bound)                          20     -2.518       none         -0.979       none
-``rst_n``, ``dbg_rst_n`` (bound)              2      +2.162       none         +0.819       none
-============================================  =====  ===========  ===========  ===========  ===========
+The sign-off command extracts its own parasitics and picked neighbouring registers of the same
+clocks (``u_regs.rdata[3]$_DFFE_PP0P_`` for ``clk`` at the slow corner). On the flow's
+parasitics their arrivals lie within 0.019 ns of the references above at the top and within
+0.013 ns at the slice.
 
+1.3 Budgets and models against flat timing
+------------------------------------------
+
+Two checks time every port of each level flat, the slice on its own netlist and SPEF, and the
+top on both levels' netlists with every slice instance taking the slice's SPEF. Each runs at the
+slow and fast corners of both modes and fails on a missing report or a line that it cannot
+read.
+
+``make check-budgets`` times each level under the chip's constraints and under the project's as
+the timer resolved them on the routed level. It fails where a port misses its budget or bound
+under the chip's file, where a chip budget is more than 0.5 ps looser than the project's, and
+where a path is found under one file only. ``make check-budgets-bad`` must fail on a chip file
+whose ``dbg_in_valid`` budget is 0.1 ns looser, on a missing report and on a broken line.
+
+``make check-model`` times each level under the chip's constraints of every mode and corner,
+once from that mode's model in a wrapper of one cell and once flat. It fails where an arc's
+slack differs from flat timing by more than 0.050 ns, where a port has an arc in the model and
+no path flat or a budgeted port has a path flat and no arc, and where a budgeted port has no
+arc. ``make check-model-bad`` must fail on a missing report, a broken line and a model slack
+moved by 0.1 ns. ``make check-model-arc-bad`` must fail on a copy of the slice's functional
+model at the slow corner whose setup arc at ``probe3[5]`` is 0.1 ns longer, and name that port.
+
+The worst slack of each budgeted port group under the chip's constraints is given in this
+table, in ns, with the largest difference of chip less project over both corners and checks
+(build of runs S33 and T31).
+
+=====  =====  ========================  =====  ==========  =========  ==========  =========  ============
+Level  Mode   Port group                Ports  Setup slow  Hold slow  Setup fast  Hold fast  Chip less
+                                                                                             project
+=====  =====  ========================  =====  ==========  =========  ==========  =========  ============
+top    func   ``probe_n*``              512    +1.647      +0.375     +2.821      +0.119     0.000
+top    func   ``probe_e*``              512    +1.627      +0.347     +2.864      +0.120     0.000
+top    func   ``xtrig_in``              2      +2.711      +0.794     +3.691      +0.257     0.000
+top    func   ``xtrig_out``             2      +2.563      +0.829     +3.623      +0.269     -0.106
+top    func   Debug inputs              34     +3.523      +0.481     +6.078      +0.132     0.000
+top    func   Debug outputs             66     +4.991      +0.637     +6.642      +0.221     -0.082
+top    shift  ``scan_in``               20     +3.415      +0.185     +5.577      +0.018     0.000
+top    shift  ``scan_out``              20     +22.455     +1.121     +25.255     +0.382     -0.106
+slice  func   ``probe0``..``probe7``    256    +0.535      +0.265     +1.317      +0.134     0.000
+slice  func   Control inputs            30     +2.729      +0.224     +3.395      +0.133     0.000
+slice  func   Result outputs            94     +2.403      +0.394     +3.266      +0.185     -0.057
+slice  shift  ``scan_in``               4      +4.985      +20.785    +6.149      +20.176    0.000
+slice  shift  ``scan_out``              4      +24.744     +0.743     +26.027     +0.282     -0.057
+=====  =====  ========================  =====  ==========  =========  ==========  =========  ============
+
+Every port meets its budget under the chip's constraints, so no port meets only the project's.
 The debug inputs are ``dbg_in_valid``, ``dbg_in_data`` and ``dbg_out_ready``, and the debug
-outputs ``dbg_in_ready``, ``dbg_out_valid`` and ``dbg_out_data``. The budgeted groups agree
-within 31 ps at both corners. In functional mode the scan ports and the resets carry a delay
-bound (set_max_delay with ``-ignore_clock_latency``) in place of a budget. The model holds the
-block's clock insertion delay inside its arcs, where that option cannot remove it, so on these
-ports it reads up to 2.283 ns better or 2.518 ns worse than the flat netlist. Their bounds must
-be judged on the flat netlist. ``test_mode`` and ``scan_en`` are held by case analysis and have
-no timed path.
+outputs ``dbg_in_ready``, ``dbg_out_valid`` and ``dbg_out_data``. The control inputs of the
+slice and its result outputs are those of section 3. The first register of each slice chain
+takes the falling edge, so its hold check at ``scan_in`` falls half a shift period later.
+
+The ports with a bound in place of a budget are given in the next table with the worst flat
+setup slack under the project's constraints, in ns, which is the same under the chip's.
+
+=====  =====  ==============================================  =========  =========  =========
+Level  Mode   Port group                                      Bound      Slow       Fast
+=====  =====  ==============================================  =========  =========  =========
+top    func   ``scan_in``                                     8.0        +4.867     +6.889
+top    func   ``scan_out``                                    8.0        +4.101     +6.616
+top    func   ``rst_n``, ``dbg_rst_n``                        8.0        +5.016     +6.887
+top    shift  ``probe_n*``                                    8.0        +6.056     +7.250
+top    shift  ``probe_e*``                                    8.0        +6.089     +7.313
+top    shift  ``xtrig_in``                                    8.0        +6.729     +7.542
+top    shift  ``xtrig_out``                                   8.0        +6.551     +7.443
+top    shift  Debug inputs                                    8.0        +3.994     +6.483
+top    shift  Debug outputs                                   8.0        +5.404     +7.032
+top    shift  ``rst_n``, ``dbg_rst_n``                        8.0        +2.974     +6.123
+slice  func   ``scan_in``                                     8.0        +6.542     +7.484
+slice  func   ``scan_out``                                    8.0        +6.069     +7.283
+slice  func   ``rst_n``                                       8.0        +7.594     +7.840
+slice  shift  ``probe0``..``probe7``                          8.0        +6.919     +7.580
+slice  shift  Control inputs                                  8.0        +7.164     +7.709
+slice  shift  Result outputs                                  8.0        +6.737     +7.534
+slice  shift  ``rst_n``                                       8.0        +5.551     +7.076
+=====  =====  ==============================================  =========  =========  =========
+
+The largest difference of slack between each model and flat timing, model less flat, is given
+in this table in ns for every group that has arcs (build of runs S33 and T31).
+
+=====  =====  ========================  =====  ==========  =========  ==========  =========
+Level  Mode   Port group                Ports  Setup slow  Hold slow  Setup fast  Hold fast
+=====  =====  ========================  =====  ==========  =========  ==========  =========
+top    func   ``probe_n*``              512    -0.015      -0.015     -0.011      -0.010
+top    func   ``probe_e*``              512    -0.031      +0.027     -0.019      +0.014
+top    func   ``xtrig_in``              2      -0.011      +0.009     -0.008      +0.005
+top    func   ``xtrig_out``             2      -0.016      +0.011     -0.010      +0.008
+top    func   Debug inputs              34     -0.009      +0.004     -0.007      +0.002
+top    func   Debug outputs             66     -0.022      +0.016     -0.013      +0.011
+top    shift  ``scan_in``               20     +0.017      -0.019     +0.011      -0.013
+top    shift  ``scan_out``              20     -0.021      +0.017     -0.013      +0.011
+slice  func   ``probe0``..``probe7``    256    +0.003      -0.003     +0.002      -0.002
+slice  func   Control inputs            30     +0.003      -0.003     +0.002      -0.002
+slice  func   Result outputs            94     -0.004      +0.003     -0.002      +0.002
+slice  shift  ``scan_in``               4      +0.003      -0.003     +0.002      -0.002
+slice  shift  ``scan_out``              4      -0.004      +0.003     -0.002      +0.002
+=====  =====  ========================  =====  ==========  =========  ==========  =========
+
+Every arc of the shipped models lies within 0.031 ns of flat timing. The ports of section 1.1
+without an arc are reported as such, and ``clk`` and ``dbg_clk`` are the clocks' own pins.
 
 2 Pins, layers and power
 ========================
@@ -173,29 +296,32 @@ Rail                            Top (run T31)       Slice (run S33)
 =========================
 
 The block has the capture clock ``clk`` (8.0 ns) and the debug clock ``dbg_clk`` (13.333 ns),
-asynchronous to each other, and both run at 40 ns in scan shift. The port delays of the SDC
-count from the mean clock arrival at the block's registers, so the chip's budget at each port
-does not include the block's insertion delay (specification, section 8.3).
+asynchronous to each other, and both run at 40 ns in scan shift. The port delays of the
+project's SDC count from the clock arrival at the register nearest the mean arrival of their
+clock, so the chip's budget at each port does not include the block's insertion delay
+(specification, section 8.3). The chip's constraints carry the same budgets as plain numbers
+from the clock edge at the port, moved by that register's arrival at each corner (section 1.2).
 
 The slice's constraints give every port group of the slice the budgets below, and its timing
-models are written from them. A budget counts from the mean arrival of ``clk`` at the slice's
-registers. Where a mode gives a port no budget, a bound of 8.0 ns from or to the port, with
-the clock latency ignored, stands in its place and no hold check is made.
+models are written from them. A budget counts from the reference register of ``clk`` in the
+slice. Where a mode gives a port no budget, a bound of 8.0 ns from or to the port, with the
+clock latency ignored, stands in its place and no hold check is made. Such a port has no arc in
+that mode's model (section 1.1).
 
 ======  =========  ========  ========  =======  ===================  ============================================
 Mode    Direction  Max (ns)  Min (ns)  Clock    Reference            Ports
 ======  =========  ========  ========  =======  ===================  ============================================
-func    in         6.0       0.1       ``clk``  mean arrival         ``probe0``..``probe7``
-func    in         4.0       0.1       ``clk``  mean arrival         ``ring_in_valid``, ``ring_in_data``,
+func    in         6.0       0.1       ``clk``  reference register   ``probe0``..``probe7``
+func    in         4.0       0.1       ``clk``  reference register   ``ring_in_valid``, ``ring_in_data``,
                                                                      ``cap_run``, ``cap_trig``, ``cap_next``,
                                                                      ``rd_req``, ``rd_line``
-func    out        4.0       0.1       ``clk``  mean arrival         ``ring_out_valid``, ``ring_out_data``,
+func    out        4.0       0.1       ``clk``  reference register   ``ring_out_valid``, ``ring_out_data``,
                                                                      ``match``, ``wptr``, ``cap_idle``,
                                                                      ``rd_valid``, ``rd_data``
 func    in         8.0       none      none     bound from the port  ``scan_in``
 func    out        8.0       none      none     bound to the port    ``scan_out``
-shift   in         12.0      0.0       ``clk``  mean arrival         ``scan_in``
-shift   out        12.0      0.0       ``clk``  mean arrival         ``scan_out``
+shift   in         12.0      0.0       ``clk``  reference register   ``scan_in``
+shift   out        12.0      0.0       ``clk``  reference register   ``scan_out``
 shift   in         8.0       none      none     bound from the port  ``probe0``..``probe7``, ``ring_in_valid``,
                                                                      ``ring_in_data``, ``cap_run``, ``cap_trig``,
                                                                      ``cap_next``, ``rd_req``, ``rd_line``
@@ -229,8 +355,8 @@ cells), against 2% (``make check-holdshare`` on S33 and T31).
 ===================
 
 The chip drives the probe, cross-trigger and debug ports of the block within the budgets of
-the top's functional constraints, which are listed in this table. Each counts from the mean
-arrival of its clock at the top's registers.
+the top's functional constraints, which are listed in this table. Each counts from the
+reference register of its clock in the top (section 1.2).
 
 =========  ===========  ========  ========  =============================================================
 Direction  Clock        Max (ns)  Min (ns)  Ports
@@ -275,10 +401,12 @@ cell of the top (an ``sg13g2_buf_1`` on 318 of them), and on every east probe ne
 Both levels route with no wiring fault, and the top keeps every wire on its layers on the
 views of two different slices (runs T31 and T32). The items below stay open.
 
-- In functional mode the top's timing model reads the bounds on the scan ports and resets up to
-  2.5 ns away from flat timing (section 1.3), so those ports must be judged on the flat
-  netlist.
-- The chip's constraint files count from the mean clock arrival, and the project's from the
-  register nearest it, so the debug budgets differ by 0.150 to 0.240 ns (section 1.2).
+- The sign-off command picks its reference registers on its own extraction, and picked other
+  registers near the mean. On the flow's parasitics their arrivals lie within 0.019 ns of the
+  references of the chip's constraints (section 1.2). The chip's budgets were not timed
+  against a sign-off run.
+- An output's budget under the chip's constraints lacks the reconvergence credit that the
+  project's constraints earn, up to 0.106 ns (section 1.3). Every output meets it on the build
+  of runs S33 and T31.
 - The abstract closes each layer over the whole die, pins included. No chip-level router has
   read it.
