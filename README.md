@@ -41,7 +41,8 @@ Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and 
 | DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S33 and T31 |
 | Flat timing across both levels | setup and hold met on every path | func: setup +0.099 ns slow, hold +0.093 ns fast and +0.313 ns slow; shift: setup +2.954 ns slow, hold +0.079 ns fast and +0.313 ns slow; every path between partitions and the top met | `make check-flat` on S33 and T31, sign-off parasitics (`runs/flat_timing.rst`) |
 | Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S33, T31 |
-| Timing model of the top | no target | every budgeted port group within 31 ps of flat timing | `make check-model` on T31 (integration notes, section 1.3) |
+| Chip constraints of both levels | the project's port budgets | every port meets its budget or bound flat under the chip's files in both modes; inputs as under the project's files, outputs up to 0.106 ns lower for want of the reconvergence credit | `make check-budgets` on S33 and T31 (integration notes, section 1.3) |
+| Timing models of both levels | no target | every arc within 31 ps of flat timing in both modes, slow and fast; ports with a bound have no arc | `make check-model` on S33 and T31 (integration notes, section 1.3) |
 
 ## RTL freeze
 
@@ -64,9 +65,8 @@ the two options only in runs of their own.
 What is closed: both levels pass the sign-off command's release bars, every project script passes with its bad case,
 `signoff/pending` is empty, and the hand-off views are built by `make handoff` (integration notes, section 1). What is open is
 listed in the open items of the run table and of the integration notes: the top's global router ends with an overflow of 371 tracks that the detailed router
-closes, the top's timing model reads the scan and reset bounds up to 2.5 ns off flat timing, so those ports must be judged
-flat, and the chip's constraint files move the debug budgets by 0.150 to 0.240 ns against the project's, whose reference
-register arrives apart from the mean (integration notes, section 1.2).
+closes, and the sign-off command picks its own reference registers for the port budgets, whose arrivals on the flow's parasitics lie within
+0.019 ns of those of the chip's constraint files (integration notes, section 1.2).
 
 ## Use
 
