@@ -150,7 +150,11 @@ slow and fast corners of both modes and fails on a missing report or a line that
 read.
 
 ``make check-budgets`` times each level under the chip's constraints and under the project's as
-the timer resolved them on the routed level. It fails where a port misses its budget or bound
+the timer resolved them on the routed level, with the level's own reference registers named.
+Read on the flat netlists, the helper picks among the registers of both levels instead
+(``u_slice2/u_compactor.delta4[9]$_DFF_P_`` for ``clk`` at the slow corner, which arrives 0.16
+and 0.18 ns after the top's reference, early and late), so that file is not the budget that
+the block signs off. The check fails where a port misses its budget or bound
 under the chip's file, where a chip budget is more than 0.5 ps looser than the project's, and
 where a path is found under one file only. ``make check-budgets-bad`` must fail on a chip file
 whose ``dbg_in_valid`` budget is 0.1 ns looser, on a missing report and on a broken line.
