@@ -70,7 +70,7 @@ clean-level:
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 signoff_parts  = signoff-ela_slice signoff-ela_top checks checks-bad scan-routed xcheck-routed handoff-folder \
-                 check-abstract-bad check-budgets-bad check-model-bad check-model-arc-bad
+                 check-abstract-bad check-abstract-route-bad check-budgets-bad check-model-bad check-model-arc-bad
 
 .PHONY: signoff signoff-ela_slice signoff-ela_top scan-routed xcheck-routed
 

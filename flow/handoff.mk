@@ -3,13 +3,15 @@
 # ---------------------------------------------------------------
 
 .PHONY: handoff handoff-folder top-views chip-sdc models check-abstract check-abstract-bad \
+        check-abstract-route check-abstract-route-bad \
         check-budgets check-budgets-bad check-model check-model-bad check-model-arc-bad
 
-TOP_VIEWS = build/ela_top/views
-HANDOFF   = build/handoff
-levels    = ela_slice ela_top
-modes     = func shift
-corners   = slow typ fast
+TOP_VIEWS      = build/ela_top/views
+ABSTRACT_ROUTE = build/ela_top/abstract_route
+HANDOFF        = build/handoff
+levels         = ela_slice ela_top
+modes          = func shift
+corners        = slow typ fast
 
 # Routed inputs
 # The layout's products are hashed into the digests below and are never prerequisites. Named
@@ -218,6 +220,44 @@ check-abstract-bad: $(TOP_VIEWS)/ela_top.lef
 	    echo "PASS check_abstract caught: $$item"; \
 	done
 
+# Abstract routed on a test die
+# The LEF is placed in a die 151.2 um larger on every side, and each signal pin is routed to a
+# die pin facing it. The check fails on a router violation, a wiring fault, an open and a
+# shape inside the block's outline off its own pin. The route is redone only when the LEF or
+# its scripts change.
+abstract_route_inputs = LEF=$(1)/ela_top.lef DEF=$(1)/route.def LOG=$(1)/route.log \
+                        DRC="$(1)/drc.rpt $(1)/check_drc.rpt"
+
+define route_abstract
+	@mkdir -p $(2)
+	LEVEL=ela_top BUILD=build/ela_top ABSTRACT=$(1) OUT=$(2) \
+	    $(PNR_RUN) -log $(2)/route.log flow/abstract_route.tcl > /dev/null 2>&1 \
+	    || { rm -f $(2)/route.def; tail -20 $(2)/route.log; exit 1; }
+endef
+
+build/ela_top/abstract_route.digest: FORCE $(TOP_VIEWS)/ela_top.lef flow/abstract_route.tcl flow/common.tcl \
+        flow/ela_top/setup.tcl $(LAYOUT_HOOKS)
+	$(call refresh_routed_digest,$(TECH_LEF) $(CELL_LEF))
+
+$(ABSTRACT_ROUTE)/route.def: build/ela_top/abstract_route.digest
+	@mkdir -p $(@D)
+	cp $(TOP_VIEWS)/ela_top.lef $(@D)/ela_top.lef
+	$(call route_abstract,$(@D)/ela_top.lef,$(@D))
+
+check-abstract-route: $(ABSTRACT_ROUTE)/route.def
+	$(call check,ela_top,check_abstract_route,check_abstract_route,$(call abstract_route_inputs,$(ABSTRACT_ROUTE)))
+
+# The check must fail on a LEF whose pin dbg_in_valid lies 300 um inside the block, and name
+# that pin for its wires inside the outline and its violations.
+check-abstract-route-bad: $(TOP_VIEWS)/ela_top.lef
+	@mkdir -p $(BAD)/abstract_route
+	python3 tests/cases/bad_abstract_route.py $< $(BAD)/abstract_route/ela_top.lef
+	$(call route_abstract,$(BAD)/abstract_route/ela_top.lef,$(BAD)/abstract_route)
+	$(call expect_fail,ela_top,check_abstract_route,pin dbg_in_valid: .* inside,$(call abstract_route_inputs,$(BAD)/abstract_route))
+	@grep -q "^FAIL   pin dbg_in_valid: [0-9]* violations in drc.rpt" $(BAD)/check_abstract_route_ela_top.log \
+	    || { echo "FAIL check_abstract_route missed: pin dbg_in_valid violations"; exit 1; }
+	@echo "PASS check_abstract_route caught: pin dbg_in_valid violations"
+
 # Hand-off folder
 # GDS, netlist and SPEF of both levels at each corner, the top's LEF, the chip's constraints
 # and timing models of both levels by mode and corner, the slice's views that the top's flow
@@ -234,7 +274,7 @@ handoff:
 	$(MAKE) handoff-folder
 
 handoff-folder: $(TOP_VIEWS)/ela_top.lef $(foreach level,$(levels),build/$(level)/sdc.done build/$(level)/models.done) \
-        $(handoff_checks) check-abstract
+        $(handoff_checks) check-abstract check-abstract-route
 	@for file in $(handoff_routed) $(handoff_views); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in $(levels); do \
