@@ -109,6 +109,7 @@ Record                                 Runs        Decision
 ``memory_output_load.rst``             S26 to T29  memories' Liberty from the kit, no output over its limit
 ``release_signoff.rst``                S33, T31    release 1.0: make signoff --release from a clean clone
 ``flat_timing.rst``                    S33, T31    both levels flat: setup and hold met at both corners
+``abstract_route.rst``                 T31         the top's abstract routed on a test die, every pin reached
 =====================================  ==========  =================================================
 
 3. Full flow
