@@ -52,7 +52,14 @@ the ``VDD`` and ``VSS`` pins. Each layer from Metal1 to TopMetal2 is closed by o
 over the whole die, because the block draws on all of them, so the chip routes nothing across
 the block. ``make check-abstract`` reads the LEF back and compares every pin's layer and boxes
 with the routed DEF. ``make check-abstract-bad`` must fail on a LEF with a moved pin, a pin on
-another layer and TopMetal2 left open.
+another layer and TopMetal2 left open. ``make check-abstract-route`` places the abstract fixed
+in a test die 151.2 um larger on every side and routes each signal pin, on Metal1 to Metal5,
+to a die pin that faces it on the pin's own layer. On the build of runs S33 and T31 all 1,174
+nets were routed and joined with no router violation, and no wire lies inside the block's
+outline except where it enters its own pin on that pin's layer, at most 0.58 um deep. The
+supply straps were not routed, and no router other than the project's has read the abstract
+(run record, Top abstract on a test die). ``make check-abstract-route-bad`` must fail on a LEF
+whose pin ``dbg_in_valid`` lies 300 um inside the block, and name that pin.
 
 The timing models of both levels are written by ``flow/timing_model.tcl`` for each mode and
 corner, each in a session of its own, from the routed layout and that corner's SPEF. With
