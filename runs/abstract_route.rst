@@ -69,7 +69,7 @@ pin's layer and track. The other 221 change layer on the way, most of them east 
 run on Metal3 between two via stacks, and 66 of them were bridged by the router against antenna
 violations. The antenna check after the route found none. A wire enters its block pin by at
 most 0.58 um, against a pin depth of 2 um (0.72 um on the south edge). The route took under
-one second, and the whole target 2.0 s with the route and 1.2 s without it.
+one second, and the whole target 1.2 to 2.0 s in the runs made, the route included.
 
 4. Bad case
 -----------
@@ -89,8 +89,8 @@ these lines of its log:
     FAIL   pin dbg_in_valid: Metal4 shape (452.060 150.260 452.260 158.440) inside the block's outline off the pin
     FAIL check_abstract_route (10 misses)
 
-The target passed in 1 min 6 s, almost all of it in the detailed route, which goes on trying
-for a minute before it leaves the violations.
+The target passed in 1 min 3 s and 1 min 6 s in two runs, almost all of it in the detailed
+route, which goes on trying for a minute before it leaves the violations.
 
 5. What failed first
 --------------------
