@@ -51,3 +51,13 @@ proc route_nets_first {nets args} {
         detailed_route {*}$args
     }
 }
+
+# Global route on the tracks
+# As a last resort for a die that it finds too full, the router's global step routes the upper
+# layers off their tracks. A level that sets global_route_on_tracks forbids that.
+proc route_globally {args} {
+    if {[info exists ::global_route_on_tracks] && $::global_route_on_tracks} {
+        lappend args -keep_to_tracks
+    }
+    global_route {*}$args
+}
