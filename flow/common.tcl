@@ -27,6 +27,9 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     proc wiring_faults {file} {
         utl::error FLOW 3 "No wiring check command: $file cannot be written"
     }
+    proc route_globally {args} {
+        global_route {*}$args
+    }
     proc route_nets_first {nets args} {
         if {[llength $nets]} {
             utl::warn FLOW 5 "No route order command: [llength $nets] nets are routed with the rest"

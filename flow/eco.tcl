@@ -93,7 +93,7 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 utl::report "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+route_globally -end_incremental
 filler_placement $fill_cells
 global_connect
 if {[dict size $touched]} {

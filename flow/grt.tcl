@@ -29,7 +29,7 @@ foreach {layer share} $grt_adjustments {
 }
 # With ALLOW_OVERFLOW=1 a trial goes on past overflow, so that the later stages can be run.
 set overflow_option [expr {[setting ALLOW_OVERFLOW 0] ? "-allow_congestion" : ""}]
-global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -verbose {*}$overflow_option
+route_globally -congestion_report_file $build/reports/5_grt_congestion.rpt -verbose {*}$overflow_option
 
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -44,7 +44,7 @@ repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement
-global_route -end_incremental
+route_globally -end_incremental
 estimate_parasitics -global_routing
 
 # Fill

@@ -191,9 +191,14 @@ foreach bterm [$block getBTerms] {
 # Edge columns
 # The pin placer finds no slots where a slice abuts the edge, so the Metal5 pins on the west
 # and east edges are set one by one on Metal5 tracks, spacing tracks apart at least. Over a
-# slice the wire from a pin can only run straight along Metal5, so tracks that a slice's Metal5
-# strap covers are skipped. Pins one track apart are as narrow as the layer allows. Each pin
-# is centred 1 um inside the edge, so that its whole shape lies in the die.
+# slice the wire from a pin can only run straight along Metal5, so tracks within 0.6 um of a
+# slice's Metal5 shape are skipped, the distance at which the global router counts a track as
+# taken (0.5 um left row 619.2 um of run T31 one track short). The top track of each 7.2 um
+# cell of the global router is skipped too: a pin there was counted in the cell row above, and
+# its wire climbed over the slice to reach it. Pins one track apart are as narrow as the layer
+# allows. Each pin is centred 1 um inside the edge, so that its whole shape lies in the die.
+# Evenly spread pins are set at even heights over their span, else in even steps over the free
+# tracks.
 proc free_edge_tracks {x from to} {
     set pitch 0.42
     set keep_out {}
@@ -204,13 +209,13 @@ proc free_edge_tracks {x from to} {
             if {[[$shape getTechLayer] getName] ne "Metal5"} continue
             set rect [$shape getBox]
             [$inst getTransform] apply $rect
-            lappend keep_out [expr {[microns [$rect yMin]] - 0.5}] [expr {[microns [$rect yMax]] + 0.5}]
+            lappend keep_out [expr {[microns [$rect yMin]] - 0.6}] [expr {[microns [$rect yMax]] + 0.6}]
         }
     }
     set free {}
     for {set track [expr {int(ceil($from / $pitch))}]} {$track <= int(floor($to / $pitch))} {incr track} {
         set y [expr {$track * $pitch}]
-        set blocked 0
+        set blocked [expr {fmod($y, 7.2) > 7.2 - 0.45}]
         foreach {low high} $keep_out {
             if {$y > $low && $y < $high} { set blocked 1; break }
         }
@@ -219,7 +224,7 @@ proc free_edge_tracks {x from to} {
     return $free
 }
 
-proc place_edge_column {pins x from to {spacing 2}} {
+proc place_edge_column {pins x from to {spacing 2} {even 0}} {
     set pitch 0.42
     set first [expr {int(ceil($from / $pitch))}]
     set last  [expr {int(floor($to / $pitch))}]
@@ -232,9 +237,15 @@ proc place_edge_column {pins x from to {spacing 2}} {
     set spread [dict keys $free]
     set index 0.0
     set step [expr {max($spacing, double([dict size $free]) / [llength $pins])}]
+    set height_step [expr {($to - $from) / [llength $pins]}]
     foreach pin $pins {
-        set wanted [lindex $spread [expr {min(int($index), [llength $spread] - 1)}]]
-        set index [expr {$index + $step}]
+        if {$even} {
+            set wanted [expr {int(round(($from + ($index + 0.5) * $height_step) / $pitch))}]
+            set index [expr {$index + 1}]
+        } else {
+            set wanted [lindex $spread [expr {min(int($index), [llength $spread] - 1)}]]
+            set index [expr {$index + $step}]
+        }
         set track ""
         for {set offset 0} {$offset <= $last - $first} {incr offset} {
             foreach candidate [list [expr {$wanted + $offset}] [expr {$wanted - $offset}]] {
@@ -264,7 +275,9 @@ proc slice_pin_of {port} {
     utl::error FLW 33 "$port reaches no slice pin"
 }
 
-place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 5.0 [expr {$corridor_height - 5.0}]
+# The west pins take the whole corridor, up to 1 um below u_slice3's first Metal5 strap, since
+# every other track of its rows is taken.
+place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 3.0 [expr {$corridor_height - 0.5}]
 
 # West port buffers
 # Each debug and cross-trigger pin gets its port buffer in the lower spine at its pin's
@@ -275,14 +288,6 @@ place_edge_column [concat clk [lsort -dictionary $west_pins]] 0 5.0 [expr {$corr
 # moved up to 100 um by legalization, out of their pins' rows (trial of run T29). The clock
 # pins' first buffers stand there already, and the reset pins feed synchronizers that the
 # placer sets.
-proc row_at {x y} {
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        if {[$box xMin] <= $x && [$box xMax] > $x && [$box yMin] <= $y && [$box yMax] > $y} { return $row }
-    }
-    utl::error FLW 36 "no row at [microns $x] [microns $y]"
-}
-
 proc set_in_row {inst row left} {
     set site [[$row getSite] getWidth]
     set box [$row getBBox]
@@ -293,20 +298,60 @@ proc set_in_row {inst row left} {
     return [expr {$left + [[$inst getMaster] getWidth]}]
 }
 
+# Cells in the pin's cell row
+# The global router works in cells of 7.2 um, fifteen Metal2 pitches. A port buffer whose input
+# stands in another cell row than its pin gets a wire that the router may turn over the slice,
+# where no upright layer is open. Each cell on a pin net is therefore set in a row that keeps
+# its input in the pin's cell row, side by side from the given edge to the right or left, and
+# locked there. Released with the pin registers, 1,083 of the 1,164 port buffers and diodes
+# were moved by legalization after repair in run T31, 263 of them into another cell row.
+set band_ends {}
+proc set_in_band {inst x y side} {
+    global band_ends
+    set band  [dbu 7.2]
+    set low   [expr {($y / $band) * $band}]
+    set high  [expr {$low + $band}]
+    set width [[$inst getMaster] getWidth]
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $x || [$box xMax] <= $x || abs([$box yCenter] - $y) > $band} continue
+        lappend rows [list [expr {abs([$box yCenter] - $y)}] $row]
+    }
+    foreach candidate [lsort -integer -index 0 $rows] {
+        set row [lindex $candidate 1]
+        set start [expr {[dict exists $band_ends "$row $side"] ? [dict get $band_ends "$row $side"] : $x}]
+        if {$side eq "left"} {
+            set site [[$row getSite] getWidth]
+            set origin [[$row getBBox] xMin]
+            set start [expr {$origin + (($start - $width - $origin) / $site) * $site}]
+        }
+        $inst setPlacementStatus PLACED
+        set_in_row $inst $row $start
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set box [$iterm getBBox] }
+        }
+        if {[$box yMin] >= $low && [$box yMax] <= $high} {
+            set bbox [$inst getBBox]
+            dict set band_ends "$row $side" [expr {$side eq "left" ? [$bbox xMin] : [$bbox xMax]}]
+            $inst setPlacementStatus LOCKED
+            return
+        }
+    }
+    utl::error FLW 37 "no row keeps [$inst getName] in the cell row of [format %.2f [microns $y]] um"
+}
+
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set west_buffers 0
-set row_ends {}
 foreach pin $west_pins {
     if {![regexp {^(dbg_in_|dbg_out_|xtrig_)} $pin]} continue
     set bterm [$block findBTerm $pin]
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set y [[[lindex [$bterm getBPins] 0] getBBox] yCenter]
-    set row [row_at [dbu [expr {$spine_left + 20.0}]] $y]
-    set left [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : [dbu [expr {$spine_left + 20.0}]]}]
     set name [string map {[ _ ] {}} $pin]
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [expr {$input ? "sg13g2_buf_2" : "sg13g2_buf_4"}] \
         -net [[$bterm getNet] getName] -buffer_name ${name}_buffer -net_name ${name}_buffered]]
-    set left [set_in_row $buffer $row $left]
+    set_in_band $buffer [dbu [expr {$spine_left + 20.0}]] $y right
 
     # An output that the block also reads keeps its inner loads ahead of the port buffer.
     if {!$input} {
@@ -322,9 +367,8 @@ foreach pin $west_pins {
     if {$input} {
         set diode [odb::dbInst_create $block $diode_master ${name}_diode]
         [$diode findITerm A] connect [$bterm getNet]
-        set left [set_in_row $diode $row $left]
+        set_in_band $diode [dbu [expr {$spine_left + 20.0}]] $y right
     }
-    dict set row_ends $row $left
     [$bterm getNet] setDoNotTouch 1
 }
 utl::report "West pins: $west_buffers port buffers set in the spine"
@@ -347,7 +391,7 @@ for {set half 10.0} {$half < $slice_height / 2} {set half [expr {$half + 10.0}]}
     set east_low  [expr {max(10.0, $east_high - 2 * $half)}]
     if {[dict size [free_edge_tracks $die_width $east_low $east_high]] >= 2 * [llength $targets]} break
 }
-place_edge_column [lmap target $targets { lindex $target 0 }] $die_width $east_low $east_high 1
+place_edge_column [lmap target $targets { lindex $target 0 }] $die_width $east_low $east_high 1 1
 utl::report [format "East probes: %d pins between %.2f and %.2f um, slice pins between %.2f and %.2f um" \
     [llength $targets] $east_low $east_high [lindex $targets 0 1] [lindex $targets end 1]]
 
@@ -355,8 +399,7 @@ utl::report [format "East probes: %d pins between %.2f and %.2f um, slice pins b
 # Left to repair, the port buffers would land at the nearest rows to the pins, in the band's
 # east arm, and each wire would climb over u_slice2, where it has no upright layer. Each port
 # gets its buffer in the spine at its pin's height instead, so that the climb to the slice pin
-# falls in the spine. The buffers are held in place through global placement and kept by the
-# later buffer passes.
+# falls in the spine.
 # The wire from the pin to its buffer crosses u_slice2 on Metal5, about 1 mm, and has no
 # higher layer to jump to. Each buffer input therefore gets a diode beside it. Antenna repair
 # after global routing cannot add it, since these nets are held.
@@ -364,22 +407,19 @@ set east_buffers 0
 foreach target $targets {
     set pin [lindex $target 0]
     set net [[$block findBTerm $pin] getNet]
-    set y [microns [[[lindex [[$block findBTerm $pin] getBPins] 0] getBBox] yCenter]]
+    set y [[[lindex [[$block findBTerm $pin] getBPins] 0] getBBox] yCenter]
     lassign [[slice_pin_of $pin] getAvgXY] found x
-    set x [expr {[microns $x] > $slice_width + $spine_width / 2 ? $spine_right - 8.0 : $spine_left + 8.0}]
+    set side [expr {[microns $x] > $slice_width + $spine_width / 2 ? "left" : "right"}]
+    set x [dbu [expr {$side eq "left" ? $spine_right - 8.0 : $spine_left + 8.0}]]
     set name [string map {[ _ ] {}} $pin]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list $x $y] \
-        -buffer_name ${name}_buffer -net_name ${name}_buffered
-    foreach iterm [[[$block findBTerm $pin] getNet] getITerms] {
-        set buffer [$iterm getInst]
-        $buffer setPlacementStatus FIRM
-        $buffer setDoNotTouch 1
-        incr east_buffers
-    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered]]
+    set_in_band $buffer $x $y $side
+    $buffer setDoNotTouch 1
+    incr east_buffers
     set diode [odb::dbInst_create $block $diode_master ${name}_diode]
     [$diode findITerm A] connect [[$block findBTerm $pin] getNet]
-    $diode setLocation [dbu [expr {$x < $slice_width + $spine_width / 2 ? $x + 4.0 : $x - 4.0}]] [dbu $y]
-    $diode setPlacementStatus FIRM
+    set_in_band $diode $x $y $side
     [[$block findBTerm $pin] getNet] setDoNotTouch 1
 }
 utl::report "East probes: $east_buffers port buffers set in the spine"

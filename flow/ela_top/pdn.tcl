@@ -35,3 +35,36 @@ add_pdn_connect -grid logs -layers {Metal4 Metal5}
 add_pdn_connect -grid logs -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Spine edges
+# No TopMetal1 strap stands within 10 um of a slice. The slices' spine-facing pins and the
+# port buffers' climbs to them take the upright tracks there, which each strap's via stacks
+# close at every rail. The rails beside a slice are fed from the next strap, 38 um on.
+set margin [dbu 10.0]
+set strips {}
+foreach slice [[ord::get_db_block] getInsts] {
+    if {[[$slice getMaster] getName] ne "ela_slice"} continue
+    set box [$slice getBBox]
+    if {[$box xMin] == 0} {
+        lappend strips [list [$box xMax] [expr {[$box xMax] + $margin}]]
+    } else {
+        lappend strips [list [expr {[$box xMin] - $margin}] [$box xMin]]
+    }
+}
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            set box [$shape getBox]
+            foreach strip [lsort -unique $strips] {
+                lassign $strip left right
+                if {[$box xMin] >= $left && [$box xMax] <= $right} {
+                    odb::dbSBox_destroy $shape
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+utl::report "Grid shapes removed beside the slices: $removed"

@@ -65,8 +65,11 @@ set tree_fanout 8
 
 # Clock trees
 # The tree's own skew is bounded at 0.15 ns, and hold is repaired to 0.1 ns at both corners,
-# the margin that the SRAM inputs needed in earlier IHP blocks.
-set tree_options {-sink_clustering_size 8 -max_skew 0.15}
+# the margin that the SRAM inputs needed in earlier IHP blocks. Only each tree's root net gets
+# the tree builder's double spacing. With it on half the levels, 515 nets of the top's own
+# trees took it through the band and the lower spine in run T31, and the global router gave up
+# the rule net by net before it fell back to routes off the tracks.
+set tree_options {-sink_clustering_size 8 -max_skew 0.15 -apply_ndr root_only}
 set plain_tree_clocks {dbg_clk}
 set hold_margin 0.1
 
@@ -74,6 +77,10 @@ set hold_margin 0.1
 # Half of Metal1 is held back for the rails and pins, a third of Metal2 and a fifth of Metal3,
 # which the cells' pins crowd. Metal5 has no cell pins and keeps none back.
 set grt_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.0}
+# Global routes keep to the tracks. Where its rounds end a few tracks short, the global router
+# otherwise starts again with the upper layers off their tracks, even when its layer assignment
+# would fit, and that second route ended with five edges over capacity in run T31.
+set global_route_on_tracks 1
 set diode_blocks    {ela_slice}
 set route_time_limit 2400
 
