@@ -8,7 +8,9 @@ Runs up to placement were timed at the slow corner (slow_1p08V_125C) with ideal 
 derates and the functional constraints. From the clock tree stage on, clocks are propagated and
 both the slow and the fast corner (fast_1p32V_m40C) are loaded, so that WNS and TNS are the slow
 corner's setup figures and Hold is the fast corner's worst hold slack. Overflow is the global
-router's total, in tracks, and DRC the detailed router's violation count. Area is the design
+router's last overflow count, in tracks, up to T32, and from T33 on the edges over capacity in
+its final report by layer (run record, Top global route without overflow), and DRC the
+detailed router's violation count. Area is the design
 area that the stage reports, macros included. Runs named in a record below decided a change of
 the flow, and trial runs that were not kept are marked so.
 
@@ -80,6 +82,8 @@ T30    bce8f76  ela_top    final      +0.45     0.00      +0.11  248       0    
 S33    4b98081  ela_slice  final      +0.16     0.00      +0.10  291       0       1,012,874   ring rule above the ring's layer
 T31    4b98081  ela_top    final      +1.01     0.00      +0.10  371       0       5,596,083   on S33's views, no wiring fault
 T32    4b98081  ela_top    final      +0.45     0.00      +0.11  248       0       5,606,712   as T31, on S26's views
+T33    08f7496  ela_top    final      +0.85     0.00      +0.10  0         0       5,610,736   edge pins, buffers, spacing, tracks
+T34    08f7496  ela_top    final      +0.74     0.00      +0.11  0         0       5,601,140   as T33, on S26's views, 7 threads
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -110,6 +114,7 @@ Record                                 Runs        Decision
 ``release_signoff.rst``                S33, T31    release 1.0: make signoff --release from a clean clone
 ``flat_timing.rst``                    S33, T31    both levels flat: setup and hold met at both corners
 ``abstract_route.rst``                 T31         the top's abstract routed on a test die, every pin reached
+``top_global_route.rst``               T31 to T34  the top's global route ends with no overflow
 =====================================  ==========  =================================================
 
 3. Full flow
@@ -157,14 +162,13 @@ the slice's routed DEF in lighter colours and outlined in blue. The power grid i
 
 The items below were seen in these runs and are not yet mended.
 
-- The global router of the top ends with an overflow of 371 tracks in run T31 and 248 in T32,
-  against 11 in T27. Since T27 the signal nets are held below TopMetal1 and TopMetal1 is closed
-  over the slices, and which change raised the overflow was not separated. The detailed router
-  closes both routes with no violation.
-- The top's route stage of T29 and T31 ended with one marker beside a slice pin, which the ECO
-  stage's route of the touched nets cleared.
+- The readout and trigger log registers that take data from the lower slices stand in the lower
+  spine, up to 280 um from the slice pins that they serve, so their wires turn down beside
+  u_slice3's corner, the tightest column of the top's global route.
+- The top's detailed route took 54 s in T33 against 11 s in T31.
 
-The slice's setup miss, its gate simulation failures and the missing record of run S25, the
+The top's global overflow of runs T27 to T32 and the route stage's marker of T29 and T31 are
+mended (run record, Top global route without overflow). The slice's setup miss, its gate simulation failures and the missing record of run S25, the
 top's overflow of run T15, its hold-buffer share of run T10 (2.28%, now 0.42%), the DRC
 markers of run T24, the slews of run T25, the trunk layers of runs T19 to T28, the memory
 output loads of runs S26 and T27 and the slice's wiring loop are mended.
