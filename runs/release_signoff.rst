@@ -54,7 +54,36 @@ excepted_endpoints     ela_top     9,067               9,081
 =====================  ==========  ==================  ==================
 
 The top's timed and excepted endpoints both rose by 14 with the same 14 exceptions and the same
-registers. Which endpoints were added was not traced.
+registers. They were traced later by running the sign-off command's constrained and exceptions
+checks again on the build of S26 and T27 and on that of S33 and T31, each with its own output
+folder, which gave the recorded counts, and by comparing the timed rows of the two audit tables
+that it leaves for each mode. The register, memory, slice instance, clock gate, clock mux and
+output port endpoints are the same in both builds. The slice's views of S26 and S33 give each
+slice the same 291 pins with check arcs on ``clk``, so each mode has 1,164 slice pin endpoints
+in both. Every endpoint that differs is the input pin ``A`` of an antenna diode, which has no
+fanout and so ends the paths that a ``set_max_delay -from`` reaches, as this table gives.
+
+==========================================  =====  ====  ====  ======
+Diode input pins                            Mode   T27   T31   Change
+==========================================  =====  ====  ====  ======
+Port diodes of the 36 west inputs           shift     0    36     +36
+The router's repair diodes on those nets    shift    36     0     -36
+The router's repair diodes on ``probe_n*``  shift    75    93     +18
+The router's repair diodes on ``scan_in*``  func      8     4      -4
+==========================================  =====  ====  ====  ======
+
+The port diodes (``dbg_in_data_0_diode`` to ``dbg_in_data_31_diode``, ``dbg_in_valid_diode``,
+``dbg_out_ready_diode``, ``xtrig_in_0_diode`` and ``xtrig_in_1_diode``) are set by the top's
+floorplan beside the west port buffers since commit 04a8357, and replace the repair diodes of T27 on
+those nets one for one. The net gain of 14 thus comes from the router's antenna repair, which
+in T31 set 93 diodes on north probe nets (``ANTENNA_3`` to ``ANTENNA_95``) against 75 in T27,
+and 4 on ``scan_in`` bits 2, 9, 10 and 11 against 8 on bits 0 and 5 to 11. Which bits get one
+follows the global routes, and the north probe nets of T31 run 119.7 mm on Metal2 against
+109.3 mm in T27. In shift mode these inputs carry the bound ``set_max_delay -from`` of the
+top's shift constraints, and in functional mode the scan inputs carry that of the functional
+constraints, so each of these diode pins is excepted where it is timed. The excepted pins
+themselves were not listed one by one: their count rose by the same 14 under the same
+exceptions, and the attribution to these pins is by that reasoning.
 
 3. Against the README
 ---------------------
