@@ -410,7 +410,7 @@ cell of the top (an ``sg13g2_buf_1`` on 318 of them), and on every east probe ne
 ============
 
 Both levels route with no wiring fault, and the top keeps every wire on its layers on the
-views of two different slices (runs T31 and T32). The items below stay open.
+views of two different slices (runs T33 and T34). The items below stay open.
 
 - The sign-off command picks its reference registers on its own extraction, and picked other
   registers near the mean. On the flow's parasitics their arrivals lie within 0.019 ns of the
@@ -419,5 +419,5 @@ views of two different slices (runs T31 and T32). The items below stay open.
 - An output's budget under the chip's constraints lacks the reconvergence credit that the
   project's constraints earn, up to 0.106 ns (section 1.3). Every output meets it on the build
   of runs S33 and T31.
-- The abstract closes each layer over the whole die, pins included. No chip-level router has
-  read it.
+- The abstract closes each layer over the whole die, pins included. The project's router
+  reaches every pin on a test die (section 1.1), but no other router has read it.

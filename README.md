@@ -3,7 +3,7 @@
 An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz. It captures up to 1,024 probe bits, compresses
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
-as `u_slice0` to `u_slice3`. Release 1.0 is commit 4a701c5 (tag `v1.0`). Its build, runs S33 and T31, gives SIGNOFF PASS at
+as `u_slice0` to `u_slice3`. Release 1.0 is commit 4a701c5. Its build, runs S33 and T31, gives SIGNOFF PASS at
 both levels, every project script passes on it, and `signoff/pending` is empty (section Release 1.0).
 
 ![Routed top level](runs/ela_top_final.png)
@@ -55,7 +55,7 @@ design holds 79,177 standard cells (71,533 without buffers) and 18 macros, again
 
 ## Release 1.0
 
-Release 1.0 is commit 4a701c5, tagged `v1.0`. `make signoff SIGNOFF_FLAGS=--release` was run on it from a clean clone
+Release 1.0 is commit 4a701c5. `make signoff SIGNOFF_FLAGS=--release` was run on it from a clean clone
 beside the project's folder, so that the sign-off command compared the locked limits, with an empty HOME and eight threads on
 cores 0 to 7 (`runs/release_signoff.rst`). It rebuilt both levels in an empty build folder, gave SIGNOFF PASS at both levels with
 30 and 31 checks, and every project script passed, in 32 min 0 s. Its databases equal those of runs S33 and T31 file for
