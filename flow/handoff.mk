@@ -105,6 +105,18 @@ define port_slacks
 	    || { tail -5 $(basename $(5)).log; echo "FAIL port_slacks $(1) $(2) $(5)"; exit 1; }
 endef
 
+# Two reports of a level by mode at the slow and fast corners, then the check on them
+# Check name; the first report's name, view and model, under the chip's constraints; the
+# second's name and the folder of its constraints, timed flat.
+define check_reports
+	@mkdir -p $(@D)
+	@for mode in $(modes); do for corner in slow fast; do \
+	    $(call port_slacks,$*,$(3),build/$*/views/$*_$${mode}_$$corner.sdc,$(4),$(@D)/$(2)_$${mode}_$$corner.rpt); \
+	    $(call port_slacks,$*,flat,build/$*/$(6)/$*_$${mode}_$$corner.sdc,,$(@D)/$(5)_$${mode}_$$corner.rpt); \
+	done; done
+	python3 scripts/$(1).py $* $(@D) build/$*/views $@ | tee $(@D)/$(1).log; exit $${PIPESTATUS[0]}
+endef
+
 # Items that a check's log must fail on: log, check name, then the items
 define expect_items
 	@for item in $(3); do \
@@ -122,12 +134,7 @@ build/%/budget_check.digest: FORCE build/%/sdc.done scripts/port_slacks.tcl scri
 	$(call refresh_routed_digest,$(flat_routed_$*))
 
 build/%/budget_check/budget_check.rst: build/%/budget_check.digest
-	@mkdir -p $(@D)
-	@for mode in $(modes); do for corner in slow fast; do \
-	    $(call port_slacks,$*,flat,build/$*/views/$*_$${mode}_$$corner.sdc,,$(@D)/chip_$${mode}_$$corner.rpt); \
-	    $(call port_slacks,$*,flat,build/$*/resolved/$*_$${mode}_$$corner.sdc,,$(@D)/project_$${mode}_$$corner.rpt); \
-	done; done
-	python3 scripts/budget_check.py $* $(@D) build/$*/views $@ | tee $(@D)/budget_check.log; exit $${PIPESTATUS[0]}
+	$(call check_reports,budget_check,chip,flat,,project,resolved)
 
 check-budgets: $(foreach level,$(levels),build/$(level)/budget_check/budget_check.rst)
 
@@ -160,12 +167,7 @@ build/%/model_check.digest: FORCE build/%/sdc.done build/%/models.done scripts/p
 	$(call refresh_routed_digest,$(flat_routed_$*))
 
 build/%/model_check/model_check.rst: build/%/model_check.digest
-	@mkdir -p $(@D)
-	@for mode in $(modes); do for corner in slow fast; do \
-	    $(call port_slacks,$*,model,build/$*/views/$*_$${mode}_$$corner.sdc,build/$*/views/$*_$${mode}_$$corner.lib,$(@D)/model_$${mode}_$$corner.rpt); \
-	    $(call port_slacks,$*,flat,build/$*/views/$*_$${mode}_$$corner.sdc,,$(@D)/flat_$${mode}_$$corner.rpt); \
-	done; done
-	python3 scripts/model_check.py $* $(@D) build/$*/views $@ | tee $(@D)/model_check.log; exit $${PIPESTATUS[0]}
+	$(call check_reports,model_check,model,model,build/$*/views/$*_$${mode}_$$corner.lib,flat,views)
 
 check-model: $(foreach level,$(levels),build/$(level)/model_check/model_check.rst)
 

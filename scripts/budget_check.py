@@ -6,7 +6,7 @@
 import sys
 from pathlib import Path
 
-from port_groups import CHECKS, GROUPS, group_of, number, port_kinds, read_report, rst_table
+from port_groups import CHECKS, GROUPS, finish, group_of, number, port_kinds, report_ports, rst_table
 
 level, folder, sdc_folder, table = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
 modes = ("func", "shift")
@@ -30,24 +30,11 @@ for mode in modes:
     bounds = {}
     for corner in corners:
         kinds = port_kinds(sdc_folder / f"{level}_{mode}_{corner}.sdc", miss, bounds)
-        chip = read_report(folder / f"chip_{mode}_{corner}.rpt", miss)
-        project = read_report(folder / f"project_{mode}_{corner}.rpt", miss)
-        if chip is None or project is None:
-            continue
-        for name in sorted(set(chip) ^ set(project)):
-            miss(f"port {name} in one report only, {mode} at {corner}")
-        for name in sorted(set(chip) & set(project)):
-            label = group_of(level, name)
-            if label is None:
-                miss(f"port {name} in no group")
-                continue
-            kind = kinds.get(name, "free")
-            row = rows[label]
-            row["kinds"].add(kind)
-            if corner == corners[0]:
-                row["count"] += 1
+        paths = (folder / f"chip_{mode}_{corner}.rpt", folder / f"project_{mode}_{corner}.rpt")
+        for name, kind, row, chip, project in report_ports(level, paths, "report", kinds, rows,
+                                                           corner == corners[0], miss, f"{mode} at {corner}"):
             for check in CHECKS:
-                ours, theirs = chip[name][check], project[name][check]
+                ours, theirs = chip[check], project[check]
                 if (ours is None) != (theirs is None):
                     miss(f"{check} of {name}, {mode} at {corner}: chip file {ours}, project's {theirs}")
                     continue
@@ -110,11 +97,4 @@ if project_only:
     for name, mode, corner, check, ours, theirs in project_only:
         lines.append(f"- {name} {check}, {mode} at {corner}: {ours:+.4f} ns under the chip file, "
                      f"{theirs:+.4f} ns under the project's; the budget holds if {-ours:.4f} ns tighter")
-table.parent.mkdir(parents=True, exist_ok=True)
-table.write_text("\n".join(lines) + "\n")
-print("\n".join(lines[2:]))
-
-if misses:
-    print(f"FAIL budget_check {level} ({len(misses)} misses)")
-    sys.exit(1)
-print(f"PASS budget_check {level}")
+finish("budget_check", level, table, lines, misses)

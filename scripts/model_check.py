@@ -6,7 +6,7 @@
 import sys
 from pathlib import Path
 
-from port_groups import CHECKS, GROUPS, arc_pins, group_of, number, port_kinds, read_report, rst_table
+from port_groups import CHECKS, GROUPS, arc_pins, finish, number, port_kinds, report_ports, rst_table
 
 level, folder, views, table = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
 modes = ("func", "shift")
@@ -29,28 +29,15 @@ for mode in modes:
     for corner in corners:
         kinds = port_kinds(views / f"{level}_{mode}_{corner}.sdc", miss)
         arcs = arc_pins(views / f"{level}_{mode}_{corner}.lib", miss)
-        model = read_report(folder / f"model_{mode}_{corner}.rpt", miss)
-        flat = read_report(folder / f"flat_{mode}_{corner}.rpt", miss)
-        if model is None or flat is None:
-            continue
-        for name in sorted(set(model) ^ set(flat)):
-            miss(f"port {name} in one view only, {mode} at {corner}")
-        for name in sorted(set(model) & set(flat)):
-            label = group_of(level, name)
-            if label is None:
-                miss(f"port {name} in no group")
-                continue
-            kind = kinds.get(name, "free")
-            row = rows[label]
-            row["kinds"].add(kind)
-            if corner == corners[0]:
-                row["count"] += 1
+        paths = (folder / f"model_{mode}_{corner}.rpt", folder / f"flat_{mode}_{corner}.rpt")
+        for name, kind, row, model, flat in report_ports(level, paths, "view", kinds, rows,
+                                                         corner == corners[0], miss, f"{mode} at {corner}"):
             if name in arcs:
                 row["arcs"] = True
             elif kind == "budget":
                 miss(f"{name} has a budget in {mode} and no arc in the model at {corner}")
             for check in CHECKS:
-                ours, theirs = model[name][check], flat[name][check]
+                ours, theirs = model[check], flat[check]
                 key = (corner, check)
                 # A port without an arc ends at the model's pin, where a bound still reports a
                 # slack of its own. Only arcs are compared.
@@ -89,11 +76,4 @@ for mode in modes:
     lines += [f"Largest difference of slack in ns, model less flat, of {level} in {mode}:", ""]
     lines += rst_table(header, body, [22, 5, 7] + [11] * len(columns)) + [""]
 
-table.parent.mkdir(parents=True, exist_ok=True)
-table.write_text("\n".join(lines) + "\n")
-print("\n".join(lines[2:]))
-
-if misses:
-    print(f"FAIL model_check {level} ({len(misses)} misses)")
-    sys.exit(1)
-print(f"PASS model_check {level}")
+finish("model_check", level, table, lines, misses)

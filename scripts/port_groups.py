@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 
 import re
+import sys
 from pathlib import Path
 
 # Port groups by level
@@ -114,6 +115,29 @@ def read_report(path, miss):
     return ports
 
 
+def report_ports(level, paths, source, kinds, rows, counted, miss, where):
+    """Ports named in both reports of a mode and corner, each with its kind, its group's row
+    and its slacks in the two reports. A port in one report only or in no group is a miss.
+    Each row gathers the kinds of its ports and, where counted, their number."""
+    first = read_report(paths[0], miss)
+    second = read_report(paths[1], miss)
+    if first is None or second is None:
+        return
+    for name in sorted(set(first) ^ set(second)):
+        miss(f"port {name} in one {source} only, {where}")
+    for name in sorted(set(first) & set(second)):
+        label = group_of(level, name)
+        if label is None:
+            miss(f"port {name} in no group")
+            continue
+        kind = kinds.get(name, "free")
+        row = rows[label]
+        row["kinds"].add(kind)
+        if counted:
+            row["count"] += 1
+        yield name, kind, row, first[name], second[name]
+
+
 def rst_table(header, rows, widths):
     rule = "  ".join("=" * width for width in widths)
 
@@ -121,6 +145,17 @@ def rst_table(header, rows, widths):
         return "  ".join(str(text).ljust(width) for text, width in zip(cells, widths)).rstrip()
 
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+def finish(check, level, table, lines, misses):
+    """Writes the check's table, prints it below its title line and ends with PASS or FAIL."""
+    table.parent.mkdir(parents=True, exist_ok=True)
+    table.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[2:]))
+    if misses:
+        print(f"FAIL {check} {level} ({len(misses)} misses)")
+        sys.exit(1)
+    print(f"PASS {check} {level}")
 
 
 def number(value):

@@ -63,20 +63,23 @@ if {$view eq "model"} {
 read_sdc $sdc
 note "constraints $sdc"
 
-if {$view eq "flat"} {
-    set spef [corner_file [setting SPEF ""] $corner]
+# Extracted parasitics at the corner, named by a setting; without them the run ends.
+proc corner_spef {name block} {
+    global corner
+    set spef [corner_file [setting $name ""] $corner]
     if {$spef eq ""} {
-        miss "no extracted parasitics of $level at $corner (SPEF)"
+        miss "no extracted parasitics of $block at $corner ($name)"
         finish port_slacks
     }
+    return $spef
+}
+
+if {$view eq "flat"} {
+    set spef [corner_spef SPEF $level]
     read_spef $spef
     note "parasitics $spef"
     if {$level eq "ela_top"} {
-        set slice_spef [corner_file [setting SLICE_SPEF ""] $corner]
-        if {$slice_spef eq ""} {
-            miss "no extracted parasitics of the slice at $corner (SLICE_SPEF)"
-            finish port_slacks
-        }
+        set slice_spef [corner_spef SLICE_SPEF "the slice"]
         foreach slice [get_cells -filter "ref_name == ela_slice" *] { read_spef -path [get_full_name $slice] $slice_spef }
         note "slice parasitics $slice_spef"
     }
