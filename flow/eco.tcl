@@ -39,6 +39,37 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Heads of the scan chains
+# The flow's constraints time the scan inputs in functional mode alone, where they carry a bound
+# and no hold check. A level that names a delay cell gets one ahead of each chain head that a
+# scan input reaches through its port buffers, since the head can be a gated register with a
+# late clock.
+if {[info exists scan_head_delay]} {
+    set delayed 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
+        set head ""
+        set pending [list [$bterm getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set head $net
+                } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        if {$head eq ""} continue
+        set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $scan_head_delay -net [$head getName] \
+            -buffer_name scan_in_${bit}_delay -net_name scan_in_${bit}_delayed]]
+        $cell setDoNotTouch 1
+        incr delayed
+    }
+    utl::report "ECO: $delayed scan inputs behind $scan_head_delay"
+}
 detailed_placement
 check_placement -verbose
 

@@ -73,6 +73,12 @@ set tree_options {-sink_clustering_size 8 -max_skew 0.15 -apply_ndr root_only}
 set plain_tree_clocks {dbg_clk}
 set hold_margin 0.1
 
+# Scan chain heads
+# In shift the head of the top's capture chain 16 is a FIFO entry behind a clock gate, whose
+# clock came 0.16 ns after the reference register's, and scan_in[16] missed hold by 0.047 ns at
+# the fast corner (sign-off of run T33). The ECO stage puts a delay cell ahead of each chain's head.
+set scan_head_delay sg13g2_dlygate4sd3_1
+
 # Routing
 # Half of Metal1 is held back for the rails and pins, a third of Metal2 and a fifth of Metal3,
 # which the cells' pins crowd. Metal5 has no cell pins and keeps none back.
