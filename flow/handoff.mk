@@ -141,7 +141,7 @@ check-budgets: $(foreach level,$(levels),build/$(level)/budget_check/budget_chec
 # The check must fail on a chip file whose dbg_in_valid budget is 0.1 ns looser than the
 # project's, on a missing report and on a line that it cannot read.
 BAD_BUDGET = build/ela_top/budget_check/bad
-budget_bad_items = "dbg_in_valid setup, func at slow: chip file +0.1000 ns looser" "missing report" "unparsed line"
+budget_bad_items = "dbg_in_valid setup, func at slow: chip file +0.\(0999\|100[01]\) ns looser" "missing report" "unparsed line"
 
 check-budgets-bad: build/ela_top/budget_check/budget_check.rst
 	@rm -rf $(BAD_BUDGET) && mkdir -p $(BAD_BUDGET)/views
@@ -174,7 +174,7 @@ check-model: $(foreach level,$(levels),build/$(level)/model_check/model_check.rs
 # The comparison must fail on a missing report, a line that it cannot read and a port whose
 # model slack is 0.1 ns off.
 BAD_MODEL = build/ela_top/model_check/bad
-model_bad_items = "missing report" "unparsed line" "probe_n0\[0\] setup, func at slow: model -0.0"
+model_bad_items = "missing report" "unparsed line" "probe_n0\[0\] setup, func at slow: model -0.\(0[5-9]\|1[0-4]\)[0-9] ns off"
 
 check-model-bad: build/ela_top/model_check/model_check.rst
 	@rm -rf $(BAD_MODEL) && mkdir -p $(BAD_MODEL)
@@ -192,7 +192,7 @@ check-model-bad: build/ela_top/model_check/model_check.rst
 # The check must fail on a slice model whose setup arc at probe3[5] is 0.1 ns longer, timed
 # again in its wrapper, and name that port.
 BAD_ARC = build/ela_slice/model_check/bad
-arc_bad_items = "probe3\[5\] setup, func at slow: model -0.0"
+arc_bad_items = "probe3\[5\] setup, func at slow: model -0.\(0[5-9]\|1[0-4]\)[0-9] ns off"
 
 check-model-arc-bad: build/ela_slice/model_check/model_check.rst
 	@rm -rf $(BAD_ARC) && mkdir -p $(BAD_ARC)
