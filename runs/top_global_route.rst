@@ -119,8 +119,23 @@ second call left no violation (four after the first), and after the final stage 
 wiring fault, setup +0.740 ns and hold +0.109 ns. Its layer check passes too: no layer fault,
 the trunk 1,900 um on TopMetal1 and 2,429 um on Metal5, and 63 um of pin access below.
 
-6. Not checked
+6. Margin
+---------
+
+The west pins take every other track of the corridor, eight to a cell row of the global router,
+and stay near its limit. Two trials of run T35 that put a delay cell at the head of each scan
+chain before global placement ended with one west wire (row 43.2 um) stepping a row at the die
+edge, and the global route stopped. The delay cells went to the ECO stage instead, after the
+routes, so the layout up to the route stage is that of T33. A third trial set each output
+port's buffer by its output pin, which is on the port's net, rather than by its input as the
+floorplan does. Its global route ended with no overflow, but its route stage left three shorts
+between east probe wires on neighbouring tracks near 235 um, and it was not kept.
+
+7. Not checked
 --------------
+
+The floorplan sets each port buffer by its input pin. For the 68 west outputs the pin on the
+port's net is the buffer's output, which can stand in the next cell row of the global router.
 
 The readout and trigger log registers that feed u_slice3's corner column stand in the lower
 spine, not beside the slice pins that they serve. They were left where the timing-driven
