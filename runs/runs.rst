@@ -84,6 +84,7 @@ T31    4b98081  ela_top    final      +1.01     0.00      +0.10  371       0    
 T32    4b98081  ela_top    final      +0.45     0.00      +0.11  248       0       5,606,712   as T31, on S26's views
 T33    08f7496  ela_top    final      +0.85     0.00      +0.10  0         0       5,610,736   edge pins, buffers, spacing, tracks
 T34    08f7496  ela_top    final      +0.74     0.00      +0.11  0         0       5,601,140   as T33, on S26's views, 7 threads
+T35    d6884d1  ela_top    final      +0.85     0.00      +0.10  0         0       5,610,802   as T33, delay cells at chain heads
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -114,7 +115,7 @@ Record                                 Runs        Decision
 ``release_signoff.rst``                S33, T31    release 1.0: make signoff --release from a clean clone
 ``flat_timing.rst``                    S33, T31    both levels flat: setup and hold met at both corners
 ``abstract_route.rst``                 T31         the top's abstract routed on a test die, every pin reached
-``top_global_route.rst``               T31 to T34  the top's global route ends with no overflow
+``top_global_route.rst``               T31 to T35  the top's global route ends with no overflow
 =====================================  ==========  =================================================
 
 3. Full flow

@@ -16,16 +16,16 @@ ela_slice,timed_endpoints,19663
 ela_slice,wire_length_um,1.70813e+06
 ela_top,bench_cycles,105577
 ela_top,bench_samples_per_cycle,1
-ela_top,cell_area_um2,500783
+ela_top,cell_area_um2,515502
 ela_top,core_area_um2,6.07688e+06
 ela_top,die_area_um2,6.11194e+06
-ela_top,excepted_endpoints,9081
+ela_top,excepted_endpoints,9026
 ela_top,exceptions,14
-ela_top,hold_slack_ns,0.009826
+ela_top,hold_slack_ns,0.093322
 ela_top,max_delays_ns,8
 ela_top,period_ns,8
-ela_top,power_mw,164.548
-ela_top,setup_slack_ns,1.05383
+ela_top,power_mw,165.642
+ela_top,setup_slack_ns,0.866991
 ela_top,synth_cells,12889
-ela_top,timed_endpoints,29139
-ela_top,wire_length_um,3.18931e+06
+ela_top,timed_endpoints,29084
+ela_top,wire_length_um,3.14609e+06

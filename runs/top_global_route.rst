@@ -126,7 +126,9 @@ The west pins take every other track of the corridor, eight to a cell row of the
 and stay near its limit. Two trials of run T35 that put a delay cell at the head of each scan
 chain before global placement ended with one west wire (row 43.2 um) stepping a row at the die
 edge, and the global route stopped. The delay cells went to the ECO stage instead, after the
-routes, so the layout up to the route stage is that of T33. A third trial set each output
+routes, so the layout of run T35 up to the route stage is that of T33, and its ECO stage put
+four delay cells ahead of the heads of the chains 16 to 19 and routed them with no violation.
+Its figures after the final stage equal those of T33 in the table above. A third trial set each output
 port's buffer by its output pin, which is on the port's net, rather than by its input as the
 floorplan does. Its global route ended with no overflow, but its route stage left three shorts
 between east probe wires on neighbouring tracks near 235 um, and it was not kept.
