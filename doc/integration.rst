@@ -54,7 +54,7 @@ the block. ``make check-abstract`` reads the LEF back and compares every pin's l
 with the routed DEF. ``make check-abstract-bad`` must fail on a LEF with a moved pin, a pin on
 another layer and TopMetal2 left open. ``make check-abstract-route`` places the abstract fixed
 in a test die 151.2 um larger on every side and routes each signal pin, on Metal1 to Metal5,
-to a die pin that faces it on the pin's own layer. On the build of runs S33 and T31 all 1,174
+to a die pin that faces it on the pin's own layer. On the build of runs S33 and T35 all 1,174
 nets were routed and joined with no router violation, and no wire lies inside the block's
 outline except where it enters its own pin on that pin's layer, at most 0.58 um deep. The
 supply straps were not routed, and no router other than the project's has read the abstract
@@ -66,7 +66,7 @@ corner, each in a session of its own, from the routed layout and that corner's S
 several corners loaded every model would take the slow corner's clock-to-output. The project's
 constraints of the mode are read without driving cells, which the model would otherwise count
 into every arc. The top's sessions take the slices from their flow views, as its sign-off does.
-The whole model stays in ``build/LEVEL/models``. On the build of runs S33 and T31 the slice's
+The whole model stays in ``build/LEVEL/models``. On the build of runs S33 and T35 the slice's
 whole functional model equals its flow view at every corner except for the library name.
 
 A model holds the block's clock insertion delay inside its arcs. A bound set with
@@ -119,18 +119,18 @@ out        ``-min``      late arrival, hold check                   budget - lat
 =========  ============  =========================================  ===========================
 
 The reference registers and their arrivals at the rising clock edge are listed below (build of
-runs S33 and T31). Each level picks the same register in both modes, and each file gives its
+runs S33 and T35). Each level picks the same register in both modes, and each file gives its
 corner's register and arrivals in its header.
 
 =====  ===========  ======  ==========  =========  =================================================================
 Level  Clock        Corner  Early (ns)  Late (ns)  Register
 =====  ===========  ======  ==========  =========  =================================================================
-top    ``clk``      slow    2.0902      2.3103     ``u_debug_port.u_outbound.g_entry[5].entry[2]$_DFF_P_``
-top    ``clk``      typ     1.2836      1.4187     ``u_segment_ctrl.g_post[62].count_q[13]$_DFF_PP0_``
-top    ``clk``      fast    0.8292      0.9165     ``u_command.command[22]$_DFFE_PP0P_``
-top    ``dbg_clk``  slow    0.8531      0.9429     ``u_debug_port.u_decoder.target[1]$_DFFE_PP0P_``
-top    ``dbg_clk``  typ     0.5166      0.5710     ``u_debug_port.u_decoder.target[1]$_DFFE_PP0P_``
-top    ``dbg_clk``  fast    0.3287      0.3633     ``u_debug_port.u_decoder.target[1]$_DFFE_PP0P_``
+top    ``clk``      slow    2.0617      2.2787     ``u_sequencer.g_state[11].cond0_q[12]$_DFF_PP0_``
+top    ``clk``      typ     1.2701      1.4038     ``u_debug_port.u_outbound.g_entry[3].entry[37]$_DFF_P_``
+top    ``clk``      fast    0.8253      0.9122     ``u_trigger_log.g_slot[3].slot_q[59]$_DFF_P_``
+top    ``dbg_clk``  slow    0.8692      0.9607     ``u_debug_port.u_decoder.address[9]$_DFFE_PP0P_``
+top    ``dbg_clk``  typ     0.5263      0.5817     ``u_debug_port.u_decoder.address[9]$_DFFE_PP0P_``
+top    ``dbg_clk``  fast    0.3347      0.3700     ``u_debug_port.u_decoder.address[9]$_DFFE_PP0P_``
 slice  ``clk``      slow    1.2503      1.3819     ``u_ring_node.g_cmp[1].g_vector[1].g_word[7].bits[11]$_DFF_PP0_``
 slice  ``clk``      typ     0.7595      0.8395     ``u_packer.line_data[75]$_DFF_P_``
 slice  ``clk``      fast    0.4787      0.5291     ``u_packer.line_data[227]$_DFF_P_``
@@ -138,15 +138,15 @@ slice  ``clk``      fast    0.4787      0.5291     ``u_packer.line_data[227]$_DF
 
 The timer credits clock reconvergence pessimism between an output's launching register and the
 reference register, and a number cannot carry that credit. An output's slack under the chip's
-constraints is therefore lower than under the project's by that credit, by up to 0.106 ns. It
-The timer gives no such credit on inputs, whose slack is the same under both. The delay bounds and the
-asynchronous resets are written as the project sets them (``set_max_delay -ignore_clock_latency``
-with ``set_false_path -hold``).
+constraints is therefore lower than under the project's by that credit, by up to 0.164 ns on
+the build of runs S33 and T35. The timer gives no such credit on inputs, whose slack is the
+same under both. The delay bounds and the asynchronous resets are written as the project sets
+them (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
 
 The sign-off command extracts its own parasitics and picked neighbouring registers of the same
-clocks (``u_regs.rdata[3]$_DFFE_PP0P_`` for ``clk`` at the slow corner). On the flow's
-parasitics their arrivals lie within 0.019 ns of the references above at the top and within
-0.013 ns at the slice.
+clocks (``u_sequencer.g_state[8].action0_q[3]$_DFF_PP0_`` for ``clk`` at the slow corner in
+run T35). On the flow's parasitics their arrivals lie within 0.009 ns of the references above
+at the top and within 0.013 ns at the slice, at every corner.
 
 1.3 Budgets and models against flat timing
 ------------------------------------------
@@ -159,12 +159,13 @@ read.
 ``make check-budgets`` times each level under the chip's constraints and under the project's as
 the timer resolved them on the routed level, with the level's own reference registers named.
 Read on the flat netlists, the helper picks among the registers of both levels instead
-(``u_slice2/u_compactor.delta4[9]$_DFF_P_`` for ``clk`` at the slow corner, which arrives 0.16
-and 0.18 ns after the top's reference, early and late), so that file is not the budget that
-the block signs off. The check fails where a port misses its budget or bound
-under the chip's file, where a chip budget is more than 0.5 ps looser than the project's, and
-where a path is found under one file only. ``make check-budgets-bad`` must fail on a chip file
-whose ``dbg_in_valid`` budget is 0.1 ns looser, on a missing report and on a broken line.
+(``u_slice2/u_compactor.number4[1]$_DFF_P_`` for ``clk`` at the slow corner on the build of
+runs S33 and T35, which arrives 0.08 and 0.09 ns after the top's reference, early and late),
+so that file is not the budget that the block signs off. The check fails where a port misses
+its budget or bound under the chip's file, where a chip budget is more than 0.5 ps looser than
+the project's, and where a path is found under one file only. ``make check-budgets-bad`` must
+fail on a chip file whose ``dbg_in_valid`` budget is 0.1 ns looser, on a missing report and on
+a broken line.
 
 ``make check-model`` times each level under the chip's constraints of every mode and corner,
 once from that mode's model in a wrapper of one cell and once flat. It fails where an arc's
@@ -176,20 +177,20 @@ model at the slow corner whose setup arc at ``probe3[5]`` is 0.1 ns longer, and 
 
 The worst slack of each budgeted port group under the chip's constraints is given in this
 table, in ns, with the largest difference of chip less project over both corners and checks
-(build of runs S33 and T31).
+(build of runs S33 and T35).
 
 =====  =====  ========================  =====  ==========  =========  ==========  =========  ============
 Level  Mode   Port group                Ports  Setup slow  Hold slow  Setup fast  Hold fast  Chip less
                                                                                              project
 =====  =====  ========================  =====  ==========  =========  ==========  =========  ============
-top    func   ``probe_n*``              512    +1.647      +0.375     +2.821      +0.119     0.000
-top    func   ``probe_e*``              512    +1.627      +0.347     +2.864      +0.120     0.000
-top    func   ``xtrig_in``              2      +2.711      +0.794     +3.691      +0.257     0.000
-top    func   ``xtrig_out``             2      +2.563      +0.829     +3.623      +0.269     -0.106
-top    func   Debug inputs              34     +3.523      +0.481     +6.078      +0.132     0.000
-top    func   Debug outputs             66     +4.991      +0.637     +6.642      +0.221     -0.082
-top    shift  ``scan_in``               20     +3.415      +0.185     +5.577      +0.018     0.000
-top    shift  ``scan_out``              20     +22.455     +1.121     +25.255     +0.382     -0.106
+top    func   ``probe_n*``              512    +1.464      +0.365     +2.729      +0.128     0.000
+top    func   ``probe_e*``              512    +1.081      +0.271     +2.660      +0.096     0.000
+top    func   ``xtrig_in``              2      +2.692      +0.790     +3.671      +0.267     0.000
+top    func   ``xtrig_out``             2      +2.259      +0.724     +3.530      +0.225     -0.118
+top    func   Debug inputs              34     +3.000      +0.526     +5.890      +0.152     0.000
+top    func   Debug outputs             66     +5.055      +0.546     +6.659      +0.195     -0.092
+top    shift  ``scan_in``               20     +3.332      +0.624     +5.534      +0.209     0.000
+top    shift  ``scan_out``              20     +22.381     +1.073     +25.230     +0.368     -0.164
 slice  func   ``probe0``..``probe7``    256    +0.535      +0.265     +1.317      +0.134     0.000
 slice  func   Control inputs            30     +2.729      +0.224     +3.395      +0.133     0.000
 slice  func   Result outputs            94     +2.403      +0.394     +3.266      +0.185     -0.057
@@ -209,16 +210,16 @@ setup slack under the project's constraints, in ns, which is the same under the 
 =====  =====  ==============================================  =========  =========  =========
 Level  Mode   Port group                                      Bound      Slow       Fast
 =====  =====  ==============================================  =========  =========  =========
-top    func   ``scan_in``                                     8.0        +4.867     +6.889
-top    func   ``scan_out``                                    8.0        +4.101     +6.616
-top    func   ``rst_n``, ``dbg_rst_n``                        8.0        +5.016     +6.887
-top    shift  ``probe_n*``                                    8.0        +6.056     +7.250
-top    shift  ``probe_e*``                                    8.0        +6.089     +7.313
-top    shift  ``xtrig_in``                                    8.0        +6.729     +7.542
-top    shift  ``xtrig_out``                                   8.0        +6.551     +7.443
-top    shift  Debug inputs                                    8.0        +3.994     +6.483
-top    shift  Debug outputs                                   8.0        +5.404     +7.032
-top    shift  ``rst_n``, ``dbg_rst_n``                        8.0        +2.974     +6.123
+top    func   ``scan_in``                                     8.0        +4.885     +6.894
+top    func   ``scan_out``                                    8.0        +3.911     +6.537
+top    func   ``rst_n``, ``dbg_rst_n``                        8.0        +5.274     +6.968
+top    shift  ``probe_n*``                                    8.0        +6.008     +7.224
+top    shift  ``probe_e*``                                    8.0        +5.644     +7.149
+top    shift  ``xtrig_in``                                    8.0        +6.682     +7.527
+top    shift  ``xtrig_out``                                   8.0        +6.231     +7.352
+top    shift  Debug inputs                                    8.0        +3.499     +6.300
+top    shift  Debug outputs                                   8.0        +5.461     +7.047
+top    shift  ``rst_n``, ``dbg_rst_n``                        8.0        +3.231     +6.204
 slice  func   ``scan_in``                                     8.0        +6.542     +7.484
 slice  func   ``scan_out``                                    8.0        +6.069     +7.283
 slice  func   ``rst_n``                                       8.0        +7.594     +7.840
@@ -229,18 +230,18 @@ slice  shift  ``rst_n``                                       8.0        +5.551 
 =====  =====  ==============================================  =========  =========  =========
 
 The largest difference of slack between each model and flat timing, model less flat, is given
-in this table in ns for every group that has arcs (build of runs S33 and T31).
+in this table in ns for every group that has arcs (build of runs S33 and T35).
 
 =====  =====  ========================  =====  ==========  =========  ==========  =========
 Level  Mode   Port group                Ports  Setup slow  Hold slow  Setup fast  Hold fast
 =====  =====  ========================  =====  ==========  =========  ==========  =========
-top    func   ``probe_n*``              512    -0.015      -0.015     -0.011      -0.010
-top    func   ``probe_e*``              512    -0.031      +0.027     -0.019      +0.014
+top    func   ``probe_n*``              512    -0.014      -0.014     -0.011      -0.010
+top    func   ``probe_e*``              512    -0.029      +0.027     -0.023      +0.018
 top    func   ``xtrig_in``              2      -0.011      +0.009     -0.008      +0.005
 top    func   ``xtrig_out``             2      -0.016      +0.011     -0.010      +0.008
-top    func   Debug inputs              34     -0.009      +0.004     -0.007      +0.002
+top    func   Debug inputs              34     -0.009      +0.004     -0.008      +0.002
 top    func   Debug outputs             66     -0.022      +0.016     -0.013      +0.011
-top    shift  ``scan_in``               20     +0.017      -0.019     +0.011      -0.013
+top    shift  ``scan_in``               20     +0.016      -0.018     +0.011      -0.012
 top    shift  ``scan_out``              20     -0.021      +0.017     -0.013      +0.011
 slice  func   ``probe0``..``probe7``    256    +0.003      -0.003     +0.002      -0.002
 slice  func   Control inputs            30     +0.003      -0.003     +0.002      -0.002
@@ -249,7 +250,7 @@ slice  shift  ``scan_in``               4      +0.003      -0.003     +0.002    
 slice  shift  ``scan_out``              4      -0.004      +0.003     -0.002      +0.002
 =====  =====  ========================  =====  ==========  =========  ==========  =========
 
-Every arc of the shipped models lies within 0.031 ns of flat timing. The ports of section 1.1
+Every arc of the shipped models lies within 0.029 ns of flat timing. The ports of section 1.1
 without an arc are reported as such, and ``clk`` and ``dbg_clk`` are the clocks' own pins.
 
 2 Pins, layers and power
@@ -257,7 +258,7 @@ without an arc are reported as such, and ``clk`` and ``dbg_clk`` are the clocks'
 
 The pins stand on the edges given in the interface description (section 1.1). They are listed
 by edge and layer in this table, which ``scripts/pin_tables.py`` writes from the routed DEF of
-the build of runs S33 and T31. Extents run from the west end of the north and south edges and
+the build of runs S33 and T35. Extents run from the west end of the north and south edges and
 from the south end of the east and west edges.
 
 =====  ======  ====  =========  =======  ==========================================================
@@ -265,9 +266,9 @@ Edge   Layer   Pins  From (um)  To (um)  Ports
 =====  ======  ====  =========  =======  ==========================================================
 north  Metal2  256   1036.70    1226.98  ``probe_n0``..``probe_n15``
 north  Metal4  256   1036.70    1226.98  ``probe_n0``..``probe_n15``
-east   Metal5  512   393.86     1189.12  ``probe_e0``..``probe_e15``
+east   Metal5  512   212.84     1189.12  ``probe_e0``..``probe_e15``
 south  Metal2  42    1037.18    1057.06  ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
-west   Metal5  108   4.89       95.07    ``clk``, ``dbg_clk``, ``dbg_in_data``, ``dbg_in_ready``,
+west   Metal5  108   3.21       99.27    ``clk``, ``dbg_clk``, ``dbg_in_data``, ``dbg_in_ready``,
                                          ``dbg_in_valid``, ``dbg_out_data``, ``dbg_out_ready``,
                                          ``dbg_out_valid``, ``dbg_rst_n``, ``rst_n``, ``xtrig_in``,
                                          ``xtrig_out``
@@ -288,7 +289,7 @@ Net      Layer      Straps  Pin shapes  Width (um)  Pitch (um)  Direction  Centr
 ``VSS``  TopMetal2  54      54          4.00        50.00       east-west  23.78 to 2673.78  2.88 to 2260.80
 =======  =========  ======  ==========  ==========  ==========  =========  ================  ===============
 
-No TopMetal2 line of the block is wider than 4 um (``make check-tm2`` on T31), so the kit's
+No TopMetal2 line of the block is wider than 4 um (``make check-tm2`` on T35), so the kit's
 5 um spacing beside wide lines does not apply to the straps.
 
 The static IR drop was computed by the sign-off command with ideal supplies on these straps,
@@ -297,11 +298,16 @@ block's share of the drop limit, 1.0% in the top and 2.0% in a slice (specificat
 section 8.4).
 
 ==============================  ==================  ===================
-Rail                            Top (run T31)       Slice (run S33)
+Rail                            Top (run T35)       Slice (run S33)
 ==============================  ==================  ===================
-``VDD``                         0.287 %             0.248 %
-``VSS``                         0.278 %             0.210 %
+``VDD``                         0.598 %             0.248 %
+``VSS``                         0.546 %             0.210 %
 ==============================  ==================  ===================
+
+The top's drop rose from 0.287% and 0.278% in run T31, because the grid no longer has
+TopMetal1 straps within 10 um of a slice and the rails there are fed from the next strap,
+37.8 um on. The worst points of both rails lie at the spine's edges, near the north edge of
+the die (x = 1037.25 um for ``VDD`` and 1224.44 um for ``VSS``).
 
 3 Clocks and port budgets
 =========================
@@ -348,19 +354,19 @@ through ``sg13g2_buf_4`` and load every output with 0.020 pF, and the timing mod
 driving cells out (section 1).
 
 The clock tree figures below were measured by the project's scripts on the routed top with
-the sign-off command's parasitics (run T31, ``make check-clock``).
+the sign-off command's parasitics (run T35, ``make check-clock``).
 
 ==============================  ====================  ====================
 Figure                          Slow corner           Fast corner
 ==============================  ====================  ====================
-Tap arrivals at the slices      1.212 to 1.223 ns     0.510 to 0.516 ns
-Tap spread (limit 150 ps)       10 ps                 6 ps
-Insertion delay (limit 5.1 ns)  2.601 ns              1.052 ns
-Skew over all sinks (0.7 ns)    0.454 ns              0.147 ns
+Tap arrivals at the slices      1.074 to 1.091 ns     0.454 to 0.469 ns
+Tap spread (limit 150 ps)       16 ps                 15 ps
+Insertion delay (limit 5.1 ns)  2.469 ns              1.043 ns
+Skew over all sinks (0.7 ns)    0.341 ns              0.176 ns
 ==============================  ====================  ====================
 
-The hold buffers take 0.70% of the slice's cell area (292 cells) and 0.90% of the top's (567
-cells), against 2% (``make check-holdshare`` on S33 and T31).
+The hold buffers take 0.702% of the slice's cell area (292 cells) and 0.700% of the top's
+(430 cells), against 2% (``make check-holdshare`` on S33 and T35).
 
 4 Driving the ports
 ===================
@@ -391,33 +397,42 @@ buffer gives into the port's load. A weaker driver in the chip must be timed aga
 loads below.
 
 The load at each probe port was measured by ``scripts/probe_load.tcl`` on the routed top of
-the build of runs S33 and T31, with its parasitics at the typical corner. It is the wire of
+the build of runs S33 and T35, with its parasitics at the typical corner. It is the wire of
 the port's net and the input pins on it, and is given in this table with the transition that
 ``sg13g2_buf_4`` gives at the port.
 
 ===============================  =====  ================  ================  ================  ===============
 Ports                            Nets   Load (pF)         Wire (pF)         Pins (pF)         Transition (ns)
 ===============================  =====  ================  ================  ================  ===============
-``probe_n0``..``probe_n15``      512    0.0038 to 0.2379  0.0012 to 0.2356  0.0015 to 0.0087  0.018 to 0.194
-``probe_e0``..``probe_e15``      512    0.0903 to 0.2163  0.0866 to 0.2126  0.0037            0.087 to 0.175
+``probe_n0``..``probe_n15``      512    0.0042 to 0.1971  0.0011 to 0.1948  0.0015 to 0.0228  0.018 to 0.163
+``probe_e0``..``probe_e15``      512    0.0908 to 0.3057  0.0871 to 0.3020  0.0037            0.084 to 0.246
 ===============================  =====  ================  ================  ================  ===============
 
 Besides antenna diodes, the first cell on every north probe net is a buffer, inverter or delay
-cell of the top (an ``sg13g2_buf_1`` on 318 of them), and on every east probe net it is the
+cell of the top (an ``sg13g2_buf_1`` on 284 of them), and on every east probe net it is the
 ``sg13g2_buf_2`` that the floorplan sets for it in the spine.
 
 5 Open items
 ============
 
-Both levels route with no wiring fault, and the top keeps every wire on its layers on the
-views of two different slices (runs T33 and T34). The items below stay open.
+Both levels route with no wiring fault (runs S33 and T35), and the top keeps every wire on its
+layers in run T35 and on the views of two different slices (runs T33 and T34). The items below
+stay open.
 
 - The sign-off command picks its reference registers on its own extraction, and picked other
-  registers near the mean. On the flow's parasitics their arrivals lie within 0.019 ns of the
-  references of the chip's constraints (section 1.2). The chip's budgets were not timed
-  against a sign-off run.
+  registers near the mean. On the flow's parasitics their arrivals lie within 0.009 ns of the
+  references of the chip's constraints in run T35 (section 1.2). The chip's budgets were not
+  timed against a sign-off run.
 - An output's budget under the chip's constraints lacks the reconvergence credit that the
-  project's constraints earn, up to 0.106 ns (section 1.3). Every output meets it on the build
-  of runs S33 and T31.
+  project's constraints earn, up to 0.164 ns (section 1.3). Every output meets it on the build
+  of runs S33 and T35.
 - The abstract closes each layer over the whole die, pins included. The project's router
   reaches every pin on a test die (section 1.1), but no other router has read it.
+- The top's IR drop about doubled from run T31 to run T35, to 0.598% on ``VDD`` and 0.546% on
+  ``VSS``, since the rails beside the slices are fed from the next TopMetal1 strap. It stays
+  under the top's share of 1.0% (section 2).
+- The west pins take every other track of the 100 um corridor, eight to a cell row of the
+  global router, and stay near its limit. In two trials of run T35 with a delay cell at the
+  head of each scan chain placed before global placement, one west wire stepped a row at the
+  die edge and the global route stopped, so these delay cells are added in the ECO stage (run
+  record, Top global route without overflow, section 6).

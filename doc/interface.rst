@@ -36,8 +36,8 @@ Port                    Width   Direction Clock      Function
 Slice ``u_sliceK`` takes probe ports ``8K`` to ``8K+7`` of the list ``probe_n0`` .. ``probe_n15``, ``probe_e0`` ..
 ``probe_e15``, as its ``probe0`` to ``probe7``. Each probe port's first cell is a buffer of the top, in the upper spine for
 a north port and in the lower spine at the pin's height for an east port, so an east pin carries the wire across
-``u_slice2``. At the typical corner a north pin loads its driver with 0.004 to 0.238 pF and an east pin with 0.090 to
-0.216 pF (runs S33 and T31, integration notes section 4). Both streams use valid/ready handshakes: a word is transferred in a cycle in which
+``u_slice2``. At the typical corner a north pin loads its driver with 0.004 to 0.197 pF and an east pin with 0.091 to
+0.306 pF (runs S33 and T35, integration notes section 4). Both streams use valid/ready handshakes: a word is transferred in a cycle in which
 valid and ready are both 1. A valid word is held, unchanged, until it is transferred.
 
 1.2 Slice
