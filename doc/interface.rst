@@ -10,31 +10,31 @@ ELA trace capture subsystem: interface
 
 The ports of ``ela_top`` are listed in this table. Every data port is synchronous to the clock named in it.
 
-======================= ======= ========= ========== ===========================================================
-Port                    Width   Direction Clock      Function
-======================= ======= ========= ========== ===========================================================
-``clk``                 1       in                   capture clock, 125 MHz
-``rst_n``               1       in                   capture-domain reset, active low, asynchronous assertion
-``probe_n0``..``n15``   16 x 32 in        ``clk``    probe bits, north edge
-``probe_e0``..``e15``   16 x 32 in        ``clk``    probe bits, east edge
-``xtrig_in``            2       in        ``clk``    cross-trigger inputs, sequencer inputs 8 and 9
-``xtrig_out``           2       out       ``clk``    cross-trigger outputs, one-cycle pulses from the sequencer
-``dbg_clk``             1       in                   debug clock, 75 MHz
-``dbg_rst_n``           1       in                   debug-domain reset, active low, asynchronous assertion
+======================= ======= ========= =========== ===========================================================
+Port                    Width   Direction Clock       Function
+======================= ======= ========= =========== ===========================================================
+``clk``                 1       in                    capture clock, 125 MHz
+``rst_n``               1       in                    capture-domain reset, active low, asynchronous assertion
+``probe_n0``..``n15``   16 x 32 in        ``clk``     probe bits, north edge
+``probe_e0``..``e15``   16 x 32 in        ``clk``     probe bits, east edge
+``xtrig_in``            2       in        ``clk``     cross-trigger inputs, sequencer inputs 8 and 9
+``xtrig_out``           2       out       ``clk``     cross-trigger outputs, one-cycle pulses from the sequencer
+``dbg_clk``             1       in                    debug clock, 75 MHz
+``dbg_rst_n``           1       in                    debug-domain reset, active low, asynchronous assertion
 ``dbg_in_valid``        1       in        ``dbg_clk`` inbound command stream
 ``dbg_in_ready``        1       out       ``dbg_clk``
 ``dbg_in_data``         32      in        ``dbg_clk``
 ``dbg_out_valid``       1       out       ``dbg_clk`` outbound response stream
 ``dbg_out_ready``       1       in        ``dbg_clk``
 ``dbg_out_data``        64      out       ``dbg_clk``
-``test_mode``           1       in                   0 in normal operation, 1 in scan shift
-``scan_en``             1       in                   scan enable
-``scan_in``             20      in                   scan chain inputs: 16 for the slices, 3 capture and 1 debug chain of the top
-``scan_out``            20      out                  scan chain outputs
-======================= ======= ========= ========== ===========================================================
+``test_mode``           1       in                    0 in normal operation, 1 in scan shift
+``scan_en``             1       in                    scan enable
+``scan_in``             20      in                    scan chain inputs: 16 for the slices, 3 capture and 1 debug chain of the top
+``scan_out``            20      out                   scan chain outputs
+======================= ======= ========= =========== ===========================================================
 
 Slice ``u_sliceK`` takes probe ports ``8K`` to ``8K+7`` of the list ``probe_n0`` .. ``probe_n15``, ``probe_e0`` ..
-``probe_e15``, as its ``probe0`` to ``probe7``. Each probe port's first cell is a buffer of the top, in the upper spine for
+``probe_e15``, as its ``probe0`` to ``probe7``. Each probe port's first cell is a buffer, inverter or delay cell of the top, in the upper spine for
 a north port and in the lower spine at the pin's height for an east port, so an east pin carries the wire across
 ``u_slice2``. At the typical corner a north pin loads its driver with 0.004 to 0.197 pF and an east pin with 0.091 to
 0.306 pF (runs S33 and T35, integration notes section 4). Both streams use valid/ready handshakes: a word is transferred in a cycle in which
@@ -46,30 +46,30 @@ valid and ready are both 1. A valid word is held, unchanged, until it is transfe
 The ports of ``ela_slice`` are listed in this table. Every port is registered at the slice pin, and every data port is
 synchronous to ``clk``.
 
-===================== ====== ========= ==============================================================
-Port                  Width  Direction Function
-===================== ====== ========= ==============================================================
-``clk``, ``rst_n``    1, 1   in        capture clock and reset
-``test_mode``         1      in        scan test mode
-``scan_en``           1      in        scan enable
-``scan_in``           4      in        scan chain inputs
-``scan_out``          4      out       scan chain outputs
-``probe0``..``probe7`` 8 x 32 in       probe bits
-``ring_in_valid``     1      in        configuration ring, from the previous node
-``ring_in_data``      16     in
-``ring_out_valid``    1      out       configuration ring, to the next node
-``ring_out_data``     16     out
-``cap_run``           1      in        capture runs
-``cap_trig``          1      in        trigger: write a marker (one-cycle pulse)
-``cap_next``          1      in        close the segment and open the next (one-cycle pulse)
-``match``             2      out       comparator matches
-``wptr``              9      out       write pointer (specification, section 3.5)
-``cap_idle``          1      out       not capturing and every line written
-``rd_req``            1      in        read request, one-cycle pulse
-``rd_line``           9      in        line to read, with ``rd_req``
-``rd_valid``          1      out       read beat valid, four consecutive cycles per request
-``rd_data``           64     out       read beat, SRAM 0 first
-===================== ====== ========= ==============================================================
+====================== ====== ========= =====================================================
+Port                   Width  Direction Function
+====================== ====== ========= =====================================================
+``clk``, ``rst_n``     1, 1   in        capture clock and reset
+``test_mode``          1      in        scan test mode
+``scan_en``            1      in        scan enable
+``scan_in``            4      in        scan chain inputs
+``scan_out``           4      out       scan chain outputs
+``probe0``..``probe7`` 8 x 32 in        probe bits
+``ring_in_valid``      1      in        configuration ring, from the previous node
+``ring_in_data``       16     in
+``ring_out_valid``     1      out       configuration ring, to the next node
+``ring_out_data``      16     out
+``cap_run``            1      in        capture runs
+``cap_trig``           1      in        trigger: write a marker (one-cycle pulse)
+``cap_next``           1      in        close the segment and open the next (one-cycle pulse)
+``match``              2      out       comparator matches
+``wptr``               9      out       write pointer (specification, section 3.5)
+``cap_idle``           1      out       not capturing and every line written
+``rd_req``             1      in        read request, one-cycle pulse
+``rd_line``            9      in        line to read, with ``rd_req``
+``rd_valid``           1      out       read beat valid, four consecutive cycles per request
+``rd_data``            64     out       read beat, SRAM 0 first
+====================== ====== ========= =====================================================
 
 The top issues ``rd_req`` only while the slice is idle and at most once per four cycles after the last beat of the previous
 request.
