@@ -167,6 +167,11 @@ The items below were seen in these runs and are not yet mended.
   spine, up to 280 um from the slice pins that they serve, so their wires turn down beside
   u_slice3's corner, the tightest column of the top's global route.
 - The top's detailed route took 54 s in T33 against 11 s in T31.
+- The top's static drop rose from 0.287 % to 0.598 % (VDD) between T31 and T35 with the
+  TopMetal1 straps beside the slices removed, under its share of 1.0 %, and its own clock
+  trees took about 9,500 um2 more buffers with double spacing on their root nets only.
+- The west pins take every other track of the corridor, eight to a cell row of the global
+  router, and two trials of T35 with four more cells at placement ended with one wire over.
 
 The top's global overflow of runs T27 to T32 and the route stage's marker of T29 and T31 are
 mended (run record, Top global route without overflow). The slice's setup miss, its gate simulation failures and the missing record of run S25, the

@@ -97,6 +97,15 @@ Global wire length (um)        3,750,632     3,715,966
 Detailed route, wall (s)       11            54
 =============================  ============  ============
 
+The changes cost some area, power and IR drop, as the sign-off runs of T31 and T35 show. With
+the double spacing on the root nets only, the tree builder buffered the top's own trees with
+more cells (968 ``sg13g2_buf_16`` against 822, 299 ``sg13g2_buf_8`` against 195, and 45
+``sg13g2_buf_1``), about 9,500 um2, and the top's cell area in the sign-off command's count rose
+from 500,783 to 515,502 um2. Power on the workload rose from 164.5 to 165.6 mW. Without the
+straps beside the slices, the top's static drop rose from 0.287 % to 0.598 % on VDD and from
+0.278 % to 0.546 % on VSS, both worst at the spine's edges (1037.25, 2668.51 um and 1224.44,
+2687.88 um), under the top's share of 1.0 %.
+
 4. The route stage's marker
 ---------------------------
 

@@ -3,12 +3,12 @@
 An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz. It captures up to 1,024 probe bits, compresses
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
-as `u_slice0` to `u_slice3`. Release 1.0 is commit 4a701c5. Its build, runs S33 and T31, gives SIGNOFF PASS at
-both levels, every project script passes on it, and `signoff/pending` is empty (section Release 1.0).
+as `u_slice0` to `u_slice3`. Release 1.1 is commit 96ed9b4. Its build, runs S33 and T35, gives SIGNOFF PASS at both
+levels, every project script passes on it, and `signoff/pending` is empty (section Release 1.1).
 
 ![Routed top level](runs/ela_top_final.png)
 
-The routed top of run T31, drawn without its power grid. The four slices are outlined in blue and drawn from the slice's
+The routed top of run T35, drawn without its power grid. The four slices are outlined in blue and drawn from the slice's
 own layout, with their SRAMs in beige and their cells in gray. The top's cells are green, the two trigger log SRAMs
 orange and the signal pins purple. The clock trunk, in red, runs east from the southwest pin, up the spine and along the
 H bar to its four taps.
@@ -16,33 +16,35 @@ H bar to its four taps.
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and the sign-off runs' figures in
-`runs/signoff.csv`. Every figure below comes from the build of commit 4a701c5 (runs S33 and T31).
+`runs/signoff.csv`. Every figure below comes from the build of commit 96ed9b4 (runs S33 and T35). The slice of S33 is the
+slice of release 1.0, rebuilt file for file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both with the release bars and the lock compared | release run (`runs/release_signoff.rst`) |
-| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.105 ns; top +1.054 ns | sign-off of S33 and T31 |
-| Hold at the fast corner | WNS at least 0 | slice +0.099 ns; top +0.093 ns (func), +0.010 ns (shift) | sign-off of S33 and T31 |
-| Hold at the slow corner | WNS at least 0 | slice +0.232 ns (func), +0.331 ns (shift); top +0.313 ns (func), +0.183 ns (shift) | sign-off of S33 and T31 |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, RELEASE_SLICE checks; top: SIGNOFF PASS, RELEASE_TOP checks; both with the release bars and the lock compared | release run 1.1 (`runs/release_signoff.rst`) |
+| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.105 ns; top +0.867 ns | sign-off of S33 and T35 |
+| Hold at the fast corner | WNS at least 0 | slice +0.099 ns; top +0.093 ns (func and shift) | sign-off of S33 and T35 |
+| Hold at the slow corner | WNS at least 0 | slice +0.232 ns (func), +0.331 ns (shift); top +0.269 ns (func), +0.322 ns (shift) | sign-off of S33 and T35 |
 | Samples per capture cycle, sustained | at least 1.0 | 1.0 | bench `workload` |
-| Power on the workload | no target | slice 37.2 mW; top 164.5 mW, slices included | sign-off of S33 and T31 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: every bench run passes, lines 100%, branches 99.3%, mutants 27/30 and 19/20; top: every bench run passes, lines 100%, branches 98.8%, mutants 28/30 and 19/20 | sign-off of S33 and T31, `runs/mutant_survivors.rst` |
-| Die area | at most 7.0 mm2, aspect 1.0 to 1.25; frozen outline 6,112,000 um2 top, 1,238,400 um2 slice | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193; slice 1032 x 1200 um | sign-off goals of S33 and T31, `runs/outline.rst` |
-| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.3% routed; top 49.6% | `make check-utilization` on S33, T31 |
-| Plain channels between partitions | at most 40 um | none: the four channels between slices are the spine (199.7 um) and the band (300 um), which hold 13% to 60% cells | `make check-utilization` on T31 |
-| Tap arrivals | within 150 ps at both corners | 10 ps slow (1.212 to 1.223 ns), 6 ps fast (0.510 to 0.516 ns) | `make check-clock` on T31, sign-off parasitics |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.601 ns, skew 0.454 ns slow; 1.052 ns, 0.147 ns fast | `make check-clock` on T31, sign-off parasitics |
-| Hold buffers | under 2% of cell area | slice 0.70%, top 0.90% | `make check-holdshare` on S33, T31 |
-| Routing | no overflow, no violations | both levels: 0 router violations, 0 antenna violations, no wiring fault or loop | S33, T31 (`runs/slice_wiring_loop.rst`) |
-| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | no signal on TopMetal1; trunk 2,049 um on TopMetal1, 2,537 um on Metal5, 51 um of pin access below; the same flow on S26's views passes too | `make check-layers` on T31 and T32 (`runs/top_trunk_layers.rst`) |
-| Memory output load | Liberty's 64 fF | no memory output over its limit in the flow's report at either level | S33, T31 (`runs/memory_output_load.rst`) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T31 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.248% (VDD), 0.210% (VSS); top 0.287% (VDD), 0.278% (VSS) | sign-off of S33 and T31 |
-| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S33 and T31 |
-| Flat timing across both levels | setup and hold met on every path | func: setup +0.099 ns slow, hold +0.093 ns fast and +0.313 ns slow; shift: setup +2.954 ns slow, hold +0.079 ns fast and +0.313 ns slow; every path between partitions and the top met | `make check-flat` on S33 and T31, sign-off parasitics (`runs/flat_timing.rst`) |
-| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S33, T31 |
-| Chip constraints of both levels | the project's port budgets | every port meets its budget or bound flat under the chip's files in both modes; inputs as under the project's files, outputs up to 0.106 ns lower for want of the reconvergence credit | `make check-budgets` on S33 and T31 (integration notes, section 1.3) |
-| Timing models of both levels | no target | every arc within 31 ps of flat timing in both modes, slow and fast; ports with a bound have no arc | `make check-model` on S33 and T31 (integration notes, section 1.3) |
+| Power on the workload | no target | slice 37.2 mW; top 165.6 mW, slices included | sign-off of S33 and T35 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: every bench run passes, lines 100%, branches 99.3%, mutants 27/30 and 19/20; top: every bench run passes, lines 100%, branches 98.8%, mutants 28/30 and 19/20 | sign-off of S33 and T35, `runs/mutant_survivors.rst` |
+| Die area | at most 7.0 mm2, aspect 1.0 to 1.25; frozen outline 6,112,000 um2 top, 1,238,400 um2 slice | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193; slice 1032 x 1200 um | sign-off goals of S33 and T35, `runs/outline.rst` |
+| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.3% routed; top 51.2% | `make check-utilization` on S33, T35 |
+| Plain channels between partitions | at most 40 um | none: the four channels between slices are the spine (199.7 um) and the band (300 um), which hold 14% to 62% cells | `make check-utilization` on T35 |
+| Tap arrivals | within 150 ps at both corners | 16 ps slow (1.074 to 1.091 ns), 15 ps fast (0.454 to 0.469 ns) | `make check-clock` on T35, sign-off parasitics |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.469 ns, skew 0.341 ns slow; 1.043 ns, 0.176 ns fast | `make check-clock` on T35, sign-off parasitics |
+| Hold buffers | under 2% of cell area | slice 0.70%, top 0.70% | `make check-holdshare` on S33, T35 |
+| Routing | no overflow, no violations | both levels: 0 router violations, 0 antenna violations, no wiring fault or loop; the top's global route ends with no overflow in its final report | S33, T35 (`runs/top_global_route.rst`) |
+| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | no signal on TopMetal1; trunk 2,004 um on TopMetal1, 2,412 um on Metal5, 53 um of pin access below; the same flow on S26's views passes too | `make check-layers` on T35 and T34 (`runs/top_global_route.rst`) |
+| Memory output load | Liberty's 64 fF | no memory output over its limit in the flow's report at either level | S33, T35 (`runs/memory_output_load.rst`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T35 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.248% (VDD), 0.210% (VSS); top 0.598% (VDD), 0.546% (VSS) | sign-off of S33 and T35 |
+| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S33 and T35 |
+| Flat timing across both levels | setup and hold met on every path | func: setup +0.096 ns slow, hold +0.055 ns fast and +0.307 ns slow; shift: setup +3.199 ns slow, hold +0.094 ns fast and +0.322 ns slow; every path between partitions and the top met | `make check-flat` on S33 and T35, sign-off parasitics |
+| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains, 3 outputs and `scan_out` known | `make scan-routed xcheck-routed` on S33, T35 |
+| Chip constraints of both levels | the project's port budgets | every port meets its budget or bound flat under the chip's files in both modes, at the slow and fast corners; inputs as under the project's files, outputs up to 0.164 ns lower for want of the reconvergence credit | `make check-budgets` on S33 and T35 (integration notes, section 1.3) |
+| Timing models of both levels | every arc within 50 ps of flat timing | every arc within 29 ps (top) and 4 ps (slice) in both modes, slow and fast; ports with a bound or a reset have no arc | `make check-model` on S33 and T35 (integration notes, section 1.3) |
+| Abstract of the top | read by a router | every one of 1,174 signal pins reached on a test die, no violation, no wire inside the outline but the pin stubs | `make check-abstract-route` on T35 (`runs/abstract_route.rst`) |
 
 ## RTL freeze
 
@@ -53,20 +55,40 @@ The outline is derived from the synthesized areas at the starting utilization of
 design holds 79,177 standard cells (71,533 without buffers) and 18 macros, against about 120,000 cells planned, so
 `SAMPLE_BYTES` is at its largest value, 16.
 
+## Release 1.1
+
+Release 1.1 is commit 96ed9b4. `make signoff SIGNOFF_FLAGS=--release` was run on it from a clean clone beside the project's
+folder, so that the sign-off command compared the locked limits, with an empty HOME and eight threads on cores 0 to 7
+(`runs/release_signoff.rst`, section for 1.1). RELEASE_SENTENCE The figures that it compares were recorded before it by whole
+runs with `--record` on the build of runs S33 and T35 in the project's checkout.
+
+Changes since release 1.0, with the runs that decided them:
+
+- Timing models of both levels in both modes, slow, typical and fast, each corner in its own session, with arcs only on the
+  ports that have a budget in the mode. `make check-model` compares every arc with flat timing and fails beyond 50 ps
+  (integration notes, section 1.3).
+- One set of port budgets: the chip's constraint files of both levels count each delay from the reference register that the
+  project's files name, and `make check-budgets` times both levels flat under both kinds of files in both modes at the slow
+  and fast corners (integration notes, sections 1.2 and 1.3).
+- The top's abstract is routed on a test die by `make check-abstract-route` (`runs/abstract_route.rst`).
+- The top's global route ends with no overflow (runs T31 to T35, `runs/top_global_route.rst`): edge pins only on tracks that
+  the global router counts free, port buffers locked in their pin's cell row, no TopMetal1 strap within 10 um of a slice,
+  the tree builder's double spacing on root nets only, global routes kept on the tracks. The route stage's marker of T29
+  and T31 is gone with the routes off the tracks that caused it.
+- The ECO stage puts a delay cell ahead of each of the top's scan chain heads, since the sign-off of T33 found
+  `scan_in[16]` 0.047 ns short of hold in shift at the fast corner.
+- The top's 14 added timed and excepted endpoints of T31 are traced to antenna diode inputs (`runs/release_signoff.rst`).
+
+What is closed: every item above, both levels pass the release bars, and `signoff/pending` is empty. What is open is listed
+in the open items of the run table and of the integration notes: the top's IR drop rose to 0.598% (from 0.287%, under its
+1.0% share) with the straps beside the slices removed, the west pins stay near the global router's limit, the readout and
+trigger log registers for the lower slices stand in the lower spine, the chip's constraints lack the reconvergence credit
+on outputs (up to 0.164 ns), and no router other than the project's has read the abstract.
+
 ## Release 1.0
 
-Release 1.0 is commit 4a701c5. `make signoff SIGNOFF_FLAGS=--release` was run on it from a clean clone
-beside the project's folder, so that the sign-off command compared the locked limits, with an empty HOME and eight threads on
-cores 0 to 7 (`runs/release_signoff.rst`). It rebuilt both levels in an empty build folder, gave SIGNOFF PASS at both levels with
-30 and 31 checks, and every project script passed, in 32 min 0 s. Its databases equal those of runs S33 and T31 file for
-file. The figures that the release compares were recorded before it by whole runs with `--record`, since the command takes
-the two options only in runs of their own.
-
-What is closed: both levels pass the sign-off command's release bars, every project script passes with its bad case,
-`signoff/pending` is empty, and the hand-off views are built by `make handoff` (integration notes, section 1). What is open is
-listed in the open items of the run table and of the integration notes: the top's global router ends with an overflow of 371 tracks that the detailed router
-closes, and the sign-off command picks its own reference registers for the port budgets, whose arrivals on the flow's parasitics lie within
-0.019 ns of those of the chip's constraint files (integration notes, section 1.2).
+Release 1.0 is commit 4a701c5, built as runs S33 and T31. Its release run gave SIGNOFF PASS at both levels with 30 and 31
+checks, and every project script passed, in 32 min 0 s (`runs/release_signoff.rst`, section for 1.0).
 
 ## Use
 
