@@ -1,8 +1,86 @@
-Release run of make signoff
-===========================
+Release runs of make signoff
+============================
 
-1. Result
----------
+1 Release 1.1
+=============
+
+1.1 Result
+----------
+
+Release 1.1 is commit 96ed9b4. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
+clone of that commit beside the project's checkout, so that the sign-off command compared the
+locked limits, with an empty HOME and eight threads pinned to cores 0 to 7. It rebuilt both
+levels in an empty build folder, ran the sign-off command on each level with the release bars,
+then the project's scripts and the hand-off folder with its checks, the abstract's test route,
+the budget and model checks and their bad cases among them, and ended with every part passed in
+41 min 11 s.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ela_top: 31 passed; not applicable: frozen, rebuilt, faults
+    scan shift: all 4 chains passed
+    scan shift: all 20 chains passed
+    xcheck: ela_slice passed, 5 outputs known after reset
+    xcheck: ela_top passed, 3 outputs known after reset, scan_out known after each chain's length in shift
+    make signoff: every part ran and passed
+
+The clone's final databases equal those of runs S33 and T35 in the project's checkout file for
+file (``final.def`` of the slice ``fcce911e…``, of the top ``0f94aeeb…``, by md5). The slice is
+that of release 1.0.
+
+1.2 Figures
+-----------
+
+The figures were recorded first by whole runs with ``--record`` on the build of S33 and T35 in
+the project's checkout, which gave SIGNOFF PASS at both levels with 29 and 30 checks, and every
+project script passed. The slice's figures did not change. The top's changed from release 1.0
+as this table gives.
+
+=====================  ==================  ==================
+Figure                 T31 (release 1.0)   T35 (release 1.1)
+=====================  ==================  ==================
+setup_slack_ns         +1.054              +0.867
+hold_slack_ns          +0.010              +0.093
+power_mw               164.55              165.64
+cell_area_um2          500,783             515,502
+wire_length_um         3,189,310           3,146,090
+timed_endpoints        29,139              29,084
+excepted_endpoints     9,081               9,026
+=====================  ==================  ==================
+
+The hold slack of 1.0 was that of ``scan_in`` in shift, which the delay cells at the chain heads
+raised. The cell area and power rose with the top's clock buffers (run record, Top global route
+without overflow, section 3).
+
+1.3 Against the README
+----------------------
+
+Each figure of the README's table of targets was compared with the record run's report and the
+project's check logs of the build of S33 and T35, and the sign-off figures also with the release
+run's reports, which give the same values. All agree: setup +0.105 ns and +0.867 ns, hold at
+the fast corner +0.099 ns and +0.093 ns in both modes, hold at the slow corner +0.232 and
++0.331 ns for the slice and +0.269 and +0.322 ns for the top, power 37.2 and 165.6 mW, lines
+100% at both levels, branches 99.3% and 98.8%, mutants 27 of 30 and 19 of 20, 28 of 30 and 19
+of 20, IR drop 0.248% and 0.210%, 0.598% and 0.546%, tap spread 16 ps and 15 ps, insertion
+2.469 and 1.043 ns, skew 0.341 and 0.176 ns, hold-buffer share 0.702% and 0.700%, utilization
+69.3% and 51.2%, no plain channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup
++0.096 ns with hold +0.055 and +0.307 ns in func and +0.094 and +0.322 ns in shift.
+
+1.4 Not checked there
+---------------------
+
+The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
+leaves them out. The top's abstract was routed by the project's router on a test die, and by
+no other router.
+
+2 Release 1.0
+=============
+
+2.1 Result
+----------
 
 Release 1.0 is commit 4a701c5. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
 clone of that commit, made beside the project's checkout so that the sign-off command compared
@@ -27,8 +105,8 @@ The clone's final databases equal those of runs S33 and T31 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``c911ff52…``). Every project script
 passed and caught its bad input, the abstract and model checks among them.
 
-2. Figures
-----------
+2.2 Figures
+-----------
 
 The sign-off command does not take ``--record`` together with ``--release``::
 
@@ -85,8 +163,8 @@ constraints, so each of these diode pins is excepted where it is timed. The exce
 themselves were not listed one by one: their count rose by the same 14 under the same
 exceptions, and the attribution to these pins is by that reasoning.
 
-3. Against the README
----------------------
+2.3 Against the README
+----------------------
 
 Each figure of the README's table of targets was compared with the release run's report and
 logs, line by line. All agree: setup +0.105 ns and +1.054 ns, hold at the fast corner +0.099 ns,
@@ -98,8 +176,8 @@ and 0.210%, 0.287% and 0.278%, tap spread 10 ps and 6 ps, insertion 2.601 and 1.
 channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup +0.099 ns with hold
 +0.093 and +0.313 ns in func and +0.079 and +0.313 ns in shift.
 
-4. Not checked there
---------------------
+2.4 Not checked there
+---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
 leaves them out. The top's abstract was read back by the project's check, not by a chip-level

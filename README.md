@@ -21,7 +21,7 @@ slice of release 1.0, rebuilt file for file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, RELEASE_SLICE checks; top: SIGNOFF PASS, RELEASE_TOP checks; both with the release bars and the lock compared | release run 1.1 (`runs/release_signoff.rst`) |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both with the release bars and the lock compared | release run 1.1 (`runs/release_signoff.rst`) |
 | Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.105 ns; top +0.867 ns | sign-off of S33 and T35 |
 | Hold at the fast corner | WNS at least 0 | slice +0.099 ns; top +0.093 ns (func and shift) | sign-off of S33 and T35 |
 | Hold at the slow corner | WNS at least 0 | slice +0.232 ns (func), +0.331 ns (shift); top +0.269 ns (func), +0.322 ns (shift) | sign-off of S33 and T35 |
@@ -59,7 +59,9 @@ design holds 79,177 standard cells (71,533 without buffers) and 18 macros, again
 
 Release 1.1 is commit 96ed9b4. `make signoff SIGNOFF_FLAGS=--release` was run on it from a clean clone beside the project's
 folder, so that the sign-off command compared the locked limits, with an empty HOME and eight threads on cores 0 to 7
-(`runs/release_signoff.rst`, section for 1.1). RELEASE_SENTENCE The figures that it compares were recorded before it by whole
+(`runs/release_signoff.rst`, section for 1.1). It rebuilt both levels in an empty build folder, gave SIGNOFF PASS at both
+levels with 30 and 31 checks, and every project script passed, in 41 min 11 s. Its databases equal those of runs S33 and
+T35 file for file. The figures that it compares were recorded before it by whole
 runs with `--record` on the build of runs S33 and T35 in the project's checkout.
 
 Changes since release 1.0, with the runs that decided them:
