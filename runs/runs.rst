@@ -121,9 +121,10 @@ Record                                 Runs        Decision
 3. Full flow
 ------------
 
-CI's script (``.ci/run``) was run from a clean clone of commit 6142407 with an empty HOME, on
-eight threads pinned to cores 0 to 7, and passed in 18 min 21 s, and its final databases equal
-those of runs S33 and T31. The stage times below come from an earlier such run, of commit
+CI's script (``.ci/run``) was run from a clean clone of commit 96d11ab with an empty HOME, on
+eight threads pinned to cores 0 to 7, and passed in 22 min 13 s, and its final databases equal
+those of runs S33 and T35. The same script passed on commit 6142407 in 18 min 21 s, with the
+databases of S33 and T31. The stage times below come from an earlier such run, of commit
 86487a4, which took 18 min 22 s: packages, the flow of both levels
 to GDS and views, the bench, mutants and coverage of both levels, the route gates, the early
 sign-off runs, the floorplan checks and the equivalence proofs. The flow's stages took these

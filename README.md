@@ -61,8 +61,8 @@ Release 1.1 is commit 96ed9b4. `make signoff SIGNOFF_FLAGS=--release` was run on
 folder, so that the sign-off command compared the locked limits, with an empty HOME and eight threads on cores 0 to 7
 (`runs/release_signoff.rst`, section for 1.1). It rebuilt both levels in an empty build folder, gave SIGNOFF PASS at both
 levels with 30 and 31 checks, and every project script passed, in 41 min 11 s. Its databases equal those of runs S33 and
-T35 file for file. The figures that it compares were recorded before it by whole
-runs with `--record` on the build of runs S33 and T35 in the project's checkout.
+T35 file for file. The figures that it compares were recorded before it by whole runs with `--record` on the build of
+runs S33 and T35 in the project's checkout.
 
 Changes since release 1.0, with the runs that decided them:
 
