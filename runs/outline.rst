@@ -34,16 +34,16 @@ The height is set by the line store column. Four macros of 191.34 um, each with 
 and a logic strip, take 1165 um, and the core of a 1200 um slice is 1192.44 um tall. The
 width puts the standard cells at 62% of the core less the macros and their halos.
 
-==========================================  ==============
-Term                                        Value
-==========================================  ==============
-Standard cells after the scan swap          366,558 um2
-Free area at 62%                            591,223 um2
-Macros with 4 um halos (4 x 792.48 x 199.34) 631,889 um2
-Core area                                   1,223,112 um2
-Core width (core height 1192.44 um)         1025.7 um
-Slice width with the core insets            1032 um
-==========================================  ==============
+============================================  ==============
+Term                                          Value
+============================================  ==============
+Standard cells after the scan swap            366,558 um2
+Free area at 62%                              591,223 um2
+Macros with 4 um halos (4 x 792.48 x 199.34)  631,889 um2
+Core area                                     1,223,112 um2
+Core width (core height 1192.44 um)           1025.7 um
+Slice width with the core insets              1032 um
+============================================  ==============
 
 The placed slice reaches 68.8% with the buffers that repair adds.
 

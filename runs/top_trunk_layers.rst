@@ -45,16 +45,16 @@ then shorted them on Metal5:
 The runs are listed in this table. Setup is the slow corner's and hold the fast corner's, after
 the final stage, in ns. TopMetal1 segments are those that ``make check-layers`` faults.
 
-=====  ==================================================  ========  ======  =====  ================
-Run    TopMetal1 for other nets                            Router    Setup   Hold   TopMetal1 faults
-=====  ==================================================  ========  ======  =====  ================
-T19    open everywhere; trunk with the wide rule           0         +0.554  +0.109  38 trunk, 16 nets
-T20    closed but along the trunk's upright runs           4 shorts  --      --     --
-T21    T20, with 10 um open along the west and east edges  1 short   --      --     --
-T22    T20, open over the slices in the edge pin bands     0         +0.717  +0.106  21
-T23    T20, open within 30 um of the edge pins             0         +0.615  +0.104  9
-T24    T23, trunk columns 40 um either side, not 10        0         +0.616  +0.106  12
-=====  ==================================================  ========  ======  =====  ================
+=====  ===================================================  ========  ======  ======  ================
+Run    TopMetal1 for other nets                             Router    Setup   Hold    TopMetal1 faults
+=====  ===================================================  ========  ======  ======  ================
+T19    open everywhere; trunk with the wide rule            0         +0.554  +0.109  38 trunk, 16 nets
+T20    closed but along the trunk's upright runs            4 shorts  --      --      --
+T21    T20, with 10 um open along the west and east edges   1 short   --      --      --
+T22    T20, open over the slices in the edge pin bands      0         +0.717  +0.106  21
+T23    T20, open within 30 um of the edge pins              0         +0.615  +0.104  9
+T24    T23, trunk columns 40 um either side, not 10         0         +0.616  +0.106  12
+=====  ===================================================  ========  ======  ======  ================
 
 In T23 no signal net was left on TopMetal1, but the detailed router ran both spine nets on
 Metal4 although their global routes lay on TopMetal1 (``clk_htree_spine_net`` 670 um of
@@ -84,12 +84,12 @@ then lay on TopMetal1, but the H bar's net took 986 um of Metal3 and Metal4 thro
 the port's net 103 um of Metal1, so the runs along Metal5 keep their rule of double width and
 spacing alone.
 
-=====  ==================================================  ========  ======  =====  ================
-Run    Trunk and signal layers                             Router    Setup   Hold   Layer faults
-=====  ==================================================  ========  ======  =====  ================
+=====  ===================================================  ========  ======  ======  ================
+Run    Trunk and signal layers                              Router    Setup   Hold    Layer faults
+=====  ===================================================  ========  ======  ======  ================
 T26    T24's, with the slices' scan enable buffers          0         +0.505  +0.099  13
-T27    upright trunk nets and rerouted signals held        0         +0.471  +0.096  0
-=====  ==================================================  ========  ======  =====  ================
+T27    upright trunk nets and rerouted signals held         0         +0.471  +0.096  0
+=====  ===================================================  ========  ======  ======  ================
 
 4. Not checked
 --------------
@@ -142,13 +142,13 @@ kept every wire on its layers with no router violation. Setup is the slow corner
 fast corner's after the final stage, in ns, and the lengths are the trunk's from ``make
 check-layers``.
 
-=====  ===========  ======  =====  ============  ===========  ============  ======  ============
-Run    Slice views  Setup   Hold   Router viol.  Layer faults  Trunk M5 um  TM1 um  Below M5 um
-=====  ===========  ======  =====  ============  ===========  ============  ======  ============
-T28    S27          +0.37   +0.10  0             7            --            --      --
-T29    S32          +1.008  +0.098 0             0             2,537         2,049   51
-T30    S26          +0.453  +0.107 0             0             2,338         1,908   51
-=====  ===========  ======  =====  ============  ===========  ============  ======  ============
+=====  ===========  ======  ======  ============  ============  ============  ======  ============
+Run    Slice views  Setup   Hold    Router viol.  Layer faults  Trunk M5 um   TM1 um  Below M5 um
+=====  ===========  ======  ======  ============  ============  ============  ======  ============
+T28    S27          +0.37   +0.10   0             7             --            --      --
+T29    S32          +1.008  +0.098  0             0             2,537         2,049   51
+T30    S26          +0.453  +0.107  0             0             2,338         1,908   51
+=====  ===========  ======  ======  ============  ============  ============  ======  ============
 
 The trunk's pieces below Metal5 are its ways into the buffers' pins, none longer than 20 um.
 The runs after the ECO stage's ring rule are listed in the run table (T31 and T32).
