@@ -193,8 +193,9 @@ Address       Name             Access Reset   Kind    Fields
 0x00          ID               R      0xE1nn          15:8 0xE1, 7:0 ``SAMPLE_BYTES``
 0x01          CONTROL          W              (1)     0 start, 1 stop; reads 0
 0x02          SEGMENTS         RW     0       cap     2:0 log2 of the segment count; 7 is stored as 6
-0x03          STATUS           R                      0 running, 1 all slices idle, 5:2 sequencer state,
-                                                      6 log_overflow, 15:8 segments closed in this capture
+0x03          STATUS           R      0               0 running, 1 all slices idle, 5:2 sequencer state,
+                                                      6 log_overflow, 7 triggered (2), 15:8 segments closed
+                                                      in this capture
 0x04          LOG_COUNT        R      0               8:0 LOG and MISSED entries written in this capture (0 to 128)
 0x40 + s      POST_COUNT[s]    RW     0       cap     post-trigger count of segment ``s`` (0 to 63)
 0x80 + 8q     SLOT0_COND[q]    RW     0       cap     condition of slot 0 of state ``q`` (0 to 15)
@@ -207,7 +208,11 @@ Address       Name             Access Reset   Kind    Fields
 (1) Bit 1 is carried out first and stops a running capture; it has no effect otherwise. Bit 0 then starts a capture if none
 was running at the write and every slice is idle, and is refused with BUSY otherwise. A write of 0x3 while capturing therefore
 stops the capture and is answered BUSY, and while idle it starts a capture. A start clears the sequencer state, the counter, the
-current segment, the closed count, ``log_overflow`` and ``LOG_COUNT``, and raises ``cap_run``.
+current segment, the closed count, ``log_overflow``, ``triggered`` and ``LOG_COUNT``, and raises ``cap_run``.
+
+(2) Added by functional ECO 1. ``triggered`` is 1 once the capture has had its first trigger, and stays 1 until the next start
+or capture-domain reset. For a trigger action on sample ``n`` a read carried out in the cycle after edge ``n+5``, or later,
+reads 1 (specification, section 4.3).
 
 The condition and action fields are given below.
 
@@ -282,4 +287,11 @@ Reset of either domain while a ring packet travels      a debug reset lets it fi
 Stop (slot or CONTROL) and a trigger action together    marker and closing record of the same sample
 Trigger action in the cycle that decides ``cap_next``   missed
 LOG and MISSED entries from one slot                    MISSED is queued first
+``STATUS`` read and a trigger action on sample ``n``    ``triggered`` reads 0 up to the cycle that ends with edge ``n+5``
+                                                        and 1 from the next cycle on (ECO 1)
+Start and ``cap_trig`` together                         never together: a start is refused with BUSY while the capture
+                                                        runs; a start would clear ``triggered`` (ECO 1)
+Capture reset during a capture                          ``triggered`` is cleared and reads 0 in the first cycle after
+                                                        the reset ends (ECO 1)
+Debug reset during a capture                            ``triggered`` is kept (ECO 1)
 ======================================================= ===================================================================

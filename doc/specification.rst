@@ -29,12 +29,12 @@ The value in force and its derivation are recorded in section 9.
 
 The design has two clocks, which are asynchronous to each other.
 
-=========== ========== ============= ============== ========================== ================
-Clock       Port       Period, func  Period, shift  Setup uncertainty          Hold uncertainty
-=========== ========== ============= ============== ========================== ================
-capture     ``clk``    8.000 ns      40 ns          0.24 ns func, 1.2 ns shift 0.05 ns
-debug       ``dbg_clk`` 13.333 ns    40 ns          0.40 ns func, 1.2 ns shift 0.05 ns
-=========== ========== ============= ============== ========================== ================
+=========== ============ ============= ============== ========================== ================
+Clock       Port         Period, func  Period, shift  Setup uncertainty          Hold uncertainty
+=========== ============ ============= ============== ========================== ================
+capture     ``clk``      8.000 ns      40 ns          0.24 ns func, 1.2 ns shift 0.05 ns
+debug       ``dbg_clk``  13.333 ns     40 ns          0.40 ns func, 1.2 ns shift 0.05 ns
+=========== ============ ============= ============== ========================== ================
 
 The two modes are listed below.
 
@@ -284,13 +284,34 @@ When the last segment closes, ``cap_run`` falls with ``cap_next``. A stop action
 ``cap_run`` at once, and this closes the current segment. A stop in the same cycle as a trigger action in the pre-trigger part
 carries out the trigger too, so the marker and the closing record fall on the same sample.
 
-4.3 Timestamp
+4.3 Trigger status
+------------------
+
+The host learns that a capture has triggered from ``STATUS.triggered`` (bit 7), without waiting for the segment to close. The
+bit was added to release 1.1 by functional ECO 1. It is held in the top's register block in the capture domain and behaves as
+follows.
+
+* A capture-domain reset clears it, and it reads 0 from the first cycle after the reset ends. A debug reset leaves it as it is.
+* A start clears it at the edge at which ``cap_run`` rises.
+* The first ``cap_trig`` of the capture sets it. A trigger action in the pre-trigger part asserts ``cap_trig``, also when the
+  same slot stops the capture, so a trigger and a stop in one slot set it too.
+* Once set it stays set through the post-trigger part, later segments and the end of the capture, until the next start or
+  capture-domain reset. A missed trigger does not change it.
+* A capture that is stopped before any trigger leaves it 0.
+
+For a trigger action on sample ``n`` the top loads ``cap_trig`` at edge ``n+4`` and ``triggered`` at edge ``n+5``, the edge at
+which the slices load their trigger registers. A register read returns the value of the cycle in which it is carried out, so a
+``STATUS`` read carried out in the cycle after edge ``n+5``, or later, reads 1, and one carried out earlier reads 0. A start
+and a ``cap_trig`` never fall in one cycle, since a start is accepted only while the capture is stopped and every slice is idle.
+Should they meet, the start wins and the bit is cleared.
+
+4.4 Timestamp
 -------------
 
 The 48-bit timestamp counts ``clk`` cycles. It is zero while the capture domain is in reset and counts up by one at every edge
 after that. The timestamp of sample ``n`` is the count at edge ``n``.
 
-4.4 Trigger log
+4.5 Trigger log
 ---------------
 
 The trigger log has 256 entries in the two 256x48 SRAMs. One holds the timestamp, the other the entry kind, the sequencer state,
@@ -321,7 +342,7 @@ CLOSE entry also carries a triggered flag, set when the segment had its trigger,
 capture is not taken for this capture's. When one slot logs and misses a trigger in the same cycle, the MISSED entry is queued
 first.
 
-4.5 Ring master and readout controller
+4.6 Ring master and readout controller
 --------------------------------------
 
 The ring master sends one ring packet at a time and waits for it to return before it sends the next. The readout controller
@@ -330,7 +351,7 @@ requests one line at a time from a slice (``rd_req`` and ``rd_line``) and forwar
 512 and log entries modulo 256. Readout of a slice and of the log is allowed only while the capture is stopped, every slice is
 idle and no log entry is waiting. A request at any other time is answered with the status NOT_IDLE and no data.
 
-4.6 Debug port
+4.7 Debug port
 --------------
 
 The debug port runs on ``dbg_clk``. It holds the packet decoder, the response formatter and two asynchronous FIFOs with
@@ -465,14 +486,14 @@ over all sinks stays within 0.7 ns. ``dbg_clk`` gets an ordinary tree over the d
 Port budgets count from the mean clock arrival at the registers, so insertion delay does not shorten them. Every slice port is
 registered at the slice pin. A path between the top and a slice is split as shown below, in ns of the 8.0 ns period.
 
-============================= ================= ================= =====================================================
+============================= ================= ================== =====================================================
 Slice ports                   Slice input delay Slice output delay Derivation
-============================= ================= ================= =====================================================
-``probe0`` to ``probe7``      6.0 max, 0.1 min                    4.2 outside the top, 1.8 across the top, 2.0 in slice
-other inputs                  4.0 max, 0.1 min                    top register and wire 4.0, slice pin to register 4.0
-outputs                                         4.0 max, 0.1 min  slice register to pin 4.0, wire and top register 4.0
-``scan_in``, ``scan_out``     12.0 (shift)      12.0 (shift)      as the top's scan ports
-============================= ================= ================= =====================================================
+============================= ================= ================== =====================================================
+``probe0`` to ``probe7``      6.0 max, 0.1 min                     4.2 outside the top, 1.8 across the top, 2.0 in slice
+other inputs                  4.0 max, 0.1 min                     top register and wire 4.0, slice pin to register 4.0
+outputs                                         4.0 max, 0.1 min   slice register to pin 4.0, wire and top register 4.0
+``scan_in``, ``scan_out``     12.0 (shift)      12.0 (shift)       as the top's scan ports
+============================= ================= ================== =====================================================
 
 The minimum of 0.1 ns is below the fastest clock-to-output of a register at the fast corner, so the hold check at each slice
 pin is no easier than the real path.
