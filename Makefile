@@ -12,6 +12,7 @@ include tools/xcheck.mk
 include tools/equiv.mk
 include ci.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 .PHONY: synth floorplan place cts grt route eco final gds abstract views route-all early floorplan-check floorplan-check-bad picture clean-level
 

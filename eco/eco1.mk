@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------
+# eco1.mk  Functional ECO 1 on the routed top
+# ---------------------------------------------------------------
+
+.PHONY: eco1-sources eco1-synth eco1 eco1-gds
+
+ECO1       = build/ela_top_eco1
+ECO1_START = build/ela_top
+
+# Patched copies
+# The frozen RTL and testbench are copied and patched under the ECO's folder, and the ECO's
+# design description names those copies.
+eco1-sources: $(ECO1)/sources.done
+
+$(ECO1)/sources.digest: FORCE eco/eco1_rtl.patch $(wildcard eco/eco1_tb.patch) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	$(call refresh_digest)
+
+$(ECO1)/sources.done: $(ECO1)/sources.digest
+	rm -rf $(ECO1)/rtl $(ECO1)/tb
+	mkdir -p $(ECO1)/rtl $(ECO1)/tb
+	cp rtl/*.sv $(ECO1)/rtl/
+	cp tb/*.sv $(ECO1)/tb/
+	cd $(ECO1) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/eco1_rtl.patch
+	if [ -f eco/eco1_tb.patch ]; then cd $(ECO1) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/eco1_tb.patch; fi
+	touch $@
+
+# Synthesis of the patched RTL
+# Sign-off compares the ECO's netlist with this one, and the equivalence proof takes its stages
+# as hints. The layout takes nothing from it.
+eco1-synth: $(ECO1)/synth.v
+
+$(ECO1)/1_synth.digest: FORCE $(ECO1)/sources.done designs/ela_top_eco1.json \
+        constraints/ela_top_func.sdc constraints/ela_top_ports.sdc tools/synth.tcl tools/tools.mk
+	$(call refresh_digest)
+
+$(ECO1)/synth.v: $(ECO1)/1_synth.digest
+	@mkdir -p $(ECO1)/reports $(ECO1)/logs
+	printf '%s\n' $(call rtl_files,ela_top_eco1) > $(ECO1)/reports/synth_files.txt
+	SYNTH_TOP=ela_top SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO1)/reports SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_FILE_LIST=$(ECO1)/reports/synth_files.txt SYNTH_SDC=constraints/ela_top_func.sdc SYNTH_BLACKBOX="$(blackbox_ela_top)" \
+	SYNTH_LIBS="$(SLOW_LIB) $(foreach macro,$(macros_ela_top),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(macros_ela_top),$(SRAM_VIEWS)/lef/$(macro).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	    $(SYNTH_RUN) > $(ECO1)/logs/1_synth.log 2>&1 || { tail -20 $(ECO1)/logs/1_synth.log; exit 1; }
