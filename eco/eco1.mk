@@ -42,3 +42,30 @@ $(ECO1)/synth.v: $(ECO1)/1_synth.digest
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(macros_ela_top),$(SRAM_VIEWS)/lef/$(macro).lef)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	    $(SYNTH_RUN) > $(ECO1)/logs/1_synth.log 2>&1 || { tail -20 $(ECO1)/logs/1_synth.log; exit 1; }
+
+# Layout ECO
+# The script edits the routed database of the frozen top and routes the nets it touched; the
+# flow's final stage then checks, extracts and writes the netlist and DEF, and the GDS is
+# merged as the frozen top's is.
+eco1: $(ECO1)/final.gds
+
+$(ECO1)/5_eco.digest: FORCE eco/eco1.tcl $(flow_common) flow/ela_top/setup.tcl constraints/ela_top_func.sdc \
+        constraints/ela_top_ports.sdc $(views_ela_top)
+	$(call refresh_routed_digest,$(ECO1_START)/6_final.odb $(ECO1_START)/logs/3_place.log)
+
+$(ECO1)/5_eco.odb: $(ECO1)/5_eco.digest
+	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	LEVEL=ela_top BUILD=$(ECO1) ECO_START=$(ECO1_START)/6_final.odb ECO_START_CHAINS=$(ECO1_START)/logs/3_place.log \
+	    $(PNR_RUN) -log $(ECO1)/logs/5_eco.log eco/eco1.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO1)/logs/5_eco.log; exit 1; }
+
+$(ECO1)/6_final.odb: $(ECO1)/5_eco.odb flow/final.tcl
+	LEVEL=ela_top BUILD=$(ECO1) $(PNR_RUN) -log $(ECO1)/logs/6_final.log flow/final.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO1)/logs/6_final.log; exit 1; }
+
+$(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef $(ECO1)/final_slow.spef $(ECO1)/final_fast.spef: $(ECO1)/6_final.odb ;
+
+$(ECO1)/final.gds: $(ECO1)/final.def flow/gds.py $(gds_cells_ela_top) $(gds_lefs_ela_top)
+	$(GDS_RUN) flow/gds.py -rd layout_def=$< -rd out_gds=$@ -rd top_name=ela_top -rd layer_map=$(IHP)/sg13g2.map \
+	    -rd lef_files="$(gds_lefs_ela_top)" -rd gds_files="$(gds_cells_ela_top)" > $(ECO1)/logs/7_gds.log 2>&1 \
+	    || { tail -20 $(ECO1)/logs/7_gds.log; rm -f $@; exit 1; }
