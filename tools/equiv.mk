@@ -28,12 +28,18 @@ eq_constants              = scan_en=0
 eq_removed                = scan_out
 eq_libraries              = $(SLOW_LIB) $(foreach macro,$(macros_$(1)),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 
+# An ECO's folder holds a level under the level's own module name, with its own RTL list.
+eq_top_ela_top_eco1           = ela_top
+eq_clocks_ela_top_eco1        = $(eq_clocks_ela_top)
+eq_control_rule_ela_top_eco1  = $(eq_control_rule_ela_top)
+eq_top                        = $(or $(eq_top_$(1)),$(1))
+
 # Netlist from the layout: $(1) level, $(2) Verilog file
 define eq_netlist
 	@def="$$(ls -t $(call eq_defs,$(1)) 2>/dev/null | head -1)"; \
 	test -n "$$def" || { echo "no layout of $(1) among $(call eq_defs,$(1))"; exit 1; }; \
 	echo "netlist $(2) from $$def"; \
-	LEVEL=$(1) BUILD=build/$(1) DEF=$$def NETLIST=$(2) \
+	LEVEL=$(call eq_top,$(1)) BUILD=build/$(1) DEF=$$def NETLIST=$(2) \
 	    $(VIEW_RUN) scripts/scan_shift.tcl > $(dir $(2))netlist.log 2>&1 \
 	    || { tail -20 $(dir $(2))netlist.log; exit 1; }
 endef
@@ -42,7 +48,7 @@ endef
 # eqcheck refuses paths through the build link, so it runs in the real folder.
 define eq_prove
 	@rm -rf $(2)/in/stages $(2)/report.json
-	$(PIN) gatesyn ref --top $(1) --threads $(EQ_THREADS) \
+	$(PIN) gatesyn ref --top $(call eq_top,$(1)) --threads $(EQ_THREADS) \
 	    $(foreach library,$(call eq_libraries,$(1)),--lib $(library)) \
 	    $(foreach box,$(blackbox_$(1)),--blackbox $(box)) \
 	    $(foreach port,$(eq_removed),--remove-port $(port)) \
@@ -51,7 +57,7 @@ define eq_prove
 	python3 tools/eqcheck.py netlist $(3) $(2)/in/net.v --drop $(eq_removed)
 	@if [ -d build/$(1)/stages ]; then cp -r build/$(1)/stages $(2)/in/stages; \
 	    else echo "no synthesis stages in build/$(1)/stages, so the proof runs without hints"; fi
-	python3 tools/eqcheck.py job --template tools/eqcheck.yaml --work $(2) --top $(1) \
+	python3 tools/eqcheck.py job --template tools/eqcheck.yaml --work $(2) --top $(call eq_top,$(1)) \
 	    --reference $(2)/in/ref.v --netlist $(2)/in/net.v --lib $(call eq_libraries,$(1)) \
 	    --clock $(eq_clocks_$(1)) --constant $(eq_constants) --control-rule $(eq_control_rule_$(1)) \
 	    $(if $(wildcard build/$(1)/stages),--hints $(2)/in/stages) --threads $(EQ_THREADS) --wall $(EQ_WALL)
