@@ -69,3 +69,9 @@ $(ECO1)/final.gds: $(ECO1)/final.def flow/gds.py $(gds_cells_ela_top) $(gds_lefs
 	$(GDS_RUN) flow/gds.py -rd layout_def=$< -rd out_gds=$@ -rd top_name=ela_top -rd layer_map=$(IHP)/sg13g2.map \
 	    -rd lef_files="$(gds_lefs_ela_top)" -rd gds_files="$(gds_cells_ela_top)" > $(ECO1)/logs/7_gds.log 2>&1 \
 	    || { tail -20 $(ECO1)/logs/7_gds.log; rm -f $@; exit 1; }
+
+# Equivalence
+# The ECO's folder is checked as a level of its own: the patched RTL against the netlist of its
+# final DEF, with the frozen top's memories and black box (make equiv LEVEL=ela_top_eco1).
+macros_ela_top_eco1   = $(macros_ela_top)
+blackbox_ela_top_eco1 = $(blackbox_ela_top)

@@ -312,17 +312,17 @@ add_cell eco1_address_upper sg13g2_nor4_1 [list $command_register(20) $command_r
 set middle_zero [new_net eco1_address_middle_zero]
 add_cell eco1_address_middle sg13g2_nor2_1 [list $command_register(18) $command_register(19)] \
     [dict create A [command_bit 18] B [command_bit 19] Y $middle_zero]
-set is_status [new_net eco1_address_status]
+set is_status [new_net eco1_status_address]
 add_cell eco1_address_status sg13g2_and4_1 [list $command_register(16) $command_register(17) $command_register(18) $command_register(20)] \
     [dict create A $upper_zero B $middle_zero C [command_bit 17] D [command_bit 16] X $is_status]
 set opcode_upper [new_net eco1_opcode_upper_zero]
 add_cell eco1_opcode_upper sg13g2_nor3_1 [list $command_register(29) $command_register(30) $command_register(31)] \
     [dict create A [command_bit 29] B [command_bit 30] C [command_bit 31] Y $opcode_upper]
 set not_write [new_net eco1_not_write]
-add_cell eco1_not_write sg13g2_nand2_1 [list $command_register(28) $command_register(29)] \
+add_cell eco1_read_decode sg13g2_nand2_1 [list $command_register(28) $command_register(29)] \
     [dict create A $opcode_upper B [command_bit 28] Y $not_write]
 set status_read [new_net eco1_status_read]
-add_cell eco1_status_read sg13g2_and4_1 [list $request_register $read_register $command_register(16)] \
+add_cell eco1_read_term sg13g2_and4_1 [list $request_register $read_register $command_register(16)] \
     [dict create A $is_status B $not_write C [tap [pin_net $request_register Q] [center $read_register]] D $triggered_net X $status_read]
 set old_input [pin_net $read_register D]
 set read_input [new_net eco1_rdata7_next]
