@@ -176,3 +176,46 @@ G4   283 of the 512 north probe ports have no   Low      None in the layout, sin
 
 The pass also found the top's cell rows at 62.6% overall, tap arrivals within 2 ps, hold on every path between the top and the
 slices at +0.195 ns or more at the fast corner, no antenna violation, and a hold-buffer share of 0.60%, on run T19's layout.
+
+7 Review of ECO 1
+=================
+
+The specification change for ``STATUS.triggered`` and the plan of the layout ECO (run record of ECO 1, sections 1 and 2) were
+reviewed before the ECO script was run, by a pass that had no part in them. It worked resets of either domain during a
+capture, the new register's clock and scan chain, hold and setup on its paths, and a ``STATUS`` read in each cycle around a
+trigger through the patched RTL and the routed top of release 1.1. Its findings are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+E1   The plan's leaf rule admits gated leaves:  High     The leaf is searched in the tree of            equivalence of the ECO's
+     685 of 691 ``clk`` leaves with room sit             ``u_regs.start``'s clock through plain         netlist with the patched
+     behind a clock gate. The nearest, behind            buffers only, from the ``clk`` port, and the   RTL; gate simulation of
+     the gate of ``POST_COUNT[32]``, would load          script stops where the root is not the port.   the bench on it
+     ``triggered`` only on a write to 0x60.              The leaf taken is ungated.
+E2   The frozen bench expects bit 7 to read 0:  Medium   The testbench patch of ECO 1 models the bit    bench of the ECO's
+     ``STATUS`` read 0x40c2 for 0x4042.                  and judges it in every ``STATUS`` read.        sign-off configuration
+E3   ``scan_in[17]`` grows from 1,480 to 1,481  Medium   The ECO writes the chain record of its layout  scan flush of the ECO's
+     registers, but the flush reads the                  and the flush of the ECO's top reads it.       netlist, and its cut-link
+     placement's record and only the frozen                                                             case
+     top is flushed.
+E4   A trigger action on one of the three       Low      The specification states that these samples'   bench of the ECO's
+     samples before the closing sample reaches           trigger and stop actions have no effect, so    sign-off configuration
+     the sequencer after ``cap_run`` fell: no            they give no marker and leave the bit as it
+     marker, no log entry, and the bit stays 0,          was.
+     against the text of the specification.
+E5   "The cycle in which a read is carried      Low      The specification gives the window (from the   bench of the ECO's
+     out" is tied to no port event.                      command's acceptance to its response header)   sign-off configuration
+                                                         and the outcome for a window before, after or
+                                                         across edge ``n+5``.
+E6   The neighbours' reset names no net: on     Low      The reset is taken from the tree of            bench ``resets`` with
+     the leaf taken one register's reset is              ``u_regs.start``'s reset, the capture reset,   ``STATUS`` reads;
+     tied high, and the command unit's                   and the script logs its root.                  equivalence of the ECO's
+     registers use the link reset, which a                                                              netlist
+     debug reset alone also clears.
+==== ========================================== ======== ============================================== ==========================
+
+The pass found the OR into ``rdata[7]`` exact: the old input cone of 597 cells, evaluated 3,000 times from its Liberty
+functions, gives 0 for every ``STATUS`` read and every write and holds its value without a request. It found the start and
+``cap_trig`` never together, the reads around a trigger as the specification gives them, and the clock arrivals of the
+registers concerned within 2.242 to 2.326 ns at the slow corner.

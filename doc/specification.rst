@@ -255,7 +255,9 @@ or by AND (all). An OR of no inputs is false, and an AND of no inputs is true.
 
 While the capture runs, the sequencer evaluates the two slots of its current state once per cycle, on the matches of
 captured samples only. The first sample that it evaluates is the capture's first sample, and the last is the sample before the
-closing sample of the capture. Slot 0 takes priority: when
+closing sample of the capture. The last three of these reach the sequencer after ``cap_run`` has fallen (section 5.2). Their
+slots still change the state, load the counter, log and pulse ``xtrig_out``, but their trigger and stop actions have no effect,
+so a trigger action on one of them gives no marker, no log entry and no ``STATUS.triggered``. Slot 0 takes priority: when
 both slots are enabled and true, only slot 0 acts. A slot that acts performs every action that it enables:
 
 * go to its next state,
@@ -300,10 +302,14 @@ follows.
 * A capture that is stopped before any trigger leaves it 0.
 
 For a trigger action on sample ``n`` the top loads ``cap_trig`` at edge ``n+4`` and ``triggered`` at edge ``n+5``, the edge at
-which the slices load their trigger registers. A register read returns the value of the cycle in which it is carried out, so a
-``STATUS`` read carried out in the cycle after edge ``n+5``, or later, reads 1, and one carried out earlier reads 0. A start
-and a ``cap_trig`` never fall in one cycle, since a start is accepted only while the capture is stopped and every slice is idle.
-Should they meet, the start wins and the bit is cleared.
+which the slices load their trigger registers. A register read returns the value of the ``clk`` cycle in which it is carried
+out, so a ``STATUS`` read carried out in the cycle after edge ``n+5``, or later, reads 1, and one carried out earlier reads 0.
+That cycle lies between the command's acceptance on ``dbg_in`` and the offer of its response header, and where it falls in
+that window depends on the crossing of the inbound FIFO. A read whose window starts after edge ``n+5`` therefore reads 1, one
+whose window ends at or before edge ``n+5`` reads 0, and one whose window spans the edge may read either.
+
+A start and a ``cap_trig`` never fall in one cycle, since a start is accepted only while the capture is stopped and every slice
+is idle. Should they meet, the start wins and the bit is cleared.
 
 4.4 Timestamp
 -------------

@@ -40,24 +40,27 @@ read term           sg13g2_and4_1         request, read, address 0x03 and ``trig
 read data           sg13g2_or2_1          old input of ``rdata[7]`` or the read term
 =================== ===================== =============================================================
 
-Connections follow the rules below.
+Connections follow the rules below. The clock, reset and chain rules were made exact after the plan's review (design review,
+section 7, rows E1, E3 and E6).
 
 * Every new cell takes sites of fill cells only. For each cell the script looks for a run of abutting fill cells in one row
-  whose widths add up to the cell's width, nearest to the mean of the pins that the cell connects to, removes that run and
-  places the cell in its place. No other cell moves, and no fill cell is added.
+  whose widths add up to the cell's width, nearest to the mean of the cells that it connects to, removes that run and places
+  the cell in its place. No other cell moves, and no fill cell is added.
 * An existing signal is tapped on the net of its tree of plain buffers whose driver lies nearest the new cell and that has
-  fewer than eight loads, the fanout limit that sign-off holds on IHP, on clock nets too.
-* The clock pin joins the leaf net of the top's own ``clk`` tree whose registers lie nearest the new register and that has
-  fewer than eight loads. The leaf's registers must be plain rising-edge scan registers, so that the new register sees the
-  same clock as its neighbours. The reset pin and the scan enable join the trees of the neighbours' reset and scan enable in
-  the same way.
-* The new register goes into the scan chain ahead of the nearest register on that leaf: it takes that register's scan input
-  net, and its output becomes that register's scan input. The chain grows by one register and keeps its ports.
-* The nets whose pins changed lose their wires and are routed again incrementally. Hold at the fast corner and setup at the
-  slow corner are reported on the new paths in both modes before routing, and a path below 0.05 ns of hold slack gets a delay
-  cell, placed the same way.
-* The database is then written as the ECO stage's database, and the flow's final stage checks, extracts and writes the
-  netlist and DEF, from which the GDS is merged.
+  fewer than eight loads, the fanout limit that sign-off holds on IHP, on clock nets too. A net that also feeds a slice pin
+  is taken only where no other will do, so that the wires between the top and the slices stay as they are.
+* The clock pin joins a leaf of the tree that clocks ``u_regs.start``, searched from the ``clk`` port through plain buffers
+  only, so that no clock gate lies on its way. Of the leaves with fewer than eight loads, all on rising-edge scan registers,
+  the one whose registers lie nearest ``start``, ``cap_trig`` and ``rdata[7]`` is taken. The reset pin and the scan enable
+  are taken from the trees that serve ``u_regs.start``, whose reset is the capture reset.
+* The new register goes into the scan chain ahead of the nearest register on its leaf: it takes that register's scan input
+  net, and its output becomes that register's scan input. The chain grows by one register and keeps its ports. The script
+  walks the chain back to its scan input and writes the chain record of the ECO's layout, which the scan flush reads.
+* Every net on a new cell loses its wires and is routed again incrementally. That takes in the existing nets whose pins
+  changed: the nets tapped, the scan link and the old input of ``rdata[7]``.
+* The database is written as the ECO stage's database, and the flow's final stage checks, extracts and writes the netlist
+  and DEF, from which the GDS is merged. Timing of the new paths is judged there and by sign-off in both modes. A hold miss on
+  them would be mended by a delay cell placed the same way, in a later round of the script.
 
 3. Estimate
 -----------
