@@ -11,11 +11,13 @@ from pathlib import Path
 
 
 def read_figures(logs):
-    # The routed layout's last router run is the ECO's where it routed again
-    route = (logs / "5_route.log").read_text()
+    # The routed layout's last router run is the ECO's where it routed again. A functional
+    # ECO's folder holds the ECO's log alone.
     eco = logs / "5_eco.log"
     if eco.exists() and re.search(r"^Router violations: \d+", eco.read_text(), re.M):
         route = eco.read_text()
+    else:
+        route = (logs / "5_route.log").read_text()
     final = (logs / "6_final.log").read_text()
     figures = {}
 
