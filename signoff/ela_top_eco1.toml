@@ -36,6 +36,10 @@ gds   = "build/ela_top_eco1/final.gds"
 start  = "build/ela_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO 1 on the routed top of release 1.1, which make rebuilds from the frozen sources"
+# The new STATUS register is the one sink that the clock tree gains: it joins an ungated leaf
+# of the register block's own tree (clknet_leaf_149_clk_htree_top_net, five loads before).
+# The fill cells that the new cells replace are physical only and not counted as start cells.
+except = ["u_regs.triggered$_DFFE_PP0P_"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
