@@ -60,4 +60,5 @@ ci-eco: ci-flow
 	$(CI_MAKE) eco1-sources eco1-synth eco1
 	python3 scripts/route_gate.py ela_top_eco1 build/ela_top_eco1/logs signoff/pending
 	$(CI_MAKE) equiv LEVEL=ela_top_eco1
+	$(CI_MAKE) eco1-equiv-bad
 	signoff run signoff/ela_top_eco1.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_top_eco1

@@ -2,7 +2,7 @@
 # eco1.mk  Functional ECO 1 on the routed top
 # ---------------------------------------------------------------
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-gds
+.PHONY: eco1-sources eco1-synth eco1 eco1-equiv-bad
 
 ECO1       = build/ela_top_eco1
 ECO1_START = build/ela_top
@@ -75,3 +75,13 @@ $(ECO1)/final.gds: $(ECO1)/final.def flow/gds.py $(gds_cells_ela_top) $(gds_lefs
 # final DEF, with the frozen top's memories and black box (make equiv LEVEL=ela_top_eco1).
 macros_ela_top_eco1   = $(macros_ela_top)
 blackbox_ela_top_eco1 = $(blackbox_ela_top)
+
+# The proof must fail on the ECO's netlist with its read OR turned into an AND.
+eco1-equiv-bad: | build/eq/ela_top_eco1_bad/in
+	@test -f build/eq/ela_top_eco1/in/net_full.v || { echo "no netlist of the ECO: run make equiv LEVEL=ela_top_eco1"; exit 1; }
+	python3 tests/cases/eco1_wrong_gate.py build/eq/ela_top_eco1/in/net_full.v build/eq/ela_top_eco1_bad/in/net_wrong.v
+	$(call eq_prove,ela_top_eco1,build/eq/ela_top_eco1_bad,build/eq/ela_top_eco1_bad/in/net_wrong.v)
+	@status=$$(cat build/eq/ela_top_eco1_bad/exit); \
+	if [ "$$status" = 0 ]; then echo "equivalence passed the ECO's netlist with a wrong gate"; exit 1; fi; \
+	if [ "$$status" != 1 ]; then echo "equivalence ended with exit $$status, not on a difference"; exit 1; fi; \
+	echo "equivalence caught the wrong gate of the ECO"
