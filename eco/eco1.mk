@@ -85,3 +85,15 @@ eco1-equiv-bad: | build/eq/ela_top_eco1_bad/in
 	if [ "$$status" = 0 ]; then echo "equivalence passed the ECO's netlist with a wrong gate"; exit 1; fi; \
 	if [ "$$status" != 1 ]; then echo "equivalence ended with exit $$status, not on a difference"; exit 1; fi; \
 	echo "equivalence caught the wrong gate of the ECO"
+
+# Pictures
+# The whole top as the frozen top's picture draws it, and the window round the ECO's cells
+# with the wires of the nets routed again.
+picture_lefs_ela_top_eco1 = $(picture_lefs_ela_top)
+picture_defs_ela_top_eco1 = $(picture_defs_ela_top)
+
+runs/ela_top_eco1_cells.png: $(ECO1)/6_final.def eco/eco1_picture.py flow/png_palette.py $(picture_lefs_ela_top)
+	$(GDS_RUN) eco/eco1_picture.py -rd layout_def=$< -rd lef_files="$(picture_lefs_ela_top)" \
+	    -rd changes=$(ECO1)/eco1_changes.txt -rd image=$(ECO1)/cells.png > $(ECO1)/logs/cells_picture.log 2>&1 \
+	    || { tail -20 $(ECO1)/logs/cells_picture.log; exit 1; }
+	python3 flow/png_palette.py $(ECO1)/cells.png $@
