@@ -5,6 +5,12 @@
 SHELL := /bin/bash
 LEVEL ?= ela_slice
 
+# Build folders named apart from their level
+# build/ela_top_eco1 holds the top after ECO 1, which keeps the top's design name, setup and
+# constraints.
+level_ela_top_eco1 = ela_top
+level_of           = $(or $(level_$(1)),$(1))
+
 include tools/tools.mk
 include flow/stages.mk
 include scripts/checks.mk scripts/scan.mk

@@ -11,10 +11,16 @@ DFT_STAGE         ?= 3_place
 DFT_NETLIST       ?= build/dft/$(LEVEL)/$(DFT_STAGE).v
 DFT_SLICE_NETLIST ?= build/dft/ela_slice/$(DFT_STAGE).v
 DFT_THREADS       ?= 2
+DFT_OUT           ?= build/dft/$(LEVEL)
 
 KIT_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 KIT_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-dft_level  = $(patsubst %/,%,$(dir $(1)))
+dft_folder = $(patsubst %/,%,$(dir $(1)))
+
+# Chain record of a build folder
+# The ECO writes the chains of its own layout, since its register joins a chain after placement.
+chains_ela_top_eco1 = build/ela_top_eco1/chains.txt
+chain_record        = $(or $(chains_$(1)),build/$(1)/logs/3_place.log)
 
 # Netlists and chain records from the layout
 # The layout is taken as it stands. A stage's DEF is no prerequisite, so that a simulation never
@@ -26,8 +32,8 @@ build/dft/%.v: FORCE
 	@mkdir -p $(@D)
 	@if [ ! -f $@ ] || [ ! -f build/dft/$*.chains ] || [ build/$*.def -nt $@ ] || [ scripts/scan_shift.tcl -nt $@ ]; then \
 	    echo "netlist $@ from build/$*.def"; \
-	    grep '^Chain ' build/$(call dft_level,$*)/logs/3_place.log > build/dft/$*.chains; \
-	    LEVEL=$(call dft_level,$*) BUILD=build/$(call dft_level,$*) DEF=build/$*.def NETLIST=$@.new \
+	    grep '^Chain ' $(call chain_record,$(call dft_folder,$*)) > build/dft/$*.chains; \
+	    LEVEL=$(call level_of,$(call dft_folder,$*)) BUILD=build/$(call dft_folder,$*) DEF=build/$*.def NETLIST=$@.new \
 	        $(VIEW_RUN) scripts/scan_shift.tcl > build/dft/$*.log 2>&1 \
 	        || { tail -20 build/dft/$*.log; exit 1; }; \
 	    mv $@.new $@; \
@@ -54,22 +60,22 @@ scan_shift_run = $(PIN) python3 scripts/scan_shift.py --top $(LEVEL) --work $(1)
 	    $(foreach macro,$(scan_macros_$(LEVEL)),--macro-lib $(KIT_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 
 scan-shift: $(scan_netlists_$(LEVEL))
-	@mkdir -p build/dft/$(LEVEL)
-	$(call scan_shift_run,build/dft/$(LEVEL)/scan_shift,$^) | tee build/dft/$(LEVEL)/scan_shift.rpt; \
+	@mkdir -p $(DFT_OUT)
+	$(call scan_shift_run,$(DFT_OUT)/scan_shift,$^) | tee $(DFT_OUT)/scan_shift.rpt; \
 	    exit $${PIPESTATUS[0]}
 
 # The flush must fail on a netlist with one chain link cut.
 scan-shift-bad: $(scan_netlists_$(LEVEL))
-	@mkdir -p build/dft/$(LEVEL)/bad
-	python3 tests/cases/scan_cut_link.py $(DFT_NETLIST) build/dft/$(LEVEL)/bad/cut_link.v \
-	    > build/dft/$(LEVEL)/bad/cut_link.log
-	@cat build/dft/$(LEVEL)/bad/cut_link.log
-	@if $(call scan_shift_run,build/dft/$(LEVEL)/bad/scan_shift,build/dft/$(LEVEL)/bad/cut_link.v \
-	        $(filter-out $(DFT_NETLIST),$^)) > build/dft/$(LEVEL)/bad/scan_shift.rpt; then \
-	    cat build/dft/$(LEVEL)/bad/scan_shift.rpt; echo "scan shift passed a cut chain"; exit 1; \
+	@mkdir -p $(DFT_OUT)/bad
+	python3 tests/cases/scan_cut_link.py $(DFT_NETLIST) $(DFT_OUT)/bad/cut_link.v \
+	    > $(DFT_OUT)/bad/cut_link.log
+	@cat $(DFT_OUT)/bad/cut_link.log
+	@if $(call scan_shift_run,$(DFT_OUT)/bad/scan_shift,$(DFT_OUT)/bad/cut_link.v \
+	        $(filter-out $(DFT_NETLIST),$^)) > $(DFT_OUT)/bad/scan_shift.rpt; then \
+	    cat $(DFT_OUT)/bad/scan_shift.rpt; echo "scan shift passed a cut chain"; exit 1; \
 	fi
-	@grep -E 'FAIL|^scan shift' build/dft/$(LEVEL)/bad/scan_shift.rpt
-	@test "$$(grep -c 'FAIL' build/dft/$(LEVEL)/bad/scan_shift.rpt)" = 1 \
-	    && grep -q 'FAIL  pattern lost' build/dft/$(LEVEL)/bad/scan_shift.rpt \
+	@grep -E 'FAIL|^scan shift' $(DFT_OUT)/bad/scan_shift.rpt
+	@test "$$(grep -c 'FAIL' $(DFT_OUT)/bad/scan_shift.rpt)" = 1 \
+	    && grep -q 'FAIL  pattern lost' $(DFT_OUT)/bad/scan_shift.rpt \
 	    || { echo "scan shift failed for another reason than the cut chain"; exit 1; }
 	@echo "scan shift caught the cut chain"
