@@ -9,6 +9,7 @@ DFT_STAGE         ?= 3_place
 DFT_NETLIST       ?= build/dft/$(LEVEL)/$(DFT_STAGE).v
 DFT_SLICE_NETLIST ?= build/dft/ela_slice/$(DFT_STAGE).v
 DFT_THREADS       ?= 2
+DFT_OUT           ?= build/dft/$(LEVEL)
 
 # Kit models
 XCHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -29,28 +30,34 @@ xcheck_macros_ela_top     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48
 xcheck_cut_ela_slice      = wptr[0]
 xcheck_cut_ela_top        = dbg_out_valid
 
+# Nets inside the netlist that must be known after reset, as the outputs must (XCHECK_NETS), and
+# the net whose flop the bad case cuts (XCHECK_CUT, the level's control output unless given)
+XCHECK_NETS ?=
+XCHECK_CUT  ?= $(xcheck_cut_$(LEVEL))
+
 # Run: $(1) work folder, $(2) netlists
 xcheck_run = $(PIN) python3 tools/xcheck.py --top $(LEVEL) --work $(1) --threads $(DFT_THREADS) \
 	    $(foreach netlist,$(2),--netlist $(netlist)) \
 	    $(foreach model,$(call xcheck_models,$(xcheck_macros_$(LEVEL))),--model $(model)) \
 	    $(foreach clock,$(xcheck_clocks_$(LEVEL)),--clock $(clock)) \
-	    $(foreach record,$(xcheck_chains_$(LEVEL)),--chains $(record)) --outputs "$(xcheck_outputs_$(LEVEL))"
+	    $(foreach record,$(xcheck_chains_$(LEVEL)),--chains $(record)) --outputs "$(xcheck_outputs_$(LEVEL))" \
+	    $(if $(XCHECK_NETS),--nets "$(XCHECK_NETS)")
 
 xcheck: $(xcheck_netlists_$(LEVEL))
-	@mkdir -p build/dft/$(LEVEL)
-	$(call xcheck_run,build/dft/$(LEVEL)/xcheck,$^) | tee build/dft/$(LEVEL)/xcheck.rpt; exit $${PIPESTATUS[0]}
+	@mkdir -p $(DFT_OUT)
+	$(call xcheck_run,$(DFT_OUT)/xcheck,$^) | tee $(DFT_OUT)/xcheck.rpt; exit $${PIPESTATUS[0]}
 
 # The check must fail on a netlist in which one control flop's reset is cut.
 xcheck-bad: $(xcheck_netlists_$(LEVEL))
-	@mkdir -p build/dft/$(LEVEL)/bad
-	python3 tests/cases/xcheck_cut_reset.py $(DFT_NETLIST) build/dft/$(LEVEL)/bad/cut_reset.v \
-	    '$(xcheck_cut_$(LEVEL))' > build/dft/$(LEVEL)/bad/cut_reset.log
-	@cat build/dft/$(LEVEL)/bad/cut_reset.log
-	@if $(call xcheck_run,build/dft/$(LEVEL)/bad/xcheck,build/dft/$(LEVEL)/bad/cut_reset.v \
-	        $(filter-out $(DFT_NETLIST),$^)) > build/dft/$(LEVEL)/bad/xcheck.rpt; then \
-	    cat build/dft/$(LEVEL)/bad/xcheck.rpt; echo "xcheck passed a cut reset"; exit 1; \
+	@mkdir -p $(DFT_OUT)/bad
+	python3 tests/cases/xcheck_cut_reset.py $(DFT_NETLIST) $(DFT_OUT)/bad/cut_reset.v \
+	    '$(XCHECK_CUT)' > $(DFT_OUT)/bad/cut_reset.log
+	@cat $(DFT_OUT)/bad/cut_reset.log
+	@if $(call xcheck_run,$(DFT_OUT)/bad/xcheck,$(DFT_OUT)/bad/cut_reset.v \
+	        $(filter-out $(DFT_NETLIST),$^)) > $(DFT_OUT)/bad/xcheck.rpt; then \
+	    cat $(DFT_OUT)/bad/xcheck.rpt; echo "xcheck passed a cut reset"; exit 1; \
 	fi
-	@grep -E 'FAIL|^xcheck' build/dft/$(LEVEL)/bad/xcheck.rpt
-	@grep -q 'FAIL $(firstword $(subst [, ,$(xcheck_cut_$(LEVEL)))) unknown' build/dft/$(LEVEL)/bad/xcheck.rpt \
+	@grep -E 'FAIL|^xcheck' $(DFT_OUT)/bad/xcheck.rpt
+	@grep -q 'FAIL $(firstword $(subst [, ,$(XCHECK_CUT))) unknown' $(DFT_OUT)/bad/xcheck.rpt \
 	    || { echo "xcheck failed for another reason than the cut reset"; exit 1; }
 	@echo "xcheck caught the cut reset"

@@ -60,16 +60,21 @@ def read_ports(netlist, top):
     return ports
 
 
+# Hierarchical reference to a net of the netlist, escaped where its name needs it
+def net_reference(name):
+    return f"dut.{name}" if re.fullmatch(r"[A-Za-z_]\w*", name) else f"dut.\\{name} "
+
+
 # Testbench
 # The outputs are shown once at 1 ns, before any clock edge. Both resets then fall at 2 ns and are
 # held for eight periods of the slowest clock and 1 ns more, so that the release falls clear of
-# its edges. Each listed output is sampled at every falling edge of the first clock from the
-# release on, and its first unknown sample fails it.
+# its edges. Each listed output, and each listed net inside, is sampled at every falling edge
+# of the first clock from the release on, and its first unknown sample fails it.
 # The chain tails are data registers without reset, so scan_out is unknown when shift begins.
 # In shift the clocks slow to 25 MHz and zeros are shifted in, and each scan_out bit must be
 # known once its chain has shifted its own length (one cycle more allows for the other clock's
 # phase) and stay so.
-def write_bench(path, top, ports, clocks, outputs, run_cycles, chains, shift_cycles):
+def write_bench(path, top, ports, clocks, outputs, nets, run_cycles, chains, shift_cycles):
     first = clocks[0][0]
     reset_ns = RESET_CYCLES * max(period for _, period in clocks) + 1.0
     lines = ["`timescale 1ns/1ps", "module xcheck_tb;"]
@@ -111,6 +116,8 @@ def write_bench(path, top, ports, clocks, outputs, run_cycles, chains, shift_cyc
     lines.append("  int failures = 0;")
     for name in outputs:
         lines.append(f"  bit seen_{name} = 0;")
+    for index in range(len(nets)):
+        lines.append(f"  bit seen_net{index} = 0;")
     if chains:
         lines.append(f"  int last_unknown [{ports['scan_out'][1]}] = '{{default: -1}};")
     lines.append("  task automatic check(string name, logic [63:0] value, int width, ref bit seen);")
@@ -128,6 +135,8 @@ def write_bench(path, top, ports, clocks, outputs, run_cycles, chains, shift_cyc
     lines.append(f"      @(negedge {first});")
     for name in outputs:
         lines.append(f'      check("{name}", {name}, {ports[name][1]}, seen_{name});')
+    for index, name in enumerate(nets):
+        lines.append(f'      check("{name}", {net_reference(name)}, 1, seen_net{index});')
     lines.append("    end")
     if chains:
         width = ports["scan_out"][1]
@@ -150,6 +159,8 @@ def write_bench(path, top, ports, clocks, outputs, run_cycles, chains, shift_cyc
                          f" last_unknown[{bit}] + 1);")
     for name in outputs:
         lines.append(f'    if (!seen_{name}) $display("XCHECK PASS {name}");')
+    for index, name in enumerate(nets):
+        lines.append(f'    if (!seen_net{index}) $display("XCHECK PASS {name}");')
     lines.append('    $display("XCHECK %0d failed", failures);')
     lines.append('    if (failures) $error("unknown control outputs after reset");')
     lines.append("    $finish;")
@@ -166,6 +177,7 @@ def main():
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--clock", action="append", required=True, help="PORT:PERIOD_NS")
     parser.add_argument("--outputs", required=True)
+    parser.add_argument("--nets", default="", help="nets inside the netlist, checked as the outputs are")
     parser.add_argument("--chains", action="append", default=[])
     parser.add_argument("--run-cycles", type=int, default=64)
     parser.add_argument("--work", required=True)
@@ -179,6 +191,7 @@ def main():
     ports = read_ports(args.netlist[0], args.top)
     clocks = [(port, float(period)) for port, period in (item.split(":") for item in args.clock)]
     outputs = args.outputs.split()
+    nets = args.nets.split()
     chains = read_chains(args.chains)
     if chains and sorted(chains) != list(range(ports.get("scan_out", ("", 0))[1])):
         fail(f"chain records cover scan bits {sorted(chains)}, not every bit of scan_out")
@@ -186,11 +199,15 @@ def main():
     for name in outputs:
         if ports.get(name, ("",))[0] != "output":
             fail(f"{args.top} has no output {name}")
+    text = open(args.netlist[0]).read()
+    for name in nets:
+        if not re.search(rf"^\s*wire\s+{re.escape(net_reference(name)[4:].rstrip())}\s*;", text, re.MULTILINE):
+            fail(f"{args.top} has no net {name} in {args.netlist[0]}")
     if not any(name.endswith("rst_n") for name in ports):
         fail(f"{args.top} has no reset input")
 
     bench = os.path.join(args.work, "xcheck_tb.sv")
-    write_bench(bench, args.top, ports, clocks, outputs, args.run_cycles, chains, shift_cycles)
+    write_bench(bench, args.top, ports, clocks, outputs, nets, args.run_cycles, chains, shift_cycles)
     files = os.path.join(args.work, "files.f")
     with open(files, "w") as out:
         out.write("\n".join(os.path.abspath(path) for path in args.model + args.netlist + [bench]) + "\n")
@@ -212,7 +229,8 @@ def main():
             sys.stdout.write("\n".join(lines[-20:]) + "\n")
         print(f"xcheck: {args.top} failed (simulator exit {result.returncode}, log {log_path})")
         sys.exit(1)
-    print(f"xcheck: {args.top} passed, {len(outputs)} outputs known after reset"
+    print(f"xcheck: {args.top} passed, {len(outputs)} outputs" + "".join(f" and {name}" for name in nets)
+          + " known after reset"
           + (", scan_out known after each chain's length in shift" if chains else ""))
 
 
