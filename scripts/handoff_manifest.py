@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 folder = Path(sys.argv[1])
+sources = sys.argv[2:]
 manifest = folder / "MANIFEST"
 
 
@@ -34,9 +35,10 @@ width = max(len(name) for name, _, _ in rows)
 lines = [
     "# MANIFEST: scripts/handoff_manifest.py, from make handoff",
     f"commit  {commit}" + ("  modified" if state == "modified" else ""),
-    "",
-    f"{'file':<{width}}  {'bytes':>10}  sha256",
 ]
+if sources:
+    lines.append(f"from    {' '.join(sources)}")
+lines += ["", f"{'file':<{width}}  {'bytes':>10}  sha256"]
 lines += [f"{name:<{width}}  {size:>10}  {digest}" for name, size, digest in rows]
 manifest.write_text("\n".join(lines) + "\n")
 print(f"{manifest}: {len(rows)} files, commit {commit[:7]} {state}")
