@@ -4,7 +4,8 @@
 
 .PHONY: handoff handoff-folder handoff-files top-views chip-sdc models check-abstract check-abstract-bad \
         check-abstract-route check-abstract-route-bad \
-        check-budgets check-budgets-bad check-model check-model-bad check-model-arc-bad
+        check-budgets check-budgets-bad check-model check-model-bad check-model-arc-bad \
+        check-lef-eco1 check-lef-eco1-bad
 
 # Top's build folder
 # TOP_BUILD names the folder of the top that the targets below take (ela_top_eco1 for the
@@ -274,6 +275,27 @@ check-abstract-route-bad: $(TOP_VIEWS)/ela_top.lef
 	    || { echo "FAIL check_abstract_route missed: pin dbg_in_valid violations"; exit 1; }
 	@echo "PASS check_abstract_route caught: pin dbg_in_valid violations"
 
+# LEF of the top after ECO 1
+# The ECO keeps the top's pins, outline and grid, so its LEF must equal release 1.1's line for
+# line, comments aside. The check must fail on a LEF with the pin dbg_in_valid moved one track.
+LEF_CHECK = build/ela_top_eco1/lef_check
+
+check-lef-eco1: build/ela_top/views/ela_top.lef build/ela_top_eco1/views/ela_top.lef
+	@mkdir -p $(LEF_CHECK)
+	python3 scripts/compare_lef.py $^ | tee $(LEF_CHECK)/compare_lef.log; exit $${PIPESTATUS[0]}
+
+check-lef-eco1-bad: build/ela_top/views/ela_top.lef build/ela_top_eco1/views/ela_top.lef
+	@mkdir -p $(LEF_CHECK)/bad
+	python3 tests/cases/bad_lef_pin.py build/ela_top_eco1/views/ela_top.lef dbg_in_valid $(LEF_CHECK)/bad/ela_top.lef
+	@if python3 scripts/compare_lef.py $< $(LEF_CHECK)/bad/ela_top.lef > $(LEF_CHECK)/bad/compare_lef.log 2>&1; then \
+	    cat $(LEF_CHECK)/bad/compare_lef.log; echo "FAIL compare_lef passed a moved pin"; exit 1; \
+	fi
+	@grep '^FAIL' $(LEF_CHECK)/bad/compare_lef.log
+	@test "$$(grep -c '^FAIL   ' $(LEF_CHECK)/bad/compare_lef.log)" = 1 \
+	    && grep -q '^FAIL   pin dbg_in_valid: shapes differ' $(LEF_CHECK)/bad/compare_lef.log \
+	    || { echo "FAIL compare_lef missed: pin dbg_in_valid shapes, and only they"; exit 1; }
+	@echo "PASS compare_lef caught: pin dbg_in_valid shapes differ"
+
 # Hand-off folder
 # GDS, netlist and SPEF of both levels at each corner, the top's LEF, the chip's constraints
 # and timing models of both levels by mode and corner, the slice's views that the top's flow
@@ -296,7 +318,7 @@ handoff-folder:
 	$(MAKE) handoff-files TOP_BUILD=$(HANDOFF_TOP) CHECKS=build/checks/$(HANDOFF_TOP)
 
 handoff-files: $(TOP_VIEWS)/ela_top.lef $(foreach folder,$(folders),build/$(folder)/sdc.done build/$(folder)/models.done) \
-        $(handoff_checks) check-abstract check-abstract-route
+        $(handoff_checks) check-abstract check-abstract-route $(if $(filter ela_top_eco1,$(TOP_BUILD)),check-lef-eco1)
 	@for file in $(handoff_routed) $(handoff_views); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for pair in $(foreach folder,$(folders),$(folder):$(call level_of,$(folder))); do \
