@@ -32,6 +32,8 @@ flat_routed_ela_top   = $(flat_routed_ela_slice) build/ela_top/final.v build/ela
                         build/ela_top/final_fast.spef
 flat_routed_ela_top_eco1 = $(flat_routed_ela_slice) build/ela_top_eco1/final.v build/ela_top_eco1/final_slow.spef \
                            build/ela_top_eco1/final_fast.spef
+# The nominal parasitics beside each netlist, which the model check times at the typical corner
+typ_routed = $(patsubst %/final.v,%/final.spef,$(filter %/final.v,$(flat_routed_$(1))))
 
 # Digest of routed files and sources
 # As refresh_digest, with the routed files given apart. A missing file fails the digest.
@@ -174,15 +176,15 @@ check-budgets-bad: build/$(TOP_BUILD)/budget_check/budget_check.rst
 	$(call expect_items,$(BAD_BUDGET)/budget_check.log,budget_check,$(budget_bad_items))
 
 # Model check
-# Every port of each level at the slow and fast corners of both modes, under the chip's
-# constraints of that mode and corner: once from the hand-off model in a one-cell wrapper, and
-# once flat from the netlists with their parasitics.
+# Every port of each level at the three corners of both modes, under the chip's constraints of
+# that mode and corner: once from the hand-off model in a one-cell wrapper, and once flat from
+# the netlists with their parasitics, the nominal ones at the typical corner.
 build/%/model_check.digest: FORCE build/%/sdc.done build/%/models.done scripts/port_slacks.tcl scripts/measure.tcl \
         scripts/model_check.py scripts/port_groups.py
-	$(call refresh_routed_digest,$(flat_routed_$*))
+	$(call refresh_routed_digest,$(flat_routed_$*) $(call typ_routed,$*))
 
 build/%/model_check/model_check.rst: build/%/model_check.digest
-	$(call check_reports,model_check,model,model,build/$*/views/$$name.lib,flat,views,slow fast)
+	$(call check_reports,model_check,model,model,build/$*/views/$$name.lib,flat,views,$(corners))
 
 check-model: $(foreach folder,$(folders),build/$(folder)/model_check/model_check.rst)
 

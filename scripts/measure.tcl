@@ -48,12 +48,14 @@ proc input_file {name} {
 
 # File of one corner
 # CORNER in a name stands for the short corner (slow) or, failing that, the Liberty corner
-# (slow_1p08V_125C). Returns "" where neither exists.
+# (slow_1p08V_125C). At the typical corner a name without _CORNER is tried last, since the flow
+# writes its nominal parasitics as final.spef. Returns "" where none exists.
 proc corner_file {template corner} {
     if {$template eq ""} { return "" }
     set full [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-    foreach name [list $corner $full] {
-        set path [string map [list CORNER $name] $template]
+    set paths [lmap name [list $corner $full] { string map [list CORNER $name] $template }]
+    if {$corner eq "typ"} { lappend paths [string map {_CORNER ""} $template] }
+    foreach path $paths {
         if {[file exists $path]} { return $path }
     }
     return ""

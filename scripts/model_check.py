@@ -10,7 +10,7 @@ from port_groups import CHECKS, GROUPS, arc_pins, finish, number, port_kinds, re
 
 level, folder, views, table = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
 modes = ("func", "shift")
-corners = ("slow", "fast")
+corners = ("slow", "typ", "fast")
 
 # Largest difference, model less flat, that an arc may show
 LIMIT_NS = 0.050
