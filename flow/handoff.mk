@@ -188,10 +188,11 @@ build/%/model_check/model_check.rst: build/%/model_check.digest
 
 check-model: $(foreach folder,$(folders),build/$(folder)/model_check/model_check.rst)
 
-# The comparison must fail on a missing report, a line that it cannot read and a port whose
-# model slack is 0.1 ns off.
+# The comparison must fail on a missing report, a line that it cannot read, a port whose model
+# setup slack is 0.1 ns off at the slow corner and one whose hold slack is at the typical.
 BAD_MODEL = build/$(TOP_BUILD)/model_check/bad
-model_bad_items = "missing report" "unparsed line" "probe_n0\[0\] setup, func at slow: model -0.\(0[5-9]\|1[0-4]\)[0-9] ns off"
+model_bad_items = "missing report" "unparsed line" "probe_n0\[0\] setup, func at slow: model -0.\(0[5-9]\|1[0-4]\)[0-9] ns off" \
+                  "probe_e0\[0\] hold, func at typ: model +0.\(0[5-9]\|1[0-4]\)[0-9] ns off"
 
 check-model-bad: build/$(TOP_BUILD)/model_check/model_check.rst
 	@rm -rf $(BAD_MODEL) && mkdir -p $(BAD_MODEL)
@@ -200,6 +201,8 @@ check-model-bad: build/$(TOP_BUILD)/model_check/model_check.rst
 	@sed -i 's/^PORT xtrig_in\[0\] input/PORT xtrig_in[0] in put/' $(BAD_MODEL)/flat_func_slow.rpt
 	@awk '$$1 == "PORT" && $$2 == "probe_n0[0]" { $$4 = sprintf("%.4f", $$4 - 0.1) } { print }' \
 	    build/$(TOP_BUILD)/model_check/model_func_slow.rpt > $(BAD_MODEL)/model_func_slow.rpt
+	@awk '$$1 == "PORT" && $$2 == "probe_e0[0]" { $$5 = sprintf("%.4f", $$5 + 0.1) } { print }' \
+	    build/$(TOP_BUILD)/model_check/model_func_typ.rpt > $(BAD_MODEL)/model_func_typ.rpt
 	@if python3 scripts/model_check.py ela_top $(BAD_MODEL) $(TOP_VIEWS) $(BAD_MODEL)/model_check.rst \
 	        > $(BAD_MODEL)/model_check.log 2>&1; then \
 	    echo "FAIL model_check passed its bad case"; exit 1; \
