@@ -10,11 +10,14 @@ Figures name the run that made them, as listed in the run table of the repositor
 1 Hand-off views
 ================
 
-``make handoff`` runs the flow of both levels, whose stages do nothing where their results are
-up to date, and gathers the views below into ``build/handoff``. ``MANIFEST`` lists each file
-with its size, its sha256 and the commit that gathered it (marked ``modified`` where the work
-tree differed from that commit). The views are rebuilt only when the content of the routed
-files or of their scripts changes. The files are listed in this table.
+``make handoff`` runs the flow of both levels and ECO 1 on the routed top, whose stages do
+nothing where their results are up to date, and gathers the views below into ``build/handoff``.
+The top handed off is the one after ECO 1 (``build/ela_top_eco1``), under the level's own file
+names, and ``make handoff HANDOFF_TOP=ela_top`` gathers the top of release 1.1 instead.
+``MANIFEST`` lists each file with its size, its sha256, the commit that gathered it (marked
+``modified`` where the work tree differed from that commit) and the build folders that the files
+came from. The views are rebuilt only when the content of the routed files or of their scripts
+changes. The files are listed in this table.
 
 ==============================================  ==========================================================
 File                                            Content
@@ -60,6 +63,13 @@ outline except where it enters its own pin on that pin's layer, at most 0.58 um 
 supply straps were not routed, and no router other than the project's has read the abstract
 (run record, Top abstract on a test die). ``make check-abstract-route-bad`` must fail on a LEF
 whose pin ``dbg_in_valid`` lies 300 um inside the block, and name that pin.
+
+ECO 1 keeps the top's ports, pins, outline and grid, so the abstract of the top after the ECO
+must equal that of release 1.1. ``make check-lef-eco1`` compares the two LEF files statement by
+statement, comments aside: the header, the macro's own statements, every pin and the
+obstructions. It fails on any difference and names the pin and the kind of difference (shapes,
+antenna data, direction or use). ``make check-lef-eco1-bad`` must fail on a copy whose pin
+``dbg_in_valid`` is moved one Metal5 track (0.42 um), and name that pin alone.
 
 The timing models of both levels are written by ``flow/timing_model.tcl`` for each mode and
 corner, each in a session of its own, from the routed layout and that corner's SPEF. With
@@ -152,9 +162,10 @@ at the top and within 0.013 ns at the slice, at every corner.
 ------------------------------------------
 
 Two checks time every port of each level flat, the slice on its own netlist and SPEF, and the
-top on both levels' netlists with every slice instance taking the slice's SPEF. Each runs at the
-slow and fast corners of both modes and fails on a missing report or a line that it cannot
-read.
+top on both levels' netlists with every slice instance taking the slice's SPEF. The budget check
+runs at the slow and fast corners of both modes, and the model check at the typical corner as
+well, where the flat timing reads the flow's nominal parasitics (``final.spef``). Each fails on
+a missing report or a line that it cannot read.
 
 ``make check-budgets`` times each level under the chip's constraints and under the project's as
 the timer resolved them on the routed level, with the level's own reference registers named.
@@ -171,9 +182,10 @@ a broken line.
 once from that mode's model in a wrapper of one cell and once flat. It fails where an arc's
 slack differs from flat timing by more than 0.050 ns, where a port has an arc in the model and
 no path flat or a budgeted port has a path flat and no arc, and where a budgeted port has no
-arc. ``make check-model-bad`` must fail on a missing report, a broken line and a model slack
-moved by 0.1 ns. ``make check-model-arc-bad`` must fail on a copy of the slice's functional
-model at the slow corner whose setup arc at ``probe3[5]`` is 0.1 ns longer, and name that port.
+arc. ``make check-model-bad`` must fail on a missing report, a broken line, a model setup slack
+moved by 0.1 ns at the slow corner and a model hold slack moved by 0.1 ns at the typical one.
+``make check-model-arc-bad`` must fail on a copy of the slice's functional model at the slow
+corner whose setup arc at ``probe3[5]`` is 0.1 ns longer, and name that port.
 
 The worst slack of each budgeted port group under the chip's constraints is given in this
 table, in ns, with the largest difference of chip less project over both corners and checks
@@ -232,23 +244,23 @@ slice  shift  ``rst_n``                                       8.0        +5.551 
 The largest difference of slack between each model and flat timing, model less flat, is given
 in this table in ns for every group that has arcs (build of runs S33 and T35).
 
-=====  =====  ========================  =====  ==========  =========  ==========  =========
-Level  Mode   Port group                Ports  Setup slow  Hold slow  Setup fast  Hold fast
-=====  =====  ========================  =====  ==========  =========  ==========  =========
-top    func   ``probe_n*``              512    -0.014      -0.014     -0.011      -0.010
-top    func   ``probe_e*``              512    -0.029      +0.027     -0.023      +0.018
-top    func   ``xtrig_in``              2      -0.011      +0.009     -0.008      +0.005
-top    func   ``xtrig_out``             2      -0.016      +0.011     -0.010      +0.008
-top    func   Debug inputs              34     -0.009      +0.004     -0.008      +0.002
-top    func   Debug outputs             66     -0.022      +0.016     -0.013      +0.011
-top    shift  ``scan_in``               20     +0.016      -0.018     +0.011      -0.012
-top    shift  ``scan_out``              20     -0.021      +0.017     -0.013      +0.011
-slice  func   ``probe0``..``probe7``    256    +0.003      -0.003     +0.002      -0.002
-slice  func   Control inputs            30     +0.003      -0.003     +0.002      -0.002
-slice  func   Result outputs            94     -0.004      +0.003     -0.002      +0.002
-slice  shift  ``scan_in``               4      +0.003      -0.003     +0.002      -0.002
-slice  shift  ``scan_out``              4      -0.004      +0.003     -0.002      +0.002
-=====  =====  ========================  =====  ==========  =========  ==========  =========
+=====  =====  ========================  =====  ==========  =========  ==========  =========  ==========  =========
+Level  Mode   Port group                Ports  Setup slow  Hold slow  Setup typ   Hold typ   Setup fast  Hold fast
+=====  =====  ========================  =====  ==========  =========  ==========  =========  ==========  =========
+top    func   ``probe_n*``              512    -0.014      -0.014     -0.013      -0.012     -0.011      -0.010
+top    func   ``probe_e*``              512    -0.029      +0.027     -0.027      +0.024     -0.023      +0.018
+top    func   ``xtrig_in``              2      -0.011      +0.009     -0.009      +0.008     -0.008      +0.005
+top    func   ``xtrig_out``             2      -0.016      +0.011     -0.013      +0.009     -0.010      +0.008
+top    func   Debug inputs              34     -0.009      +0.004     -0.009      +0.004     -0.008      +0.002
+top    func   Debug outputs             66     -0.022      +0.016     -0.015      +0.013     -0.013      +0.011
+top    shift  ``scan_in``               20     +0.016      -0.018     +0.013      -0.015     +0.011      -0.012
+top    shift  ``scan_out``              20     -0.021      +0.017     -0.015      +0.013     -0.013      +0.011
+slice  func   ``probe0``..``probe7``    256    +0.003      -0.003     +0.002      -0.003     +0.002      -0.002
+slice  func   Control inputs            30     +0.003      -0.003     +0.002      -0.003     +0.002      -0.002
+slice  func   Result outputs            94     -0.004      +0.003     -0.003      +0.002     -0.002      +0.002
+slice  shift  ``scan_in``               4      +0.003      -0.003     +0.002      -0.002     +0.002      -0.002
+slice  shift  ``scan_out``              4      -0.004      +0.003     -0.003      +0.002     -0.002      +0.002
+=====  =====  ========================  =====  ==========  =========  ==========  =========  ==========  =========
 
 Every arc of the shipped models lies within 0.029 ns of flat timing. The ports of section 1.1
 without an arc are reported as such, and ``clk`` and ``dbg_clk`` are the clocks' own pins.

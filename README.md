@@ -103,11 +103,16 @@ detailed routing, the ECO stage and GDS at both levels, a gate that holds each r
 wiring faults and slack to `signoff/pending`, the early sign-off on both placed databases, the floorplan and scan check, and
 the equivalence of each level's last netlist to its RTL. Each of the project's checks is also run once on a bad input there.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the sign-off command on each level, and then
-the project's own scripts on the routed layouts: tap arrivals, insertion delay and skew, hold-buffer share, utilization and
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, applies ECO 1 to the routed top (`make eco1`),
+runs the sign-off command on the slice, on the top of release 1.1 and on the top after the ECO, and then the project's own
+scripts on the slice and on the ECO's top: tap arrivals, insertion delay and skew, hold-buffer share, utilization and
 channels, TopMetal2 spacing, routing layers, flat timing across both levels, the scan shift through every chain and the
-four-state reset check, each with its bad-input case, and gathers the hand-off folder with its checks. `make handoff` builds
-both levels and gathers the hand-off views into `build/handoff` with a manifest (integration notes, section 1). No SDC sets a clock-path transition limit, so no clock-slew script is
+four-state reset check (which also watches `u_regs.triggered`, the ECO's bit 7 of `STATUS`), each with its bad-input case, and gathers the
+hand-off folder with its checks and the comparison of the ECO top's LEF with release 1.1's (`make check-lef-eco1`). The top
+of release 1.1 passed the same scripts in its release run, and its own targets still run them (`make checks`,
+`make scan-routed xcheck-routed`, and the hand-off checks, whose `TOP_BUILD` is `ela_top` unless given). `make handoff`
+builds both levels and the ECO and gathers the views of the slice and of the ECO's top into `build/handoff` with a manifest
+(integration notes, section 1). `HANDOFF_TOP=ela_top` gathers release 1.1's top instead. No SDC sets a clock-path transition limit, so no clock-slew script is
 needed. The top's sign-off simulates each slice as the slice's routed netlist, since the slice RTL's immediate assertions fire
 from a random start before reset has acted, so the top's function checks come after the flow. Other targets: `make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views`, `make checks`.
 
