@@ -29,7 +29,7 @@ $(ECO1)/sources.done: $(ECO1)/sources.digest
 # as hints. The layout takes nothing from it.
 eco1-synth: $(ECO1)/synth.v
 
-$(ECO1)/1_synth.digest: FORCE $(ECO1)/sources.done designs/ela_top_eco1.json \
+$(ECO1)/1_synth.digest: FORCE $(ECO1)/sources.done eco/eco1_rtl.patch $(wildcard rtl/*.sv) designs/ela_top_eco1.json \
         constraints/ela_top_func.sdc constraints/ela_top_ports.sdc tools/synth.tcl tools/tools.mk
 	$(call refresh_digest)
 
