@@ -162,7 +162,7 @@
 +        for (int s = 1; s < 64; s++)
 +          if (kind == TS_AFTER && t.t_accept > trig_n[s-1] + posts[s-1] + 6 && t.t_hdr < trig_n[s] + 4) later++;
 +      end
-+      $display("INFO triggered read in %0d pre-trigger parts after the first segment", later);
++      $display("INFO %0d STATUS reads fell between a segment close and the next trigger", later);
 +      if (later == 0) fail("no STATUS read fell between a segment close and the next trigger");
 +    end
      wait_edge(at + 10);
