@@ -282,6 +282,7 @@ slices. With post-trigger count ``N`` the controller asserts ``cap_next`` ``N+1`
 sample is the ``(N+1)``-th sample after the marker's sample. A trigger action in the post-trigger part is a missed trigger.
 The post-trigger part includes the cycle in which ``cap_next`` is decided, so a trigger action in that cycle is missed too.
 
+The closed count in ``STATUS`` counts each close at the edge that loads ``cap_next``, or that lowers ``cap_run`` on a stop.
 When the last segment closes, ``cap_run`` falls with ``cap_next``. A stop action, or a write of ``CONTROL.stop``, lowers
 ``cap_run`` at once, and this closes the current segment. A stop in the same cycle as a trigger action in the pre-trigger part
 carries out the trigger too, so the marker and the closing record fall on the same sample.
@@ -307,6 +308,10 @@ out, so a ``STATUS`` read carried out in the cycle after edge ``n+5``, or later,
 That cycle lies between the command's acceptance on ``dbg_in`` and the offer of its response header, and where it falls in
 that window depends on the crossing of the inbound FIFO. A read whose window starts after edge ``n+5`` therefore reads 1, one
 whose window ends at or before edge ``n+5`` reads 0, and one whose window spans the edge may read either.
+
+With a post-trigger count of 0 the segment closes at edge ``n+5`` too. In a capture whose first segment has a post-trigger
+count of 0 and that is not stopped before its first trigger, every ``STATUS`` read therefore shows ``triggered`` and the first
+close together: bit 7 is 1 exactly when bits 15:8 are not 0. This ties the bit to a cycle, and not only to a read's window.
 
 A start and a ``cap_trig`` never fall in one cycle, since a start is accepted only while the capture is stopped and every slice
 is idle. Should they meet, the start wins and the bit is cleared.
