@@ -10,7 +10,8 @@ both the slow and the fast corner (fast_1p32V_m40C) are loaded, so that WNS and 
 corner's setup figures and Hold is the fast corner's worst hold slack. Overflow is the global
 router's last overflow count, in tracks, up to T32, and from T33 on the edges over capacity in
 its final report by layer (run record, Top global route without overflow), and DRC the
-detailed router's violation count. Area is the design
+detailed router's violation count. An ECO run routes only the nets that it touched, incrementally, and gives no overflow
+count. Area is the design
 area that the stage reports, macros included. Runs named in a record below decided a change of
 the flow, and trial runs that were not kept are marked so.
 
@@ -85,6 +86,7 @@ T32    4b98081  ela_top    final      +0.45     0.00      +0.11  248       0    
 T33    08f7496  ela_top    final      +0.85     0.00      +0.10  0         0       5,610,736   edge pins, buffers, spacing, tracks
 T34    08f7496  ela_top    final      +0.74     0.00      +0.11  0         0       5,601,140   as T33, on S26's views, 7 threads
 T35    d6884d1  ela_top    final      +0.85     0.00      +0.10  0         0       5,610,802   as T33, delay cells at chain heads
+T36    f507b5c  ela_top    ECO        +0.70     0.00      +0.10  --        0       5,610,952   ECO 1 on T35, STATUS.triggered
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -116,6 +118,7 @@ Record                                 Runs        Decision
 ``flat_timing.rst``                    S33, T31    both levels flat: setup and hold met at both corners
 ``abstract_route.rst``                 T31         the top's abstract routed on a test die, every pin reached
 ``top_global_route.rst``               T31 to T35  the top's global route ends with no overflow
+``eco1.rst``                           T35, T36    functional ECO 1 on the routed top of release 1.1
 =====================================  ==========  =================================================
 
 3. Full flow
