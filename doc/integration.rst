@@ -424,7 +424,30 @@ Besides antenna diodes, the first cell on every north probe net is a buffer, inv
 cell of the top (an ``sg13g2_buf_1`` on 284 of them), and on every east probe net it is the
 ``sg13g2_buf_2`` that the floorplan sets for it in the spine.
 
-5 Open items
+5 ECO 1
+=======
+
+The top handed off is the one after functional ECO 1 (run T36), which adds ``STATUS.triggered`` (specification, section
+4.3) to the routed top of release 1.1 (run T35). Its changes for the chip are listed in this table.
+
+=====================  ===========================================================================================
+Item                   Change
+=====================  ===========================================================================================
+Ports and pins         none: the abstract equals that of release 1.1 (``make check-lef-eco1``)
+Registers              ``STATUS`` bit 7 reads ``triggered`` where it read 0; one scan register is added
+Scan chains            ``scan_in[17]`` holds 1,481 registers (1,480 before), so it is the longest chain and a
+                       flush takes 1,481 shift cycles; the other 19 chains are as before
+Views                  GDS, netlist, SPEF, timing models and chip constraints are those of T36
+Timing                 setup +0.701 ns at the slow corner (+0.867 ns before), on the read of ``rdata[7]``;
+                       hold, power, IR drop, tap arrivals, skew and the hold-buffer share as in T35
+Budgets and models     every port meets its budget under the chip's files, and every model arc lies within
+                       0.029 ns of flat timing at the slow, typical and fast corners, as in T35
+=====================  ===========================================================================================
+
+The figures of sections 1 to 4 were measured on T35. The ECO changed none of the port paths, clock tree or grid that
+they describe, and the project's scripts give the same figures on T36 (run record of ECO 1, section 5).
+
+6 Open items
 ============
 
 Both levels route with no wiring fault (runs S33 and T35), and the top keeps every wire on its
