@@ -271,7 +271,7 @@
      read_log(0, 2);
      read_log(128, 8);
      for (int k = 0; k < 4; k++) read_trace(k, 0, 8);
-@@ -1591,8 +1702,53 @@
+@@ -1591,8 +1702,104 @@
        wait_edge(t0 + 16 * B + 10);
        wr(0, T_CONTROL, 2);
        wait_idle();
@@ -321,6 +321,57 @@
 +               count[TS_BEFORE], count[TS_AFTER], count[TS_ACROSS], lead, lag);
 +      if (lead > 1 || lag > 1) fail("the sweep placed no read next to edge n+5");
 +      verify("sequencer trigger status");
++    end
++
++    // Program 6: segment 0 has a post-trigger count of 0, so it closes at the trigger's edge
++    // n+5, the edge that sets triggered. The next two slots step the state on samples n+1 and
++    // n+2, and the second stops, which closes segment 1 at edge n+6. State 1 then marks a read
++    // carried out in the cycle before edge n+5 and a closed count of 1 one carried out in the
++    // cycle after it.
++    begin
++      int at_state [4] = '{0, 0, 0, 0};
++      int closed_in [4] = '{0, 0, 1, 2};
++      clear_program(4);
++      slot(0, 0, cond_any(IN_X0), act(1, A_GO | A_TRIG));
++      slot(1, 0, cond_all(0), act(2, A_GO));
++      slot(2, 0, cond_all(0), act(3, A_GO | A_STOP));
++      wr(0, 8'h40, 0);
++      ready_pct = 100;
++      gap_max = 0;
++      for (int d = 0; d < 24; d++) begin
++        ela_txn reads[$];
++        ela_txn t;
++        start_capture();
++        xpulse(t_started + 40 + d, 2'b01);
++        for (int i = 0; i < 8; i++) begin
++          post(c_read(0, T_STATUS), t);
++          reads.push_back(t);
++        end
++        wait_txn(t);
++        foreach (reads[i]) begin
++          logic [15:0] v;
++          int st;
++          if (reads[i].words.size() == 0 || reads[i].words[0][59:56] != ST_OK) begin
++            fail($sformatf("STATUS read %0d of post count 0 step %0d not answered OK", i, d));
++            continue;
++          end
++          v = reads[i].words[0][15:0];
++          st = int'(v[5:2]);
++          if (v[7] != (v[15:8] != 8'd0))
++            fail($sformatf("post count 0 step %0d: STATUS %04h shows triggered %0d with closed count %0d", d, v, v[7], v[15:8]));
++          if (st > 3 || v[15:8] != 8'(closed_in[st & 3]))
++            fail($sformatf("post count 0 step %0d: STATUS %04h shows state %0d with closed count %0d", d, v, st, v[15:8]));
++          else at_state[st]++;
++        end
++        wait_idle();
++      end
++      ready_pct = 80;
++      gap_max = 2;
++      $display("INFO post count 0 sweep: %0d reads before edge n+4, %0d in the cycle before edge n+5, %0d in the cycle after it, %0d later",
++               at_state[0], at_state[1], at_state[2], at_state[3]);
++      if (at_state[1] == 0) fail("no read of the post count 0 sweep fell in the cycle before edge n+5");
++      if (at_state[2] == 0) fail("no read of the post count 0 sweep fell in the cycle after edge n+5");
++      verify("sequencer post count 0");
 +    end
    endtask
  
