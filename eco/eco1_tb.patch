@@ -271,7 +271,7 @@
      read_log(0, 2);
      read_log(128, 8);
      for (int k = 0; k < 4; k++) read_trace(k, 0, 8);
-@@ -1591,8 +1702,104 @@
+@@ -1591,8 +1702,142 @@
        wait_edge(t0 + 16 * B + 10);
        wr(0, T_CONTROL, 2);
        wait_idle();
@@ -372,6 +372,44 @@
 +      if (at_state[1] == 0) fail("no read of the post count 0 sweep fell in the cycle before edge n+5");
 +      if (at_state[2] == 0) fail("no read of the post count 0 sweep fell in the cycle after edge n+5");
 +      verify("sequencer post count 0");
++    end
++
++    // Program 7: a stop on sample n, and a trigger with a log and an xtrig_out pulse on one of
++    // samples n+1 to n+3, which reach the sequencer after cap_run has fallen. The log entry
++    // shows that the slot acted, and the trigger must leave no trace.
++    for (int late = 1; late <= 3; late++) begin
++      longint stop_n, trig_n;
++      clear_program(4);
++      slot(0, 0, cond_any(IN_X0), act(0, A_TRIG | A_LOG, 1));
++      slot(0, 1, cond_any(IN_X1), act(0, A_STOP, 2));
++      start_capture();
++      stop_n = t_started + 30;
++      trig_n = stop_n + late;
++      xpulse(stop_n + 3, 2'b10);
++      xpulse(trig_n + 3, 2'b01);
++      wait_edge(stop_n + 20);
++      wait_idle();
++      check_triggered(-1, $sformatf("after a trigger on sample n+%0d of a stop", late), kind);
++      if (kind != TS_BEFORE) fail($sformatf("the read after a trigger on sample n+%0d of a stop was not judged", late));
++      read_log(0, 2);
++      read_log(128, 1);
++      for (int k = 0; k < 4; k++) read_trace(k, 0, 8);
++      verify($sformatf("sequencer trigger on sample n+%0d of a stop", late));
++      if (longint'(lb_ts[0]) + tsbase == trig_n)
++        fail($sformatf("TRIGGER entry written for sample n+%0d of a stop", late));
++      if (lb_info[1][47:46] != LOG_CLOSE || lb_info[1][36] || longint'(lb_ts[1]) + tsbase != stop_n + 4)
++        fail($sformatf("CLOSE entry %012h at stamp %0d after a trigger on sample n+%0d of a stop", lb_info[1], lb_ts[1], late));
++      if (lb_info[128][47:46] != LOG_ACTION || longint'(lb_ts[128]) + tsbase != trig_n)
++        fail($sformatf("no LOG entry for sample n+%0d of a stop", late));
++      for (int k = 0; k < 4; k++) begin
++        ela_decoder dc = new;
++        ela_recovery rc = new;
++        bit wrapped;
++        int close;
++        decode_seg(k, 0, dc, rc, wrapped, close);
++        if (rc.markers.size() != 0)
++          fail($sformatf("slice %0d holds markers %p after a trigger on sample n+%0d of a stop", k, rc.markers, late));
++      end
 +    end
    endtask
  
