@@ -46,8 +46,9 @@ $(ECO1)/synth.v: $(ECO1)/1_synth.digest
 # Layout ECO
 # The script edits the routed database of the frozen top and routes the nets it touched; the
 # flow's final stage then checks, extracts and writes the netlist and DEF, and the GDS is
-# merged as the frozen top's is.
-eco1: $(ECO1)/final.gds
+# merged as the frozen top's is. make eco1 also makes the patched copies and their synthesis,
+# which the ECO's sign-off reads.
+eco1: $(ECO1)/sources.done $(ECO1)/synth.v $(ECO1)/final.gds
 
 $(ECO1)/5_eco.digest: FORCE eco/eco1.tcl $(flow_common) flow/ela_top/setup.tcl constraints/ela_top_func.sdc \
         constraints/ela_top_ports.sdc $(views_ela_top)
