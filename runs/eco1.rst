@@ -131,7 +131,7 @@ Tap arrivals, fast                          0.454 to 0.469 (15 ps)  0.454 to 0.4
 Insertion and skew, slow                    2.469, 0.341            2.469, 0.341
 Insertion and skew, fast                    1.043, 0.176            1.043, 0.176
 Hold-buffer share                           0.700 %                 0.700 %
-Cell area (sign-off)                        515,502 um2             515,650 um2
+Cell area (sign-off)                        515,502 um2             515,652 um2
 Wire length                                 3,146,092 um            3,149,471 um
 Timed endpoints                             29,084                  29,090
 =========================================== ======================= =======================
