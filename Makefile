@@ -60,6 +60,9 @@ floorplan-check-bad: build/ela_slice/3_place.def
 
 picture: runs/$(LEVEL)_place.png runs/$(LEVEL)_final.png
 
+# The pictures' shared drawing code, which the stage rules do not name
+$(foreach level,ela_slice ela_top,runs/$(level)_place.png runs/$(level)_final.png): flow/layout_drawing.py
+
 # Both levels from RTL to GDS: the slice with its views, then the top on them
 route-all:
 	$(MAKE) LEVEL=ela_slice gds views

@@ -93,7 +93,7 @@ eco1-equiv-bad: | build/eq/ela_top_eco1_bad/in
 picture_lefs_ela_top_eco1 = $(picture_lefs_ela_top)
 picture_defs_ela_top_eco1 = $(picture_defs_ela_top)
 
-runs/ela_top_eco1_cells.png: $(ECO1)/6_final.def eco/eco1_picture.py flow/png_palette.py $(picture_lefs_ela_top)
+runs/ela_top_eco1_cells.png: $(ECO1)/6_final.def eco/eco1_picture.py flow/layout_drawing.py flow/png_palette.py $(picture_lefs_ela_top)
 	$(GDS_RUN) eco/eco1_picture.py -rd layout_def=$< -rd lef_files="$(picture_lefs_ela_top)" \
 	    -rd changes=$(ECO1)/eco1_changes.txt -rd image=$(ECO1)/cells.png > $(ECO1)/logs/cells_picture.log 2>&1 \
 	    || { tail -20 $(ECO1)/logs/cells_picture.log; exit 1; }

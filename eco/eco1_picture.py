@@ -7,17 +7,20 @@ import sys
 
 import pya
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from layout_drawing import read_def, save_png
+
 WIDTH  = 700
 MARGIN = 60.0
 
-# Picture layers, drawn in this order: name, fill, frame
+# Picture layers, drawn in this order: name, fill, frame, frame width
 LAYERS = [
-    ("area",      "#f2f2f2", "#606060"),
-    ("blocks",    "#eef1f6", "#1f4e99"),
-    ("cells",     "#a8c8b4", "#a8c8b4"),
-    ("wires",     "#f0a020", "#f0a020"),
-    ("new_cells", "#d62728", "#8b0000"),
-    ("labels",    None,      "#0b2a5c"),
+    ("area",      "#f2f2f2", "#606060", 1),
+    ("blocks",    "#eef1f6", "#1f4e99", 1),
+    ("cells",     "#a8c8b4", "#a8c8b4", 1),
+    ("wires",     "#f0a020", "#f0a020", 1),
+    ("new_cells", "#d62728", "#8b0000", 1),
+    ("labels",    None,      "#0b2a5c", 1),
 ]
 
 
@@ -40,20 +43,7 @@ if not added:
 
 # DEF with its LEF views
 lef_paths = [os.path.abspath(lef) for lef in lef_files.split()]
-options = pya.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.lef_files = lef_paths
-lefdef.read_lef_with_def = False
-lefdef.macro_resolution_mode = 1
-lefdef.produce_net_names = True
-lefdef.produce_inst_names = True
-lefdef.produce_special_routing = False
-lefdef.produce_obstructions = False
-lefdef.produce_lef_pins = False
-lefdef.produce_via_geometry = False
-lefdef.produce_regions = False
-layout = pya.Layout()
-layout.read(layout_def, options)
+layout = read_def(layout_def, lef_paths)
 top = layout.top_cell()
 
 # Placed cells, with the ECO's own apart
@@ -109,19 +99,4 @@ for name, box in new_cells.items():
 print(f"{layout_def}: {len(new_cells)} new cells, {len(nets)} nets, window {window.to_dtype(layout.dbu)}")
 
 # Drawing
-view = pya.LayoutView()
-for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
-                   ("text-visible", "true"), ("text-font", "0"), ("cell-box-visible", "false")):
-    view.set_config(key, value)
-view.show_layout(picture, False)
-view.max_hier()
-for number, (name, fill, frame) in enumerate(LAYERS):
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{number + 1}/0"
-    properties.frame_color = int(frame[1:], 16)
-    properties.fill_color = int((fill or frame)[1:], 16)
-    properties.dither_pattern = 0 if fill else 1
-    view.insert_layer(view.end_layers(), properties)
-frame_box = window.to_dtype(picture.dbu)
-height = round(WIDTH * frame_box.height() / frame_box.width())
-view.save_image_with_options(image, WIDTH, height, 0, 1, 0, frame_box, False)
+save_png(picture, LAYERS, window, image, WIDTH)

@@ -9,6 +9,9 @@ import sys
 
 import pya
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_drawing import read_def, save_png
+
 WIDTH    = 700
 MARGIN   = 20.0
 SUPPLIES = {"VDD", "VSS"}
@@ -32,9 +35,8 @@ LAYERS = [
 ]
 
 
-# DEF with its LEF views
-# The reader takes a relative LEF path from the DEF's folder, so every path is made absolute.
-# Power routing is left out, and the supply pins with it further down.
+# LEF views
+# Every path is made absolute for the DEF reader. Supply pins are left out further down.
 def fail(message):
     print(message, file=sys.stderr)
     sys.exit(1)
@@ -51,26 +53,6 @@ for path in lef_paths:
             words = line.split()
             if len(words) == 2 and words[0] == "MACRO":
                 masters.add(words[1])
-
-
-def read_def(path):
-    options = pya.LoadLayoutOptions()
-    lefdef = options.lefdef_config
-    lefdef.lef_files = lef_paths
-    lefdef.read_lef_with_def = False
-    lefdef.macro_resolution_mode = 1
-    lefdef.produce_cell_outlines = True
-    lefdef.cell_outline_layer = "OUTLINE"
-    lefdef.produce_net_names = True
-    lefdef.produce_inst_names = True
-    lefdef.produce_special_routing = False
-    lefdef.produce_obstructions = False
-    lefdef.produce_lef_pins = False
-    lefdef.produce_via_geometry = False
-    lefdef.produce_regions = False
-    layout = pya.Layout()
-    layout.read(path, options)
-    return layout
 
 
 # Placed cells, macros and hardened blocks
@@ -102,7 +84,7 @@ for path in block_defs.split():
                 block_defs_by_name[line.split()[1]] = path
                 break
 
-layout = read_def(layout_def)
+layout = read_def(layout_def, lef_paths, outlines=True)
 top = layout.top_cell()
 cells, macros, blocks = placed(layout, layout_def)
 
@@ -146,7 +128,7 @@ canvas.shapes(layer["pins"]).insert(pins)
 # block, so that the four slices show their orientations.
 contents = {}
 for name, path in block_defs_by_name.items():
-    inner = read_def(path)
+    inner = read_def(path, lef_paths, outlines=True)
     inner_cells, inner_macros, _ = placed(inner, path)
     cell = picture.create_cell(name)
     cell.shapes(layer["block"]).insert(inner.top_cell().bbox())
@@ -167,20 +149,4 @@ print(f"{layout_def}: {len(cells)} cells, {len(macros)} macros, {len(blocks)} bl
       f"{trunk.count()} trunk shapes, {pins.count()} pin groups")
 
 # Drawing
-view = pya.LayoutView()
-for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
-                   ("text-visible", "true"), ("text-font", "0"), ("cell-box-visible", "false")):
-    view.set_config(key, value)
-view.show_layout(picture, False)
-view.max_hier()
-for number, (name, fill, frame, width) in enumerate(LAYERS):
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{number + 1}/0"
-    properties.frame_color = int(frame[1:], 16)
-    properties.fill_color = int((fill or frame)[1:], 16)
-    properties.dither_pattern = 0 if fill else 1
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-frame_box = die.to_dtype(picture.dbu).enlarged(MARGIN, MARGIN)
-height = round(WIDTH * frame_box.height() / frame_box.width())
-view.save_image_with_options(image, WIDTH, height, 0, 1, 0, frame_box, False)
+save_png(picture, LAYERS, die.enlarged(round(MARGIN / picture.dbu), round(MARGIN / picture.dbu)), image, WIDTH)
