@@ -160,14 +160,37 @@ turned into an AND (``make eco1-equiv-bad``), naming ``eco1_rdata7``. The sign-o
 ECO's top, with ``scan_in[17]`` at 1,481 registers as the ECO's chain record gives, and the four-state reset run shows
 ``u_regs.triggered`` known after reset. The ECO's LEF equals that of release 1.1 (``make check-lef-eco1``).
 
-The mutant draw of the ECO's sign-off placed no mutant in the new register. The testbench was run once on designs with
-the bit wrong: cleared at a segment close, not cleared by a start, not cleared by a capture reset, all caught.
+The mutant draw of the ECO's sign-off placed no mutant in the new register (28 of 30 and 19 of 20 caught, the survivors
+those of release 1.1). The testbench was therefore run on copies of the design with the bit wrong, outside the
+repository, as this table gives.
+
+=============================================================== ============================================
+Fault                                                           Testbench
+=============================================================== ============================================
+Cleared at a segment close                                      caught (segments, sequencer)
+Not cleared by a start                                          caught (sequencer)
+Not cleared by a capture reset                                  caught (resets)
+Bit 7 of a read one cycle late                                  caught (sequencer, post-trigger count of 0)
+Set by a trigger action after ``cap_run`` has fallen            caught (sequencer, three samples before close)
+Closed count one edge late                                      caught (sequencer)
+=============================================================== ============================================
+
+A bit one cycle late passed the first version of the patched testbench, since a read's cycle was known only within its
+window of about 13 cycles. The specification now ties the bit to the first close of a segment with a post-trigger count of
+0 (section 4.3), and the sequencer run sweeps reads across the trigger and checks each against it.
 
 7. Not checked
 --------------
 
+* The script has no repair round of its own. On T36 none was needed: the taps keep every net within the fanout limit, the
+  flow's final stage and sign-off find no slew, capacitance or fanout violation, and the new paths meet setup and hold in
+  both modes. Nor does it place fill: every cell takes an exact run of fill cells, so no gap is left.
 * The new paths were not given a hold margin of their own: hold on them is judged by sign-off alone, which finds the top's
   worst hold (+0.093 ns) elsewhere.
 * No router other than the project's has read the ECO's abstract, as for release 1.1.
 * A start and a ``cap_trig`` in one cycle cannot be made from the ports, so the start's priority is proved by the
   equivalence check alone.
+* A bit set one cycle early was not run as a faulty design. The sequencer run's reads of the state before edge ``n+5``
+  should catch it, but that was not shown.
+* The cycle check reads the bit with two segments only, and the check of the three samples before a close triggers from
+  ``xtrig_in`` only, not from a comparator match.
