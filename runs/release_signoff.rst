@@ -1,10 +1,90 @@
 Release runs of make signoff
 ============================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Result
+----------
+
+Release 1.2 is commit 8649915: release 1.1 with functional ECO 1 on its routed top.
+``make signoff SIGNOFF_FLAGS=--release`` was run from a clean clone of that commit beside the
+project's checkout, so that the sign-off command compared the locked limits, with an empty HOME
+and eight threads pinned to cores 0 to 7. It rebuilt both levels in an empty build folder,
+applied the ECO, ran the sign-off command on ``ela_slice``, ``ela_top`` and ``ela_top_eco1``
+with the release bars, then the project's scripts on the slice and the ECO's top with their bad
+cases, and the hand-off folder with its checks, and ended with every part passed in 63 min 55 s.
+
+::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 3 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  lock         1 of 1 items passed, 2 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_top_eco1: 32 passed; not applicable: rebuilt, faults
+    scan shift: all 4 chains passed
+    scan shift: all 20 chains passed
+    xcheck: ela_slice passed, 5 outputs known after reset
+    xcheck: ela_top passed, 3 outputs and u_regs.triggered known after reset, scan_out known after each chain's length in shift
+    PASS compare_lef build/ela_top_eco1/views/ela_top.lef equals build/ela_top/views/ela_top.lef, comments aside
+    make signoff: every part ran and passed
+
+The clone's final databases equal those of runs S33, T35 and T36 in the project's checkout file
+for file (``final.def`` of the slice ``fcce911e…``, of the top of 1.1 ``0f94aeeb…``, of the top
+after the ECO ``a2f7ae7c…``, and the ECO's GDS ``35a645b3…``, by md5). The slice and the top
+of release 1.1 came out as in that release.
+
+1.2 Figures
+-----------
+
+The ECO's figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the
+project's checkout, on commit 4dc00f2, whose layouts and sources are those of 8649915 but for
+two later checks of the testbench patch. It gave SIGNOFF PASS at all three configurations with
+29, 30 and 31 checks, and every project script passed, in 63 min 22 s. The slice's and the top's rows of 1.1 did not change. The ECO's top
+differs from that of 1.1 as this table gives (run record of ECO 1, section 5).
+
+=====================  ==================  ==================
+Figure                 T35 (release 1.1)   T36 (ECO 1)
+=====================  ==================  ==================
+setup_slack_ns         +0.867              +0.701
+hold_slack_ns          +0.093              +0.093
+power_mw               165.64              165.65
+cell_area_um2          515,502             515,652
+wire_length_um         3,146,090           3,149,470
+timed_endpoints        29,084              29,090
+excepted_endpoints     9,026               9,028
+synth_cells            12,889              12,920
+=====================  ==================  ==================
+
+1.3 Against the README
+----------------------
+
+Each figure of the README's table of targets was compared with the release run's reports and the
+project's check logs of its build. All agree: setup +0.105 ns and +0.701 ns, hold at the fast
+corner +0.099 ns and +0.093 ns in both modes, hold at the slow corner +0.232 and +0.331 ns for
+the slice and +0.270 and +0.322 ns for the ECO's top, power 37.2 and 165.6 mW, lines 100%,
+branches 99.3% and 98.9%, mutants 27 of 30 and 19 of 20, 28 of 30 and 19 of 20, 10 cells
+added, none moved, 52 nets routed again, IR drop 0.248% and 0.210%, 0.598% and 0.546%, tap
+spread 16 ps and 15 ps, insertion 2.469 and 1.043 ns, skew 0.341 and 0.176 ns, hold-buffer
+share 0.702% and 0.700%, utilization 69.3% and 51.2%, TopMetal2 no wider than 4 um, trunk
+2,004 um on TopMetal1 and 2,412 um on Metal5, and flat setup +0.096 ns with hold +0.055 and
++0.307 ns in func and +0.094 and +0.322 ns in shift.
+
+1.4 Not checked there
+---------------------
+
+The release run takes the kit's extra DRC rules at the slice only, as both top configurations
+leave them out. The ECO's abstract was compared with that of 1.1 and routed by the project's
+router on a test die, and by no other router.
+
+2 Release 1.1
+=============
+
+2.1 Result
 ----------
 
 Release 1.1 is commit 96ed9b4. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
@@ -31,7 +111,7 @@ The clone's final databases equal those of runs S33 and T35 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``0f94aeeb…``, by md5). The slice is
 that of release 1.0.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures were recorded first by whole runs with ``--record`` on the build of S33 and T35 in
@@ -55,7 +135,7 @@ The hold slack of 1.0 was that of ``scan_in`` in shift, which the delay cells at
 raised. The cell area and power rose with the top's clock buffers (run record, Top global route
 without overflow, section 3).
 
-1.3 Against the README
+2.3 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the record run's report and the
@@ -69,17 +149,17 @@ of 20, IR drop 0.248% and 0.210%, 0.598% and 0.546%, tap spread 16 ps and 15 ps,
 69.3% and 51.2%, no plain channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup
 +0.096 ns with hold +0.055 and +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-1.4 Not checked there
+2.4 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
 leaves them out. The top's abstract was routed by the project's router on a test die, and by
 no other router.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Result
+3.1 Result
 ----------
 
 Release 1.0 is commit 4a701c5. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
@@ -105,7 +185,7 @@ The clone's final databases equal those of runs S33 and T31 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``c911ff52…``). Every project script
 passed and caught its bad input, the abstract and model checks among them.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The sign-off command does not take ``--record`` together with ``--release``::
@@ -163,7 +243,7 @@ constraints, so each of these diode pins is excepted where it is timed. The exce
 themselves were not listed one by one: their count rose by the same 14 under the same
 exceptions, and the attribution to these pins is by that reasoning.
 
-2.3 Against the README
+3.3 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's report and
@@ -176,7 +256,7 @@ and 0.210%, 0.287% and 0.278%, tap spread 10 ps and 6 ps, insertion 2.601 and 1.
 channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup +0.099 ns with hold
 +0.093 and +0.313 ns in func and +0.079 and +0.313 ns in shift.
 
-2.4 Not checked there
+3.4 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
