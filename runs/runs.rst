@@ -124,9 +124,12 @@ Record                                 Runs        Decision
 3. Full flow
 ------------
 
-CI's script (``.ci/run``) was run from a clean clone of commit 96d11ab with an empty HOME, on
-eight threads pinned to cores 0 to 7, and passed in 22 min 13 s, and its final databases equal
-those of runs S33 and T35. The same script passed on commit 6142407 in 18 min 21 s, with the
+CI's script (``.ci/run``) was run from a clean clone of commit a001e9e with an empty HOME, on
+eight threads pinned to cores 0 to 7, and passed in 32 min 42 s, and its final databases equal
+those of runs S33, T35 and T36. ECO 1 added about 10 minutes: the patched sources and their
+synthesis, the ECO stage, the equivalence proof and its bad case, and the bench, mutants and
+coverage of the ECO's configuration. Commit 96d11ab passed in 22 min 13 s, with the databases of
+S33 and T35. The same script passed on commit 6142407 in 18 min 21 s, with the
 databases of S33 and T31. The stage times below come from an earlier such run, of commit
 86487a4, which took 18 min 22 s: packages, the flow of both levels
 to GDS and views, the bench, mutants and coverage of both levels, the route gates, the early
