@@ -2,7 +2,7 @@
 # ci.mk  Checks run on every landing
 # ---------------------------------------------------------------
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equiv ci-route-gate ci-eco
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equiv ci-route-gate
 
 SIGNOFF_OUT = build/signoff
 
@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 # the router's result depends on it.
 CI_MAKE     = $(MAKE) THREADS=8 CPUS=0-7
 
-ci: ci-flow ci-function ci-route-gate ci-early ci-floorplan ci-equiv ci-eco
+ci: ci-flow ci-function ci-route-gate ci-early ci-floorplan ci-equiv
 	@echo "ci: every check ran"
 
 # Function: lock, design list, bench, mutants and coverage at both levels
@@ -53,12 +53,3 @@ ci-equiv: ci-flow
 	$(CI_MAKE) equiv LEVEL=ela_slice
 	$(CI_MAKE) equiv LEVEL=ela_top
 	$(CI_MAKE) equiv-bad
-
-# ECO 1 on the routed top: the ECO stage, its router and slack figures, its netlist proved
-# equal to the patched RTL, and the function checks of its sign-off configuration
-ci-eco: ci-flow
-	$(CI_MAKE) eco1-sources eco1-synth eco1
-	python3 scripts/route_gate.py ela_top_eco1 build/ela_top_eco1/logs signoff/pending
-	$(CI_MAKE) equiv LEVEL=ela_top_eco1
-	$(CI_MAKE) eco1-equiv-bad
-	signoff run signoff/ela_top_eco1.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_top_eco1

@@ -10,10 +10,8 @@ Figures name the run that made them, as listed in the run table of the repositor
 1 Hand-off views
 ================
 
-``make handoff`` runs the flow of both levels and ECO 1 on the routed top, whose stages do
-nothing where their results are up to date, and gathers the views below into ``build/handoff``.
-The top handed off is the one after ECO 1 (``build/ela_top_eco1``), under the level's own file
-names, and ``make handoff HANDOFF_TOP=ela_top`` gathers the top of release 1.1 instead.
+``make handoff`` runs the flow of both levels, whose stages do nothing where their results are
+up to date, and gathers the views below into ``build/handoff``.
 ``MANIFEST`` lists each file with its size, its sha256, the commit that gathered it (marked
 ``modified`` where the work tree differed from that commit) and the build folders that the files
 came from. The views are rebuilt only when the content of the routed files or of their scripts
@@ -64,12 +62,13 @@ supply straps were not routed, and no router other than the project's has read t
 (run record, Top abstract on a test die). ``make check-abstract-route-bad`` must fail on a LEF
 whose pin ``dbg_in_valid`` lies 300 um inside the block, and name that pin.
 
-ECO 1 keeps the top's ports, pins, outline and grid, so the abstract of the top after the ECO
-must equal that of release 1.1. ``make check-lef-eco1`` compares the two LEF files statement by
-statement, comments aside: the header, the macro's own statements, every pin and the
-obstructions. It fails on any difference and names the pin and the kind of difference (shapes,
-antenna data, direction or use). ``make check-lef-eco1-bad`` must fail on a copy whose pin
-``dbg_in_valid`` is moved one Metal5 track (0.42 um), and name that pin alone.
+The pins and outline of both levels are kept from release to release. ``make check-lef
+LEF_REFERENCE=DIR`` compares each level's LEF with the one in ``DIR``, built from an earlier
+release's commit, statement by statement, comments aside: the header, the macro's own
+statements, every pin and the obstructions. It fails on any difference and names the pin and
+the kind of difference (shapes, antenna data, direction or use). ``make check-lef-bad`` must
+fail on a copy of the top's LEF whose pin ``dbg_in_valid`` is moved one Metal5 track (0.42 um),
+and name that pin alone.
 
 The timing models of both levels are written by ``flow/timing_model.tcl`` for each mode and
 corner, each in a session of its own, from the routed layout and that corner's SPEF. With
@@ -424,16 +423,17 @@ Besides antenna diodes, the first cell on every north probe net is a buffer, inv
 cell of the top (an ``sg13g2_buf_1`` on 284 of them), and on every east probe net it is the
 ``sg13g2_buf_2`` that the floorplan sets for it in the spine.
 
-5 ECO 1
-=======
+5 Changes in release 1.2
+========================
 
-The top handed off is the one after functional ECO 1 (run T36), which adds ``STATUS.triggered`` (specification, section
-4.3) to the routed top of release 1.1 (run T35). Its changes for the chip are listed in this table.
+Release 1.2 added ``STATUS.triggered`` (specification, section 4.3) to the routed top of release 1.1 (run T35) by
+functional ECO 1 (run T36). From then on the bit is part of the RTL, and later tops are laid out afresh. The changes of
+release 1.2 for the chip are listed in this table.
 
 =====================  ===========================================================================================
 Item                   Change
 =====================  ===========================================================================================
-Ports and pins         none: the abstract equals that of release 1.1 (``make check-lef-eco1``)
+Ports and pins         none: the abstract equals that of release 1.1
 Registers              ``STATUS`` bit 7 reads ``triggered`` where it read 0; one scan register is added
 Scan chains            ``scan_in[17]`` holds 1,481 registers (1,480 before), so it is the longest chain and a
                        flush takes 1,481 shift cycles; the other 19 chains are as before

@@ -210,7 +210,7 @@ was running at the write and every slice is idle, and is refused with BUSY other
 stops the capture and is answered BUSY, and while idle it starts a capture. A start clears the sequencer state, the counter, the
 current segment, the closed count, ``log_overflow``, ``triggered`` and ``LOG_COUNT``, and raises ``cap_run``.
 
-(2) Added by functional ECO 1. ``triggered`` is 1 once the capture has had its first trigger, and stays 1 until the next start
+(2) Added in release 1.2. ``triggered`` is 1 once the capture has had its first trigger, and stays 1 until the next start
 or capture-domain reset. For a trigger action on sample ``n`` a read carried out in the cycle after edge ``n+5``, or later,
 reads 1 (specification, section 4.3).
 
@@ -288,10 +288,10 @@ Stop (slot or CONTROL) and a trigger action together    marker and closing recor
 Trigger action in the cycle that decides ``cap_next``   missed
 LOG and MISSED entries from one slot                    MISSED is queued first
 ``STATUS`` read and a trigger action on sample ``n``    ``triggered`` reads 0 up to the cycle that ends with edge ``n+5``
-                                                        and 1 from the next cycle on (ECO 1)
+                                                        and 1 from the next cycle on
 Start and ``cap_trig`` together                         never together: a start is refused with BUSY while the capture
-                                                        runs; a start would clear ``triggered`` (ECO 1)
+                                                        runs; a start would clear ``triggered``
 Capture reset during a capture                          ``triggered`` is cleared and reads 0 in the first cycle after
-                                                        the reset ends (ECO 1)
-Debug reset during a capture                            ``triggered`` is kept (ECO 1)
+                                                        the reset ends
+Debug reset during a capture                            ``triggered`` is kept
 ======================================================= ===================================================================

@@ -291,8 +291,7 @@ carries out the trigger too, so the marker and the closing record fall on the sa
 ------------------
 
 The host learns that a capture has triggered from ``STATUS.triggered`` (bit 7), without waiting for the segment to close. The
-bit was added to release 1.1 by functional ECO 1. It is held in the top's register block in the capture domain and behaves as
-follows.
+bit was added in release 1.2. It is held in the top's register block in the capture domain and behaves as follows.
 
 * A capture-domain reset clears it, and it reads 0 from the first cycle after the reset ends. A debug reset leaves it as it is.
 * A start clears it at the edge at which ``cap_run`` rises.

@@ -5,14 +5,14 @@
 .PHONY: handoff handoff-folder handoff-files top-views chip-sdc models check-abstract check-abstract-bad \
         check-abstract-route check-abstract-route-bad \
         check-budgets check-budgets-bad check-model check-model-bad check-model-arc-bad \
-        check-lef-eco1 check-lef-eco1-bad
+        check-lef check-lef-bad
 
 # Top's build folder
-# TOP_BUILD names the folder of the top that the targets below take (ela_top_eco1 for the
-# top after ECO 1), and the hand-off folder is gathered from HANDOFF_TOP.
+# TOP_BUILD names the folder of the top that the targets below take, and the hand-off folder
+# is gathered from HANDOFF_TOP.
 TOP_BUILD      ?= ela_top
-HANDOFF_TOP    ?= ela_top_eco1
-top_builds      = ela_top ela_top_eco1
+HANDOFF_TOP    ?= ela_top
+top_builds      = ela_top
 TOP_VIEWS       = build/$(TOP_BUILD)/views
 ABSTRACT_ROUTE  = build/$(TOP_BUILD)/abstract_route
 HANDOFF         = build/handoff
@@ -30,8 +30,6 @@ handoff_routed = $(foreach folder,$(folders),build/$(folder)/final.gds build/$(f
 flat_routed_ela_slice = build/ela_slice/final.v build/ela_slice/final_slow.spef build/ela_slice/final_fast.spef
 flat_routed_ela_top   = $(flat_routed_ela_slice) build/ela_top/final.v build/ela_top/final_slow.spef \
                         build/ela_top/final_fast.spef
-flat_routed_ela_top_eco1 = $(flat_routed_ela_slice) build/ela_top_eco1/final.v build/ela_top_eco1/final_slow.spef \
-                           build/ela_top_eco1/final_fast.spef
 # The nominal parasitics beside each netlist, which the model check times at the typical corner
 typ_routed = $(patsubst %/final.v,%/final.spef,$(filter %/final.v,$(flat_routed_$(1))))
 
@@ -108,8 +106,6 @@ models: build/ela_slice/models.done build/$(TOP_BUILD)/models.done
 # every slice instance on the slice's.
 slack_inputs_ela_slice   = NETLIST=build/ela_slice/final.v SPEF=build/ela_slice/final_CORNER.spef
 slack_inputs_ela_top     = NETLIST=build/ela_top/final.v SPEF=build/ela_top/final_CORNER.spef \
-                           SLICE_NETLIST=build/ela_slice/final.v SLICE_SPEF=build/ela_slice/final_CORNER.spef
-slack_inputs_ela_top_eco1 = NETLIST=build/ela_top_eco1/final.v SPEF=build/ela_top_eco1/final_CORNER.spef \
                            SLICE_NETLIST=build/ela_slice/final.v SLICE_SPEF=build/ela_slice/final_CORNER.spef
 
 define port_slacks
@@ -280,18 +276,24 @@ check-abstract-route-bad: $(TOP_VIEWS)/ela_top.lef
 	    || { echo "FAIL check_abstract_route missed: pin dbg_in_valid violations"; exit 1; }
 	@echo "PASS check_abstract_route caught: pin dbg_in_valid violations"
 
-# LEF of the top after ECO 1
-# The ECO keeps the top's pins, outline and grid, so its LEF must equal release 1.1's line for
-# line, comments aside. The check must fail on a LEF with the pin dbg_in_valid moved one track.
-LEF_CHECK = build/ela_top_eco1/lef_check
+# LEF against an earlier release
+# LEF_REFERENCE names a folder with the LEF of both levels as built from an earlier release's
+# commit. Each level's LEF must equal its reference line for line, comments aside, and a
+# difference is listed by pin. The comparison must fail on the top's LEF with the pin
+# dbg_in_valid moved one track, and on that pin alone.
+LEF_CHECK = build/checks/lef
 
-check-lef-eco1: build/ela_top/views/ela_top.lef build/ela_top_eco1/views/ela_top.lef
+check-lef: build/ela_slice/views/ela_slice.lef build/ela_top/views/ela_top.lef
+	@test -n "$(LEF_REFERENCE)" || { echo "FAIL check-lef: LEF_REFERENCE names no folder"; exit 1; }
 	@mkdir -p $(LEF_CHECK)
-	python3 scripts/compare_lef.py $^ | tee $(LEF_CHECK)/compare_lef.log; exit $${PIPESTATUS[0]}
+	@status=0; for level in ela_slice ela_top; do \
+	    python3 scripts/compare_lef.py $(LEF_REFERENCE)/$$level.lef build/$$level/views/$$level.lef \
+	        | tee $(LEF_CHECK)/compare_lef_$$level.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
 
-check-lef-eco1-bad: build/ela_top/views/ela_top.lef build/ela_top_eco1/views/ela_top.lef
+check-lef-bad: build/ela_top/views/ela_top.lef
 	@mkdir -p $(LEF_CHECK)/bad
-	python3 tests/cases/bad_lef_pin.py build/ela_top_eco1/views/ela_top.lef dbg_in_valid $(LEF_CHECK)/bad/ela_top.lef
+	python3 tests/cases/bad_lef_pin.py $< dbg_in_valid $(LEF_CHECK)/bad/ela_top.lef
 	@if python3 scripts/compare_lef.py $< $(LEF_CHECK)/bad/ela_top.lef > $(LEF_CHECK)/bad/compare_lef.log 2>&1; then \
 	    cat $(LEF_CHECK)/bad/compare_lef.log; echo "FAIL compare_lef passed a moved pin"; exit 1; \
 	fi
@@ -305,17 +307,16 @@ check-lef-eco1-bad: build/ela_top/views/ela_top.lef build/ela_top_eco1/views/ela
 # GDS, netlist and SPEF of both levels at each corner, the top's LEF, the chip's constraints
 # and timing models of both levels by mode and corner, the slice's views that the top's flow
 # reads, the project's constraints, and the results of the budget and model checks, with a
-# manifest. Files are named after their level, so the top after ECO 1 is handed off as
-# ela_top, and the manifest names the folder that it came from.
+# manifest. Files are named after their level, and the manifest names the folder that each
+# came from.
 handoff_views = $(TOP_VIEWS)/ela_top.lef $(foreach folder,$(folders),$(call chip_sdcs,$(folder)) $(call chip_models,$(folder)))
 handoff_checks = $(foreach folder,$(folders),build/$(folder)/budget_check/budget_check.rst \
                      build/$(folder)/model_check/model_check.rst)
 
-# The routed layouts and the ECO come first, so that a clean checkout builds the whole folder.
-# With them up to date their stages do nothing.
+# The routed layouts come first, so that a clean checkout builds the whole folder. With them
+# up to date their stages do nothing.
 handoff:
 	$(MAKE) route-all
-	$(if $(filter ela_top_eco1,$(HANDOFF_TOP)),$(MAKE) eco1)
 	$(MAKE) handoff-folder
 
 # The top's checks write their logs under build/checks/HANDOFF_TOP.
@@ -323,7 +324,7 @@ handoff-folder:
 	$(MAKE) handoff-files TOP_BUILD=$(HANDOFF_TOP) CHECKS=build/checks/$(HANDOFF_TOP)
 
 handoff-files: $(TOP_VIEWS)/ela_top.lef $(foreach folder,$(folders),build/$(folder)/sdc.done build/$(folder)/models.done) \
-        $(handoff_checks) check-abstract check-abstract-route $(if $(filter ela_top_eco1,$(TOP_BUILD)),check-lef-eco1)
+        $(handoff_checks) check-abstract check-abstract-route
 	@for file in $(handoff_routed) $(handoff_views); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for pair in $(foreach folder,$(folders),$(folder):$(call level_of,$(folder))); do \

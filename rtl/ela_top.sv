@@ -447,6 +447,7 @@ module ela_top (
     .status           (reg_status),
     .rdata            (reg_rdata),
     .running          (running),
+    .trigger          (cap_trig),
     .all_idle         (all_idle),
     .log_busy         (log_busy),
     .sequencer_state  (sequencer_state),

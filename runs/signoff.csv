@@ -29,18 +29,3 @@ ela_top,setup_slack_ns,0.866991
 ela_top,synth_cells,12889
 ela_top,timed_endpoints,29084
 ela_top,wire_length_um,3.14609e+06
-ela_top_eco1,bench_cycles,105577
-ela_top_eco1,bench_samples_per_cycle,1
-ela_top_eco1,cell_area_um2,515652
-ela_top_eco1,core_area_um2,6.07688e+06
-ela_top_eco1,die_area_um2,6.11194e+06
-ela_top_eco1,excepted_endpoints,9028
-ela_top_eco1,exceptions,14
-ela_top_eco1,hold_slack_ns,0.093322
-ela_top_eco1,max_delays_ns,8
-ela_top_eco1,period_ns,8
-ela_top_eco1,power_mw,165.649
-ela_top_eco1,setup_slack_ns,0.701077
-ela_top_eco1,synth_cells,12920
-ela_top_eco1,timed_endpoints,29090
-ela_top_eco1,wire_length_um,3.14947e+06

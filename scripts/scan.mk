@@ -18,9 +18,7 @@ KIT_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 dft_folder = $(patsubst %/,%,$(dir $(1)))
 
 # Chain record of a build folder
-# The ECO writes the chains of its own layout, since its register joins a chain after placement.
-chains_ela_top_eco1 = build/ela_top_eco1/chains.txt
-chain_record        = $(or $(chains_$(1)),build/$(1)/logs/3_place.log)
+chain_record = build/$(1)/logs/3_place.log
 
 # Netlists and chain records from the layout
 # The layout is taken as it stands. A stage's DEF is no prerequisite, so that a simulation never

@@ -6,7 +6,8 @@ levels: the top `ela_top`, which is the signed-off block, and the capture slice 
 as `u_slice0` to `u_slice3`. Release 1.2 is commit 8649915: release 1.1 (runs S33 and T35) with functional ECO 1 on its
 routed top (run T36), which adds `STATUS.triggered`. Its build gives SIGNOFF PASS at `ela_slice`, `ela_top` and
 `ela_top_eco1`, every project script passes on the slice and on the ECO's top, and `signoff/pending` is empty (section
-Release 1.2). The top handed off is the one after the ECO.
+Release 1.2). The top handed off is the one after the ECO. Since release 1.2 the bit is part of the RTL on main, and both
+levels are built afresh from it for release 1.3, whose work is not finished (section Release 1.3).
 
 ![Routed top level](runs/ela_top_eco1_final.png)
 
@@ -53,14 +54,28 @@ rebuilt file for file. The top's figures that the ECO left unchanged are the sam
 
 ## RTL freeze
 
-The RTL is frozen at commit 9191da6, the last commit that changed `rtl/`, and `rtl/` and `constraints/` stand in the lock as
-they are there. A later change of function is made as an ECO: its RTL and testbench changes are patches in `eco/` that make
-applies to a copy under `build/`, and the layout change is a script on the routed database of the frozen top (ECO 1,
-`runs/eco1.rst`).
+The RTL of releases 1.0 and 1.1 was frozen at commit 9191da6. Release 1.2 changed it by functional ECO 1, whose RTL and
+testbench patches lay in `eco/` and were applied to copies under `build/` (`runs/eco1.rst`). The patches are now applied to
+`rtl/` and `tb/`, the ECO's stage and configuration are gone from main, and the testbench in `tb/` is the one of release 1.2.
+`constraints/` and the testbench stand in the lock.
 The outline is derived from the synthesized areas at the starting utilization of 62% (`runs/outline.rst`): a slice of 1032 x
 1200 um, a spine of 199.68 um and a band of 300 um, so a die of 2263.68 x 2700 um (6.112 mm2, aspect 1.193). The synthesized
 design holds 79,177 standard cells (71,533 without buffers) and 18 macros, against about 120,000 cells planned, so
 `SAMPLE_BYTES` is at its largest value, 16.
+
+## Release 1.3
+
+Release 1.3 recovers power on the workload, with the same function, clocks, constraints, outline and pins. Its work is under
+way and it is not signed off. Release 1.2 stays the released design.
+
+## Rebuilding a release
+
+Each release is rebuilt from a clean clone of its commit with `make route-all` for the layout of both levels, and
+`make eco1` in addition for release 1.2, whose top is the one after the ECO. `make signoff SIGNOFF_FLAGS=--release` in
+such a clone runs every check, but its lock check compares the clone with the lock of today's work, whose testbench is that
+of release 1.2: a clone of release 1.1 or earlier fails the lock check on `tb/` for that reason alone, and a clone of release
+1.2 keeps its testbench change in `eco/eco1_tb.patch`, so `tb/` differs from the lock there too. The other checks judge the
+release as it was.
 
 ## Release 1.2
 
@@ -140,22 +155,18 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through
 detailed routing, the ECO stage and GDS at both levels, a gate that holds each routed level's router violations, antennas,
 wiring faults and slack to `signoff/pending`, the early sign-off on both placed databases, the floorplan and scan check, and
-the equivalence of each level's last netlist to its RTL, and ECO 1: the ECO stage on the routed top, its route gate, the proof
-of its netlist against the patched RTL and the lock, design, bench, mutant and coverage checks of its configuration. Each of
-the project's checks is also run once on a bad input there.
+the equivalence of each level's last netlist to its RTL. Each of the project's checks is also run once on a bad input there.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views, applies ECO 1 to the routed top (`make eco1`),
-runs the sign-off command on the slice, on the top of release 1.1 and on the top after the ECO, and then the project's own
-scripts on the slice and on the ECO's top: tap arrivals, insertion delay and skew, hold-buffer share, utilization and
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the sign-off command on the slice and on the
+top, and then the project's own scripts on both: tap arrivals, insertion delay and skew, hold-buffer share, utilization and
 channels, TopMetal2 spacing, routing layers, flat timing across both levels, the scan shift through every chain and the
-four-state reset check (which also watches `u_regs.triggered`, the ECO's bit 7 of `STATUS`), each with its bad-input case, and gathers the
-hand-off folder with its checks and the comparison of the ECO top's LEF with release 1.1's (`make check-lef-eco1`). The top
-of release 1.1 passed the same scripts in its release run, and its own targets still run them (`make checks`,
-`make scan-routed xcheck-routed`, and the hand-off checks, whose `TOP_BUILD` is `ela_top` unless given). `make handoff`
-builds both levels and the ECO and gathers the views of the slice and of the ECO's top into `build/handoff` with a manifest
-(integration notes, section 1). `HANDOFF_TOP=ela_top` gathers release 1.1's top instead. No SDC sets a clock-path transition limit, so no clock-slew script is
-needed. The top's sign-off simulates each slice as the slice's routed netlist, since the slice RTL's immediate assertions fire
-from a random start before reset has acted, so the top's function checks come after the flow. Other targets: `make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views`, `make checks`, `make eco1`, `make equiv LEVEL=ela_top_eco1`.
+four-state reset check, each with its bad-input case, and gathers the hand-off folder with its checks. `make check-lef
+LEF_REFERENCE=DIR` compares each level's LEF with that of an earlier release (integration notes, section 1.1). `make handoff`
+builds both levels and gathers their views into `build/handoff` with a manifest (integration notes, section 1). No SDC sets
+a clock-path transition limit, so no clock-slew script is needed. The top's sign-off simulates each slice as the slice's
+routed netlist, since the slice RTL's immediate assertions fire from a random start before reset has acted, so the top's
+function checks come after the flow. Other targets: `make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`,
+`make views`, `make checks`.
 
 The build needs the installed sign-off command `signoff`, which is the project's sign-off, and the tools named in
 `tools/README.rst`, which lists their versions and the step that each runs. Open tools (OpenROAD, KLayout, Verilator, Yosys) and
@@ -172,7 +183,6 @@ the IHP SG13G2 kit at `$PDK_ROOT` do the rest. `build/` holds every product and 
 | `flow/` | Tcl flow by stage and level, driven by the Makefile |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configuration and design lists |
-| `eco/` | ECO 1: RTL and testbench patches, layout script, make rules, picture |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs for the project's own checks |
 | `tools/` | tool commands, synthesis script and tool notes |
