@@ -28,11 +28,8 @@ eq_constants              = scan_en=0
 eq_removed                = scan_out
 eq_libraries              = $(SLOW_LIB) $(foreach macro,$(macros_$(1)),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 
-# An ECO's folder holds a level under the level's own module name, with its own RTL list.
-eq_top_ela_top_eco1           = ela_top
-eq_clocks_ela_top_eco1        = $(eq_clocks_ela_top)
-eq_control_rule_ela_top_eco1  = $(eq_control_rule_ela_top)
-eq_top                        = $(or $(eq_top_$(1)),$(1))
+# Module name of a level
+eq_top = $(or $(eq_top_$(1)),$(1))
 
 # Netlist from the layout: $(1) level, $(2) Verilog file
 define eq_netlist
