@@ -1,0 +1,201 @@
+Power recovery on the capture workload (release 1.3)
+====================================================
+
+Release 1.2 draws 37.2 mW in each slice and 165.6 mW in the whole top, slices included, on the testbench's sustained
+workload at the sign-off power check (typical corner, functional mode, activity of the run ``test=workload``). The top's own
+part is 16.8 mW, the figure less four times the slice's, since sign-off counts each slice with the power of its own run.
+Release 1.3 must lower both figures by at least 5% (35.3 and 157.3 mW) with the same function, clocks, constraints, outline,
+pins and workload, and the top's own part must not rise.
+
+1 Where the power goes
+----------------------
+
+The tables below are printed by ``scripts/power_breakdown.py`` from the sign-off power check of release 1.2's record run
+(slice of run S33, top after ECO 1 of run T36): its per-instance power, its instance classes and the pin activity that it
+annotated, with the routed netlist of that run. Cells that carry no unit in their name (logic from synthesis, repair buffers)
+are counted with the unit that their outputs reach. A register group's clocked share is the mean share of workload cycles in
+which its clock pin rises, and its changed share the mean share in which its output changes. A group that is clocked in every
+cycle and changes in few of them pays for its clock pin in every cycle.
+
+1.1 Slice
+^^^^^^^^^
+
+Power of ela_slice by class, in mW, of 37.222 mW in all.
+
+=====================  ========  =====
+Class                  Power     Share
+=====================  ========  =====
+clock network             5.104  13.7%
+registers                15.643  42.0%
+combinational logic       4.781  12.8%
+macros                   11.686  31.4%
+leakage                   0.007   0.0%
+=====================  ========  =====
+
+Power of ela_slice by unit, in mW, leakage included. Cells without a name of their unit are counted with the unit that their outputs reach.
+
+==========================  ======  ========  =========  =======  ======  ======  =====
+Unit                        Cells   Clock     Registers  Logic    Macros  All     Share
+==========================  ======  ========  =========  =======  ======  ======  =====
+line store                    2410     0.000      3.390    0.826  11.688  15.904  42.7%
+packer                        4228     0.014      3.588    1.415   0.000   5.017  13.5%
+clock tree                     680     4.952      0.000    0.000   0.000   4.952  13.3%
+compactor                     2601     0.013      3.298    0.353   0.000   3.664   9.8%
+crossbar                      5531     0.000      2.011    1.308   0.000   3.319   8.9%
+probe register                 718     0.000      1.807    0.222   0.000   2.028   5.4%
+encoder and comparators       1905     0.004      1.254    0.649   0.000   1.907   5.1%
+ring node                     2829     0.121      0.287    0.011   0.000   0.420   1.1%
+reset synchronizer               3     0.000      0.011    0.000   0.000   0.011   0.0%
+port and slice-pin buffers     497     0.000      0.000    0.000   0.000   0.000   0.0%
+==========================  ======  ========  =========  =======  ======  ======  =====
+
+Register groups of ela_slice by power, the first 24 of 122 (15.646 mW in all registers). Clocked is the mean share of workload cycles in which a register's clock pin rises, and changed the mean share in which its output changes.
+
+==================================================  ======================  =====  ======  =======  =======
+Group                                               Unit                    Bits   Power   Clocked  Changed
+==================================================  ======================  =====  ======  =======  =======
+probes[*]                                           probe register            256   1.807   100.0%   26.69%
+u_packer.fine[*]                                    packer                    216   1.387   100.0%   19.62%
+u_compactor.out_string[*]                           compactor                 192   1.199   100.0%   17.79%
+u_packer.accumulated[*]                             packer                    248   1.062    53.2%   17.48%
+u_packer.line_data[*]                               packer                    256   1.015    34.3%   17.11%
+u_crossbar.sample[*]                                crossbar                  128   1.013   100.0%   26.70%
+u_crossbar.toggled[*]                               crossbar                  128   0.909   100.0%   26.57%
+u_compactor.data4[*]                                compactor                 128   0.657    53.1%   26.68%
+u_compactor.data5[*]                                compactor                 128   0.641    53.1%   26.68%
+u_encoder.rec_bytes[*]                              encoder and comparator    128   0.599    53.1%   26.68%
+u_line_store.u_mem3.wdata_q[*]                      line store                 64   0.370   100.0%   17.14%
+u_line_store.u_mem1.wdata_q[*]                      line store                 64   0.369   100.0%   17.14%
+u_line_store.u_mem0.wdata_q[*]                      line store                 64   0.367   100.0%   17.02%
+u_line_store.u_mem2.wdata_q[*]                      line store                 64   0.365   100.0%   17.15%
+u_line_store.read_data[*]                           line store                 64   0.356   100.0%    2.41%
+u_line_store.u_mem0.rdata[*]                        line store                 64   0.295   100.0%    0.48%
+u_line_store.u_mem3.rdata[*]                        line store                 64   0.287   100.0%    0.49%
+u_line_store.u_mem1.rdata[*]                        line store                 64   0.287   100.0%    0.49%
+u_line_store.u_mem2.rdata[*]                        line store                 64   0.285   100.0%    0.49%
+u_compactor.shift_high5[*]                          compactor                  32   0.103    53.1%    0.00%
+u_compactor.in_group4[*]                            compactor                  32   0.092    53.1%    0.00%
+u_encoder.elapsed[*]                                encoder and comparator     16   0.087   100.0%    0.00%
+u_ring_node.ring_out_data[*]                        ring node                  16   0.081   100.0%    0.07%
+u_ring_node.in_data[*]                              ring node                  16   0.081   100.0%    0.07%
+==================================================  ======================  =====  ======  =======  =======
+
+1.2 Top
+^^^^^^^
+
+Power of ela_top by class, in mW, of 16.761 mW in all.
+
+=====================  ========  =====
+Class                  Power     Share
+=====================  ========  =====
+clock network             6.237  37.2%
+registers                 6.882  41.1%
+combinational logic       3.557  21.2%
+macros                    0.077   0.5%
+leakage                   0.008   0.0%
+=====================  ========  =====
+
+Power of ela_top by unit, in mW, leakage included. Cells without a name of their unit are counted with the unit that their outputs reach.
+
+==========================  ======  ========  =========  =======  ======  ======  =====
+Unit                        Cells   Clock     Registers  Logic    Macros  All     Share
+==========================  ======  ========  =========  =======  ======  ======  =====
+clock tree                    1355     5.608      0.000    0.000   0.000   5.608  33.5%
+u_trigger_log                 3716     0.011      3.086    0.028   0.078   3.202  19.1%
+port and slice-pin buffers    4223     0.000      0.000    3.125   0.000   3.125  18.6%
+u_debug_port                  3213     0.022      0.987    0.342   0.000   1.350   8.1%
+u_readout                     1139     0.004      1.101    0.056   0.000   1.161   6.9%
+u_command                      508     0.000      0.405    0.001   0.000   0.405   2.4%
+u_ring_master                  290     0.000      0.370    0.001   0.000   0.371   2.2%
+u_segment_ctrl                3147     0.120      0.217    0.000   0.000   0.337   2.0%
+H-tree                          10     0.323      0.000    0.000   0.000   0.323   1.9%
+u_sequencer                   2491     0.150      0.132    0.000   0.000   0.282   1.7%
+u_regs                        2392     0.002      0.257    0.001   0.000   0.260   1.5%
+u_timestamp                    185     0.000      0.253    0.005   0.000   0.258   1.5%
+match registers                 17     0.000      0.044    0.000   0.000   0.044   0.3%
+u_reset_link                     2     0.000      0.011    0.000   0.000   0.011   0.1%
+u_reset_capture                 16     0.000      0.011    0.000   0.000   0.011   0.1%
+u_reset_debug                    2     0.000      0.007    0.000   0.000   0.007   0.0%
+u_reset_dbg_link                 9     0.000      0.007    0.000   0.000   0.007   0.0%
+==========================  ======  ========  =========  =======  ======  ======  =====
+
+Register groups of ela_top by power, the first 16 of 149 (6.886 mW in all registers). Clocked is the mean share of workload cycles in which a register's clock pin rises, and changed the mean share in which its output changes.
+
+==================================================  ======================  =====  ======  =======  =======
+Group                                               Unit                    Bits   Power   Clocked  Changed
+==================================================  ======================  =====  ======  =======  =======
+u_trigger_log.history[*][*]                         u_trigger_log             160   0.782   100.0%    6.84%
+u_readout.beat_data[*][*]                           u_readout                 256   0.594    38.8%    2.41%
+u_debug_port.u_outbound.g_entry[*].entry[*]         u_debug_port              512   0.322     2.0%    1.04%
+u_timestamp.count[*]                                u_timestamp                48   0.253   100.0%    4.17%
+u_trigger_log.u_log_time.wdata_q[*]                 u_trigger_log              48   0.246   100.0%    0.00%
+u_trigger_log.u_log_time.rdata[*]                   u_trigger_log              48   0.245   100.0%    0.00%
+u_readout.held_info[*]                              u_readout                  48   0.241   100.0%    0.00%
+u_trigger_log.u_log_info.wdata_q[*]                 u_trigger_log              48   0.241   100.0%    0.00%
+u_trigger_log.u_log_info.rdata[*]                   u_trigger_log              48   0.240   100.0%    0.00%
+u_debug_port.u_formatter.out_data[*]                u_debug_port               64   0.234    60.0%    7.76%
+u_trigger_log.wptr_last[*][*]                       u_trigger_log              36   0.185   100.0%    7.60%
+u_trigger_log.wptr_now[*][*]                        u_trigger_log              36   0.180   100.0%    7.60%
+u_trigger_log.stage_segment[*][*]                   u_trigger_log              30   0.162   100.0%    0.00%
+u_command.command[*]                                u_command                  32   0.157   100.0%    0.02%
+u_trigger_log.stage_state[*][*]                     u_trigger_log              20   0.108   100.0%    0.00%
+u_command.length[*]                                 u_command                  20   0.107   100.0%    0.00%
+==================================================  ======================  =====  ======  =======  =======
+
+The workload runs two captures of 28,000 samples, each with 16 of the 32 probe bytes of every slice selected (the two passes
+together select every byte), and reads back every line between them. The slices capture in 53% of its cycles, which is why
+the record path's gated stages are clocked in 53% of them. Its figures point at the following.
+
+* The macros draw 11.7 mW of the slice's 37.2 mW, almost all of it as write energy. The number of lines written is set by
+  the workload and the record format, so it is not open to change.
+* The registers draw 15.6 mW. Of that, 4.6 mW is in groups that are clocked in every cycle and change in under a fifth of
+  them: the SRAM pin registers (input registers 1.7 mW, read data 1.2 mW), the read beat register (0.36 mW), the packer's
+  stage 7 string (1.39 mW) and the compactor's output string (1.20 mW). The probe register (1.81 mW) registers all 32 probe
+  bytes, while the workload selects 16.
+* The clock tree draws 5.0 mW in 680 cells, most of it in leaf buffers of 8 sinks each. A gate ahead of a group of registers
+  removes the toggling of its leaf buffers too.
+* In the top, the clock tree (5.6 mW) and the probe and port buffers (3.1 mW, the wires to the slices' probe pins) are the
+  largest items. The port buffers switch with the probes, which the workload sets. The trigger log's SRAM pin registers draw
+  1.0 mW and change in almost no cycle.
+
+2 Plan
+------
+
+Each case that the job names was judged from the figures above, and the estimate of each change taken is made from its
+group's power and its clocked share after the change. The specification states every new gate, its enable and the cycle from
+which a change of ``SELECT`` takes effect (specification, section 3.9).
+
+======================================================  =======  ===============================================================
+Case                                                    Taken    Estimate and reason
+======================================================  =======  ===============================================================
+Probe bytes that no sample byte selects                 yes      one gate per probe byte, enabled while some ``SELECT[b]`` names
+                                                                 it. About half the probe register's 1.8 mW, less 32 gates,
+                                                                 and fewer toggles into the crossbar: -1.0 mW a slice
+SRAM read data registers, clocked in every cycle,       yes      loaded only for a read: -1.1 mW a slice
+changed in 0.5%
+Read beat register at the slice pins                    yes      loaded for the beats and the zero after them: -0.3 mW a slice
+SRAM input registers (falling edge), clocked in every   yes      a gate on the inverted clock, open for an access and the edge
+cycle, changed in 17 to 22%                                      after it: -0.8 mW a slice, and ``A_ADDR`` no longer toggles
+                                                                 between accesses
+Compactor output string and packer stage 7 string,      yes      each loaded with a record and with the zero after it, which
+clocked in every cycle, loaded in 53%                            keeps their values as before: -0.9 mW a slice
+Trigger log SRAM pin registers in the top               yes      the same wrapper change: -0.8 mW in the top's own part
+Clock tree: leaf buffers below the new gates            yes      the tree builder puts each gate's sinks in clusters of their
+                                                                 own, so their leaf buffers toggle only while the gate is open:
+                                                                 about -1.0 mW a slice (1,150 sinks gated)
+Front end (probe register, crossbar) while the slice    no       up to 3 mW, but the capture's first sample and its edge compare
+does not capture                                                 are registered before ``cap_run`` reaches the slice, so a gate
+                                                                 would need an earlier start signal, which is a new port, and
+                                                                 the match outputs are specified in every cycle
+Sample and toggle registers of the crossbar             no       loaded with a new value in most cycles while the probes move
+Ring input and output registers                         no       0.16 mW, and a gate would move the clock of the ring hops, which
+                                                                 are hold-critical paths between partitions
+Clock tree: leaf fanout above 8, fewer or smaller       no       the slice's setup margin (+0.105 ns) and the tap arrival limit
+trunk buffers                                                    leave no room for more skew, and the gates above already remove
+                                                                 most toggling leaves; kept for a later attempt
+Trigger log history registers in the top (0.78 mW)      no       not needed for the goal; a candidate for a later release
+======================================================  =======  ===============================================================
+
+The estimate is -5.1 mW a slice (37.2 to about 32.1 mW, -14%) and -0.8 mW in the top's own part, so about 145 mW for the top,
+against goals of 35.3 and 157.3 mW. The workload's length, 105,577 cycles, does not change, since no change adds a cycle to a
+capture or a readout.
