@@ -70,3 +70,13 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "an outside pin, released through ela_reset_sync"
+
+# Power on the workload, release 1.3: at least 5% below release 1.2's 37.2 mW, on a run no
+# longer than release 1.2's
+[[goal]]
+figure = "power_mw"
+max    = 35.3
+
+[[goal]]
+figure = "bench_cycles"
+max    = 105577

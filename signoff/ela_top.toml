@@ -84,3 +84,42 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the chains between the scan ports, which the RTL ties off; scan_en is low in functional mode"
+
+# Power on the workload, release 1.3: at least 5% below release 1.2's 165.6 mW, slices included,
+# on a run no longer than release 1.2's
+[[goal]]
+figure = "power_mw"
+max    = 157.3
+
+[[goal]]
+figure = "bench_cycles"
+max    = 105577
+
+# Faults of STATUS.triggered that the testbench must catch
+[[fault]]
+patch = "tests/cases/triggered_cleared_at_close.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/triggered_kept_by_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/triggered_kept_by_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/triggered_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/triggered_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/triggered_after_stop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/closed_count_late.patch"
+fails = "bench"
