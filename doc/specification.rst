@@ -246,42 +246,35 @@ capture settings while it captures, or before it is idle, are refused with an er
 ----------------
 
 Registers that hold their value in most cycles are clocked through clock gates (``ela_clock_gate``, a latch-based gate whose
-``scan_en`` input opens it in scan shift). A gate's enable is sampled while the clock is low, so a register behind it loads at
-the first clock edge at which its enable is 1 and holds at every other edge. Where a gated register has a reset, its gate also
-opens while the reset is asserted, so that a reset applied before the first clock edge takes effect. Release 1.3 adds the gates
-in the table below to the record path and the SRAM pins of the slice and to the trigger log SRAMs of the top. None of them
-changes a value at a port or in the trace: each register that they hold is either never read in the cycles in which it holds,
-or held at the value that it would have loaded.
+``scan_en`` input opens it in scan shift). A gate's enable is sampled while its clock is low, so a register behind it loads at
+the first clock edge at which its enable is 1 and holds at every other edge. Where a register behind a gate has a reset, or
+must be known after reset, its gate also opens while ``rst_n`` is asserted, so that a reset applied before the first clock edge
+takes effect. Release 1.3 adds the gates in the table below to the record path and the SRAM pins of the slice and to the
+trigger log SRAMs of the top. None of them changes a value at a port or in the trace: each register that they hold is either
+never read in the cycles in which it holds, or held at the value that it would have loaded.
 
-=========================== ======= ========================================= ====================================================
-Registers                   Bits    Enable                                    Effect
-=========================== ======= ========================================= ====================================================
-probe register, byte ``p``  8 x 32  some ``SELECT[b]`` equals ``p``           a probe byte that no sample byte selects is not
-                                                                              registered
-SRAM input registers        75 x 4  the SRAM's enable, or ``A_MEN`` still 1   ``A_ADDR`` and ``A_DIN`` hold between accesses
-                                                                              (falling edge, gated on the inverted clock)
-SRAM read data (DOUT)       64 x 4  read data of that SRAM due at this edge   loaded only with the data of a read
-read beat (``rd_data``)     64      a beat due, or ``rd_valid`` still 1       loads the beats and the zero after the last beat
-compactor output string     192     a record at stage 5, or one at stage 6    loads each record and the zero after it
-packer stage 7 string       216     a record at stage 6, or one at stage 7    loads each record and the zero after it
-log SRAM input registers    58 x 2  as the slice's SRAM input registers       as the slice's
-log SRAM read data          48 x 2  read data of the log due at this edge     loaded only with the data of a log read
-=========================== ======= ========================================= ====================================================
+=========================== ======= ================================================ ===========================================
+Registers                   Bits    Enable                                           Effect
+=========================== ======= ================================================ ===========================================
+SRAM controls (``A_MEN``,   2 x 4   the SRAM's enable, or ``A_MEN`` still 1, or      ``A_MEN`` returns to 0 at the falling edge
+``A_WEN``)                          reset                                            after an access, as before
+SRAM address and data       73 x 4  the SRAM's enable                                ``A_ADDR`` and ``A_DIN`` change only at an
+                                                                                     access
+SRAM read data (DOUT)       64 x 4  read data of that SRAM due at this edge          loaded only with the data of a read
+read beat (``rd_data``)     64      a beat due, or ``rd_valid`` still 1, or reset    loads the beats and the zero after the last
+                                                                                     beat
+compactor output string     192     a record at stage 5 or at stage 6, or reset      loads each record and the zero after it
+packer stage 7 string       216     a record at stage 6 or at stage 7, or reset      loads each record and the zero after it
+log SRAM controls           2 x 2   as the slice's SRAM controls                     as the slice's
+log SRAM address and data   56 x 2  as the slice's SRAM address and data             as the slice's
+log SRAM read data          48 x 2  read data of the log due at this edge            loaded only with the data of a log read
+=========================== ======= ================================================ ===========================================
 
-The probe byte gates take effect at once. After a write of ``SELECT`` at edge ``w`` a newly selected probe byte is registered
-from edge ``w+1`` on, so sample ``w+1`` and later samples hold it, while sample ``w`` holds the value of that probe byte at the
-last edge at which it was selected (its value before the reset, or unknown, if it has not been selected since). Sample ``w`` is
-never captured and its match is never evaluated, since ``SELECT`` can only be written while the slice is idle, and the top takes
-its next request, a start among them, only after the ring packet of that write has come back round the ring (section 3.8). The match outputs of sample ``w``
-and of the next two edges may differ from those of a design without the gate. After reset ``SELECT[b]`` is ``b``, so probe bytes
-0 to ``SAMPLE_BYTES``-1 are registered. ``BYTE_MASK`` has no effect on the probe byte gates, since the comparators read every
-sample byte.
-
-The SRAM input gates run on the inverted clock. Their enable is the SRAM's enable for the coming falling edge, or the enable
-registered at the last falling edge, so that ``A_MEN`` returns to 0 after each access. Write data and address are loaded only
-with an access, so they stay as they were between accesses. The read data registers of SRAM ``k`` load at edge ``t+2`` for a
-read issued at edge ``t`` and hold at every other edge, so they hold the last data read, where before they took the macro's
-output at every edge. The read beat register loads while a beat is due and at the edge after the last one, which loads zero.
+The SRAM input registers launch on the falling edge, so their gates run on the inverted clock and sample their enables while
+``clk`` is high. The SRAM's enable for an access is set at the rising edge before it, as before. The read data registers of
+SRAM ``k`` load at edge ``t+2`` for a read issued at edge ``t`` and hold at every other edge, so they hold the last data read,
+where before they took the macro's output at every edge. No gate depends on a configuration register, so no configuration
+write changes when a register is clocked.
 
 4 Top
 =====

@@ -148,7 +148,7 @@ the record path's gated stages are clocked in 53% of them. Its figures point at 
 
 * The macros draw 11.7 mW of the slice's 37.2 mW, almost all of it as write energy. The number of lines written is set by
   the workload and the record format, so it is not open to change.
-* The registers draw 15.6 mW. Of that, 4.6 mW is in groups that are clocked in every cycle and change in under a fifth of
+* The registers draw 15.6 mW. Of that, 5.8 mW is in groups that are clocked in every cycle and change in under a fifth of
   them: the SRAM pin registers (input registers 1.7 mW, read data 1.2 mW), the read beat register (0.36 mW), the packer's
   stage 7 string (1.39 mW) and the compactor's output string (1.20 mW). The probe register (1.81 mW) registers all 32 probe
   bytes, while the workload selects 16.
@@ -162,40 +162,49 @@ the record path's gated stages are clocked in 53% of them. Its figures point at 
 ------
 
 Each case that the job names was judged from the figures above, and the estimate of each change taken is made from its
-group's power and its clocked share after the change. The specification states every new gate, its enable and the cycle from
-which a change of ``SELECT`` takes effect (specification, section 3.9).
+group's power and its clocked share after the change. The specification states every new gate and its enable (specification,
+section 3.9). The plan was reviewed before its RTL was written (design review, section 8), and its first version was tried on
+the slice's layout, which decided the probe case (section 3).
 
 ======================================================  =======  ===============================================================
 Case                                                    Taken    Estimate and reason
 ======================================================  =======  ===============================================================
-Probe bytes that no sample byte selects                 yes      one gate per probe byte, enabled while some ``SELECT[b]`` names
-                                                                 it. About half the probe register's 1.8 mW, less 32 gates,
-                                                                 and fewer toggles into the crossbar: -1.0 mW a slice
 SRAM read data registers, clocked in every cycle,       yes      loaded only for a read: -1.1 mW a slice
 changed in 0.5%
 Read beat register at the slice pins                    yes      loaded for the beats and the zero after them: -0.3 mW a slice
-SRAM input registers (falling edge), clocked in every   yes      a gate on the inverted clock, open for an access and the edge
-cycle, changed in 17 to 22%                                      after it: -0.8 mW a slice, and ``A_ADDR`` no longer toggles
-                                                                 between accesses
+SRAM input registers (falling edge), clocked in every   yes      two gates on the inverted clock, one for the controls (open for
+cycle, changed in 17%                                            an access and the edge after it) and one for address and data
+                                                                 (open for an access): -0.8 mW a slice, and ``A_ADDR`` no longer
+                                                                 toggles between accesses
 Compactor output string and packer stage 7 string,      yes      each loaded with a record and with the zero after it, which
 clocked in every cycle, loaded in 53%                            keeps their values as before: -0.9 mW a slice
 Trigger log SRAM pin registers in the top               yes      the same wrapper change: -0.8 mW in the top's own part
-Clock tree: leaf buffers below the new gates            yes      the tree builder puts each gate's sinks in clusters of their
-                                                                 own, so their leaf buffers toggle only while the gate is open:
-                                                                 about -1.0 mW a slice (1,150 sinks gated)
+Clock tree: leaf buffers below the new gates            yes      the tree builder clusters each gate's sinks apart, so their
+                                                                 leaves toggle only while the gate is open. Of about 1,030 gated
+                                                                 sinks, weighted by the share of cycles in which each gate is
+                                                                 closed, about 700 are quiet: -0.8 mW a slice, less the new
+                                                                 gates' own clock pins
+Probe bytes that no sample byte selects                 no       about -1.0 mW a slice on paper, with 16 of 32 bytes unselected.
+                                                                 The decode of 16 five-bit selects into 32 enables took about 700
+                                                                 cells in the crossbar fence, the slice's densest, whose global
+                                                                 route was at its limit in release 1.2 (section 3). Each byte's
+                                                                 eight registers also lie in eight
+                                                                 bit-plane bands of the crossbar fence, 370 um apart, so each
+                                                                 gated clock net would be long, and the gate's delay would lie in
+                                                                 the clock of the registers that start the slice's worst paths
 Front end (probe register, crossbar) while the slice    no       up to 3 mW, but the capture's first sample and its edge compare
 does not capture                                                 are registered before ``cap_run`` reaches the slice, so a gate
                                                                  would need an earlier start signal, which is a new port, and
                                                                  the match outputs are specified in every cycle
 Sample and toggle registers of the crossbar             no       loaded with a new value in most cycles while the probes move
-Ring input and output registers                         no       0.16 mW, and a gate would move the clock of the ring hops, which
-                                                                 are hold-critical paths between partitions
+Ring input and output registers                         no       0.16 mW in all, too small for the gates and their enables
 Clock tree: leaf fanout above 8, fewer or smaller       no       the slice's setup margin (+0.105 ns) and the tap arrival limit
-trunk buffers                                                    leave no room for more skew, and the gates above already remove
-                                                                 most toggling leaves; kept for a later attempt
+trunk buffers                                                    leave no room for more skew, and the gates above already quiet
+                                                                 most of the gated leaves; kept for a later attempt
 Trigger log history registers in the top (0.78 mW)      no       not needed for the goal; a candidate for a later release
 ======================================================  =======  ===============================================================
 
-The estimate is -5.1 mW a slice (37.2 to about 32.1 mW, -14%) and -0.8 mW in the top's own part, so about 145 mW for the top,
-against goals of 35.3 and 157.3 mW. The workload's length, 105,577 cycles, does not change, since no change adds a cycle to a
-capture or a readout.
+The estimate is -3.9 mW a slice (37.2 to about 33.3 mW, -10%) and -0.8 mW in the top's own part, so about 149 mW for the
+top, against goals of 35.3 and 157.3 mW. The workload's length, 105,577 cycles, does not change, since no change adds a cycle
+to a capture or a readout. The read beat register drives the ``rd_data`` pins, so its gate adds a clock gate's delay to an
+output path between partitions. Its timing is judged by sign-off, the port budget check and flat timing.
