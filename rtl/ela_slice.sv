@@ -271,6 +271,7 @@ module ela_slice #(
   ela_slice_line_store u_line_store (
     .clk          (clk),
     .rst_n        (rst_n_sync),
+    .scan_en      (scan_en),
     .line_write   (line_write),
     .line_number  (line_number),
     .line_data    (line_data),

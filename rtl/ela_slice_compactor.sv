@@ -258,15 +258,32 @@ module ela_slice_compactor #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_any    <= 1'b0;
-      out_string <= '0;
-      out_write  <= 1'b0;
-      out_flush  <= 1'b0;
+      out_any   <= 1'b0;
+      out_write <= 1'b0;
+      out_flush <= 1'b0;
     end else begin
-      out_any    <= marker5 | body5;
+      out_any   <= marker5 | body5;
+      out_write <= write5;
+      out_flush <= flush5;
+    end
+  end
+
+  // The string loads each record and the zero after it, and holds that zero between records,
+  // so it keeps the value that it would load. The gate also opens in reset.
+  logic string_clk;
+
+  ela_clock_gate u_string_gate (
+    .clk       (clk),
+    .enable    (marker5 | body5 | out_any | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (string_clk)
+  );
+
+  always_ff @(posedge string_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_string <= '0;
+    end else begin
       out_string <= string_next;
-      out_write  <= write5;
-      out_flush  <= flush5;
     end
   end
 

@@ -4,6 +4,7 @@
 module ela_slice_line_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Line writes
   input  logic         line_write,
@@ -52,39 +53,51 @@ module ela_slice_line_store (
   // ---------------------------------------------------------------
 
   ela_sram_512x64 u_mem0 (
-    .clk   (clk),
-    .enable(enable[0]),
-    .write (line_write),
-    .addr  (address),
-    .wdata (line_data[63:0]),
-    .rdata (word[0])
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .enable   (enable[0]),
+    .write    (line_write),
+    .addr     (address),
+    .wdata    (line_data[63:0]),
+    .read_due (sequence_bits[1]),
+    .rdata    (word[0])
   );
 
   ela_sram_512x64 u_mem1 (
-    .clk   (clk),
-    .enable(enable[1]),
-    .write (line_write),
-    .addr  (address),
-    .wdata (line_data[127:64]),
-    .rdata (word[1])
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .enable   (enable[1]),
+    .write    (line_write),
+    .addr     (address),
+    .wdata    (line_data[127:64]),
+    .read_due (sequence_bits[2]),
+    .rdata    (word[1])
   );
 
   ela_sram_512x64 u_mem2 (
-    .clk   (clk),
-    .enable(enable[2]),
-    .write (line_write),
-    .addr  (address),
-    .wdata (line_data[191:128]),
-    .rdata (word[2])
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .enable   (enable[2]),
+    .write    (line_write),
+    .addr     (address),
+    .wdata    (line_data[191:128]),
+    .read_due (sequence_bits[3]),
+    .rdata    (word[2])
   );
 
   ela_sram_512x64 u_mem3 (
-    .clk   (clk),
-    .enable(enable[3]),
-    .write (line_write),
-    .addr  (address),
-    .wdata (line_data[255:192]),
-    .rdata (word[3])
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .enable   (enable[3]),
+    .write    (line_write),
+    .addr     (address),
+    .wdata    (line_data[255:192]),
+    .read_due (sequence_bits[4]),
+    .rdata    (word[3])
   );
 
   // ---------------------------------------------------------------
@@ -98,13 +111,30 @@ module ela_slice_line_store (
     end
   end
 
+  // The beat register loads the beats and the zero after the last one, and holds that zero
+  // between reads. Its gate also opens in reset, so that a reset before the first edge clears it.
+  logic beat_clk;
+
+  ela_clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   ((|sequence_bits[5:2]) | read_valid | ~rst_n),
+    .scan_en  (scan_en),
+    .gated_clk (beat_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_data  <= '0;
     end else begin
       read_valid <= |sequence_bits[5:2];
-      read_data  <= beat_data;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= beat_data;
     end
   end
 

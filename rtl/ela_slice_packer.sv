@@ -47,15 +47,32 @@ module ela_slice_packer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fine   <= '0;
       any7   <= 1'b0;
       write7 <= 1'b0;
       flush7 <= 1'b0;
     end else begin
-      fine   <= fine_next;
       any7   <= in_any;
       write7 <= in_write;
       flush7 <= in_flush;
+    end
+  end
+
+  // The input string is zero between records, so the shifted string loads each record and the
+  // zero after it and otherwise holds that zero. The gate also opens in reset.
+  logic fine_clk;
+
+  ela_clock_gate u_fine_gate (
+    .clk       (clk),
+    .enable    (in_any | any7 | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (fine_clk)
+  );
+
+  always_ff @(posedge fine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine <= '0;
+    end else begin
+      fine <= fine_next;
     end
   end
 
