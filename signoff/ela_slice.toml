@@ -80,3 +80,8 @@ max    = 35.3
 [[goal]]
 figure = "bench_cycles"
 max    = 105577
+
+# A gate that never opens for a used register
+[[fault]]
+patch = "tests/cases/read_gate_closed.patch"
+fails = "bench"
