@@ -31,8 +31,13 @@ xcheck_cut_ela_slice      = wptr[0]
 xcheck_cut_ela_top        = dbg_out_valid
 
 # Nets inside the netlist that must be known after reset, as the outputs must (XCHECK_NETS), and
-# the net whose flop the bad case cuts (XCHECK_CUT, the level's control output unless given)
-XCHECK_NETS ?=
+# the net whose flop the bad case cuts (XCHECK_CUT, the level's control output unless given).
+# The SRAM controls have no reset of their own and are made known by their gate, which opens in
+# reset.
+xcheck_nets_ela_slice = u_line_store.u_mem0.enable_q u_line_store.u_mem1.enable_q u_line_store.u_mem2.enable_q \
+                        u_line_store.u_mem3.enable_q
+xcheck_nets_ela_top   = u_trigger_log.u_log_time.enable_q u_trigger_log.u_log_info.enable_q u_regs.triggered
+XCHECK_NETS ?= $(xcheck_nets_$(LEVEL))
 XCHECK_CUT  ?= $(xcheck_cut_$(LEVEL))
 
 # Run: $(1) work folder, $(2) netlists
@@ -61,3 +66,22 @@ xcheck-bad: $(xcheck_netlists_$(LEVEL))
 	@grep -q 'FAIL $(firstword $(subst [, ,$(XCHECK_CUT))) unknown' $(DFT_OUT)/bad/xcheck.rpt \
 	    || { echo "xcheck failed for another reason than the cut reset"; exit 1; }
 	@echo "xcheck caught the cut reset"
+	$(if $(xcheck_gate_$(LEVEL)),$(call xcheck_gate_bad,$(xcheck_gate_$(LEVEL)),$^))
+
+# The slice's check must also fail with one SRAM control gate enabled by its own register alone,
+# which holds A_MEN unknown after reset.
+xcheck_gate_ela_slice = u_line_store.u_mem0
+
+define xcheck_gate_bad
+	python3 tests/cases/xcheck_gate_no_reset.py $(DFT_NETLIST) $(DFT_OUT)/bad/gate_no_reset.v $(1) \
+	    > $(DFT_OUT)/bad/gate_no_reset.log
+	@cat $(DFT_OUT)/bad/gate_no_reset.log
+	@if $(call xcheck_run,$(DFT_OUT)/bad/xcheck_gate,$(DFT_OUT)/bad/gate_no_reset.v \
+	        $(filter-out $(DFT_NETLIST),$(2))) > $(DFT_OUT)/bad/xcheck_gate.rpt; then \
+	    cat $(DFT_OUT)/bad/xcheck_gate.rpt; echo "xcheck passed a gate blind to reset"; exit 1; \
+	fi
+	@grep -E 'FAIL|^xcheck' $(DFT_OUT)/bad/xcheck_gate.rpt
+	@grep -q 'FAIL $(1).enable_q unknown' $(DFT_OUT)/bad/xcheck_gate.rpt \
+	    || { echo "xcheck failed for another reason than the gate blind to reset"; exit 1; }
+	@echo "xcheck caught the gate blind to reset"
+endef
