@@ -70,6 +70,40 @@ if {[info exists scan_head_delay]} {
     }
     utl::report "ECO: $delayed scan inputs behind $scan_head_delay"
 }
+# Antennas that the router leaves
+# The router's own repair passes over nets that the flow built itself, such as the tie cells'
+# copies at the log memories' BIST pins (runs T37 and T38). Each pin that check_antennas finds
+# over its ratio gets a diode beside it, and the diode's net is routed again below with the
+# other touched nets.
+check_antennas -report_file $build/reports/5_eco_antenna.rpt
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+set report [open $build/reports/5_eco_antenna.rpt]
+set pin ""
+while {[gets $report line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+        set pin [list $inst_name $pin_name]
+        continue
+    }
+    if {$pin eq "" || ![string match *VIOLATED* $line]} continue
+    lassign $pin inst_name pin_name
+    set pin ""
+    set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { utl::error FLW 38 "no place for a diode at $inst_name/$pin_name" }
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+close $report
+utl::report "ECO: $diodes diodes at pins over their antenna ratio"
+
 detailed_placement
 check_placement -verbose
 
