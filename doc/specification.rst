@@ -249,9 +249,10 @@ Registers that hold their value in most cycles are clocked through clock gates (
 ``scan_en`` input opens it in scan shift). A gate's enable is sampled while its clock is low, so a register behind it loads at
 the first clock edge at which its enable is 1 and holds at every other edge. Where a register behind a gate has a reset, or
 must be known after reset, its gate also opens while ``rst_n`` is asserted, so that a reset applied before the first clock edge
-takes effect. Release 1.3 adds the gates in the table below to the record path and the SRAM pins of the slice and to the
-trigger log SRAMs of the top. None of them changes a value at a port or in the trace: each register that they hold is either
-never read in the cycles in which it holds, or held at the value that it would have loaded.
+takes effect. Release 1.3 adds the gates in the table below to the record path and the SRAM pins of the slice, while the
+trigger log SRAMs of the top keep the pin registers of release 1.2. None of the gates changes a value at a port or in the
+trace: each register that they hold is either never read in the cycles in which it holds, or held at the value that it would
+have loaded.
 
 =========================== ======= ================================================ ===========================================
 Registers                   Bits    Enable                                           Effect
@@ -265,9 +266,6 @@ read beat (``rd_data``)     64      a beat due, or ``rd_valid`` still 1, or rese
                                                                                      beat
 compactor output string     192     a record at stage 5 or at stage 6, or reset      loads each record and the zero after it
 packer stage 7 string       216     a record at stage 6 or at stage 7, or reset      loads each record and the zero after it
-log SRAM controls           2 x 2   as the slice's SRAM controls                     as the slice's
-log SRAM address and data   56 x 2  as the slice's SRAM address and data             as the slice's
-log SRAM read data          48 x 2  read data of the log due at this edge            loaded only with the data of a log read
 =========================== ======= ================================================ ===========================================
 
 The SRAM input registers launch on the falling edge, so their gates run on the inverted clock and sample their enables while

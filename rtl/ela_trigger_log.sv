@@ -392,27 +392,21 @@ module ela_trigger_log
   // ---------------------------------------------------------------
 
   ela_sram_256x48 u_log_time (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .enable   (port_enable),
-    .write    (port_write),
-    .addr     (port_address),
-    .wdata    (port_entry[95:48]),
-    .read_due (read_delay[1]),
-    .rdata    (read_time)
+    .clk   (clk),
+    .enable(port_enable),
+    .write (port_write),
+    .addr  (port_address),
+    .wdata (port_entry[95:48]),
+    .rdata (read_time)
   );
 
   ela_sram_256x48 u_log_info (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .enable   (port_enable),
-    .write    (port_write),
-    .addr     (port_address),
-    .wdata    (port_entry[47:0]),
-    .read_due (read_delay[1]),
-    .rdata    (read_info)
+    .clk   (clk),
+    .enable(port_enable),
+    .write (port_write),
+    .addr  (port_address),
+    .wdata (port_entry[47:0]),
+    .rdata (read_info)
   );
 
   // ---------------------------------------------------------------
