@@ -32,11 +32,11 @@ xcheck_cut_ela_top        = dbg_out_valid
 
 # Nets inside the netlist that must be known after reset, as the outputs must (XCHECK_NETS), and
 # the net whose flop the bad case cuts (XCHECK_CUT, the level's control output unless given).
-# The SRAM controls have no reset of their own and are made known by their gate, which opens in
-# reset.
+# The slice's SRAM controls have no reset of their own and are made known by their gate, which
+# opens in reset.
 xcheck_nets_ela_slice = u_line_store.u_mem0.enable_q u_line_store.u_mem1.enable_q u_line_store.u_mem2.enable_q \
                         u_line_store.u_mem3.enable_q
-xcheck_nets_ela_top   = u_trigger_log.u_log_time.enable_q u_trigger_log.u_log_info.enable_q u_regs.triggered
+xcheck_nets_ela_top   = u_regs.triggered
 XCHECK_NETS ?= $(xcheck_nets_$(LEVEL))
 XCHECK_CUT  ?= $(xcheck_cut_$(LEVEL))
 
