@@ -229,21 +229,21 @@ command's rules before it started. Its findings are listed in this table with th
 ==== ========================================== ======== ============================================== ==========================
 Row  Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================
-P1   A clean clone of release 1.2 keeps the     Medium   The README gives the rebuild of each release   the README's release
+J1   A clean clone of release 1.2 keeps the     Medium   The README gives the rebuild of each release   the README's release
      unpatched bench in ``tb/``, so its lock             from its commit and says that its lock check   sections
      check fails beside the lock of release              compares the testbench of its own release.
      1.3.
-P2   A ``[power]`` table or a shorter workload  High     The configurations keep no ``[power]`` table   the configuration diffs
+J2   A ``[power]`` table or a shorter workload  High     The configurations keep no ``[power]`` table   the configuration diffs
      in the bench entries lowers ``power_mw``            and the bench entries of ``designs/*.json``    of the release
      while the lock still passes.                        keep their plusargs.
-P3   ``power_mw`` is an average over the run,   High     A goal of ``bench_cycles`` at most 105,577     sign-off goals at both
+J3   ``power_mw`` is an average over the run,   High     A goal of ``bench_cycles`` at most 105,577     sign-off goals at both
      so a readout one cycle longer per line              beside the power goal at each level.           levels
      lowers it while the energy per capture
      does not.
-P4   Slices at 34.0 mW leave room for the top's Medium   The top's own part must not rise above         run record of the power
+J4   Slices at 34.0 mW leave room for the top's Medium   The top's own part must not rise above         run record of the power
      own part to rise from 16.8 to 21.3 mW               16.8 mW, and each compared run gives it.       recovery, before-and-after
      under the top's goal.                                                                              table
-P5   The first top built afresh is compared     Medium   The ``ela_top_eco1`` rows leave the record,    record check of the next
+J5   The first top built afresh is compared     Medium   The ``ela_top_eco1`` rows leave the record,    record check of the next
      with T35's record, though fresh builds              and the new top is recorded afresh and         ``make signoff``
      moved setup by 0.19 to 0.53 ns.                     compared with T36.
 ==== ========================================== ======== ============================================== ==========================
@@ -258,31 +258,31 @@ the kit's cell models. Its findings are listed in this table.
 ==== ========================================== ======== ============================================== ==========================
 Row  Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================
-G1   The SRAM input gate's enable is            Medium   The control gate also opens while ``rst_n`` is four-state reset run of
-     ``enable | enable_q``, and ``enable_q``             asserted, so ``enable_q`` loads 0 during       both levels, which
-     has no reset: in four-state simulation              reset. The wrappers take ``rst_n``.            watches every
-     ``A_MEN`` stays unknown after reset until                                                          ``enable_q``
-     the first access.
-G2   The gate opens at the falling edge after   Medium   Two gates: the controls on the enable, the     gate simulation of the
+C1   The SRAM input gate's enable is            Medium   The control gate also opens while ``rst_n`` is four-state reset run of
+     ``enable | enable_q``, and ``enable_q``             asserted, so ``enable_q`` loads 0 during       the slice, which watches
+     has no reset: in four-state simulation              reset. The wrappers take ``rst_n``.            every ``enable_q``, and
+     ``A_MEN`` stays unknown after reset until                                                          its bad case with a gate
+     the first access.                                                                                  blind to reset
+C2   The gate opens at the falling edge after   Medium   Two gates: the controls on the enable, the     gate simulation of the
      each access, so ``A_ADDR`` still takes              last ``A_MEN`` and reset, address and data on  bench, sign-off equivalence
      ``read_address`` between writes (5, 300,            the enable alone.
      6, 300), against the specification.
-G3   The probe byte gates stand outside the     Medium   The probe case is rejected: its decode takes   synthesis and layout
+C3   The probe byte gates stand outside the     Medium   The probe case is rejected: its decode takes   synthesis and layout
      crossbar fence, each byte's eight                   about 700 cells in the slice's densest fence,  trials of the slice
      registers span 370 um of bit-plane bands,           whose global route was at its limit in         (power record, section 3)
      and the gate's delay lands in the clock of          release 1.2, and its long gated nets and
      the slice's worst paths.                            clock delay are not worth about 1 mW.
-G4   The ring registers are rejected as hold-   Low      The ring case is rejected for its size alone,  port budget check and flat
+C4   The ring registers are rejected as hold-   Low      The ring case is rejected for its size alone,  port budget check and flat
      critical pin registers, but the read beat           and the read beat register's output timing is  timing of both levels
      register at the ``rd_data`` pins is such a          judged by sign-off, the port budget check and
      register too.                                       flat timing.
-G5   The record sums the groups clocked in      Low      5.8 mW and 17%.                                the power record's tables
+C5   The record sums the groups clocked in      Low      5.8 mW and 17%.                                the power record's tables
      every cycle to 4.6 mW, where they give
      5.85 mW, and gives the input registers'
      changed share as 17 to 22%.
-G6   The clock tree estimate counts every       Low      Restated from each gate's closed share: about  sign-off power check of the
+C6   The clock tree estimate counts every       Low      Restated from each gate's closed share: about  sign-off power check of the
      gated leaf as closed in every cycle.                700 of 1,030 gated sinks quiet, -0.8 mW.       slice
-G7   The read beat gate lacks the reset term    Low      The read beat gate opens in reset, and the     RTL against the table
+C7   The read beat gate lacks the reset term    Low      The read beat gate opens in reset, and the     RTL against the table
      that section 3.9 requires, so a simulator           table gives the reset term of each gate.
      that starts in reset keeps ``rd_data``
      non-zero while ``rd_valid`` is 0.
@@ -291,3 +291,5 @@ G7   The read beat gate lacks the reset term    Low      The read beat gate open
 The pass found the ``SELECT`` timing against a start, the refusal of configuration writes during a capture, the values held
 by the string, beat and read data registers, the readout right after a capture, the consumers of read data, both resets in
 mid-capture and mid-readout, the falling-edge registers at the heads of their chains, and the plan's totals as stated.
+The top's trigger log wrappers were later left as in release 1.2, after the layout runs of the top (power record, section
+3), so rows C1 and C2 apply to the slice's wrappers alone.

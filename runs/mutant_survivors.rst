@@ -159,3 +159,29 @@ limit (overflow is the longest at 14.2 s of wall time under the load of the sign
 top's bench item passes with no such note.
 
 Mutants 11 and 14 stay open until a bench of the slice alone exists.
+
+6. Release 1.3
+--------------
+
+The clock gates of release 1.3 (specification, section 3.9) change the RTL of the slice's line store, compactor and packer
+and of the SRAM wrappers, so the draw moves. The function checks of the RTL of commit f9c3104 (sign-off run with ``--only
+lock,design,bench,coverage,mutants`` at each level) gave the scores and survivors in this table.
+
+=========  =====================  ===========================================================
+Level      Score (all, control)   Survivors
+=========  =====================  ===========================================================
+ela_slice  27/30, 18/20           5, 6, 11, 91, 104
+ela_top    28/30, 19/20           13, 23, 101
+=========  =====================  ===========================================================
+
+Survivors 5, 6, 11 and 91 of the slice are slice mutants 4, 5, 11 and 91 of section 3 under new numbers (the read
+sequence and ``marker5`` never reset, the reset synchronizer's first stage stuck at 1, ``run_in`` never reset), and 13, 23
+and 101 of the top are top mutants 14, 23 and 101. The argument for ``marker5`` still holds with the string gate that it now
+enables: during reset the gate may open, but the string register is held at zero by its own reset. One survivor is new.
+
+Slice mutant 104 inverts ``enable_q`` in the enable of an SRAM wrapper's control gate (``u_line_store.u_mem2``). The gate
+then stays closed while ``A_MEN`` is 1 and the SRAM is not enabled, so after an access ``A_MEN`` stays 1 until the next one.
+A write is repeated with the same address and data, which are held by their own gate, and a read is repeated at the same
+address, whose data registers load only when a read is due. The memory's contents and every port stay as they are, and
+only the macro's power rises. The locked testbench cannot see power, and the sign-off proof that would replace the mutant
+treats the macro's pins as outputs.

@@ -178,7 +178,10 @@ cycle, changed in 17%                                            an access and t
                                                                  toggles between accesses
 Compactor output string and packer stage 7 string,      yes      each loaded with a record and with the zero after it, which
 clocked in every cycle, loaded in 53%                            keeps their values as before: -0.9 mW a slice
-Trigger log SRAM pin registers in the top               yes      the same wrapper change: -0.8 mW in the top's own part
+Trigger log SRAM pin registers in the top               no       the same wrapper change would save about 0.8 mW in the top's
+                                                                 own part, but the top's global route then ended one track over
+                                                                 capacity on two edges (section 3), so the top keeps the wrapper
+                                                                 of release 1.2
 Clock tree: leaf buffers below the new gates            yes      the tree builder clusters each gate's sinks apart, so their
                                                                  leaves toggle only while the gate is open. Of about 1,030 gated
                                                                  sinks, weighted by the share of cycles in which each gate is
@@ -204,7 +207,54 @@ trunk buffers                                                    leave no room f
 Trigger log history registers in the top (0.78 mW)      no       not needed for the goal; a candidate for a later release
 ======================================================  =======  ===============================================================
 
-The estimate is -3.9 mW a slice (37.2 to about 33.3 mW, -10%) and -0.8 mW in the top's own part, so about 149 mW for the
+The estimate is -3.9 mW a slice (37.2 to about 33.3 mW, -10%) and no change in the top's own part, so about 150 mW for the
 top, against goals of 35.3 and 157.3 mW. The workload's length, 105,577 cycles, does not change, since no change adds a cycle
 to a capture or a readout. The read beat register drives the ``rd_data`` pins, so its gate adds a clock gate's delay to an
 output path between partitions. Its timing is judged by sign-off, the port budget check and flat timing.
+
+3 Layout runs
+-------------
+
+The first version of the plan, with the probe byte gates, was tried on the slice before review (S34). Its 32 gates stood
+outside the crossbar fence and its decode took about 700 cells, and the global route ended with 3,627 tracks over capacity at
+the fence's west edge. With the gates and their decode pulled into the fence (S35) the overflow fell to 585, and without the
+probe gates (S36) it was 1,410, all three on seven threads and all in or beside the crossbar fence. The trials on seven threads
+were not kept, since the committed runs use eight, but they showed that the crossbar fence of release 1.2, whose global route
+ended with 291 tracks over capacity and no edge short of tracks (S33), is at its limit. The probe case was rejected (section 2).
+
+The RTL as reviewed routed on eight threads in S37: 220 tracks over capacity and no edge short after global route, no router
+violation, antenna violation or wiring fault after detailed route, setup +0.110 ns and hold +0.073 ns at the flow's end.
+Synthesis left the crossbar's fan-in 1.44 um narrower than in release 1.2 at the same fill, and the south pins, which the
+floorplan ends 2 um short of the fence, moved 0.96 um east with it (section 4). Three floorplans that kept release 1.2's pins
+were tried from the same netlist, and each ended its global route in overflow inside the crossbar fence.
+
+========  =================================================================  ==================================
+Run       Floorplan                                                          Global route, tracks over capacity
+========  =================================================================  ==================================
+S37       fence from the synthesized area at 72%, pins 2 um west of it       220, no edge short
+S38       as S37, with the south pins of release 1.2 (0.96 um further west)  1,833, 104 edges short
+S39       fence at 66%, starting east of the pins up to the lowest band      1,286, 9 edges short
+S40       fence and south pins of release 1.2                                1,170 (last count), 52 edges short
+========  =================================================================  ==================================
+
+A change of one pin pitch turned a route that closes into one that overflows, so the crossbar fence routes by a small and
+unstable margin. The flow of S37 was kept, and S37 was built again from the committed files in a separate folder, which gave
+the same global route (220 tracks) and routed with no violation. That second build is the slice of release 1.3, and its pins
+are those of S37.
+
+The top was first laid out with ECO 1 in its RTL and release 1.2's slice views, before any gating (T37): setup +0.62 ns and
+hold +0.10 ns at the flow's end, no global overflow, and one antenna violation on a tie cell's copy at a log memory's BIST pin,
+which the router's own repair passes over. The ECO stage now puts a diode beside each such pin (T39, two diodes, no
+violation left). With the log memories' wrapper gates the top's global route ended with two edges one track over capacity,
+first in the log memories' fences (T38), then, with the gates placed outside the fences, in the upper spine (T40). The same
+top without those gates, built in a separate folder, ended with none (T41), so the gates were taken out of the top's plan.
+
+=====  ======================================================  ===========  ===========  ================  =========
+Run    Top                                                     Setup (ns)   Hold (ns)    Global overflow   Antennas
+=====  ======================================================  ===========  ===========  ================  =========
+T37    ECO 1 in the RTL, release 1.2's slice (S33)             +0.62        +0.10        none              1
+T38    1.3's RTL with log wrapper gates, S37's slice           +0.75        +0.10        2 edges           2
+T39    T38 with the ECO stage's diodes                         +0.75        +0.10        2 edges           0
+T40    as T39, log wrapper gates outside the fences            +0.73        +0.10        2 edges           0
+T41    log wrappers of release 1.2, S37's slice                --           --           none              --
+=====  ======================================================  ===========  ===========  ================  =========

@@ -87,6 +87,18 @@ T33    08f7496  ela_top    final      +0.85     0.00      +0.10  0         0    
 T34    08f7496  ela_top    final      +0.74     0.00      +0.11  0         0       5,601,140   as T33, on S26's views, 7 threads
 T35    d6884d1  ela_top    final      +0.85     0.00      +0.10  0         0       5,610,802   as T33, delay cells at chain heads
 T36    f507b5c  ela_top    ECO        +0.70     0.00      +0.10  --        0       5,610,952   ECO 1 on T35, STATUS.triggered
+T37    78e9406  ela_top    final      +0.62     0.00      +0.10  0         0       5,596,871   ECO 1 in the RTL, S33's views
+S34    9a08262  ela_slice  global     --        --        --     3,627     --      --          1.3 gating with probe gates, trial
+S35    9a08262  ela_slice  global     --        --        --     585       --      --          probe gates fenced, trial
+S36    9a08262  ela_slice  global     --        --        --     1,410     --      --          no probe gates, 7 threads, trial
+S37    f9c3104  ela_slice  final      +0.11     0.00      +0.07  220       0       1,015,715   1.3 gating, pins follow fence
+S38    f9c3104  ela_slice  global     --        --        --     1,833     --      --          south pins of 1.2, not kept
+S39    f9c3104  ela_slice  global     --        --        --     1,286     --      --          fence at 66%, corner, not kept
+S40    f9c3104  ela_slice  global     --        --        --     1,170     --      --          fence and pins of 1.2, not kept
+T38    f9c3104  ela_top    final      +0.75     0.00      +0.10  2         0       5,600,064   1.3 gating, S37's views, not kept
+T39    7d1f842  ela_top    final      +0.75     0.00      +0.10  2         0       5,600,075   T38 with diodes at ECO, not kept
+T40    7d1f842  ela_top    final      +0.73     0.00      +0.10  2         0       5,599,211   log gates out of fences, not kept
+T41    2f0d0c6  ela_top    final      --        --        --     0         --      --          log wrappers of 1.2
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
