@@ -75,11 +75,11 @@ clean-level:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
-signoff_parts  = signoff-ela_slice signoff-ela_top checks checks-bad scan-routed xcheck-routed handoff-folder \
-                 check-lef-bad check-abstract-bad check-abstract-route-bad check-budgets-bad check-model-bad \
-                 check-model-arc-bad
+signoff_parts  = signoff-ela_slice signoff-ela_top checks checks-bad scan-routed scan-routed-bad xcheck-routed \
+                 xcheck-routed-bad handoff-folder check-lef-bad check-abstract-bad check-abstract-route-bad \
+                 check-budgets-bad check-model-bad check-model-arc-bad
 
-.PHONY: signoff signoff-ela_slice signoff-ela_top scan-routed xcheck-routed
+.PHONY: signoff signoff-ela_slice signoff-ela_top scan-routed scan-routed-bad xcheck-routed xcheck-routed-bad
 
 signoff:
 	$(MAKE) route-all
@@ -98,3 +98,12 @@ scan-routed:
 xcheck-routed:
 	$(MAKE) xcheck LEVEL=ela_slice DFT_STAGE=6_final
 	$(MAKE) xcheck LEVEL=ela_top DFT_STAGE=6_final
+
+# The scan flush must fail with one link of a chain cut, and the four-state run with a control
+# flop's reset cut and, at the slice, with an SRAM control gate blind to reset.
+scan-routed-bad:
+	$(MAKE) scan-shift-bad LEVEL=ela_top DFT_STAGE=6_final
+
+xcheck-routed-bad:
+	$(MAKE) xcheck-bad LEVEL=ela_slice DFT_STAGE=6_final
+	$(MAKE) xcheck-bad LEVEL=ela_top DFT_STAGE=6_final
