@@ -247,7 +247,8 @@ hold +0.10 ns at the flow's end, no global overflow, and one antenna violation o
 which the router's own repair passes over. The ECO stage now puts a diode beside each such pin (T39, two diodes, no
 violation left). With the log memories' wrapper gates the top's global route ended with two edges one track over capacity,
 first in the log memories' fences (T38), then, with the gates placed outside the fences, in the upper spine (T40). The same
-top without those gates, built in a separate folder, ended with none (T41), so the gates were taken out of the top's plan.
+top without those gates ended with none, in a separate folder and again in the project's (T41, whose ECO stage put one
+diode), so the gates were taken out of the top's plan. T41 is the top of release 1.3.
 
 =====  ======================================================  ===========  ===========  ================  =========
 Run    Top                                                     Setup (ns)   Hold (ns)    Global overflow   Antennas
@@ -256,5 +257,115 @@ T37    ECO 1 in the RTL, release 1.2's slice (S33)             +0.62        +0.1
 T38    1.3's RTL with log wrapper gates, S37's slice           +0.75        +0.10        2 edges           2
 T39    T38 with the ECO stage's diodes                         +0.75        +0.10        2 edges           0
 T40    as T39, log wrapper gates outside the fences            +0.73        +0.10        2 edges           0
-T41    log wrappers of release 1.2, S37's slice                --           --           none              --
+T41    log wrappers of release 1.2, S37's slice                +0.68        +0.10        none              0
 =====  ======================================================  ===========  ===========  ================  =========
+
+
+4 Result
+--------
+
+Release 1.3 is the slice of S37 and the top of T41, recorded by a whole ``make signoff SIGNOFF_FLAGS=--record`` (Release
+runs of make signoff, section 1). The sign-off power check gives 32.878 mW for the slice (-11.7%, goal 35.3 mW) and 148.08 mW for the
+top (-10.6%, goal 157.3 mW), on a workload of 105,577 cycles as before. The top's own part fell from 16.76 to 16.57 mW.
+
+The slice's power by class and by unit, from ``scripts/power_breakdown.py`` on the sign-off runs of S33 and S37, is given in
+these tables (mW).
+
+============================  ========  ========  ========
+Class                         1.2       1.3       Change
+============================  ========  ========  ========
+clock network                    5.104     3.793    -1.311
+registers                       15.643    12.584    -3.059
+combinational logic              4.781     4.812    +0.031
+macros                          11.686    11.682    -0.004
+leakage                          0.007     0.007    +0.000
+all                             37.222    32.878    -4.344
+============================  ========  ========  ========
+
+============================  ========  ========  ========
+Unit                          1.2       1.3       Change
+============================  ========  ========  ========
+line store                      15.904    13.723    -2.181
+packer                           5.017     4.574    -0.443
+clock tree                       4.952     3.583    -1.369
+compactor                        3.664     3.285    -0.379
+crossbar                         3.319     3.327    +0.008
+probe register                   2.028     2.063    +0.035
+encoder and comparators          1.907     1.889    -0.018
+ring node                        0.420     0.422    +0.002
+reset synchronizer               0.011     0.011    +0.000
+============================  ========  ========  ========
+
+The registers lost 3.1 mW and the clock tree 1.4 mW, against the estimate of 3.1 and 0.8 mW. The line store fell by 2.2 mW:
+its read data registers are now clocked in 1.0% of cycles, the beat register in 4.9%, and the address and data registers in
+35.3%. The
+packer and compactor strings fell by 0.43 and 0.39 mW, close to the estimate. The macros draw what they drew, since the lines
+written are the same.
+
+The top's own part by class and by unit is given in these tables (mW). It changed only by its new layout, since its RTL
+differs from release 1.2 by ECO 1 alone.
+
+============================  ========  ========  ========
+Class                         1.2       1.3       Change
+============================  ========  ========  ========
+clock network                    6.237     6.128    -0.109
+registers                        6.882     6.883    +0.001
+combinational logic              3.557     3.472    -0.085
+macros                           0.077     0.077    +0.000
+leakage                          0.008     0.008    +0.000
+all                             16.761    16.568    -0.193
+============================  ========  ========  ========
+
+============================  ========  ========  ========
+Unit                          1.2       1.3       Change
+============================  ========  ========  ========
+clock tree                       5.608     5.455    -0.153
+u_trigger_log                    3.202     3.202    +0.000
+port and slice-pin buffers       3.125     3.050    -0.075
+u_debug_port                     1.350     1.347    -0.003
+u_readout                        1.161     1.161    +0.000
+u_command                        0.405     0.406    +0.001
+u_ring_master                    0.371     0.369    -0.002
+u_segment_ctrl                   0.337     0.337    +0.000
+H-tree                           0.323     0.367    +0.044
+u_sequencer                      0.282     0.282    +0.000
+u_regs                           0.260     0.258    -0.002
+u_timestamp                      0.258     0.256    -0.002
+match registers                  0.044     0.044    +0.000
+u_reset_capture                  0.011     0.011    +0.000
+u_reset_link                     0.011     0.011    +0.000
+u_reset_debug                    0.007     0.007    +0.000
+u_reset_dbg_link                 0.007     0.007    +0.000
+============================  ========  ========  ========
+
+The other figures of both levels, from the sign-off runs and the project's scripts on the builds of S33 and T36 (release
+1.2) and of S37 and T41 (release 1.3), are compared in this table.
+
+==========================================  ==================  ==================
+Figure                                      1.2 (S33, T36)      1.3 (S37, T41)
+==========================================  ==================  ==================
+Setup, func, slow (slice, top)              +0.105, +0.701      +0.178, +0.667
+Setup, func, fast                           +1.370, +2.598      +1.298, +2.468
+Setup, shift, slow                          +4.969, +3.289      +4.772, +2.475
+Setup, shift, fast                          +6.139, +5.488      +6.086, +5.440
+Hold, func and shift, fast                  +0.099, +0.093      +0.088, +0.090
+Hold, func, slow                            +0.232, +0.270      +0.217, +0.323
+Hold, shift, slow                           +0.331, +0.322      +0.217, +0.323
+IR drop VDD, VSS (slice)                    0.248%, 0.210%      0.188%, 0.175%
+IR drop VDD, VSS (top)                      0.598%, 0.546%      0.532%, 0.461%
+Tap arrivals, slow and fast (spread)        16 ps, 15 ps        13 ps, 17 ps
+Insertion, slow and fast                    2.469, 1.043 ns     2.784, 1.136 ns
+Skew, slow and fast                         0.341, 0.176 ns     0.444, 0.200 ns
+Hold-buffer share (slice, top)              0.70%, 0.70%        0.98%, 0.59%
+Cell area (slice, top), um2                 412,464, 515,652    415,305, 509,707
+Wire length (slice, top), um                1,708,131,          1,701,885,
+                                            3,149,471           3,203,358
+Flat timing, func: setup slow, hold fast    +0.096, +0.055      +0.177, +0.088
+Flat timing, shift: setup slow, hold fast   +3.199, +0.094      +1.071, +0.088
+==========================================  ==================  ==================
+
+Slack figures are in ns. Tap arrivals, insertion, skew, the hold-buffer share and flat timing come from the project's
+scripts (``make checks``), the others from sign-off. The new gates add their delay to the clock of the gated registers,
+which the tree builder balances: insertion rose by 0.32 ns and skew by 0.10 ns at the slow corner, within 5.1 and 0.7 ns.
+The slice's hold buffers rose from 0.70% to 0.98% of its cell area, under 2%. The worst flat path in shift mode at the slow
+corner fell from +3.199 to +1.071 ns, and the slice's and the top's own shift setup stay above +2.4 ns.

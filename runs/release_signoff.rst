@@ -1,10 +1,10 @@
 Release runs of make signoff
 ============================
 
-1 Release 1.2
+2 Release 1.2
 =============
 
-1.1 Result
+2.1 Result
 ----------
 
 Release 1.2 is commit 8649915: release 1.1 with functional ECO 1 on its routed top.
@@ -38,7 +38,7 @@ for file (``final.def`` of the slice ``fcce911e…``, of the top of 1.1 ``0f94ae
 after the ECO ``a2f7ae7c…``, and the ECO's GDS ``35a645b3…``, by md5). The slice and the top
 of release 1.1 came out as in that release.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The ECO's figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the
@@ -60,7 +60,7 @@ excepted_endpoints     9,026               9,028
 synth_cells            12,889              12,920
 =====================  ==================  ==================
 
-1.3 Against the README
+2.3 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's reports and the
@@ -74,17 +74,17 @@ share 0.702% and 0.700%, utilization 69.3% and 51.2%, TopMetal2 no wider than 4 
 2,004 um on TopMetal1 and 2,412 um on Metal5, and flat setup +0.096 ns with hold +0.055 and
 +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-1.4 Not checked there
+2.4 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as both top configurations
 leave them out. The ECO's abstract was compared with that of 1.1 and routed by the project's
 router on a test die, and by no other router.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Result
+3.1 Result
 ----------
 
 Release 1.1 is commit 96ed9b4. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
@@ -111,7 +111,7 @@ The clone's final databases equal those of runs S33 and T35 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``0f94aeeb…``, by md5). The slice is
 that of release 1.0.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures were recorded first by whole runs with ``--record`` on the build of S33 and T35 in
@@ -135,7 +135,7 @@ The hold slack of 1.0 was that of ``scan_in`` in shift, which the delay cells at
 raised. The cell area and power rose with the top's clock buffers (run record, Top global route
 without overflow, section 3).
 
-2.3 Against the README
+3.3 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the record run's report and the
@@ -149,17 +149,17 @@ of 20, IR drop 0.248% and 0.210%, 0.598% and 0.546%, tap spread 16 ps and 15 ps,
 69.3% and 51.2%, no plain channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup
 +0.096 ns with hold +0.055 and +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-2.4 Not checked there
+3.4 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
 leaves them out. The top's abstract was routed by the project's router on a test die, and by
 no other router.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Result
+4.1 Result
 ----------
 
 Release 1.0 is commit 4a701c5. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
@@ -185,7 +185,7 @@ The clone's final databases equal those of runs S33 and T31 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``c911ff52…``). Every project script
 passed and caught its bad input, the abstract and model checks among them.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The sign-off command does not take ``--record`` together with ``--release``::
@@ -243,7 +243,7 @@ constraints, so each of these diode pins is excepted where it is timed. The exce
 themselves were not listed one by one: their count rose by the same 14 under the same
 exceptions, and the attribution to these pins is by that reasoning.
 
-3.3 Against the README
+4.3 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's report and
@@ -256,7 +256,7 @@ and 0.210%, 0.287% and 0.278%, tap spread 10 ps and 6 ps, insertion 2.601 and 1.
 channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup +0.099 ns with hold
 +0.093 and +0.313 ns in func and +0.079 and +0.313 ns in shift.
 
-3.4 Not checked there
+4.4 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration

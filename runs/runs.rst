@@ -98,7 +98,7 @@ S40    f9c3104  ela_slice  global     --        --        --     1,170     --   
 T38    f9c3104  ela_top    final      +0.75     0.00      +0.10  2         0       5,600,064   1.3 gating, S37's views, not kept
 T39    7d1f842  ela_top    final      +0.75     0.00      +0.10  2         0       5,600,075   T38 with diodes at ECO, not kept
 T40    7d1f842  ela_top    final      +0.73     0.00      +0.10  2         0       5,599,211   log gates out of fences, not kept
-T41    2f0d0c6  ela_top    final      --        --        --     0         --      --          log wrappers of 1.2
+T41    2f0d0c6  ela_top    final      +0.68     0.00      +0.10  0         0       5,605,006   log wrappers of 1.2, kept
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
