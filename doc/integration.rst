@@ -447,7 +447,35 @@ Budgets and models     every port meets its budget under the chip's files, and e
 The figures of sections 1 to 4 were measured on T35. The ECO changed none of the port paths, clock tree or grid that
 they describe, and the project's scripts give the same figures on T36 (run record of ECO 1, section 5).
 
-6 Open items
+6 Changes in release 1.3
+========================
+
+Release 1.3 rebuilds both levels from RTL with clock gates in the slice (specification, section 3.9), for less power on the
+same workload (runs S37 and T41). Its changes for the chip are listed in this table.
+
+=====================  ===========================================================================================
+Item                   Change
+=====================  ===========================================================================================
+Ports and pins         none at the top: its LEF differs from that of release 1.2 in antenna data alone; the
+                       slice's 135 south pins lie 0.96 um further east, inside the top
+Registers              none: ``STATUS`` and every other register as in release 1.2
+Power                  148.08 mW on the workload at the typical corner, slices included (165.65 mW in 1.2)
+Scan chains            as in release 1.2 in number and port; the gated SRAM input registers stay at the heads of
+                       the slice's chains
+Views                  GDS, netlist, SPEF, timing models and chip constraints are those of S37 and T41
+Timing                 setup +0.667 ns at the slow corner, hold +0.090 ns at the fast corner (sign-off of T41)
+Clock                  tap arrivals within 13 ps (slow) and 17 ps (fast), insertion 2.784 and 1.136 ns, skew 0.444
+                       and 0.200 ns (``make check-clock`` on T41)
+Budgets and models     every port meets its budget under the chip's files, outputs up to 0.142 ns below the
+                       project's for want of the reconvergence credit; every model arc within 0.027 ns of flat
+                       timing at the slow, typical and fast corners
+IR drop                0.532% on ``VDD`` and 0.461% on ``VSS`` in the top, 0.188% and 0.175% in the slice
+=====================  ===========================================================================================
+
+The other figures of sections 1 to 4 were measured on the build of runs S33 and T35 and were not measured again on release
+1.3.
+
+7 Open items
 ============
 
 Both levels route with no wiring fault (runs S33 and T35), and the top keeps every wire on its
@@ -464,10 +492,12 @@ stay open.
 - The abstract closes each layer over the whole die, pins included. The project's router
   reaches every pin on a test die (section 1.1), but no other router has read it.
 - The top's IR drop about doubled from run T31 to run T35, to 0.598% on ``VDD`` and 0.546% on
-  ``VSS``, since the rails beside the slices are fed from the next TopMetal1 strap. It stays
-  under the top's share of 1.0% (section 2).
+  ``VSS``, since the rails beside the slices are fed from the next TopMetal1 strap, and is
+  0.532% and 0.461% in run T41. It stays under the top's share of 1.0% (section 2).
 - The west pins take every other track of the 100 um corridor, eight to a cell row of the
   global router, and stay near its limit. In two trials of run T35 with a delay cell at the
   head of each scan chain placed before global placement, one west wire stepped a row at the
   die edge and the global route stopped, so these delay cells are added in the ECO stage (run
   record, Top global route without overflow, section 6).
+- The slice's crossbar fence routes by a small margin: with the south pins of release 1.2 the
+  global route of the slice overflowed, so those pins moved 0.96 um (section 6).

@@ -10,6 +10,11 @@ are and ``make`` still rebuilds its databases. The change is made on the routed 
 and testbench changes as patches in ``eco/`` that make applies to a copy under ``build/ela_top_eco1``. The slice does not
 change.
 
+This record is that of release 1.2 (commit 8649915). The files that it names under ``eco/``, ``designs/ela_top_eco1.json``,
+``signoff/ela_top_eco1.toml`` and the make rules of the ECO are in that commit. From release 1.3 on the patches are applied to
+``rtl/`` and ``tb/`` and the ECO's files are gone from main. The pictures ``ela_top_eco1_final.png`` and
+``ela_top_eco1_cells.png`` were made by ``eco/eco1_picture.py`` of that commit.
+
 The RTL change adds one register to ``ela_top_regs``, clocked by ``clk`` without a clock gate and reset by the capture reset
 of its neighbours::
 

@@ -369,3 +369,35 @@ scripts (``make checks``), the others from sign-off. The new gates add their del
 which the tree builder balances: insertion rose by 0.32 ns and skew by 0.10 ns at the slow corner, within 5.1 and 0.7 ns.
 The slice's hold buffers rose from 0.70% to 0.98% of its cell area, under 2%. The worst flat path in shift mode at the slow
 corner fell from +3.199 to +1.071 ns, and the slice's and the top's own shift setup stay above +2.4 ns.
+
+5 Pins against release 1.2
+--------------------------
+
+Each level's LEF of release 1.3 was compared with the one built from release 1.2's commit (S33's slice views, T36's top
+views) by ``scripts/compare_lef.py``, which fails on any difference, comments aside. Both comparisons fail, for the reasons
+in this table.
+
+=========  ===================  ===========================================================================================
+Level      Pins that differ     Difference and reason
+=========  ===================  ===========================================================================================
+ela_top    1,135 of 1,176       antenna data alone; no pin shape, layer or place differs. The gate and diffusion areas behind
+                                each pin follow the new layout.
+ela_slice  387 of 394           the 135 south pins (control, ring, readout and test) lie 0.96 um further east, each shape
+                                moved by exactly that; 252 others differ in antenna data alone. The floorplan ends the south
+                                pins 2 um short of the crossbar fence, whose width follows the synthesized crossbar, 1.44 um
+                                narrower than in release 1.2. Keeping the pins of 1.2 overflowed the global route (S38, S40)
+=========  ===================  ===========================================================================================
+
+The top's floorplan finds the slice's pins by query and built T41 on S37's views, so the slice's moved pins change no
+port of the top. The abstract of the top, routed on a test die, reaches all 1,174 signal pins with no violation.
+
+6 Not checked
+-------------
+
+* The probe byte gates and the log memories' gates were judged by layout trials, not by a power run of their own; their
+  savings are estimates from the power analysis.
+* The chaotic global route of the slice was shown by four floorplans from one netlist, not by a study of its cause inside
+  the crossbar fence. A later change to the slice's RTL or floorplan may meet the same overflow.
+* The power figure is that of sign-off's check, from activity without cell delays, so glitch power is left out, as in
+  release 1.2.
+* Slice mutant 104 in the new control gate's enable survives, since no port shows it (mutant survivors, section 6).
