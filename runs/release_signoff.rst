@@ -1,6 +1,66 @@
 Release runs of make signoff
 ============================
 
+1 Release 1.3
+=============
+
+1.1 Result
+----------
+
+Release 1.3 is commit 413a31f: both levels built afresh from the RTL with the slice's clock gates (runs S37 and T41).
+``make signoff SIGNOFF_FLAGS=--release`` was run from a clean clone of that commit beside the project's checkout, so that the
+sign-off command compared the locked limits and testbench, with an empty HOME and eight threads pinned to cores 0 to 7. It
+built both levels in an empty build folder, ran the sign-off command on ``ela_slice`` and ``ela_top`` with the release bars,
+then the project's scripts with their bad cases, and the hand-off folder with its checks, and ended with every part passed in
+51 min 44 s.
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 66 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_slice: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 130 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_top: 32 passed; not applicable: frozen, rebuilt
+    scan shift: all 4 chains passed
+    scan shift: all 20 chains passed
+    scan shift caught the cut chain
+    xcheck caught the cut reset
+    xcheck caught the gate blind to reset
+    xcheck caught the cut reset
+    make signoff: every part ran and passed
+
+The clone's final databases equal those of runs S37 and T41 in the project's checkout file for file (``final.def`` of the
+slice ``c43eed3a…``, of the top ``6e829f85…``, the slice's GDS ``027cf029…`` and the top's ``3aa5a7ab…``, by md5).
+
+1.2 Figures
+-----------
+
+The figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the project's checkout on commit
+aa8a841, whose layouts and sources are those of 413a31f. The later commit adds the record (``runs/signoff.csv``) and the two
+bad-case parts of ``make signoff``, which were run on their own on the same build and passed.
+It gave SIGNOFF PASS at both levels with 30 and 31 checks, and every project script passed, in 51 min 3 s. The main figures
+differ from those of release 1.2 as this table gives (power record, section 4).
+
+=====================  ======================  ======================
+Figure                 1.2 (S33, T36)          1.3 (S37, T41)
+=====================  ======================  ======================
+power_mw               37.22, 165.65           32.88, 148.08
+setup_slack_ns         +0.105, +0.701          +0.178, +0.667
+hold_slack_ns          +0.099, +0.093          +0.088, +0.090
+cell_area_um2          412,464, 515,652        415,305, 509,707
+wire_length_um         1,708,131, 3,149,471    1,701,885, 3,203,358
+synth_cells            16,551, 12,920          16,486, 12,920
+=====================  ======================  ======================
+
+1.3 Not checked there
+---------------------
+
+The release run does not compare the LEF of either level with that of release 1.2; that was done once on the builds of S37
+and T41 (power record, section 5). The top's DRC leaves the kit's extra rules out, as at every release.
+
 2 Release 1.2
 =============
 

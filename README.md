@@ -3,61 +3,62 @@
 An embedded logic analyzer for the drive-controller SoC in IHP SG13G2 at 125 MHz. It captures up to 1,024 probe bits, compresses
 them by byte-change encoding, keeps the records in 18 SRAM macros and returns them over a debug stream. The design has two
 levels: the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times
-as `u_slice0` to `u_slice3`. Release 1.2 is commit 8649915: release 1.1 (runs S33 and T35) with functional ECO 1 on its
-routed top (run T36), which adds `STATUS.triggered`. Its build gives SIGNOFF PASS at `ela_slice`, `ela_top` and
-`ela_top_eco1`, every project script passes on the slice and on the ECO's top, and `signoff/pending` is empty (section
-Release 1.2). The top handed off is the one after the ECO. Since release 1.2 the bit is part of the RTL on main, and both
-levels are built afresh from it for release 1.3, whose work is not finished (section Release 1.3).
+as `u_slice0` to `u_slice3`. Release 1.3 is commit 413a31f, a new build of both levels (runs S37 and T41) that draws 11.7% less
+power in a slice and 10.6% less in the whole top on the testbench's workload, with the same function, clocks, constraints,
+outline and top pins as release 1.2. Its build gives SIGNOFF PASS at `ela_slice` and `ela_top`, every project script passes,
+and `signoff/pending` is empty (section Release 1.3).
 
-![Routed top level](runs/ela_top_eco1_final.png)
+![Routed top level](runs/ela_top_final.png)
 
-The routed top after ECO 1 (run T36), drawn without its power grid. The four slices are outlined in blue and drawn from the
-slice's own layout, with their SRAMs in beige and their cells in gray. The top's cells are green, the two trigger log SRAMs
-orange and the signal pins purple. The clock trunk, in red, runs east from the southwest pin, up the spine and along the
-H bar to its four taps. The ECO's ten cells and the wires that it routed again are drawn in `runs/ela_top_eco1_cells.png`.
+The routed top of release 1.3 (run T41), drawn without its power grid. The four slices are outlined in blue and drawn from the
+slice's own layout (run S37), with their SRAMs in beige and their cells in gray. The top's cells are green, the two trigger
+log SRAMs orange and the signal pins purple. The clock trunk, in red, runs east from the southwest pin, up the spine and along
+the H bar to its four taps.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in `runs/runs.rst`, and the sign-off runs' figures in
-`runs/signoff.csv`. Every figure below comes from the build of commit 8649915: the slice of run S33, the slice of releases
-1.0 and 1.1 rebuilt file for file, and the top after ECO 1, run T36, made on the top of run T35 (release 1.1), which is also
-rebuilt file for file. The top's figures that the ECO left unchanged are the same on T35 and T36.
+`runs/signoff.csv`. Every figure below comes from the build of commit 413a31f: the slice of run S37 and the top of run T41,
+which the release run rebuilt file for file. The power recovery and every figure against release 1.2 are recorded in
+`runs/power_recovery.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 30 checks; top of 1.1: SIGNOFF PASS, 31 checks; top after ECO 1: SIGNOFF PASS, 32 checks; each with the release bars and the lock compared | release run 1.2 (`runs/release_signoff.rst`) |
-| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.105 ns; top +0.701 ns (+0.867 ns before the ECO) | sign-off of S33 and T36 |
-| Hold at the fast corner | WNS at least 0 | slice +0.099 ns; top +0.093 ns (func and shift) | sign-off of S33 and T36 |
-| Hold at the slow corner | WNS at least 0 | slice +0.232 ns (func), +0.331 ns (shift); top +0.270 ns (func), +0.322 ns (shift) | sign-off of S33 and T36 |
-| Samples per capture cycle, sustained | at least 1.0 | 1.0 | bench `workload` of the ECO's testbench |
-| Power on the workload | no target | slice 37.2 mW; top 165.6 mW, slices included | sign-off of S33 and T36 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: every bench run passes, lines 100%, branches 99.3%, mutants 27/30 and 19/20; top after ECO 1: every bench run passes, lines 100%, branches 98.9%, mutants 28/30 and 19/20 | sign-off of S33 and T36, `runs/mutant_survivors.rst` |
-| ECO 1 goals | at most 30 cells added, none moved, 60 nets routed again | 10 cells added, none moved or removed, 52 nets routed again; ports, pins, outline, placement and clock tree kept but the new register's clock pin | sign-off of T36 (`runs/eco1.rst`) |
-| ECO 1 equivalence | the ECO's netlist equals the patched RTL | proved, 2,172 points; a wrong gate in the ECO's logic fails it | `make equiv LEVEL=ela_top_eco1 eco1-equiv-bad` on T36 |
-| Die area | at most 7.0 mm2, aspect 1.0 to 1.25; frozen outline 6,112,000 um2 top, 1,238,400 um2 slice | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193; slice 1032 x 1200 um | sign-off goals of S33 and T36, `runs/outline.rst` |
-| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.3% routed; top 51.2% | `make check-utilization` on S33, T36 |
-| Plain channels between partitions | at most 40 um | none: the four channels between slices are the spine (199.7 um) and the band (300 um), which hold 14% to 62% cells | `make check-utilization` on T36 |
-| Tap arrivals | within 150 ps at both corners | 16 ps slow (1.074 to 1.091 ns), 15 ps fast (0.454 to 0.469 ns) | `make check-clock` on T36, sign-off parasitics |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.469 ns, skew 0.341 ns slow; 1.043 ns, 0.176 ns fast | `make check-clock` on T36, sign-off parasitics |
-| Hold buffers | under 2% of cell area | slice 0.70%, top 0.70% | `make check-holdshare` on S33, T36 |
-| Routing | no overflow, no violations | both levels: 0 router violations, 0 antenna violations, no wiring fault or loop; the top's global route ends with no overflow in its final report (T35), and the ECO routes its nets with no violation | S33, T35, T36 (`runs/top_global_route.rst`, `runs/eco1.rst`) |
-| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | no signal on TopMetal1; trunk 2,004 um on TopMetal1, 2,412 um on Metal5, 53 um of pin access below | `make check-layers` on T36 |
-| Memory output load | Liberty's 64 fF | no memory output over its limit in the flow's report at either level | S33, T36 (`runs/memory_output_load.rst`) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T36 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.248% (VDD), 0.210% (VSS); top 0.598% (VDD), 0.546% (VSS) | sign-off of S33 and T36 |
-| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S33 and T36 |
-| Flat timing across both levels | setup and hold met on every path | func: setup +0.096 ns slow, hold +0.055 ns fast and +0.307 ns slow; shift: setup +3.199 ns slow, hold +0.094 ns fast and +0.322 ns slow; every path between partitions and the top met | `make check-flat` on S33 and T36, sign-off parasitics |
-| Scan shift, four-state reset | every chain flushes; no control output unknown | slice: 4 of 4 chains, 5 outputs known; top: 20 of 20 chains (`scan_in[17]` 1,481 registers), 3 outputs, `u_regs.triggered` and `scan_out` known | `make scan-routed-eco1 xcheck-routed-eco1` on S33, T36 |
-| Chip constraints of both levels | the project's port budgets | every port meets its budget or bound flat under the chip's files in both modes, at the slow and fast corners; inputs as under the project's files, outputs up to 0.164 ns lower for want of the reconvergence credit | `make check-budgets` on S33 and T36 (integration notes, section 1.3) |
-| Timing models of both levels | every arc within 50 ps of flat timing | every arc within 29 ps (top) and 4 ps (slice) in both modes, at the slow, typical and fast corners; ports with a bound or a reset have no arc | `make check-model` on S33 and T36 (integration notes, section 1.3) |
-| Abstract of the top | read by a router; unchanged by the ECO | every one of 1,174 signal pins reached on a test die, no violation, no wire inside the outline but the pin stubs; the ECO's LEF equals that of release 1.1 | `make check-abstract-route check-lef-eco1` on T36 (`runs/abstract_route.rst`) |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 31 checks; top: SIGNOFF PASS, 32 checks; each with the release bars, the lock and the record compared | release run 1.3 (`runs/release_signoff.rst`) |
+| Power on the workload | at most 35.3 mW a slice and 157.3 mW for the top, slices included (5% below release 1.2); the top's own part no higher than 16.8 mW | slice 32.878 mW (37.222 mW in 1.2); top 148.08 mW (165.65 mW in 1.2); the top's own part 16.57 mW (16.76 mW) | sign-off of S37 and T41 |
+| Workload length | at most 105,577 cycles | 105,577 cycles | sign-off goals of S37 and T41 |
+| Capture clock at the slow corner, 5% OCV | 8.0 ns, WNS at least 0 | slice +0.178 ns; top +0.667 ns | sign-off of S37 and T41 |
+| Hold at the fast corner | WNS at least 0 | slice +0.088 ns; top +0.090 ns (func and shift) | sign-off of S37 and T41 |
+| Hold at the slow corner | WNS at least 0 | slice +0.217 ns (func and shift); top +0.323 ns (func and shift) | sign-off of S37 and T41 |
+| Samples per capture cycle, sustained | at least 1.0 | 1.0 | bench `workload` |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | slice: every bench run passes, lines 100%, branches 99.3%, mutants 27/30 and 18/20; top: every bench run passes, lines 100%, branches 98.9%, mutants 28/30 and 19/20 | sign-off of S37 and T41, `runs/mutant_survivors.rst` |
+| Faults of `STATUS.triggered` and of a closed gate | the bench catches each | 7 of 7 at the top (cleared at a close, kept by a start, kept by a capture reset, one cycle late, one cycle early, set after a stop, closed count late), 1 of 1 at the slice (a read data gate that never opens) | sign-off faults of S37 and T41 |
+| Die area | at most 7.0 mm2, aspect 1.0 to 1.25; frozen outline 6,112,000 um2 top, 1,238,400 um2 slice | 6.112 mm2, 2263.68 x 2700 um, aspect 1.193; slice 1032 x 1200 um | sign-off goals of S37 and T41, `runs/outline.rst` |
+| Pins against release 1.2 | kept, or moved with a reason | top: every pin as in 1.2 (LEF differs in antenna data alone); slice: the 135 south pins 0.96 um east, since they end 2 um short of the crossbar fence, whose width follows synthesis (`runs/power_recovery.rst`, sections 3 and 5) | `scripts/compare_lef.py` on S37 and T41 |
+| Partition utilization | 62% at start | slice 62% of the free core at floorplan, 69.8% routed; top 50.6% | `make check-utilization` on S37, T41 |
+| Plain channels between partitions | at most 40 um | none: the four channels between slices are the spine (199.7 um) and the band (300 um), which hold 13% to 62% cells | `make check-utilization` on T41 |
+| Tap arrivals | within 150 ps at both corners | 13 ps slow (1.230 to 1.242 ns), 17 ps fast (0.517 to 0.534 ns) | `make check-clock` on T41, sign-off parasitics |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | insertion 2.784 ns, skew 0.444 ns slow; 1.136 ns, 0.200 ns fast | `make check-clock` on T41, sign-off parasitics |
+| Hold buffers | under 2% of cell area | slice 0.98%, top 0.59% | `make check-holdshare` on S37, T41 |
+| Routing | no overflow, no violations | both levels: 0 router violations, 0 antenna violations, no wiring fault or loop; the top's global route ends with no overflow in its final report (T41); the slice's ends with 220 tracks over capacity and no edge short of tracks (291 in release 1.2) | S37, T41 (`runs/power_recovery.rst`, section 3) |
+| Routing layers of the top | signals up to Metal5, over slices only Metal5; trunk on Metal5 and TopMetal1 | no signal on TopMetal1; trunk 1,988 um on TopMetal1, 2,295 um on Metal5, 90 um of pin access below | `make check-layers` on T41 |
+| Memory output load | Liberty's 64 fF | no memory output over its limit in the flow's final report at either level | S37, T41 (`runs/memory_output_load.rst`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no line wider than 4 um | `make check-tm2` on T41 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.188% (VDD), 0.175% (VSS); top 0.532% (VDD), 0.461% (VSS) | sign-off of S37 and T41 |
+| DRC, LVS | clean | slice: both pass, with the kit's extra rules; top: both pass, extra rules left out as at a release | sign-off of S37 and T41 |
+| Flat timing across both levels | setup and hold met on every path | func: setup +0.177 ns slow, hold +0.088 ns fast and +0.216 ns slow; shift: setup +1.071 ns slow, hold +0.088 ns fast and +0.217 ns slow; every path between partitions and the top met | `make check-flat` on S37 and T41, sign-off parasitics |
+| Scan shift, four-state reset | every chain flushes; no control output unknown, the gates' enables known | slice: 4 of 4 chains, 5 outputs and the four SRAM control registers known; top: 20 of 20 chains, 3 outputs, `u_regs.triggered` and `scan_out` known | `make scan-routed xcheck-routed` on S37, T41 |
+| Chip constraints of both levels | the project's port budgets | every port meets its budget or bound flat under the chip's files in both modes, at the slow and fast corners; inputs as under the project's files, outputs up to 0.142 ns lower for want of the reconvergence credit | `make check-budgets` on S37 and T41 (integration notes, section 1.3) |
+| Timing models of both levels | every arc within 50 ps of flat timing | every arc within 27 ps (top) and 8 ps (slice) in both modes, at the slow, typical and fast corners; ports with a bound or a reset have no arc | `make check-model` on S37 and T41 (integration notes, section 1.3) |
+| Abstract of the top | read by a router | every one of 1,174 signal pins reached on a test die, no violation, no wire inside the outline but the pin stubs | `make check-abstract-route` on T41 (`runs/abstract_route.rst`) |
 
 ## RTL freeze
 
 The RTL of releases 1.0 and 1.1 was frozen at commit 9191da6. Release 1.2 changed it by functional ECO 1, whose RTL and
-testbench patches lay in `eco/` and were applied to copies under `build/` (`runs/eco1.rst`). The patches are now applied to
-`rtl/` and `tb/`, the ECO's stage and configuration are gone from main, and the testbench in `tb/` is the one of release 1.2.
-`constraints/` and the testbench stand in the lock.
+testbench patches were applied to copies under `build/` (`runs/eco1.rst`). The patches are now applied to `rtl/` and `tb/`,
+and the testbench in `tb/` is the one of release 1.2, which stands in the lock with `constraints/`. The RTL of release 1.3 is
+frozen at commit 2f0d0c6, which left the top's log memory wrappers as in release 1.2 for a reason from the top's global route
+(`runs/power_recovery.rst`, section 3).
 The outline is derived from the synthesized areas at the starting utilization of 62% (`runs/outline.rst`): a slice of 1032 x
 1200 um, a spine of 199.68 um and a band of 300 um, so a die of 2263.68 x 2700 um (6.112 mm2, aspect 1.193). The synthesized
 design holds 79,177 standard cells (71,533 without buffers) and 18 macros, against about 120,000 cells planned, so
@@ -65,8 +66,36 @@ design holds 79,177 standard cells (71,533 without buffers) and 18 macros, again
 
 ## Release 1.3
 
-Release 1.3 recovers power on the workload, with the same function, clocks, constraints, outline and pins. Its work is under
-way and it is not signed off. Release 1.2 stays the released design.
+Release 1.3 is commit 413a31f. `make signoff SIGNOFF_FLAGS=--release` was run on it from a clean clone beside the project's
+folder, so that the sign-off command compared the locked limits and testbench, with an empty HOME and eight threads on cores
+0 to 7 (`runs/release_signoff.rst`, section for 1.3). It built both levels in an empty build folder, gave SIGNOFF PASS at
+`ela_slice` and `ela_top` with 31 and 32 checks, and every project script passed, in 51 min 44 s. Its databases equal those of
+runs S37 and T41 file for file. The figures that it compares were recorded before it by a whole `make signoff
+SIGNOFF_FLAGS=--record` in the project's checkout (51 min 3 s).
+
+Changes since release 1.2:
+
+- ECO 1 is part of the RTL and the testbench, and the ECO's stage, configuration and rules left the build. The six faults of
+  `STATUS.triggered` that release 1.2 ran by hand, and the bit set one cycle early, are `[[fault]]` entries of the top's
+  configuration, each a deliberate-bug patch in `tests/cases/` that the bench catches.
+- Power analysis of release 1.2 by class, unit and register group (`scripts/power_breakdown.py`, `runs/power_recovery.rst`,
+  sections 1 and 2), and a plan that was reviewed before its RTL (design review, section 8).
+- Clock gates in the slice (specification, section 3.9): the SRAM wrappers clock their falling-edge controls for an access,
+  the edge after it and reset, their address and data for an access alone, and their read data only when a read's data is
+  due; the read beat register, the compactor's output string and the packer's stage 7 string load only with data and the
+  zero after it. The slice's registers draw 3.1 mW less and its clock tree 1.3 mW less. The top's log memories keep the
+  wrapper of release 1.2.
+- Goals in both configurations: `power_mw` at most 35.3 and 157.3 mW, each beside `bench_cycles` at most 105,577.
+- The ECO stage puts a diode beside each pin that is over its antenna ratio after the route, since the router's own repair
+  passes over the tie cells' copies at the log memories' BIST pins (runs T37 to T41).
+- The four-state run watches the slice's SRAM control registers, and `make signoff` runs the bad cases of the scan flush
+  and the four-state run, among them a control gate blind to reset.
+
+What is closed: every item above, both levels pass the release bars, and `signoff/pending` is empty. What is open: the
+slice's 135 south pins moved 0.96 um east, and three floorplans that kept them in place overflowed in global route, so the
+crossbar fence routes by a small and unstable margin; the probe byte gates (about 1 mW a slice) and the log memories' gates
+(about 0.8 mW in the top) were not taken; slice mutant 104, in the new control gate's enable, survives, since no port shows
+it (`runs/mutant_survivors.rst`, section 6); and the items of release 1.1 below.
 
 ## Rebuilding a release
 
@@ -86,10 +115,10 @@ PASS at `ela_slice`, `ela_top` and `ela_top_eco1` with 30, 31 and 32 checks, and
 and on the ECO's top, in 63 min 55 s. Its databases equal those of runs S33, T35 and T36 file for file. The ECO's figures were
 recorded before it by a whole `make signoff SIGNOFF_FLAGS=--record` in the project's checkout.
 
-Changes since release 1.1:
+Changes since release 1.1, with the files as they are in that commit:
 
 - `STATUS` bit 7, `triggered`, tells the host that a capture has triggered before its segment closes (specification,
-  section 4.3; interface description, register table and requests that meet, marked ECO 1). The reference model and the
+  section 4.3; interface description, register table and requests that meet). The reference model and the
   testbench check it from the specification, with a read tied to a cycle by the first close of a segment with a
   post-trigger count of 0.
 - Functional ECO 1 (`runs/eco1.rst`): `eco/eco1.tcl` adds ten cells on the routed top of 1.1 in sites of fill cells, with no
@@ -100,14 +129,14 @@ Changes since release 1.1:
   `rdata[7]`, and every other figure stayed as it was.
 - The ECO's netlist is proved equal to the patched RTL, in CI and in `make signoff`, and the proof fails on a wrong gate.
   CI runs the ECO stage, the proof and the function checks of the ECO's configuration.
-- The hand-off views are those of the ECO's top; its LEF equals that of 1.1 (`make check-lef-eco1`). The timing models of
+- The hand-off views were those of the ECO's top; its LEF equals that of 1.1 (`make check-lef-eco1`). The timing models of
   the typical corner are now compared with flat timing too (integration notes, section 1.3).
-- The scan flush and the four-state run read the ECO's chain record and watch the new register.
+- The scan flush and the four-state run read the ECO's chain record and watched the new register.
 
-What is closed: the items above, all three configurations pass the release bars, and `signoff/pending` is empty. What
-is open: the top's setup margin is 0.166 ns smaller than in 1.1; the draw of mutants placed none in the new register, whose
-faults were run by hand instead; a bit set one cycle early was not run as a bad design; and the items of release 1.1 below,
-which the ECO did not change.
+What was closed: the items above, all three configurations passed the release bars, and `signoff/pending` was empty. What
+was open: the top's setup margin was 0.166 ns smaller than in 1.1; the draw of mutants placed none in the new register, whose
+faults were run by hand instead (release 1.3 runs them as faults of the configuration); a bit set one cycle early was not
+run as a bad design (release 1.3 runs it); and the items of release 1.1 below, which the ECO did not change.
 
 ## Release 1.1
 
@@ -166,7 +195,8 @@ builds both levels and gathers their views into `build/handoff` with a manifest 
 a clock-path transition limit, so no clock-slew script is needed. The top's sign-off simulates each slice as the slice's
 routed netlist, since the slice RTL's immediate assertions fire from a random start before reset has acted, so the top's
 function checks come after the flow. Other targets: `make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`,
-`make views`, `make checks`.
+`make views`, `make checks`. After a sign-off run, `python3 scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the
+workload's power by class, by unit and by register group, with each group's clocked share (`runs/power_recovery.rst`).
 
 The build needs the installed sign-off command `signoff`, which is the project's sign-off, and the tools named in
 `tools/README.rst`, which lists their versions and the step that each runs. Open tools (OpenROAD, KLayout, Verilator, Yosys) and
@@ -181,7 +211,7 @@ the IHP SG13G2 kit at `$PDK_ROOT` do the rest. `build/` holds every product and 
 | `doc/` | specification, interface, integration notes, design review |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow by stage and level, driven by the Makefile |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the power breakdown |
 | `signoff/`, `designs/` | sign-off configuration and design lists |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs for the project's own checks |
