@@ -131,14 +131,17 @@ Record                                 Runs        Decision
 ``abstract_route.rst``                 T31         the top's abstract routed on a test die, every pin reached
 ``top_global_route.rst``               T31 to T35  the top's global route ends with no overflow
 ``eco1.rst``                           T35, T36    functional ECO 1 on the routed top of release 1.1
+``power_recovery.rst``                 S34 to T41  power by class and unit, clock gates in the slice
 =====================================  ==========  =================================================
 
 3. Full flow
 ------------
 
-CI's script (``.ci/run``) was run from a clean clone of commit a001e9e with an empty HOME, on
-eight threads pinned to cores 0 to 7, and passed in 32 min 42 s, and its final databases equal
-those of runs S33, T35 and T36. ECO 1 added about 10 minutes: the patched sources and their
+CI's script (``.ci/run``) was run from a clean clone of commit 91d978d (release 1.3) with an
+empty HOME, on eight threads pinned to cores 0 to 7, and passed in 25 min 37 s, and its final
+databases equal those of runs S37 and T41. The clone stood apart from the lock, so its lock
+check had nothing to compare. Commit a001e9e (release 1.2) passed in 32 min 42 s, with the
+databases of S33, T35 and T36. ECO 1 added about 10 minutes there: the patched sources and their
 synthesis, the ECO stage, the equivalence proof and its bad case, and the bench, mutants and
 coverage of the ECO's configuration. Commit 96d11ab passed in 22 min 13 s, with the databases of
 S33 and T35. The same script passed on commit 6142407 in 18 min 21 s, with the
