@@ -21,5 +21,5 @@ set outside [at_mean_arrival clk]
 # Asynchronous reset
 # rst_n is asserted asynchronously and released through the slice's own synchronizer, so it
 # gets a delay bound in place of a budget and no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -19,8 +19,8 @@ source constraints/ela_slice_ports.sdc
 # In shift the functional inputs reach only D pins that scan_en turns away, and the outputs
 # follow scan flops. One capture period bounds them in place of a budget, which belongs to
 # functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {probe* ring_in_* cap_run cap_trig cap_next rd_req rd_line*}]
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports {ring_out_* match* wptr* cap_idle rd_valid rd_data*}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {probe* ring_in_* cap_run cap_trig cap_next rd_req rd_line*}]
+set_max_delay 7.5 -ignore_clock_latency -to [get_ports {ring_out_* match* wptr* cap_idle rd_valid rd_data*}]
 
 # Scan ports
 set_input_delay  {*}$outside -max 12.0 [get_ports scan_in*]

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 # Capture clock
-create_clock -name clk -period 8.000 [get_ports clk]
+create_clock -name clk -period 7.500 [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
@@ -43,5 +43,5 @@ set_output_delay {*}$debug -min 0.0 $debug_outputs
 # In functional mode the scan inputs reach only SCD pins, whose setup checks stay under case
 # analysis, and the scan outputs follow functional registers. One capture period bounds both
 # in place of a port budget, which belongs to shift mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 7.5 -ignore_clock_latency -to [get_ports scan_out*]

@@ -30,14 +30,14 @@ set debug_scan_out   [get_ports {scan_out[19]}]
 # Asynchronous resets
 # Both resets are asserted asynchronously and released through synchronizers in every
 # partition, so they get a delay bound in place of a budget and no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n dbg_rst_n}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n dbg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n dbg_rst_n}]
 
 # Clock crossings
 # The debug FIFOs pass Gray-coded pointers and the reset handshakes through synchronizers, and
 # their data words are read only after the pointer has crossed. One capture period bounds the
 # skew between pointer bits and keeps the data ahead of its pointer; hold is not checked.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks dbg_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks dbg_clk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks dbg_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks dbg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks dbg_clk]
 set_false_path -hold -from [get_clocks dbg_clk] -to [get_clocks clk]

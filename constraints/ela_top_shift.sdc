@@ -24,8 +24,8 @@ source constraints/ela_top_ports.sdc
 # In shift the functional inputs reach only D pins that scan_en turns away, and the outputs
 # follow scan flops. One capture period bounds them in place of a budget, which belongs to
 # functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {probe_n* probe_e* xtrig_in* dbg_in_valid dbg_in_data* dbg_out_ready}]
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports {xtrig_out* dbg_in_ready dbg_out_valid dbg_out_data*}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {probe_n* probe_e* xtrig_in* dbg_in_valid dbg_in_data* dbg_out_ready}]
+set_max_delay 7.5 -ignore_clock_latency -to [get_ports {xtrig_out* dbg_in_ready dbg_out_valid dbg_out_data*}]
 
 # Scan ports
 set_input_delay  {*}$capture -max 12.0 $capture_scan_in

@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 7.5,
+      "target_ns": 7.5
     }
   ],
   "reset": {

@@ -13,7 +13,7 @@ The ports of ``ela_top`` are listed in this table. Every data port is synchronou
 ======================= ======= ========= =========== ===========================================================
 Port                    Width   Direction Clock       Function
 ======================= ======= ========= =========== ===========================================================
-``clk``                 1       in                    capture clock, 125 MHz
+``clk``                 1       in                    capture clock, up to 133 MHz
 ``rst_n``               1       in                    capture-domain reset, active low, asynchronous assertion
 ``probe_n0``..``n15``   16 x 32 in        ``clk``     probe bits, north edge
 ``probe_e0``..``e15``   16 x 32 in        ``clk``     probe bits, east edge

@@ -5,7 +5,7 @@ ELA trace capture subsystem: specification
 1 Design
 ========
 
-The embedded logic analyzer (ELA) captures up to 1,024 probe bits of the drive-controller SoC at 125 MHz. It compresses them by
+The embedded logic analyzer (ELA) captures up to 1,024 probe bits of the drive-controller SoC at up to 133 MHz. It compresses them by
 byte-change encoding, stores the records in on-chip SRAM and returns them over a debug stream. It is built in IHP SG13G2 as two
 levels. The top level ``ela_top`` is the signed-off block. The partition ``ela_slice`` is hardened once and placed four times as
 ``u_slice0`` to ``u_slice3``. The design holds 18 SRAM macros: four RM_IHPSG13_1P_512x64_c2_bm_bist in each slice and two
@@ -32,9 +32,13 @@ The design has two clocks, which are asynchronous to each other.
 =========== ============ ============= ============== ========================== ================
 Clock       Port         Period, func  Period, shift  Setup uncertainty          Hold uncertainty
 =========== ============ ============= ============== ========================== ================
-capture     ``clk``      8.000 ns      40 ns          0.24 ns func, 1.2 ns shift 0.05 ns
+capture     ``clk``      7.500 ns      40 ns          0.24 ns func, 1.2 ns shift 0.05 ns
 debug       ``dbg_clk``  13.333 ns     40 ns          0.40 ns func, 1.2 ns shift 0.05 ns
 =========== ============ ============= ============== ========================== ================
+
+The capture clock is closed at 7.5 ns (133.3 MHz), the faster of the SoC's two speed grades, so that one layout serves both.
+At the 125 MHz grade (8.0 ns) the same layout has 0.5 ns more on every path of the capture clock. The setup uncertainty of
+0.24 ns is 3.2% of the 7.5 ns period.
 
 The two modes are listed below.
 
@@ -526,16 +530,20 @@ over all sinks stays within 0.7 ns. ``dbg_clk`` gets an ordinary tree over the d
 ----------------
 
 Port budgets count from the mean clock arrival at the registers, so insertion delay does not shorten them. Every slice port is
-registered at the slice pin. A path between the top and a slice is split as shown below, in ns of the 8.0 ns period.
+registered at the slice pin. A path between the top and a slice is split as shown below, in ns of the 7.5 ns period.
 
 ============================= ================= ================== =====================================================
 Slice ports                   Slice input delay Slice output delay Derivation
 ============================= ================= ================== =====================================================
-``probe0`` to ``probe7``      6.0 max, 0.1 min                     4.2 outside the top, 1.8 across the top, 2.0 in slice
-other inputs                  4.0 max, 0.1 min                     top register and wire 4.0, slice pin to register 4.0
-outputs                                         4.0 max, 0.1 min   slice register to pin 4.0, wire and top register 4.0
+``probe0`` to ``probe7``      5.8 max, 0.1 min                     4.2 outside the top, 1.6 across the top, 1.7 in slice
+other inputs                  3.75 max, 0.1 min                    top register and wire 3.75, slice pin to register 3.75
+outputs                                         3.75 max, 0.1 min  slice register to pin 3.75, wire and top register 3.75
 ``scan_in``, ``scan_out``     12.0 (shift)      12.0 (shift)       as the top's scan ports
 ============================= ================= ================== =====================================================
+
+The probe delay outside the top is absolute, so the 0.5 ns by which the period shrank comes out of the top and the slice. In
+release 1.3's layouts (runs S37 and T41), timed at 7.5 ns, the east probe wire across the top took 1.37 ns from the pin to the slice pin, and the
+slice took 1.34 ns from its pin to the probe register with setup and uncertainty, so each share keeps about 0.25 ns.
 
 The minimum of 0.1 ns is below the fastest clock-to-output of a register at the fast corner, so the hold check at each slice
 pin is no easier than the real path.

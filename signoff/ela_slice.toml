@@ -29,17 +29,17 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[timing.port]]
 name      = ["probe*"]
 modes     = ["func"]
-input_ns  = [0.1, 6.0]
+input_ns  = [0.1, 5.8]
 
 [[timing.port]]
 name      = ["ring_in_*", "cap_run", "cap_trig", "cap_next", "rd_req", "rd_line*"]
 modes     = ["func"]
-input_ns  = [0.1, 4.0]
+input_ns  = [0.1, 3.75]
 
 [[timing.port]]
 name      = ["ring_out_*", "match*", "wptr*", "cap_idle", "rd_valid", "rd_data*"]
 modes     = ["func"]
-output_ns = [0.1, 4.0]
+output_ns = [0.1, 3.75]
 
 [[timing.port]]
 name      = ["scan_in*"]
@@ -71,15 +71,26 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "an outside pin, released through ela_reset_sync"
 
-# Power on the workload, release 1.3: at least 5% below release 1.2's 37.2 mW, on a run no
-# longer than release 1.2's
+# Speed grade of release 1.4: the capture clock at 7.5 ns
 [[goal]]
-figure = "power_mw"
-max    = 35.3
+figure = "period_clk_ns"
+max    = 7.5
 
+# Energy of the workload, at most 5% above release 1.3's 27,769 nJ (sign-off of S37 and T41)
+[[goal]]
+figure = "workload_energy_nj"
+max    = 29157
+
+# Run length at most that of release 1.3's RTL at 7.5 ns, so that an added readout or ring
+# cycle shows
 [[goal]]
 figure = "bench_cycles"
-max    = 105577
+max    = 105815
+
+# Cell area at most 5% above release 1.3's 415,305 um2, so that timing is not bought by upsizing
+[[goal]]
+figure = "cell_area_um2"
+max    = 436070
 
 # A gate that never opens for a used register
 [[fault]]

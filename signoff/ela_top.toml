@@ -85,15 +85,26 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the chains between the scan ports, which the RTL ties off; scan_en is low in functional mode"
 
-# Power on the workload, release 1.3: at least 5% below release 1.2's 165.6 mW, slices included,
-# on a run no longer than release 1.2's
+# Speed grade of release 1.4: the capture clock at 7.5 ns
 [[goal]]
-figure = "power_mw"
-max    = 157.3
+figure = "period_clk_ns"
+max    = 7.5
 
+# Energy of the workload, at most 5% above release 1.3's 125,070 nJ (sign-off of S37 and T41)
+[[goal]]
+figure = "workload_energy_nj"
+max    = 131323
+
+# Run length at most that of release 1.3's RTL at 7.5 ns, so that an added readout or ring
+# cycle shows
 [[goal]]
 figure = "bench_cycles"
-max    = 105577
+max    = 105815
+
+# Cell area at most 5% above release 1.3's 509,707 um2, so that timing is not bought by upsizing
+[[goal]]
+figure = "cell_area_um2"
+max    = 535190
 
 # Faults of STATUS.triggered that the testbench must catch
 [[fault]]
