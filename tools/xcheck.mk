@@ -18,8 +18,8 @@ xcheck_models = $(XCHECK_CELLS)/sg13g2_udp.v $(XCHECK_CELLS)/sg13g2_stdcell.v \
 	$(XCHECK_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(1),$(XCHECK_SRAM)/$(macro).v)
 
 # Per level
-xcheck_clocks_ela_slice   = clk:8.0
-xcheck_clocks_ela_top     = clk:8.0 dbg_clk:13.333
+xcheck_clocks_ela_slice   = clk:7.5
+xcheck_clocks_ela_top     = clk:7.5 dbg_clk:13.333
 xcheck_outputs_ela_slice  = ring_out_valid match wptr cap_idle rd_valid
 xcheck_outputs_ela_top    = dbg_in_ready dbg_out_valid xtrig_out
 xcheck_chains_ela_top     = $(basename $(DFT_NETLIST)).chains $(basename $(DFT_SLICE_NETLIST)).chains@0,4,8,12
