@@ -293,3 +293,89 @@ by the string, beat and read data registers, the readout right after a capture, 
 mid-capture and mid-readout, the falling-edge registers at the heads of their chains, and the plan's totals as stated.
 The top's trigger log wrappers were later left as in release 1.2, after the layout runs of the top (power record, section
 3), so rows C1 and C2 apply to the slice's wrappers alone.
+
+9 Review of the speed grade of release 1.4
+==========================================
+
+The job of release 1.4 was read against release 1.3's repository, the locked limits and the sign-off command's rules before
+it started. Its findings are listed in this table with the run or check that covers each.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+S1   Each design has twelve bench runs, the     High     The twelve runs move to 7.5 ns, and a project  ``make bench-8ns`` and its
+     most that sign-off takes, so four more              script in make signoff runs the workload,      bad case
+     runs at 8.0 ns fail the design check, and           resets, ring and random runs at 8.0 ns on the
+     an extra bench does not count at a                  RTL and both routed netlists.
+     release.
+S2   About half of the workload waits on the    Medium   The goal is on ``workload_energy_nj``, with    sign-off goals at both
+     debug clock, so an unchanged design scores          ``bench_cycles`` capped at release 1.3's RTL   levels, speed grade record
+     about 2% lower per cycle at 7.5 ns, and an          run at 7.5 ns (105,815), and the top's own
+     added readout stage lowers it again.                part given in the record.
+S3   The top's DRC with the kit's extra rules   Medium   Left out of the job: the release run leaves    none in this job (open
+     held 40 GB of 47 after 45 minutes and was           the extra rules out above 10,000 cells as      item)
+     stopped, and a listed marker would be a             before, and the slice passes them.
+     waiver.
+S4   The slice's port budgets were derived in   Medium   The budgets are derived again at 7.5 ns        sign-off port budgets,
+     ns of the 8.0 ns period, and its probe              (specification, section 8.3) and both levels'  flat timing
+     inputs had +0.535 ns on release 1.2, so             constraints follow.
+     +0.035 ns at 7.5 ns.
+S5   The job quoted all three pin trials as     Low      The records say so.                            none needed
+     moving the pins alone, while S39 and S40
+     also changed the fence.
+==== ========================================== ======== ============================================== ==========================
+
+The plan of the speed grade record (sections 1 and 2), the constraints at 7.5 ns and the first form of F1 were then reviewed
+before the RTL and floorplan changes landed, by a pass that had no part in them. It timed release 1.3's layouts at 7.5 ns at
+both corners in both modes, alone and flat, synthesized the crossbar before and after F1 and proved the two equal, and worked
+the floorplan change through the scripts. Its findings are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+Q1   With the row turned (R270), ``u_mem3``'s   Medium   Kept, since the first global route of S41 fell slice global routes S41,
+     strip (x 775 to 833 um) still opens over            from 220 to 57 tracks over capacity with that  S42 and the margin runs
+     the crossbar fence, 30 to 90 um east of             mouth there. The proposed mirrored pairs put
+     its corner, so that mouth stays in the              two pin edges across one channel, which the
+     congested area.                                     plan forbids. The remaining overflow lay in
+                                                         the fence's bottom rows, which the select
+                                                         column (F4) takes.
+Q2   The DOUT registers behind each read gate   Medium   Measured on each rebuilt slice and listed with speed grade record, slice
+     are clocked up to 0.17 ns before the                its slack in the speed grade record.           timing
+     macro's clock pin, so the SRAM read class
+     keeps only +0.026 ns at 7.5 ns, and a
+     small change of the slice's tree fails it.
+Q3   F2 is more than an orientation: the        Medium   Fences and blockages follow the pin side, the  floorplan check, speed
+     fences, the pin registers, the blockage             pin registers fill from the pin edge outward   grade record
+     and the floorplan check assume pins facing          on either side, and the check expects R270.
+     east, and ``u_mem0`` and ``u_mem1`` open            The half-period and gate classes of every
+     196 um farther from the packer.                     memory are given after the runs.
+Q4   The fence grows at 7.5 ns (82,361 um2      Low      The move is recorded with its reason and the   ``scripts/compare_lef.py``
+     against 81,525), so the south pins move             LEF comparison, and the margin runs move the   against release 1.3,
+     three pitches west, outside a check of one          pins a pitch either way from their new place.  margin runs
+     pitch either way, and 7.5 um from the
+     top's 604 um limit.
+Q5   The record gave the slice's probe class as Low      Section 8.3 of the specification and the       record, section 1.3
+     measured at 6.0 ns where it was 5.8 ns,             record are corrected.
+     and each share as keeping 0.25 ns where
+     the top keeps 0.23 and the slice 0.18 ns.
+Q6   The worst path's pieces summed to 6.96 ns  Low      Corrected. The top's cell-area goal stays at   record, sections 1 and 2.2
+     against 6.77, the overflow table to 341             the job's 535,190 um2, 2 um2 tighter.
+     against 220, a debug row read +4.037 where
+     one path has +3.878, and 5% above 509,707
+     is 535,192.
+Q7   The plan said that the slices' trees stay, Low      The record says that the slice's tree is       flat hold at both corners
+     though F2 rebuilds them, and hold between           rebuilt and the top's branches balanced again
+     the levels has +0.180 ns at the fast                to its views.
+     corner today.
+Q8   The first form of F1 leaves tree entries   Low      F1 is written as a heap in which every node is slice mutant draw
+     that nothing reads, so mutants on them              read.
+     change no output.
+==== ========================================== ======== ============================================== ==========================
+
+The pass found these cases in order at 7.5 ns on release 1.3's layouts: every latency and the six edges of the trigger loop
+(worst flat setup per edge +0.394, +0.499, +1.630, +2.352, +1.582 and +4.583 ns, and hold at least +0.174 ns at the fast
+corner), the slice's other ports at 3.75 ns (+2.212 ns in, +2.193 ns out), the crossings between the clocks (+4.561 ns and
++6.271 ns against 7.5 ns, and the reset length of 107 ns), scan shift (+0.781 ns setup, +0.207 ns hold), the gates on the
+inverted clock (+0.142 ns at ``u_mem3``'s control gate, its reset term, and +0.417 ns or more elsewhere), F1's function and
+widths, and the power grid's strap on each turned macro's VDD! band.

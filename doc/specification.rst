@@ -542,8 +542,9 @@ outputs                                         3.75 max, 0.1 min  slice registe
 ============================= ================= ================== =====================================================
 
 The probe delay outside the top is absolute, so the 0.5 ns by which the period shrank comes out of the top and the slice. In
-release 1.3's layouts (runs S37 and T41), timed at 7.5 ns, the east probe wire across the top took 1.37 ns from the pin to the slice pin, and the
-slice took 1.34 ns from its pin to the probe register with setup and uncertainty, so each share keeps about 0.25 ns.
+release 1.3's layouts (runs S37 and T41), timed at 7.5 ns, the east probe wire across the top took 1.37 ns from the pin to
+the slice pin, and the slice took 1.42 ns from its pin to the probe register with a hold delay cell, the setup time and the
+uncertainty, so the top's share keeps 0.23 ns and the slice's 0.18 ns.
 
 The minimum of 0.1 ns is below the fastest clock-to-output of a register at the fast corner, so the hold check at each slice
 pin is no easier than the real path.

@@ -36,7 +36,7 @@ SRAM read, ``u_mem2``                      64    +0.026   1     9        9      
 SRAM read, ``u_mem3``, ``u_mem0``          128   +0.076   1     11       11
 SRAM read, ``u_mem1``                      64    +0.123   1     9        9
 ``u_reset_sync`` to ``u_mem3`` inputs      1     +0.141   14    2,271    1,010    reset release across the row
-probe pins to probe registers              179   +0.163   2     189      184      at the old budget of 6.0 ns
+probe pins to probe registers              179   +0.163   2     189      184      at the new budget of 5.8 ns
 ``u_ring_node`` internal                   3     +0.219   23    970      142
 ``u_encoder`` internal                     13    +0.347   32    1,370    216      line accounting
 ``u_packer`` to ``u_mem0``..``u_mem2``     7     +0.316   7     1,227    789      half period
@@ -57,11 +57,22 @@ Slack, ns        Endpoints Slack, ns        Endpoints
 ================ ========= ================ =========
 
 The worst path (``u_ring_node.g_select[7].probe_byte[2]`` to ``u_crossbar.change_count[3]``) is a path of logic depth. Its
-launch and capture clocks arrive within 20 ps of each other (1.46 and 1.44 ns), so no clock gate or tree branch costs it. Of
-its 6.77 ns, 0.65 ns is the select register's clock-to-output, 1.45 ns the select decode with three buffers that carry the
-select bit to the eight bit planes of the fence, 1.2 ns the byte multiplexer, 0.6 ns the compare and the byte's OR, and 3.06
-ns the change flag and the change count. The count was written as four sums of four flags added in a chain. The
-SRAM read class is the access time of the macro into registers at its pins, 1 cell and 9 um, and has no logic to remove.
+launch and capture clocks arrive within 20 ps of each other (1.46 and 1.44 ns), so no clock gate or tree branch costs it. It
+takes 7.41 ns from the select register's clock pin to the count register's input, in the pieces listed below.
+
+================================================ ========
+Piece                                            ns
+================================================ ========
+select register, clock to output                 0.646
+select decode with three buffers (1.075 ns)      2.143
+byte multiplexer                                 1.151
+compare and the byte's OR                        0.997
+mask and change flag                             0.423
+change count                                     2.052
+================================================ ========
+
+The count was written as four sums of four flags added in a chain. The SRAM read class is the access time of the macro into
+registers at its pins, 1 cell and 9 um, with no logic to remove.
 
 1.3 Top and flat
 ----------------
@@ -78,12 +89,14 @@ slice to top, top to slice, slice to slice   +4.17 or more
 ``probe_e*`` pins to slice probe registers   +0.394
 ``probe_n*`` pins to slice probe registers   +0.770
 ``xtrig_in*`` and ``xtrig_out*``             +2.352 and +2.256
-debug streams                                +4.037 or more
+debug streams                                +3.878 or more
 ============================================ ==========================
 
-On the worst east probe path, 1.37 ns lies between the top's pin and the slice's pin (pin, port buffer and one repair
-buffer), and 1.34 ns from the slice's pin to its probe register with the setup time and the uncertainty. The port budgets of
-the specification's section 8.3 follow from these two figures.
+On the worst east probe path (flat, +0.394 ns), 1.369 ns lies between the top's pin and the slice's pin (pin, port buffer and
+one repair buffer), and 1.416 ns from the slice's pin to its probe register with the setup time and the uncertainty, of which
+0.676 ns is a hold delay cell that the 0.1 ns minimum budget asks for. The reference register's clock is 0.121 ns later than
+the probe register's. The port budgets of the specification's section 8.3 follow from these figures: the top's share of
+1.6 ns keeps 0.23 ns, and the slice's share of 1.7 ns keeps 0.18 ns on S37.
 
 1.4 Placement of release 1.3's RTL
 ----------------------------------
@@ -126,23 +139,27 @@ fence's outputs. The packer's wires to ``u_mem2`` and ``u_mem3`` shorten by abou
 half-period class. F3 follows from the absolute 4.2 ns probe delay outside the top (section 1.3).
 
 The flow's timing repair now works against 7.5 ns at every stage, which resizes the select registers and the decode's
-buffers of the worst class. The top's H-tree, its taps and the slices' trees are left as they are. The SRAM read class has no
+buffers of the worst class. The slice's tree is rebuilt with the new placement, and the top's H-tree and its fifth branch
+are balanced again to the new slice's views by the flow as before, so hold between the levels is checked again at both
+corners (on S37 and T41 it is at least +0.180 ns at the fast corner). The SRAM read class has no
 fix short of a faster macro, and keeps about 26 ps at the slow corner.
 
 2.2 Slice global route
 ----------------------
 
-Release 1.3's slice (S37) ends global routing with 220 tracks over capacity on 301 gcell edges, and no edge short of tracks.
-The congestion report places them as listed below.
+Release 1.3's slice (S37) ends its first global route with 220 tracks over capacity on 188 gcell edges, and the incremental
+route after the repair with 460 tracks on 359 edges, none short of free tracks. The congestion report of the last route
+places the overflow as listed below, in tracks over capacity.
 
 =============================== ======================= =============================================================
 Edges                           Tracks over             Where
 =============================== ======================= =============================================================
 upright, x 700 to 800 um        171                     y 350 to 450 um, the mouth of ``u_mem2``'s strip (x 713 to
                                                         747 um) above the crossbar fence's corner (x 746, y 404 um)
-flat, x 650 to 700 um           about 110               every height of the main region, just west of the fence
-flat, x 850 to 900 um           about 60                the fence's top rows, under ``u_mem3``'s strip (x 970 to
+flat, x 650 to 700 um           107                     every height of the main region, just west of the fence
+flat, x 850 to 900 um           66                      the fence's top rows, under ``u_mem3``'s strip (x 970 to
                                                         1004 um)
+other                           116                     spread
 =============================== ======================= =============================================================
 
 The nets through the overflowing edges are led by the packer's line data (424 edge crossings), the crossbar's sample and
@@ -161,3 +178,30 @@ The locked bench at 7.5 ns and the runs at 8.0 ns, coverage and mutants on the R
 modes at both levels and flat; hold on every path between partitions at both corners after the trees are rebuilt; the probe
 paths against 4.2 ns; the crossings and their bounds at 7.5 ns; scan shift and the four-state reset run; the slice's global
 route with its south pins one pitch east and one pitch west.
+
+3 Slice runs
+============
+
+Each run below rebuilt the slice from its RTL with eight threads. The overflow is given after the first global route and
+after the incremental route that follows the repair, in tracks over capacity on gcell edges.
+
+====== =============================================== ================= ================= =================================
+Run    Change                                          First route       After repair      Slow setup at global route, ns
+====== =============================================== ================= ================= =================================
+S37    release 1.3 (8.0 ns)                            220 on 188 edges  460 on 359 edges  +0.474 (at 8.0 ns)
+S41    F1 and F2 at 7.5 ns                             57 on 41 edges    34 on 25 edges    -1.063
+S42    S41 with the select registers in a column       240 on 174 edges  443 on 329 edges  not used
+       against the fence's west edge
+====== =============================================== ================= ================= =================================
+
+In S41 the corner at the fence's north-west and the flat edges west of the fence carry no overflow. What is left lies in the
+fence's bottom rows (x 842 to 943 um, y 0 to 36 um), where the decode of the select registers (placed at x 720 um, y 4 to 49
+um, beside the ring node) spreads along the bottom row, and at the two western mouths. S42 held the select registers and
+their gates in a 40 um column against the fence's west edge, centred on the bit-plane bands, so that the decode would reach
+every band from the middle. The select lines then crossed the fence flat at every height, and the fence's middle (x 850 to
+900 um) overflowed at every height. The column was dropped.
+
+The worst path at S41's global route is the crossbar class again. Its multiplexer output for the lowest band stands beside
+the probe registers (x 966 um, y 45 um), the compare and the change flag at the fence's west edge (x 752 um), and the count
+register at the top of the fence (x 804 um, y 393 um), so that the count climbs across every band after the flags are
+gathered.
