@@ -38,5 +38,11 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -threads $(THREADS) -no_spl
 # GDS merge of the routed DEF with the cell and macro layouts
 GDS_RUN = $(PIN) klayout -zz -r
 
+# Bench runs of netlists
+# Four states from unknown, the kit's cell models without their specify blocks, and the macros in
+# their functional form. The bench runner fills in the file list, the bench top and its plusargs.
+BENCH_SIM = poppy sim -f {files} --top {top} -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --seed 1 \
+	{plusargs}
+
 # Early sign-off
 SIGNOFF = signoff
