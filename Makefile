@@ -10,7 +10,7 @@ level_of = $(or $(level_$(1)),$(1))
 
 include tools/tools.mk
 include flow/stages.mk
-include scripts/checks.mk scripts/scan.mk
+include scripts/checks.mk scripts/scan.mk scripts/grade.mk
 include tools/xcheck.mk
 include tools/equiv.mk
 include ci.mk
