@@ -15,13 +15,15 @@ module ela_slice_crossbar #(
   output logic [COUNT_BITS-1:0]               change_count
 );
 
-  localparam int GROUPS = (SAMPLE_BYTES + 3) / 4;
+  localparam int LEAVES = 1 << $clog2(SAMPLE_BYTES);
+  localparam int NODES  = 2 * LEAVES - 1;
 
-  logic [8*SAMPLE_BYTES-1:0] picked;
-  logic [8*SAMPLE_BYTES-1:0] difference;
-  logic [SAMPLE_BYTES-1:0]   changed_next;
-  logic [COUNT_BITS-1:0]     count_next;
-  logic [GROUPS-1:0][2:0]    group_count;
+  logic [8*SAMPLE_BYTES-1:0]        picked;
+  logic [8*SAMPLE_BYTES-1:0]        difference;
+  logic [SAMPLE_BYTES-1:0]          changed_next;
+  logic [COUNT_BITS-1:0]            count_next;
+  logic [LEAVES-1:0]                flags;
+  logic [NODES-1:0][COUNT_BITS-1:0] node;
 
   // Byte select
   always_comb begin
@@ -41,18 +43,19 @@ module ela_slice_crossbar #(
     end
   end
 
-  // Change count, by groups of four
+  // Change count, as a tree of pairwise sums
+  // Node k sums nodes 2k+1 and 2k+2, and the flags are the leaves. A balanced tree keeps the
+  // count within the period after the select decode and the compare.
+  assign flags = LEAVES'(changed_next);
+
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_count[g] = '0;
-      for (int i = 4 * g; i < 4 * g + 4 && i < SAMPLE_BYTES; i++) begin
-        group_count[g] = group_count[g] + 3'(changed_next[i]);
-      end
+    for (int i = 0; i < LEAVES; i++) begin
+      node[LEAVES-1+i] = COUNT_BITS'(flags[i]);
     end
-    count_next = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      count_next = count_next + COUNT_BITS'(group_count[g]);
+    for (int k = LEAVES - 2; k >= 0; k--) begin
+      node[k] = node[2*k+1] + node[2*k+2];
     end
+    count_next = node[0];
   end
 
   // Sample register
