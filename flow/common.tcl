@@ -267,12 +267,12 @@ proc place_pin_registers {macro halo row_count} {
     return [list $placed [dict size $wanted]]
 }
 
-# Registers at an east pin edge
-# For a macro turned to face east: each register wired straight to a macro pin is set in the
-# fence column from left to right, in the row nearest its pin or the next free row out from it,
-# and held FIRM through global placement. Only registers of the macro's own wrapper (prefix)
-# count. Read data registers go first.
-proc place_pin_registers_east {macro prefix left right} {
+# Registers beside an upright pin edge
+# For a macro turned so that its pins face east or west (side): each register wired straight to
+# a macro pin is set in the fence column outward from the pin edge, in the row nearest its pin or
+# the next free row out from it, and held FIRM through global placement. Only registers of the
+# macro's own wrapper (prefix) count. Read data registers go first.
+proc place_pin_registers_beside {macro prefix left right side} {
     set block [ord::get_db_block]
     set left [dbu $left]
     set right [dbu $right]
@@ -307,7 +307,7 @@ proc place_pin_registers_east {macro prefix left right} {
     set order [lmap inst [dict keys $wanted] { list $inst {*}[dict get $wanted $inst] }]
     set order [lsort -integer -index 1 [lsort -integer -index 2 $order]]
 
-    set ends [lrepeat [llength $rows] $left]
+    set ends [lrepeat [llength $rows] [expr {$side eq "east" ? $left : $right}]]
     set placed 0
     foreach item $order {
         lassign $item inst kind y
@@ -316,13 +316,19 @@ proc place_pin_registers_east {macro prefix left right} {
         for {set step 0} {$step < 2 * [llength $rows]} {incr step} {
             set r [expr {$target + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
             if {$r < 0 || $r >= [llength $rows]} continue
-            set start [lindex $ends $r]
-            if {$start + $width > $right} continue
+            if {$side eq "east"} {
+                set start [lindex $ends $r]
+                if {$start + $width > $right} continue
+                lset ends $r [expr {$start + $width}]
+            } else {
+                set start [expr {[lindex $ends $r] - $width}]
+                if {$start < $left} continue
+                lset ends $r $start
+            }
             set row [lindex $rows $r 1]
             $inst setOrient [$row getOrient]
             $inst setLocation $start [lindex $rows $r 0]
             $inst setPlacementStatus FIRM
-            lset ends $r [expr {$start + $width}]
             incr placed
             break
         }
@@ -681,6 +687,19 @@ proc clock_network_nets {port} {
     return $found
 }
 
+# Diode at a point
+# The net's do-not-touch mark is lifted for the connection alone.
+proc place_diode {master net x y name} {
+    set diode [odb::dbInst_create [ord::get_db_block] $master $name]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    return $diode
+}
+
 # Diodes at a hardened block's pins
 # The block's abstract has no antenna figures, so the router cannot see a long wire into its
 # inputs or out to the gates that it drives. A diode beside each such pin covers both.
@@ -704,13 +723,7 @@ proc protect_block_pins {diode masters} {
             foreach place $places {
                 lassign $place found x y
                 if {!$found} continue
-                set diode_inst [odb::dbInst_create $block $master "pin_diode_$count"]
-                set kept [$net isDoNotTouch]
-                $net setDoNotTouch 0
-                [$diode_inst findITerm A] connect $net
-                $net setDoNotTouch $kept
-                $diode_inst setLocation $x $y
-                $diode_inst setPlacementStatus PLACED
+                place_diode $master $net $x $y "pin_diode_$count"
                 incr count
             }
         }

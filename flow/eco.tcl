@@ -91,14 +91,7 @@ while {[gets $report line] >= 0} {
     set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm $pin_name]
     lassign [$iterm getAvgXY] found x y
     if {!$found} { utl::error FLW 38 "no place for a diode at $inst_name/$pin_name" }
-    set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$diode findITerm A] connect $net
-    $net setDoNotTouch $kept
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
+    place_diode $diode_master [$iterm getNet] $x $y "eco_diode_$diodes"
     incr diodes
 }
 close $report

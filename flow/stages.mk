@@ -31,12 +31,12 @@ blackbox_ela_top = ela_slice
 # LEF alone leaves the floorplan unchanged when only the slice's timing moves.
 slice_views      = build/ela_slice/views/ela_slice.lef $(foreach corner,slow typ fast,build/ela_slice/views/ela_slice_$(corner).lib)
 views_ela_top    = $(slice_views)
-settings         = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
+settings         = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT) SOUTH_PIN_SHIFT=$(SOUTH_PIN_SHIFT)
 
 # VIEWS_FROM=3_place or 4_cts gives early views, from which the top can be placed before the
 # slice routes.
 VIEWS_FROM      ?= 6_final
-export SLICE_WIDTH SLICE_HEIGHT ALLOW_OVERFLOW VIEWS_FROM
+export SLICE_WIDTH SLICE_HEIGHT SOUTH_PIN_SHIFT ALLOW_OVERFLOW VIEWS_FROM
 
 # Overflow permission of one level (ALLOW_OVERFLOW_ela_top=1), or of every level
 # (ALLOW_OVERFLOW=1). Kept per level so that a top taken past its overflow leaves the slice's

@@ -15,14 +15,14 @@ verdict "utilization" [expr {$used >= 0.55 && $used <= 0.80}] \
 
 # Line store row
 # The four macros stand side by side along the north edge, turned so that each pin edge faces
-# east, toward the back of the next macro or the east edge, never another pin edge.
+# west, toward the back of the macro before or the west edge, never another pin edge.
 set memories [sort_by_name [instances_matching $memory_pattern]]
 set bottoms [lsort -unique [lmap memory $memories { [$memory getBBox] yMin }]]
 set tops    [lmap memory $memories { [$memory getBBox] yMax }]
 set orients [lsort -unique [lmap memory $memories { $memory getOrient }]]
 verdict "macro row" [expr {[llength $memories] == 4 && [llength $bottoms] == 1 && $height - [microns [tcl::mathfunc::max {*}$tops]] < 10.0}] \
     "[llength $memories] macros, bottom edges at [lmap y $bottoms {microns $y}] um, against the north edge"
-verdict "macro orientation" [expr {$orients eq "R90"}] "orientations $orients, every pin edge east, so no two face each other"
+verdict "macro orientation" [expr {$orients eq "R270"}] "orientations $orients, every pin edge west, so no two face each other"
 check_halos $memories $macro_halo
 
 # Pins

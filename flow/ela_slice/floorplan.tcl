@@ -13,9 +13,11 @@ set_routing_layers -signal $signal_layers
 
 # Line store row
 # The four macros stand upright in one row along the outer (north) edge, turned so that the pin
-# edge faces east. Each is followed on its pin side by an upright strip of strip_width, which
-# opens south into the main logic region below the row. Pins of one macro face the back of the
-# next, never another pin edge.
+# edge faces west. Each has an upright strip of strip_width on its pin side, which opens south
+# into the main logic region below the row. Pins of one macro face the back of the one before,
+# never another pin edge. The row ends flush with the core's east edge, so that the strips of
+# the two eastern macros open west of where they did with the pins facing east, away from the
+# crossbar fence's corner (runs S37 and S41).
 set memories [sort_by_name [instances_matching $memory_pattern]]
 if {[llength $memories] != 4} {
     utl::error FLW 20 "expected four line store macros, found [llength $memories]"
@@ -32,7 +34,8 @@ set pitch         [expr {$memory_width + 2 * $macro_halo + $strip_width}]
 if {$core_inset_x + 4 * $pitch - $macro_halo > $core_right + 0.01} {
     utl::error FLW 21 "the line store row needs [expr {4 * $pitch - $macro_halo}] um, the core has $core_width"
 }
-set left $core_inset_x
+set left [expr {$core_right - 4 * $pitch + $macro_halo + $strip_width + $macro_halo}]
+set left [expr {floor($left / $site_width) * $site_width}]
 foreach memory $memories {
     place_macro -macro_name [$memory getName] -location [list $left $memory_bottom] -orientation $memory_orient
     $memory setPlacementStatus FIRM
@@ -70,22 +73,23 @@ foreach memory $memories {
         set widest [expr {max($widest, [microns [$master getWidth]])}]
     }
     set box [$memory getBBox]
-    set fence_left  [expr {[microns [$box xMax]] + $macro_halo}]
-    set fence_left  [expr {$core_inset_x + ceil(($fence_left - $core_inset_x) / $site_width) * $site_width}]
+    set fence_right [expr {[microns [$box xMin]] - $macro_halo}]
+    set fence_right [expr {$core_inset_x + floor(($fence_right - $core_inset_x) / $site_width) * $site_width}]
     set fence_width [expr {max($area / ([microns [$box dy]] * $fence_fill), 2 * $widest)}]
     set fence_width [expr {ceil($fence_width / $site_width) * $site_width}]
-    set fence_right [expr {$fence_left + $fence_width}]
-    set strip_right [expr {[microns [$box xMax]] + $macro_halo + $strip_width}]
+    set fence_left  [expr {$fence_right - $fence_width}]
+    set strip_left  [expr {[microns [$box xMin]] - $macro_halo - $strip_width}]
+    if {$strip_left < $core_inset_x + $strip_width} { set strip_left $core_inset_x }
     set name   [lindex [split [string trimright $prefix .] .] end]_fence
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [dbu $fence_left] [dbu $memory_bottom] [dbu $fence_right] [$box yMax]
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
-    if {$strip_right - $fence_right > $site_width} {
-        odb::dbBlockage_create $block [dbu $fence_right] [dbu $memory_bottom] [dbu $strip_right] [$box yMax]
+    if {$fence_left - $strip_left > $site_width} {
+        odb::dbBlockage_create $block [dbu $strip_left] [dbu $memory_bottom] [dbu $fence_left] [$box yMax]
     }
-    lassign [place_pin_registers_east $memory $prefix $fence_left $fence_right] placed wanted
+    lassign [place_pin_registers_beside $memory $prefix $fence_left $fence_right west] placed wanted
     utl::report [format "%-12s %4d cells, %8.0f um2, fence %5.1f um wide, %d of %d pin registers set" \
         $name [llength $members] $area $fence_width $placed $wanted]
 }
@@ -107,6 +111,11 @@ foreach inst [instances_matching $crossbar_pattern] {
     dict set crossbar $inst 1
     if {[regexp {\.(sample|toggled)\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} {
         dict lappend plane_registers [expr {$bit % 8}] [list [expr {$bit / 8}] $inst]
+    }
+    # The change flags and the change count take a bit of every plane, so they are set with
+    # the middle plane, after its own registers.
+    if {[regexp {\.(changed|change_count)\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} {
+        dict lappend plane_registers 4 [list [expr {($kind eq "changed" ? 100 : 200) + $bit}] $inst]
     }
 }
 set pending [dict keys $crossbar]
@@ -204,6 +213,10 @@ foreach bterm [$block getBTerms] {
 }
 set south_pitch [expr {2 * $site_width}]
 set south_to    [expr {floor(($crossbar_left - 2.0) / $south_pitch) * $south_pitch}]
+
+# SOUTH_PIN_SHIFT moves the south pins by whole pitches, east if positive, to try the global
+# route's margin against the pins' place.
+set south_to    [expr {$south_to + [setting SOUTH_PIN_SHIFT 0] * $south_pitch}]
 set south_from  [expr {$south_to - $south_pitch * ([llength $south_pins] - 1)}]
 set x $south_from
 foreach pin [lsort -dictionary $south_pins] {

@@ -16,11 +16,11 @@ set core_inset_x [expr {6 * $site_width}]
 set core_inset_y $row_height
 
 # Line store
-# The macros are turned (R90) so that the pin edge faces east. The strips share out the row's
+# The macros are turned (R270) so that the pin edge faces west. The strips share out the row's
 # width left over by the macros and their halos.
 set memory_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 set memory_pattern {*u_mem[0-3].u_macro}
-set memory_orient  R90
+set memory_orient  R270
 set macro_halo     4.0
 set fence_fill     0.55
 
