@@ -192,6 +192,27 @@ S37    release 1.3 (8.0 ns)                            220 on 188 edges  460 on 
 S41    F1 and F2 at 7.5 ns                             57 on 41 edges    34 on 25 edges    -1.063
 S42    S41 with the select registers in a column       240 on 174 edges  443 on 329 edges  not used
        against the fence's west edge
+S43    S41 with the change registers in the middle     5 on 4 edges      8 on 8 edges      +0.025
+       band, F1 as a heap
+S44    S43 with routability-driven placement           79 on 74 edges    58 on 49 edges    -0.131
+S45    S43 with 150 rip-up rounds in both routes       5 on 4 edges      8 on 8 edges      +0.025
+S46    S43 with the crossbar fence filled to 75%       12 on 10 edges    11 on 11 edges    +0.066
+S47    S43 with the macros flush with the core's top   10 on 8 edges     9 on 7 edges      +0.109
+S48    S43 with the change flags shared by the two     537 on 350 edges  not routed        -0.462
+       middle bands
+S49    S43 with each byte's select registers in the    363 on 249 edges  not routed        not used
+       fence, set in a column of their own
+S50    S49 with the comparators in a region against    19,545            not routed        not used
+       the fence
+S51    S49 with the comparators in the south-west      9,983             not routed        not used
+       corner
+S52    S43 with the packer's line register in the      29 on 23 edges    28 on 21 edges    -0.172
+       strips
+S53    S49 with the packer's line register in the      104 on 90 edges   32 on 25 edges    +0.055
+       strips
+S54    S53 with the comparators' toggled bits formed   880               not routed        not used
+       beside them, not in the crossbar
+S55    S52 with the same                               442 on 277 edges  450               -1.347
 ====== =============================================== ================= ================= =================================
 
 In S41 the corner at the fence's north-west and the flat edges west of the fence carry no overflow. What is left lies in the
@@ -205,3 +226,13 @@ The worst path at S41's global route is the crossbar class again. Its multiplexe
 the probe registers (x 966 um, y 45 um), the compare and the change flag at the fence's west edge (x 752 um), and the count
 register at the top of the fence (x 804 um, y 393 um), so that the count climbs across every band after the flags are
 gathered.
+
+In S43 the flags and the count of the crossbar's change logic are set at the fence's west edge in the middle plane's band,
+beside the sample registers, as the plane registers are. Each byte's change flag takes one bit of every plane, and the count
+takes every flag, so from the middle band neither crosses more than half the fence. The crossbar class ends at +0.126 ns
+after routing (against -0.390 ns on S37 at 7.5 ns), with 785 um of wire (1,283 um), and the overflow falls to single tracks.
+
+The last tracks over capacity in S43 to S46 lie on flat edges, most of them in the gcell row at y 403.2 to 410.4 um, where
+the strips open into the main region. The macros' bottom edge stood at 408.24 um, 5 um into that row, so its flat edges kept
+two thirds of their tracks just where the strips' nets turn. Neither more rip-up rounds (S45), nor cells inflated where the
+placer's estimate was crowded (S44), nor a denser fence that left more room to the main region (S46) removed them.
