@@ -7,7 +7,9 @@ Release runs of make signoff
 1.1 Result
 ----------
 
-Release 1.3 is commit 413a31f: both levels built afresh from the RTL with the slice's clock gates (runs S37 and T41).
+Release 1.3 is commit 413a31f: both levels built afresh from the RTL with the slice's clock gates (runs S37 and T41). On the
+testbench's workload it draws 11.7% less power in a slice and 10.6% less in the whole top than release 1.2, with the same
+function, clocks, constraints, outline and top pins.
 ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean clone of that commit beside the project's checkout, so that the
 sign-off command compared the locked limits and testbench, with an empty HOME and eight threads pinned to cores 0 to 7. It
 built both levels in an empty build folder, ran the sign-off command on ``ela_slice`` and ``ela_top`` with the release bars,
@@ -35,7 +37,32 @@ then the project's scripts with their bad cases, and the hand-off folder with it
 The clone's final databases equal those of runs S37 and T41 in the project's checkout file for file (``final.def`` of the
 slice ``c43eed3a…``, of the top ``6e829f85…``, the slice's GDS ``027cf029…`` and the top's ``3aa5a7ab…``, by md5).
 
-1.2 Figures
+1.2 Changes since release 1.2
+-----------------------------
+
+The RTL of release 1.3 is frozen at commit 2f0d0c6. The patches of ECO 1 are applied to ``rtl/`` and ``tb/``, so the
+testbench in ``tb/`` is that of release 1.2, which stands in the lock with ``constraints/``. The changes are these:
+
+- ECO 1 is part of the RTL and the testbench, and the ECO's stage, configuration and rules left the build. The six faults of
+  ``STATUS.triggered`` that release 1.2 ran by hand, and the bit set one cycle early, are ``[[fault]]`` entries of the top's
+  configuration, each a deliberate-bug patch in ``tests/cases/`` that the bench catches.
+- The power of release 1.2 was analysed by class, unit and register group (``scripts/power_breakdown.py``, power record,
+  sections 1 and 2), and the plan was reviewed before its RTL (design review, section 8).
+- The slice has clock gates (specification, section 3.9). The SRAM wrappers clock their falling-edge controls for an access,
+  the edge after it and reset, their address and data for an access alone, and their read data only when a read's data is
+  due. The read beat register, the compactor's output string and the packer's stage 7 string load only with data and the
+  zero after it. The slice's registers draw 3.1 mW less and its clock tree 1.3 mW less.
+- The top's log memories keep the wrapper of release 1.2, as commit 2f0d0c6 left them. With three clock gates in each
+  wrapper the top's global route ended with two edges one track over capacity (runs T38 and T40), and without them it ended
+  with none (run T41, power record, section 3).
+- Goals in both configurations hold ``power_mw`` to at most 35.3 mW (slice) and 157.3 mW (top), each beside
+  ``bench_cycles`` at most 105,577.
+- The ECO stage puts a diode beside each pin that is over its antenna ratio after the route, because the router's own
+  repair passes over the tie cells' copies at the log memories' BIST pins (runs T37 to T41).
+- The four-state run watches the slice's SRAM control registers, and ``make signoff`` runs the bad cases of the scan flush
+  and the four-state run, among them a control gate blind to reset.
+
+1.3 Figures
 -----------
 
 The figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the project's checkout on commit
@@ -55,11 +82,24 @@ wire_length_um         1,708,131, 3,149,471    1,701,885, 3,203,358
 synth_cells            16,551, 12,920          16,486, 12,920
 =====================  ======================  ======================
 
-1.3 Not checked there
+1.4 Not checked there
 ---------------------
 
 The release run does not compare the LEF of either level with that of release 1.2; that was done once on the builds of S37
 and T41 (power record, section 5). The top's DRC leaves the kit's extra rules out, as at every release.
+
+1.5 Closed and open items
+-------------------------
+
+Every change of section 1.2 is closed, both levels pass the release bars, and ``signoff/pending`` is empty. These items
+stay open:
+
+- The slice's 135 south pins moved 0.96 um east. Three floorplans that kept them in place overflowed in global route, so
+  the crossbar fence routes by a small and unstable margin.
+- The probe byte gates (about 1 mW a slice) and the log memories' gates (about 0.8 mW in the top) were not taken.
+- Slice mutant 104, in the new control gate's enable, survives because no port shows it (run record, Mutant survivors of
+  both levels, section 6).
+- The open items of release 1.1 (section 3.6).
 
 2 Release 1.2
 =============
@@ -98,7 +138,29 @@ for file (``final.def`` of the slice ``fcce911e…``, of the top of 1.1 ``0f94ae
 after the ECO ``a2f7ae7c…``, and the ECO's GDS ``35a645b3…``, by md5). The slice and the top
 of release 1.1 came out as in that release.
 
-2.2 Figures
+2.2 Changes since release 1.1
+-----------------------------
+
+Release 1.2 changed the RTL of release 1.1 by functional ECO 1, whose RTL and testbench patches were applied to copies
+under ``build/`` (run record of ECO 1). The changes are listed with the files as they are in commit 8649915.
+
+- ``STATUS`` bit 7, ``triggered``, tells the host that a capture has triggered before its segment closes (specification,
+  section 4.3, and interface description, register table and requests that meet). The reference model and the testbench
+  check it from the specification, with a read tied to a cycle by the first close of a segment with a post-trigger count
+  of 0.
+- Functional ECO 1 (run record of ECO 1): ``eco/eco1.tcl`` adds ten cells on the routed top of 1.1 in sites of fill
+  cells, with no start cell moved. It joins the new register to an ungated leaf of the register block's clock tree and to
+  the scan chain of ``scan_in[17]``, and routes 30 nets again. The RTL and testbench changes are patches in ``eco/``. Its
+  sign-off configuration ``signoff/ela_top_eco1.toml`` holds the same limits, a ``[frozen]`` table and the ECO's goals.
+  The ECO's plan was reviewed before it ran (design review, section 7). The top's setup slack fell from +0.867 to
+  +0.701 ns on the read of ``rdata[7]``, and every other figure stayed as it was.
+- The ECO's netlist is proved equal to the patched RTL, in CI and in ``make signoff``, and the proof fails on a wrong gate.
+  CI runs the ECO stage, the proof and the function checks of the ECO's configuration.
+- The hand-off views were those of the ECO's top, whose LEF equals that of 1.1 (``make check-lef-eco1``). The timing
+  models of the typical corner are compared with flat timing too (integration notes, section 1.3).
+- The scan flush and the four-state run read the ECO's chain record and watched the new register.
+
+2.3 Figures
 -----------
 
 The ECO's figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the
@@ -120,7 +182,7 @@ excepted_endpoints     9,026               9,028
 synth_cells            12,889              12,920
 =====================  ==================  ==================
 
-2.3 Against the README
+2.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's reports and the
@@ -134,12 +196,24 @@ share 0.702% and 0.700%, utilization 69.3% and 51.2%, TopMetal2 no wider than 4 
 2,004 um on TopMetal1 and 2,412 um on Metal5, and flat setup +0.096 ns with hold +0.055 and
 +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-2.4 Not checked there
+2.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as both top configurations
 leave them out. The ECO's abstract was compared with that of 1.1 and routed by the project's
 router on a test die, and by no other router.
+
+2.6 Closed and open items
+-------------------------
+
+Every change of section 2.2 was closed, all three configurations passed the release bars, and
+``signoff/pending`` was empty. These items were open:
+
+- The top's setup margin was 0.166 ns smaller than in 1.1.
+- The draw of mutants placed none in the new register, whose faults were run by hand instead.
+  Release 1.3 runs them as faults of the configuration.
+- A bit set one cycle early was not run as a bad design. Release 1.3 runs it.
+- The open items of release 1.1 (section 3.6), which the ECO did not change.
 
 3 Release 1.1
 =============
@@ -171,7 +245,31 @@ The clone's final databases equal those of runs S33 and T35 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``0f94aeeb…``, by md5). The slice is
 that of release 1.0.
 
-3.2 Figures
+3.2 Changes since release 1.0
+-----------------------------
+
+The changes are listed with the runs that decided them.
+
+- Timing models of both levels in both modes, slow, typical and fast, each corner in its own
+  session, with arcs only on the ports that have a budget in the mode. ``make check-model``
+  compares every arc with flat timing and fails beyond 50 ps (integration notes, section 1.3).
+- One set of port budgets. The chip's constraint files of both levels count each delay from the
+  reference register that the project's files name, and ``make check-budgets`` times both levels
+  flat under both kinds of files in both modes at the slow and fast corners (integration notes,
+  sections 1.2 and 1.3).
+- The top's abstract is routed on a test die by ``make check-abstract-route`` (run record, Top
+  abstract on a test die).
+- The top's global route ends with no overflow (runs T31 to T35, run record, Top global route
+  without overflow). This came from edge pins only on tracks that the global router counts
+  free, port buffers locked in their pin's cell row, no TopMetal1 strap within 10 um of a slice,
+  the tree builder's double spacing on root nets only, and global routes kept on the tracks. The
+  route stage's marker of T29 and T31 is gone with the routes off the tracks that caused it.
+- The ECO stage puts a delay cell ahead of each of the top's scan chain heads, because the
+  sign-off of T33 found ``scan_in[16]`` 0.047 ns short of hold in shift at the fast corner.
+- The top's 14 added timed and excepted endpoints of T31 are traced to antenna diode inputs
+  (section 4.3).
+
+3.3 Figures
 -----------
 
 The figures were recorded first by whole runs with ``--record`` on the build of S33 and T35 in
@@ -195,7 +293,7 @@ The hold slack of 1.0 was that of ``scan_in`` in shift, which the delay cells at
 raised. The cell area and power rose with the top's clock buffers (run record, Top global route
 without overflow, section 3).
 
-3.3 Against the README
+3.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the record run's report and the
@@ -209,12 +307,26 @@ of 20, IR drop 0.248% and 0.210%, 0.598% and 0.546%, tap spread 16 ps and 15 ps,
 69.3% and 51.2%, no plain channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup
 +0.096 ns with hold +0.055 and +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-3.4 Not checked there
+3.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
 leaves them out. The top's abstract was routed by the project's router on a test die, and by
 no other router.
+
+3.6 Closed and open items
+-------------------------
+
+Every change of section 3.2 was closed, both levels passed the release bars, and
+``signoff/pending`` was empty. The items below were open, and are also listed in the open items
+of the run table and of the integration notes.
+
+- The top's IR drop rose to 0.598% (from 0.287%, under its 1.0% share) with the straps beside
+  the slices removed.
+- The west pins stay near the global router's limit.
+- The readout and trigger log registers for the lower slices stand in the lower spine.
+- The chip's constraints lack the reconvergence credit on outputs (up to 0.164 ns).
+- No router other than the project's has read the abstract.
 
 4 Release 1.0
 =============
@@ -245,7 +357,17 @@ The clone's final databases equal those of runs S33 and T31 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``c911ff52…``). Every project script
 passed and caught its bad input, the abstract and model checks among them.
 
-4.2 Figures
+4.2 Frozen design
+-----------------
+
+The RTL of releases 1.0 and 1.1 was frozen at commit 9191da6. The outline is derived from the
+synthesized areas at the starting utilization of 62% (run record, Cell counts and outline). A
+slice is 1032 x 1200 um, the spine 199.68 um and the band 300 um wide, so the die is
+2263.68 x 2700 um (6.112 mm2, aspect 1.193). The synthesized design holds 79,177 standard cells
+(71,533 without buffers) and 18 macros, against about 120,000 cells planned, so
+``SAMPLE_BYTES`` is at its largest value, 16.
+
+4.3 Figures
 -----------
 
 The sign-off command does not take ``--record`` together with ``--release``::
@@ -303,7 +425,7 @@ constraints, so each of these diode pins is excepted where it is timed. The exce
 themselves were not listed one by one: their count rose by the same 14 under the same
 exceptions, and the attribution to these pins is by that reasoning.
 
-4.3 Against the README
+4.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's report and
@@ -316,7 +438,7 @@ and 0.210%, 0.287% and 0.278%, tap spread 10 ps and 6 ps, insertion 2.601 and 1.
 channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup +0.099 ns with hold
 +0.093 and +0.313 ns in func and +0.079 and +0.313 ns in shift.
 
-4.4 Not checked there
+4.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
