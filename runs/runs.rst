@@ -99,6 +99,26 @@ T38    f9c3104  ela_top    final      +0.75     0.00      +0.10  2         0    
 T39    7d1f842  ela_top    final      +0.75     0.00      +0.10  2         0       5,600,075   T38 with diodes at ECO, not kept
 T40    7d1f842  ela_top    final      +0.73     0.00      +0.10  2         0       5,599,211   log gates out of fences, not kept
 T41    2f0d0c6  ela_top    final      +0.68     0.00      +0.10  0         0       5,605,006   log wrappers of 1.2, kept
+S41    464eeb6  ela_slice  global     -1.06     --        --     57        --      --          7.5 ns, F1, row turned, trial
+S42    464eeb6  ela_slice  global     --        --        --     240       --      --          select column at fence, not kept
+S43    cc5b3e9  ela_slice  final      +0.13     0.00      +0.10  5         0       1,011,388   change registers mid band, kept
+S43E   cc5b3e9  ela_slice  global     --        --        --     11        --      --          S43, south pins a pitch east
+S43W   cc5b3e9  ela_slice  global     --        --        --     51        --      --          S43, south pins a pitch west
+S44    cc5b3e9  ela_slice  global     -0.13     --        --     79        --      --          routability placement, not kept
+S45    cc5b3e9  ela_slice  global     +0.03     --        --     5         --      --          150 rip-up rounds, not kept
+S46    cc5b3e9  ela_slice  global     +0.07     --        --     12        --      --          fence at 75%, not kept
+S47    cc5b3e9  ela_slice  global     +0.11     --        --     10        --      --          macros at the core top, not kept
+S48    cc5b3e9  ela_slice  global     -0.46     --        --     537       --      --          flags in two bands, not kept
+S49    cc5b3e9  ela_slice  global     --        --        --     363       --      --          select cells by byte, not kept
+S50    cc5b3e9  ela_slice  global     --        --        --     19,545    --      --          comparators at fence, not kept
+S51    cc5b3e9  ela_slice  global     --        --        --     9,983     --      --          comparators south-west, not kept
+S52    cc5b3e9  ela_slice  global     -0.17     --        --     29        --      --          line register in strips, not kept
+S53    cc5b3e9  ela_slice  global     +0.06     --        --     104       --      --          S49 and S52, not kept
+S54    cc5b3e9  ela_slice  global     --        --        --     880       --      --          S53, toggled formed later, trial
+S55    cc5b3e9  ela_slice  global     -1.35     --        --     442       --      --          S52, toggled formed later, trial
+T42    cc5b3e9  ela_top    final      +0.45     0.00      +0.10  0         0       5,605,620   7.5 ns, S43's views, not kept
+S56    6a0c07e  ela_slice  final      +0.05     0.00      +0.11  5         0       1,011,402   S43, Metal1 band at macros, kept
+T43    6a0c07e  ela_top    final      +0.39     0.00      +0.10  0         0       5,601,189   7.5 ns, S56's views, kept
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
