@@ -333,23 +333,25 @@ the floorplan change through the scripts. Its findings are listed in this table.
 ==== ========================================== ======== ============================================== ==========================
 Row  Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================
-Q1   With the row turned (R270), ``u_mem3``'s   Medium   Kept, since the first global route of S41 fell slice global routes S41,
-     strip (x 775 to 833 um) still opens over            from 220 to 57 tracks over capacity with that  S42 and the margin runs
-     the crossbar fence, 30 to 90 um east of             mouth there. The proposed mirrored pairs put
-     its corner, so that mouth stays in the              two pin edges across one channel, which the
-     congested area.                                     plan forbids. The remaining overflow lay in
-                                                         the fence's bottom rows, which the select
-                                                         column (F4) takes.
-Q2   The DOUT registers behind each read gate   Medium   Measured on each rebuilt slice and listed with speed grade record, slice
-     are clocked up to 0.17 ns before the                its slack in the speed grade record.           timing
-     macro's clock pin, so the SRAM read class
+Q1   With the row turned (R270), ``u_mem3``'s   Medium   Kept: the first global route fell from 220 to  slice global routes S41 to
+     strip (x 775 to 833 um) still opens over            57 tracks over capacity with that mouth there  S55 and the margin runs
+     the crossbar fence, 30 to 90 um east of             (S41), and to 5 with the change registers set  (speed grade record,
+     its corner, so that mouth stays in the              in the middle band (S43). The proposed         section 3)
+     congested area.                                     mirrored pairs put two pin edges across one
+                                                         channel, which the plan forbids. The last 5
+                                                         tracks lie in the gcell row under the macros,
+                                                         beside ``u_mem3``'s and ``u_mem1``'s mouths.
+Q2   The DOUT registers behind each read gate   Medium   Measured on the rebuilt slice: the class keeps speed grade record,
+     are clocked up to 0.17 ns before the                +0.194 to +0.238 ns at the slow corner on S43, section 4
+     macro's clock pin, so the SRAM read class           and is listed in the record.
      keeps only +0.026 ns at 7.5 ns, and a
      small change of the slice's tree fails it.
 Q3   F2 is more than an orientation: the        Medium   Fences and blockages follow the pin side, the  floorplan check, speed
-     fences, the pin registers, the blockage             pin registers fill from the pin edge outward   grade record
-     and the floorplan check assume pins facing          on either side, and the check expects R270.
-     east, and ``u_mem0`` and ``u_mem1`` open            The half-period and gate classes of every
-     196 um farther from the packer.                     memory are given after the runs.
+     fences, the pin registers, the blockage             pin registers fill from the pin edge outward   grade record, section 4
+     and the floorplan check assume pins facing          on either side, and the check expects R270. On
+     east, and ``u_mem0`` and ``u_mem1`` open            S43 the packer reaches the input registers of
+     196 um farther from the packer.                     ``u_mem0`` with +0.362 ns and of ``u_mem2``
+                                                         with +0.437 ns at the slow corner.
 Q4   The fence grows at 7.5 ns (82,361 um2      Low      The move is recorded with its reason and the   ``scripts/compare_lef.py``
      against 81,525), so the south pins move             LEF comparison, and the margin runs move the   against release 1.3,
      three pitches west, outside a check of one          pins a pitch either way from their new place.  margin runs

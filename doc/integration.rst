@@ -323,7 +323,7 @@ the die (x = 1037.25 um for ``VDD`` and 1224.44 um for ``VSS``).
 3 Clocks and port budgets
 =========================
 
-The block has the capture clock ``clk`` (8.0 ns) and the debug clock ``dbg_clk`` (13.333 ns),
+The block has the capture clock ``clk`` (7.5 ns, the 133 MHz grade) and the debug clock ``dbg_clk`` (13.333 ns),
 asynchronous to each other, and both run at 40 ns in scan shift. The port delays of the
 project's SDC count from the clock arrival at the register nearest the mean arrival of their
 clock, so the chip's budget at each port does not include the block's insertion delay
@@ -332,31 +332,31 @@ from the clock edge at the port, moved by that register's arrival at each corner
 
 The slice's constraints give every port group of the slice the budgets below, and its timing
 models are written from them. A budget counts from the reference register of ``clk`` in the
-slice. Where a mode gives a port no budget, a bound of 8.0 ns from or to the port, with the
+slice. Where a mode gives a port no budget, a bound of 7.5 ns from or to the port, with the
 clock latency ignored, stands in its place and no hold check is made. Such a port has no arc in
 that mode's model (section 1.1).
 
 ======  =========  ========  ========  =======  ===================  ============================================
 Mode    Direction  Max (ns)  Min (ns)  Clock    Reference            Ports
 ======  =========  ========  ========  =======  ===================  ============================================
-func    in         6.0       0.1       ``clk``  reference register   ``probe0``..``probe7``
-func    in         4.0       0.1       ``clk``  reference register   ``ring_in_valid``, ``ring_in_data``,
+func    in         5.8       0.1       ``clk``  reference register   ``probe0``..``probe7``
+func    in         3.75      0.1       ``clk``  reference register   ``ring_in_valid``, ``ring_in_data``,
                                                                      ``cap_run``, ``cap_trig``, ``cap_next``,
                                                                      ``rd_req``, ``rd_line``
-func    out        4.0       0.1       ``clk``  reference register   ``ring_out_valid``, ``ring_out_data``,
+func    out        3.75      0.1       ``clk``  reference register   ``ring_out_valid``, ``ring_out_data``,
                                                                      ``match``, ``wptr``, ``cap_idle``,
                                                                      ``rd_valid``, ``rd_data``
-func    in         8.0       none      none     bound from the port  ``scan_in``
-func    out        8.0       none      none     bound to the port    ``scan_out``
+func    in         7.5       none      none     bound from the port  ``scan_in``
+func    out        7.5       none      none     bound to the port    ``scan_out``
 shift   in         12.0      0.0       ``clk``  reference register   ``scan_in``
 shift   out        12.0      0.0       ``clk``  reference register   ``scan_out``
-shift   in         8.0       none      none     bound from the port  ``probe0``..``probe7``, ``ring_in_valid``,
+shift   in         7.5       none      none     bound from the port  ``probe0``..``probe7``, ``ring_in_valid``,
                                                                      ``ring_in_data``, ``cap_run``, ``cap_trig``,
                                                                      ``cap_next``, ``rd_req``, ``rd_line``
-shift   out        8.0       none      none     bound to the port    ``ring_out_valid``, ``ring_out_data``,
+shift   out        7.5       none      none     bound to the port    ``ring_out_valid``, ``ring_out_data``,
                                                                      ``match``, ``wptr``, ``cap_idle``,
                                                                      ``rd_valid``, ``rd_data``
-both    in         8.0       none      none     bound from the port  ``rst_n``
+both    in         7.5       none      none     bound from the port  ``rst_n``
 ======  =========  ========  ========  =======  ===================  ============================================
 
 ``test_mode`` and ``scan_en`` are held at 0 in func and at 1 in shift by case analysis, and
@@ -396,7 +396,7 @@ in         ``dbg_clk``  5.3       0.0       ``dbg_in_valid``, ``dbg_in_data``, `
 out        ``dbg_clk``  5.3       0.0       ``dbg_in_ready``, ``dbg_out_valid``, ``dbg_out_data``
 =========  ===========  ========  ========  =============================================================
 
-In scan shift these ports have a bound of 8.0 ns in place of a budget. The probe bits must
+In scan shift these ports have a bound of 7.5 ns in place of a budget. The probe bits must
 arrive already retimed to ``clk``, each launched by a register of the chip on ``clk``, because
 the first register on every probe bit is the slice's probe register on ``clk``, with no
 synchronizer before it. The cross-trigger inputs are likewise registered on ``clk`` at the

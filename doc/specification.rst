@@ -488,14 +488,21 @@ R180 southeast, ``u_slice3`` MX southwest) so that one abstract serves all four.
 8K+7 of the list ``probe_n0`` to ``probe_n15``, ``probe_e0`` to ``probe_e15``.
 
 In its own frame a slice's east edge faces the spine and its south edge the band. The four 512x64 SRAMs stand upright in one
-row along the slice's north edge, turned (R90) so that their pin edges face east, and the pins of each face the back of the
-next. Each is followed on its pin side by an upright strip about 58 um wide that holds only that macro's falling-edge input
-registers and DOUT registers, with their tie cells and buffers, and opens south into the main region. The main region, about
-400 um tall across the slice's width, holds the rest of the logic. The byte crossbar, with the probe registers, the select
-decode and the crossbar's output registers, is fenced as one block at its east end, so that its 4,096 selection wires stay
-inside the block and only the 128 sample bits and their change flags leave it westward. Probe pins lie on the east edge beside
-the main region, ordered by bit plane. The 135 control, ring, readout and test pins lie on the south edge from 613 to 742 um,
-two Metal4 tracks apart, ending just west of the crossbar fence, and the clock pin at the middle of the south edge.
+row along the slice's north edge, turned (R270) so that their pin edges face west, and the pins of each face the back of the
+macro to its west. Each has an upright strip about 58 um wide on its pin side that holds only that macro's falling-edge input
+registers and DOUT registers, with their tie cells and buffers, and opens south into the main region. The strips open at x 3,
+261, 518 and 776 um. The main region, about 400 um tall across the slice's width, holds the rest of the logic. The byte
+crossbar, with the probe registers, the select decode and the crossbar's output registers, is fenced as one block at its east
+end, so that its 4,096 selection wires stay inside the block and only the 128 sample and 128 toggled bits, the change flags
+and the change count leave it westward. The sample and toggled registers of each bit plane are set at the fence's west edge in that plane's band, and
+the change flags and the count with the middle plane, since each takes a bit of every plane. Probe pins lie on the east edge
+beside the main region, ordered by bit plane. The 135 control, ring, readout and test pins lie on the south edge from 611.5
+to 740.2 um, two Metal4 tracks apart, ending 2 um short of the crossbar fence, whose width follows the crossbar's synthesized
+area, and the clock pin at the middle of the south edge.
+
+With the pin edges facing east (release 1.3), the strips opened at x 198, 456, 713 and 970 um. ``u_mem2``'s strip opened on
+the crossbar fence's north-west corner and ``u_mem3``'s onto the fence itself, so the nets of both strips turned at that
+corner into the path of the fence's outputs, and the slice's first global route ended with 220 tracks over capacity.
 
 The two 256x48 SRAMs stand at the west end of the band's west arm, clear of the probe wires. The upper one lies pin edge down
 against ``u_slice0`` and the lower one is mirrored, pin edge up, against ``u_slice3``, so that their register fences face each

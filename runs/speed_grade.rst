@@ -236,3 +236,14 @@ The last tracks over capacity in S43 to S46 lie on flat edges, most of them in t
 the strips open into the main region. The macros' bottom edge stood at 408.24 um, 5 um into that row, so its flat edges kept
 two thirds of their tracks just where the strips' nets turn. Neither more rip-up rounds (S45), nor cells inflated where the
 placer's estimate was crowded (S44), nor a denser fence that left more room to the main region (S46) removed them.
+
+The first route of S43 ends with its 5 tracks on four flat edges of the gcell row at y 396 to 410 um, under the macros:
+three beside ``u_mem3``'s mouth (x 756 to 770 um) and one beside ``u_mem1``'s (x 252 um), on clock, reset-tree and line-data
+nets that run along the main region's top row into the strips. The same flow with the south pins moved one pitch east (S43E)
+ends with 11 tracks, and one pitch west (S43W) with 51, spread over the crossroads west of the fence (x 550 to 600 um), the
+fence's bottom row and the mouths. The main region west of the fence holds about 90% of its area in cells, and each of the
+changes above moved the placement enough to move the overflow, so the route has no margin. The target of a global route
+without overflow that keeps it with the pins a pitch either way is not met, and stays open with S43's figures.
+
+S56 is S43 with a Metal1 band around each macro for the detailed router (section 4). Its global route is S43's, since the
+band is added after it.
