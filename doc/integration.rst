@@ -475,7 +475,50 @@ IR drop                0.532% on ``VDD`` and 0.461% on ``VSS`` in the top, 0.188
 The other figures of sections 1 to 4 were measured on the build of runs S33 and T35 and were not measured again on release
 1.3.
 
-7 Open items
+7 Changes in release 1.4
+========================
+
+The 1.4 build closes the capture clock at 7.5 ns, the SoC's 133 MHz grade, at the outline and top pins of release 1.3, so
+that one layout serves both grades (runs S56 and T43). It is not signed off while the slice's global-route item stands in
+the pending list (section 8). Its changes for the chip are listed in this table.
+
+=====================  ===========================================================================================
+Item                   Change
+=====================  ===========================================================================================
+Grade                  ``clk`` at 7.5 ns in every SDC handed off; ``dbg_clk`` at 13.333 ns and scan shift at 40 ns
+                       as before
+Ports and pins         none at the top: every one of its 1,174 signal pins keeps its place and shape, and its LEF
+                       differs from release 1.3's in antenna data and supply shapes; inside the top the slice's 135
+                       south pins lie 2.88 um further west, since the crossbar fence grew at 7.5 ns
+Budgets                the top's port delays are absolute and unchanged (4.2, 3.5 and 5.3 ns); the slice's budgets
+                       are 5.8 ns on the probe ports and 3.75 ns on the other ports (section 3), and every bound
+                       that followed the period is 7.5 ns
+Registers              none: every register and latency as in release 1.3
+Energy and power       123,696 nJ on the workload at the typical corner, slices included (125,070 nJ in 1.3), which
+                       is 155.86 mW at 7.5 ns (148.08 mW at 8.0 ns)
+Scan chains            as in release 1.3 in number and port
+Views                  GDS, netlist, SPEF, timing models and chip constraints are those of S56 and T43
+Timing                 setup +0.425 ns at the slow corner at 7.5 ns, hold +0.096 ns at the fast corner (sign-off of
+                       T43); flat across both levels +0.135 ns setup and +0.096 ns hold
+Clock                  tap arrivals within 3 ps (slow) and 8 ps (fast), insertion 2.715 and 1.123 ns, skew 0.409 and
+                       0.164 ns (``make check-clock`` on T43)
+Budgets and models     every port meets its budget under the chip's files at 7.5 ns, outputs up to 0.165 ns below
+                       the project's for want of the reconvergence credit; every model arc within 0.028 ns of flat
+                       timing at the slow, typical and fast corners
+IR drop                0.480% on ``VDD`` and 0.454% on ``VSS`` in the top, 0.162% and 0.152% in the slice
+=====================  ===========================================================================================
+
+At 8.0 ns, the 125 MHz grade, every setup path of the capture clock has 0.5 ns more than the figures above, in the block
+and at each port whose budget counts from ``clk``, and hold is unchanged. The chip may time the block at 8.0 ns with the
+same views and budgets. The bounds on the crossings between the two clocks stay at 7.5 ns in the handed-off constraints,
+which is the tighter of the two grades. The bench's workload, resets, ring and random runs pass at 8.0 ns on the RTL and on
+both routed netlists (``make bench-8ns``).
+
+The reference registers of section 1.2 and the tables of section 1.3 were measured on the build of runs S33 and T35, at
+8.0 ns. The chip's constraints of the 1.4 build name their own reference registers and arrivals in their headers, and
+``LEVEL_budget_check.rst`` and ``LEVEL_model_check.rst`` in the hand-off folder give the figures of S56 and T43.
+
+8 Open items
 ============
 
 Both levels route with no wiring fault (runs S33 and T35), and the top keeps every wire on its
@@ -499,5 +542,6 @@ stay open.
   head of each scan chain placed before global placement, one west wire stepped a row at the
   die edge and the global route stopped, so these delay cells are added in the ECO stage (run
   record, Top global route without overflow, section 6).
-- The slice's crossbar fence routes by a small margin: with the south pins of release 1.2 the
-  global route of the slice overflowed, so those pins moved 0.96 um (section 6).
+- The slice's first global route ends with 5 tracks over capacity on the build of release 1.4
+  (S43, S56), and with 11 and 51 when its south pins move a pitch east or west. Its detailed route
+  is clean, but the route has no margin, and the item stands in the pending list.

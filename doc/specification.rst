@@ -37,7 +37,7 @@ debug       ``dbg_clk``  13.333 ns     40 ns          0.40 ns func, 1.2 ns shift
 =========== ============ ============= ============== ========================== ================
 
 The capture clock is closed at 7.5 ns (133.3 MHz), the faster of the SoC's two speed grades, so that one layout serves both.
-At the 125 MHz grade (8.0 ns) the same layout has 0.5 ns more on every path of the capture clock. The setup uncertainty of
+At the 125 MHz grade (8.0 ns) the same layout has 0.5 ns more on every setup path of the capture clock. The setup uncertainty of
 0.24 ns is 3.2% of the 7.5 ns period.
 
 The two modes are listed below.

@@ -185,3 +185,19 @@ A write is repeated with the same address and data, which are held by their own 
 address, whose data registers load only when a read is due. The memory's contents and every port stay as they are, and
 only the macro's power rises. The locked testbench cannot see power, and the sign-off proof that would replace the mutant
 treats the macro's pins as outputs.
+
+7. Build of release 1.4
+-----------------------
+
+The change count of release 1.4 (a balanced adder tree in ``ela_slice_crossbar``) is the one RTL change of the build. The
+sign-off run of the build (commit 6a0c07e, ``make signoff SIGNOFF_FLAGS=--record``) gave the
+scores and survivors in this table.
+
+=========  =====================  ===========================================================
+Level      Score (all, control)   Survivors
+=========  =====================  ===========================================================
+ela_slice  27/30, 18/20           5, 6, 11, 91, 104
+ela_top    28/30, 19/20           13, 23, 101
+=========  =====================  ===========================================================
+
+The survivors are those of release 1.3 (section 6), with the same numbers and the same reasons.

@@ -119,6 +119,7 @@ S55    cc5b3e9  ela_slice  global     -1.35     --        --     442       --   
 T42    cc5b3e9  ela_top    final      +0.45     0.00      +0.10  0         0       5,605,620   7.5 ns, S43's views, not kept
 S56    6a0c07e  ela_slice  final      +0.05     0.00      +0.11  5         0       1,011,402   S43, Metal1 band at macros, kept
 T43    6a0c07e  ela_top    final      +0.39     0.00      +0.10  0         0       5,601,189   7.5 ns, S56's views, kept
+S57    6a0c07e  ela_slice  global     --        --        --     10        --      --          clock rule on the root, not kept
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -152,6 +153,7 @@ Record                                 Runs        Decision
 ``top_global_route.rst``               T31 to T35  the top's global route ends with no overflow
 ``eco1.rst``                           T35, T36    functional ECO 1 on the routed top of release 1.1
 ``power_recovery.rst``                 S34 to T41  power by class and unit, clock gates in the slice
+``speed_grade.rst``                    S37 to T43  7.5 ns: paths by class, row turned, slice overflow
 =====================================  ==========  =================================================
 
 3. Full flow

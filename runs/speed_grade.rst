@@ -213,6 +213,8 @@ S53    S49 with the packer's line register in the      104 on 90 edges   32 on 2
 S54    S53 with the comparators' toggled bits formed   880               not routed        not used
        beside them, not in the crossbar
 S55    S52 with the same                               442 on 277 edges  450               -1.347
+S57    S56 with the double-spaced rule on the clock    10 on 9 edges     5 on 5 edges      not used
+       tree's root alone, as at the top
 ====== =============================================== ================= ================= =================================
 
 In S41 the corner at the fence's north-west and the flat edges west of the fence carry no overflow. What is left lies in the
@@ -246,4 +248,135 @@ changes above moved the placement enough to move the overflow, so the route has 
 without overflow that keeps it with the pins a pitch either way is not met, and stays open with S43's figures.
 
 S56 is S43 with a Metal1 band around each macro for the detailed router (section 4). Its global route is S43's, since the
-band is added after it.
+band is added after it. Clock nets ran through the last overflowing edges of S43, and the slice's tree gave 57 of its nets a
+double-spaced rule, so S57 gave that rule to the tree's root alone, as the top does. Its first route ended with 10 tracks.
+
+4 Build of release 1.4
+======================
+
+4.1 Slice and top
+-----------------
+
+Sign-off DRC of S43 found two markers of the kit's rule M1.e at ``u_mem2``'s pin edge (x 580.02 um, y 418.25 and 433.02 um).
+
+.. code-block:: text
+
+   fail rule/M1.e: 2 of '5.16. M1.e Min. space of Metal1 lines if, at least one line is wider than 0.15 µm and the
+   parallel run is more than 1.0 µm is 0.22 um' at (580.02, 418.25) in ela_slice, (580.02, 433.02) in ela_slice
+
+Two tie nets of the macro's BIST pins ran Metal1 0.20 um from the macro's edge, where the router kept its default spacing to
+the macro's Metal1 obstruction, which covers the macro whole and so counts as a wide line. A Metal1 band 0.1 um wide around
+each macro now keeps the router's wires clear (``flow/ela_slice/lanes.tcl``). It is added in the detailed route stage, so S56
+keeps S43's placement and global route, and its DRC passes with the kit's extra rules. The top was then built on S56's views
+(T43), with no overflow in its global route, as in release 1.3.
+
+The slice's classes within 0.3 ns at the slow corner after the changes (S56, flow parasitics) are listed below, against
+release 1.3's layout timed at 7.5 ns (S37, section 1.2).
+
+========================================== ================= ================= ==========================================
+Class                                      S37 at 7.5 ns     S56               Change
+========================================== ================= ================= ==========================================
+``u_ring_node.g_select`` to ``u_crossbar`` -0.390 ns         +0.052 ns         F1, change registers in the middle band;
+                                                                               785 um of wire against 1,283 um
+SRAM read, worst memory                    +0.026 ns         +0.193 ns         slice tree rebuilt
+``u_packer`` to ``u_mem3`` inputs          +0.058 ns         over +0.3 ns      strip opens 196 um nearer
+probe pins to probe registers              +0.163 ns         over +0.3 ns      budget of 5.8 ns
+Endpoints below +0.3 ns                    473               260
+========================================== ================= ================= ==========================================
+
+Sign-off times S56 at +0.136 ns and T43 at +0.425 ns (its own extraction). At the top the worst class is ``u_sequencer`` to
+``u_segment_ctrl``, at +0.389 ns on the flow's parasitics.
+
+4.2 RTL changes and their latencies
+-----------------------------------
+
+One RTL change of 1.4 is kept, and every latency at a port stays as release 1.3's. It is listed below.
+
+========================================= ============================================================================
+Change                                    Latency
+========================================= ============================================================================
+change count of ``ela_slice_crossbar`` as unchanged: the same ``change_count`` register at stage 2; the bench and its
+a balanced adder tree (F1)                faults pass as before, and the tree's first form was proved equal to release 1.3's
+========================================= ============================================================================
+
+The toggled bits formed beside the comparators from the sample and a copy of it one cycle old (S54, S55) would have kept
+every latency too, and were not kept for the overflow that they gave. The RTL of 1.4 is frozen at commit d0eba26.
+
+5 Release 1.3 against the 1.4 build
+====================================
+
+The figures below come from the sign-off runs of release 1.3 (S37, T41, at 8.0 ns) and of the 1.4 build (S56, T43, at
+7.5 ns), both run by ``make signoff SIGNOFF_FLAGS=--record``, and the project's checks of the same runs. Slack is in ns.
+
+======================================== ===================== ===================== ================================
+Figure                                   Release 1.3           1.4 build             Note
+======================================== ===================== ===================== ================================
+Capture period                           8.0 ns                7.5 ns
+Setup, func, slow: slice / top           +0.178 / +0.667       +0.136 / +0.425       1.3 at 7.5 ns: -0.390 / +0.181
+Setup, func, fast: slice / top           +1.298 / +2.468       +1.158 / +2.263
+Setup, shift, slow: slice / top          +4.772 / +2.475       +3.524 / +3.008
+Hold, func, fast: slice / top            +0.088 / +0.089       +0.111 / +0.096
+Hold, func, slow: slice / top            +0.217 / +0.323       +0.206 / +0.315
+Hold, shift, fast: slice / top           +0.088 / +0.089       +0.111 / +0.096
+Flat, func: setup slow, hold fast        +0.177, +0.088        +0.135, +0.096        1.3 at 7.5 ns: -0.390 setup
+Flat, shift: setup slow, hold fast       +1.071, +0.088        +1.067, +0.096
+Slice endpoints below +0.3 ns, slow      473 at 7.5 ns         260                   section 4.1
+Workload, capture cycles                 105,577               105,815               105,577 at 8.0 ns on the 1.4 RTL
+Workload energy, slice                   27,769 nJ             27,481 nJ             -1.0%
+Workload energy, top                     125,070 nJ            123,696 nJ            -1.1%
+Workload energy, the top's own part      14,000 nJ             13,772 nJ             -1.6%
+Power, slice / top                       32.88 / 148.08 mW     34.63 / 155.86 mW     at each build's period
+Power, the top's own part                16.57 mW              17.35 mW
+IR drop, slice VDD / VSS                 0.188% / 0.175%       0.162% / 0.152%
+IR drop, top VDD / VSS                   0.532% / 0.461%       0.480% / 0.454%
+Tap arrivals, slow / fast                13 ps / 17 ps         3 ps / 8 ps
+Insertion, slow / fast                   2.784 / 1.136 ns      2.715 / 1.123 ns
+Skew, slow / fast                        0.444 / 0.200 ns      0.409 / 0.164 ns
+Hold-buffer share, slice / top           0.98% / 0.59%         0.20% / 1.14%
+Cell area, slice / top                   415,305 / 509,707     410,992 / 505,889     um2
+Wire length, slice / top                 1,701,885 / 3,203,358 1,617,243 / 3,244,977 um
+Slice global route, first / after repair 220 / 460 tracks      5 / 8 tracks          target 0, open
+Top global route                         0 tracks              0 tracks
+======================================== ===================== ===================== ================================
+
+The workload's energy by class in the slice is listed below, in nJ (power times the workload's 844.6 us at 8.0 ns and
+793.6 us at 7.5 ns).
+
+======================= ======== ======== ========
+Class                   1.3      1.4      Change
+======================= ======== ======== ========
+clock network           3,204    3,454    +250
+registers               10,631   10,599   -32
+combinational logic     4,066    3,559    -507
+macros                  9,868    9,870    +2
+leakage                 6        5        -1
+all                     27,769   27,481   -288
+======================= ======== ======== ========
+
+By unit, from ``scripts/power_breakdown.py`` on each sign-off run, in nJ:
+
+========================== ======== ======== ========
+Unit                       1.3      1.4      Change
+========================== ======== ======== ========
+line store                 11,591   11,354   -236
+packer                     3,863    3,851    -12
+clock tree                 3,026    3,276    +250
+compactor                  2,775    2,775    +1
+crossbar                   2,810    2,695    -115
+probe register             1,742    1,573    -169
+encoder and comparators    1,595    1,581    -15
+ring node                  356      365      +9
+========================== ======== ======== ========
+
+The workload runs 0.2% more cycles. The clock tree's energy per cycle rose by 8% with the slice's rebuilt tree, and the
+logic's fell by 12%. The macros' energy follows the lines written, which are the same.
+
+6 Not met and not checked
+=========================
+
+- The slice's global route is not free of overflow, and the pins' margin runs give 11 and 51 tracks (section 3). The item
+  stands in ``signoff/pending``.
+- The runs at 8.0 ns are zero-delay simulations, and check the interleaving of the two clocks at that ratio, not timing. At
+  8.0 ns every setup path of the capture clock has 0.5 ns more than at 7.5 ns, and the crossing bounds stay at 7.5 ns.
+- The top's DRC runs without the kit's extra rules above 10,000 cells, as at release 1.3.
+- The figures of section 1.4 come from a placement before the clock tree and were not used for decisions.
