@@ -296,7 +296,7 @@ One RTL change of 1.4 is kept, and every latency at a port stays as release 1.3'
 Change                                    Latency
 ========================================= ============================================================================
 change count of ``ela_slice_crossbar`` as unchanged: the same ``change_count`` register at stage 2; the bench and its
-a balanced adder tree (F1)                faults pass as before, and the tree's first form was proved equal to release 1.3's
+a balanced adder tree (F1)                faults pass as before; its first form was proved equal (design review, section 9)
 ========================================= ============================================================================
 
 The toggled bits formed beside the comparators from the sample and a copy of it one cycle old (S54, S55) would have kept

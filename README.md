@@ -26,7 +26,7 @@ at commit 6a0c07e) and of release 1.3 (S37, T41) beside them. Runs are listed in
 
 | Target | Specification | 1.4 build (S56, T43) | Release 1.3 (S37, T41) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS, 30 checks (slice) and 31 (top) | PASS, 31 and 32 checks at the release | sign-off of each build |
+| Sign-off | SIGNOFF PASS at every level | PASS, 31 checks (slice) and 32 (top) with the release bars, lock and record compared | PASS, 31 and 32 checks | release run of each build |
 | Capture clock at the slow corner, 5% OCV | at most 7.5 ns (1.4), 8.0 ns (1.3), WNS at least 0 | 7.5 ns: slice +0.136 ns, top +0.425 ns | 8.0 ns: slice +0.178 ns, top +0.667 ns | sign-off |
 | Hold at the fast corner | WNS at least 0 | slice +0.111 ns, top +0.096 ns (func and shift) | slice +0.088 ns, top +0.090 ns | sign-off |
 | Hold at the slow corner | WNS at least 0 | slice +0.206 ns, top +0.315 ns | slice +0.217 ns, top +0.323 ns | sign-off |
@@ -84,7 +84,9 @@ Each release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean cl
 | 1.1 | 96ed9b4 | S33, T35 | 41 min 11 s | timing models, chip budgets, top global route without overflow |
 | 1.0 | 4a701c5 | S33, T31 | 32 min 0 s | first release |
 
-The 1.4 build (commit ac604a9, runs S56 and T43) is not a release while its pending item stands.
+The 1.4 build (commit ac604a9, runs S56 and T43) passed `make signoff SIGNOFF_FLAGS=--release` from a clean clone in
+49 min 26 s, with SIGNOFF PASS at both levels and every project script passing (release record, section 1), and is not a
+release while its pending item stands.
 
 A release is rebuilt from a clean clone of its commit with `make route-all` for the layout of both levels, and `make eco1`
 in addition for release 1.2, whose top is the one after the ECO. `make signoff SIGNOFF_FLAGS=--release` in such a clone runs
