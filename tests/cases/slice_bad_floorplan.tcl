@@ -9,13 +9,13 @@ read_views typ $macros $blocks
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
-# A line store macro turned the other way, so its pins face those of the macro to its west
+# A line store macro turned the other way, so its pins face those of the macro to its east
 set memory [lindex [sort_by_name [instances_matching $memory_pattern]] 1]
 set box [$memory getBBox]
 set left [$box xMin]
 set bottom [$box yMin]
 $memory setPlacementStatus PLACED
-$memory setOrient R270
+$memory setOrient R90
 $memory setLocation $left $bottom
 $memory setPlacementStatus FIRM
 
