@@ -159,7 +159,10 @@ Record                                 Runs        Decision
 3. Full flow
 ------------
 
-CI's script (``.ci/run``) was run from a clean clone of commit 91d978d (release 1.3) with an
+CI's script (``.ci/run``) was run from a clean clone of commit 5b0fe70 (the build of release 1.4) with an empty HOME and
+passed in 18 min 38 s, with final databases equal to those of runs S56 and T43. A first try on commit 54b141f stopped at the
+floorplan check's bad case, which still turned a macro R270, now the right way, and the bad case was changed to R90.
+CI's script was also run from a clean clone of commit 91d978d (release 1.3) with an
 empty HOME, on eight threads pinned to cores 0 to 7, and passed in 25 min 37 s, and its final
 databases equal those of runs S37 and T41. The clone stood apart from the lock, so its lock
 check had nothing to compare. Commit a001e9e (release 1.2) passed in 32 min 42 s, with the
