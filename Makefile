@@ -13,6 +13,7 @@ include flow/stages.mk
 include scripts/checks.mk scripts/scan.mk scripts/grade.mk
 include tools/xcheck.mk
 include tools/equiv.mk
+include tools/margin.mk
 include ci.mk
 include flow/handoff.mk
 
