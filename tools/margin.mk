@@ -1,13 +1,9 @@
 # ---------------------------------------------------------------
-# margin.mk  Global-route margin study of the slice
+# margin.mk  Slice global-route margin check
 # ---------------------------------------------------------------
 
 .PHONY: grt-margin
 
-# make grt-margin [MARGIN_VARIANTS="name ..."] runs the variants of
-# flow/ela_slice/margin_variants.txt (all by default); the speed grade record, section 6.
-MARGIN_VARIANTS ?=
-
 grt-margin: build/ela_slice/synth.v
 	@mkdir -p build/margin
-	tools/grt_margin.sh flow/ela_slice/margin_variants.txt $(MARGIN_VARIANTS)
+	tools/grt_margin.sh
