@@ -11,7 +11,9 @@ corner's setup figures and Hold is the fast corner's worst hold slack. Overflow 
 router's last overflow count, in tracks, up to T32, and from T33 on the edges over capacity in
 its final report by layer (run record, Top global route without overflow), and DRC the
 detailed router's violation count. An ECO run routes only the nets that it touched, incrementally, and gives no overflow
-count. Area is the design
+count. Rows S58 to S86 are global-route trials, each routed three times with the slice's south
+pins a pitch west, in place and a pitch east: Overflow gives the worst of the three first
+routes in tracks, and the change column all three. Area is the design
 area that the stage reports, macros included. Runs named in a record below decided a change of
 the flow, and trial runs that were not kept are marked so.
 
@@ -120,6 +122,35 @@ T42    cc5b3e9  ela_top    final      +0.45     0.00      +0.10  0         0    
 S56    6a0c07e  ela_slice  final      +0.05     0.00      +0.11  5         0       1,011,402   S43, Metal1 band at macros, kept
 T43    6a0c07e  ela_top    final      +0.39     0.00      +0.10  0         0       5,601,189   7.5 ns, S56's views, kept
 S57    6a0c07e  ela_slice  global     --        --        --     10        --      --          clock rule on the root, not kept
+S58    3cbc520  ela_slice  global     --        --        --     51        --      --          trial 51/5/11 (W/M/E): 1.4 build's flow
+S59    3cbc520  ela_slice  global     --        --        --     28        --      --          trial 28/18/14 (W/M/E): no cell padding
+S60    3cbc520  ela_slice  global     --        --        --     29        --      --          trial 10/8/29 (W/M/E): placement to 5% overflow
+S61    3cbc520  ela_slice  global     --        --        --     68        --      --          trial 68/26/18 (W/M/E): routability-driven placement
+S62    3cbc520  ela_slice  global     --        --        --     40        --      --          trial 40/11/23 (W/M/E): route without slack weights
+S63    3cbc520  ela_slice  global     --        --        --     123       --      --          trial 24/116/123 (W/M/E): 15 um kept free below mouths
+S64    3cbc520  ela_slice  global     --        --        --     937       --      --          trial 655/503/937 (W/M/E): 150 um of mouths open to logic
+S65    3cbc520  ela_slice  global     --        --        --     4,445     --      --          trial 4,445/29/422 (W/M/E): line register in strip fences
+S66    3cbc520  ela_slice  global     --        --        --     8,315     --      --          trial 8,315/8,252/8,009 (W/M/E): comparator region at 80%
+S67    3cbc520  ela_slice  global     --        --        --     537       --      --          trial 537/9/27 (W/M/E): crossbar fence at 76%
+S68    3cbc520  ela_slice  global     --        --        --     102       --      --          trial 70/20/102 (W/M/E): fence from 8 um below probe window
+S69    3cbc520  ela_slice  global     --        --        --     21        --      --          trial 21/19/12 (W/M/E): S68 at 76%
+S70    3cbc520  ela_slice  global     --        --        --     238       --      --          trial 156/238/168 (W/M/E): probe window from 1.5%
+S71    3cbc520  ela_slice  global     --        --        --     224       --      --          trial 136/224/17 (W/M/E): S69, south pins 144 um east
+S72    3cbc520  ela_slice  global     --        --        --     25        --      --          trial 25/16/15 (W/M/E): S69, south pins of release 1.3
+S73    3cbc520  ela_slice  global     --        --        --     15        --      --          trial 14/15/14 (W/M/E): S72 and S62
+S74    3cbc520  ela_slice  global     --        --        --     23        --      --          trial 15/14/23 (W/M/E): S72 and S61
+S75    3cbc520  ela_slice  global     --        --        --     55        --      --          trial 23/55/20 (W/M/E): S68, south pins of release 1.3
+S76    3cbc520  ela_slice  global     --        --        --     294       --      --          trial 26/47/294 (W/M/E): 18.90 um taller, measure only
+S77    3cbc520  ela_slice  global     --        --        --     145       --      --          trial 76/10/145 (W/M/E): 37.80 um taller, measure only
+S78    3cbc520  ela_slice  global     --        --        --     251       --      --          trial 31/251/10 (W/M/E): S75, 18.90 um taller
+S79    3cbc520  ela_slice  global     --        --        --     66        --      --          trial 66/9/14 (W/M/E): S75, 37.80 um taller
+S80    3cbc520  ela_slice  global     --        --        --     108       --      --          trial 26/108/11 (W/M/E): S72, 37.80 um taller
+S81    3cbc520  ela_slice  global     --        --        --     241       --      --          trial 10/241/41 (W/M/E): 48 um wider, measure only
+S82    3cbc520  ela_slice  global     --        --        --     238       --      --          trial 11/19/238 (W/M/E): S68, 48 um wider
+S83    3cbc520  ela_slice  global     --        --        --     18        --      --          trial 6/18/10 (W/M/E): 96 um wider, measure only
+S84    3cbc520  ela_slice  global     --        --        --     386       --      --          trial 179/386/179 (W/M/E): signals on Metal2 to Metal4
+S85    3cbc520  ela_slice  global     --        --        --     578       --      --          trial 294/315/578 (W/M/E): S84 and S68
+S86    3cbc520  ela_slice  global     --        --        --     772       --      --          trial 772/218/211 (W/M/E): S84 and S72
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -153,7 +184,7 @@ Record                                 Runs        Decision
 ``top_global_route.rst``               T31 to T35  the top's global route ends with no overflow
 ``eco1.rst``                           T35, T36    functional ECO 1 on the routed top of release 1.1
 ``power_recovery.rst``                 S34 to T41  power by class and unit, clock gates in the slice
-``speed_grade.rst``                    S37 to T43  7.5 ns: paths by class, row turned, slice overflow
+``speed_grade.rst``                    S37 to S86  7.5 ns: paths by class, row turned, slice overflow, margin trials
 =====================================  ==========  =================================================
 
 3. Full flow

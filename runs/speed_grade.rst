@@ -371,11 +371,105 @@ ring node                  356      365      +9
 The workload runs 0.2% more cycles. The clock tree's energy per cycle rose by 8% with the slice's rebuilt tree, and the
 logic's fell by 12%. The macros' energy follows the lines written, which are the same.
 
-6 Not met and not checked
+6 Global-route margin trials
+============================
+
+6.1 Method
+----------
+
+S43's five tracks and its margin runs (11 and 51) were single routes of single placements. To tell the effect of a
+change from the spread of placements, each trial below was run three times from the synthesized netlist to the first
+global route, with the south pins one pitch west (W), where the floorplan puts them (M) and one pitch east (E), eight
+threads each (runs S58 to S86). The trials ran at commit 3cbc520, whose ``flow/ela_slice/margin_knobs.patch`` held the
+knobs of each trial and whose ``make grt-margin`` applied them to scratch copies of the flow. The knobs were then taken
+out again, and ``make grt-margin`` now runs the three routes of the flow as it stands and fails unless all three end
+with none. Unset, the knobs left the flow of the 1.4 build as it is, and S58 repeats S43's three routes to the track.
+The figures are the tracks over capacity that the first route ends with. A trial keeps the margin only with 0 in all
+three.
+
+6.2 Results
+-----------
+
+The trials are listed below with the tracks over capacity of their three first routes.
+
+====== ========================= ======= ======= ======= ===============================================================
+Run    Trial                     W       M       E       Change against the 1.4 build
+====== ========================= ======= ======= ======= ===============================================================
+S58    release                   51      5       11      none
+S59    pad0                      28      18      14      no cell padding in global placement
+S60    overflow05                10      8       29      global placement runs on to 5% density overflow (10%)
+S61    routability               68      26      18      routability-driven global placement
+S62    untimed                   40      11      23      global route without slack weights on nets
+S63    mouthkeep15               24      116     123     15 um of the main region below each mouth kept free in placement
+S64    stripopen150              655     503     937     150 um of each strip's mouth open to general logic
+S65    lineinstrip               4,445   29      422     each macro's 64 bits of the line register in its strip fence
+S66    cmpregion80               8,315   8,252   8,009   comparators fenced against the crossbar fence at 80%
+S67    fill76                    537     9       27      crossbar fence at 76%
+S68    window8                   70      20      102     crossbar fence from 8 um below the probe pin window
+S69    window8fill76             21      19      12      S68 at 76%
+S70    probelow                  156     238     168     probe pin window from 1.5% of the height (5%)
+S71    window8fill76east150      136     224     17      S69 with the south pins 144 um east
+S72    windowpins                25      16      15      S69 with the south pins back in release 1.3's place
+S73    windowpins_untimed        14      15      14      S72 and S62
+S74    windowpins_routability    15      14      23      S72 and S61
+S75    window8pins               23      55      20      S68 with the south pins in release 1.3's place
+S76    taller19                  26      47      294     slice 18.90 um taller (outline changed, measure only)
+S77    taller38                  76      10      145     slice 37.80 um taller (outline changed, measure only)
+S78    window8taller19           31      251     10      S75, 18.90 um taller
+S79    window8taller38           66      9       14      S75, 37.80 um taller
+S80    window8fill76taller38     26      108     11      S72, 37.80 um taller
+S81    wider48                   10      241     41      slice 48 um wider (outline changed, measure only)
+S82    window8wider48            11      19      238     S68, 48 um wider
+S83    wider96                   6       18      10      slice 96 um wider (outline changed, measure only)
+S84    from_metal2               179     386     179     signals routed on Metal2 to Metal4
+S85    from_metal2_window8       294     315     578     S84 and S68
+S86    from_metal2_windowpins    772     218     211     S84 and S72
+====== ========================= ======= ======= ======= ===============================================================
+
+No trial keeps the margin. The best keep each of their three routes within 15 to 25 tracks (S69, S72 to S74), against up
+to 51 for the 1.4 build's flow. A macro row on the global router's 7.2 um grid, which would give the gcell row under the
+macros its full Metal3 tracks, cannot be placed: the row's bottom edge would stand at 410.40 um and its top at 1,194.88
+um, above the core's top row at 1,194.48 um.
+
+6.3 What limits the route
+-------------------------
+
+The figures below come from ``scripts/route_cuts.py`` on the placed and globally routed DEFs of the runs named.
+
+- The column west of the crossbar fence. In S58 (M), 672 nets cross x = 560 um and 672 cross x = 650 um below the macro
+  row, where Metal3, the only horizontal layer above the rails, has about 860 tracks after its 10% reserve. The largest
+  groups run from the crossbar's output registers to the comparators and the encoder (94 at x = 560 um), between the
+  comparators' configuration registers and their compare and readback logic (74 and 88), and from the line store's
+  macros to the read data register (42). After the repairs, cells take 95% of the area between x = 560 and 720 um, and
+  the comparators' configuration registers 21,029 um2 of its 60,955. Fencing the comparators against the crossbar fence
+  (S66) fills the rest of the west region further, and the routes overflow along the region's west edge.
+- The crossbar fence's rows below the probe pin window. The fence reaches down to the core's edge and the probe pins and
+  bit-plane bands start at 60 um. In S67 (W), 209 nets cross x = 850 um with a pin below 60 um, from the probe registers
+  and the select decode to AND-OR terms that placement set below the lowest band, against 140 in S67 (M), and S67 (W)'s
+  congestion report after its repair has most of its tracks there. A fence that starts 8 um below the window (S68, S69)
+  removes this area from the fence's reach. What is then left of the fence's overflow lies in its upper rows, below
+  ``u_mem3``'s mouth (S79 W, S80 M).
+- The strips' mouths. Each mouth passes 133 to 155 nets of its macro's registers (S58, M) through the 66 um between two
+  macros. Every route of the trials ends its first rounds short of tracks and then routes Metal4 off its tracks. Opening
+  the mouths to logic (S64) puts more nets through them, and its congestion reports after repair place most of the
+  overflow at ``u_mem2``'s mouth.
+- Room. With the slice 37.80 um taller (S77, S79, S80) or 96 um wider (S83) the routes end with 6 to 145 tracks, and
+  their congestion reports after repair place most of them in the fence's rows and at the mouths. So neither more rows
+  alone nor a wider slice of this floorplan gives the margin, and at release 1.3's outline none of these changes does.
+- Layers. Without Metal1 as a routing layer the route loses the few horizontal tracks that Metal1 has beside the rails,
+  and ends with 179 to 772 tracks (S84 to S86). In S83, 14 of the 18 tracks of its middle route are on Metal1.
+
+The overflow of every trial is a few tracks on each of many edges, spread over the three areas above, and moves with the
+pins. The target stays open in ``signoff/pending`` with S43's figures, and release 1.3 stays the released design. What
+is left untried would change the design beyond this release's limits: fewer nets through the mouths or fewer registers
+in the column west of the fence (the RTL is frozen), or a floorplan with more than four strips' width of mouth (the
+outline is fixed).
+
+7 Not met and not checked
 =========================
 
-- The slice's global route is not free of overflow, and the pins' margin runs give 11 and 51 tracks (section 3). The item
-  stands in ``signoff/pending``.
+- The slice's global route is not free of overflow, and the pins' margin runs give 11 and 51 tracks (section 3). None of
+  the 29 trials of section 6 keeps the margin. The item stands in ``signoff/pending``.
 - The runs at 8.0 ns are zero-delay simulations, and check the interleaving of the two clocks at that ratio, not timing. At
   8.0 ns every setup path of the capture clock has 0.5 ns more than at 7.5 ns, and the crossing bounds stay at 7.5 ns.
 - The top's DRC runs without the kit's extra rules above 10,000 cells, as at release 1.3.

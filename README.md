@@ -65,8 +65,10 @@ The 1.4 build closed these items:
 These items are open:
 
 - The slice's global route is not free of overflow and has no margin: 5 tracks over capacity, 11 and 51 with the south pins
-  a pitch east or west (`signoff/pending`). The main region west of the crossbar fence is about 90% full, and small changes
-  move its placement and its overflow (`runs/speed_grade.rst`, section 3).
+  a pitch east or west (`signoff/pending`). In 29 trials of its floorplan, placement and route, each routed with the pins
+  a pitch west, in place and a pitch east (runs S58 to S86), none kept the margin; the
+  best kept every route within 15 to 25 tracks. The column west of the crossbar fence, the strips' mouths and the fence's
+  bottom rows and top corner are at their limit together (`runs/speed_grade.rst`, sections 3 and 6).
 - The top's DRC runs without the kit's extra rules, which did not finish on this machine.
 - Slice mutant 104, in the SRAM control gate's enable, survives because no port shows it.
 - The west pins of the top stay near the global router's limit, the chip's constraints lack the reconvergence credit on
@@ -110,7 +112,9 @@ project's own scripts on both, each with its bad-input case, the runs at 8.0 ns 
 folder with its checks. `make handoff` builds both levels and gathers their views into `build/handoff` with a manifest
 (integration notes, section 1), and
 `make check-lef LEF_REFERENCE=DIR` compares each level's LEF with that of an earlier release. Other targets are
-`make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views` and `make checks`. After a sign-off run,
+`make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views` and `make checks`. `make grt-margin` routes
+the slice globally with its south pins a pitch west, in place and a pitch east, and fails unless all three routes end
+without overflow, which today they do not (`signoff/pending`). After a sign-off run,
 `python3 scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the workload's power by class, unit and register group.
 No SDC sets a clock-path transition limit, so no clock-slew script is needed.
 
