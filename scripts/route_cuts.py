@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------
 # route_cuts.py  Wires and cells of a placed slice, by place
 # ---------------------------------------------------------------
-"""Figures of a slice DEF for the global-route margin study.
+"""Figures of a slice DEF for the global-route margin trials.
 
   route_cuts.py cut DEF X [X ...] [below=Y]
                                        nets that cross x = X below the macro row (with a pin
