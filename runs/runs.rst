@@ -190,6 +190,8 @@ Record                                 Runs        Decision
 3. Full flow
 ------------
 
+CI's script was run from a clean clone of commit 99a30ac, which adds the margin check and the record of the margin trials,
+with an empty HOME and passed in 18 min 46 s, with final databases equal to those of runs S56 and T43.
 CI's script (``.ci/run``) was run from a clean clone of commit 5b0fe70 (the build of release 1.4) with an empty HOME and
 passed in 18 min 38 s, with final databases equal to those of runs S56 and T43. A first try on commit 54b141f stopped at the
 floorplan check's bad case, which still turned a macro R270, now the right way, and the bad case was changed to R90.
