@@ -11,7 +11,7 @@ corner's setup figures and Hold is the fast corner's worst hold slack. Overflow 
 router's last overflow count, in tracks, up to T32, and from T33 on the edges over capacity in
 its final report by layer (run record, Top global route without overflow), and DRC the
 detailed router's violation count. An ECO run routes only the nets that it touched, incrementally, and gives no overflow
-count. Rows S58 to S86 are global-route trials, each routed three times with the slice's south
+count. Rows S58 to S101 are global-route trials, each routed three times with the slice's south
 pins a pitch west, in place and a pitch east: Overflow gives the worst of the three first
 routes in tracks, and the change column all three. Area is the design
 area that the stage reports, macros included. Runs named in a record below decided a change of
@@ -151,6 +151,21 @@ S83    3cbc520  ela_slice  global     --        --        --     18        --   
 S84    3cbc520  ela_slice  global     --        --        --     386       --      --          trial 179/386/179 (W/M/E): signals on Metal2 to Metal4
 S85    3cbc520  ela_slice  global     --        --        --     578       --      --          trial 294/315/578 (W/M/E): S84 and S68
 S86    3cbc520  ela_slice  global     --        --        --     772       --      --          trial 772/218/211 (W/M/E): S84 and S72
+S87    e49e3b7  ela_slice  global     --        --        --     456       --      --          trial 456/981/711 (W/M/E): toggle formed at comparators (RTL)
+S88    e49e3b7  ela_slice  global     --        --        --     328       --      --          trial 107/328/30 (W/M/E): S87, fence at 64.5%
+S89    3cbc520  ela_slice  global     --        --        --     141       --      --          trial 11/141/136 (W/M/E): 56.70 um taller, measure only
+S90    3cbc520  ela_slice  global     --        --        --     204       --      --          trial 193/204/16 (W/M/E): 75.60 um taller, measure only
+S91    3cbc520  ela_slice  global     --        --        --     102       --      --          trial 31/102/22 (W/M/E): 94.50 um taller, measure only
+S92    3cbc520  ela_slice  global     --        --        --     20        --      --          trial 10/14/20 (W/M/E): 113.40 um taller, measure only
+S93    3cbc520  ela_slice  global     --        --        --     31        --      --          trial 4/31/8 (W/M/E): S92, fence at 65%
+S94    3cbc520  ela_slice  global     --        --        --     270       --      --          trial 33/270/56 (W/M/E): S90, fence at 65%
+S95    3cbc520  ela_slice  global     --        --        --     14        --      --          trial 14/7/9 (W/M/E): S83, fence at 65%
+S96    3cbc520  ela_slice  global     --        --        --     152       --      --          trial 32/101/152 (W/M/E): fence at 65%
+S97    e49e3b7  ela_slice  global     --        --        --     43        --      --          trial 43/6/10 (W/M/E): Metal1 cut 90% in the fence
+S98    e49e3b7  ela_slice  global     --        --        --     67        --      --          trial 67/10/9 (W/M/E): Metal1 cut 70% in the fence
+S99    e49e3b7  ela_slice  global     --        --        --     147       --      --          trial 147/25/108 (W/M/E): macro row on the router's grid
+S100   e49e3b7  ela_slice  global     --        --        --     680       --      --          trial 151/221/680 (W/M/E): south pins to 1,000 um
+S101   e49e3b7  ela_slice  global     --        --        --     383       --      --          trial 305/383/138 (W/M/E): south pins to 870 um
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -158,34 +173,34 @@ S86    3cbc520  ela_slice  global     --        --        --     772       --   
 
 The runs that decided something are described in these records.
 
-=====================================  ==========  =================================================
-Record                                 Runs        Decision
-=====================================  ==========  =================================================
-``slice_sram_read_path.rst``           S1, S2      registers set at their macro pins before placement
-``top_readout_path.rst``               T1, T2, S3  timing-driven placement at the top only
-``slew_limit.rst``                     S4, S5, T3  0.75 ns slew limit for repair at both levels
-``outline.rst``                        S6, T4, T5  slice, band and die from the synthesized area
-``scan_inputs_functional.rst``         T5, T6      scan ports bounded by one period in func
-``reset_tree.rst``                     S9, T9      balanced trees on the reset and scan enable nets
-``slice_routing_congestion.rst``       S11 to S19  the slice does not route in its floorplan
-``slice_floorplan_row.rst``            S21 to T14  macro row, crossbar fence, east probe pins
-``top_log_memories.rst``               T15         log memories face, fences take their cells
-``top_routing.rst``                    T16 to T18  memories west, upper spine cleared, top routes
-``slice_signoff.rst``                  S25, S26    whole sign-off of the slice: three misses, then none
-``slice_timing_eco.rst``               S26         sign-off's corner capacitance in the flow, ECO stage
-``top_trunk_layers.rst``               T19 to T32  trunk and signal layers of the top, by construction
-``top_signoff.rst``                    T24 to T27  whole top sign-offs: DRC, slew, then none fail
-``mutant_survivors.rst``               S26, T24    survivors answered by cases or argued unobservable
-``slice_wiring_loop.rst``              S26 to T32  ringed nets routed again above the ring's layer
-``memory_output_load.rst``             S26 to T29  memories' Liberty from the kit, no output over its limit
-``release_signoff.rst``                S33, T31    release 1.0: make signoff --release from a clean clone
-``flat_timing.rst``                    S33, T31    both levels flat: setup and hold met at both corners
-``abstract_route.rst``                 T31         the top's abstract routed on a test die, every pin reached
-``top_global_route.rst``               T31 to T35  the top's global route ends with no overflow
-``eco1.rst``                           T35, T36    functional ECO 1 on the routed top of release 1.1
-``power_recovery.rst``                 S34 to T41  power by class and unit, clock gates in the slice
-``speed_grade.rst``                    S37 to S86  7.5 ns: paths by class, row turned, slice overflow, margin trials
-=====================================  ==========  =================================================
+=====================================  ===========  =================================================
+Record                                 Runs         Decision
+=====================================  ===========  =================================================
+``slice_sram_read_path.rst``           S1, S2       registers set at their macro pins before placement
+``top_readout_path.rst``               T1, T2, S3   timing-driven placement at the top only
+``slew_limit.rst``                     S4, S5, T3   0.75 ns slew limit for repair at both levels
+``outline.rst``                        S6, T4, T5   slice, band and die from the synthesized area
+``scan_inputs_functional.rst``         T5, T6       scan ports bounded by one period in func
+``reset_tree.rst``                     S9, T9       balanced trees on the reset and scan enable nets
+``slice_routing_congestion.rst``       S11 to S19   the slice does not route in its floorplan
+``slice_floorplan_row.rst``            S21 to T14   macro row, crossbar fence, east probe pins
+``top_log_memories.rst``               T15          log memories face, fences take their cells
+``top_routing.rst``                    T16 to T18   memories west, upper spine cleared, top routes
+``slice_signoff.rst``                  S25, S26     whole sign-off of the slice: three misses, then none
+``slice_timing_eco.rst``               S26          sign-off's corner capacitance in the flow, ECO stage
+``top_trunk_layers.rst``               T19 to T32   trunk and signal layers of the top, by construction
+``top_signoff.rst``                    T24 to T27   whole top sign-offs: DRC, slew, then none fail
+``mutant_survivors.rst``               S26, T24     survivors answered by cases or argued unobservable
+``slice_wiring_loop.rst``              S26 to T32   ringed nets routed again above the ring's layer
+``memory_output_load.rst``             S26 to T29   memories' Liberty from the kit, no output over its limit
+``release_signoff.rst``                S33, T31     release 1.0: make signoff --release from a clean clone
+``flat_timing.rst``                    S33, T31     both levels flat: setup and hold met at both corners
+``abstract_route.rst``                 T31          the top's abstract routed on a test die, every pin reached
+``top_global_route.rst``               T31 to T35   the top's global route ends with no overflow
+``eco1.rst``                           T35, T36     functional ECO 1 on the routed top of release 1.1
+``power_recovery.rst``                 S34 to T41   power by class and unit, clock gates in the slice
+``speed_grade.rst``                    S37 to S101  7.5 ns: paths by class, row turned, slice overflow, margin trials
+=====================================  ===========  =================================================
 
 3. Full flow
 ------------

@@ -460,16 +460,74 @@ The figures below come from ``scripts/route_cuts.py`` on the placed and globally
   and ends with 179 to 772 tracks (S84 to S86). In S83, 14 of the 18 tracks of its middle route are on Metal1.
 
 The overflow of every trial is a few tracks on each of many edges, spread over the three areas above, and moves with the
-pins. The target stays open in ``signoff/pending`` with S43's figures, and release 1.3 stays the released design. What
-is left untried would change the design beyond this release's limits: fewer nets through the mouths or fewer registers
-in the column west of the fence (the RTL is frozen), or a floorplan with more than four strips' width of mouth (the
-outline is fixed).
+pins. What this round left untried was a change of the RTL and a larger outline as a measure of the room needed, which
+section 6.4 takes up.
+
+6.4 Second round
+----------------
+
+The trials below test the main region's cell density, the gcell rows at its edges and the crossbar's outputs, each routed
+three times as in section 6.1 (runs S87 to S101). S89 to S96 are variants of the knobs of commit 3cbc520. The others are
+edits of a scratch copy of commit e49e3b7, given in the table, and S87 and S88 ran from a netlist of changed RTL. None was
+kept, and the flow and RTL of the 1.4 build are unchanged.
+
+====== ========================= ======= ======= ======= ===============================================================
+Run    Trial                     W       M       E       Change against the 1.4 build
+====== ========================= ======= ======= ======= ===============================================================
+S87    toggledlocal              456     981     711     each sample bit's toggle formed at the comparators from a register
+                                                         of the previous sample, the crossbar's 128 toggle registers gone
+                                                         (RTL), crossbar fence at 72%
+S88    toggledlocal64            107     328     30      S87 with the fence at 64.5%, as wide as in the 1.4 build
+S89    taller57                  11      141     136     slice 56.70 um taller (outline changed, measure only)
+S90    taller76                  193     204     16      slice 75.60 um taller (measure only)
+S91    taller95                  31      102     22      slice 94.50 um taller (measure only)
+S92    taller113                 10      14      20      slice 113.40 um taller (measure only)
+S93    taller113fill65           4       31      8       S92 with the crossbar fence at 65%
+S94    taller76fill65            33      270     56      S90 with the crossbar fence at 65%
+S95    wider96fill65             14      7       9       S83 with the crossbar fence at 65%
+S96    fill65                    32      101     152     crossbar fence at 65%
+S97    metal1fence90             43      6       10      S58's placements, routed with 90% of Metal1's capacity taken away
+                                                         inside the crossbar fence
+S98    metal1fence70             67      10      9       the same with 70%
+S99    gcellrow                  147     25      108     macro row on the global router's 7.2 um grid (bottom at 410.40 um),
+                                                         the core one row taller at the top
+S100   southwide6                151     221     680     south pins six sites apart, up to x = 1,000 um under the fence
+S101   southwide4                305     383     138     south pins four sites apart, up to x = 870 um
+====== ========================= ======= ======= ======= ===============================================================
+
+No trial of this round keeps the margin either.
+
+6.5 What limits the route after the second round
+------------------------------------------------
+
+- Density. After its placement repairs, S58 (M) holds 360,895 um2 of cells on the main region's 408,187 um2 of rows (88%),
+  and 50,052 um2 on the strips' 182,400 um2. Registers take 207,018 um2 of the main region: 3,250 scan flip-flops with
+  reset of 63.5 um2, the kit's only scan flip-flop. Each net's width and height in the main region, summed over S58 (M)'s
+  placement, come to 540,000 um horizontally against about 880,000 um of Metal3 track after its reserve, and to 427,000
+  um vertically against about 1,370,000 um of Metal2 and Metal4 track. The horizontal layer is the one that fills.
+- Room. With the slice up to 113.40 um taller (S89 to S92), which gives the main region 28% more rows, the first routes
+  still end with 10 to 20 tracks, and with a sparser fence 4 to 31 (S93). Their congestion reports place most of what is
+  left in the die's bottom gcell row at the south pins and in the gcell row under the macros.
+- Edge rows. In S58's congestion reports the same two rows hold 20 of 64 (W), 2 of 8 (M) and 6 of 11 (E) tracks over.
+  With the macro row on the router's grid (S99) the row under it keeps all its Metal3 tracks and still holds 15, 4 and 19,
+  so the cause there is the demand of the nets that leave the mouths and turn along the macros, not the partly covered
+  gcell. South pins spread east under the fence (S100, S101) take their nets into the fence's bottom rows.
+- Metal1. Taking Metal1 from the global router inside the fence (S97, S98) moves its wires to Metal3 and leaves the
+  overflow about as it was.
+- Crossbar outputs. The RTL trial (S87, S88) takes 128 registers and their nets out of the fence, but its fence narrows at
+  the same fill, and at the same width its upper rows still overflow.
+
+At release 1.3's outline, the main region's cells and horizontal wires fill the slice's one horizontal signal layer above
+the rails, and the target asks for no edge over capacity anywhere in three placements. No setting, floorplan or placement
+change of sections 6.2 and 6.4 reaches it, nor did the one RTL trial or 28% more rows. The item stays in
+``signoff/pending`` with the 1.4 build's figures, and release 1.4 goes on from runs S56 and T43 with that item not signed
+off (release record, section 1).
 
 7 Not met and not checked
 =========================
 
 - The slice's global route is not free of overflow, and the pins' margin runs give 11 and 51 tracks (section 3). None of
-  the 29 trials of section 6 keeps the margin. The item stands in ``signoff/pending``.
+  the 44 trials of section 6 keeps the margin. The item stands in ``signoff/pending``.
 - The runs at 8.0 ns are zero-delay simulations, and check the interleaving of the two clocks at that ratio, not timing. At
   8.0 ns every setup path of the capture clock has 0.5 ns more than at 7.5 ns, and the crossing bounds stay at 7.5 ns.
 - The top's DRC runs without the kit's extra rules above 10,000 cells, as at release 1.3.
