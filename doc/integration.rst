@@ -478,9 +478,9 @@ The other figures of sections 1 to 4 were measured on the build of runs S33 and 
 7 Changes in release 1.4
 ========================
 
-The 1.4 build closes the capture clock at 7.5 ns, the SoC's 133 MHz grade, at the outline and top pins of release 1.3, so
-that one layout serves both grades (runs S56 and T43). It is not signed off while the slice's global-route item stands in
-the pending list (section 8). Its changes for the chip are listed in this table.
+Release 1.4 (commit ac604a9) closes the capture clock at 7.5 ns, the SoC's 133 MHz grade, at the outline and top pins of
+release 1.3, so that one layout serves both grades (runs S56 and T43). It is not signed off, since the slice's global-route
+item stands in the pending list (section 8). Its changes for the chip are listed in this table.
 
 =====================  ===========================================================================================
 Item                   Change
@@ -542,7 +542,7 @@ stay open.
   head of each scan chain placed before global placement, one west wire stepped a row at the
   die edge and the global route stopped, so these delay cells are added in the ECO stage (run
   record, Top global route without overflow, section 6).
-- The slice's first global route ends with 5 tracks over capacity on the build of release 1.4
-  (S43, S56), and with 11 and 51 when its south pins move a pitch east or west. Its detailed route
-  is clean, but the route has no margin, and the item stands in the pending list. None of the 29
-  trials of the speed grade record's section 6 (runs S58 to S86) keeps the margin.
+- The slice's first global route ends with 5 tracks over capacity in release 1.4 (S43, S56), and
+  with 11 and 51 when its south pins move a pitch east or west. Its detailed route is clean, but
+  the route has no margin, and the item stands in the pending list. None of the 44 trials of the
+  speed grade record's section 6 (runs S58 to S101) keeps the margin.

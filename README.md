@@ -5,26 +5,27 @@ byte-change encoding, keeps the records in 18 SRAM macros and returns them over 
 the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times as
 `u_slice0` to `u_slice3`.
 
-Release 1.3 (commit 413a31f, capture clock at 8.0 ns) is the released design. The 1.4 build (runs S56 and T43)
-closes the capture clock at 7.5 ns, the SoC's 133 MHz grade, at the same outline and top pins, so that one layout serves
-both grades, and gives SIGNOFF PASS at both levels with every project script passing. It misses one target: the slice's
-first global route ends with 5 tracks over capacity, and with 11 and 51 when its south pins move a pitch east or west, where
-none is wanted. That item stands in `signoff/pending`, so release 1.4 is not signed off (section 2).
+Release 1.4 (commit ac604a9, runs S56 and T43) is the released design. It closes the capture clock at 7.5 ns, the SoC's
+133 MHz grade, at the outline and top pins of release 1.3, so that one layout serves both grades, and gives SIGNOFF PASS at
+both levels with every project script passing. It misses one target: the slice's first global route ends with 5 tracks
+over capacity, and with 11 and 51 when its south pins move a pitch east or west, where none is wanted. The detailed route
+is clean. That item stands in `signoff/pending` with its cause after 44 trials (section 2), so release 1.4 is released from
+its best routed database and is not signed off.
 
 ![Routed top level](runs/ela_top_final.png)
 
-The routed top of the 1.4 build (run T43), drawn without its power grid. The four slices are outlined in blue and drawn from
+The routed top of release 1.4 (run T43), drawn without its power grid. The four slices are outlined in blue and drawn from
 the slice's own layout (run S56), with their SRAMs in beige and their cells in gray. The top's cells are green, the two
 trigger log SRAMs orange and the signal pins purple. The clock trunk, in red, runs east from the southwest pin, up the spine
 and along the H bar to its four taps.
 
 ## 1 Targets and results
 
-The table gives each target with the figures of the 1.4 build (slice S56, top T43, from `make signoff SIGNOFF_FLAGS=--record`
+The table gives each target with the figures of release 1.4 (slice S56, top T43, from `make signoff SIGNOFF_FLAGS=--record`
 at commit 6a0c07e) and of release 1.3 (S37, T41) beside them. Runs are listed in `runs/runs.rst`, the sign-off figures in
 `runs/signoff.csv`, and the speed grade's paths, runs and comparisons in `runs/speed_grade.rst`.
 
-| Target | Specification | 1.4 build (S56, T43) | Release 1.3 (S37, T41) | Run |
+| Target | Specification | Release 1.4 (S56, T43) | Release 1.3 (S37, T41) | Run |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | PASS, 31 checks (slice) and 32 (top) with the release bars, lock and record compared | PASS, 31 and 32 checks | release run of each build |
 | Capture clock at the slow corner, 5% OCV | at most 7.5 ns (1.4), 8.0 ns (1.3), WNS at least 0 | 7.5 ns: slice +0.136 ns, top +0.425 ns | 8.0 ns: slice +0.178 ns, top +0.667 ns | sign-off |
@@ -53,7 +54,7 @@ at commit 6a0c07e) and of release 1.3 (S37, T41) beside them. Runs are listed in
 
 ## 2 Closed and open
 
-The 1.4 build closed these items:
+Release 1.4 closed these items:
 
 - The capture clock closes at 7.5 ns at both levels and flat, with the port budgets derived again for the shorter period,
   at less workload energy and less cell area than release 1.3.
@@ -65,10 +66,11 @@ The 1.4 build closed these items:
 These items are open:
 
 - The slice's global route is not free of overflow and has no margin: 5 tracks over capacity, 11 and 51 with the south pins
-  a pitch east or west (`signoff/pending`). In 29 trials of its floorplan, placement and route, each routed with the pins
-  a pitch west, in place and a pitch east (runs S58 to S86), none kept the margin; the
-  best kept every route within 15 to 25 tracks. The column west of the crossbar fence, the strips' mouths and the fence's
-  bottom rows and top corner are at their limit together (`runs/speed_grade.rst`, sections 3 and 6).
+  a pitch east or west (`signoff/pending`). In 44 trials of its floorplan, placement, route and RTL, each routed with the
+  pins a pitch west, in place and a pitch east (runs S58 to S101), none kept the margin, and neither did a slice 113.40 um
+  taller, tried as a measure of the room needed. The main region is 88% full of cells, Metal3 is its only horizontal layer
+  above the rails, and with more room the last tracks sit in the bottom gcell row at the south pins and in the row under
+  the macros (`runs/speed_grade.rst`, sections 3 and 6).
 - The top's DRC runs without the kit's extra rules, which did not finish on this machine.
 - Slice mutant 104, in the SRAM control gate's enable, survives because no port shows it.
 - The west pins of the top stay near the global router's limit, the chip's constraints lack the reconvergence credit on
@@ -77,18 +79,18 @@ These items are open:
 ## 3 Releases
 
 Each release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean clone of its commit. The release record
-(`runs/release_signoff.rst`) gives each release's run, its changes and its open items, and the run of the 1.4 build.
+(`runs/release_signoff.rst`) gives each release's run, its changes and its open items.
 
 | Release | Commit | Runs | Release run | Content |
 |---|---|---|---|---|
+| 1.4 | ac604a9 | S56, T43 | 49 min 26 s | capture clock at 7.5 ns (133 MHz grade), not signed off for one pending item |
 | 1.3 | 413a31f | S37, T41 | 51 min 44 s | clock gates in the slice, ECO 1 in the RTL |
 | 1.2 | 8649915 | S33, T35, T36 | 63 min 55 s | functional ECO 1 on the routed top of 1.1 |
 | 1.1 | 96ed9b4 | S33, T35 | 41 min 11 s | timing models, chip budgets, top global route without overflow |
 | 1.0 | 4a701c5 | S33, T31 | 32 min 0 s | first release |
 
-The 1.4 build (commit ac604a9, runs S56 and T43) passed `make signoff SIGNOFF_FLAGS=--release` from a clean clone in
-49 min 26 s, with SIGNOFF PASS at both levels and every project script passing (release record, section 1), and is not a
-release while its pending item stands.
+Release 1.4 gave SIGNOFF PASS at both levels with every project script passing in its release run, and is released with
+the slice's global-route item open in `signoff/pending`, so it is not signed off (release record, section 1).
 
 A release is rebuilt from a clean clone of its commit with `make route-all` for the layout of both levels, and `make eco1`
 in addition for release 1.2, whose top is the one after the ECO. `make signoff SIGNOFF_FLAGS=--release` in such a clone runs
