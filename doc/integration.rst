@@ -544,5 +544,5 @@ stay open.
   record, Top global route without overflow, section 6).
 - The slice's first global route ends with 5 tracks over capacity in release 1.4 (S43, S56), and
   with 11 and 51 when its south pins move a pitch east or west. Its detailed route is clean, but
-  the route has no margin, and the item stands in the pending list. None of the 44 trials of the
-  speed grade record's section 6 (runs S58 to S101) keeps the margin.
+  the route has no margin, and the item stands in the pending list. None of the 47 trials of the
+  speed grade record's section 6 (runs S58 to S104) keeps the margin.

@@ -33,7 +33,7 @@ before (slice ``final.def`` 15332a85, top ``final.def`` 2d64ca45, top GDS 829039
 
 Release 1.4 is not signed off. The project's pending list holds one row of its own, which the sign-off command does not
 judge: the slice's first global route ends with 5 tracks over capacity, and with 11 and 51 when the south pins move a pitch
-east or west, against a target of none (speed grade record, section 3). Since 44 trials of the floorplan, placement, route
+east or west, against a target of none (speed grade record, section 3). Since 47 trials of the floorplan, placement, route
 and RTL have missed that target (speed grade record, section 6), the release goes on from S56 and T43, its best routed
 databases, with the item open. Their detailed routes are clean, and ``make handoff`` builds the hand-off views from that
 commit (integration notes, section 1).

@@ -11,7 +11,7 @@ corner's setup figures and Hold is the fast corner's worst hold slack. Overflow 
 router's last overflow count, in tracks, up to T32, and from T33 on the edges over capacity in
 its final report by layer (run record, Top global route without overflow), and DRC the
 detailed router's violation count. An ECO run routes only the nets that it touched, incrementally, and gives no overflow
-count. Rows S58 to S101 are global-route trials, each routed three times with the slice's south
+count. Rows S58 to S104 are global-route trials, each routed three times with the slice's south
 pins a pitch west, in place and a pitch east: Overflow gives the worst of the three first
 routes in tracks, and the change column all three. Area is the design
 area that the stage reports, macros included. Runs named in a record below decided a change of
@@ -166,6 +166,9 @@ S98    e49e3b7  ela_slice  global     --        --        --     67        --   
 S99    e49e3b7  ela_slice  global     --        --        --     147       --      --          trial 147/25/108 (W/M/E): macro row on the router's grid
 S100   e49e3b7  ela_slice  global     --        --        --     680       --      --          trial 151/221/680 (W/M/E): south pins to 1,000 um
 S101   e49e3b7  ela_slice  global     --        --        --     383       --      --          trial 305/383/138 (W/M/E): south pins to 870 um
+S102   3cbc520  ela_slice  global     --        --        --     14        --      --          trial 14/10/8 (W/M/E): 151.20 um taller, measure only
+S103   3cbc520  ela_slice  global     --        --        --     4         --      --          trial 3/4/4 (W/M/E): 189.00 um taller, measure only
+S104   3cbc520  ela_slice  global     --        --        --     13        --      --          trial 13/1/9 (W/M/E): 113.40 um taller, 96 um wider, measure only
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -199,7 +202,7 @@ Record                                 Runs         Decision
 ``top_global_route.rst``               T31 to T35   the top's global route ends with no overflow
 ``eco1.rst``                           T35, T36     functional ECO 1 on the routed top of release 1.1
 ``power_recovery.rst``                 S34 to T41   power by class and unit, clock gates in the slice
-``speed_grade.rst``                    S37 to S101  7.5 ns: paths by class, row turned, slice overflow, margin trials
+``speed_grade.rst``                    S37 to S104  7.5 ns: paths by class, row turned, slice overflow, margin trials
 =====================================  ===========  =================================================
 
 3. Full flow

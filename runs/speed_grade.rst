@@ -467,7 +467,7 @@ section 6.4 takes up.
 ----------------
 
 The trials below test the main region's cell density, the gcell rows at its edges and the crossbar's outputs, each routed
-three times as in section 6.1 (runs S87 to S101). S89 to S96 are variants of the knobs of commit 3cbc520. The others are
+three times as in section 6.1 (runs S87 to S104). S89 to S96 and S102 to S104 are variants of the knobs of commit 3cbc520. The others are
 edits of a scratch copy of commit e49e3b7, given in the table, and S87 and S88 ran from a netlist of changed RTL. None was
 kept, and the flow and RTL of the 1.4 build are unchanged.
 
@@ -493,6 +493,9 @@ S99    gcellrow                  147     25      108     macro row on the global
                                                          the core one row taller at the top
 S100   southwide6                151     221     680     south pins six sites apart, up to x = 1,000 um under the fence
 S101   southwide4                305     383     138     south pins four sites apart, up to x = 870 um
+S102   taller151                 14      10      8       slice 151.20 um taller (measure only)
+S103   taller189                 3       4       4       slice 189.00 um taller (measure only)
+S104   taller113wider96          13      1       9       slice 113.40 um taller and 96 um wider (measure only)
 ====== ========================= ======= ======= ======= ===============================================================
 
 No trial of this round keeps the margin either.
@@ -505,9 +508,10 @@ No trial of this round keeps the margin either.
   reset of 63.5 um2, the kit's only scan flip-flop. Each net's width and height in the main region, summed over S58 (M)'s
   placement, come to 540,000 um horizontally against about 880,000 um of Metal3 track after its reserve, and to 427,000
   um vertically against about 1,370,000 um of Metal2 and Metal4 track. The horizontal layer is the one that fills.
-- Room. With the slice up to 113.40 um taller (S89 to S92), which gives the main region 28% more rows, the first routes
-  still end with 10 to 20 tracks, and with a sparser fence 4 to 31 (S93). Their congestion reports place most of what is
-  left in the die's bottom gcell row at the south pins and in the gcell row under the macros.
+- Room. With the slice 113.40 um taller (S92), which gives the main region 28% more rows, the first routes still end with
+  10 to 20 tracks, and 189.00 um taller (S103, 47% more rows) with 3 to 4, nearly all on Metal1. Their congestion reports
+  place most of what is left in the die's bottom gcell row, at the south pins or under the crossbar fence, and in the gcell
+  row under the macros. So room alone does not give the margin, and the two edge rows would need fixes of their own.
 - Edge rows. In S58's congestion reports the same two rows hold 20 of 64 (W), 2 of 8 (M) and 6 of 11 (E) tracks over.
   With the macro row on the router's grid (S99) the row under it keeps all its Metal3 tracks and still holds 15, 4 and 19,
   so the cause there is the demand of the nets that leave the mouths and turn along the macros, not the partly covered
@@ -519,7 +523,7 @@ No trial of this round keeps the margin either.
 
 At release 1.3's outline, the main region's cells and horizontal wires fill the slice's one horizontal signal layer above
 the rails, and the target asks for no edge over capacity anywhere in three placements. No setting, floorplan or placement
-change of sections 6.2 and 6.4 reaches it, nor did the one RTL trial or 28% more rows. The item stays in
+change of sections 6.2 and 6.4 reaches it, nor did the one RTL trial or 47% more rows. The item stays in
 ``signoff/pending`` with the 1.4 build's figures, and release 1.4 goes on from runs S56 and T43 with that item not signed
 off (release record, section 1).
 
@@ -527,7 +531,7 @@ off (release record, section 1).
 =========================
 
 - The slice's global route is not free of overflow, and the pins' margin runs give 11 and 51 tracks (section 3). None of
-  the 44 trials of section 6 keeps the margin. The item stands in ``signoff/pending``.
+  the 47 trials of section 6 keeps the margin. The item stands in ``signoff/pending``.
 - The runs at 8.0 ns are zero-delay simulations, and check the interleaving of the two clocks at that ratio, not timing. At
   8.0 ns every setup path of the capture clock has 0.5 ns more than at 7.5 ns, and the crossing bounds stay at 7.5 ns.
 - The top's DRC runs without the kit's extra rules above 10,000 cells, as at release 1.3.

@@ -9,7 +9,7 @@ Release 1.4 (commit ac604a9, runs S56 and T43) is the released design. It closes
 133 MHz grade, at the outline and top pins of release 1.3, so that one layout serves both grades, and gives SIGNOFF PASS at
 both levels with every project script passing. It misses one target: the slice's first global route ends with 5 tracks
 over capacity, and with 11 and 51 when its south pins move a pitch east or west, where none is wanted. The detailed route
-is clean. That item stands in `signoff/pending` with its cause after 44 trials (section 2), so release 1.4 is released from
+is clean. That item stands in `signoff/pending` with its cause after 47 trials (section 2), so release 1.4 is released from
 its best routed database and is not signed off.
 
 ![Routed top level](runs/ela_top_final.png)
@@ -66,11 +66,11 @@ Release 1.4 closed these items:
 These items are open:
 
 - The slice's global route is not free of overflow and has no margin: 5 tracks over capacity, 11 and 51 with the south pins
-  a pitch east or west (`signoff/pending`). In 44 trials of its floorplan, placement, route and RTL, each routed with the
-  pins a pitch west, in place and a pitch east (runs S58 to S101), none kept the margin, and neither did a slice 113.40 um
-  taller, tried as a measure of the room needed. The main region is 88% full of cells, Metal3 is its only horizontal layer
-  above the rails, and with more room the last tracks sit in the bottom gcell row at the south pins and in the row under
-  the macros (`runs/speed_grade.rst`, sections 3 and 6).
+  a pitch east or west (`signoff/pending`). In 47 trials of its floorplan, placement, route and RTL, each routed with the
+  pins a pitch west, in place and a pitch east (runs S58 to S104), none kept the margin, and neither did a slice up to 189
+  um taller, tried as a measure of the room needed. The main region is 88% full of cells, Metal3 is its only horizontal
+  layer above the rails, and with more room the last tracks sit in the die's bottom gcell row and in the row under the
+  macros (`runs/speed_grade.rst`, sections 3 and 6).
 - The top's DRC runs without the kit's extra rules, which did not finish on this machine.
 - Slice mutant 104, in the SRAM control gate's enable, survives because no port shows it.
 - The west pins of the top stay near the global router's limit, the chip's constraints lack the reconvergence credit on
