@@ -208,6 +208,9 @@ Record                                 Runs         Decision
 3. Full flow
 ------------
 
+CI's script was run from a clean clone of commit 27dbd53, which names release 1.4, with an empty HOME and passed in 20 min
+31 s, with final databases equal to those of runs S56 and T43. The later commit 9764a47 changes only records and the
+pending row's reason, whose key the route gate reads.
 CI's script was run from a clean clone of commit 99a30ac, which adds the margin check and the record of the margin trials,
 with an empty HOME and passed in 18 min 46 s, with final databases equal to those of runs S56 and T43.
 CI's script (``.ci/run``) was run from a clean clone of commit 5b0fe70 (the build of release 1.4) with an empty HOME and
