@@ -423,7 +423,7 @@ proc macro_supply_vias {memory limit} {
 # Buffers, tie cells and tree buffers that the flow adds are in no group, so legalization
 # would push them out of an exclusive fence whose registers they drive. A cell whose outputs
 # drive members of one group alone joins that group, and a chain of them joins from its end
-# back. Groups whose names match the pattern take part.
+# back. Groups whose names match the pattern take part. Locked cells, the spares, stay out.
 proc join_fence_drivers {pattern} {
     set block [ord::get_db_block]
     set member_of {}
@@ -437,6 +437,7 @@ proc join_fence_drivers {pattern} {
         set again 0
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[$inst getPlacementStatus] eq "LOCKED"} continue
             set groups {}
             set outside 0
             foreach iterm [$inst getITerms] {
@@ -608,12 +609,13 @@ proc tree_roots {pin min_loads} {
 # Tie cells
 # Registers without a reset have their reset pin tied high, and synthesis leaves one tie cell
 # for thousands of pins, which repair then buffers in long chains. Each group of fanout pins
-# gets a tie cell of its own instead.
+# gets a tie cell of its own instead. Held tie nets, the spares', stay as they are.
 proc split_tie_nets {fanout} {
     set block [ord::get_db_block]
     set added 0
     set tied {}
     foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} continue
         set driver [net_driver $net]
         if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
         if {![llength [$net getBTerms]]} { lappend tied $net $driver }

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/$level/setup.tcl
 
 read_views slow $macros $blocks 0

@@ -43,7 +43,7 @@ export SLICE_WIDTH SLICE_HEIGHT SOUTH_PIN_SHIFT ALLOW_OVERFLOW VIEWS_FROM
 # stages as they are.
 overflow = $(or $(ALLOW_OVERFLOW_$(1)),$(ALLOW_OVERFLOW))
 
-flow_common = flow/common.tcl flow/scan.tcl flow/stages.mk $(LAYOUT_HOOKS)
+flow_common = flow/common.tcl flow/scan.tcl flow/spares.tcl flow/stages.mk $(LAYOUT_HOOKS)
 
 # 1 Synthesis
 build/%/1_synth.digest: FORCE $$(call design_json,$$*) $$(call rtl_files,$$*) \

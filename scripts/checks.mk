@@ -5,10 +5,11 @@
 clock_runs       = check-clock-slow check-clock-fast
 holdshare_runs   = check-holdshare-ela_slice check-holdshare-ela_top
 utilization_runs = check-utilization-ela_slice check-utilization-ela_top
+spare_runs       = check-spares-ela_slice check-spares-ela_top
 flat_runs        = $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-$(mode)-$(corner)))
 
-.PHONY: checks checks-bad check-clock check-holdshare check-utilization check-tm2 check-layers check-flat \
-        $(clock_runs) $(holdshare_runs) $(utilization_runs) $(flat_runs)
+.PHONY: checks checks-bad check-clock check-holdshare check-utilization check-spares check-tm2 check-layers check-flat \
+        $(clock_runs) $(holdshare_runs) $(utilization_runs) $(spare_runs) $(flat_runs)
 
 CHECKS     = build/checks
 CHECK_RUN  = $(VIEW_RUN)
@@ -41,7 +42,7 @@ define check
 	    exit $$status
 endef
 
-checks: check-clock check-holdshare check-utilization check-tm2 check-layers check-flat
+checks: check-clock check-holdshare check-utilization check-spares check-tm2 check-layers check-flat
 
 # Clock at both corners
 # One target a run, so that make -k reports every corner.
@@ -57,6 +58,11 @@ $(holdshare_runs): check-holdshare-%:
 check-utilization: $(utilization_runs)
 $(utilization_runs): check-utilization-%:
 	$(call check,$*,utilization_channels,utilization_$*,DEF=$(DEF_$*))
+
+# Spare cells: mix, ties and reach of every cluster on the routed level
+check-spares: $(spare_runs)
+$(spare_runs): check-spares-%:
+	$(call check,$*,spare_cells,spare_cells_$*,DEF=$(DEF_$*))
 
 check-tm2:
 	$(call check,ela_top,tm2_spacing,tm2_spacing,DEF=$(DEF_ela_top))
@@ -101,6 +107,10 @@ checks-bad:
 	$(call expect_fail,ela_top,clock_insertion_skew,skew,CORNER=slow DEF=$(BAD)/bad_clock_tap.def)
 	$(call make_bad,ela_slice,$(DEF_ela_slice),bad_hold_cells)
 	$(call expect_fail,ela_slice,hold_buffer_share,hold cells take,DEF=$(BAD)/bad_hold_cells.def)
+	$(call make_bad,ela_slice,$(DEF_ela_slice),bad_spares)
+	$(call expect_fail,ela_slice,spare_cells,within reach,DEF=$(BAD)/bad_spares.def)
+	$(call expect_fail,ela_slice,spare_cells,1 of 2 sg13g2_nand2_1,DEF=$(BAD)/bad_spares.def)
+	$(call expect_fail,ela_slice,spare_cells,/A not tied,DEF=$(BAD)/bad_spares.def)
 	$(call make_bad,ela_top,$(DEF_ela_top),bad_no_cells)
 	$(call expect_fail,ela_top,utilization_channels,plain channel,DEF=$(BAD)/bad_no_cells.def)
 	$(call make_bad,ela_top,$(DEF_ela_top),bad_tm2_lines)

@@ -24,6 +24,30 @@ global_placement -density 0.70 -pad_left 1 -pad_right 1
 detailed_placement
 foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 
+# Spare cells
+# Two clusters in each strip, on the free side of the wrapper's fence: one at the strip's foot,
+# 30 um above the macros' lower edge, which serves the main region below, and one three
+# quarters up the macro. The main region, 88% full, gets none, so that its placement and
+# route stay as they were. They are placed after the first legalization, and before the
+# chains, which then take the spare flops.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set memories [sort_by_name [instances_matching $memory_pattern]]
+set spare_centres {}
+set strip_left [microns [$core xMin]]
+foreach memory $memories {
+    set box [$memory getBBox]
+    set prefix [string range [$memory getName] 0 [string last . [$memory getName]]]
+    set fence [lindex [split [string trimright $prefix .] .] end]_fence
+    set fence_left [microns [[lindex [[$block findRegion $fence] getBoundaries] 0] xMin]]
+    set x [expr {($strip_left + $fence_left) / 2}]
+    set index [lsearch $memories $memory]
+    lappend spare_centres s${index}f $x [expr {[microns [$box yMin]] + 30.0}]
+    lappend spare_centres s${index}u $x [expr {[microns [$box yMin]] + [microns [$box dy]] * 0.75}]
+    set strip_left [expr {[microns [$box xMax]] + $macro_halo}]
+}
+place_spare_clusters $spare_centres
+
 # Scan chains
 # Upright bands, so that no link runs from one strip to the next across a macro.
 stitch_scan_chains $scan_chains $sync_first 40 x

@@ -46,6 +46,18 @@ set pin_layer_south Metal4
 set scan_chains {clk clk clk clk}
 set sync_first  {*.stage1$*}
 
+# Spare cells
+# A reconnected net may run 600 um: a register output or the cluster's buf_2 drives that within
+# the flow's 0.75 ns transition at the slow corner. Each cluster holds the cells of the largest
+# worked fix of either level. The crossbar, compactor and packer are data path and need no
+# cluster within reach.
+set spare_reach      600.0
+set spare_flops      2
+set spare_logic      {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 3 sg13g2_nand3_1 3 sg13g2_nor3_1 3
+                      sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1}
+set spare_tie_fanout 4
+set spare_data_registers {u_crossbar.* probes* u_compactor.* u_packer.*}
+
 # Reset and scan enable trees
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout 8

@@ -18,6 +18,53 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_buffers
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
+# Spare cells
+# One row of clusters along the band's middle, east of the log memories, and one column up the
+# spine above and below the band. The pitch lets every point of the band or spine lie within
+# spare_reach of a centre. Clusters with no register in reach are not made.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set band_bottom 0.0
+set band_top    [microns [$core yMax]]
+set spine_left  0.0
+set spine_right [microns [$core xMax]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "ela_slice"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == 0} {
+        set band_bottom [expr {max($band_bottom, [microns [$box yMax]])}]
+    } else {
+        set band_top [expr {min($band_top, [microns [$box yMin]])}]
+    }
+    if {[$box xMin] == 0} {
+        set spine_left [expr {max($spine_left, [microns [$box xMax]])}]
+    } else {
+        set spine_right [expr {min($spine_right, [microns [$box xMin]])}]
+    }
+}
+set log_right 0.0
+foreach log [instances_matching $log_pattern] {
+    set log_right [expr {max($log_right, [microns [[$log getBBox] xMax]])}]
+}
+set spare_centres {}
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set band_left   [expr {$log_right + $log_halo}]
+set band_length [expr {[microns [$core xMax]] - $band_left}]
+set pitch       [expr {2 * ($spare_reach - ($band_top - $band_bottom) / 2)}]
+set count       [expr {int(ceil($band_length / $pitch))}]
+for {set k 0} {$k < $count} {incr k} {
+    lappend spare_centres b$k [expr {$band_left + $band_length * (2 * $k + 1) / (2.0 * $count)}] $band_middle
+}
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+set pitch        [expr {2 * ($spare_reach - ($spine_right - $spine_left) / 2)}]
+foreach {part low high} [list l [microns [$core yMin]] $band_bottom u $band_top [microns [$core yMax]]] {
+    set count [expr {int(ceil(($high - $low) / $pitch))}]
+    for {set k 0} {$k < $count} {incr k} {
+        lappend spare_centres $part$k $spine_middle [expr {$low + ($high - $low) * (2 * $k + 1) / (2.0 * $count)}]
+    }
+}
+place_spare_clusters $spare_centres
+
 # Scan chains
 stitch_scan_chains $scan_chains $sync_first
 

@@ -1,0 +1,201 @@
+# ---------------------------------------------------------------
+# spare_cells.tcl  Spare clusters of a routed level against the plan
+# ---------------------------------------------------------------
+
+source scripts/measure.tcl
+source flow/scan.tcl
+source flow/spares.tcl
+
+read_layout typ 0
+set block [ord::get_db_block]
+
+# Driver of a net, followed up through buffers
+proc root_driver {net} {
+    set net [buffer_root $net]
+    set driver [net_driver $net]
+    list $net [expr {$driver eq "" ? "" : [$driver getInst]}]
+}
+
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    lassign [root_driver $net] root driver
+    expr {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]}
+}
+
+# Clock port behind a clock pin through buffers and inverters only, or "" where a clock gate
+# or anything else lies on the way
+proc ungated_clock {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        if {![string match sg13g2_buf_* [[$cell getMaster] getName]] &&
+            ![string match sg13g2_inv_* [[$cell getMaster] getName]]} { return "" }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+# Spares by cluster
+set clusters {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} continue
+    dict lappend clusters $cluster $inst
+}
+if {![dict size $clusters]} { miss "no spare cells in the layout" }
+
+# Plan's mix
+set plan_logic {}
+foreach {master count} $spare_logic { dict set plan_logic $master $count }
+
+# Each cluster
+set served [spare_served_registers]
+set reset_nets {}
+foreach item $served {
+    set net [[[lindex $item 0] findITerm RESET_B] getNet]
+    if {$net ne "NULL"} { dict set reset_nets "[lindex $item 1] [[buffer_root $net] getName]" 1 }
+}
+set scan_root [buffer_root [[$block findBTerm scan_en] getNet]]
+set total_cells 0
+set total_flops 0
+set total_area 0.0
+set kinds {}
+note [format "%-8s %16s %7s %-14s %6s %5s %s" cluster centre spread flops gates ties faults]
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+    set cells [dict get $clusters $cluster]
+    set logic {}
+    set flops {}
+    set ties 0
+    set faults {}
+    set xs {}
+    set ys {}
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        lassign [inst_centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+        set total_area [expr {$total_area + [master_area $inst]}]
+        incr total_cells
+        if {[string match sg13g2_tie* $master]} {
+            incr ties
+            continue
+        }
+        if {[string match [regsub {_\d+$} $spare_flop_master _*] $master]} {
+            set port [ungated_clock [$inst findITerm CLK]]
+            if {$port eq ""} { lappend faults "[$inst getName] clock not on an ungated leaf" }
+            dict lappend flops $port $inst
+            dict lappend kinds "flop $port" [list $x $y]
+            incr total_flops
+            if {![tied [$inst findITerm D]]} { lappend faults "[$inst getName] D not tied" }
+            if {[buffer_root [[$inst findITerm SCE] getNet]] ne $scan_root} { lappend faults "[$inst getName] SCE not on scan_en" }
+            set scd [[$inst findITerm SCD] getNet]
+            if {$scd eq "NULL" || [tied [$inst findITerm SCD]]} { lappend faults "[$inst getName] SCD not in a chain" }
+            set chained 0
+            set used 0
+            set pending [list [[$inst findITerm Q] getNet]]
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                if {$net eq "NULL"} continue
+                if {[llength [$net getBTerms]]} { set chained 1 }
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {$cell eq $inst || [$load isOutputSignal]} continue
+                    if {[[$load getMTerm] getName] eq "SCD"} {
+                        set chained 1
+                    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+                        foreach out [$cell getITerms] { if {[$out isOutputSignal]} { lappend pending [$out getNet] } }
+                    } else {
+                        set used 1
+                    }
+                }
+            }
+            if {!$chained} { lappend faults "[$inst getName] Q not in a chain" }
+            if {$used} { lappend faults "[$inst getName] Q drives logic" }
+            set reset [buffer_root [[$inst findITerm RESET_B] getNet]]
+            if {![tied [$inst findITerm RESET_B]] && ![dict exists $reset_nets "$port [$reset getName]"]} {
+                lappend faults "[$inst getName] reset neither tied nor a reset of its domain"
+            }
+            continue
+        }
+        dict incr logic $master
+        dict lappend kinds $master [list $x $y]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ![tied $iterm]} { lappend faults "[$inst getName]/[[$iterm getMTerm] getName] not tied" }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                lappend faults "[$inst getName] output not open"
+            }
+        }
+    }
+
+    # Mix against the plan
+    dict for {master count} $plan_logic {
+        set have [expr {[dict exists $logic $master] ? [dict get $logic $master] : 0}]
+        if {$have != $count} { lappend faults "$have of $count $master" }
+    }
+    dict for {master count} $logic {
+        if {![dict exists $plan_logic $master]} { lappend faults "$count $master not in the plan" }
+    }
+    dict for {port list} $flops {
+        if {[llength $list] != $spare_flops} { lappend faults "[llength $list] flops on $port, plan $spare_flops" }
+    }
+
+    # Extent
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set spread [expr {($x1 - $x0) + ($y1 - $y0)}]
+    set flop_text [join [lmap port [lsort [dict keys $flops]] { format %s:%d $port [llength [dict get $flops $port]] }] ,]
+    note [format "%-8s %7.1f %7.1f %7.1f %-14s %6d %5d %s" $cluster [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] \
+        $spread $flop_text [tcl::mathop::+ 0 {*}[dict values $logic]] $ties [llength $faults]]
+    foreach fault $faults { miss "cluster $cluster: $fault" }
+}
+
+# Reach
+# Every served register must have, within spare_reach, a spare flop on its clock and a spare of
+# each kind of the combinational mix.
+set worst 0.0
+set short 0
+foreach item $served {
+    lassign $item inst port x y
+    set far 0.0
+    set missing ""
+    foreach kind [concat [list "flop $port"] [dict keys $plan_logic]] {
+        set nearest Inf
+        if {[dict exists $kinds $kind]} {
+            foreach point [dict get $kinds $kind] {
+                lassign $point px py
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$distance < $nearest} { set nearest $distance }
+            }
+        }
+        if {$nearest > $far} {
+            set far $nearest
+            set missing $kind
+        }
+    }
+    if {$far > $worst} { set worst $far }
+    if {$far > $spare_reach} {
+        incr short
+        if {$short <= 10} { miss [format "no %s within reach of %s (%s um)" $missing [$inst getName] $far] }
+    }
+}
+if {$short > 10} { miss "[expr {$short - 10}] more registers out of reach" }
+
+# Totals
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE"} { set cell_area [expr {$cell_area + [master_area $inst]}] }
+}
+figure spare_clusters_$level [dict size $clusters]
+figure spare_cells_$level $total_cells
+figure spare_flops_$level $total_flops
+figure spare_area_${level}_um2 [format %.1f $total_area]
+figure spare_share_${level}_pct [format %.3f [expr {100.0 * $total_area / $cell_area}]]
+figure served_registers_$level [llength $served]
+figure spare_worst_reach_${level}_um [format %.1f $worst]
+finish spare_cells
