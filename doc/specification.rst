@@ -575,3 +575,139 @@ area over the core less macros and their halos, and partitions start at 62%. Fou
 762,900 um2 of a slice. The outline is fixed at RTL freeze from the synthesized cell areas, at most 7 mm2 with an aspect ratio
 of 1.0 to 1.25, which caps a slice at about 1,210 um a side. The synthesized counts and the choice of ``SAMPLE_BYTES`` are
 recorded in the runs table.
+
+10 Spare cells
+==============
+
+Both levels carry spare cells in their base layers, so that a functional fix after tape-out changes only metal and via masks.
+The spares stand in clusters. Each cluster holds two scan flip-flops for each clock domain that it serves and a mix of small
+gates, with every gate input tied low and every gate output open. A fix maps its logic onto the spares of the nearest clusters
+and reconnects their pins, so no cell is added or moved and the clock trees and scan chains stay as they are.
+
+10.1 Worked fixes
+-----------------
+
+The mix and the spacing follow from fixes that each level is likely to need, taken from its RTL. Each was mapped by hand onto
+the kit's smallest cells. The fixes of the top are listed in this table.
+
+==== ==================== ========================================================== ======================== ====== =========
+Fix  Unit                 Change                                                     Cells                    Flops  Clock
+==== ==================== ========================================================== ======================== ====== =========
+T1   ``u_sequencer``      a state change also needs ``running``, so that the three   1 or2, 4 mux2            0      clk
+                          samples after a stop leave ``sequencer_state`` as it was
+T2   ``u_regs``,          ``LOG_COUNT`` bit 15 set by a missed trigger and cleared   3 nor2, 3 nor3, 2 nand3, 1      clk
+     ``u_trigger_log``    by a start, with its read term                             1 a21oi, 1 or2
+T3   ``u_segment_ctrl``   the settle count reloads while a log entry waits, so that  3 or2                    0      clk
+                          ``all_idle`` waits for the trigger log
+T4   ``u_decoder``        a word with opcode 0 is taken without a command or a       2 nor2, 1 nand2, 1 and2  0      dbg_clk
+                          response
+==== ==================== ========================================================== ======================== ====== =========
+
+The fixes of the slice are listed in this table. S3 keeps its register on an ungated clock, so the enable of ``CONFIG``'s
+clock gate selects the new value through a multiplexer.
+
+==== ==================== ========================================================== ======================== ====== =========
+Fix  Unit                 Change                                                     Cells                    Flops  Clock
+==== ==================== ========================================================== ======================== ====== =========
+S1   ``u_encoder``        the line write from ``advance`` also needs ``take``        1 nor3, 1 inv, 1 and2    0      clk
+S2   ``u_ring_node``      a setting loads only while the slice is idle at the data   1 nor2, 1 and2           0      clk
+                          word
+S3   ``u_ring_node``      ``CONFIG`` bit 1, written and read over the ring           3 nor3, 3 nand3, 1 inv,  1      clk
+                                                                                     1 or2, 1 mux2
+==== ==================== ========================================================== ======================== ====== =========
+
+10.2 Mix
+--------
+
+A cluster holds the largest fix of either level on its own, T2 with 11 cells and S3 with 10, and the kinds of the others.
+Each cluster contains the cells of this table, with tie cells (``sg13g2_tielo``, and ``sg13g2_tiehi`` where a flip-flop's
+reset is tied) that each serve at most four pins.
+
+=================== ======== ===== ===========================================================
+Cell                Slice    Top   Use
+=================== ======== ===== ===========================================================
+sg13g2_sdfrbpq_1    2        2     per clock domain in reach, new registers
+sg13g2_inv_1        2        2     inversions, inverter pairs as hold delay
+sg13g2_nand2_1      2        2
+sg13g2_nor2_1       3        3
+sg13g2_nand3_1      3        3     address decodes
+sg13g2_nor3_1       3        3     address decodes
+sg13g2_and2_1       1        1     gated enables
+sg13g2_or2_1        1        1     terms ORed into a register's D input
+sg13g2_a21oi_1      1        1
+sg13g2_mux2_1       1        2     hold multiplexers, enables of a gated clock
+sg13g2_buf_2        1        1     driver of a net longer than 250 um
+=================== ======== ===== ===========================================================
+
+T1 needs four multiplexers, so the top's clusters hold two and T1 takes those of the two clusters in reach of the sequencer.
+
+10.3 Reach
+----------
+
+A fix adds two nets for each cluster that it uses, one from the signals it takes to the spare and one back to the register
+that it changes, and each is at most the reach of 600 um. At the slow corner a signal wire has 0.19 fF/um, so such a net
+carries 0.12 pF. The cluster's buf_2 drives it with a 0.39 ns edge in 0.43 ns, and a drive-1 register output or inverter
+with a 0.76 ns edge in 0.64 to 0.89 ns, at the flow's 0.75 ns transition limit. A gate with a series pull-up or pull-down
+(nand2, nor2, nor3, nand3, a21oi) reaches 1.1 to 1.5 ns at that load, so it drives nets inside its cluster or of at most
+250 um, and the buf_2 or an inverter takes a longer one. A fix through one cluster thus adds about 1.5 ns to a path. In the
+routed layouts of release 1.4, 74% of the slice's served registers and 95% of the top's have at least 2.0 ns of setup
+slack at 7.5 ns. Most of the slice's others are the SRAM wrappers' pin registers, whose fixes must keep to the strip.
+
+A served register is any register outside the data path: in the slice every register but those of the crossbar, the probe
+inputs, the compactor and the packer, and in the top every register but the trigger log's write port and memory wrapper
+registers. Every served register must have within reach a spare flip-flop on its clock and a spare of each kind of the mix.
+
+10.4 Placement
+--------------
+
+The slice's main region is 88% full after the placement repairs, and its first global route is the project's tightest
+(section 8.1). The slice's clusters therefore stand in the strips, which are 27% full, on the free side of each wrapper's
+fence. Each strip has one cluster at its foot, 30 um above the macros' lower edge, which serves the main region below, and
+one three quarters up the macro, which serves the rest of the wrapper. The main region gets none, so its density is as
+before. A served register of the main region lies at most 560 um from a cluster. Clusters nearer the main region's middle
+were tried first and each raised the first global route above release 1.4's figures (runs S105 to S109).
+
+The top's clusters stand along the middle of each arm of the band, the west arm east of the log memories, and up the middle
+of the spine above and below the band, at a pitch that keeps every point of the arm or spine within reach. None stands in
+the crossing of band and spine, where the readout, command and register logic is densest, and none beside the log memories.
+A cluster that would have no served register in reach is not made. The slice has 8 clusters and the top 6.
+
+Spares are placed after global placement, the slice's after the first legalization, on the free sites nearest the cluster's
+centre, and locked there, so that legalization and later repair move neither them nor the cells around them.
+
+10.5 Flip-flops
+---------------
+
+Spare flip-flops are the kit's scan flip-flop with reset, made before the scan chains are stitched. The clock pin is on the
+clock port's net ahead of every clock gate, so the tree builder puts the flip-flop on an ungated leaf and counts it in the
+tree's targets. D is tied low, the scan enable is on ``scan_en``, and stitching puts the scan input and output in a chain,
+where the floorplan and scan check and the scan flush count them. A spare flip-flop is reset as most served registers on its
+clock within reach are: on their reset net, or tied off where they have none, as in the strips, whose wrapper registers have
+no reset. A fix that needs a reset on a tied spare moves its reset pin from the tie to the nearest leaf of that reset's tree.
+With D low, a spare holds 0 after its first clock edge, or at reset, and it drives only its chain link, so no control output
+depends on it in the four-state reset run. Repair may size a spare flip-flop to drive 2 for a long chain link.
+
+10.6 Ties and keeping
+---------------------
+
+Combinational spares and every tie cell and tie net are held against repair, so that neither the placement repairs, the
+clock tree stage nor the ECO stage removes or resizes them. Spare flip-flops are not held, because a held sink stops the tree
+builder. The spare check (section 10.8) finds each spare of the plan in the routed level with its ties.
+
+10.7 Equivalence
+----------------
+
+A spare flip-flop's output reaches only the next register's scan input. The equivalence checks compare the functional mode
+with ``scan_en`` held at 0, where that input is not selected, so a spare register reaches no compared output or register,
+matches nothing in the RTL and is dropped from the proof as an unobservable instance. The spare gates drive nothing and are
+dropped the same way. After a fix, a spare register that now holds a new bit is matched to that register of the patched RTL
+by its next-state function, under the name of the spare.
+
+10.8 Checks
+-----------
+
+``scripts/spare_cells.tcl`` (``make check-spares``, part of ``make checks``) lists each routed level's spares by cluster and
+fails where a cluster's mix differs from the plan, a gate input is not tied or a gate output drives a load, a flip-flop's
+clock passes a clock gate, its D is not tied, its scan pins are not in a chain or its output drives logic, or a served
+register has no spare of some kind within reach. ``tests/cases/bad_spares.tcl`` moves one slice cluster 400 um west, removes
+a nand2 from another and connects a gate input to ``scan_en``, and the check must report all three.

@@ -19,9 +19,11 @@ remove_buffers
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
 # Spare cells
-# One row of clusters along the band's middle, east of the log memories, and one column up the
-# spine above and below the band. The pitch lets every point of the band or spine lie within
-# spare_reach of a centre. Clusters with no register in reach are not made.
+# Clusters stand along the middle of each arm of the band, the west arm east of the log
+# memories, and up the middle of the spine above and below the band, none in the crossing of
+# band and spine, where the readout, command and register logic is densest. The pitch of each
+# part lets every point of it lie within spare_reach of a centre. Clusters with no register in
+# reach are not made.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set band_bottom 0.0
@@ -47,20 +49,24 @@ foreach log [instances_matching $log_pattern] {
     set log_right [expr {max($log_right, [microns [[$log getBBox] xMax]])}]
 }
 set spare_centres {}
-set band_middle [expr {($band_bottom + $band_top) / 2}]
-set band_left   [expr {$log_right + $log_halo}]
-set band_length [expr {[microns [$core xMax]] - $band_left}]
-set pitch       [expr {2 * ($spare_reach - ($band_top - $band_bottom) / 2)}]
-set count       [expr {int(ceil($band_length / $pitch))}]
-for {set k 0} {$k < $count} {incr k} {
-    lappend spare_centres b$k [expr {$band_left + $band_length * (2 * $k + 1) / (2.0 * $count)}] $band_middle
-}
+set band_middle  [expr {($band_bottom + $band_top) / 2}]
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
-set pitch        [expr {2 * ($spare_reach - ($spine_right - $spine_left) / 2)}]
-foreach {part low high} [list l [microns [$core yMin]] $band_bottom u $band_top [microns [$core yMax]]] {
+set band_pitch   [expr {2 * ($spare_reach - ($band_top - $band_bottom) / 2)}]
+set spine_pitch  [expr {2 * ($spare_reach - ($spine_right - $spine_left) / 2)}]
+set parts [list \
+    w x [expr {$log_right + $log_halo}] $spine_left $band_pitch \
+    e x $spine_right [microns [$core xMax]] $band_pitch \
+    l y [microns [$core yMin]] $band_bottom $spine_pitch \
+    u y $band_top [microns [$core yMax]] $spine_pitch]
+foreach {part axis low high pitch} $parts {
     set count [expr {int(ceil(($high - $low) / $pitch))}]
     for {set k 0} {$k < $count} {incr k} {
-        lappend spare_centres $part$k $spine_middle [expr {$low + ($high - $low) * (2 * $k + 1) / (2.0 * $count)}]
+        set along [expr {$low + ($high - $low) * (2 * $k + 1) / (2.0 * $count)}]
+        if {$axis eq "x"} {
+            lappend spare_centres $part$k $along $band_middle
+        } else {
+            lappend spare_centres $part$k $spine_middle $along
+        }
     }
 }
 place_spare_clusters $spare_centres

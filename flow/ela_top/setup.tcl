@@ -60,13 +60,14 @@ set scan_chains {clk clk clk dbg_clk}
 set sync_first  {*.stage1$*}
 
 # Spare cells
-# As in the slice, a reconnected net may run 600 um. The trigger log's write port and memory
-# wrapper registers are data path beside the log memories, where the band's global route has
-# the least room, so no cluster needs to reach them.
+# As in the slice, a reconnected net may run 600 um. The mix has a second mux2, since a hold
+# multiplexer on each state bit of the sequencer takes four from the two clusters in its reach.
+# The trigger log's write port and memory wrapper registers are data path beside the log
+# memories, where the band's global route has the least room, so no cluster needs to reach them.
 set spare_reach      600.0
 set spare_flops      2
 set spare_logic      {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 3 sg13g2_nand3_1 3 sg13g2_nor3_1 3
-                      sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1}
+                      sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_mux2_1 2 sg13g2_buf_2 1}
 set spare_tie_fanout 4
 set spare_data_registers {u_trigger_log.u_log_* u_trigger_log.port_entry*}
 
