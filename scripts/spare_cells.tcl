@@ -105,7 +105,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
                     if {$cell eq $inst || [$load isOutputSignal]} continue
                     if {[[$load getMTerm] getName] eq "SCD"} {
                         set chained 1
-                    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+                    } elseif {[regexp {^sg13g2_(buf|dlygate|inv)_} [[$cell getMaster] getName]]} {
                         foreach out [$cell getITerms] { if {[$out isOutputSignal]} { lappend pending [$out getNet] } }
                     } else {
                         set used 1
