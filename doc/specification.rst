@@ -580,9 +580,11 @@ recorded in the runs table.
 ==============
 
 Both levels carry spare cells in their base layers, so that a functional fix after tape-out changes only metal and via masks.
-The spares stand in clusters. Each cluster holds two scan flip-flops for each clock domain that it serves and a mix of small
-gates, with every gate input tied low and every gate output open. A fix maps its logic onto the spares of the nearest clusters
-and reconnects their pins, so no cell is added or moved and the clock trees and scan chains stay as they are.
+The spares come in two tiers. Clusters hold two scan flip-flops for each clock domain that they serve and a mix of small gates,
+and serve new logic within 600 um. Gate groups hold six gates on a 100 um grid over the logic, so that a gate put in front of a
+register's D input stays beside that register. Every gate input is tied low and every gate output is open. A fix maps its
+logic onto the nearest spares and reconnects their pins, so no cell is added or moved and the clock trees and scan chains stay
+as they are.
 
 10.1 Worked fixes
 -----------------
@@ -639,23 +641,34 @@ sg13g2_mux2_1       1        2     hold multiplexers, enables of a gated clock
 sg13g2_buf_2        1        1     driver of a net longer than 250 um
 =================== ======== ===== ===========================================================
 
-T1 needs four multiplexers, so the top's clusters hold two and T1 takes those of the two clusters in reach of the sequencer.
+T1 needs four multiplexers, so the top's clusters hold two. A gate group holds one each of ``sg13g2_inv_1``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1`` and ``sg13g2_mux2_1``, the gates that a fix puts
+in front of a register (T1, T3, S1, S2 and the read terms of T2 and S3), with two tie cells.
 
 10.3 Reach
 ----------
 
-A fix adds two nets for each cluster that it uses, one from the signals it takes to the spare and one back to the register
-that it changes, and each is at most the reach of 600 um. At the slow corner a signal wire has 0.19 fF/um, so such a net
-carries 0.12 pF. The cluster's buf_2 drives it with a 0.39 ns edge in 0.43 ns, and a drive-1 register output or inverter
-with a 0.76 ns edge in 0.64 to 0.89 ns, at the flow's 0.75 ns transition limit. A gate with a series pull-up or pull-down
-(nand2, nor2, nor3, nand3, a21oi) reaches 1.1 to 1.5 ns at that load, so it drives nets inside its cluster or of at most
-250 um, and the buf_2 or an inverter takes a longer one. A fix through one cluster thus adds about 1.5 ns to a path. In the
-routed layouts of release 1.4, 74% of the slice's served registers and 95% of the top's have at least 2.0 ns of setup
-slack at 7.5 ns. Most of the slice's others are the SRAM wrappers' pin registers, whose fixes must keep to the strip.
+A fix adds nets of two kinds. New logic, such as a decode and a new register, takes signals from registers and drives its
+result to the register that it changes. A gate in front of a register's D input instead lengthens that input's old net,
+which then runs to the gate and back. The first kind is served by the clusters, the second by the gate groups.
+
+A cluster's nets are at most 600 um long. At the slow corner a signal wire has 0.19 fF/um, so such a net carries 0.12 pF.
+The cluster's buf_2 drives it with a 0.39 ns edge in 0.43 ns, and a drive-1 register output or inverter with a 0.76 ns edge in
+0.64 to 0.89 ns, just over the flow's 0.75 ns transition limit, which 590 um would meet. A gate with a series stack reaches
+1.1 ns (nand2) to 2.3 ns (nor3) at that load, so it drives nets inside its cluster or of at most 250 um, and the buf_2 or an
+inverter takes a longer one. New logic through one cluster thus takes about 1.5 ns from its sources to its register. In the
+routed layouts of release 1.4, 74% of the slice's served registers and 95% of the top's have at least 2.0 ns of setup slack
+at 7.5 ns.
+
+A gate group lies within 100 um of every served register, so a gate in front of a D input detours the old net by at most
+200 um, about 0.04 pF. That costs a drive-1 driver about 0.2 ns, and the gate itself 0.3 ns, so the fix closes where the
+register has 0.5 ns of slack. The registers with less are the slice's SRAM pin registers (0.18 ns and up on release 1.4)
+and a few of the top's segment controller (0.43 ns); a fix there must work on the logic ahead of the register instead.
 
 A served register is any register outside the data path: in the slice every register but those of the crossbar, the probe
 inputs, the compactor and the packer, and in the top every register but the trigger log's write port and memory wrapper
-registers. Every served register must have within reach a spare flip-flop on its clock and a spare of each kind of the mix.
+registers. Every served register must have within 600 um a spare flip-flop on its clock and a spare of each kind of the
+clusters' mix, and within 100 um a gate of each kind of the groups' mix.
 
 10.4 Placement
 --------------
@@ -670,10 +683,12 @@ were tried first and each raised the first global route above release 1.4's figu
 The top's clusters stand along the middle of each arm of the band, the west arm east of the log memories, and up the middle
 of the spine above and below the band, at a pitch that keeps every point of the arm or spine within reach. None stands in
 the crossing of band and spine, where the readout, command and register logic is densest, and none beside the log memories.
-A cluster that would have no served register in reach is not made. The slice has 8 clusters and the top 6.
+A cluster that would have no served register in reach is not made.
 
-Spares are placed after global placement, the slice's after the first legalization, on the free sites nearest the cluster's
-centre, and locked there, so that legalization and later repair move neither them nor the cells around them.
+Clusters are placed after global placement, the slice's after the first legalization, on the free sites nearest the
+cluster's centre, and locked there, so that legalization and later repair move neither them nor the cells around them. Gate
+groups are placed after the clock tree and its repair, on free sites between the legal cells nearest each grid point, so
+that no cell moves for them. The slice has 8 clusters and the top 6, and the groups follow the served registers.
 
 10.5 Flip-flops
 ---------------
@@ -707,7 +722,9 @@ by its next-state function, under the name of the spare.
 -----------
 
 ``scripts/spare_cells.tcl`` (``make check-spares``, part of ``make checks``) lists each routed level's spares by cluster and
-fails where a cluster's mix differs from the plan, a gate input is not tied or a gate output drives a load, a flip-flop's
-clock passes a clock gate, its D is not tied, its scan pins are not in a chain or its output drives logic, or a served
-register has no spare of some kind within reach. ``tests/cases/bad_spares.tcl`` moves one slice cluster 400 um west, removes
-a nand2 from another and connects a gate input to ``scan_en``, and the check must report all three.
+group and fails where a mix differs from the plan, a gate input is not tied or a gate output drives a load, a flip-flop's
+clock passes a clock gate or comes from a port that clocks no served register, a cluster lacks flip-flops of a clock that its
+reach holds, a flip-flop's D is not tied, its reset is neither tied high nor a reset of its clock's registers, its scan pins
+are not in a chain or its output drives logic, or a served register lacks a spare of some kind within reach.
+``tests/cases/bad_spares.tcl`` moves one slice cluster 700 um north, removes a nand2 from another, connects a gate input to
+``scan_en`` and clocks a flip-flop from ``test_mode``, and the check must report all four.

@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------
 
 source flow/common.tcl
+source flow/scan.tcl
+source flow/spares.tcl
 source flow/$level/setup.tcl
 
 read_corner_views $macros $blocks
@@ -42,6 +44,12 @@ repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement
+
+# Spare groups
+# Placed on free sites once the cells are legal, so that no cell moves for them.
+if {[info exists spare_group_logic]} {
+    place_spare_groups
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -68,9 +68,9 @@ proc spare_reset {served port cx cy} {
 
 # Free sites
 # Rows by their lower edge, each with its segments and the spans that fixed cells, fences and
-# blockages take. Movable cells do not count: the next legalization moves them aside, so that
-# a cluster stays compact.
-proc spare_site_map {} {
+# blockages take. Movable cells count only with every set: otherwise the next legalization
+# moves them aside, so that a cluster stays compact.
+proc spare_site_map {{every 0}} {
     set block [ord::get_db_block]
     set rows {}
     set taken {}
@@ -85,7 +85,8 @@ proc spare_site_map {} {
     set row_ys [lsort -integer [dict keys $rows]]
     set spans {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+        set status [$inst getPlacementStatus]
+        if {$status in {NONE UNPLACED} || (!$every && $status ni {FIRM LOCKED FIXED COVER})} continue
         set box [$inst getBBox]
         lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -251,5 +252,66 @@ proc place_spare_clusters {centres} {
         incr made
     }
     utl::report "Spare clusters: $made made"
+    return $made
+}
+
+# Groups
+# Small groups of gates on a grid of pitch spare_group_pitch over the core, each made where a
+# served register lies within spare_group_reach of its point, so that a gate put in front of a
+# register's D input detours the old net by little. They are placed on free sites after the
+# clock tree and its repair, beside the legal cells, and held like the clusters' gates.
+proc place_spare_groups {} {
+    global spare_group_pitch spare_group_reach spare_group_logic spare_tie_fanout spare_tie_master
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set core [$block getCoreArea]
+    set served [spare_served_registers]
+    set tie_master [$db findMaster $spare_tie_master]
+    set map [spare_site_map 1]
+    set x0 [microns [$core xMin]]
+    set y0 [microns [$core yMin]]
+    set columns [expr {int(ceil(([microns [$core xMax]] - $x0) / $spare_group_pitch))}]
+    set rows    [expr {int(ceil(([microns [$core yMax]] - $y0) / $spare_group_pitch))}]
+    set made 0
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set cx [expr {$x0 + ($column + 0.5) * $spare_group_pitch}]
+            set cy [expr {$y0 + ($row + 0.5) * $spare_group_pitch}]
+            set near 0
+            foreach item $served {
+                lassign $item inst port x y
+                if {abs($x - $cx) + abs($y - $cy) <= $spare_group_reach} { set near 1; break }
+            }
+            if {!$near} continue
+            set group g${column}x$row
+            set tied {}
+            set gates {}
+            foreach {master_name count} $spare_group_logic {
+                set kind [regsub {^sg13g2_(.*)_\d+$} $master_name {\1}]
+                for {set k 0} {$k < $count} {incr k} {
+                    set gate [odb::dbInst_create $block [$db findMaster $master_name] spare_${group}_${kind}_$k]
+                    place_spare map $gate $cx $cy
+                    foreach iterm [$gate getITerms] {
+                        if {[$iterm isInputSignal]} { lappend tied $iterm }
+                    }
+                    lappend gates $gate
+                }
+            }
+            set ties 0
+            for {set first 0} {$first < [llength $tied]} {incr first $spare_tie_fanout} {
+                set tie [odb::dbInst_create $block $tie_master spare_${group}_tie$ties]
+                place_spare map $tie $cx $cy
+                set net [odb::dbNet_create $block spare_${group}_tie${ties}_low]
+                [$tie findITerm L_LO] connect $net
+                foreach iterm [lrange $tied $first [expr {$first + $spare_tie_fanout - 1}]] { $iterm connect $net }
+                $tie setDoNotTouch 1
+                $net setDoNotTouch 1
+                incr ties
+            }
+            foreach gate $gates { $gate setDoNotTouch 1 }
+            incr made
+        }
+    }
+    utl::report "Spare groups: $made made at a pitch of $spare_group_pitch um"
     return $made
 }

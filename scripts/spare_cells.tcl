@@ -23,23 +23,37 @@ proc tied {iterm} {
     expr {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]}
 }
 
-# Clock port behind a clock pin through buffers and inverters only, or "" where a clock gate
-# or anything else lies on the way
+# Clock port behind a clock pin through buffers and an even number of inverters, or "" where a
+# clock gate or anything else lies on the way
 proc ungated_clock {iterm} {
     set net [$iterm getNet]
+    set inverted 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        if {[llength [$net getBTerms]]} {
+            return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
+        }
         set driver [net_driver $net]
         if {$driver eq ""} { return "" }
         set cell [$driver getInst]
-        if {![string match sg13g2_buf_* [[$cell getMaster] getName]] &&
-            ![string match sg13g2_inv_* [[$cell getMaster] getName]]} { return "" }
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
         set net [[$cell findITerm A] getNet]
     }
     return ""
 }
 
-# Spares by cluster
+proc tied_high {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    lassign [root_driver $net] root driver
+    expr {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_tiehi"}
+}
+
+# Spares by cluster, and the gate groups (g..)
 set clusters {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} continue
@@ -47,12 +61,18 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $clusters]} { miss "no spare cells in the layout" }
 
-# Plan's mix
+# Plan's mixes
 set plan_logic {}
 foreach {master count} $spare_logic { dict set plan_logic $master $count }
+set plan_group {}
+if {[info exists spare_group_logic]} {
+    foreach {master count} $spare_group_logic { dict set plan_group $master $count }
+}
 
 # Each cluster
 set served [spare_served_registers]
+set clock_ports {}
+foreach item $served { dict set clock_ports [lindex $item 1] 1 }
 set reset_nets {}
 foreach item $served {
     set net [[[lindex $item 0] findITerm RESET_B] getNet]
@@ -63,9 +83,13 @@ set total_cells 0
 set total_flops 0
 set total_area 0.0
 set kinds {}
+set group_kinds {}
+set groups 0
 note [format "%-8s %16s %7s %-14s %6s %5s %s" cluster centre spread flops gates ties faults]
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set cells [dict get $clusters $cluster]
+    set group [regexp {^g\d+x\d+$} $cluster]
+    if {$group} { incr groups }
     set logic {}
     set flops {}
     set ties 0
@@ -85,7 +109,10 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
         }
         if {[string match [regsub {_\d+$} $spare_flop_master _*] $master]} {
             set port [ungated_clock [$inst findITerm CLK]]
-            if {$port eq ""} { lappend faults "[$inst getName] clock not on an ungated leaf" }
+            if {$port eq "" || ![dict exists $clock_ports $port]} {
+                lappend faults "[$inst getName] clock not on an ungated leaf of a served clock"
+            }
+            if {$group} { lappend faults "[$inst getName] flop in a gate group" }
             dict lappend flops $port $inst
             dict lappend kinds "flop $port" [list $x $y]
             incr total_flops
@@ -115,13 +142,17 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
             if {!$chained} { lappend faults "[$inst getName] Q not in a chain" }
             if {$used} { lappend faults "[$inst getName] Q drives logic" }
             set reset [buffer_root [[$inst findITerm RESET_B] getNet]]
-            if {![tied [$inst findITerm RESET_B]] && ![dict exists $reset_nets "$port [$reset getName]"]} {
-                lappend faults "[$inst getName] reset neither tied nor a reset of its domain"
+            if {![tied_high [$inst findITerm RESET_B]] && ![dict exists $reset_nets "$port [$reset getName]"]} {
+                lappend faults "[$inst getName] reset neither tied high nor a reset of its domain"
             }
             continue
         }
         dict incr logic $master
-        dict lappend kinds $master [list $x $y]
+        if {$group} {
+            dict lappend group_kinds $master [list $x $y]
+        } else {
+            dict lappend kinds $master [list $x $y]
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && ![tied $iterm]} { lappend faults "[$inst getName]/[[$iterm getMTerm] getName] not tied" }
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
@@ -131,15 +162,28 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
 
     # Mix against the plan
-    dict for {master count} $plan_logic {
+    set plan [expr {$group ? $plan_group : $plan_logic}]
+    dict for {master count} $plan {
         set have [expr {[dict exists $logic $master] ? [dict get $logic $master] : 0}]
         if {$have != $count} { lappend faults "$have of $count $master" }
     }
     dict for {master count} $logic {
-        if {![dict exists $plan_logic $master]} { lappend faults "$count $master not in the plan" }
+        if {![dict exists $plan $master]} { lappend faults "$count $master not in the plan" }
     }
     dict for {port list} $flops {
         if {[llength $list] != $spare_flops} { lappend faults "[llength $list] flops on $port, plan $spare_flops" }
+    }
+    if {!$group} {
+        set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set domains {}
+        foreach item $served {
+            lassign $item register port x y
+            if {abs($x - $cx) + abs($y - $cy) <= $spare_reach} { dict set domains $port 1 }
+        }
+        foreach port [dict keys $domains] {
+            if {![dict exists $flops $port]} { lappend faults "no flop on $port, which registers in reach use" }
+        }
     }
 
     # Extent
@@ -156,31 +200,41 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
 
 # Reach
 # Every served register must have, within spare_reach, a spare flop on its clock and a spare of
-# each kind of the combinational mix.
+# each kind of the clusters' mix, and within spare_group_reach a gate of each kind of the
+# groups' mix.
+proc nearest {points x y} {
+    set best Inf
+    foreach point $points {
+        lassign $point px py
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best} { set best $distance }
+    }
+    return $best
+}
+
 set worst 0.0
+set worst_group 0.0
 set short 0
 foreach item $served {
     lassign $item inst port x y
+    set faults {}
     set far 0.0
-    set missing ""
     foreach kind [concat [list "flop $port"] [dict keys $plan_logic]] {
-        set nearest Inf
-        if {[dict exists $kinds $kind]} {
-            foreach point [dict get $kinds $kind] {
-                lassign $point px py
-                set distance [expr {abs($x - $px) + abs($y - $py)}]
-                if {$distance < $nearest} { set nearest $distance }
-            }
-        }
-        if {$nearest > $far} {
-            set far $nearest
-            set missing $kind
-        }
+        set distance [nearest [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : {}}] $x $y]
+        if {$distance > $far} { set far $distance }
+        if {$distance > $spare_reach} { lappend faults "no $kind within $spare_reach um" }
     }
     if {$far > $worst} { set worst $far }
-    if {$far > $spare_reach} {
+    set far 0.0
+    foreach kind [dict keys $plan_group] {
+        set distance [nearest [expr {[dict exists $group_kinds $kind] ? [dict get $group_kinds $kind] : {}}] $x $y]
+        if {$distance > $far} { set far $distance }
+        if {$distance > $spare_group_reach} { lappend faults "no group $kind within $spare_group_reach um" }
+    }
+    if {$far > $worst_group} { set worst_group $far }
+    if {[llength $faults]} {
         incr short
-        if {$short <= 10} { miss [format "no %s within reach of %s (%s um)" $missing [$inst getName] $far] }
+        if {$short <= 10} { miss "[$inst getName] out of reach: [join $faults {, }]" }
     }
 }
 if {$short > 10} { miss "[expr {$short - 10}] more registers out of reach" }
@@ -191,11 +245,13 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && [$master getType] eq "CORE"} { set cell_area [expr {$cell_area + [master_area $inst]}] }
 }
-figure spare_clusters_$level [dict size $clusters]
+figure spare_clusters_$level [expr {[dict size $clusters] - $groups}]
+figure spare_groups_$level $groups
 figure spare_cells_$level $total_cells
 figure spare_flops_$level $total_flops
 figure spare_area_${level}_um2 [format %.1f $total_area]
 figure spare_share_${level}_pct [format %.3f [expr {100.0 * $total_area / $cell_area}]]
 figure served_registers_$level [llength $served]
 figure spare_worst_reach_${level}_um [format %.1f $worst]
+figure spare_worst_group_reach_${level}_um [format %.1f $worst_group]
 finish spare_cells

@@ -56,6 +56,13 @@ set spare_flops      2
 set spare_logic      {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 3 sg13g2_nand3_1 3 sg13g2_nor3_1 3
                       sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1}
 set spare_tie_fanout 4
+
+# Gate groups on a 100 um grid within 100 um of every served register. A gate put in front of
+# a register's D input then detours the old net by at most 200 um, about 0.2 ns on a drive-1
+# driver with the gate's own 0.3 ns, where the clusters' 600 um would cost 1.5 ns.
+set spare_group_pitch 100.0
+set spare_group_reach 100.0
+set spare_group_logic {sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_mux2_1 1}
 set spare_data_registers {u_crossbar.* probes* u_compactor.* u_packer.*}
 
 # Reset and scan enable trees
