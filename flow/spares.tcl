@@ -258,14 +258,32 @@ proc place_spare_clusters {centres} {
 # Groups
 # Small groups of gates on a grid of pitch spare_group_pitch over the core, each made where a
 # served register lies within spare_group_reach of its point, so that a gate put in front of a
-# register's D input detours the old net by little. They are placed on free sites after the
-# clock tree and its repair, beside the legal cells, and held like the clusters' gates.
+# register's D input detours the old net by little. Where the level sets spare_group_slack, only
+# registers with less setup slack than that count, taken 0.5 ns higher on the placement's wire
+# estimate. They are placed on free sites after the clock tree and its repair, beside the legal
+# cells, and held like the clusters' gates.
+proc slack_limited {served limit} {
+    estimate_parasitics -placement
+    set kept {}
+    foreach item $served {
+        set pin [sta::find_pin "[[lindex $item 0] getName]/D"]
+        if {$pin eq "NULL" || $pin eq ""} { lappend kept $item; continue }
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF" || $slack < $limit} { lappend kept $item }
+    }
+    return $kept
+}
+
 proc place_spare_groups {} {
-    global spare_group_pitch spare_group_reach spare_group_logic spare_tie_fanout spare_tie_master
+    global spare_group_pitch spare_group_reach spare_group_logic spare_tie_fanout spare_tie_master spare_group_slack
     set block [ord::get_db_block]
     set db [ord::get_db]
     set core [$block getCoreArea]
     set served [spare_served_registers]
+    if {[info exists spare_group_slack]} {
+        set served [slack_limited $served [expr {$spare_group_slack + 0.5}]]
+        utl::report "Spare groups: [llength $served] registers under [expr {$spare_group_slack + 0.5}] ns of slack"
+    }
     set tie_master [$db findMaster $spare_tie_master]
     set map [spare_site_map 1]
     set x0 [microns [$core xMin]]

@@ -62,7 +62,7 @@ $(utilization_runs): check-utilization-%:
 # Spare cells: mix, ties and reach of every cluster on the routed level
 check-spares: $(spare_runs)
 $(spare_runs): check-spares-%:
-	$(call check,$*,spare_cells,spare_cells_$*,DEF=$(DEF_$*))
+	$(call check,$*,spare_cells,spare_cells_$*,DEF=$(DEF_$*) SPEF=$(SPEF_$*))
 
 check-tm2:
 	$(call check,ela_top,tm2_spacing,tm2_spacing,DEF=$(DEF_ela_top))

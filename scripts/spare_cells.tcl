@@ -6,7 +6,13 @@ source scripts/measure.tcl
 source flow/scan.tcl
 source flow/spares.tcl
 
-read_layout typ 0
+# A level that sets spare_group_slack holds the groups' reach only for registers under that
+# slack, at the slow corner on the sign-off parasitics where SPEF names them.
+if {[info exists spare_group_slack]} {
+    read_layout slow 1
+} else {
+    read_layout typ 0
+}
 set block [ord::get_db_block]
 
 # Driver of a net, followed up through buffers
@@ -215,9 +221,17 @@ proc nearest {points x y} {
 set worst 0.0
 set worst_group 0.0
 set short 0
+set limited 0
 foreach item $served {
     lassign $item inst port x y
     set faults {}
+    set group_reach 1
+    if {[info exists spare_group_slack]} {
+        set pin [sta::find_pin "[$inst getName]/D"]
+        set slack [expr {$pin eq "NULL" || $pin eq "" ? "INF" : [get_property $pin slack_max]}]
+        set group_reach [expr {$slack ne "INF" && $slack < $spare_group_slack}]
+        incr limited $group_reach
+    }
     set far 0.0
     foreach kind [concat [list "flop $port"] [dict keys $plan_logic]] {
         set distance [nearest [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : {}}] $x $y]
@@ -226,7 +240,7 @@ foreach item $served {
     }
     if {$far > $worst} { set worst $far }
     set far 0.0
-    foreach kind [dict keys $plan_group] {
+    foreach kind [expr {$group_reach ? [dict keys $plan_group] : {}}] {
         set distance [nearest [expr {[dict exists $group_kinds $kind] ? [dict get $group_kinds $kind] : {}}] $x $y]
         if {$distance > $far} { set far $distance }
         if {$distance > $spare_group_reach} { lappend faults "no group $kind within $spare_group_reach um" }
@@ -252,6 +266,7 @@ figure spare_flops_$level $total_flops
 figure spare_area_${level}_um2 [format %.1f $total_area]
 figure spare_share_${level}_pct [format %.3f [expr {100.0 * $total_area / $cell_area}]]
 figure served_registers_$level [llength $served]
+if {[info exists spare_group_slack]} { figure group_served_registers_$level $limited }
 figure spare_worst_reach_${level}_um [format %.1f $worst]
 figure spare_worst_group_reach_${level}_um [format %.1f $worst_group]
 finish spare_cells

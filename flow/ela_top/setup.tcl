@@ -70,11 +70,13 @@ set spare_logic      {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 3 sg13g2_nan
                       sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_mux2_1 2 sg13g2_buf_2 1}
 set spare_tie_fanout 4
 
-# Gate groups on a 100 um grid within 100 um of every served register. A gate put in front of
-# a register's D input then detours the old net by at most 200 um, about 0.2 ns on a drive-1
-# driver with the gate's own 0.3 ns, where the clusters' 600 um would cost 1.5 ns.
+# Gate groups on a 100 um grid within 100 um of every served register with less than 2.0 ns of
+# setup slack. A gate put in front of a register's D input then detours the old net by at most
+# 200 um, about 0.2 ns on a drive-1 driver with the gate's own 0.3 ns, where the clusters' 600 um
+# would cost 1.5 ns. The other 95% of the top's served registers take that from the clusters.
 set spare_group_pitch 100.0
 set spare_group_reach 100.0
+set spare_group_slack 2.0
 set spare_group_logic {sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_mux2_1 1}
 set spare_data_registers {u_trigger_log.u_log_* u_trigger_log.port_entry*}
 
