@@ -21,10 +21,12 @@ if {[file exists flow/$level/lanes.tcl]} {
 # with the violations that are left.
 route_in_detail $first_nets -output_drc $build/reports/5_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
-# A route that ends with violations gets one more call, which goes on from its wires. The top
-# had ended once with a single short between two edge pin wires (trial of run T29).
-if {[detailed_route_num_drvs] > 0} {
-    utl::report "Router violations after the first call: [detailed_route_num_drvs]"
+# A route that ends with violations gets up to two more calls, each going on from the wires of
+# the last. The top had ended once with a single short between two edge pin wires (trial of
+# run T29), and once with three shorts between east probe wires at the die edge after two
+# calls (T47).
+for {set call 1} {$call < 3 && [detailed_route_num_drvs] > 0} {incr call} {
+    utl::report "Router violations after call $call: [detailed_route_num_drvs]"
     route_in_detail $first_nets -output_drc $build/reports/5_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 }
 utl::report "Router violations: [detailed_route_num_drvs]"
