@@ -660,15 +660,18 @@ inverter takes a longer one. New logic through one cluster thus takes about 1.5 
 routed layouts of release 1.4, 74% of the slice's served registers and 95% of the top's have at least 2.0 ns of setup slack
 at 7.5 ns.
 
-A gate group lies within 100 um of every served register, so a gate in front of a D input detours the old net by at most
-200 um, about 0.04 pF. That costs a drive-1 driver about 0.2 ns, and the gate itself 0.3 ns, so the fix closes where the
-register has 0.5 ns of slack. The registers with less are the slice's SRAM pin registers (0.18 ns and up on release 1.4)
-and a few of the top's segment controller (0.43 ns); a fix there must work on the logic ahead of the register instead.
+A gate group's grid point lies within 100 um of every served register, and its gates within 80 um of the point, where the
+flow finds them free sites, so a gate in front of a D input stands within 180 um and detours the old net by at most 360 um,
+about 0.07 pF. That costs a drive-1 driver about 0.35 ns, and the gate itself 0.3 ns, so the fix closes where the register
+has 0.65 ns of slack. The registers with less are chiefly the slice's SRAM pin registers (0.18 ns and up on release 1.4) and
+a few of the top's sequencer and segment controller registers (0.43 to 0.63 ns). A fix there must work on the logic ahead
+of the register instead.
 
 A served register is any register outside the data path: in the slice every register but those of the crossbar, the probe
 inputs, the compactor and the packer, and in the top every register but the trigger log's write port and memory wrapper
 registers. Every served register must have within 600 um a spare flip-flop on its clock and a spare of each kind of the
-clusters' mix, and within 100 um a gate of each kind of the groups' mix.
+clusters' mix, and within 180 um a gate of each kind of the groups' mix. In the top, whose served registers have more slack,
+only those under 2.0 ns of setup slack count for the groups.
 
 10.4 Placement
 --------------

@@ -206,8 +206,10 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
 
 # Reach
 # Every served register must have, within spare_reach, a spare flop on its clock and a spare of
-# each kind of the clusters' mix, and within spare_group_reach a gate of each kind of the
-# groups' mix.
+# each kind of the clusters' mix, and a gate of each kind of the groups' mix within
+# spare_group_reach of its group's grid point and the 80 um round that point in which the flow
+# finds the gates free sites.
+set group_limit [expr {[info exists spare_group_reach] ? $spare_group_reach + 80.0 : 0.0}]
 proc nearest {points x y} {
     set best Inf
     foreach point $points {
@@ -243,7 +245,7 @@ foreach item $served {
     foreach kind [expr {$group_reach ? [dict keys $plan_group] : {}}] {
         set distance [nearest [expr {[dict exists $group_kinds $kind] ? [dict get $group_kinds $kind] : {}}] $x $y]
         if {$distance > $far} { set far $distance }
-        if {$distance > $spare_group_reach} { lappend faults "no group $kind within $spare_group_reach um" }
+        if {$distance > $group_limit} { lappend faults "no group $kind within $group_limit um" }
     }
     if {$far > $worst_group} { set worst_group $far }
     if {[llength $faults]} {
