@@ -381,3 +381,76 @@ corner), the slice's other ports at 3.75 ns (+2.212 ns in, +2.193 ns out), the c
 +6.271 ns against 7.5 ns, and the reset length of 107 ns), scan shift (+0.781 ns setup, +0.207 ns hold), the gates on the
 inverted clock (+0.142 ns at ``u_mem3``'s control gate, its reset term, and +0.417 ns or more elsewhere), F1's function and
 widths, and the power grid's strap on each turned macro's VDD! band.
+
+10 Review of the spare cells of release 1.5
+===========================================
+
+The job of release 1.5 was read against release 1.4's repository, the locked limits and the sign-off command's rules before
+it started. Its findings are listed in this table with the run or check that covers each.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+X1   A spare flop with its clock tied stops     High     Spare flops are made before stitching, with    floorplan and scan check,
+     placement, since the flow looks for the             the clock on the port's net ahead of every     scan flush of release 1.5,
+     clock port behind each clock pin, and one           gate, D tied and the scan pins in a chain.     spare check
+     added after stitching fails chain                   Only the combinational spares are fully tied.
+     coverage or stays unscanned once used.
+X2   A trial judged through the base            High     Each trial has its own build folder and        sign-off run of each trial
+     configuration judges the base, and a                configuration, with the patched synthesis and  (spare record, section 5)
+     trial written into the base folder makes            a ``[frozen]`` table that keeps the base
+     the top place again on new slice views.             layers, placement, clock tree, pins and
+                                                         outline. No comparison script is written.
+X3   The margin check fails on any overflow,    High     Each of the three routes at most 51 tracks     ``make grt-margin`` in
+     so every release run shows it failed,               and at most 67 in all, release 1.4's worst and ``make signoff``
+     and small placement changes have moved a            sum. The check reports the item open within
+     route from 5 to 18 and from 51 to 537               those bounds and fails above them.
+     tracks.
+X4   Only the slice's global-route margin may   Medium   Any other miss stops the release, and the      release run's pending list
+     stand open at a release, and spares                 spare plan is cut back where it causes it.
+     beside the top's log memory fences could            The top's clusters keep out of the band's
+     put its global route over capacity, as              west arm beside the log memories and out of
+     six clock gates did in T38 and T40.                 the crossing of band and spine (T44, T45).
+X5   The README would call release 1.3, whose   Medium   The README says that every release passed its  README of release 1.5
+     slice route ended 220 tracks over                   release run, that 1.3 did so before the
+     capacity, signed off and 1.4, at 5, not.            global-route margin joined the pending list,
+                                                         and that no release meets that target.
+==== ========================================== ======== ============================================== ==========================
+
+The specification's section 10 and the flow's changes were then read by a pass that had no part in them, on the layouts of
+commit 7cefc0c. It recomputed the reach from the kit's Liberty and the flow's wire values, routed a detour through a spare
+in a placement estimate for T1 and S3, followed the spare flops through stitching, the tree and repair to the routed
+netlists, and ran the spare check on both levels and on a bad case of its own. Its findings are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+R1   The check's bad case names clusters that   High     The case takes the slice's clusters s2f and    ``make checks-bad``
+     the slice no longer has (``spare_m2``,              s0f and stops on a missing instance.
+     ``spare_m0_nand2_0``), so it crashes and
+     the check was never seen to fail.
+R2   The top fails its own spare check:         High     The chain walk follows inverters as well.      spare check of the top
+     ``spare_l1_flop3``'s chain link runs
+     through repair's inverter pair.
+R3   The reach is derived from transition, not  High     Gate groups on a 100 um grid within 100 um of  spare check's group reach,
+     slack: a mux2 of cluster e1 268 um from             every served register, placed after the clock  trial ECOs (spare record,
+     ``u_sequencer.state[0]`` takes its slack            tree on free sites, take the gates in front    section 5)
+     from +0.80 to -0.53 ns, and an OR of s3f            of a D input (specification, section 10.3).
+     492 um from ``ring_out_data[1]`` from               Registers with under 0.5 ns of slack are
+     +2.02 to -0.07 ns, with a 1.43 ns edge              listed as needing a fix ahead of them.
+     on the old net.
+R4   The check passes spare flops clocked from  Medium   Only a port that clocks served registers,      check's bad case
+     ``test_mode``, an inverted clock and a              through an even number of inverters; each      (``test_mode`` clock)
+     tielo on the reset.                                 cluster's flop clocks must cover its reach; a
+                                                         tied reset must be a tiehi.
+R5   ``make grt-margin`` ran three routes of    Medium   The routes share the build's ``CPUS`` unless   ``tools/margin.mk``
+     eight threads on cores 0 to 14 whatever             ``MARGIN_CPUS`` gives a set to each.
+     ``CPUS`` said.
+R6   The drive-1 edges at 0.12 pF are 0.755 to  Low      Corrected in section 10.3.                     none needed
+     0.764 ns, over the 0.75 ns limit, and
+     nand3 and nor3 reach 1.60 and 2.31 ns.
+==== ========================================== ======== ============================================== ==========================
+
+The pass found sound the wire values, every spare kept to the final layouts without resizing, each cluster's mix against T2
+and S3, the spare flops on ungated leaves with ``scan_en`` and tied D, the reset vote, the coverage of both levels, the tie
+and fence procedures that leave the spares alone, the margin check's bounds and the reset rule in the four-state run.

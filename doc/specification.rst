@@ -691,7 +691,7 @@ A cluster that would have no served register in reach is not made.
 Clusters are placed after global placement, the slice's after the first legalization, on the free sites nearest the
 cluster's centre, and locked there, so that legalization and later repair move neither them nor the cells around them. Gate
 groups are placed after the clock tree and its repair, on free sites between the legal cells nearest each grid point, so
-that no cell moves for them. The slice has 8 clusters and the top 6, and the groups follow the served registers.
+that no cell moves for them. The slice has 8 clusters and 86 groups, the top 6 clusters and 68 groups.
 
 10.5 Flip-flops
 ---------------

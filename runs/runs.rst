@@ -11,8 +11,8 @@ corner's setup figures and Hold is the fast corner's worst hold slack. Overflow 
 router's last overflow count, in tracks, up to T32, and from T33 on the edges over capacity in
 its final report by layer (run record, Top global route without overflow), and DRC the
 detailed router's violation count. An ECO run routes only the nets that it touched, incrementally, and gives no overflow
-count. Rows S58 to S104 are global-route trials, each routed three times with the slice's south
-pins a pitch west, in place and a pitch east: Overflow gives the worst of the three first
+count. Rows S58 to S111 of the slice's global route are each routed three times with the slice's
+south pins a pitch west, in place and a pitch east: Overflow gives the worst of the three first
 routes in tracks, and the change column all three. Area is the design
 area that the stage reports, macros included. Runs named in a record below decided a change of
 the flow, and trial runs that were not kept are marked so.
@@ -169,6 +169,19 @@ S101   e49e3b7  ela_slice  global     --        --        --     383       --   
 S102   3cbc520  ela_slice  global     --        --        --     14        --      --          trial 14/10/8 (W/M/E): 151.20 um taller, measure only
 S103   3cbc520  ela_slice  global     --        --        --     4         --      --          trial 3/4/4 (W/M/E): 189.00 um taller, measure only
 S104   3cbc520  ela_slice  global     --        --        --     13        --      --          trial 13/1/9 (W/M/E): 113.40 um taller, 96 um wider, measure only
+S105   af5d266  ela_slice  global     --        --        --     69        --      --          trial 21/20/69 (W/M/E): spares, six main-region clusters, free sites
+S106   af5d266  ela_slice  placement  --        --        --     --        --      --          trial stopped: strip spare flops joined the crossbar fence
+S107   af5d266  ela_slice  global     --        --        --     92        --      --          trial 34/92/13 (W/M/E): clusters locked and compact
+S108   af5d266  ela_slice  global     --        --        --     57        --      --          trial 57/18/21 (W/M/E): three main-region clusters, 400 um
+S109   af5d266  ela_slice  global     --        --        --     81        --      --          trial 15/81/35 (W/M/E): S108, spare resets as neighbours
+S110   72d974e  ela_slice  global     --        --        --     20        --      --          20/14/15 (W/M/E): clusters in the strips only, 600 um
+T44    72d974e  ela_top    final      --        --        --     2         --      --          trial: spare clusters, one beside the crossing
+T45    7cefc0c  ela_top    final      --        --        --     0         0       --          spare clusters on the band's arms
+S111   20cc74e  ela_slice  global     --        --        --     27        --      --          17/18/27 (W/M/E): S110 with 86 gate groups
+T46    20cc74e  ela_top    global     --        --        --     1         --      --          trial: 123 gate groups, west pin over capacity
+T47    74b94df  ela_top    route      --        --        --     0         3       --          68 gate groups under 2.0 ns, three shorts left
+S112   48485c1  ela_slice  final      +0.09     0.00      +0.10  18        0       1,026,841   S111 built again, spares, kept
+T48    48485c1  ela_top    final      +0.18     0.00      +0.10  0         0       5,616,844   T47 with a third router call, kept
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -203,6 +216,7 @@ Record                                 Runs         Decision
 ``eco1.rst``                           T35, T36     functional ECO 1 on the routed top of release 1.1
 ``power_recovery.rst``                 S34 to T41   power by class and unit, clock gates in the slice
 ``speed_grade.rst``                    S37 to S104  7.5 ns: paths by class, row turned, slice overflow, margin trials
+``spare_cells.rst``                    S105 to T48  spare clusters and gate groups, trial metal-only ECOs
 =====================================  ===========  =================================================
 
 3. Full flow

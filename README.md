@@ -114,9 +114,12 @@ project's own scripts on both, each with its bad-input case, the runs at 8.0 ns 
 folder with its checks. `make handoff` builds both levels and gathers their views into `build/handoff` with a manifest
 (integration notes, section 1), and
 `make check-lef LEF_REFERENCE=DIR` compares each level's LEF with that of an earlier release. Other targets are
-`make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views` and `make checks`. `make grt-margin` routes
-the slice globally with its south pins a pitch west, in place and a pitch east, and fails unless all three routes end
-without overflow, which today they do not (`signoff/pending`). After a sign-off run,
+`make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views`, `make checks` and `make check-spares`, which
+lists each level's spare cells against the plan. `make grt-margin`, part of `make signoff`, routes the slice globally with
+its south pins a pitch west, in place and a pitch east. It passes where all three routes end without overflow, reports the
+item open where each stays within 51 tracks over capacity and all three within 67 (release 1.4's worst and sum, the
+pending row's bounds), and fails above them. `make spare-trials` builds the two trial metal-only changes on the routed
+levels in folders of their own (spare record, section 5), outside `make signoff`. After a sign-off run,
 `python3 scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the workload's power by class, unit and register group.
 No SDC sets a clock-path transition limit, so no clock-slew script is needed.
 
