@@ -480,7 +480,7 @@ The other figures of sections 1 to 4 were measured on the build of runs S33 and 
 
 Release 1.4 (commit ac604a9) closes the capture clock at 7.5 ns, the SoC's 133 MHz grade, at the outline and top pins of
 release 1.3, so that one layout serves both grades (runs S56 and T43). It is not signed off, since the slice's global-route
-item stands in the pending list (section 8). Its changes for the chip are listed in this table.
+item stands in the pending list (section 9). Its changes for the chip are listed in this table.
 
 =====================  ===========================================================================================
 Item                   Change
@@ -518,7 +518,54 @@ The reference registers of section 1.2 and the tables of section 1.3 were measur
 8.0 ns. The chip's constraints of the 1.4 build name their own reference registers and arrivals in their headers, and
 ``LEVEL_budget_check.rst`` and ``LEVEL_model_check.rst`` in the hand-off folder give the figures of S56 and T43.
 
-8 Open items
+8 Changes in release 1.5
+========================
+
+Release 1.5 is release 1.4 with spare cells in the base layers of both levels, so that a functional fix after tape-out
+changes only metal and via masks (specification, section 10; runs S112 and T48). The RTL, constraints, outlines and pins are
+those of release 1.4. The spares of each level are listed in this table, from the spare check of the routed levels.
+
+=========  ========  ======  ===============  ===========  =========  ==============  ===============================
+Level      Clusters  Groups  Spare flip-      Cells in     Area       Share of cell   Worst distance to a served
+                             flops            all          (um2)      area            register (cluster, group)
+=========  ========  ======  ===============  ===========  =========  ==============  ===============================
+ela_slice  8         86      16 (clk)         1,027        9,649      2.26%           560 um, 155 um
+ela_top    6         68      16 (12 clk,      817          7,911      1.55%           413 um, 97 um
+                             4 dbg_clk)
+=========  ========  ======  ===============  ===========  =========  ==============  ===============================
+
+Each slice instance carries the slice's spares, so the chip holds 4,925 spare cells in all. The changes that the chip sees
+are listed in this table.
+
+=====================  ===========================================================================================
+Item                   Change
+=====================  ===========================================================================================
+Ports and pins         none: both outlines and every pin's place and shape are those of release 1.4, and the LEF of
+                       each level differs from release 1.4's in the antenna data of its pins alone
+                       (``scripts/compare_lef.py`` against release 1.4's build)
+Registers              none functional; each level gains 16 spare flip-flops, which stand in the scan chains, so the
+                       slice's four chains hold 957 and 958 flip-flops and the top's dbg_clk chain 298
+Scan chains            as in release 1.4 in number and port, each a few flip-flops longer
+Energy and power       125,574 nJ on the workload at the typical corner, slices included (123,696 nJ in 1.4), which
+                       is 158.23 mW at 7.5 ns
+Views                  GDS, netlist, SPEF, timing models and chip constraints are rebuilt from S112 and T48; the
+                       spare cells appear in the netlists as cells with tied inputs and open outputs
+Timing                 setup +0.214 ns at the slow corner at 7.5 ns, hold +0.103 ns at the fast corner (sign-off of
+                       T48); the slice +0.076 ns and +0.093 ns
+Clock                  tap arrivals within 8 ps (slow) and 1 ps (fast), insertion 2.695 and 1.076 ns, skew 0.427 and
+                       0.139 ns (``make check-clock`` on T48)
+Budgets and models     every port meets its budget under the chip's files at 7.5 ns, outputs up to 0.149 ns below
+                       the project's for want of the reconvergence credit; every model arc within 0.026 ns of flat
+                       timing
+IR drop                0.574% in the top, 0.178% in the slice (worst rail)
+=====================  ===========================================================================================
+
+A fix after tape-out is made as the trial changes of the spare record (section 5) were: a patch of the RTL, its synthesis
+as the reference, the change mapped onto spares found by query on the routed database, the touched nets routed again, and a
+sign-off run of its own whose frozen check keeps the base layers, placement, clock tree, pins and outline. The chip's views
+then change in metal only: the netlist's connections, the SPEF and the timing models, and the GDS's metal and via layers.
+
+9 Open items
 ============
 
 Both levels route with no wiring fault (runs S33 and T35), and the top keeps every wire on its

@@ -209,7 +209,7 @@ Record                                 Runs         Decision
 ``mutant_survivors.rst``               S26, T24     survivors answered by cases or argued unobservable
 ``slice_wiring_loop.rst``              S26 to T32   ringed nets routed again above the ring's layer
 ``memory_output_load.rst``             S26 to T29   memories' Liberty from the kit, no output over its limit
-``release_signoff.rst``                S33, T31     release 1.0: make signoff --release from a clean clone
+``release_signoff.rst``                S33 to T48   each release's make signoff --release from a clean clone
 ``flat_timing.rst``                    S33, T31     both levels flat: setup and hold met at both corners
 ``abstract_route.rst``                 T31          the top's abstract routed on a test die, every pin reached
 ``top_global_route.rst``               T31 to T35   the top's global route ends with no overflow

@@ -69,3 +69,96 @@ on release 1.4), so its groups stand only where a register has less, which broug
 global router's limit (integration notes, open items), back to no overflow. T47's three shorts were between east probe
 wires at the die edge (probe_e14[15], probe_e6[15] and probe_e6[7] at 2,255 um, 234 um), where the router's second call
 ended; the route stage now makes up to three calls, and the third closed them (T48).
+
+3 Where the spares stand
+------------------------
+
+The clusters of both levels are listed in this table, from ``make check-spares`` on S112 and T48 (centre and spread in um,
+the spread being the width plus the height of the box round the cluster's cells). Every cluster holds its mix, and no
+fault was found.
+
+=======  =========  ================  =======  ====================  =====  ====
+Level    Cluster    Centre            Spread   Flip-flops            Gates  Ties
+=======  =========  ================  =======  ====================  =====  ====
+slice    s0f        15.1, 438.5       49.0     2 on clk              18     12
+slice    s0u        15.1, 996.0       41.9     2 on clk              18     12
+slice    s1f        272.9, 438.5      45.7     2 on clk              18     11
+slice    s1u        272.9, 996.0      41.9     2 on clk              18     12
+slice    s2f        530.6, 438.5      45.7     2 on clk              18     11
+slice    s2u        530.6, 996.0      41.9     2 on clk              18     12
+slice    s3f        787.9, 438.5      45.7     2 on clk              18     11
+slice    s3u        787.9, 996.0      41.9     2 on clk              18     12
+top      w0         818.2, 1349.5     50.0     2 on clk              19     13
+top      e0         1489.2, 1349.5    50.0     2 on clk              19     12
+top      e1         2003.8, 1349.5    50.0     2 on clk              19     12
+top      l0         1132.1, 302.4     53.8     2 on clk, 2 dbg_clk   19     13
+top      l1         1131.1, 901.5     59.5     2 on clk, 2 dbg_clk   19     13
+top      u0         1132.1, 1799.3    50.0     2 on clk              19     12
+=======  =========  ================  =======  ====================  =====  ====
+
+A foot cluster of the slice takes the main region's reset where most served registers in its reach have one (s1f to s3f),
+and the upper ones and s0f, whose reach holds more registers without a reset, tie theirs high. The top's cluster upper spine
+cluster ``u1`` was not made, since no served register lies within its reach. The slice has 86 gate groups and the top 68.
+The check's figures are these:
+
+::
+
+    FIGURE spare_cells_ela_slice              1027
+    FIGURE spare_area_ela_slice_um2           9649.0
+    FIGURE spare_share_ela_slice_pct          2.263
+    FIGURE spare_worst_reach_ela_slice_um     559.7
+    FIGURE spare_worst_group_reach_ela_slice_um 155.3
+    FIGURE spare_cells_ela_top                817
+    FIGURE spare_area_ela_top_um2             7910.8
+    FIGURE group_served_registers_ela_top     281
+    FIGURE spare_worst_reach_ela_top_um       412.5
+    FIGURE spare_worst_group_reach_ela_top_um 97.2
+    PASS spare_cells
+
+The slice's main region holds 368,098 um2 of cells on 407,315 um2 of rows in S112 (90.4%), against 360,296 um2 in S56
+(88.5%), measured on the final DEFs by cell outlines below the macros' halo. Of the 7,802 um2 more, 2,281 are gate groups,
+4,641 buffers and 813 delay cells more that repair put in. Which nets took them was not traced.
+The strips hold 58,333 um2 on 183,273 um2 (31.8%, 27.7% in S56).
+
+6 Release 1.5 against release 1.4
+---------------------------------
+
+The figures of release 1.5 (S112, T48, sign-off record at commit 48485c1, and the flat timing of the release run) against
+those of release 1.4 (S56, T43) are given in this table. Setup is at the slow corner and hold at the fast corner unless
+stated.
+
+======================================  ==============================  ==============================
+Figure                                  Release 1.5                     Release 1.4
+======================================  ==============================  ==============================
+Setup, func, slow                       slice +0.076, top +0.214 ns     slice +0.136, top +0.425 ns
+Setup, func, fast                       slice +1.087, top +2.259 ns     slice +1.158, top +2.263 ns
+Setup, shift, slow                      slice +3.854, top +2.580 ns     slice +3.524, top +3.008 ns
+Hold, func, fast                        slice +0.093, top +0.103 ns     slice +0.111, top +0.096 ns
+Hold, func, slow                        slice +0.208, top +0.277 ns     slice +0.206, top +0.315 ns
+Hold, shift, fast                       slice +0.093, top +0.104 ns     slice +0.111, top +0.096 ns
+Flat timing, func                       setup +0.076, hold +0.064 ns     setup +0.135, hold +0.096 ns
+Workload energy                         slice 27,882, top 125,574 nJ    slice 27,481, top 123,696 nJ
+IR drop, worst rail                     slice 0.178%, top 0.574%        slice 0.162%, top 0.480%
+Tap arrivals, spread                    8 ps slow, 1 ps fast            3 ps slow, 8 ps fast
+Insertion, skew (slow)                  2.695 ns, 0.427 ns              2.715 ns, 0.409 ns
+Insertion, skew (fast)                  1.076 ns, 0.139 ns              1.123 ns, 0.164 ns
+Hold cells' share of cell area          slice 0.73%, top 0.52%          slice 0.20%, top 1.14%
+Cell area                               slice 426,431, top 521,544 um2  slice 410,992, top 505,889 um2
+Slice main region density               90.4%                           88.5%
+First global route, slice W/M/E         17/18/27 tracks                 51/5/11 tracks
+First global route, top                 0                               0
+Router violations, both levels          0                               0
+======================================  ==============================  ==============================
+
+The slice's setup fell by 0.060 ns and the top's by 0.211 ns, both still met, and the top's worst hold rose. The slice's
+hold cells grew from 0.20% to 0.73% of its cell area, where the top's fell. Energy rose by 1.5% at both levels and stays 4.4%
+under the goal at each. Its split by class was not taken for this record. The cell area rose by
+3.8% and 3.1% and stays under its goal by 9,639 and 13,646 um2.
+
+7 Not checked
+-------------
+
+The trials were not run through the bench, gate simulation, coverage, mutants, the scan flush or the four-state reset run,
+since they carry no bench change, and they are not released. A spare register that a fix uses is matched to the patched
+RTL by its next-state function only in the trials' runs. The DRC of the top runs without the kit's extra rules, as in every
+release. Which nets took the slice's extra repair cells was not traced.
