@@ -16,6 +16,7 @@ include tools/equiv.mk
 include tools/margin.mk
 include ci.mk
 include flow/handoff.mk
+include eco/spare_trials.mk
 
 .PHONY: synth floorplan place cts grt route eco final gds abstract views route-all early floorplan-check floorplan-check-bad picture clean-level
 
