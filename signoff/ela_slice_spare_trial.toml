@@ -1,0 +1,97 @@
+# ---------------------------------------------------------------
+# ela_slice_spare_trial.toml  Sign-off set-up of the slice's spare trial
+# ---------------------------------------------------------------
+include = "signoff/ela_slice.limits.toml"
+name    = "ela_slice_spare_trial"
+design  = "designs/ela_slice_spare_trial.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ela_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ela_slice_shift.sdc"]
+
+# The patched RTL synthesized on its own, which the trial's netlist must equal
+[files]
+synth = "build/ela_slice_spare_trial/synth.v"
+def   = "build/ela_slice_spare_trial/final.def"
+gds   = "build/ela_slice_spare_trial/final.gds"
+
+# Frozen layout
+# The trial joins spare cells of the routed slice by metal and vias alone, so every cell, fill
+# cell and clock sink of the start stays as it was.
+[frozen]
+start  = "build/ela_slice/final.def"
+keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "trial of a metal-only change (CONFIG bit 1) on the spare cells of the routed slice, which make rebuilds from the frozen sources"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The top's log memories, which the bench builds around the slice
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Port budgets, derived in the specification, section 8.3
+[[timing.port]]
+name      = ["probe*"]
+modes     = ["func"]
+input_ns  = [0.1, 5.8]
+
+[[timing.port]]
+name      = ["ring_in_*", "cap_run", "cap_trig", "cap_next", "rd_req", "rd_line*"]
+modes     = ["func"]
+input_ns  = [0.1, 3.75]
+
+[[timing.port]]
+name      = ["ring_out_*", "match*", "wptr*", "cap_idle", "rd_valid", "rd_data*"]
+modes     = ["func"]
+output_ns = [0.1, 3.75]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "shift"]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+# Scan chains, stitched in layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the chains between the scan ports, which the RTL ties off; scan_en is low in functional mode"
+
+# The reset input
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "an outside pin, released through ela_reset_sync"
+
+# Speed grade of release 1.4: the capture clock at 7.5 ns
+[[goal]]
+figure = "period_clk_ns"
+max    = 7.5
+
+# Energy of the workload, at most 5% above release 1.3's 27,769 nJ (sign-off of S37 and T41)
+[[goal]]
+figure = "workload_energy_nj"
+max    = 29157
+
+# Cell area at most 5% above release 1.3's 415,305 um2, so that timing is not bought by upsizing
+[[goal]]
+figure = "cell_area_um2"
+max    = 436070
