@@ -14,12 +14,14 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/final_$corner.spef
 }
 
-# Outputs of the spares used
+# Outputs of the spare gates used
+# Every new path passes a new gate. A spare flip-flop's own output reaches its scan link, which
+# is no new path, so the flip-flops are left out.
 set block [ord::get_db_block]
 set pins {}
 set channel [open $build/spare_cells.txt]
 foreach line [split [read $channel] "\n"] {
-    if {[llength $line] != 3} continue
+    if {[llength $line] != 3 || [lindex $line 1] eq "flop"} continue
     set inst [$block findInst [lindex $line 2]]
     if {$inst eq "NULL"} { utl::error FLOW 140 "New paths: no instance [lindex $line 2]" }
     foreach iterm [$inst getITerms] {
@@ -30,7 +32,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 if {![llength $pins]} { utl::error FLOW 141 "New paths: $build/spare_cells.txt names no spare" }
-utl::report "New paths: through [llength $pins] spare outputs"
+utl::report "New paths: through [llength $pins] spare gate outputs"
 
 # Worst slack by corner
 set report [open $build/reports/new_paths.rpt w]
