@@ -159,6 +159,11 @@ proc spare_cluster {inst} {
     return $cluster
 }
 
+# Gate groups are named by their grid point (g6x1), clusters otherwise
+proc spare_tier {inst} {
+    expr {[regexp {^g\d+x\d+$} [spare_cluster $inst]] ? "group" : "cluster"}
+}
+
 # Root of a clock net through buffers and inverters, and whether it arrives inverted
 proc clock_tree_root {net} {
     set inversions 0
@@ -186,7 +191,7 @@ proc clock_root {reference} {
     return $root
 }
 
-proc nearest_spare {kind point pins} {
+proc nearest_spare {kind point pins tiers} {
     global taken
     set root ""
     if {[dict exists $pins CLK]} { set root [clock_root [lrange [dict get $pins CLK] 1 end]] }
@@ -194,7 +199,7 @@ proc nearest_spare {kind point pins} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match spare_* [$inst getName]] || $inst in $taken} continue
         if {![string match [spare_master_pattern $kind] [[$inst getMaster] getName]]} continue
-        if {![is_free_spare $inst $kind]} continue
+        if {[spare_tier $inst] ni $tiers || ![is_free_spare $inst $kind]} continue
         if {$root ne "" && [clock_tree_root [pin_net $inst CLK]] ne $root} continue
         set d [distance [centre $inst] $point]
         if {$best eq "" || $d < $best_distance} {
@@ -202,7 +207,7 @@ proc nearest_spare {kind point pins} {
             set best_distance $d
         }
     }
-    if {$best eq ""} { utl::error FLOW 124 "Spare ECO: no free spare of kind $kind is left" }
+    if {$best eq ""} { utl::error FLOW 124 "Spare ECO: no free spare of kind $kind is left in a [join $tiers { or }]" }
     return $best
 }
 
@@ -220,17 +225,25 @@ foreach {label kind pins} $trial_cells {
 }
 
 # Choice of spares
-# Each cell takes the free spare of its kind nearest the mean of the pins it connects: the
-# registers and cells that it names and the spares already chosen on its new nets.
+# New logic takes the free cluster spare of its kind nearest the mean of the pins it connects:
+# the registers and cells that it names and the spares already chosen on its new nets. The gate
+# groups are kept for gates in front of a D input.
+#
+# A gate in front of a D input lengthens the old net, which may carry the register's worst path,
+# so it is taken nearest the old net's driver and the register alone, most often from the gate
+# group beside them. Its new term comes from a cluster anyway.
 set chosen [dict create]
+set spare_distance [dict create]
 set taken {}
 set old_nets [dict create]
 foreach {label kind pins} $trial_cells {
     set points {}
+    set front_points {}
     dict for {pin reference} $pins {
         set name [lindex $reference 1]
         switch [lindex $reference 0] {
-            q - pin - old - to { lappend points [centre [find_cell $name]] }
+            q - pin { lappend points [centre [find_cell $name]] }
+            old - to { lappend front_points [centre [find_cell $name]] }
             net {
                 foreach other [dict get $net_cells $name] {
                     if {[dict exists $chosen $other]} { lappend points [centre [dict get $chosen $other]] }
@@ -240,16 +253,26 @@ foreach {label kind pins} $trial_cells {
             default { utl::error FLOW 125 "Spare ECO: $label/$pin has an unknown reference $reference" }
         }
         if {[lindex $reference 0] eq "old" && ![dict exists $old_nets [lrange $reference 1 2]]} {
-            dict set old_nets [lrange $reference 1 2] [pin_net [find_cell $name] [lindex $reference 2]]
+            set old [pin_net [find_cell $name] [lindex $reference 2]]
+            dict set old_nets [lrange $reference 1 2] $old
+            set driver [net_driver $old]
+            if {$driver ne ""} { lappend front_points [centre [$driver getInst]] }
         }
+    }
+    if {[llength $front_points]} {
+        set points [lsort -unique $front_points]
+        set tiers {group cluster}
+    } else {
+        set tiers {cluster}
     }
     if {![llength $points]} { utl::error FLOW 126 "Spare ECO: $label connects nothing that is placed" }
     set point [mean_point $points]
-    set spare [nearest_spare $kind $point $pins]
+    set spare [nearest_spare $kind $point $pins $tiers]
     dict set chosen $label $spare
+    dict set spare_distance $label [distance [centre $spare] $point]
     lappend taken $spare
-    utl::report [format "Spare ECO: %-26s %-5s %-22s cluster %-4s %8.1f um from its pins" \
-        $label $kind [$spare getName] [spare_cluster $spare] [microns [distance [centre $spare] $point]]]
+    utl::report [format "Spare ECO: %-26s %-5s %-22s %-7s %-6s %8.1f um from its pins" $label $kind \
+        [$spare getName] [spare_tier $spare] [spare_cluster $spare] [microns [dict get $spare_distance $label]]]
 
     if {$kind ne "flop"} {
         foreach iterm [signal_inputs $spare] {
@@ -391,10 +414,11 @@ utl::report "Spare ECO: [llength $changed] start cells changed of [dict size $st
 
 # Record
 set record [open $build/reports/spare_eco.txt w]
-puts $record [format "%-28s %-6s %-24s %s" Cell Kind Spare Cluster]
+puts $record [format "%-28s %-6s %-24s %-8s %-7s %s" Cell Kind Spare Tier Name "Distance (um)"]
 foreach {label kind pins} $trial_cells {
     set spare [dict get $chosen $label]
-    puts $record [format "%-28s %-6s %-24s %s" $label $kind [$spare getName] [spare_cluster $spare]]
+    puts $record [format "%-28s %-6s %-24s %-8s %-7s %.1f" $label $kind [$spare getName] [spare_tier $spare] \
+        [spare_cluster $spare] [microns [dict get $spare_distance $label]]]
 }
 puts $record ""
 puts $record [format "%-24s %-8s %-40s %s" Instance Pin From To]
