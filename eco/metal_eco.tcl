@@ -109,19 +109,19 @@ proc buffer_tree_nets {root} {
 }
 
 # Tap of a signal near a point
-# Any net of the signal's buffer tree will do that keeps within Liberty's fanout of 8 with one
-# load more, and the one whose driver lies nearest the point is taken. A net that also feeds a
+# Any net of the signal's buffer tree will do that keeps within Liberty's fanout of 8 with the
+# new loads, and the one whose driver lies nearest the point is taken. A net that also feeds a
 # macro or a block comes last, so that the wires between the levels stay as they are.
 set max_fanout 8
 
-proc tap {net point} {
+proc tap_with_room {net point count} {
     global max_fanout
     set best ""
     foreach candidate [buffer_tree_nets [buffer_root $net]] {
         set driver [net_driver $candidate]
         if {$driver eq ""} continue
         set loads [net_loads $candidate]
-        if {[llength $loads] + [llength [$candidate getBTerms]] >= $max_fanout} continue
+        if {[llength $loads] + [llength [$candidate getBTerms]] + $count > $max_fanout} continue
         set d [distance [centre [$driver getInst]] $point]
         foreach iterm $loads {
             if {[[[$iterm getInst] getMaster] isBlock]} { incr d 1000000000 }
@@ -131,6 +131,11 @@ proc tap {net point} {
             set best_distance $d
         }
     }
+    return $best
+}
+
+proc tap {net point} {
+    set best [tap_with_room $net $point 1]
     if {$best eq ""} { utl::error FLOW 122 "Spare ECO: no net of [$net getName]'s tree has room for a load" }
     return $best
 }
@@ -344,11 +349,75 @@ foreach {label kind pins} $trial_cells {
     }
 }
 
+# Taps over a long way
+# A signal tapped straight into a cluster gate 450 um away carries the whole new wire on its own
+# paths, about 0.5 ns on a drive-1 output, more than many registers have to spare. A tap that
+# runs further than tap_reach is therefore taken through a buffer beside the tapped net's
+# driver: a free group gate with the pins of tap_buffer_pins on the signal and any other input
+# left tied low. An and2 needs room for two loads on the tapped net. A signal gets one such
+# buffer, whichever spares it feeds.
+set tap_reach       [dbu 250.0]
+set tap_buffer_pins {or2 A mux2 A0 and2 {A B}}
+set tap_buffers     [dict create]
+set tap_cells       {}
+
+proc spare_kind {inst} {
+    regsub {^sg13g2_(.*)_\d+$} [[$inst getMaster] getName] {\1}
+}
+
+proc tap_buffer_candidates {point} {
+    global taken tap_buffer_pins
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]] || $inst in $taken || [spare_tier $inst] ne "group"} continue
+        set kind [spare_kind $inst]
+        if {![dict exists $tap_buffer_pins $kind] || ![is_free_spare $inst $kind]} continue
+        lappend found [list [distance [centre $inst] $point] $inst]
+    }
+    lmap item [lsort -integer -index 0 $found] { lindex $item 1 }
+}
+
+proc far_tap {signal here} {
+    global tap_reach tap_buffer_pins tap_buffers tap_cells taken
+    set net [tap $signal $here]
+    set source [centre [[net_driver $net] getInst]]
+    if {[distance $source $here] <= $tap_reach} { return $net }
+
+    set root [[buffer_root $signal] getName]
+    if {[dict exists $tap_buffers $root]} { return [dict get $tap_buffers $root] }
+    set buffer ""
+    foreach candidate [tap_buffer_candidates $source] {
+        set pins [dict get $tap_buffer_pins [spare_kind $candidate]]
+        set input [tap_with_room $signal [centre $candidate] [llength $pins]]
+        if {$input ne ""} {
+            set buffer $candidate
+            break
+        }
+    }
+    if {$buffer eq ""} { utl::error FLOW 132 "Spare ECO: no free group gate can buffer the tap of $root" }
+
+    lappend taken $buffer
+    foreach pin $pins { join_net [$buffer findITerm $pin] $input }
+    set label tap_[llength $tap_cells]
+    set output [new_net $label]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { join_net $iterm $output }
+    }
+    set kind [spare_kind $buffer]
+    lappend tap_cells [list $label $kind $buffer [distance [centre $buffer] $source] $root]
+    utl::report [format "Spare ECO: tap of %-30s through %-22s %-6s %8.1f um from its driver" \
+        $root [$buffer getName] [spare_cluster $buffer] [microns [distance [centre $buffer] $source]]]
+    dict set tap_buffers $root $output
+    return $output
+}
+
 # Inputs
 # A reset pin already on the reference's reset tree stays where it is. The clock is never moved.
+# Only the gates' inputs take a buffered tap.
 foreach {label kind pins} $trial_cells {
     set spare [dict get $chosen $label]
     set here [centre $spare]
+    set tap_proc [expr {$kind eq "flop" ? "tap" : "far_tap"}]
     dict for {pin reference} $pins {
         set iterm [$spare findITerm $pin]
         if {[$iterm isOutputSignal]} continue
@@ -356,13 +425,13 @@ foreach {label kind pins} $trial_cells {
         switch $type {
             net   { join_net $iterm [dict get $trial_nets $name] }
             old   { join_net $iterm [dict get $old_nets [list $name $pin_name]] }
-            q     { join_net $iterm [tap [pin_net [find_cell $name] Q] $here] }
+            q     { join_net $iterm [$tap_proc [pin_net [find_cell $name] Q] $here] }
             pin {
                 set signal [pin_net [find_cell $name] $pin_name]
                 set current [$iterm getNet]
                 if {$current ne "NULL" && ![string match spare_*_tie* [$current getName]]
                         && [buffer_root $current] eq [buffer_root $signal]} continue
-                join_net $iterm [tap $signal $here]
+                join_net $iterm [$tap_proc $signal $here]
             }
             clock {}
         }
@@ -414,11 +483,16 @@ utl::report "Spare ECO: [llength $changed] start cells changed of [dict size $st
 
 # Record
 set record [open $build/reports/spare_eco.txt w]
-puts $record [format "%-28s %-6s %-24s %-8s %-7s %s" Cell Kind Spare Tier Name "Distance (um)"]
+puts $record [format "%-44s %-6s %-24s %-8s %-7s %s" Cell Kind Spare Tier Name "Distance (um)"]
 foreach {label kind pins} $trial_cells {
     set spare [dict get $chosen $label]
-    puts $record [format "%-28s %-6s %-24s %-8s %-7s %.1f" $label $kind [$spare getName] [spare_tier $spare] \
+    puts $record [format "%-44s %-6s %-24s %-8s %-7s %.1f" $label $kind [$spare getName] [spare_tier $spare] \
         [spare_cluster $spare] [microns [dict get $spare_distance $label]]]
+}
+foreach cell $tap_cells {
+    lassign $cell label kind spare distance root
+    puts $record [format "%-44s %-6s %-24s %-8s %-7s %.1f" "$label ($root)" $kind [$spare getName] \
+        [spare_tier $spare] [spare_cluster $spare] [microns $distance]]
 }
 puts $record ""
 puts $record [format "%-24s %-8s %-40s %s" Instance Pin From To]
@@ -440,6 +514,7 @@ utl::report [format "Spare ECO: touched nets %.2f um before, %.2f um after" [mic
 
 set record [open $build/spare_cells.txt w]
 foreach {label kind pins} $trial_cells { puts $record "$label $kind [[dict get $chosen $label] getName]" }
+foreach cell $tap_cells { puts $record "[lindex $cell 0] [lindex $cell 1] [[lindex $cell 2] getName]" }
 close $record
 
 if {[llength $changed]} {
