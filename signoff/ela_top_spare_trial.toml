@@ -46,6 +46,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # The slice is the routed slice that the trial starts from. Its netlist stands for it in the
 # top's gate simulation. Its RTL holds two immediate assertions, which a random start fires in
 # the first cycles, before reset has acted.
+#
+# lvs takes the slice's GDS as clean only from an earlier sign-off of the slice in which drc and
+# lvs passed on that same file, found under build/signoff/ela_slice. Run the slice's sign-off
+# first, or its decks alone (signoff run signoff/ela_slice.toml --only decks).
 [[macro]]
 name  = "ela_slice"
 model = "build/ela_slice/final.v"
