@@ -731,3 +731,15 @@ reach holds, a flip-flop's D is not tied, its reset is neither tied high nor a r
 are not in a chain or its output drives logic, or a served register lacks a spare of some kind within reach.
 ``tests/cases/bad_spares.tcl`` moves one slice cluster 700 um north, removes a nand2 from another, connects a gate input to
 ``scan_en`` and clocks a flip-flop from ``test_mode``, and the check must report all four.
+
+10.9 Metal-only fix
+-------------------
+
+A fix is written as a patch of the RTL, whose synthesis is the reference of its equivalence check, and as a list of cells by
+kind with their connections to registers and nets of the routed level (``eco/metal_eco.tcl``, ``make spare-trials`` for the
+two trials). Each cell of new logic takes the free spare of its kind in the nearest cluster, and a gate in front of a D input
+takes the free spare nearest the old D net's driver and its register, which is a group's gate. A signal that a cluster would
+tap more than 250 um from its driver is first taken through a free group gate beside that driver (an or2 or mux2 with its
+other inputs left tied, or an and2 with both inputs on the signal), so that the long wire does not load the driver's existing
+paths. Every touched net is routed again incrementally, and the fix's own sign-off run checks that no cell was added,
+removed, moved or resized. Group gates that a fix uses as such buffers are no longer free for gates in front of registers.

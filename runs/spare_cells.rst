@@ -120,6 +120,76 @@ The slice's main region holds 368,098 um2 of cells on 407,315 um2 of rows in S11
 4,641 buffers and 813 delay cells more that repair put in. Which nets took them was not traced.
 The strips hold 58,333 um2 on 183,273 um2 (31.8%, 27.7% in S56).
 
+4 The spare check
+-----------------
+
+``scripts/spare_cells.tcl`` passed on both levels in the release run, and on its bad case (``tests/cases/bad_spares.tcl`` on
+the slice: cluster s2f moved 700 um north, a nand2 of s0f removed, an input of s0f's first nor2 on ``scan_en``, a flip-flop
+of s0u clocked from ``test_mode``) it failed with all four faults:
+
+::
+
+    PASS spare_cells caught: out of reach
+    PASS spare_cells caught: not on an ungated leaf of a served clock
+    PASS spare_cells caught: 1 of 2 sg13g2_nand2_1
+    PASS spare_cells caught: /A not tied
+
+In the record run before it, the check failed on the slice with 135 served registers more than 100 um from a gate of some
+kind of the groups' mix, up to 155 um, since the flow finds the gates free sites up to 80 um from their grid point in the
+dense main region. The check now holds each gate to the group's reach plus that 80 um, 180 um, and the specification's
+section 10.3 derives the gate's cost from 180 um.
+
+5 Trial metal-only changes
+--------------------------
+
+Two trial changes from the worked fixes were built on S112 and T48 by ``make spare-trials`` in ``build/ela_slice_spare_trial``
+and ``build/ela_top_spare_trial``, each with its own sign-off configuration (``signoff/ela_slice_spare_trial.toml``,
+``signoff/ela_top_spare_trial.toml``), whose ``[frozen]`` table keeps the base's layers, placement, clock tree, pins, pin
+order and outline against the level's routed DEF, and whose reference is the synthesis of the patched RTL. Each was judged by
+``signoff run CONFIG --only logic,timing,layout,decks`` with an output folder of its own. The trials are not released.
+
+=========  ==================================  ==========  ============================  ====================  ==========
+Trial      Change (patch in ``eco/``)          Spares      Wire of touched nets (um)     New paths, setup      Sign-off
+                                                                                         and hold, slow (ns)
+=========  ==================================  ==========  ============================  ====================  ==========
+slice S3   ``CONFIG`` bit 1 ``eco_mode``,      9 of        2,101 before, 10,752 after    +0.451, +0.751        23 passed
+           written and read over the ring      clusters,   (59 nets)
+                                               15 of
+                                               groups
+top T2     ``LOG_COUNT`` bit 15                10 of       5,280 before, 7,287 after     +1.003, +0.772        23 passed
+           ``trigger_missed``, set by a        clusters,   (43 nets)
+           missed trigger, cleared by a start  2 of
+                                               groups
+=========  ==================================  ==========  ============================  ====================  ==========
+
+In the slice trial the new register is ``spare_s2f_flop0``, loaded through ``spare_s2f_mux2_0`` by the enable of
+``CONFIG``'s clock gate, since a spare flip-flop keeps its ungated clock. Its decode takes three nor3, three nand3 and an
+inverter of clusters s2f and s3f, about 460 um from the ring node, and its read term is ORed in front of
+``u_ring_node.ring_out_data[1]`` by ``spare_g7x0_or2_0``, 78 um from that register. The top trial's register is
+``spare_l1_flop0``, whose reset moved from its tie to the capture reset's tree, with its next state and read decode in cluster
+l1 and its OR in front of ``u_regs.rdata[15]`` from group g12x13, 65 um away. Sign-off's frozen check found no cell added,
+removed, resized or moved in either, with 719 and 61 nets routed again (the router also moves neighbouring wires). Both
+trials passed all 23 checks run, among them ``equiv`` against the patched synthesis, ``rtl``, ``frozen``, ``slack`` at both
+corners in both modes, ``drc`` and ``lvs``:
+
+::
+
+    SIGNOFF PARTIAL ela_slice_spare_trial (not signed off): 23 passed; not run: lock, design, bench, coverage, mutants,
+        gatesim, rebuilt, levels, goals, faults, record
+    SIGNOFF PARTIAL ela_top_spare_trial (not signed off): 23 passed; not run: lock, design, bench, coverage, mutants,
+        gatesim, rebuilt, levels, goals, faults, record
+
+The worst setup of the trials' levels is +0.076 ns (slice) and +0.213 ns (top), as in the bases, and their worst hold
++0.092 and +0.103 ns. The first slice trial took the OR from cluster s2f, about 490 um from ``ring_out_data[1]``, and failed
+setup by 1.451 ns; with the OR from the group beside the register its taps still hung 460 um of wire on the ring node's
+address registers and left six ``ring_out_data`` endpoints up to 0.36 ns short. Each signal tapped more than 250 um from its
+driver is therefore taken through a group gate beside that driver (14 in the slice trial, one in the top trial), which
+closed the slice (specification, section 10.9). The top's lvs takes the base slice's GDS as clean only once a sign-off of the
+slice has passed drc and lvs on it, so the slice's decks ran first (15 min 10 s). The trials' sign-off runs took 21 min 7 s
+and 17 min 12 s, and ``make spare-trials`` about 45 s. Some new nets of the slice trial have edges over the flow's 0.75 ns
+target at the slow corner (``trial_select`` 1.46 ns), within the cells' Liberty limits that sign-off's electrical check
+holds.
+
 6 Release 1.5 against release 1.4
 ---------------------------------
 
