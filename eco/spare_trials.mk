@@ -2,7 +2,7 @@
 # spare_trials.mk  Metal-only trials on the spare cells
 # ---------------------------------------------------------------
 
-.PHONY: spare-trials
+.PHONY: spare-trials spare-trial-bad
 
 # Trials
 # Each trial is a change of one level's RTL, built on that level's routed layout with its spare
@@ -82,3 +82,18 @@ $(spare_trials:%=%/reports/new_paths.rpt): build/%_spare_trial/reports/new_paths
         eco/new_paths.tcl
 	LEVEL=$* BUILD=build/$*_spare_trial $(PNR_RUN) -log build/$*_spare_trial/logs/new_paths.log eco/new_paths.tcl \
 	    > /dev/null 2>&1 || { tail -20 build/$*_spare_trial/logs/new_paths.log; exit 1; }
+
+# Bad case
+# The stage must fail on a change that moves a start cell, here one fill cell of the slice.
+spare_trial_bad = build/ela_slice_spare_trial/bad
+
+spare-trial-bad:
+	@mkdir -p $(spare_trial_bad)
+	@if LEVEL=ela_slice BUILD=$(spare_trial_bad) ECO_START=build/ela_slice/6_final.odb ECO_CHANGE=eco/spare_trial_bad.tcl \
+	        $(PNR_RUN) -log $(spare_trial_bad)/5_eco.log eco/metal_eco.tcl > /dev/null 2>&1; then \
+	    echo "the ECO stage passed a moved cell"; exit 1; \
+	fi
+	@grep -q "start cells changed, so the change is not metal only" $(spare_trial_bad)/5_eco.log \
+	    || { echo "the ECO stage failed for another reason"; tail -5 $(spare_trial_bad)/5_eco.log; exit 1; }
+	@grep -h -o "Spare ECO: start cell changed .*" $(spare_trial_bad)/5_eco.log
+	@echo "the ECO stage caught the moved cell"

@@ -186,7 +186,9 @@ address registers and left six ``ring_out_data`` endpoints up to 0.36 ns short. 
 driver is therefore taken through a group gate beside that driver (14 in the slice trial, one in the top trial), which
 closed the slice (specification, section 10.9). The top's lvs takes the base slice's GDS as clean only once a sign-off of the
 slice has passed drc and lvs on it, so the slice's decks ran first (15 min 10 s). The trials' sign-off runs took 21 min 7 s
-and 17 min 12 s, and ``make spare-trials`` about 45 s. Some new nets of the slice trial have edges over the flow's 0.75 ns
+and 17 min 12 s, and ``make spare-trials`` about 45 s. The stage stops when a start cell was added, removed, moved or
+resized, and ``make spare-trial-bad``, which moves one fill cell of the slice a site east in the change, is seen to stop it
+(``Spare ECO: start cell changed FILLER_0_184``). Some new nets of the slice trial have edges over the flow's 0.75 ns
 target at the slow corner (``trial_select`` 1.46 ns), within the cells' Liberty limits that sign-off's electrical check
 holds.
 

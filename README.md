@@ -132,7 +132,8 @@ lists each level's spare cells against the plan. `make grt-margin`, part of `mak
 its south pins a pitch west, in place and a pitch east. It passes where all three routes end without overflow, reports the
 item open where each stays within 51 tracks over capacity and all three within 67 (release 1.4's worst and sum, the
 pending row's bounds), and fails above them. `make spare-trials` builds the two trial metal-only changes on the routed
-levels in folders of their own (spare record, section 5), outside `make signoff`. After a sign-off run,
+levels in folders of their own (spare record, section 5), outside `make signoff`, and `make spare-trial-bad` shows their
+stage stopping on a moved cell. After a sign-off run,
 `python3 scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the workload's power by class, unit and register group.
 No SDC sets a clock-path transition limit, so no clock-slew script is needed.
 
