@@ -454,3 +454,6 @@ R6   The drive-1 edges at 0.12 pF are 0.755 to  Low      Corrected in section 10
 The pass found sound the wire values, every spare kept to the final layouts without resizing, each cluster's mix against T2
 and S3, the spare flops on ungated leaves with ``scan_en`` and tied D, the reset vote, the coverage of both levels, the tie
 and fence procedures that leave the spares alone, the margin check's bounds and the reset rule in the four-state run.
+The gate groups, the slack limit of the top's groups, the check's group reach of 180 um and the metal-only stage's choice of
+spares and tap buffers (specification, sections 10.3 and 10.9) came after this pass as the fix of R3, and were not read again
+by a pass of their own. They are covered by the spare check, the margin check and the trials' sign-off runs.
