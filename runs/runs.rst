@@ -223,8 +223,9 @@ Record                                 Runs         Decision
 ------------
 
 CI's script was run from clean clones of commits dacafa4 (the records of release 1.5) and 6f0a9c2 (with the trial
-metal-only changes) with an empty HOME and passed in 28 min 51 s and 27 min 10 s, with final databases equal to those of
-runs S112 and T48. The later commits add the ECO stage's bad case, which CI does not run, and records.
+metal-only changes, the tree of commit 299c1a4, which differs from it in an earlier commit's message alone) with an empty
+HOME and passed in 28 min 51 s and 27 min 10 s, with final databases equal to those of runs S112 and T48. The later commits
+add the ECO stage's bad case, which CI does not run, and records.
 CI's script was run from a clean clone of commit 27dbd53, which names release 1.4, with an empty HOME and passed in 20 min
 31 s, with final databases equal to those of runs S56 and T43. The later commit 9764a47 changes only records and the
 pending row's reason, whose key the route gate reads.
