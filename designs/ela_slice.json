@@ -32,6 +32,7 @@
     "top": "ela_tb",
     "files": [
       "rtl/ela_sram_256x48.sv",
+      "rtl/ela_link_reset.sv",
       "rtl/ela_async_fifo.sv",
       "rtl/ela_packet_decoder.sv",
       "rtl/ela_response_formatter.sv",

@@ -4,6 +4,7 @@
     "rtl/ela_pkg.sv",
     "rtl/ela_sync.sv",
     "rtl/ela_reset_sync.sv",
+    "rtl/ela_link_reset.sv",
     "rtl/ela_clock_gate.sv",
     "rtl/ela_sram_512x64.sv",
     "rtl/ela_slice_crossbar.sv",

@@ -33,15 +33,16 @@ module ela_async_fifo #(
   logic [AW:0]      write_bin_next;
   logic [AW:0]      write_gray;
   logic [AW:0]      read_gray_sync;
+  logic [AW:0]      read_gray_seen;
   logic [AW:0]      read_bin_sync;
   logic [AW:0]      used;
   logic             push;
   logic [WIDTH-1:0] storage [DEPTH];
 
   always_comb begin
-    read_bin_sync[AW] = read_gray_sync[AW];
+    read_bin_sync[AW] = read_gray_seen[AW];
     for (int i = AW - 1; i >= 0; i--) begin
-      read_bin_sync[i] = read_bin_sync[i+1] ^ read_gray_sync[i];
+      read_bin_sync[i] = read_bin_sync[i+1] ^ read_gray_seen[i];
     end
   end
 
@@ -89,8 +90,9 @@ module ela_async_fifo #(
   logic [AW:0] read_bin_next;
   logic [AW:0] read_gray;
   logic [AW:0] write_gray_sync;
+  logic [AW:0] write_gray_seen;
 
-  assign read_valid    = (read_gray != write_gray_sync);
+  assign read_valid    = (read_gray != write_gray_seen);
   assign read_bin_next = read_bin + 1'b1;
 
   // Storage words are read straight across the crossing: a word is stable from well before
@@ -125,6 +127,26 @@ module ela_async_fifo #(
       .d     (read_gray[i]),
       .q     (read_gray_sync[i])
     );
+  end
+
+  // Third pointer stage
+  // A reset of the other side alone clears its pointer at a moment unrelated to this clock, so
+  // the bits can arrive torn. This side's link reset follows that reset through a two-stage
+  // synchronizer, and with a third stage here it clears this side before a torn pointer is used.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_seen <= write_gray_sync;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      read_gray_seen <= '0;
+    end else begin
+      read_gray_seen <= read_gray_sync;
+    end
   end
 
 endmodule

@@ -8,7 +8,7 @@ module ela_debug_port (
   input  logic        dbg_clk,
   input  logic        dbg_rst_n,
   input  logic        dbg_link_rst_n,
-  input  logic        capture_rst_n,
+  input  logic        capture_reset,
   input  logic        dbg_in_valid,
   output logic        dbg_in_ready,
   input  logic [31:0] dbg_in_data,
@@ -28,7 +28,6 @@ module ela_debug_port (
   output logic [3:0]  response_free
 );
 
-  logic        capture_reset;
   logic        inbound_ready;
   logic        inbound_push;
   logic [31:0] inbound_data;
@@ -43,16 +42,6 @@ module ela_debug_port (
   logic [15:0] data;
   logic        trailer;
   logic        done;
-
-  // Capture reset as a level on dbg_clk
-  // Taken from the capture domain's own synchronized reset, so the port sees the capture side
-  // released only after it really is. It reads as active while this domain is in reset.
-  ela_sync #(.RESET_VALUE(1'b1)) u_capture_reset (
-    .clk   (dbg_clk),
-    .rst_n (dbg_rst_n),
-    .d     (~capture_rst_n),
-    .q     (capture_reset)
-  );
 
   // Commands
   ela_packet_decoder u_decoder (

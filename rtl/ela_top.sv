@@ -61,6 +61,7 @@ module ela_top (
   logic either_rst_n;
   logic link_rst_n;
   logic dbg_link_rst_n;
+  logic capture_reset;
 
   ela_reset_sync u_reset_capture (
     .clk        (clk),
@@ -77,23 +78,30 @@ module ela_top (
   );
 
   // Link reset, one per domain
-  // The FIFO ends and packet engines take either reset at once and leave it through their own
-  // domain's synchronizer. The pins are combined ahead of the synchronizers, so that no gate
-  // joins two clocked reset nets.
+  // Each domain's FIFO ends and packet engines take their own domain's reset at once and the
+  // other domain's reset at an edge of their own clock, two edges after it is asserted. The
+  // logic beside them that only the other reset holds then never takes a register that is being
+  // cleared. In scan both pins drive the links.
   assign either_rst_n = rst_n & dbg_rst_n;
 
-  ela_reset_sync u_reset_link (
-    .clk        (clk),
-    .rst_n      (either_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (link_rst_n)
+  ela_link_reset u_reset_link (
+    .clk         (clk),
+    .rst_n       (capture_rst_n),
+    .other_rst_n (debug_rst_n),
+    .pin_rst_n   (either_rst_n),
+    .test_mode   (test_mode),
+    .other_reset (),
+    .link_rst_n  (link_rst_n)
   );
 
-  ela_reset_sync u_reset_dbg_link (
-    .clk        (dbg_clk),
-    .rst_n      (either_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (dbg_link_rst_n)
+  ela_link_reset u_reset_dbg_link (
+    .clk         (dbg_clk),
+    .rst_n       (debug_rst_n),
+    .other_rst_n (capture_rst_n),
+    .pin_rst_n   (either_rst_n),
+    .test_mode   (test_mode),
+    .other_reset (capture_reset),
+    .link_rst_n  (dbg_link_rst_n)
   );
 
   // ---------------------------------------------------------------
@@ -296,7 +304,7 @@ module ela_top (
     .dbg_clk            (dbg_clk),
     .dbg_rst_n          (debug_rst_n),
     .dbg_link_rst_n     (dbg_link_rst_n),
-    .capture_rst_n      (capture_rst_n),
+    .capture_reset      (capture_reset),
     .dbg_in_valid       (dbg_in_valid),
     .dbg_in_ready       (dbg_in_ready),
     .dbg_in_data        (dbg_in_data),

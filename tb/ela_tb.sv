@@ -192,13 +192,16 @@ module ela_tb;
   int     gap = 0;
   int     hold_words = -1;
   int     dbg_low = 0;
-  int     cap_low = 0;
+  int     cap_edges = 0;
   int     cap_recent = 0;
   longint offer_since = 0;
   bit     held_ok = 0;
   bit     prev_fire = 0;
   bit     last_offer = 0;
   logic [63:0] last_word = '0;
+
+  // dbg_clk edges since rst_n fell
+  always @(posedge dbg_clk) cap_edges <= rst_n ? 0 : cap_edges + 1;
 
   always begin : host
     bit in_fire, out_fire;
@@ -209,18 +212,18 @@ module ela_tb;
     out_fire = dbg_out_valid && dbg_out_ready;
     word = dbg_out_data;
 
-    // The port stays quiet in either reset, except that a response word on
-    // offer when the capture reset arrives stays on offer until taken.
+    // The port stays quiet in either reset. It sees a capture reset at the second dbg_clk edge
+    // after rst_n falls: a word can still be offered at that edge, and stays on offer until it
+    // is taken, but dbg_in_ready is low from then on.
     dbg_low = dbg_rst_n ? 0 : dbg_low + 1;
-    cap_low = rst_n ? 0 : cap_low + 1;
     cap_recent = !rst_n ? 4 : (cap_recent > 0 ? cap_recent - 1 : 0);
-    if (cap_low == 0) held_ok = 0;
-    else if (cap_low <= 2) held_ok = dbg_out_valid;
+    if (rst_n) held_ok = 0;
+    else if (cap_edges <= 2) held_ok = dbg_out_valid;
     else if (prev_fire) held_ok = 0;
     prev_fire = out_fire;
-    if ((dbg_low >= 2 || cap_low >= 3) && dbg_in_ready)
+    if ((dbg_low >= 2 || (!rst_n && cap_edges >= 2)) && dbg_in_ready)
       fail("dbg_in_ready high in reset");
-    if ((dbg_low >= 2 || (cap_low >= 3 && !held_ok)) && dbg_out_valid)
+    if ((dbg_low >= 2 || (!rst_n && cap_edges >= 3 && !held_ok)) && dbg_out_valid)
       fail("dbg_out_valid high in reset");
     if (dbg_rst_n && last_offer && (!dbg_out_valid || dbg_out_data !== last_word))
       fail($sformatf("response word %016h withdrawn or changed before it was taken", last_word));
@@ -537,10 +540,20 @@ module ela_tb;
     return p;
   endfunction
 
+  // Time since the last rising edge of dbg_clk
+  function automatic real dbg_phase(real t);
+    real p = t - 6.666;
+    while (p >= 13.333) p -= 13.333;
+    while (p < 0.0) p += 13.333;
+    return p;
+  endfunction
+
   task automatic pulse_reset(bit cap, bit dbg, real len = 107.0);
     real t0 = $realtime;
     while (clk_phase(t0) < 0.4 || clk_phase(t0) > clk_period - 0.4 ||
-           clk_phase(t0 + len) < 0.4 || clk_phase(t0 + len) > clk_period - 0.4) begin
+           clk_phase(t0 + len) < 0.4 || clk_phase(t0 + len) > clk_period - 0.4 ||
+           dbg_phase(t0) < 0.4 || dbg_phase(t0) > 13.333 - 0.4 ||
+           dbg_phase(t0 + len) < 0.4 || dbg_phase(t0 + len) > 13.333 - 0.4) begin
       #0.3;
       t0 = $realtime;
     end
