@@ -2,7 +2,7 @@
 # ci.mk  Checks run on every landing
 # ---------------------------------------------------------------
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equiv ci-route-gate
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equiv ci-route-gate ci-resets
 
 SIGNOFF_OUT = build/signoff
 
@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 # the router's result depends on it.
 CI_MAKE     = $(MAKE) THREADS=8 CPUS=0-7
 
-ci: ci-flow ci-function ci-route-gate ci-early ci-floorplan ci-equiv
+ci: ci-resets ci-flow ci-function ci-route-gate ci-early ci-floorplan ci-equiv
 	@echo "ci: every check ran"
 
 # Function: lock, design list, bench, mutants and coverage at both levels
@@ -18,6 +18,11 @@ ci: ci-flow ci-function ci-route-gate ci-early ci-floorplan ci-equiv
 ci-function: ci-flow
 	signoff run signoff/ela_slice.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_slice
 	signoff run signoff/ela_top.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_top
+
+# Reset crossings of the RTL, and the check seen failing on both bad cases
+ci-resets:
+	$(CI_MAKE) reset-crossings
+	$(CI_MAKE) reset-crossings-bad
 
 # Flow at full size
 # Both levels run through detailed routing, the ECO stage and GDS, the slice with its views first.

@@ -118,3 +118,53 @@ checks-bad:
 	$(call expect_fail,ela_top,tm2_spacing,um apart,DEF=$(BAD)/bad_tm2_lines.def)
 	$(call expect_fail,ela_top,top_layers,on TopMetal1,DEF=$(DEF_ela_top) GUIDES=tests/cases/bad_top_layers.guide)
 	$(call expect_fail,ela_top,flat_timing,setup,MODE=func CORNER=slow SDC=tests/cases/bad_flat_timing.sdc REPORT=$(BAD)/flat_timing.rpt $(flat_inputs))
+
+# Reset crossings of the RTL
+# Each reset asserted alone, traced through every register's data cone in functional mode. The
+# bad cases assert the link resets at once on the other domain's reset, as release 1.5 did, and
+# use the FIFO pointers after two synchronizer stages.
+RESET_CROSSINGS      = build/reset_crossings
+reset_crossing_libs  = $(SLOW_LIB) $(IHP)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                       $(IHP)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+reset_crossing_run   = $(PIN) python3 scripts/reset_crossings.py --design $(1)/designs/ela_top.json --root $(1) \
+                       $(foreach lib,$(reset_crossing_libs),--lib $(lib)) --work $(2)
+reset_crossing_cases = reset_link_at_once reset_pointers_two_stages
+
+.PHONY: reset-crossings reset-crossings-bad
+
+reset-crossings:
+	@mkdir -p $(RESET_CROSSINGS)
+	$(call reset_crossing_run,.,$(RESET_CROSSINGS)/rtl) | tee $(RESET_CROSSINGS)/rtl.rpt; exit $${PIPESTATUS[0]}
+
+# Expected findings of each bad case
+reset_crossing_expect_reset_link_at_once        = "debug reset: register u_regs.config_write" \
+	"debug reset: register u_readout.line_busy" "debug reset: register u_ring_master.state" \
+	"capture reset: register u_debug_port.u_formatter.out_valid" "capture reset: register u_debug_port.u_decoder.pending" \
+	"capture reset: output dbg_in_ready"
+reset_crossing_expect_reset_pointers_two_stages = "capture reset: u_debug_port.u_formatter.out_valid" \
+	"capture reset: u_debug_port.u_decoder.pending" "debug reset: u_readout.line_busy"
+
+reset-crossings-bad:
+	@for case in $(reset_crossing_cases); do \
+	    copy=$(RESET_CROSSINGS)/$$case; rm -rf $$copy; mkdir -p $$copy; \
+	    cp -r rtl designs $$copy/; \
+	    patch -d $$copy -p1 --no-backup-if-mismatch --quiet < tests/cases/$$case.patch || exit 1; \
+	done
+	@if $(call reset_crossing_run,$(RESET_CROSSINGS)/reset_link_at_once,$(RESET_CROSSINGS)/reset_link_at_once/work) \
+	        > $(RESET_CROSSINGS)/reset_link_at_once.rpt; then \
+	    echo "reset-crossing check passed link resets asserted at once"; exit 1; \
+	fi
+	@for line in $(reset_crossing_expect_reset_link_at_once); do \
+	    grep -q "^FAIL  $$line" $(RESET_CROSSINGS)/reset_link_at_once.rpt \
+	        || { echo "reset-crossing check missed: $$line"; exit 1; }; \
+	done
+	@if $(call reset_crossing_run,$(RESET_CROSSINGS)/reset_pointers_two_stages,$(RESET_CROSSINGS)/reset_pointers_two_stages/work) \
+	        > $(RESET_CROSSINGS)/reset_pointers_two_stages.rpt; then \
+	    echo "reset-crossing check passed pointers used after two stages"; exit 1; \
+	fi
+	@for line in $(reset_crossing_expect_reset_pointers_two_stages); do \
+	    grep -q "^FAIL  $$line" $(RESET_CROSSINGS)/reset_pointers_two_stages.rpt \
+	        || { echo "reset-crossing check missed: $$line"; exit 1; }; \
+	done
+	@grep -c '^FAIL' $(RESET_CROSSINGS)/*.rpt
+	@echo "reset-crossing check caught both bad cases"
