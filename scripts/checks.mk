@@ -130,7 +130,7 @@ reset_crossing_run   = $(PIN) python3 scripts/reset_crossings.py --design $(1)/d
                        $(foreach lib,$(reset_crossing_libs),--lib $(lib)) --work $(2)
 reset_crossing_cases = reset_link_at_once reset_pointers_two_stages
 
-.PHONY: reset-crossings reset-crossings-bad
+.PHONY: reset-crossings reset-crossings-bad $(reset_crossing_cases:%=reset-crossings-bad-%)
 
 reset-crossings:
 	@mkdir -p $(RESET_CROSSINGS)
@@ -144,27 +144,19 @@ reset_crossing_expect_reset_link_at_once        = "debug reset: register u_regs.
 reset_crossing_expect_reset_pointers_two_stages = "capture reset: u_debug_port.u_formatter.out_valid" \
 	"capture reset: u_debug_port.u_decoder.pending" "debug reset: u_readout.line_busy"
 
-reset-crossings-bad:
-	@for case in $(reset_crossing_cases); do \
-	    copy=$(RESET_CROSSINGS)/$$case; rm -rf $$copy; mkdir -p $$copy; \
-	    cp -r rtl designs $$copy/; \
-	    patch -d $$copy -p1 --no-backup-if-mismatch --quiet < tests/cases/$$case.patch || exit 1; \
-	done
-	@if $(call reset_crossing_run,$(RESET_CROSSINGS)/reset_link_at_once,$(RESET_CROSSINGS)/reset_link_at_once/work) \
-	        > $(RESET_CROSSINGS)/reset_link_at_once.rpt; then \
-	    echo "reset-crossing check passed link resets asserted at once"; exit 1; \
-	fi
-	@for line in $(reset_crossing_expect_reset_link_at_once); do \
-	    grep -q "^FAIL  $$line" $(RESET_CROSSINGS)/reset_link_at_once.rpt \
-	        || { echo "reset-crossing check missed: $$line"; exit 1; }; \
-	done
-	@if $(call reset_crossing_run,$(RESET_CROSSINGS)/reset_pointers_two_stages,$(RESET_CROSSINGS)/reset_pointers_two_stages/work) \
-	        > $(RESET_CROSSINGS)/reset_pointers_two_stages.rpt; then \
-	    echo "reset-crossing check passed pointers used after two stages"; exit 1; \
-	fi
-	@for line in $(reset_crossing_expect_reset_pointers_two_stages); do \
-	    grep -q "^FAIL  $$line" $(RESET_CROSSINGS)/reset_pointers_two_stages.rpt \
-	        || { echo "reset-crossing check missed: $$line"; exit 1; }; \
-	done
-	@grep -c '^FAIL' $(RESET_CROSSINGS)/*.rpt
+reset-crossings-bad: $(reset_crossing_cases:%=reset-crossings-bad-%)
 	@echo "reset-crossing check caught both bad cases"
+
+# Each case patches a copy of the RTL, must fail, and must name its expected findings.
+$(reset_crossing_cases:%=reset-crossings-bad-%): reset-crossings-bad-%:
+	@rm -rf $(RESET_CROSSINGS)/$*
+	@mkdir -p $(RESET_CROSSINGS)/$*
+	@cp -r rtl designs $(RESET_CROSSINGS)/$*/
+	@patch -d $(RESET_CROSSINGS)/$* -p1 --no-backup-if-mismatch --quiet < tests/cases/$*.patch
+	@if $(call reset_crossing_run,$(RESET_CROSSINGS)/$*,$(RESET_CROSSINGS)/$*/work) > $(RESET_CROSSINGS)/$*.rpt; then \
+	    echo "reset-crossing check passed its bad case $*"; exit 1; \
+	fi
+	@for line in $(reset_crossing_expect_$*); do \
+	    grep -q "^FAIL  $$line" $(RESET_CROSSINGS)/$*.rpt || { echo "reset-crossing check missed in $*: $$line"; exit 1; }; \
+	done
+	@tail -n 1 $(RESET_CROSSINGS)/$*.rpt
