@@ -7,9 +7,10 @@ holdshare_runs   = check-holdshare-ela_slice check-holdshare-ela_top
 utilization_runs = check-utilization-ela_slice check-utilization-ela_top
 spare_runs       = check-spares-ela_slice check-spares-ela_top
 flat_runs        = $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-$(mode)-$(corner)))
+link_runs        = check-link-reset-slow check-link-reset-fast
 
 .PHONY: checks checks-bad check-clock check-holdshare check-utilization check-spares check-tm2 check-layers check-flat \
-        $(clock_runs) $(holdshare_runs) $(utilization_runs) $(spare_runs) $(flat_runs)
+        check-link-reset $(clock_runs) $(holdshare_runs) $(utilization_runs) $(spare_runs) $(flat_runs) $(link_runs)
 
 CHECKS     = build/checks
 CHECK_RUN  = $(VIEW_RUN)
@@ -42,7 +43,7 @@ define check
 	    exit $$status
 endef
 
-checks: check-clock check-holdshare check-utilization check-spares check-tm2 check-layers check-flat
+checks: check-clock check-holdshare check-utilization check-spares check-tm2 check-layers check-flat check-link-reset
 
 # Clock at both corners
 # One target a run, so that make -k reports every corner.
@@ -63,6 +64,11 @@ $(utilization_runs): check-utilization-%:
 check-spares: $(spare_runs)
 $(spare_runs): check-spares-%:
 	$(call check,$*,spare_cells,spare_cells_$*,DEF=$(DEF_$*) SPEF=$(SPEF_$*))
+
+# Clear paths of the link resets: setup at the slow corner, hold at the fast one
+check-link-reset: $(link_runs)
+$(link_runs): check-link-reset-%:
+	$(call check,ela_top,link_reset_timing,link_reset_timing_$*,CORNER=$* DEF=$(DEF_ela_top) SPEF=$(SPEF_ela_top))
 
 check-tm2:
 	$(call check,ela_top,tm2_spacing,tm2_spacing,DEF=$(DEF_ela_top))
@@ -117,6 +123,7 @@ checks-bad:
 	$(call make_bad,ela_top,$(DEF_ela_top),bad_tm2_lines)
 	$(call expect_fail,ela_top,tm2_spacing,um apart,DEF=$(BAD)/bad_tm2_lines.def)
 	$(call expect_fail,ela_top,top_layers,on TopMetal1,DEF=$(DEF_ela_top) GUIDES=tests/cases/bad_top_layers.guide)
+	$(call expect_fail,ela_top,link_reset_timing,u_regs.rdata,CORNER=slow MASKED=none DEF=$(DEF_ela_top) SPEF=$(SPEF_ela_top))
 	$(call expect_fail,ela_top,flat_timing,setup,MODE=func CORNER=slow SDC=tests/cases/bad_flat_timing.sdc REPORT=$(BAD)/flat_timing.rpt $(flat_inputs))
 
 # Reset crossings of the RTL
