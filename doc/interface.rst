@@ -71,8 +71,7 @@ Port                   Width  Direction Function
 ``rd_data``            64     out       read beat, SRAM 0 first
 ====================== ====== ========= =====================================================
 
-The top issues ``rd_req`` only while the slice is idle and at most once per four cycles after the last beat of the previous
-request.
+The top issues ``rd_req`` only while the slice is idle and at most once per four cycles.
 
 2 Debug commands
 ================
@@ -99,9 +98,9 @@ Bits    Header field
 ======= ===========================================================================================
 63:60   opcode of the command
 59:56   status
-55:52   target of the command (0 for LOG)
+55:52   target of the command (0 for LOG and for an opcode not in the table)
 51:32   number of data words that follow the header (excluding the trailer)
-31:16   register address, first line or first entry of the command
+31:16   register address, first line or first entry of the command; zero otherwise
 15:0    register data: the value read (READ, 0 on an error) or the data of the command (WRITE, whatever the status);
         zero otherwise
 ======= ===========================================================================================
@@ -130,7 +129,8 @@ Code   Name          Meaning
 3      NOT_IDLE      TRACE or LOG while the capture runs, a slice is not idle or a log entry waits
 4      BAD_OPCODE    opcode not in the table above
 5      ABORTED       the capture domain was reset while the command waited (specification, section 7.3)
-6      BAD_TARGET    WRITE or READ to a target above 4, or TRACE to a target outside 1 to 4
+6      BAD_TARGET    WRITE or READ to a target above 4, or TRACE to a target outside 1 to 4; BAD_TARGET takes
+                     precedence over NOT_IDLE
 ====== ============= ===============================================================================
 
 When an error is found before the header is sent, the data length in the header is 0. A TRACE or LOG response with status
@@ -193,7 +193,7 @@ Address       Name             Access Reset   Kind    Fields
 0x00          ID               R      0xE1nn          15:8 0xE1, 7:0 ``SAMPLE_BYTES``
 0x01          CONTROL          W              (1)     0 start, 1 stop; reads 0
 0x02          SEGMENTS         RW     0       cap     2:0 log2 of the segment count; 7 is stored as 6
-0x03          STATUS           R      0               0 running, 1 all slices idle, 5:2 sequencer state,
+0x03          STATUS           R      0x0002          0 running, 1 all slices idle, 5:2 sequencer state,
                                                       6 log_overflow, 7 triggered (2), 15:8 segments closed
                                                       in this capture
 0x04          LOG_COUNT        R      0               8:0 LOG and MISSED entries written in this capture (0 to 128)

@@ -183,7 +183,8 @@ all four SRAMs at one address, the line number.
 
 The keyframe rule makes old data readable after the circular buffer has overwritten the segment's first record. The stream
 enters a line once the next free byte lies in it, which includes a record that ends exactly on byte 31 of the line before.
-Whenever the stream enters a line whose number is a multiple of 4, a keyframe becomes due. When a marker entered the line, the
+Whenever the stream enters a line whose number is a multiple of 4, a keyframe becomes due. The segment's first record is the
+keyframe of its first line. When a marker entered the line, the
 data record of the same sample is the keyframe. Otherwise the next sample gives it. The keyframe is a full record, written
 whether or not a masked byte changed, and bit 7 is set in the header of the line in which it starts. A marker or an idle record
 never takes the keyframe, because it carries no bytes and a reader starting in that line would have no base values. Bit 7 is set by this rule and by the segment's first record
@@ -218,9 +219,13 @@ at all (a zero ``BYTE_MASK`` and no marker) writes an all-zero line at its first
 The write pointer ``wptr`` of a slice is the number of the line that holds the last byte of the records emitted so far in the
 current segment, and the segment's first line before its first record. It comes from the line accounting of stage 3 and changes
 by at most one line per cycle within a segment. The close line of a segment is ``wptr`` after its closing record. A segment has
-wrapped when its stream has gone on from its last line to its first line at least once.
+wrapped once ``wptr`` has gone from its last line to its first line.
 
-A slice raises ``cap_idle`` once it does not capture and its last line has been written. ``cap_idle`` is 1 after reset.
+A slice raises ``cap_idle`` once it does not capture and its last line has been written. ``cap_idle`` is 1 after reset. It
+falls at the edge that takes the slice's first sample of a capture, and rises at most eight edges after the edge that takes the
+capture's last closing sample: eight after a padded close line, seven when the closing record ends on byte 31 of its line. At
+the top, ``STATUS`` bit 1 reads 0 from the cycle that ends with that first-sample edge, and 1 from the second cycle after the
+last slice's ``cap_idle`` rises.
 
 3.6 Trigger marker
 ------------------
@@ -251,9 +256,10 @@ capture settings while it captures, or before it is idle, are refused with an er
 
 Registers that hold their value in most cycles are clocked through clock gates (``ela_clock_gate``, a latch-based gate whose
 ``scan_en`` input opens it in scan shift). A gate's enable is sampled while its clock is low, so a register behind it loads at
-the first clock edge at which its enable is 1 and holds at every other edge. Where a register behind a gate has a reset, or
-must be known after reset, its gate also opens while ``rst_n`` is asserted, so that a reset applied before the first clock edge
-takes effect. Release 1.3 adds the gates in the table below to the record path and the SRAM pins of the slice, while the
+the first clock edge at which its enable is 1 and holds at every other edge. In the slice, where a register behind a gate has a
+reset, or must be known after reset, its gate also opens while ``rst_n`` is asserted, so that a reset applied before the first
+clock edge takes effect. The top's gated configuration registers (``SEGMENTS``, ``POST_COUNT`` and the sequencer's slot and
+load registers) take their asynchronous reset with their gates shut. Release 1.3 adds the gates in the table below to the record path and the SRAM pins of the slice, while the
 trigger log SRAMs of the top keep the pin registers of release 1.2. None of the gates changes a value at a port or in the
 trace: each register that they hold is either never read in the cycles in which it holds, or held at the value that it would
 have loaded.
@@ -379,8 +385,9 @@ start of a capture, and once entry 255 is written further LOG and MISSED entries
 
 The SRAMs take one entry per cycle. Segment entries are never dropped and take the write port first. A trigger and its
 segment's close never fall in one cycle, except when one slot triggers and stops at once, and the second of those two entries
-is then written in the next cycle. LOG and MISSED entries wait in a queue of four for a free cycle. An entry that finds the
-queue full is dropped and sets ``STATUS.log_overflow``.
+is then written in the next cycle. LOG and MISSED entries wait in a queue of four for a free cycle. Each such entry is queued in the
+cycle of its event, beside the segment entries of that cycle, and is written at the earliest in the next cycle that no segment
+entry takes. An entry that finds four entries waiting after that cycle's write is dropped and sets ``STATUS.log_overflow``.
 
 The state in an entry is the state that the sequencer holds in the cycle in which it decides the event, before any state
 change that the event's slot makes. The wrap flag of slice ``k`` is 1 when the current segment of slice ``k`` has wrapped. A
