@@ -93,12 +93,13 @@ findings are listed in this table.
 ==== ========================================== ======== ============================================== ==========================
 Row  Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================
-P1   A capture reset withdraws a word on offer, High     Both FIFO ends are reset together by either    bench ``resets``
-     or is seen unsynchronized by the debug              reset and released through each end's own
-     port, or lets a stale FIFO word out.                synchronizer. The port sees a capture reset
-                                                         through a synchronizer, keeps a word on offer
-                                                         until taken, and answers a command accepted
-                                                         in that window with ABORTED.
+P1   A capture reset withdraws a word on offer, High     Both FIFO ends are reset by either reset, the  bench ``resets``
+     or is seen unsynchronized by the debug              other domain's at an edge of the end's own
+     port, or lets a stale FIFO word out.                clock (section 11), and released through each
+                                                         end's own synchronizer. The port sees a
+                                                         capture reset through a synchronizer, keeps a
+                                                         word on offer until taken, and answers a
+                                                         command accepted in that window with ABORTED.
 P2   A closing record completes one line and    Medium   The close line is written in the next cycle,   bench ``segments``
      the padded close line in one cycle.                 which never completes a line of its own.
 P3   A segment closed before its trigger keeps  Medium   CLOSE entries carry a triggered flag.          bench ``log``
@@ -457,3 +458,60 @@ and fence procedures that leave the spares alone, the margin check's bounds and 
 The gate groups, the slack limit of the top's groups, the check's group reach of 180 um and the metal-only stage's choice of
 spares and tap buffers (specification, sections 10.3 and 10.9) came after this pass as the fix of R3, and were not read again
 by a pass of their own. They are covered by the spare check, the margin check and the trials' sign-off runs.
+
+11 Review of the reset crossings of release 1.6
+===============================================
+
+The job named four cases in release 1.5 in which a reset of one domain, asserted close to an edge of the other reset's logic,
+tears registers that the other reset holds. They are listed in this table with the fix of release 1.6 (specification,
+section 2.1; reset crossing record).
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+Y1   A debug reset just before the edge at      High     Each link clears on the other domain's reset   ``make reset-crossings``
+     which ``issue_line`` is 1 leaves                    only at an edge of its own clock, through      (``u_readout``); bench
+     ``line_busy`` set with no ``rd_req``, or            ``ela_link_reset``, so the line tracking       ``resets``
+     ``rd_req[3]`` with ``line_slice`` 1, and            takes ``issue_line`` and ``slice`` from one
+     the next TRACE never completes.                     whole cycle.
+Y2   A debug reset as a request is taken lets   High     The same: the top registers, the ring master   ``make reset-crossings``
+     ``u_regs`` take a write to 0x81 as 0x01             and the trigger log's read flags take a        (``u_regs``,
+     with bit 1 set, which stops a capture, a            request and its fields from one cycle, so a    ``u_ring_master``,
+     CONFIG write land in another slice, and             command is carried out whole or not at all.    ``u_trigger_log``); bench
+     the ring master send a one-word packet.                                                            ``resets`` sweeps
+Y3   A capture reset clears the outbound read   High     The debug-side FIFO ends clear from the        ``make reset-crossings``
+     end at once, so the formatter loads                 synchronizer that gives the formatter its      (formatter); its bad case
+     ``out_valid`` with a torn header whose              capture reset, at a ``dbg_clk`` edge, and the  with two pointer stages
+     length asks for up to 2**20-1 words.                write pointer crosses in three registers.
+Y4   A capture reset clears the inbound write   High     The same, with the read pointer in three       ``make reset-crossings``
+     end at once, so ``dbg_in_ready`` and the            registers.                                     (decoder,
+     decoder's ``pending`` and ``start`` can                                                            ``dbg_in_ready``)
+     disagree on whether a command was taken.
+==== ========================================== ======== ============================================== ==========================
+
+The change was then read by a pass that had no part in it, against the requirements, specification section 2.1 and the RTL.
+It swept each reset's fall across the other clock's edges in 12,000 zero-delay trials and in delay models of the synchronizer
+and pointer paths on a testbench of its own, queried the timing of run T49, and found no command without exactly one
+response and no stale FIFO word. A stale word was offered as a header only with the debug-side reset two edges late, which
+the third pointer register covers by one edge. Its findings are listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+Z1   The scheme needs the paths from the        Medium   ``make check-link-reset`` times every path     ``make check-link-reset``
+     link's clear into the logic beside it to            from the two links' second stages with the     and its bad case
+     settle in one cycle, and timing leaves              arcs enabled, at both corners. Endpoints that
+     clear arcs out: on T49 ``u_regs.rdata[4]``          load only with a qualifier of the link pass
+     has -0.33 ns, masked by ``reg_request``,            where the qualifier's path meets timing and
+     and no report shows any of them.                    no path is left with the qualifier held.
+Z2   Specification 2.1 counted edges from the   Low      Edges count from the fall at the synchronizer, specification 2.1
+     pin, but ``rst_n`` takes 4.0 to 4.4 ns to           with the path's bound and T49's delays.
+     reach the debug link's synchronizer, so a
+     command offered 3 ns before an edge is
+     accepted an edge later than 2.1 said.
+Z3   The new text of 2.1 no longer said when    Low      2.1 gives both: two edges after the capture    the pass's 1,071 debug
+     ``dbg_in_ready`` rises after a capture              domain's synchronized release, and the fourth  resets; no bench check
+     reset, nor after a debug reset.                     edge after ``dbg_rst_n`` rises.                asserts the edge
+==== ========================================== ======== ============================================== ==========================
+
+The pass ran no timing simulation of the netlist and no hold analysis of the clear paths, which the check now adds.

@@ -275,13 +275,20 @@ Trigger and stop in one slot                            marker and closing recor
 Segment close and a LOG action in one cycle             CLOSE is written first, LOG waits in the queue
 Two commands in a row                                   the second is accepted after the first response's last word
 The host and the ring on one slice register             never together: the ring carries one packet at a time
-Debug reset during a TRACE response                     response abandoned; capture and SRAM contents unchanged
+Debug reset during a TRACE response                     response abandoned when the capture link clears (specification,
+                                                        section 2.1); a line already requested is read out of the slice
+                                                        and dropped; capture and SRAM contents unchanged; the next
+                                                        TRACE completes
+Debug reset during any other command                    a register access or ring packet begun before the capture link
+                                                        clears is carried out whole and its answer dropped, and one not
+                                                        begun is dropped; a capture runs on
 Capture reset during any command                        the response is completed with status ABORTED
-Capture reset while a command word is offered           accepted only before ``dbg_in_ready`` falls, two ``dbg_clk``
-                                                        edges after ``rst_n``, and then answered ABORTED; otherwise
-                                                        held until the reset has ended
-Capture reset while a response word is on offer         the word stays on offer until taken; the rest follows 7.3 of
-                                                        the specification
+Capture reset while a command word is offered           accepted only before ``dbg_in_ready`` falls (specification,
+                                                        section 2.1), and then answered ABORTED; otherwise held until
+                                                        the reset has ended
+Capture reset while a response word is on offer         the word stays on offer until taken, and a word can still be
+                                                        offered at the edge at which ``dbg_in_ready`` falls; the rest
+                                                        follows 7.3 of the specification
 Reset of either domain while a ring packet travels      a debug reset lets it finish; a capture reset clears the ring,
                                                         whose registers all lie in the capture domain
 Stop (slot or CONTROL) and a trigger action together    marker and closing record of the same sample

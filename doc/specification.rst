@@ -62,25 +62,42 @@ asserted asynchronously and released through a two-stage synchronizer (``ela_syn
 Each domain also receives the other domain's reset through a synchronizer, so that a reset of one domain alone leaves the other
 consistent. The rules are these.
 
-* Both ends of both asynchronous FIFOs are reset by either reset. The reset is asserted at both ends at once and released at
-  each end through that end's own synchronizer, so neither end can read a stale word.
+* Each domain's FIFO ends and packet engines form its link. In the capture domain these are the command unit, the readout
+  controller's transfer engine, the outbound FIFO's write end and the inbound FIFO's read end, and in the debug domain the
+  inbound FIFO's write end and the outbound FIFO's read end. A domain's own reset clears its link at once. The other domain's
+  reset, sampled through ``ela_sync`` (``ela_link_reset``), clears it just after the second edge of the link's clock after
+  the fall reaches that synchronizer, so that the logic beside the link, which only the domain's own reset holds, always sees
+  the link clear at a clock edge, and its paths from the link settle within that cycle. The link is released two edges of its
+  clock after both domains' synchronized resets have been released.
+* A reset of one side alone clears that side's Gray-coded pointer at once, so the other side can take its bits torn. Each
+  pointer therefore crosses through three registers, and the receiving side's link, which follows the reset through two, is
+  cleared before a torn value leaves the third. Neither end reads a stale word.
 * While either reset is seen in the capture domain, the readout controller abandons the line or log transfer it is sending.
   A ring packet already started is completed and its answer discarded. The ring itself lies in the capture domain and is
   cleared by a capture reset.
-* The debug port sees a capture reset through a synchronizer, two ``dbg_clk`` edges after ``rst_n`` falls. From then until
-  two ``dbg_clk`` edges after the capture domain's own synchronizer has released it, ``dbg_in_ready`` is low and no new word is
-  offered. A word already on offer stays on offer until it is taken, and it counts as sent.
+* The debug port sees a capture reset at the second ``dbg_clk`` edge after the fall of ``rst_n`` reaches the synchronizer that
+  clears its FIFO ends. From that edge until two ``dbg_clk`` edges after the capture domain's own synchronizer has released
+  the reset, ``dbg_in_ready`` is low. A word may still be offered at that edge, and no new word is offered from the next one
+  over the same span. A word on offer stays on offer until it is taken, and it counts as sent.
 * A command accepted before ``dbg_in_ready`` falls is the command in flight, and is answered as section 7.3 describes.
-* During a debug reset ``dbg_in_ready`` and ``dbg_out_valid`` are low.
+* During a debug reset ``dbg_in_ready`` and ``dbg_out_valid`` are low. ``dbg_in_ready`` rises just after the fourth
+  ``dbg_clk`` edge after ``dbg_rst_n`` rises, two edges of the debug domain's synchronizer and two of its link, and a command
+  offered in the first cycle after the reset is accepted at the fifth edge.
+
+A reset's fall reaches the other domain's link synchronizer from its own domain's synchronized reset, over the path whose
+release the constraints bound at 7.5 ns (4.4 ns after ``rst_n`` and 1.7 ns after ``dbg_rst_n`` falls in run T49). Where a fall or a release meets a synchronizer's setup
+window, each of these edges can come one edge later.
 
 A capture in progress survives a debug reset. A capture reset stops the capture and clears every slice, the sequencer and the
-log pointers, but leaves the SRAM contents as they are. After a capture reset alone, the debug port completes the response of
-the command that was in flight as described in section 7.3, so the host stays in step with the stream. The first packet after
-both resets have ended starts clean.
+log pointers, but leaves the SRAM contents as they are, except that a write which the reset meets at the memory's input
+registers can leave the word it writes undefined. After a capture reset alone, the debug port completes the response of the
+command that was in flight as described in section 7.3, so the host stays in step with the stream. The first packet after both
+resets have ended starts clean.
 
 The minimum length of each reset is 8 cycles of ``clk`` and 8 cycles of ``dbg_clk``, whichever is longer (107 ns at the nominal
-periods). This covers the two-stage synchronizer of the other domain, one cycle in which the FIFO ends and the packet engines
-are cleared, and a margin of the same size for a clock that runs up to 1% slow. A reset shorter than this is not supported.
+periods). This covers the three edges within which the other domain's link follows the reset, one cycle in which the FIFO ends
+and the packet engines are cleared, and a margin of the same size for a clock that runs up to 1% slow. A reset shorter than
+this is not supported.
 
 3 Slice
 =======
@@ -479,8 +496,9 @@ while a command waits for its response:
 * if the header has been sent, the formatter sends zero words up to the data length that the header gave, then a trailer with
   status ABORTED.
 
-No word is sent while the capture domain is in reset. The response is completed after the reset ends, so the host always
-receives exactly the framing that it expects.
+No new word is offered from the third ``dbg_clk`` edge after ``rst_n`` falls until the reset has ended (section 2.1), and a
+word already on offer is taken and counts as sent. The response is completed after the reset ends, so the host always receives
+exactly the framing that it expects.
 
 8 Floorplan, clocks and power
 =============================

@@ -201,3 +201,28 @@ ela_top    28/30, 19/20           13, 23, 101
 =========  =====================  ===========================================================
 
 The survivors are those of release 1.3 (section 6), with the same numbers and the same reasons.
+
+8. Release 1.6
+--------------
+
+The reset-crossing change of release 1.6 (reset crossing record) adds ``ela_link_reset`` and a third pointer register to the
+top's RTL, so the top's draw moves. The function checks of commit d68304a (``signoff run --only
+lock,design,bench,mutants,coverage`` at each level) gave the scores and survivors in this table.
+
+=========  =====================  ===========================================================
+Level      Score (all, control)   Survivors
+=========  =====================  ===========================================================
+ela_slice  27/30, 18/20           5, 6, 11, 91, 104
+ela_top    27/30, 19/20           11, 15, 23, 101
+=========  =====================  ===========================================================
+
+The slice's survivors are those of release 1.3 (section 6). Top survivors 11, 23 and 101 are top mutants 14, 23 and 101 of
+section 3 (``u_slice0``'s comparator reset taken from the pin, bit 1 of the inbound read pointer inverted on its way to the
+debug side, the segment counter stepping past the last segment). One survivor is new.
+
+Top mutant 15 inverts bit 1 of ``read_bin_sync`` where it enters bit 0, so bit 0 of the inbound FIFO's read pointer, as the
+debug side converts it to binary, is inverted and the write side's count of waiting words is off by one. The packet decoder
+lets at most one command into the FIFO at a time, so the true count is 0 or 1 and the wrong one 7, 0, 1 or 2, and
+``write_ready`` falls only at a count of 4, in the design and in the mutant alike. ``write_free`` of that FIFO is unused, so
+no port can show the mutant, for the reason that holds for mutant 23. Applied by hand to the inbound FIFO alone in a scratch
+copy of the RTL, it passed all 16 runs of ``signoff run --only bench``.

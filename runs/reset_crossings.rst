@@ -1,0 +1,166 @@
+Reset crossings
+===============
+
+1. Result
+---------
+
+Release 1.5 cleared each domain's link (its FIFO ends and packet engines) at once on either reset, from the combined pins.
+The logic beside the link that only its own domain's reset holds kept running and could take a register while it cleared,
+at a moment unrelated to its clock. Release 1.6 clears each link on the other domain's reset only at an edge of its own
+clock, through a two-stage synchronizer, and passes each Gray-coded pointer through a third register. The project's
+reset-crossing check (``make reset-crossings``) finds 52 unprotected receivers in release 1.5's RTL and none in release
+1.6's. Only the top changed: the slice's RTL, netlist and layout are those of release 1.5 (run S112), and the top was laid
+out again as run T49.
+
+2. Cause
+--------
+
+A reset asserted asynchronously clears its registers at a moment unrelated to the clock. A register of the same clock that
+another reset holds keeps running, and at the next edge each of its bits takes the old or the new value of its cone, and can
+go metastable. No zero-delay simulation shows this, and neither the clock-crossing check nor static timing looks at it. The
+check run on release 1.5's RTL at commit 8e85b1f lists these receivers, among others.
+
+=============  =====================================================================  ===========================================
+Reset          Receivers                                                              Taken from
+=============  =====================================================================  ===========================================
+debug reset    ``u_readout``: ``line_busy``, ``line_slice``, ``beat``, ``rd_req``,    ``u_command``, the readout's transfer
+               ``rd_line``, ``log_address``                                           engine, the outbound write end's pointer
+                                                                                      synchronizers
+debug reset    ``u_regs``: ``ack``, ``status``, ``rdata``, ``config_write``,          ``u_command.command``, ``reg_request``
+               ``config_address``, ``config_data``, ``segments``, ``start``,
+               ``stop``, the ``SEGMENTS`` gate
+debug reset    ``u_ring_master``: ``state``, ``ring_out_valid``, ``ring_out_data``,   ``u_command.command``, ``ring_request``
+               ``held_data``
+debug reset    ``u_trigger_log``: ``read_pending``, ``read_held``                     ``u_readout.log_read``
+debug reset    the outbound FIFO's entries and their clock gates                      ``u_command``, the write end
+capture reset  ``u_formatter``: ``out_valid``, ``out_data``                           the outbound read end's pointers
+capture reset  ``u_decoder``: ``pending``, ``start``, ``opcode``, ``target``,         the inbound write end's pointers
+               ``address``, ``data``, ``trailer``; the inbound entries' gates
+capture reset  the output ``dbg_in_ready``                                            the inbound write end's pointers
+=============  =====================================================================  ===========================================
+
+These are the receivers of the cases in which a debug reset hangs a TRACE or writes a register that nobody wrote, and a
+capture reset tears a response header or the acceptance of a command.
+
+3. Fix
+------
+
+``ela_link_reset`` samples the other domain's synchronized reset through ``ela_sync`` on its own clock, so that the other
+reset clears the link just after the second edge after its fall. The domain's own reset still clears the link at once, with
+every register beside it. The debug port's formatter and decoder see the capture reset from the same synchronizer that
+clears the debug-side FIFO ends.
+
+A reset of one side still clears that side's Gray pointer at once, so the other side can take several of its bits torn. The
+torn value can leave a chain of ``k`` registers ``k`` edges after the first stage takes it. The receiving side's link reset
+follows the same reset through two stages, and its first stage can resolve an edge late, so it clears the receiving side at
+the third edge at worst. With a third pointer register the last stage is cleared no later than the edge at which a torn
+value would leave it. The argument needs the link synchronizer to see the reset no later than one edge after the pointer's
+first stage sees the tear. Both sample the same reset net, the pointer through the sending side's reset tree, and every
+crossing path is bounded at 7.5 ns (``constraints/ela_top_ports.sdc``), under both clocks' periods.
+
+4. Check
+--------
+
+``scripts/reset_crossings.py`` elaborates the top with its four slices (Yosys, ``read_slang``), holds ``test_mode`` and
+``scan_en`` at 0, and models the registers of the reset network cycle by cycle. For each reset asserted alone it knows of
+every register whether the reset clears it at once, a given number of edges later and on which clock, or not at all. A
+register cleared at once is a torn source for every receiver, and one cleared from a synchronizer for receivers on other
+clocks. Each register, clock gate, memory input and output port that takes a torn source through logic must be cleared at
+once by the same reset, be the first stage of an ``ela_sync`` fed straight from a register, or have no reset and lie in the
+domain of that reset. A receiver that combines two or more synchronizer chains torn by the reset must be cleared within the
+chains' depth, unless the chains' last stages are cleared one step earlier. The results are listed in this table.
+
+=====================================  ========  =================================================================
+RTL                                    Findings  Receivers named
+=====================================  ========  =================================================================
+release 1.5 (commit 8e85b1f)           52        section 2
+release 1.6                            0         --
+bad case: link resets at once          53        release 1.5's, and the formatter's ``aborted``, which now takes the
+                                                 capture reset from the link's synchronizer
+bad case: pointers after two stages    28        formatter, decoder, ``dbg_in_ready``, readout line tracking,
+                                                 both FIFOs' entry gates
+=====================================  ========  =================================================================
+
+``make reset-crossings-bad`` applies the two patches of ``tests/cases/`` to a copy of the RTL and needs the named findings of
+each. Both targets run in CI and in ``make signoff``, in about 20 s each.
+
+5. Pointer stages and run length
+--------------------------------
+
+The check alone asks for the third stage on three of the four pointer chains: the inbound read end's write pointer is read
+only by the command unit and the read end, both in the link, which are cleared at the second edge, so the register rule
+holds with two stages. Four variants of the RTL were run through ``signoff run --only bench`` at 7.5 ns, with these results.
+
+=============================================  ================  ========================================================
+Third stage on                                 ``bench_cycles``  Check
+=============================================  ================  ========================================================
+inbound read pointer                           105,815           fails: formatter, readout line tracking, outbound
+                                                                 entries' gates
+outbound write pointer, inbound read pointer   106,855           fails: readout line tracking, outbound entries' gates
+all but the inbound write pointer              108,576           passes; the bench's sequencer run missed one sweep slot
+all four chains (release 1.6)                  108,599           passes; all 16 runs pass
+=============================================  ================  ========================================================
+
+Release 1.6 takes the third stage on all four chains, so that every pointer crosses alike. The outbound FIFO's two chains
+cost most, since a response's header waits a ``dbg_clk`` edge more and the readout sees the free space a ``clk`` edge later.
+The run length rises by 2.6%, and the ``bench_cycles`` goal of both levels follows the measured figure with that reason.
+
+6. Bench
+--------
+
+The port monitor of the bench counted negative ``dbg_clk`` edges while ``rst_n`` was low and let a response word appear
+only at the first two. With the debug-side FIFO ends cleared at the synchronizer's second edge, the formatter can forward a
+word at that edge, and the ``resets`` run failed nine times with ``dbg_out_valid high in reset``. The monitor now counts
+rising ``dbg_clk`` edges since the fall: ``dbg_in_ready`` must be low from the second, and a word offered up to it may stay
+on offer. ``pulse_reset`` also keeps both reset edges 0.4 ns clear of a ``dbg_clk`` edge, after a fall on an edge left the
+count undefined in two runs.
+
+7. Layout
+---------
+
+The top was laid out again from the new RTL at commit d68304a. The slice's build from the same commit gave the netlist and
+DEF of run S112 (DEF md5 733e9f5b). The flow's final figures of the top are compared in this table.
+
+======  =============  =============  ===========  ===============  ==========  ===================
+Run     Setup, slow    Hold, fast     Overflow     Router, antenna  Area (um2)  Flow time (8 threads)
+======  =============  =============  ===========  ===============  ==========  ===================
+T48     +0.18 ns       +0.10 ns       0            0, 0             5,616,844   --
+T49     +0.49 ns       +0.11 ns       0            0, 0             5,611,787   6 min 26 s
+======  =============  =============  ===========  ===============  ==========  ===================
+
+8. Clear paths
+--------------
+
+Each link clears just after an edge of its own clock, and the cleared values must settle through the logic beside the link
+by the next edge. Timing leaves the registers' clear-to-output arcs out by default, so no sign-off report holds these paths.
+``scripts/link_reset_timing.tcl`` (``make check-link-reset``) times every path from the two links' second stages with the
+arcs enabled. On T49 with the sign-off parasitics it gave these figures.
+
+========  ===========  ===========  ==========================================================
+Link      Corner       Worst slack  Endpoints
+========  ===========  ===========  ==========================================================
+capture   slow, setup  -0.362 ns    1,059, of which 13 fail and are held by their qualifiers
+debug     slow, setup  +3.087 ns    220
+capture   fast, hold   +0.177 ns    1,052
+debug     fast, hold   +0.196 ns    213
+========  ===========  ===========  ==========================================================
+
+The 13 are ten bits of ``u_regs.rdata``, which load only with ``reg_request``, and bits of three outbound FIFO entries, which
+load only through their clock gate. The path into the qualifier meets timing (+1.52 ns at worst for ``reg_request``,
++1.09 ns for the gates), and with the qualifier cased to its cleared value no path from the link to the endpoint is left.
+With the list of qualifiers dropped the check fails on the 13 (``make checks-bad``).
+
+9. Not checked
+--------------
+
+- The check reads the RTL. The netlists are held to it by the equivalence proofs, and the reset tree that the layout builds
+  is not traced.
+- Logic is followed word by word, so a receiver is charged with every source of a word it reads a bit of. This can only add
+  findings.
+- A register without a reset in the domain of the reset is taken to be loaded again before it is read. The check does not
+  prove it. The slice's and log's SRAM input registers are such registers, so a write that a capture reset meets at the
+  memory's input registers can leave that word undefined (specification, section 2.1).
+- The edge counts are ideal cycles with one edge added for a late first stage. The assumption that the link synchronizer
+  sees the reset within an edge of the torn pointer rests on the 7.5 ns crossing bound, not on a timing run of the two paths.
+- The bench is zero-delay and keeps reset edges clear of clock edges, so it shows the order of events that the mend gives,
+  not the tearing itself. No timing simulation of the netlist sweeps a reset across a clock edge.
