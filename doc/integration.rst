@@ -480,7 +480,7 @@ The other figures of sections 1 to 4 were measured on the build of runs S33 and 
 
 Release 1.4 (commit ac604a9) closes the capture clock at 7.5 ns, the SoC's 133 MHz grade, at the outline and top pins of
 release 1.3, so that one layout serves both grades (runs S56 and T43). It is not signed off, since the slice's global-route
-item stands in the pending list (section 9). Its changes for the chip are listed in this table.
+item stands in the pending list (section 10). Its changes for the chip are listed in this table.
 
 =====================  ===========================================================================================
 Item                   Change
@@ -565,8 +565,48 @@ as the reference, the change mapped onto spares found by query on the routed dat
 sign-off run of its own whose frozen check keeps the base layers, placement, clock tree, pins and outline. The chip's views
 then change in metal only: the netlist's connections, the SPEF and the timing models, and the GDS's metal and via layers.
 
-9 Open items
-============
+9 Changes in release 1.6
+========================
+
+Release 1.6 mends the crossings between the two resets (specification, section 2.1; reset crossing record). Each domain's
+FIFO ends and packet engines, its link, take the other domain's reset through a two-stage synchronizer on their own clock,
+and every FIFO pointer crosses in three registers. The slice is that of release 1.5 (run S112), and the top was laid out
+again from the same scripts (run T49). The changes that the chip sees are listed in this table.
+
+=====================  ===========================================================================================
+Item                   Change
+=====================  ===========================================================================================
+Resets                 the pins, their polarity and the minimum length of 107 ns are as before; a reset of one
+                       domain alone clears the other domain's link two edges of that link's clock after its fall
+                       reaches the synchronizer, 4.4 ns after ``rst_n`` and 1.7 ns after ``dbg_rst_n`` in T49
+Debug port             ``dbg_in_ready`` falls at the second ``dbg_clk`` edge of a capture reset, and a word may
+                       still be offered at that edge; after a debug reset ``dbg_in_ready`` rises just after the
+                       fourth ``dbg_clk`` edge after ``dbg_rst_n`` rises
+Throughput             a response's words reach the host a ``dbg_clk`` cycle later and the readout sees free space
+                       a ``clk`` cycle later, so the workload takes 108,599 cycles at 7.5 ns, 2.6% more than before;
+                       the capture itself still takes one sample per cycle; 126,524 nJ on the workload at the
+                       typical corner, slices included, which is 155.34 mW at 7.5 ns
+Ports and pins         none: both outlines and every pin's place and shape are those of release 1.5; the slice's
+                       LEF equals release 1.5's, and the top's differs from it in the antenna data of 1,148 pins
+                       alone (``scripts/compare_lef.py`` against release 1.5's build)
+Registers              the top gains 14 pointer registers, and the debug port's own two-stage synchronizer of the
+                       capture reset is now the debug link's; every register that software sees is as before
+Views                  GDS, netlist, SPEF, timing models and chip constraints of the top are rebuilt from T49; the
+                       slice's are those of S112
+Timing                 setup +0.532 ns at the slow corner at 7.5 ns, hold +0.103 ns at the fast corner (sign-off of
+                       T49); the slice +0.076 ns and +0.093 ns; flat across both levels +0.076 ns setup and
+                       +0.093 ns hold
+Clock                  tap arrivals within 0 ps (slow) and 4 ps (fast), insertion 2.709 and 1.095 ns, skew 0.344 and
+                       0.152 ns (``make check-clock`` on T49)
+IR drop                0.546% in the top, 0.178% in the slice (worst rail)
+=====================  ===========================================================================================
+
+The links' clear paths, from each synchronizer's second stage through the clear arcs of the link's registers into the logic
+beside it, are inside the top and are timed by the project's check at both corners. A chip flow that times the top flat
+leaves them out unless it enables clear arcs, and needs no change for them.
+
+10 Open items
+=============
 
 Both levels route with no wiring fault (runs S33 and T35), and the top keeps every wire on its
 layers in run T35 and on the views of two different slices (runs T33 and T34). The items below
@@ -589,7 +629,11 @@ stay open.
   head of each scan chain placed before global placement, one west wire stepped a row at the
   die edge and the global route stopped, so these delay cells are added in the ECO stage (run
   record, Top global route without overflow, section 6).
-- The slice's first global route ends with 5 tracks over capacity in release 1.4 (S43, S56), and
-  with 11 and 51 when its south pins move a pitch east or west. Its detailed route is clean, but
-  the route has no margin, and the item stands in the pending list. None of the 47 trials of the
-  speed grade record's section 6 (runs S58 to S104) keeps the margin.
+- The slice's first global route ends with 17, 18 and 27 tracks over capacity with its south pins
+  a pitch west, in place and a pitch east in releases 1.5 and 1.6 (run S112), against 51, 5 and
+  11 in release 1.4. Its detailed route is clean, but the route has no margin, and the item
+  stands in the pending list. None of the 47 trials of the speed grade record's section 6 (runs
+  S58 to S104) keeps the margin.
+- The reset crossings are judged on the RTL by the project's check and on the routed top by the
+  timing of the links' clear paths. No timing simulation of a netlist sweeps a reset's fall
+  across the other clock's edges.

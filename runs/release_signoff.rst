@@ -1,10 +1,54 @@
 Release runs of make signoff
 ============================
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Result
+----------
+
+Release 1.6 is release 1.5 with the reset crossings mended (runs S112 and T49). Its figures were recorded
+by ``make signoff SIGNOFF_FLAGS=--record`` in the project's checkout at commit c4a6705, which rebuilt both levels from
+synthesis to GDS with eight threads (the slice's final DEF 733e9f5b and the top's 1838e21b, equal to S112 and T49), gave
+SIGNOFF PASS at ``ela_slice`` (30 checks) and ``ela_top`` (31), and ended with every part passed in 95 min 58 s.
+
+::
+
+    PASS  faults       1 of 1 items passed, 91 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ela_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS  faults       7 of 7 items passed, 190 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ela_top: 31 passed; not applicable: frozen, rebuilt, record
+    PASS  reset crossings: every crossing protected
+    reset-crossing check caught both bad cases
+    PASS link_reset_timing
+    PASS link_reset_timing caught: u_regs.rdata
+    scan shift: all 4 chains passed
+    scan shift: all 20 chains passed
+    bench at 8.0 ns: 12 of 12 runs passed in 87.9 s
+    OPEN grt_margin: worst 27 and sum 62 tracks over capacity, within the pending row's 51 and 67
+    make signoff: every part ran and passed
+
+The release run of this build, from a clean clone with the release bars, was not yet made.
+
+Release 1.6 is not signed off, for the same single item as releases 1.4 and 1.5: the slice's first global route ends over
+capacity, 17, 18 and 27 tracks with the south pins a pitch west, in place and a pitch east, where none is wanted. The slice
+is release 1.5's, so the figures are the same, within release 1.4's worst of 51 and sum of 67, which the margin check holds.
+
+1.2 Changes since release 1.5
+-----------------------------
+
+The top's RTL takes the other domain's reset into each link through ``ela_link_reset`` and passes each FIFO pointer through a
+third register (specification, section 2.1; reset crossing record). The slice's RTL, netlist and layout are those of release
+1.5 (run S112), and the top was laid out again from the same scripts (run T49). ``make reset-crossings`` with its bad cases
+joins CI and ``make signoff``, and ``make check-link-reset`` with its bad case joins ``make checks``. The ``bench_cycles`` goal
+of both levels follows the mended RTL's 108,599 cycles.
+
+2 Release 1.5
+=============
+
+2.1 Result
 ----------
 
 Release 1.5 is commit 82d04de: release 1.4 with spare cells in the base layers of both levels (runs S112 and T48).
@@ -37,7 +81,7 @@ Release 1.5 is not signed off, for the same single item as release 1.4: the slic
 within release 1.4's worst of 51 and sum of 67, which the margin check holds, and the item stands in the pending list with
 its cause. The detailed routes are clean, and the release goes on from S112 and T48, its best routed databases.
 
-1.2 Changes since release 1.4
+2.2 Changes since release 1.4
 -----------------------------
 
 Both levels carry spare clusters and gate groups (specification, section 10), placed by the flow's placement and clock tree
@@ -46,10 +90,10 @@ remain. The margin check reports the item open within release 1.4's figures and 
 outlines and pins are as in release 1.4, and the trial metal-only changes that prove the spares are built outside the
 release (spare record, section 5). The figures against release 1.4 are in the spare record, section 6.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Result
+3.1 Result
 ----------
 
 Release 1.4 is commit ac604a9: both levels built afresh at the capture clock of 7.5 ns, the SoC's 133 MHz
@@ -83,7 +127,7 @@ and RTL have missed that target (speed grade record, section 6), the release goe
 databases, with the item open. Their detailed routes are clean, and ``make handoff`` builds the hand-off views from that
 commit (integration notes, section 1).
 
-2.2 Changes since release 1.3
+3.2 Changes since release 1.3
 -----------------------------
 
 The capture clock's period, the bounds that follow from it and the slice's port budgets change (specification, sections 2
@@ -92,10 +136,10 @@ slice's change count is a balanced adder tree, its line store row is turned so t
 its change registers stand with the middle bit plane, and a Metal1 band keeps the router's wires clear of the macros. The
 runs at 8.0 ns are part of ``make signoff``. The figures against release 1.3 are in the speed grade record, section 5.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Result
+4.1 Result
 ----------
 
 Release 1.3 is commit 413a31f: both levels built afresh from the RTL with the slice's clock gates (runs S37 and T41). On the
@@ -128,7 +172,7 @@ then the project's scripts with their bad cases, and the hand-off folder with it
 The clone's final databases equal those of runs S37 and T41 in the project's checkout file for file (``final.def`` of the
 slice ``c43eed3a…``, of the top ``6e829f85…``, the slice's GDS ``027cf029…`` and the top's ``3aa5a7ab…``, by md5).
 
-3.2 Changes since release 1.2
+4.2 Changes since release 1.2
 -----------------------------
 
 The RTL of release 1.3 is frozen at commit 2f0d0c6. The patches of ECO 1 are applied to ``rtl/`` and ``tb/``, so the
@@ -153,7 +197,7 @@ testbench in ``tb/`` is that of release 1.2, which stands in the lock with ``con
 - The four-state run watches the slice's SRAM control registers, and ``make signoff`` runs the bad cases of the scan flush
   and the four-state run, among them a control gate blind to reset.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the project's checkout on commit
@@ -173,13 +217,13 @@ wire_length_um         1,708,131, 3,149,471    1,701,885, 3,203,358
 synth_cells            16,551, 12,920          16,486, 12,920
 =====================  ======================  ======================
 
-3.4 Not checked there
+4.4 Not checked there
 ---------------------
 
 The release run does not compare the LEF of either level with that of release 1.2; that was done once on the builds of S37
 and T41 (power record, section 5). The top's DRC leaves the kit's extra rules out, as at every release.
 
-3.5 Closed and open items
+4.5 Closed and open items
 -------------------------
 
 Every change of section 3.2 is closed, both levels pass the release bars, and ``signoff/pending`` is empty. These items
@@ -192,10 +236,10 @@ stay open:
   both levels, section 6).
 - The open items of release 1.1 (section 5.6).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Result
+5.1 Result
 ----------
 
 Release 1.2 is commit 8649915: release 1.1 with functional ECO 1 on its routed top.
@@ -229,7 +273,7 @@ for file (``final.def`` of the slice ``fcce911e…``, of the top of 1.1 ``0f94ae
 after the ECO ``a2f7ae7c…``, and the ECO's GDS ``35a645b3…``, by md5). The slice and the top
 of release 1.1 came out as in that release.
 
-4.2 Changes since release 1.1
+5.2 Changes since release 1.1
 -----------------------------
 
 Release 1.2 changed the RTL of release 1.1 by functional ECO 1, whose RTL and testbench patches were applied to copies
@@ -251,7 +295,7 @@ under ``build/`` (run record of ECO 1). The changes are listed with the files as
   models of the typical corner are compared with flat timing too (integration notes, section 1.3).
 - The scan flush and the four-state run read the ECO's chain record and watched the new register.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The ECO's figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the
@@ -273,7 +317,7 @@ excepted_endpoints     9,026               9,028
 synth_cells            12,889              12,920
 =====================  ==================  ==================
 
-4.4 Against the README
+5.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's reports and the
@@ -287,14 +331,14 @@ share 0.702% and 0.700%, utilization 69.3% and 51.2%, TopMetal2 no wider than 4 
 2,004 um on TopMetal1 and 2,412 um on Metal5, and flat setup +0.096 ns with hold +0.055 and
 +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-4.5 Not checked there
+5.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as both top configurations
 leave them out. The ECO's abstract was compared with that of 1.1 and routed by the project's
 router on a test die, and by no other router.
 
-4.6 Closed and open items
+5.6 Closed and open items
 -------------------------
 
 Every change of section 4.2 was closed, all three configurations passed the release bars, and
@@ -306,10 +350,10 @@ Every change of section 4.2 was closed, all three configurations passed the rele
 - A bit set one cycle early was not run as a bad design. Release 1.3 runs it.
 - The open items of release 1.1 (section 5.6), which the ECO did not change.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Result
+6.1 Result
 ----------
 
 Release 1.1 is commit 96ed9b4. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
@@ -336,7 +380,7 @@ The clone's final databases equal those of runs S33 and T35 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``0f94aeeb…``, by md5). The slice is
 that of release 1.0.
 
-5.2 Changes since release 1.0
+6.2 Changes since release 1.0
 -----------------------------
 
 The changes are listed with the runs that decided them.
@@ -360,7 +404,7 @@ The changes are listed with the runs that decided them.
 - The top's 14 added timed and excepted endpoints of T31 are traced to antenna diode inputs
   (section 6.3).
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures were recorded first by whole runs with ``--record`` on the build of S33 and T35 in
@@ -384,7 +428,7 @@ The hold slack of 1.0 was that of ``scan_in`` in shift, which the delay cells at
 raised. The cell area and power rose with the top's clock buffers (run record, Top global route
 without overflow, section 3).
 
-5.4 Against the README
+6.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the record run's report and the
@@ -398,14 +442,14 @@ of 20, IR drop 0.248% and 0.210%, 0.598% and 0.546%, tap spread 16 ps and 15 ps,
 69.3% and 51.2%, no plain channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup
 +0.096 ns with hold +0.055 and +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-5.5 Not checked there
+6.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
 leaves them out. The top's abstract was routed by the project's router on a test die, and by
 no other router.
 
-5.6 Closed and open items
+6.6 Closed and open items
 -------------------------
 
 Every change of section 5.2 was closed, both levels passed the release bars, and
@@ -419,10 +463,10 @@ of the run table and of the integration notes.
 - The chip's constraints lack the reconvergence credit on outputs (up to 0.164 ns).
 - No router other than the project's has read the abstract.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Result
+7.1 Result
 ----------
 
 Release 1.0 is commit 4a701c5. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
@@ -448,7 +492,7 @@ The clone's final databases equal those of runs S33 and T31 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``c911ff52…``). Every project script
 passed and caught its bad input, the abstract and model checks among them.
 
-6.2 Frozen design
+7.2 Frozen design
 -----------------
 
 The RTL of releases 1.0 and 1.1 was frozen at commit 9191da6. The outline is derived from the
@@ -458,7 +502,7 @@ slice is 1032 x 1200 um, the spine 199.68 um and the band 300 um wide, so the di
 (71,533 without buffers) and 18 macros, against about 120,000 cells planned, so
 ``SAMPLE_BYTES`` is at its largest value, 16.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The sign-off command does not take ``--record`` together with ``--release``::
@@ -516,7 +560,7 @@ constraints, so each of these diode pins is excepted where it is timed. The exce
 themselves were not listed one by one: their count rose by the same 14 under the same
 exceptions, and the attribution to these pins is by that reasoning.
 
-6.4 Against the README
+7.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's report and
@@ -529,7 +573,7 @@ and 0.210%, 0.287% and 0.278%, tap spread 10 ps and 6 ps, insertion 2.601 and 1.
 channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup +0.099 ns with hold
 +0.093 and +0.313 ns in func and +0.079 and +0.313 ns in shift.
 
-6.5 Not checked there
+7.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration

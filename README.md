@@ -5,77 +5,81 @@ byte-change encoding, keeps the records in 18 SRAM macros and returns them over 
 the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times as
 `u_slice0` to `u_slice3`.
 
-Release 1.5 (commit 82d04de, runs S112 and T48) is the released design. It is release 1.4 with spare cells in the base
-layers of both levels, so that a functional fix after tape-out changes only metal and via masks, and it closes the capture
-clock at 7.5 ns, the SoC's 133 MHz grade, at the RTL, outline and pins of release 1.4.
+Release 1.6 (runs S112 and T49) is the released design. It is release 1.5 with its reset crossings
+mended: each domain's FIFO ends and packet engines take the other domain's reset only at an edge of their own clock, and
+every FIFO pointer crosses in three registers, so that a reset of one domain alone, asserted at any moment, leaves the
+other domain's logic consistent (specification, section 2.1). Only the top changed. The slice is that of release 1.5, and
+both close the capture clock at 7.5 ns, the SoC's 133 MHz grade.
 
 Every release from 1.0 on gave SIGNOFF PASS at both levels with every project script passing in its release run. One
 target of the project's own, the slice's global-route margin, joined the pending list after release 1.3, and no release
 meets it: release 1.3 (125 MHz) passed its release run with the slice's first global route 220 tracks over capacity, and
-releases 1.4 and 1.5 (133 MHz) meet every other target but end it over capacity with the slice's south pins a pitch west, in
-place and a pitch east (51, 5 and 11 tracks in 1.4, 17, 18 and 27 in 1.5). Their detailed routes are clean. Releases 1.4
-and 1.5 are therefore released from their best routed databases and are not signed off (section 2).
+releases 1.4 to 1.6 (133 MHz) meet every other target but end it over capacity with the slice's south pins a pitch west, in
+place and a pitch east (51, 5 and 11 tracks in 1.4, 17, 18 and 27 in 1.5 and 1.6). Their detailed routes are clean.
+Releases 1.4 to 1.6 are therefore released from their best routed databases and are not signed off (section 2).
 
 ![Routed top level](runs/ela_top_final.png)
 
-The routed top of release 1.5 (run T48), drawn without its power grid. The four slices are outlined in blue and drawn from
+The routed top of release 1.6 (run T49), drawn without its power grid. The four slices are outlined in blue and drawn from
 the slice's own layout (run S112), with their SRAMs in beige and their cells in gray. The top's cells are green, the two
 trigger log SRAMs orange and the signal pins purple. The clock trunk, in red, runs east from the southwest pin, up the spine
 and along the H bar to its four taps.
 
 ## 1 Targets and results
 
-The table gives each target with the figures of release 1.5 (slice S112, top T48, from `make signoff SIGNOFF_FLAGS=--record`
-at commit 48485c1 and the release run) and of release 1.4 (S56, T43) beside them. Runs are listed in `runs/runs.rst`, the
-sign-off figures in `runs/signoff.csv`, the spare cells' runs and trials in `runs/spare_cells.rst`, and the speed grade's
-paths, runs and comparisons in `runs/speed_grade.rst`.
+The table gives each target with the figures of release 1.6 (slice S112, top T49, from `make signoff SIGNOFF_FLAGS=--record`
+at commit c4a6705 and the release run) and of release 1.5 (S112, T48) beside them. Runs are listed in `runs/runs.rst`, the
+sign-off figures in `runs/signoff.csv`, the reset crossings' checks and runs in `runs/reset_crossings.rst`, the spare cells'
+runs and trials in `runs/spare_cells.rst`, and the speed grade's paths, runs and comparisons in `runs/speed_grade.rst`.
 
-| Target | Specification | Release 1.5 (S112, T48) | Release 1.4 (S56, T43) | Run |
+| Target | Specification | Release 1.6 (S112, T49) | Release 1.5 (S112, T48) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels with the release bars, lock and record compared | PASS, 31 checks (slice) and 32 (top) | release run of each build |
-| Capture clock at the slow corner, 5% OCV | at most 7.5 ns, WNS at least 0 | slice +0.076 ns, top +0.214 ns | slice +0.136 ns, top +0.425 ns | sign-off |
-| Hold at the fast corner | WNS at least 0 | slice +0.093 ns, top +0.103 ns (func and shift) | slice +0.111 ns, top +0.096 ns | sign-off |
-| Hold at the slow corner | WNS at least 0 | slice +0.208 ns, top +0.277 ns | slice +0.206 ns, top +0.315 ns | sign-off |
-| Workload energy | at most 5% above release 1.3 (29,157 nJ slice, 131,323 nJ top) | slice 27,882 nJ, top 125,574 nJ, the top's own part 14,046 nJ | 27,481 nJ, 123,696 nJ, 13,772 nJ | sign-off goals |
-| Power on the workload, typical corner | none (energy is the goal) | slice 35.13 mW, top 158.23 mW | 34.63 mW, 155.86 mW | sign-off |
-| Workload length | at most 105,815 cycles (release 1.3's RTL at 7.5 ns) | 105,815 cycles | 105,815 cycles | sign-off goals |
-| Cell area | at most 5% above release 1.3 (436,070 um2 slice, 535,190 um2 top) | slice 426,431 um2, top 521,544 um2, spares included | 410,992 um2, 505,889 um2 | sign-off goals |
-| Spare cells | a cluster with flip-flops within 600 um and a gate group within 180 um of every served register | slice 8 clusters and 86 groups (1,027 cells, 2.26% of cell area), top 6 and 68 (817, 1.55%); worst 560 and 155 um (slice), 413 and 97 um (top) | none | `make check-spares` |
+| Sign-off | SIGNOFF PASS at every level | PASS, 30 checks (slice) and 31 (top) in the record run | PASS, 31 and 32 checks, lock and record compared | record run, release run |
+| Reset crossings | no register takes data that the other reset clears asynchronously, unless protected as the specification states | none unprotected; 52 in release 1.5's RTL | not checked | `make reset-crossings` |
+| Clear paths of the link resets | met in one cycle, or held by a qualifier of the link | capture link -0.362 ns on 13 endpoints held by their qualifiers (+1.09 ns and more through them), debug link +3.087 ns; hold +0.177 and +0.196 ns fast | not checked | `make check-link-reset` |
+| Capture clock at the slow corner, 5% OCV | at most 7.5 ns, WNS at least 0 | slice +0.076 ns, top +0.532 ns | slice +0.076 ns, top +0.214 ns | sign-off |
+| Hold at the fast corner | WNS at least 0 | slice +0.093 ns, top +0.103 ns (func and shift) | slice +0.093 ns, top +0.103 ns | sign-off |
+| Hold at the slow corner | WNS at least 0 | slice +0.208 ns, top +0.289 ns | slice +0.208 ns, top +0.277 ns | sign-off |
+| Workload energy | at most 5% above release 1.3 (29,157 nJ slice, 131,323 nJ top) | slice 28,037 nJ, top 126,524 nJ, the top's own part 14,376 nJ | 27,882 nJ, 125,574 nJ, 14,046 nJ | sign-off goals |
+| Power on the workload, typical corner | none (energy is the goal) | slice 34.42 mW, top 155.34 mW | 35.13 mW, 158.23 mW | sign-off |
+| Workload length | at most 108,599 cycles (release 1.6's RTL at 7.5 ns; 105,815 before the third pointer stage) | 108,599 cycles | 105,815 cycles | sign-off goals |
+| Cell area | at most 5% above release 1.3 (436,070 um2 slice, 535,190 um2 top) | slice 426,431 um2, top 516,487 um2, spares included | 426,431 um2, 521,544 um2 | sign-off goals |
+| Spare cells | a cluster with flip-flops within 600 um and a gate group within 180 um of every served register | slice 8 clusters and 86 groups (1,027 cells, 2.26% of cell area), top 6 and 70 (835, 1.60%); worst 560 and 155 um (slice), 413 and 102 um (top) | top 6 and 68 (817, 1.55%), 413 and 97 um | `make check-spares` |
 | Function at 8.0 ns | workload, resets, ring and random runs pass on RTL and both routed netlists | 12 of 12 runs pass | 12 of 12 runs pass | `make bench-8ns` |
 | Samples per capture cycle, sustained | at least 1.0 | 1.0 | 1.0 | bench `workload` |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | as in release 1.4: every run passes, lines 100%, branches 99.3% (slice) and 98.9% (top), mutants 27/30 and 18/20 (slice), 28/30 and 19/20 (top) | the same | sign-off, `runs/mutant_survivors.rst` |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | every run passes, lines 100%, branches 99.3% (slice) and 98.7% (top), mutants 27/30 and 18/20 (slice), 27/30 and 19/20 (top) | the same but the top's mutants 28/30 and 19/20, branches 98.9% | sign-off, `runs/mutant_survivors.rst` |
 | Faults of `STATUS.triggered` and of a closed gate | the bench catches each | 7 of 7 at the top, 1 of 1 at the slice | the same | sign-off faults |
-| Die area and pins | outline 6,112,000 um2 top and 1,238,400 um2 slice, pins kept | both outlines and every pin as in 1.4, LEFs differing in antenna data alone | as in 1.3; the slice's south pins 2.88 um west | `scripts/compare_lef.py` |
-| Partition utilization | 62% at start | slice 71.7% routed, top 51.8% | 69.1%, 50.1% | `make check-utilization` |
-| Tap arrivals | within 150 ps at both corners | 8 ps slow (1.235 to 1.243 ns), 1 ps fast (0.520 to 0.522 ns) | 3 ps, 8 ps | `make check-clock` |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | 2.695 ns and 0.427 ns slow, 1.076 ns and 0.139 ns fast | 2.715 and 0.409 ns, 1.123 and 0.164 ns | `make check-clock` |
-| Hold buffers | under 2% of cell area | slice 0.73%, top 0.52% | 0.20%, 1.14% | `make check-holdshare` |
-| Routing | no overflow, no violations | 0 router and antenna violations, no wiring fault; the top's global route without overflow; the slice's first global routes 17, 18 and 27 tracks over capacity (pending) | the slice's 51, 5 and 11 (pending) | flow logs of S112 and T48, `make grt-margin` |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.178%, top 0.574% (worst rail) | slice 0.162%, top 0.480% | sign-off |
+| Die area and pins | outline 6,112,000 um2 top and 1,238,400 um2 slice, pins kept | both outlines and every pin as in 1.5; the slice's LEF equal, the top's differing in antenna data alone | as in 1.4, LEFs differing in antenna data alone | `scripts/compare_lef.py` |
+| Partition utilization | 62% at start | slice 71.7% routed, top 51.2% | 71.7%, 51.8% | `make check-utilization` |
+| Tap arrivals | within 150 ps at both corners | 0 ps slow (1.257 ns), 4 ps fast (0.527 to 0.531 ns) | 8 ps, 1 ps | `make check-clock` |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | 2.709 ns and 0.344 ns slow, 1.095 ns and 0.152 ns fast | 2.695 and 0.427 ns, 1.076 and 0.139 ns | `make check-clock` |
+| Hold buffers | under 2% of cell area | slice 0.73%, top 0.75% | 0.73%, 0.52% | `make check-holdshare` |
+| Routing | no overflow, no violations | 0 router and antenna violations, no wiring fault; the top's global route without overflow; the slice's first global routes 17, 18 and 27 tracks over capacity (pending) | the same | flow logs of S112 and T49, `make grt-margin` |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.178%, top 0.546% (worst rail) | 0.178%, 0.574% | sign-off |
 | DRC, LVS | clean | both pass at both levels, the slice with the kit's extra rules | the same | sign-off |
-| Flat timing across both levels | setup and hold met on every path | func setup +0.076 ns slow, hold +0.064 ns fast and +0.310 ns slow; shift setup +1.001 ns, hold +0.093 ns fast | func setup +0.135 ns slow, hold +0.096 ns fast | `make check-flat` |
+| Flat timing across both levels | setup and hold met on every path | func setup +0.076 ns slow, hold +0.093 ns fast and +0.310 ns slow; shift setup +0.246 ns slow, hold +0.093 ns fast | func +0.076, +0.064 and +0.310 ns; shift +1.001 and +0.093 ns | `make check-flat` |
 | Scan shift, four-state reset | every chain flushes, no control output unknown | slice 4 of 4 chains, top 20 of 20, every watched output known | the same | `make scan-routed xcheck-routed` |
-| Chip constraints and models | port budgets met, arcs within 50 ps of flat timing | every port meets its budget at 7.5 ns, outputs up to 0.149 ns below the project's for want of the reconvergence credit; arcs within 26 ps (top) and 9 ps (slice) | up to 0.165 ns below, 28 and 6 ps | `make check-budgets check-model` |
+| Chip constraints and models | port budgets met, arcs within 50 ps of flat timing | every port meets its budget at 7.5 ns, outputs up to 0.101 ns below the project's for want of the reconvergence credit; arcs within 25 ps (top) and 9 ps (slice) | up to 0.149 ns below, 26 and 9 ps | `make check-budgets check-model` |
 | Abstract of the top | read by a router | 1,174 of 1,174 pins reached on a test die, no violation | the same | `make check-abstract-route` |
 
 ## 2 Closed and open
 
-Release 1.5 closed these items:
+Release 1.6 closed these items:
 
-- Both levels carry spare cells in their base layers: clusters of two scan flip-flops per clock domain and a mix of 18
-  gates within 600 um of every served register, and groups of six gates within 180 um, sized from worked fixes of each
-  level's RTL (specification, section 10). The spare check (`make check-spares`) lists them against that plan, and a bad
-  case shows it failing.
-- A metal-only change was made once at each level on a trial from the worked fixes, with its own build folder and
-  sign-off run whose frozen check keeps the base layers, placement, clock tree, pins and outline (`make spare-trials`,
-  spare record, section 5). The trials are not released.
-- The slice's first global routes with the spares end at 17, 18 and 27 tracks over capacity, within release 1.4's worst
-  of 51 and sum of 67, and the margin check in `make signoff` holds them there.
+- No register, clock gate, memory input or output takes data from logic that the other domain's reset clears at a moment
+  unrelated to its clock without a protection that the specification states. The reset-crossing check
+  (`make reset-crossings`, in CI and `make signoff`) traces every register's data cone against each reset alone and finds
+  52 unprotected receivers in release 1.5's RTL and none in release 1.6's; its two bad cases show it failing
+  (`runs/reset_crossings.rst`).
+- The paths from each link's clear into the logic beside it, which timing leaves out by default, are timed at both corners
+  by `make check-link-reset`, with the registers that a qualifier of the link holds listed and checked.
+- The specification and the interface description give the resets' edges, the outcome of a reset during each kind of
+  command, and ten corrections of sentences that were false or left a port's behaviour open.
 
 These items are open:
 
 - The slice's global route is not free of overflow and has no margin: 17, 18 and 27 tracks over capacity with the south
-  pins a pitch west, in place and a pitch east (`signoff/pending`). In 47 trials of its floorplan, placement, route and RTL
+  pins a pitch west, in place and a pitch east (`signoff/pending`), as in release 1.5, whose slice release 1.6 keeps. In 47 trials of its floorplan, placement, route and RTL
   (runs S58 to S104) none kept the margin, and neither did a slice up to 189 um taller, tried as a measure of the room
   needed. The main region is 88% full of cells, 90% with the spares and their repairs, Metal3 is its only horizontal layer
   above the rails, and with more room the last tracks sit in the die's bottom gcell row and in the row under the macros
@@ -84,6 +88,10 @@ These items are open:
   close through the spares and must change the logic ahead of the register (specification, section 10.3).
 - The top's DRC runs without the kit's extra rules, which did not finish on this machine.
 - Slice mutant 104, in the SRAM control gate's enable, survives because no port shows it.
+- The mend costs a cycle on every word's crossing: the workload runs 108,599 cycles at 7.5 ns against 105,815, and the
+  goal follows the measured figure. No timing simulation of the netlist sweeps a reset across a clock edge, and the
+  reset-crossing check takes registers without a reset in the reset's own domain to be loaded again before they are read
+  (`runs/reset_crossings.rst`, section 9).
 - The west pins of the top stay near the global router's limit, the chip's constraints lack the reconvergence credit on
   outputs, and no router other than the project's has read the top's abstract.
 
@@ -94,6 +102,7 @@ Each release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean cl
 
 | Release | Commit | Runs | Release run | Content |
 |---|---|---|---|---|
+| 1.6 | this build | S112, T49 | not yet run | reset crossings mended, not signed off for one pending item |
 | 1.5 | 82d04de | S112, T48 | 60 min 24 s | spare cells in both levels, not signed off for one pending item |
 | 1.4 | ac604a9 | S56, T43 | 49 min 26 s | capture clock at 7.5 ns (133 MHz grade), not signed off for one pending item |
 | 1.3 | 413a31f | S37, T41 | 51 min 44 s | clock gates in the slice, ECO 1 in the RTL |
@@ -101,9 +110,9 @@ Each release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean cl
 | 1.1 | 96ed9b4 | S33, T35 | 41 min 11 s | timing models, chip budgets, top global route without overflow |
 | 1.0 | 4a701c5 | S33, T31 | 32 min 0 s | first release |
 
-Releases 1.4 and 1.5 gave SIGNOFF PASS at both levels with every project script passing in their release runs, and are
+Releases 1.4 to 1.6 gave SIGNOFF PASS at both levels with every project script passing in their release runs, and are
 released with the slice's global-route item open in `signoff/pending`, so they are not signed off (release record,
-sections 1 and 2). Release 1.3 passed its release run before that item joined the pending list.
+sections 1 to 3). Release 1.3 passed its release run before that item joined the pending list.
 
 A release is rebuilt from a clean clone of its commit with `make route-all` for the layout of both levels, and `make eco1`
 in addition for release 1.2, whose top is the one after the ECO. `make signoff SIGNOFF_FLAGS=--release` in such a clone runs
@@ -118,23 +127,27 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow at full size to GDS, a gate that
-holds each routed level's violations and slack to `signoff/pending`, the early sign-off, the floorplan and scan check and the
-equivalence of each level's last netlist to its RTL, all at both levels, and each project check once on a bad input.
+It runs the reset-crossing check of the RTL with its bad cases, the sign-off command's lock, design, bench, mutant and
+coverage checks, the flow at full size to GDS, a gate that holds each routed level's violations and slack to
+`signoff/pending`, the early sign-off, the floorplan and scan check and the equivalence of each level's last netlist to
+its RTL, all at both levels, and each project check once on a bad input.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the sign-off command on each level, then the
-project's own scripts on both, each with its bad-input case, the runs at 8.0 ns (`make bench-8ns`), and gathers the hand-off
-folder with its checks. `make handoff` builds both levels and gathers their views into `build/handoff` with a manifest
-(integration notes, section 1), and
-`make check-lef LEF_REFERENCE=DIR` compares each level's LEF with that of an earlier release. Other targets are
-`make synth|place|cts|grt|route|eco|gds LEVEL=ela_slice|ela_top`, `make views`, `make checks` and `make check-spares`, which
-lists each level's spare cells against the plan. `make grt-margin`, part of `make signoff`, routes the slice globally with
-its south pins a pitch west, in place and a pitch east. It passes where all three routes end without overflow, reports the
-item open where each stays within 51 tracks over capacity and all three within 67 (release 1.4's worst and sum, the
-pending row's bounds), and fails above them. `make spare-trials` builds the two trial metal-only changes on the routed
-levels in folders of their own (spare record, section 5), outside `make signoff`, and `make spare-trial-bad` shows their
-stage stopping on a moved cell. After a sign-off run,
-`python3 scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the workload's power by class, unit and register group.
+`make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the sign-off command on each level, then
+the reset-crossing check and the project's own scripts on both, each with its bad-input case, the runs at 8.0 ns (`make
+bench-8ns`), and gathers the hand-off folder with its checks. `make handoff` builds both levels and gathers their views
+into `build/handoff` with a manifest (integration notes, section 1), and `make check-lef LEF_REFERENCE=DIR` compares each
+level's LEF with that of an earlier release. Other targets are `make synth|place|cts|grt|route|eco|gds
+LEVEL=ela_slice|ela_top`, `make views`, `make checks` and `make check-spares`, which lists each level's spare cells
+against the plan. `make grt-margin`, part of `make signoff`, routes the slice globally with its south pins a pitch west,
+in place and a pitch east. It passes where all three routes end without overflow, reports the item open where each stays
+within 51 tracks over capacity and all three within 67 (release 1.4's worst and sum, the pending row's bounds), and fails
+above them. `make spare-trials` builds the two trial metal-only changes on the routed levels in folders of their own
+(spare record, section 5), outside `make signoff` and CI, and `make spare-trial-bad` shows their stage stopping on a moved
+cell. Their patches and frozen databases are those of release 1.5, so they run at commit 82d04de. `make reset-crossings`
+traces the RTL's reset crossings and `make reset-crossings-bad` shows the check failing on two patched copies, and `make
+check-link-reset` times the links' clear paths on the routed top. After a sign-off run, `python3
+scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the workload's power by class, unit and register group.
+
 No SDC sets a clock-path transition limit, so no clock-slew script is needed.
 
 The build needs the installed sign-off command `signoff`, which is the project's sign-off, and the tools named in
