@@ -85,8 +85,8 @@ consistent. The rules are these.
   offered in the first cycle after the reset is accepted at the fifth edge.
 
 A reset's fall reaches the other domain's link synchronizer from its own domain's synchronized reset, over the path whose
-release the constraints bound at 7.5 ns (4.4 ns after ``rst_n`` and 1.7 ns after ``dbg_rst_n`` falls in run T49). Where a fall or a release meets a synchronizer's setup
-window, each of these edges can come one edge later.
+release the constraints bound at 7.5 ns (4.4 ns after ``rst_n`` and 1.7 ns after ``dbg_rst_n`` falls in run T49). Where a fall
+or a release meets a synchronizer's setup window, each of these edges can come one edge later.
 
 A capture in progress survives a debug reset. A capture reset stops the capture and clears every slice, the sequencer and the
 log pointers, but leaves the SRAM contents as they are, except that a write which the reset meets at the memory's input

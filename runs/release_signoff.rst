@@ -7,7 +7,7 @@ Release runs of make signoff
 1.1 Result
 ----------
 
-Release 1.6 is release 1.5 with the reset crossings mended (runs S112 and T49). Its figures were recorded
+Release 1.6 is commit b7ee3dc: release 1.5 with the reset crossings mended (runs S112 and T49). Its figures were recorded
 by ``make signoff SIGNOFF_FLAGS=--record`` in the project's checkout at commit c4a6705, which rebuilt both levels from
 synthesis to GDS with eight threads (the slice's final DEF 733e9f5b and the top's 1838e21b, equal to S112 and T49), gave
 SIGNOFF PASS at ``ela_slice`` (30 checks) and ``ela_top`` (31), and ended with every part passed in 95 min 58 s.
@@ -30,7 +30,28 @@ SIGNOFF PASS at ``ela_slice`` (30 checks) and ``ela_top`` (31), and ended with e
     OPEN grt_margin: worst 27 and sum 62 tracks over capacity, within the pending row's 51 and 67
     make signoff: every part ran and passed
 
-The release run of this build, from a clean clone with the release bars, was not yet made.
+``make signoff SIGNOFF_FLAGS=--release`` was then run from a clone of commit b7ee3dc beside the project's checkout, so that
+the sign-off command compared the locked limits and testbench, with an empty HOME. The clone was made clean at commit
+c4a6705 and filled its empty build folder with ``make route-all`` at eight threads before it was moved on to b7ee3dc, which
+changes only records, so the release run found every stage up to date by its content digests. It ran with eight threads,
+``CPUS=0-14`` and ``SIGNOFF_JOBS=14``, gave SIGNOFF PASS at both levels with the release bars and the record compared, and
+ended with every part passed in 66 min 40 s. Its final DEF of each level and the top's GDS are equal by md5 to those of
+S112 and T49 (slice ``final.def`` 733e9f5b, top ``final.def`` 1838e21b, top GDS b3a5915e).
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_slice: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       7 of 7 items passed, 154 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_top: 32 passed; not applicable: frozen, rebuilt
+    PASS  reset crossings: every crossing protected
+    reset-crossing check caught both bad cases
+    scan shift: all 4 chains passed
+    scan shift: all 20 chains passed
+    bench at 8.0 ns: 12 of 12 runs passed in 104.2 s
+    OPEN grt_margin: worst 27 and sum 62 tracks over capacity, within the pending row's 51 and 67
+    make signoff: every part ran and passed
 
 Release 1.6 is not signed off, for the same single item as releases 1.4 and 1.5: the slice's first global route ends over
 capacity, 17, 18 and 27 tracks with the south pins a pitch west, in place and a pitch east, where none is wanted. The slice

@@ -128,6 +128,11 @@ T48     +0.18 ns       +0.10 ns       0            0, 0             5,616,844   
 T49     +0.49 ns       +0.11 ns       0            0, 0             5,611,787   6 min 26 s
 ======  =============  =============  ===========  ===============  ==========  ===================
 
+The sign-off of T49 in the record run gave the top +0.532 ns of setup at the slow corner (T48: +0.214 ns) and +0.103 ns of
+hold at the fast corner. Flat timing across both levels keeps every figure of release 1.5 but one: in shift mode the worst
+setup slack fell from +1.001 ns to +0.246 ns. That path is the 7.5 ns bound from the ``rst_n`` pin, which scan takes past the
+synchronizers, to the gate enables of ``u_slice1``'s ring node, and runs through 19 repair cells on the top's ``rst_n`` net.
+
 8. Clear paths
 --------------
 

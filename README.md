@@ -5,11 +5,11 @@ byte-change encoding, keeps the records in 18 SRAM macros and returns them over 
 the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times as
 `u_slice0` to `u_slice3`.
 
-Release 1.6 (runs S112 and T49) is the released design. It is release 1.5 with its reset crossings
-mended: each domain's FIFO ends and packet engines take the other domain's reset only at an edge of their own clock, and
-every FIFO pointer crosses in three registers, so that a reset of one domain alone, asserted at any moment, leaves the
-other domain's logic consistent (specification, section 2.1). Only the top changed. The slice is that of release 1.5, and
-both close the capture clock at 7.5 ns, the SoC's 133 MHz grade.
+Release 1.6 (commit b7ee3dc, runs S112 and T49) is the released design. It is release 1.5 with its reset crossings mended:
+each domain's FIFO ends and packet engines take the other domain's reset only at an edge of their own clock, and every
+FIFO pointer crosses in three registers, so that a reset of one domain alone, asserted at any moment, leaves the other
+domain's logic consistent (specification, section 2.1). Only the top changed. The slice is that of release 1.5, and both
+close the capture clock at 7.5 ns, the SoC's 133 MHz grade.
 
 Every release from 1.0 on gave SIGNOFF PASS at both levels with every project script passing in its release run. One
 target of the project's own, the slice's global-route margin, joined the pending list after release 1.3, and no release
@@ -34,7 +34,7 @@ runs and trials in `runs/spare_cells.rst`, and the speed grade's paths, runs and
 
 | Target | Specification | Release 1.6 (S112, T49) | Release 1.5 (S112, T48) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS, 30 checks (slice) and 31 (top) in the record run | PASS, 31 and 32 checks, lock and record compared | record run, release run |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels with the release bars, lock and record compared (31 and 32 checks) | PASS, 31 and 32 checks, lock and record compared | record run, release run |
 | Reset crossings | no register takes data that the other reset clears asynchronously, unless protected as the specification states | none unprotected; 52 in release 1.5's RTL | not checked | `make reset-crossings` |
 | Clear paths of the link resets | met in one cycle, or held by a qualifier of the link | capture link -0.362 ns on 13 endpoints held by their qualifiers (+1.09 ns and more through them), debug link +3.087 ns; hold +0.177 and +0.196 ns fast | not checked | `make check-link-reset` |
 | Capture clock at the slow corner, 5% OCV | at most 7.5 ns, WNS at least 0 | slice +0.076 ns, top +0.532 ns | slice +0.076 ns, top +0.214 ns | sign-off |
@@ -79,11 +79,11 @@ Release 1.6 closed these items:
 These items are open:
 
 - The slice's global route is not free of overflow and has no margin: 17, 18 and 27 tracks over capacity with the south
-  pins a pitch west, in place and a pitch east (`signoff/pending`), as in release 1.5, whose slice release 1.6 keeps. In 47 trials of its floorplan, placement, route and RTL
-  (runs S58 to S104) none kept the margin, and neither did a slice up to 189 um taller, tried as a measure of the room
-  needed. The main region is 88% full of cells, 90% with the spares and their repairs, Metal3 is its only horizontal layer
-  above the rails, and with more room the last tracks sit in the die's bottom gcell row and in the row under the macros
-  (`runs/speed_grade.rst`, sections 3 and 6).
+  pins a pitch west, in place and a pitch east (`signoff/pending`), as in release 1.5, whose slice release 1.6 keeps. In
+  47 trials of its floorplan, placement, route and RTL (runs S58 to S104) none kept the margin, and neither did a slice up
+  to 189 um taller, tried as a measure of the room needed. The main region is 88% full of cells, 90% with the spares and
+  their repairs, Metal3 is its only horizontal layer above the rails, and with more room the last tracks sit in the die's
+  bottom gcell row and in the row under the macros (`runs/speed_grade.rst`, sections 3 and 6).
 - A fix in front of a register with less than about 0.65 ns of setup slack, chiefly the slice's SRAM pin registers, cannot
   close through the spares and must change the logic ahead of the register (specification, section 10.3).
 - The top's DRC runs without the kit's extra rules, which did not finish on this machine.
@@ -102,7 +102,7 @@ Each release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean cl
 
 | Release | Commit | Runs | Release run | Content |
 |---|---|---|---|---|
-| 1.6 | this build | S112, T49 | not yet run | reset crossings mended, not signed off for one pending item |
+| 1.6 | b7ee3dc | S112, T49 | 66 min 40 s | reset crossings mended, not signed off for one pending item |
 | 1.5 | 82d04de | S112, T48 | 60 min 24 s | spare cells in both levels, not signed off for one pending item |
 | 1.4 | ac604a9 | S56, T43 | 49 min 26 s | capture clock at 7.5 ns (133 MHz grade), not signed off for one pending item |
 | 1.3 | 413a31f | S37, T41 | 51 min 44 s | clock gates in the slice, ECO 1 in the RTL |
