@@ -224,9 +224,9 @@ Record                                 Runs         Decision
 3. Full flow
 ------------
 
-CI's script was run from a clean clone of commit c4a6705, with the reset crossings mended and their checks, with an empty
-HOME and passed in 31 min 14 s, with final databases equal to those of runs S112 and T49. The later commits add the timing
-figures of the records, and the README and integration notes of release 1.6.
+CI's script was run from clean clones of commits c4a6705, with the reset crossings mended and their checks, and 7ddf7c5,
+which names release 1.6, with an empty HOME and passed in 31 min 14 s and 35 min 18 s, with final databases equal to those
+of runs S112 and T49.
 CI's script was run from clean clones of commits dacafa4 (the records of release 1.5) and 6f0a9c2 (with the trial
 metal-only changes, the tree of commit 299c1a4, which differs from it in an earlier commit's message alone) with an empty
 HOME and passed in 28 min 51 s and 27 min 10 s, with final databases equal to those of runs S112 and T48. The later commits
