@@ -239,10 +239,10 @@ by at most one line per cycle within a segment. The close line of a segment is `
 wrapped once ``wptr`` has gone from its last line to its first line.
 
 A slice raises ``cap_idle`` once it does not capture and its last line has been written. ``cap_idle`` is 1 after reset. It
-falls at the edge that takes the slice's first sample of a capture, and rises at most eight edges after the edge that takes the
-capture's last closing sample: eight after a padded close line, seven when the closing record ends on byte 31 of its line. At
-the top, ``STATUS`` bit 1 reads 0 from the cycle that ends with that first-sample edge, and 1 from the second cycle after the
-last slice's ``cap_idle`` rises.
+falls at edge ``n+2`` for the capture's first sample ``n``, the edge at which stage 3 takes that sample, and rises at edge
+``c+10`` after the capture's last closing sample ``c``, or at edge ``c+9`` when the closing record ends on byte 31 of its line.
+At the top, ``STATUS`` bit 1 reads 0 from the cycle that ends with edge ``n+2``, and 1 from the second cycle after the last
+slice's ``cap_idle`` rises.
 
 3.6 Trigger marker
 ------------------
