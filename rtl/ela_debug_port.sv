@@ -7,7 +7,9 @@ module ela_debug_port (
   // Debug domain
   input  logic        dbg_clk,
   input  logic        dbg_rst_n,
+  input  logic        dbg_edge_rst_n,
   input  logic        dbg_link_rst_n,
+  input  logic        dbg_flush,
   input  logic        capture_reset,
   input  logic        dbg_in_valid,
   output logic        dbg_in_ready,
@@ -18,7 +20,9 @@ module ela_debug_port (
 
   // Capture domain
   input  logic        clk,
+  input  logic        capture_rst_n,
   input  logic        link_rst_n,
+  input  logic        flush,
   output logic        command_valid,
   output logic [31:0] command_data,
   input  logic        command_pop,
@@ -46,7 +50,8 @@ module ela_debug_port (
   // Commands
   ela_packet_decoder u_decoder (
     .clk           (dbg_clk),
-    .rst_n         (dbg_rst_n),
+    .rst_n         (dbg_edge_rst_n),
+    .port_open     (dbg_rst_n),
     .capture_reset (capture_reset),
     .in_valid      (dbg_in_valid),
     .in_ready      (dbg_in_ready),
@@ -67,12 +72,16 @@ module ela_debug_port (
     .scan_en     (scan_en),
     .write_clk   (dbg_clk),
     .write_rst_n (dbg_link_rst_n),
+    .write_open  (dbg_rst_n),
+    .write_flush (dbg_flush),
     .write_valid (inbound_push),
     .write_data  (inbound_data),
     .write_ready (inbound_ready),
     .write_free  (inbound_free),
     .read_clk    (clk),
     .read_rst_n  (link_rst_n),
+    .read_open   (capture_rst_n),
+    .read_flush  (flush),
     .read_pop    (command_pop),
     .read_valid  (command_valid),
     .read_data   (command_data)
@@ -83,12 +92,16 @@ module ela_debug_port (
     .scan_en     (scan_en),
     .write_clk   (clk),
     .write_rst_n (link_rst_n),
+    .write_open  (capture_rst_n),
+    .write_flush (flush),
     .write_valid (response_valid),
     .write_data  (response_data),
     .write_ready (response_ready),
     .write_free  (response_free),
     .read_clk    (dbg_clk),
     .read_rst_n  (dbg_link_rst_n),
+    .read_open   (dbg_rst_n),
+    .read_flush  (dbg_flush),
     .read_pop    (outbound_pop),
     .read_valid  (outbound_valid),
     .read_data   (outbound_data)

@@ -5,27 +5,38 @@ module ela_link_reset (
   input  logic clk,
   input  logic rst_n,
   input  logic other_rst_n,
+  input  logic other_link_rst_n,
   input  logic pin_rst_n,
   input  logic test_mode,
-  output logic other_reset,
-  output logic link_rst_n
+  output logic link_rst_n,
+  output logic flush
 );
 
-  logic other_released;
+  logic released;
+  logic other_link_released;
 
-  // The other domain's reset is sampled as data, so that it reaches the link only at an edge of
-  // this clock. Logic of this domain that the link does not reset then sees a whole cycle before
-  // and after the link clears. This domain's own reset clears the link at once.
+  // Both resets are sampled as data, so that the link is asserted and released only at an edge
+  // of this clock. The logic that feeds the FIFO then never changes between two edges.
   ela_sync #(.RESET_VALUE(1'b0)) u_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (other_rst_n),
-    .q     (other_released)
+    .rst_n (1'b1),
+    .d     (rst_n & other_rst_n),
+    .q     (released)
   );
 
-  assign other_reset = ~other_released;
+  // Pointer clear
+  // A side clears its FIFO pointers only while the other side's link is seen held too, because
+  // the other side's synchronizers are then in reset and never take the jump.
+  ela_sync #(.RESET_VALUE(1'b0)) u_other_link (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (other_link_rst_n),
+    .q     (other_link_released)
+  );
+
+  assign flush = ~released & ~other_link_released;
 
   // Scan takes the link reset from both pins
-  assign link_rst_n = test_mode ? pin_rst_n : other_released;
+  assign link_rst_n = test_mode ? pin_rst_n : released;
 
 endmodule

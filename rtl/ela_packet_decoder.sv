@@ -6,6 +6,7 @@ module ela_packet_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_open,
   input  logic        capture_reset,
 
   // Host command stream
@@ -29,12 +30,17 @@ module ela_packet_decoder
 );
 
   logic       pending;
+  logic       ready;
   logic       accept;
   logic [3:0] command_opcode;
 
-  assign in_ready       = ~pending & ~capture_reset & fifo_ready;
+  // Acceptance
+  // The FIFO's entry is written on registers of this clock alone. The debug reset closes the
+  // port at once, and the FIFO's pointer steps only while that reset is released.
+  assign ready          = ~pending & ~capture_reset & fifo_ready;
+  assign in_ready       = ready & port_open;
   assign accept         = in_valid & in_ready;
-  assign fifo_push      = accept;
+  assign fifo_push      = in_valid & ready;
   assign fifo_data      = in_data;
   assign command_opcode = in_data[31:28];
 

@@ -58,9 +58,15 @@ module ela_top (
 
   logic capture_rst_n;
   logic debug_rst_n;
+  logic capture_edge_released;
+  logic debug_edge_released;
+  logic capture_edge_rst_n;
+  logic debug_edge_rst_n;
   logic either_rst_n;
   logic link_rst_n;
   logic dbg_link_rst_n;
+  logic flush;
+  logic dbg_flush;
   logic capture_reset;
 
   ela_reset_sync u_reset_capture (
@@ -77,32 +83,57 @@ module ela_top (
     .rst_n_sync (debug_rst_n)
   );
 
+  // Each domain's reset at an edge of its clock
+  // For the logic that pushes into a FIFO: the readout's line tracking and the trigger log's read
+  // flag in the capture domain, the command decoder in the debug domain. Cleared this way, it
+  // never changes between two edges, and the FIFO's pointer, which the asynchronous reset stops
+  // at once, never shows a word that it wrote while the reset was spreading.
+  ela_sync #(.RESET_VALUE(1'b0)) u_capture_edge (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (capture_rst_n),
+    .q     (capture_edge_released)
+  );
+
+  ela_sync #(.RESET_VALUE(1'b0)) u_debug_edge (
+    .clk   (dbg_clk),
+    .rst_n (1'b1),
+    .d     (debug_rst_n),
+    .q     (debug_edge_released)
+  );
+
+  assign capture_edge_rst_n = test_mode ? rst_n : capture_edge_released;
+  assign debug_edge_rst_n   = test_mode ? dbg_rst_n : debug_edge_released;
+
   // Link reset, one per domain
-  // Each domain's FIFO ends and packet engines take their own domain's reset at once and the
-  // other domain's reset at an edge of their own clock, two edges after it is asserted. The
-  // logic beside them that only the other reset holds then never takes a register that is being
-  // cleared. In scan both pins drive the links.
+  // Each domain's FIFO ends and packet engines take both resets at an edge of their own clock,
+  // two edges after either is asserted. The FIFO pointers are cleared while both links are
+  // held. In scan both pins drive the links.
   assign either_rst_n = rst_n & dbg_rst_n;
 
   ela_link_reset u_reset_link (
-    .clk         (clk),
-    .rst_n       (capture_rst_n),
-    .other_rst_n (debug_rst_n),
-    .pin_rst_n   (either_rst_n),
-    .test_mode   (test_mode),
-    .other_reset (),
-    .link_rst_n  (link_rst_n)
+    .clk              (clk),
+    .rst_n            (capture_rst_n),
+    .other_rst_n      (debug_rst_n),
+    .other_link_rst_n (dbg_link_rst_n),
+    .pin_rst_n        (either_rst_n),
+    .test_mode        (test_mode),
+    .link_rst_n       (link_rst_n),
+    .flush            (flush)
   );
 
   ela_link_reset u_reset_dbg_link (
-    .clk         (dbg_clk),
-    .rst_n       (debug_rst_n),
-    .other_rst_n (capture_rst_n),
-    .pin_rst_n   (either_rst_n),
-    .test_mode   (test_mode),
-    .other_reset (capture_reset),
-    .link_rst_n  (dbg_link_rst_n)
+    .clk              (dbg_clk),
+    .rst_n            (debug_rst_n),
+    .other_rst_n      (capture_rst_n),
+    .other_link_rst_n (link_rst_n),
+    .pin_rst_n        (either_rst_n),
+    .test_mode        (test_mode),
+    .link_rst_n       (dbg_link_rst_n),
+    .flush            (dbg_flush)
   );
+
+  assign capture_reset = ~dbg_link_rst_n;
 
   // ---------------------------------------------------------------
   // Probe mapping
@@ -303,7 +334,9 @@ module ela_top (
     .scan_en            (scan_en),
     .dbg_clk            (dbg_clk),
     .dbg_rst_n          (debug_rst_n),
+    .dbg_edge_rst_n     (debug_edge_rst_n),
     .dbg_link_rst_n     (dbg_link_rst_n),
+    .dbg_flush          (dbg_flush),
     .capture_reset      (capture_reset),
     .dbg_in_valid       (dbg_in_valid),
     .dbg_in_ready       (dbg_in_ready),
@@ -312,7 +345,9 @@ module ela_top (
     .dbg_out_ready      (dbg_out_ready),
     .dbg_out_data       (dbg_out_data),
     .clk                (clk),
+    .capture_rst_n      (capture_rst_n),
     .link_rst_n         (link_rst_n),
+    .flush              (flush),
     .command_valid      (command_valid),
     .command_data       (command_data),
     .command_pop        (command_pop),
@@ -556,6 +591,7 @@ module ela_top (
   ela_trigger_log u_trigger_log (
     .clk           (clk),
     .rst_n         (capture_rst_n),
+    .read_rst_n    (capture_edge_rst_n),
     .scan_en       (scan_en),
     .segments      (segments),
     .timestamp     (timestamp),
@@ -587,7 +623,7 @@ module ela_top (
 
   ela_readout u_readout (
     .clk         (clk),
-    .rst_n       (capture_rst_n),
+    .rst_n       (capture_edge_rst_n),
     .link_rst_n  (link_rst_n),
     .scan_en     (scan_en),
     .start       (readout_start),

@@ -6,6 +6,7 @@ module ela_trigger_log
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        read_rst_n,
   input  logic        scan_en,
   input  logic [2:0]  segments,
   input  logic [47:0] timestamp,
@@ -367,7 +368,6 @@ module ela_trigger_log
       read_pending <= 1'b0;
       read_held    <= '0;
       read_delay   <= '0;
-      read_valid   <= 1'b0;
     end else begin
       port_enable <= port_load || read_issue;
       port_write  <= port_load;
@@ -383,6 +383,16 @@ module ela_trigger_log
         read_pending <= 1'b0;
       end
       read_delay <= {read_delay[0], read_issue};
+    end
+  end
+
+  // Read flag
+  // Cleared by the capture reset at a clock edge, because the readout pushes a word on it in the
+  // same cycle.
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
       read_valid <= read_delay[1];
     end
   end
