@@ -81,12 +81,11 @@ max    = 7.5
 figure = "workload_energy_nj"
 max    = 29157
 
-# Run length at most that of release 1.6's RTL at 7.5 ns, so that an added readout or ring
-# cycle shows: release 1.3's 105,815 cycles and the third stage of every FIFO pointer
-# synchronizer, which the reset crossings need and which delays each word's crossing by a cycle
+# Run length at most that of release 1.3's RTL at 7.5 ns, so that an added readout or ring
+# cycle shows
 [[goal]]
 figure = "bench_cycles"
-max    = 108599
+max    = 105815
 
 # Cell area at most 5% above release 1.3's 415,305 um2, so that timing is not bought by upsizing
 [[goal]]

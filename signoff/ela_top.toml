@@ -59,10 +59,16 @@ modes  = ["func"]
 reason = "outside pins, released through ela_reset_sync, and each domain's synchronized reset as the other domain's link reset samples it through ela_sync"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_link.u_sync.stage2", "u_reset_dbg_link.u_sync.stage2"]
+modes  = ["func"]
+reason = "each domain's link reset, which the other domain samples through ela_sync before it clears its FIFO pointers"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_debug_port.u_inbound.read_gray", "u_debug_port.u_inbound.write_gray", "u_debug_port.u_outbound.read_gray", "u_debug_port.u_outbound.write_gray"]
 modes  = ["func"]
-reason = "Gray-coded pointers of the two asynchronous FIFOs, each bit through a two-stage ela_sync and a third register"
+reason = "Gray-coded pointers of the two asynchronous FIFOs, each bit through a two-stage ela_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,12 +101,11 @@ max    = 7.5
 figure = "workload_energy_nj"
 max    = 131323
 
-# Run length at most that of release 1.6's RTL at 7.5 ns, so that an added readout or ring
-# cycle shows: release 1.3's 105,815 cycles and the third stage of every FIFO pointer
-# synchronizer, which the reset crossings need and which delays each word's crossing by a cycle
+# Run length at most that of release 1.3's RTL at 7.5 ns, so that an added readout or ring
+# cycle shows
 [[goal]]
 figure = "bench_cycles"
-max    = 108599
+max    = 105815
 
 # Cell area at most 5% above release 1.3's 509,707 um2, so that timing is not bought by upsizing
 [[goal]]
