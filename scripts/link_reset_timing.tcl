@@ -45,8 +45,9 @@ proc qualifier_of {endpoint} {
     return ""
 }
 
-foreach link {u_reset_link u_reset_dbg_link} {
-    set start [get_pins -quiet "$link.u_sync.stage2*/CLK"]
+# Each link, and each domain's reset at an edge of its clock
+foreach link {u_reset_link.u_sync u_reset_dbg_link.u_sync u_capture_edge u_debug_edge} {
+    set start [get_pins -quiet "$link.stage2*/CLK"]
     if {[llength $start] != 1} {
         miss "$link: [llength $start] clock pins of its second stage, not one"
         continue
@@ -101,6 +102,40 @@ foreach link {u_reset_link u_reset_dbg_link} {
     figure ${link}_${corner}_${kind}_slack_ns $worst
     figure ${link}_${corner}_endpoints $count
     figure ${link}_${corner}_masked $held
+}
+
+# Open gates of the FIFO pointers
+# A pointer steps only while its own domain's reset is released, and the reset's fall must reach
+# the pointer within the cycle after the first edge that can take a value that the reset spoils.
+# The ports' maximum delay bounds these paths, which run through the clear arcs of the reset
+# synchronizers and are timed only here.
+if {$corner eq "slow"} {
+    set gates {
+        rst_n     {u_debug_port.u_outbound.write_gray u_debug_port.u_inbound.read_gray}
+        dbg_rst_n {u_debug_port.u_inbound.write_gray u_debug_port.u_outbound.read_gray}
+    }
+    foreach {port pointers} $gates {
+        set ends {}
+        foreach pointer $pointers {
+            set found [get_pins -quiet "$pointer*/D"]
+            if {[llength $found] == 0} {
+                miss "$port: no D pin of $pointer"
+            }
+            set ends [concat $ends $found]
+        }
+        if {[llength $ends] == 0} continue
+        set paths [endpoint_paths [get_ports $port] -to $ends]
+        if {[llength $paths] != [llength $ends]} {
+            miss "$port: [llength $paths] timed paths to [llength $ends] pointer bits"
+        }
+        if {[llength $paths] == 0} continue
+        set worst [ns [[lindex $paths 0] slack]]
+        if {$worst < 0} {
+            miss "$port: the fall reaches [get_full_name [[lindex $paths 0] pin]] with slack $worst ns"
+        }
+        figure ${port}_gate_slack_ns $worst
+        figure ${port}_gate_endpoints [llength $paths]
+    }
 }
 
 finish link_reset_timing
