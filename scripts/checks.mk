@@ -127,15 +127,16 @@ checks-bad:
 	$(call expect_fail,ela_top,flat_timing,setup,MODE=func CORNER=slow SDC=tests/cases/bad_flat_timing.sdc REPORT=$(BAD)/flat_timing.rpt $(flat_inputs))
 
 # Reset crossings of the RTL
-# Each reset asserted alone, traced through every register's data cone in functional mode. The
-# bad cases assert the link resets at once on the other domain's reset, as release 1.5 did, and
-# use the FIFO pointers after two synchronizer stages.
+# Each reset asserted alone and followed edge by edge through every register's data cone in
+# functional mode. The bad cases clear the FIFO pointers at once on the write side's own reset, as
+# release 1.6 did, let the pointers step without the open gate, and assert each link reset at once
+# on its own domain's reset.
 RESET_CROSSINGS      = build/reset_crossings
 reset_crossing_libs  = $(SLOW_LIB) $(IHP)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                        $(IHP)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 reset_crossing_run   = $(PIN) python3 scripts/reset_crossings.py --design $(1)/designs/ela_top.json --root $(1) \
                        $(foreach lib,$(reset_crossing_libs),--lib $(lib)) --work $(2)
-reset_crossing_cases = reset_link_at_once reset_pointers_two_stages
+reset_crossing_cases = reset_pointer_cleared_at_once reset_step_ungated reset_link_at_once
 
 .PHONY: reset-crossings reset-crossings-bad $(reset_crossing_cases:%=reset-crossings-bad-%)
 
@@ -144,15 +145,17 @@ reset-crossings:
 	$(call reset_crossing_run,.,$(RESET_CROSSINGS)/rtl) | tee $(RESET_CROSSINGS)/rtl.rpt; exit $${PIPESTATUS[0]}
 
 # Expected findings of each bad case
-reset_crossing_expect_reset_link_at_once        = "debug reset: register u_regs.config_write" \
-	"debug reset: register u_readout.line_busy" "debug reset: register u_ring_master.state" \
-	"capture reset: register u_debug_port.u_formatter.out_valid" "capture reset: register u_debug_port.u_decoder.pending" \
-	"capture reset: output dbg_in_ready"
-reset_crossing_expect_reset_pointers_two_stages = "capture reset: u_debug_port.u_formatter.out_valid" \
-	"capture reset: u_debug_port.u_decoder.pending" "debug reset: u_readout.line_busy"
+reset_crossing_expect_reset_pointer_cleared_at_once = "capture reset: storage u_debug_port.u_outbound.g_entry" \
+	"debug reset: storage u_debug_port.u_inbound.g_entry"
+reset_crossing_expect_reset_step_ungated            = \
+	"capture reset: pointer u_debug_port.u_outbound.write_gray (not cleared by it) steps on" \
+	"debug reset: pointer u_debug_port.u_inbound.write_gray (not cleared by it) steps on"
+reset_crossing_expect_reset_link_at_once            = "capture reset: pointer u_debug_port.u_outbound.write_gray" \
+	"capture reset: storage u_debug_port.u_outbound.g_entry" "debug reset: pointer u_debug_port.u_inbound.write_gray" \
+	"debug reset: storage u_debug_port.u_inbound.g_entry"
 
 reset-crossings-bad: $(reset_crossing_cases:%=reset-crossings-bad-%)
-	@echo "reset-crossing check caught both bad cases"
+	@echo "reset-crossing check caught every bad case"
 
 # Each case patches a copy of the RTL, must fail, and must name its expected findings.
 $(reset_crossing_cases:%=reset-crossings-bad-%): reset-crossings-bad-%:

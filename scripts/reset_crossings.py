@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------
-# reset_crossings.py  Reset-domain crossings of the RTL
+# reset_crossings.py  Reset-domain crossings of the RTL, cycle by cycle
 # ---------------------------------------------------------------
 """Reset-domain crossings of the RTL, each reset asserted alone in functional mode."""
 
@@ -25,11 +25,22 @@ OUTPUT_CLOCKS = [("dbg_", "dbg_clk"), ("xtrig_out", "clk"), ("scan_out", None)]
 # Synchronizer module, whose first stage may take an asynchronous bit
 SYNC_SOURCE = "ela_sync.sv"
 
+# FIFO pointers in Gray code, and the storage that each write pointer shows to the read side
+FIFO_SOURCE = "ela_async_fifo.sv"
+GRAY_POINTERS = ("write_gray", "read_gray")
+QUALIFIED_STORAGE = {"g_entry[*].entry": "write_gray"}
+
 REGISTER_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce"}
 IGNORED_TYPES = {"$check", "$print", "$assert", "$assume", "$cover"}
+BITWISE_TYPES = {"$not", "$pos", "$buf", "$and", "$or", "$xor", "$xnor"}
 CLOCK_GATE_TYPES = {"sg13g2_slgcp_1": ("CLK", "GCLK")}
 MACRO_PREFIX = "RM_IHPSG13_"
+
+# Edge sequence: each step is an edge of each clock in turn
 STEPS = 8
+CLOCKS = sorted(set(RESETS.values()))
+EDGES = [(step, clock) for step in range(1, STEPS + 1) for clock in CLOCKS]
+EDGE_INDEX = {edge: index for index, edge in enumerate(EDGES, 1)}
 
 
 class CheckError(Exception):
@@ -61,6 +72,10 @@ def run_yosys(args, work):
 def base_name(name):
     name = re.sub(r"^\$driver\$", "", name)
     return re.sub(r"\[\d+\]$", "", name)
+
+
+def group_name(name):
+    return re.sub(r"\[\d+\]", "[*]", base_name(name))
 
 
 class Netlist:
@@ -129,15 +144,21 @@ class Netlist:
         kind = self.cells[name]["type"]
         return kind.startswith("$") and kind not in REGISTER_TYPES and kind not in IGNORED_TYPES
 
+    def is_macro(self, name):
+        return self.cells[name]["type"].startswith(MACRO_PREFIX)
+
     # Register ports
-    def register_clock(self, name):
+    def clock_bit(self, name):
         cell = self.cells[name]
         if cell["type"] in CLOCK_GATE_TYPES:
-            return self.trace_clock(cell["connections"][CLOCK_GATE_TYPES[cell["type"]][0]][0])
-        if cell["type"].startswith(MACRO_PREFIX):
+            return cell["connections"][CLOCK_GATE_TYPES[cell["type"]][0]][0]
+        if self.is_macro(name):
             clocks = [port for port in cell["connections"] if port.endswith("CLK") and "BIST" not in port]
-            return self.trace_clock(cell["connections"][clocks[0]][0])
-        return self.trace_clock(cell["connections"]["CLK"][0])
+            return cell["connections"][clocks[0]][0]
+        return cell["connections"]["CLK"][0]
+
+    def register_clock(self, name):
+        return self.trace_clock(self.clock_bit(name))
 
     def trace_clock(self, bit):
         seen = set()
@@ -156,6 +177,21 @@ class Netlist:
             else:
                 raise CheckError(f"clock net passes {cell['type']} {name}")
 
+    def gate_enables(self, bit):
+        """Enable bits of the clock gates between a clock pin and its clock input."""
+        enables = []
+        while bit in self.driver:
+            name, port, index = self.driver[bit]
+            cell = self.cells[name]
+            if cell["type"] in CLOCK_GATE_TYPES:
+                enables += [b for port in self.data_ports(name) for b in cell["connections"][port]]
+                bit = cell["connections"][CLOCK_GATE_TYPES[cell["type"]][0]][0]
+            elif cell["type"] in ("$not", "$buf", "$pos"):
+                bit = cell["connections"]["A"][index]
+            else:
+                break
+        return enables
+
     def reset_bits(self, name):
         cell = self.cells[name]
         if cell["type"] in ("$aldff", "$aldffe"):
@@ -163,6 +199,10 @@ class Netlist:
         if cell["type"] in ("$adff", "$adffe"):
             return cell["connections"]["ARST"], int(cell["parameters"]["ARST_POLARITY"], 2)
         return None, None
+
+    def has_reset(self, name):
+        bits, polarity = self.reset_bits(name)
+        return bool(bits) and self.bit_value(bits[0], {}) != 1 - polarity
 
     def reset_values(self, name):
         cell = self.cells[name]
@@ -188,6 +228,11 @@ class Netlist:
             return [port for port in cell["connections"]
                     if directions.get(port) == "input" and not port.endswith("CLK")]
         return []
+
+    def output_bits(self, name):
+        cell = self.cells[name]
+        return [bit for port, bits in cell["connections"].items()
+                if cell["port_directions"].get(port) == "output" for bit in bits]
 
     def receivers(self):
         for name, cell in self.cells.items():
@@ -239,6 +284,9 @@ def evaluate(cell, value):
             a, b = word("A"), word("B")
             return {"Y": [x if x == y else None for x, y in zip(a, b)]}
         return {"Y": word("B" if s else "A")}
+    if kind == "$pmux":
+        chosen = pmux_choice(cell, value)
+        return None if chosen is None else {"Y": [value(bit) for bit in chosen]}
     if kind in ("$logic_not", "$reduce_bool", "$reduce_or", "$reduce_and"):
         a = word("A")
         if kind == "$reduce_and":
@@ -263,6 +311,19 @@ def evaluate(cell, value):
         result = int(a == b) if kind == "$eq" else int(a != b)
         return {"Y": [result] + [0] * (width - 1)}
     return None
+
+
+def pmux_choice(cell, value):
+    """Input bits that a parallel multiplexer passes, when its select is known and one-hot or zero."""
+    conn = cell["connections"]
+    select = [value(bit) for bit in conn["S"]]
+    if None in select or sum(select) > 1:
+        return None
+    if 1 not in select:
+        return conn["A"]
+    width = len(conn["A"])
+    index = select.index(1)
+    return conn["B"][index * width:(index + 1) * width]
 
 
 # Reset network
@@ -381,7 +442,7 @@ class ResetNetwork:
         for _ in range(4 * STEPS):
             self.apply_resets(state, pins)
             before = dict(state)
-            for clock in sorted(set(RESETS.values())):
+            for clock in CLOCKS:
                 state = self.clock_edge(state, pins, clock)
             self.apply_resets(state, pins)
             if state == before:
@@ -389,7 +450,12 @@ class ResetNetwork:
         raise CheckError("reset network does not settle with both resets released")
 
     def event(self, pin):
-        """Edge count after which each register's reset is asserted, and the clock of that edge."""
+        """Clears and network states after one reset is asserted alone.
+
+        Each register that the reset reaches maps to the step and clock of the edge after which it
+        is asserted, (0, None) when at once. The states are the network's after the assertion
+        and after each edge of EDGES in turn.
+        """
         pins = {name: 1 for name in RESETS}
         pins[pin] = 0
         state = dict(self.steady)
@@ -398,14 +464,15 @@ class ResetNetwork:
         for name in self.net.registers:
             if self.in_reset(name, state, pins):
                 cleared[name] = (0, None)
-        for step in range(1, STEPS + 1):
-            for clock in sorted(set(RESETS.values())):
-                state = self.clock_edge(state, pins, clock)
-                self.apply_resets(state, pins)
-                for name in self.net.registers:
-                    if name not in cleared and self.in_reset(name, state, pins):
-                        cleared[name] = (step, clock)
-        return cleared
+        states = [state]
+        for step, clock in EDGES:
+            state = self.clock_edge(state, pins, clock)
+            self.apply_resets(state, pins)
+            for name in self.net.registers:
+                if name not in cleared and self.in_reset(name, state, pins):
+                    cleared[name] = (step, clock)
+            states.append(state)
+        return cleared, states
 
 
 def output_clock(port):
@@ -421,101 +488,461 @@ def is_sync_first_stage(netlist, name):
     return SYNC_SOURCE in source and base_name(name).endswith("stage1")
 
 
+def direct_sources(net, members, bit):
+    """Registers that drive a bit through inverters, mode multiplexers and ANDs of the reset network.
+
+    A synchronizer's first stage that samples one reset ANDed with another still takes a single
+    transition, because only one reset is asserted at a time.
+    """
+    if bit not in net.driver:
+        return None
+    driver, port, index = net.driver[bit]
+    if driver in net.registers:
+        return {driver}
+    cell = net.cells[driver]
+    conn = cell["connections"]
+    if cell["type"] == "$mux":
+        select = net.bit_value(conn["S"][0], {})
+        if select is None:
+            return None
+        return direct_sources(net, members, conn["B" if select else "A"][index])
+    if cell["type"] in ("$buf", "$pos", "$not"):
+        return direct_sources(net, members, conn["A"][index])
+    if cell["type"] in ("$and", "$logic_and") and len(conn["A"]) == len(conn["B"]) == 1:
+        found = set()
+        for port in ("A", "B"):
+            sources = direct_sources(net, members, conn[port][0])
+            if sources is None or not sources <= members:
+                return None
+            found |= sources
+        return found
+    return None
+
+
+def first_edge(moment, clock):
+    """Index of the first edge of a clock after a moment (0 is the reset's assertion)."""
+    for index in range(moment + 1, len(EDGES) + 1):
+        if EDGES[index - 1][1] == clock:
+            return index
+    return None
+
+
+# Step model
+class StepModel:
+    """Torn values and garbage followed edge by edge after one reset is asserted alone.
+
+    A register that the reset clears at once is torn at the first edge of each clock after the
+    fall, and one cleared just after an edge of clock c is torn at the next edge of each other
+    clock. A receiver that the reset does not hold at an edge, and whose inputs take a torn value
+    or a register holding garbage, holds garbage from that edge until the reset clears it. Logic
+    passes nothing to an output whose value is known from the constants, the reset network and
+    the registers held in reset, and a multiplexer with a known select passes only its chosen input.
+    """
+
+    def __init__(self, net, network):
+        self.net = net
+        self.network = network
+        self.clock = network.clock
+        self.order = self.logic_order()
+        self.fanin = {name: self.bit_fanin(name) for name in self.order}
+        self.cell_inputs = {name: {bit for _, bits in self.fanin[name] for bit in bits}
+                            for name in self.order}
+
+        # Receivers and sources
+        self.receivers = [name for name in self.clock if name in net.registers or net.is_macro(name)]
+        self.on_clock = {clock: [name for name in self.receivers if self.clock[name] == clock]
+                         for clock in CLOCKS}
+        self.inputs = {name: self.receiver_inputs(name) for name in self.receivers}
+        self.sources = self.receivers + [f"input {pin}" for pin in RESETS]
+        self.index = {name: index for index, name in enumerate(self.sources)}
+        self.source_bits = {name: net.output_bits(name) for name in self.receivers}
+        for pin in RESETS:
+            self.source_bits[f"input {pin}"] = net.inputs.get(pin, [])
+        self.reset_value = {name: net.reset_values(name) for name in net.registers if net.has_reset(name)}
+
+        # Synchronizer first stages
+        self.direct = {}
+        for name in net.registers:
+            if is_sync_first_stage(net, name):
+                sources = direct_sources(net, network.members, net.cells[name]["connections"]["D"][0])
+                self.direct[name] = self.mask(sources or ())
+
+        # Gray pointers and the storage that they qualify
+        by_base = {base_name(name): name for name in net.registers}
+        self.entries = {}
+        self.qualifier = {}
+        for name in net.registers:
+            if FIFO_SOURCE not in net.cells[name].get("attributes", {}).get("src", ""):
+                continue
+            group = group_name(name)
+            if group.rpartition(".")[2] in GRAY_POINTERS:
+                self.entries.setdefault(name, [])
+            for pattern, pointer in QUALIFIED_STORAGE.items():
+                if group.endswith("." + pattern):
+                    qualifier = by_base.get(group[:-len(pattern)] + pointer)
+                    if qualifier is None:
+                        raise CheckError(f"storage {group} has no pointer {pointer}")
+                    self.qualifier[name] = qualifier
+                    self.entries.setdefault(qualifier, []).append(name)
+        if not self.entries or not self.qualifier:
+            raise CheckError("no FIFO pointer or storage of the check's tables found")
+
+    def mask(self, names):
+        value = 0
+        for name in names:
+            value |= 1 << self.index[name]
+        return value
+
+    def names(self, mask):
+        found = set()
+        while mask:
+            low = mask & -mask
+            found.add(self.sources[low.bit_length() - 1])
+            mask ^= low
+        return found
+
+    # Netlist views
+    def logic_order(self):
+        """Logic cells in topological order."""
+        net = self.net
+        logic = [name for name in net.cells if net.is_logic(name)]
+        waiting = {}
+        users = {}
+        for name in logic:
+            cell = net.cells[name]
+            drivers = set()
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) != "input":
+                    continue
+                for bit in bits:
+                    if bit in net.driver and net.is_logic(net.driver[bit][0]):
+                        drivers.add(net.driver[bit][0])
+            waiting[name] = len(drivers)
+            for driver in drivers:
+                users.setdefault(driver, []).append(name)
+        order = [name for name in logic if waiting[name] == 0]
+        for name in order:
+            for user in users.get(name, ()):
+                waiting[user] -= 1
+                if waiting[user] == 0:
+                    order.append(user)
+        if len(order) != len(logic):
+            loop = sorted(name for name in logic if waiting[name] > 0)[:3]
+            raise CheckError(f"combinational loop through {', '.join(loop)}")
+        return order
+
+    def bit_fanin(self, name):
+        """Input bits behind each output bit of a logic cell."""
+        cell = self.net.cells[name]
+        conn = cell["connections"]
+        if cell["type"] in BITWISE_TYPES or cell["type"] == "$mux":
+            width = len(conn["Y"])
+            columns = []
+            for port in ("A", "B"):
+                if port in conn:
+                    bits = list(conn[port])
+                    signed = int(cell["parameters"].get(f"{port}_SIGNED", "0"), 2)
+                    columns.append(bits + bits[-1:] * (width - len(bits)) if signed else bits)
+            select = [bit for bit in conn.get("S", []) if isinstance(bit, int)]
+            return [(out, [col[j] for col in columns if j < len(col) and isinstance(col[j], int)] + select)
+                    for j, out in enumerate(conn["Y"])]
+        inputs = [bit for port, bits in conn.items() if cell["port_directions"].get(port) == "input"
+                  for bit in bits if isinstance(bit, int)]
+        return [(out, inputs) for out in self.net.output_bits(name)]
+
+    def receiver_inputs(self, name):
+        """Input bits of each output bit of a register or memory, and the bits common to all of them.
+
+        The enables of the clock gates on the clock are taken like an enable of the register.
+        """
+        net = self.net
+        conn = net.cells[name]["connections"]
+        common = net.gate_enables(net.clock_bit(name))
+        if name in net.registers:
+            per_bit = [[bit] for bit in conn["D"]]
+            common += [bit for port in net.data_ports(name) if port != "D" for bit in conn[port]]
+        else:
+            per_bit = [[] for _ in net.output_bits(name)]
+            common += [bit for port in net.data_ports(name) for bit in conn[port]]
+        common = [bit for bit in common if isinstance(bit, int)]
+        return [[bit for bit in bits if isinstance(bit, int)] for bits in per_bit], common
+
+    # One edge
+    def values(self, known):
+        """Every bit whose value follows from the known register outputs and pins."""
+        values = dict(self.net.const)
+        values.update(known)
+        lookup = lambda bit: self.net.bit_value(bit, values)
+        for name in self.order:
+            cell = self.net.cells[name]
+            out = evaluate(cell, lookup)
+            if out is None:
+                continue
+            for port, bits in out.items():
+                for bit, value in zip(cell["connections"][port], bits):
+                    if value is not None and isinstance(bit, int):
+                        values[bit] = value
+        return values
+
+    def spread(self, seeds, values):
+        """Sources behind every bit, through logic that passes them."""
+        labels = dict(seeds)
+        lookup = lambda bit: self.net.bit_value(bit, values)
+        for name in self.order:
+            if not any(bit in labels for bit in self.cell_inputs[name]):
+                continue
+            cell = self.net.cells[name]
+            conn = cell["connections"]
+            chosen = None
+            if cell["type"] == "$mux" and lookup(conn["S"][0]) is not None:
+                chosen = conn["B" if lookup(conn["S"][0]) else "A"]
+            elif cell["type"] == "$pmux":
+                chosen = pmux_choice(cell, lookup)
+            for j, (out, bits) in enumerate(self.fanin[name]):
+                if out in values:
+                    continue
+                if chosen is not None:
+                    bits = [chosen[j]]
+                mask = 0
+                for bit in bits:
+                    mask |= labels.get(bit, 0)
+                if mask:
+                    labels[out] = mask
+        return labels
+
+    # One reset
+    def run(self, pin, own_clock, title):
+        """Report and count the unprotected crossings of one reset asserted alone."""
+        run = ResetRun(self, pin, own_clock)
+        for index, (_, clock) in enumerate(EDGES, 1):
+            run.edge(index, clock)
+        check_chains(self.net, self.clock, run.cleared, sorted(run.firsts), run.findings)
+        return run.report(title)
+
+
+class ResetRun:
+    """State of the step model while one reset is asserted alone."""
+
+    def __init__(self, model, pin, own_clock):
+        self.model = model
+        self.net = model.net
+        self.pin = pin
+        self.own_clock = own_clock
+        self.cleared, self.states = model.network.event(pin)
+        self.moment = {name: (0, None) if step == 0 else (EDGE_INDEX[(step, clock)], clock)
+                       for name, (step, clock) in self.cleared.items()}
+        self.moment[f"input {pin}"] = (0, None)
+
+        # Moments at which the reset network changes, at once or after an edge
+        self.changes = {}
+        before = model.network.steady
+        for index, state in enumerate(self.states):
+            for name in model.network.members:
+                if state[name] != before[name]:
+                    clock = EDGES[index - 1][1] if index else None
+                    self.changes.setdefault(name, []).append((index, clock))
+            before = state
+
+        self.garbage = {}
+        self.took = {}
+        self.findings = {}
+        self.firsts, self.steady_pointers, self.stepped = set(), set(), set()
+        self.shielded, self.shown, self.reloaded = set(), set(), set()
+        self.holding, self.outputs = set(), set()
+
+    def torn(self, at, index, clock):
+        """Whether a change at a moment is torn for the receivers of a clock at an edge."""
+        return index == first_edge(at[0], clock) and at[1] != clock
+
+    def held(self, name):
+        if name not in self.cleared:
+            return "not cleared by it"
+        return f"cleared {self.cleared[name][0]} edges later"
+
+    def find(self, text, mask, receiver=None):
+        self.findings.setdefault(text, set()).update(self.model.names(mask) - {receiver})
+
+    def compromised(self, pointer, index):
+        """Whether a pointer can have shown the other side a value that the reset spoilt."""
+        if pointer in self.moment and self.moment[pointer][0] < index:
+            return True
+        return any(self.garbage.get((pointer, bit), index) < index
+                   for bit in range(len(self.model.source_bits[pointer])))
+
+    def known(self, index, clock):
+        """Register outputs and pins whose values the receivers of a clock know at an edge."""
+        net = self.net
+        known = {}
+        for reset in RESETS:
+            if reset != self.pin:
+                known.update((bit, 1) for bit in net.inputs.get(reset, []))
+            elif not self.torn(self.moment[f"input {reset}"], index, clock):
+                known.update((bit, 0) for bit in net.inputs.get(reset, []))
+        for name in self.model.network.members:
+            if not any(self.torn(at, index, clock) for at in self.changes.get(name, ())):
+                known.update(zip(net.cells[name]["connections"]["Q"], self.states[index - 1][name]))
+        for name, at in self.moment.items():
+            if name in self.model.reset_value and at[0] < index and not self.torn(at, index, clock):
+                known.update(zip(net.cells[name]["connections"]["Q"], self.model.reset_value[name]))
+        return {bit: value for bit, value in known.items() if isinstance(bit, int)}
+
+    def seeds(self, index, clock):
+        """Output bits of the torn sources and of the registers whose garbage is visible at an edge.
+
+        Storage holds its garbage behind its pointer until the pointer is cleared by this reset
+        or holds garbage itself, and from then on shows it.
+        """
+        model = self.model
+        seeds = {}
+        torn_mask = garbage_mask = 0
+        for name, at in self.moment.items():
+            if self.torn(at, index, clock):
+                torn_mask |= 1 << model.index[name]
+                for bit in model.source_bits[name]:
+                    seeds[bit] = seeds.get(bit, 0) | 1 << model.index[name]
+        hidden = {}
+        for (name, bit), since in self.garbage.items():
+            if since >= index or (name in self.moment and self.moment[name][0] < index):
+                continue
+            pointer = model.qualifier.get(name)
+            if pointer is not None and name not in hidden:
+                hidden[name] = not self.compromised(pointer, index)
+                if not hidden[name]:
+                    how = "holding garbage" if pointer not in self.moment else (
+                        "cleared at once" if self.moment[pointer][0] == 0 else self.held(pointer))
+                    self.find(f"storage {group_name(name)} (pointer {base_name(pointer)} {how}) shows "
+                              f"words spoilt by", self.took[name])
+                    self.shown.add(base_name(name))
+            if hidden.get(name):
+                continue
+            garbage_mask |= 1 << model.index[name]
+            out = model.source_bits[name][bit]
+            seeds[out] = seeds.get(out, 0) | 1 << model.index[name]
+        return seeds, torn_mask, garbage_mask
+
+    def takes(self, index, clock, labels):
+        """Sources behind each output bit of the receivers of a clock that the reset does not hold."""
+        takes = {}
+        for name in self.model.on_clock[clock]:
+            if name in self.moment and self.moment[name][0] <= index:
+                continue
+            per_bit, common = self.model.inputs[name]
+            shared = 0
+            for bit in common:
+                shared |= labels.get(bit, 0)
+            masks = []
+            for bits in per_bit:
+                mask = shared
+                for bit in bits:
+                    mask |= labels.get(bit, 0)
+                masks.append(mask)
+            if any(masks):
+                takes[name] = masks
+        return takes
+
+    def edge(self, index, clock):
+        """Follow one edge: judge what each receiver of the clock takes, and the outputs."""
+        values = self.model.values(self.known(index, clock))
+        seeds, torn_mask, garbage_mask = self.seeds(index, clock)
+        labels = self.model.spread(seeds, values)
+        takes = self.takes(index, clock, labels)
+        for name, masks in takes.items():
+            self.judge(name, masks, takes, index, torn_mask, garbage_mask)
+
+        # Outputs, read by registers outside the block
+        for port, bits in self.net.outputs.items():
+            if output_clock(port) != clock:
+                continue
+            mask = 0
+            for bit in bits:
+                mask |= labels.get(bit, 0)
+            if not mask:
+                continue
+            if clock == self.own_clock:
+                self.outputs.add(port)
+            else:
+                self.find(f"output {port} (read outside the block) takes", mask)
+
+    def judge(self, name, masks, takes, index, torn_mask, garbage_mask):
+        """Protect a receiver that takes a torn value or garbage, or take its garbage, or report it.
+
+        A synchronizer's first stage resolves a torn bit that it takes directly. A Gray pointer that
+        takes a torn step while its entries take nothing torn or spoilt resolves to its old or next
+        value, which differ in one bit, and the entry written at that edge is good. Storage and the
+        registers of this domain that the reset clears later hold garbage. A register without reset
+        of this domain is taken as reloaded before use, as long as its garbage reaches no other
+        domain, where the receiver that it reaches is a finding.
+        """
+        model = self.model
+        mask = 0
+        for part in masks:
+            mask |= part
+        base = base_name(name)
+        if name in model.direct and mask & ~(model.direct[name] & torn_mask) == 0:
+            self.firsts.add(name)
+            return
+        if name in model.entries:
+            beside = 0
+            for entry in model.entries[name]:
+                for part in takes.get(entry, ()):
+                    beside |= part
+            if not mask & garbage_mask and not beside:
+                self.steady_pointers.add(base)
+                return
+            self.find(f"pointer {base} ({self.held(name)}) steps on", mask | beside, name)
+            self.stepped.add(base)
+        elif model.clock[name] != self.own_clock:
+            self.find(f"register {base} ({self.held(name)}) takes", mask, name)
+        elif name in self.cleared:
+            self.holding.add(base)
+        elif name in model.qualifier:
+            self.shielded.add(base)
+        elif self.net.has_reset(name):
+            self.find(f"register {base} ({self.held(name)}) takes", mask, name)
+        else:
+            self.reloaded.add(base)
+        self.took[name] = self.took.get(name, 0) | mask
+        for bit, part in enumerate(masks):
+            if part:
+                self.garbage.setdefault((name, bit), index)
+
+    def report(self, title):
+        named = {base_name(name) for names in self.findings.values() for name in names}
+        for text, names in sorted(self.findings.items()):
+            names = sorted({base_name(name) for name in names})
+            listed = ", ".join(names[:4]) + (" and more" if len(names) > 4 else "")
+            print(f"FAIL  {title}: {text} {listed}")
+        at_once = {base_name(name) for name, (step, _) in self.cleared.items() if step == 0}
+        at_edge = {base_name(name) for name, (step, _) in self.cleared.items() if step > 0}
+        print(f"NOTE  {title}: {len(at_once)} registers cleared at once, {len(at_edge)} at an edge")
+        notes = [
+            (self.firsts, "first stages of synchronizers take a torn bit directly or through an AND of "
+                          "reset-network registers"),
+            (self.steady_pointers - self.stepped, "Gray pointers take a torn step while their entries take "
+                                                  "clean words, so each resolves to its old or next value"),
+            (self.shielded - self.shown, "storage registers hold garbage behind a clean pointer, which "
+                                         "never shows it"),
+            (self.reloaded - named, "registers without reset in this domain hold garbage that reaches no "
+                                    "other domain, taken as reloaded before use"),
+            (self.holding, "registers of this domain hold garbage until this reset clears them"),
+            (self.outputs, "outputs read in this domain take garbage, their receivers taken as registers "
+                           "without reset"),
+        ]
+        for names, text in notes:
+            if names:
+                print(f"NOTE  {title}: {len({base_name(name) for name in names})} {text}")
+        return len(self.findings)
+
+
 def check(args):
     top, data = run_yosys(args, args.work)
     net = Netlist(top, data)
     network = ResetNetwork(net)
-    clock = network.clock
+    model = StepModel(net, network)
     failures = 0
     for pin, own_clock in RESETS.items():
-        title = RESET_TITLES[pin]
-        cleared = network.event(pin)
-        failures += check_event(net, clock, cleared, own_clock, title)
+        failures += model.run(pin, own_clock, RESET_TITLES[pin])
     return failures
-
-
-def check_event(net, clock, cleared, own_clock, title):
-    """Report and count the unprotected crossings of one reset asserted alone."""
-
-    # A source cleared at once changes at a moment unrelated to every clock, and one cleared
-    # from a synchronizer changes just after an edge of that synchronizer's clock.
-    def torn_for(source, receiver_clock):
-        step, edge_clock = cleared.get(source, (None, None))
-        if step is None:
-            return False
-        if step == 0 or edge_clock != clock[source]:
-            return True
-        return receiver_clock != edge_clock
-
-    def torn_sources(bits, receiver_clock):
-        return {source for bit in bits if isinstance(bit, int) for source in taint.get(bit, ())
-                if torn_for(source, receiver_clock)}
-
-    findings = {}
-    protected = {}
-    firsts = []
-    taint = forward_taint(net, list(cleared))
-
-    # Registers, clock gates and memory inputs
-    for name in net.receivers():
-        bits = [bit for port in net.data_ports(name) for bit in net.cells[name]["connections"][port]]
-        torn = torn_sources(bits, clock[name])
-        if not torn:
-            continue
-        step, _ = cleared.get(name, (None, None))
-        has_reset = name in net.registers and net.reset_bits(name)[0]
-        if step == 0:
-            reason = "cleared at once by the same reset"
-        elif name in net.registers and is_sync_first_stage(net, name) and direct_source(net, name) in torn:
-            reason = "first stage of a synchronizer"
-            firsts.append(name)
-        elif not has_reset and clock[name] == own_clock:
-            reason = "no reset, in the domain of this reset"
-        else:
-            held = "not cleared by it" if step is None else f"cleared {step} edges later"
-            findings.setdefault(f"register {base_name(name)} ({held}) takes", set()).update(torn)
-            continue
-        protected.setdefault(reason, set()).add(base_name(name))
-
-    # Outputs, read by registers outside the block
-    for port, bits in net.outputs.items():
-        receiver_clock = output_clock(port)
-        if receiver_clock is None:
-            continue
-        torn = torn_sources(bits, receiver_clock)
-        if not torn:
-            continue
-        if receiver_clock == own_clock:
-            protected.setdefault("outputs read in the domain of this reset", set()).add(port)
-        else:
-            findings.setdefault(f"output {port} (read outside the block) takes", set()).update(torn)
-
-    check_chains(net, clock, cleared, firsts, findings)
-    for text, names in sorted(findings.items()):
-        names = sorted({base_name(name) for name in names})
-        listed = ", ".join(names[:4]) + (" and more" if len(names) > 4 else "")
-        print(f"FAIL  {title}: {text} {listed}")
-    for reason, names in sorted(protected.items()):
-        print(f"NOTE  {title}: {len(names)} receivers {reason}")
-    return len(findings)
-
-
-def direct_source(net, name):
-    """The register that drives a register's D input through an inverter or a mode multiplexer."""
-    bit = net.cells[name]["connections"]["D"][0]
-    while bit in net.driver:
-        driver, port, index = net.driver[bit]
-        cell = net.cells[driver]
-        if driver in net.registers:
-            return driver
-        select = net.bit_value(cell["connections"]["S"][0], {}) if cell["type"] == "$mux" else None
-        if select is not None:
-            bit = cell["connections"]["B" if select else "A"][index]
-        elif cell["type"] in ("$buf", "$pos", "$not"):
-            bit = cell["connections"]["A"][index]
-        else:
-            return None
-    return None
 
 
 def forward_taint(net, seeds):
