@@ -282,7 +282,11 @@ Debug reset during a TRACE response                     response abandoned when 
 Debug reset during any other command                    a register access or ring packet begun before the capture link
                                                         clears is carried out whole and its answer dropped, and one not
                                                         begun is dropped; a capture runs on
-Capture reset during any command                        the response is completed with status ABORTED
+Capture reset during any command                        the response is completed with status ABORTED, and every word
+                                                        offered before its zero words is a word of the response
+Debug reset while a command word is offered             ``dbg_in_ready`` falls with the debug domain's synchronized reset;
+                                                        a word offered at the edge that this fall meets may or may not
+                                                        be taken, and a word taken then is dropped with the reset
 Capture reset while a command word is offered           accepted only before ``dbg_in_ready`` falls (specification,
                                                         section 2.1), and then answered ABORTED; otherwise held until
                                                         the reset has ended

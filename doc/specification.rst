@@ -64,14 +64,22 @@ consistent. The rules are these.
 
 * Each domain's FIFO ends and packet engines form its link. In the capture domain these are the command unit, the readout
   controller's transfer engine, the outbound FIFO's write end and the inbound FIFO's read end, and in the debug domain the
-  inbound FIFO's write end and the outbound FIFO's read end. A domain's own reset clears its link at once. The other domain's
-  reset, sampled through ``ela_sync`` (``ela_link_reset``), clears it just after the second edge of the link's clock after
-  the fall reaches that synchronizer, so that the logic beside the link, which only the domain's own reset holds, always sees
-  the link clear at a clock edge, and its paths from the link settle within that cycle. The link is released two edges of its
-  clock after both domains' synchronized resets have been released.
-* A reset of one side alone clears that side's Gray-coded pointer at once, so the other side can take its bits torn. Each
-  pointer therefore crosses through three registers, and the receiving side's link, which follows the reset through two, is
-  cleared before a torn value leaves the third. Neither end reads a stale word.
+  inbound FIFO's write end and the outbound FIFO's read end. Both resets reach a link as data, through ``ela_sync`` on the
+  link's clock (``ela_link_reset``), so a link is cleared just after the second edge of its clock after either reset's fall
+  reaches that synchronizer, and released two edges after both domains' synchronized resets have been released. The logic
+  beside the link always sees it clear at a clock edge, and its paths from the link settle within that cycle.
+* The rest of the logic that pushes words into a FIFO takes its own domain's reset in the same way, through ``ela_sync``:
+  the readout controller's line tracking and the trigger log's read flag in the capture domain, and the command decoder in
+  the debug domain. Everything that decides a FIFO's write enable or data therefore changes only at clock edges.
+* The FIFO pointers have no reset. A pointer steps only while its own domain's synchronized reset is released, and that
+  reset's fall reaches it within 7.5 ns (the bound on the reset pins), so it stops before any word can be pushed from a
+  register that took a value the reset spoilt. Such a word is written at most into the entry after the last one shown, which
+  the other side does not read. At the one edge that the fall meets, the pointer's next value differs from its present value
+  in one bit and the word written at that edge is whole, so the other side reads either pointer and a whole word.
+* A side clears its pointers while its own link is held and it sees the other side's link held through ``ela_sync``. The
+  first clear comes while the other side's pointer synchronizers are held in reset, and a side's pointers cannot move while
+  its own link is held, so a clear up to three edges after the other link's release finds them clear already. Each pointer
+  crosses in two stages. Neither end reads a stale word, and no entry is written while the other side can read it.
 * While either reset is seen in the capture domain, the readout controller abandons the line or log transfer it is sending.
   A ring packet already started is completed and its answer discarded. The ring itself lies in the capture domain and is
   cleared by a capture reset.
@@ -80,7 +88,8 @@ consistent. The rules are these.
   the reset, ``dbg_in_ready`` is low. A word may still be offered at that edge, and no new word is offered from the next one
   over the same span. A word on offer stays on offer until it is taken, and it counts as sent.
 * A command accepted before ``dbg_in_ready`` falls is the command in flight, and is answered as section 7.3 describes.
-* During a debug reset ``dbg_in_ready`` and ``dbg_out_valid`` are low. ``dbg_in_ready`` rises just after the fourth
+* During a debug reset ``dbg_in_ready`` and ``dbg_out_valid`` are low, from the fall of the debug domain's synchronized reset
+  on. A word offered at the edge that this fall meets may or may not be taken. ``dbg_in_ready`` rises just after the fourth
   ``dbg_clk`` edge after ``dbg_rst_n`` rises, two edges of the debug domain's synchronizer and two of its link, and a command
   offered in the first cycle after the reset is accepted at the fifth edge.
 
@@ -95,9 +104,12 @@ command that was in flight as described in section 7.3, so the host stays in ste
 resets have ended starts clean.
 
 The minimum length of each reset is 8 cycles of ``clk`` and 8 cycles of ``dbg_clk``, whichever is longer (107 ns at the nominal
-periods). This covers the three edges within which the other domain's link follows the reset, one cycle in which the FIFO ends
-and the packet engines are cleared, and a margin of the same size for a clock that runs up to 1% slow. A reset shorter than
-this is not supported.
+periods). The FIFO pointers are cleared last. Each link follows a reset's fall within 7.5 ns and three edges of its clock,
+reaches the other side's synchronizer within the 7.5 ns crossing bound, and is seen there through three edges of the other
+side's clock, which clears its pointers at the next edge: at most 91 ns after the fall at the nominal periods. A link is
+released 21 ns after the reset rises at the earliest (two edges of the reset's synchronizer and two of the link's, the first of
+each just after its input rises), so the pointers are clear before either link is released from a reset of 70 ns on. The
+minimum length leaves 37 ns more, which also covers a clock that runs up to 1% slow. A reset shorter than this is not supported.
 
 3 Slice
 =======
@@ -494,10 +506,10 @@ while a command waits for its response:
 * if the header has not been sent, the formatter sends a header with status ABORTED and no data words, and a trailer for
   trace and log reads;
 * if the header has been sent, the formatter sends zero words up to the data length that the header gave, then a trailer with
-  status ABORTED.
+  status ABORTED. Every word sent before the zero words is a word of the response.
 
-No new word is offered from the third ``dbg_clk`` edge after ``rst_n`` falls until the reset has ended (section 2.1), and a
-word already on offer is taken and counts as sent. The response is completed after the reset ends, so the host always receives
+No new word is offered from the third ``dbg_clk`` edge after the fall of ``rst_n`` reaches the synchronizer that clears the debug
+port's FIFO ends until the reset has ended (section 2.1), and a word already on offer is taken and counts as sent. The response is completed after the reset ends, so the host always receives
 exactly the framing that it expects.
 
 8 Floorplan, clocks and power
