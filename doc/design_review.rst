@@ -93,10 +93,10 @@ findings are listed in this table.
 ==== ========================================== ======== ============================================== ==========================
 Row  Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================
-P1   A capture reset withdraws a word on offer, High     Both FIFO ends are reset by either reset, the  bench ``resets``
-     or is seen unsynchronized by the debug              other domain's at an edge of the end's own
-     port, or lets a stale FIFO word out.                clock (section 11), and released through each
-                                                         end's own synchronizer. The port sees a
+P1   A capture reset withdraws a word on offer, High     Both FIFO ends are reset by either reset at    bench ``resets``
+     or is seen unsynchronized by the debug              an edge of the end's own clock (sections 11
+     port, or lets a stale FIFO word out.                and 12), and released through each end's own
+                                                         synchronizer. The port sees a
                                                          capture reset through a synchronizer, keeps a
                                                          word on offer until taken, and answers a
                                                          command accepted in that window with ABORTED.
@@ -480,11 +480,12 @@ Y2   A debug reset as a request is taken lets   High     The same: the top regis
      CONFIG write land in another slice, and             command is carried out whole or not at all.    ``u_trigger_log``); bench
      the ring master send a one-word packet.                                                            ``resets`` sweeps
 Y3   A capture reset clears the outbound read   High     The debug-side FIFO ends clear from the        ``make reset-crossings``
-     end at once, so the formatter loads                 synchronizer that gives the formatter its      (formatter); its bad case
-     ``out_valid`` with a torn header whose              capture reset, at a ``dbg_clk`` edge, and the  with two pointer stages
-     length asks for up to 2**20-1 words.                write pointer crosses in three registers.
-Y4   A capture reset clears the inbound write   High     The same, with the read pointer in three       ``make reset-crossings``
-     end at once, so ``dbg_in_ready`` and the            registers.                                     (decoder,
+     end at once, so the formatter loads                 synchronizer that gives the formatter its      (formatter); its bad
+     ``out_valid`` with a torn header whose              capture reset, at a ``dbg_clk`` edge. Since    cases
+     length asks for up to 2**20-1 words.                release 1.7 no pointer is cleared at once
+                                                         (section 12).
+Y4   A capture reset clears the inbound write   High     The same.                                      ``make reset-crossings``
+     end at once, so ``dbg_in_ready`` and the                                                           (decoder,
      decoder's ``pending`` and ``start`` can                                                            ``dbg_in_ready``)
      disagree on whether a command was taken.
 ==== ========================================== ======== ============================================== ==========================
@@ -515,3 +516,70 @@ Z3   The new text of 2.1 no longer said when    Low      2.1 gives both: two edg
 ==== ========================================== ======== ============================================== ==========================
 
 The pass ran no timing simulation of the netlist and no hold analysis of the clear paths, which the check now adds.
+
+12 Review of the FIFO crossings of release 1.7
+==============================================
+
+The job named two cases in release 1.6 in which a reset of the writing side alone writes an entry that the reading side still
+reads, and the run length that release 1.6's third pointer register costs. They are listed in this table with the fix of
+release 1.7 (specification, section 2.1; reset crossing record, sections 10 to 15).
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+W1   A capture reset 10 to 100 ps before a      High     The pointers have no reset and step only while ``make reset-crossings``
+     ``clk`` edge of a streaming TRACE, with             their own domain's reset is released; the      and its three bad cases;
+     the write valid and data 0.2 ns behind              logic that decides an entry's write changes    ``make check-link-reset``
+     the pointer's clear, writes the word being          only at clock edges; pointers are cleared      (open gates)
+     pushed into entry 0, which the debug side           only while both links are held.
+     forwards before the zero words.
+W2   A debug reset one cycle after a WRITE was  High     The same, with ``dbg_in_ready`` closed at      ``make reset-crossings``
+     accepted, with the decoder's                        once by the synchronized debug reset and the   (inbound entries)
+     ``capture_reset`` 0.2 ns late, pushes the           inbound entry written from ``dbg_clk``
+     host's next word into the entry of the              registers alone.
+     command not yet taken.
+W3   The third pointer register lengthens the   Medium   No pointer is torn, so each crosses in two     sign-off goal
+     workload from 105,815 to 108,599 cycles             registers again: 105,815 cycles.               ``bench_cycles``
+     and a 512-line TRACE by 3.9%.
+==== ========================================== ======== ============================================== ==========================
+
+The change was then read by a pass that had no part in it, against the requirements, specification sections 2.1 and 7.3 and
+the RTL. On a testbench of its own, built on the project's bench with delays set at run time on the FIFOs' write valid and
+data, the open gates and the debug port's capture reset, it placed each reset's fall 10 to 100 ps before edges of both clocks
+during streaming TRACE and LOG responses and around WRITE and READ commands, and judged every word that the host received
+against an uncut read, the first access after each reset, every pointer clear against the other link, and every word taken
+from a FIFO against the word committed to its entry. In 4,845 runs of the mended RTL, 1,600 of them random resets at the
+minimum length, none failed. The same testbench on release 1.6's RTL gave 11 failures in 205 TRACE runs and 1 in 205 LOG runs
+with the write valid and data 0.2 ns late, none without the delay, and 4 in 20 runs of the inbound case. Its findings are
+listed in this table.
+
+==== ========================================== ======== ============================================== ==========================
+Row  Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================
+V1   The one-hop reset-crossing check fails     Medium   The check follows each reset edge by edge and  ``make reset-crossings``
+     the mended RTL with 19 findings, the                judges FIFO storage by its write pointer and   and its three bad cases
+     registers cleared at an edge that take a            Gray pointers by their entries (reset
+     value cleared at once, and its two bad              crossing record, section 12).
+     cases no longer apply.
+V2   With 4.4 ns from ``rst_n`` to the debug    Low      Section 7.3 counts from the fall at the        none: the bench is
+     link's synchronizer and a fall 10 ps                synchronizer, as 2.1 does. The bench's port    zero-delay
+     before a ``dbg_clk`` edge, a word is                monitor still counts from the pin, which is
+     offered at the third edge after the pin's           the same instant in zero-delay runs.
+     fall, which 7.3 excluded.
+V3   The minimum-length derivation left out     Low      Corrected in 2.1: at most 91 ns to the last    none needed
+     the 7.5 ns crossing path from a link to             clear, a reset of 70 ns would do, and the
+     the other side's synchronizer.                      107 ns minimum stays.
+V4   The bench's host books a transfer at the   Low      None. The bench keeps its own reset falls      none: the bench's own
+     ``dbg_clk`` falling edge, and a reset               0.4 ns clear of rising edges; the rule is      runs keep the rule
+     falling between that edge and the next              stated in the reset crossing record.
+     rising one makes it count a word that the
+     design never sent.
+V5   A side's clear can come up to three edges  Low      Corrected in 2.1: the first clear comes while  the pass's pointer-clear
+     after the other link's release, when the            the other side's synchronizers are held, and   monitor, 4,845 runs
+     other side's synchronizers run again.               later clears find the pointers clear.
+==== ========================================== ======== ============================================== ==========================
+
+The pass also saw the bench's ``resets`` run fail with seeds 2, 3 and 6 on the mended RTL, and with seeds 3 and 7 on release
+1.6's, on one word of a LOG response in the run's set-up (a slice write pointer in log entry 0's information word). The
+sign-off bench runs seed 1, which passes. The cause was not analysed and stays open. The pass ran no timing simulation of the
+netlist and no layout or timing of the mend.

@@ -480,7 +480,7 @@ The other figures of sections 1 to 4 were measured on the build of runs S33 and 
 
 Release 1.4 (commit ac604a9) closes the capture clock at 7.5 ns, the SoC's 133 MHz grade, at the outline and top pins of
 release 1.3, so that one layout serves both grades (runs S56 and T43). It is not signed off, since the slice's global-route
-item stands in the pending list (section 10). Its changes for the chip are listed in this table.
+item stands in the pending list (section 11). Its changes for the chip are listed in this table.
 
 =====================  ===========================================================================================
 Item                   Change
@@ -605,7 +605,44 @@ The links' clear paths, from each synchronizer's second stage through the clear 
 beside it, are inside the top and are timed by the project's check at both corners. A chip flow that times the top flat
 leaves them out unless it enables clear arcs, and needs no change for them.
 
-10 Open items
+10 Changes in release 1.7
+=========================
+
+Release 1.7 mends the FIFO crossings of release 1.6 (specification, section 2.1; reset crossing record, sections 10 to 15).
+The FIFO pointers have no reset and step only while their own domain's reset is released, everything that decides a FIFO's
+write changes only at clock edges, and each pointer crosses in two registers again. The slice is that of release 1.5 (run
+S112), and the top was laid out again from the same scripts (run T50). The changes that the chip sees are listed in this
+table.
+
+=====================  ===========================================================================================
+Item                   Change
+=====================  ===========================================================================================
+Resets                 the pins, their polarity and the minimum length of 107 ns are as before; both resets clear
+                       each domain's link two edges of the link's clock after the fall reaches its synchronizer
+Debug port             ``dbg_in_ready`` falls with the debug domain's synchronized reset, and a word offered at the
+                       edge that this fall meets may or may not be taken; every other edge is as in release 1.6
+Throughput             as in release 1.5: the workload takes 105,815 cycles at 7.5 ns, 2.6% fewer than in release
+                       1.6; 125,328 nJ on the workload at the typical corner, slices included, which is 157.92 mW
+                       at 7.5 ns
+Ports and pins         none: both outlines and every pin's place and shape are those of release 1.6
+Registers              the top loses the 14 third-stage pointer registers and the 14 binary pointer registers and
+                       gains 8 synchronizer registers; every register that software sees is as before
+Views                  GDS, netlist, SPEF, timing models and chip constraints of the top are rebuilt from T50; the
+                       slice's are those of S112
+Timing                 setup +0.172 ns at the slow corner at 7.5 ns, hold +0.098 ns at the fast corner (sign-off of
+                       T50); the slice +0.076 ns and +0.093 ns; flat across both levels +0.076 ns setup and
+                       +0.051 ns hold
+Clock                  tap arrivals within 12 ps (slow) and 11 ps (fast), insertion 2.563 and 1.027 ns, skew 0.405
+                       and 0.149 ns (``make check-clock`` on T50)
+IR drop                0.450% in the top, 0.178% in the slice (worst rail)
+=====================  ===========================================================================================
+
+Each reset pin's fall must reach the FIFO pointers that it stops within the pins' 7.5 ns bound. The path runs through the
+clear arc of the reset synchronizer's second stage, inside the top, and the project's check times it (+1.304 ns from
+``rst_n`` and +2.280 ns from ``dbg_rst_n`` on T50). A chip flow that times the top flat leaves clear arcs out unless it enables
+them, and needs no change for this path.
+
+11 Open items
 =============
 
 Both levels route with no wiring fault (runs S33 and T35), and the top keeps every wire on its

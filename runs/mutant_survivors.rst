@@ -226,3 +226,34 @@ lets at most one command into the FIFO at a time, so the true count is 0 or 1 an
 ``write_ready`` falls only at a count of 4, in the design and in the mutant alike. ``write_free`` of that FIFO is unused, so
 no port can show the mutant, for the reason that holds for mutant 23. Applied by hand to the inbound FIFO alone in a scratch
 copy of the RTL, it passed all 16 runs of ``signoff run --only bench``.
+
+9. Release 1.7
+--------------
+
+The FIFO change of release 1.7 (reset crossing record, sections 10 to 15) removes the third pointer registers and adds the
+edge-asserted resets and the pointer clear to the top's RTL, so the top's draw moves again. The sign-off run with
+``--record`` at commit ca4665b gave the scores and survivors in this table.
+
+=========  =====================  ===========================================================
+Level      Score (all, control)   Survivors
+=========  =====================  ===========================================================
+ela_slice  27/30, 18/20           5, 6, 11, 91, 104
+ela_top    26/30, 18/20           11, 17, 23, 24, 97, 101
+=========  =====================  ===========================================================
+
+The slice's survivors are those of release 1.3 (section 6). Top survivors 11, 24 and 101 are top survivors 11, 23 and 101 of
+section 8 (``u_slice0``'s comparator reset taken from the pin, bit 1 of the inbound read pointer inverted on its way to the
+debug side, the segment counter stepping past the last segment), with the same reasons. Three survivors are new.
+
+Top mutant 17 inverts ``test_mode`` in the multiplexer of ``debug_edge_rst_n``, so that in functional mode the command decoder
+takes the debug reset from its pin, at once, instead of at a ``dbg_clk`` edge. ``dbg_in_ready`` is closed at once by the
+synchronized reset in both, and the decoder is released before the debug link in both, so no zero-delay run can show the
+difference, which lies in the order of events inside the cycle of the fall. The reset-crossing check shows it: applied by hand
+to a copy of the RTL, the mutant fails the check with two findings, the inbound write pointer stepping on the decoder's
+``pending`` and the inbound entries shown behind it.
+
+Top mutants 23 and 97 hold ``test_mode`` at 0 in the multiplexer of the capture link and of the debug link. ``test_mode`` is 0
+in every functional run, so the mutants equal the design in functional mode, and no functional test can tell them apart. In
+scan shift the links would follow their synchronizers' second stages, which are scan flip-flops, instead of the pins. The
+sign-off's mutants run the bench on the RTL alone, and the scan flush runs only on the routed netlists, so neither was run on
+these mutants.

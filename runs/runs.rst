@@ -183,6 +183,7 @@ T47    74b94df  ela_top    route      --        --        --     0         3    
 S112   48485c1  ela_slice  final      +0.09     0.00      +0.10  18        0       1,026,841   S111 built again, spares, kept
 T48    48485c1  ela_top    final      +0.18     0.00      +0.10  0         0       5,616,844   T47 with a third router call, kept
 T49    d68304a  ela_top    final      +0.49     0.00      +0.11  0         0       5,611,787   reset crossings mended, kept
+T50    4cd0498  ela_top    final      +0.14     0.00      +0.10  0         0       5,607,558   FIFO pointers without reset, kept
 =====  =======  =========  =========  ========  ========  =====  ========  ======  ==========  =================================
 
 2. Records
@@ -218,7 +219,7 @@ Record                                 Runs         Decision
 ``power_recovery.rst``                 S34 to T41   power by class and unit, clock gates in the slice
 ``speed_grade.rst``                    S37 to S104  7.5 ns: paths by class, row turned, slice overflow, margin trials
 ``spare_cells.rst``                    S105 to T48  spare clusters and gate groups, trial metal-only ECOs
-``reset_crossings.rst``                T49          link resets at an edge of their clock, pointers in three stages
+``reset_crossings.rst``                T49, T50     links at an edge of their clock; pointers without reset, two stages
 =====================================  ===========  =================================================
 
 3. Full flow
