@@ -25,8 +25,8 @@ module ela_link_reset (
   );
 
   // Pointer clear
-  // A side clears its FIFO pointers only while the other side's link is seen held too, because
-  // the other side's synchronizers are then in reset and never take the jump.
+  // A side clears its FIFO pointers while the other side's link is seen held too. The first clear
+  // comes while the other side's synchronizers are in reset, and later ones find them clear.
   ela_sync #(.RESET_VALUE(1'b0)) u_other_link (
     .clk   (clk),
     .rst_n (1'b1),
