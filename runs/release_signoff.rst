@@ -1,10 +1,76 @@
 Release runs of make signoff
 ============================
 
-1 Release 1.6
+1 Release 1.7
 =============
 
 1.1 Result
+----------
+
+Release 1.7 is commit 45910b5: release 1.6 with the FIFO crossings mended (runs S112 and T50). Its figures were recorded by
+``make signoff SIGNOFF_FLAGS=--record`` in a clone of commit ca4665b with an empty HOME, whose build folder was filled
+beforehand with the project checkout's layouts of both levels, S112 and T50 (the slice's final DEF 733e9f5b and the top's
+048c2695, the top made from the RTL of commit 4cd0498). It ran with ``CPUS=0-8`` and gave SIGNOFF PASS at
+``ela_slice`` (30 checks) and ``ela_top`` (31). Every other part passed but the reset-crossing check and its bad cases, which
+at that commit were still the one-hop check and its patches of release 1.6 (19 findings on the mended RTL, and patches that no
+longer applied), and the run took 63 min 43 s. The edge-by-edge check came with commit 6ef717e.
+
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ela_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS  faults       7 of 7 items passed, 180 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ela_top: 31 passed; not applicable: frozen, rebuilt, record
+    PASS link_reset_timing
+    PASS link_reset_timing caught: u_regs.rdata
+    scan shift: all 4 chains passed
+    scan shift: all 20 chains passed
+    bench at 8.0 ns: 12 of 12 runs passed in 73.7 s
+    OPEN grt_margin: worst 27 and sum 62 tracks over capacity, within the pending row's 51 and 67
+    make signoff: failed: reset-crossings reset-crossings-bad
+
+``make signoff SIGNOFF_FLAGS=--release`` was then run from a clone of commit 45910b5 beside the project's checkout, so that
+the sign-off command compared the locked limits and testbench, with an empty HOME and an empty build folder. It built both
+levels from synthesis with eight threads, ran with ``CPUS=0-14`` and ``SIGNOFF_JOBS=14``, gave SIGNOFF PASS at both levels
+with the release bars and the record compared, and ended with every part passed in 62 min 48 s. Its final DEF of each level
+and the top's GDS are equal by md5 to those of the record run (slice ``final.def`` 733e9f5b, top ``final.def`` 048c2695, top
+GDS 952c875c).
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_slice: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ela_top: 32 passed; not applicable: frozen, rebuilt
+    PASS  reset crossings: every crossing protected
+    reset-crossing check caught every bad case
+    PASS link_reset_timing caught: u_regs.rdata
+    scan shift: all 4 chains passed
+    scan shift: all 20 chains passed
+    bench at 8.0 ns: 12 of 12 runs passed in 75.4 s
+    OPEN grt_margin: worst 27 and sum 62 tracks over capacity, within the pending row's 51 and 67
+    make signoff: every part ran and passed
+
+Release 1.7 is not signed off, for the same single item as releases 1.4 to 1.6: the slice's first global route ends over
+capacity, 17, 18 and 27 tracks with the south pins a pitch west, in place and a pitch east, where none is wanted. The slice
+is release 1.5's, so the figures are the same, within release 1.4's worst of 51 and sum of 67, which the margin check holds.
+
+1.2 Changes since release 1.6
+-----------------------------
+
+The FIFO pointers of the top have no reset, step only while their own domain's reset is released and are cleared only while
+both links are held; the links, the readout's line tracking, the trigger log's read flag and the command decoder take their
+resets at a clock edge; and each pointer crosses in two registers again (specification, section 2.1; reset crossing record,
+sections 10 to 15). The slice's RTL, netlist and layout are those of release 1.5 (run S112), and the top was laid out again
+from the same scripts (run T50). ``make reset-crossings`` follows each reset edge by edge with three new bad cases, and
+``make check-link-reset`` also times the edge-asserted resets and the pointers' open gates. The ``bench_cycles`` goal of both
+levels is back at 105,815 cycles, which the RTL meets.
+
+2 Release 1.6
+=============
+
+2.1 Result
 ----------
 
 Release 1.6 is commit b7ee3dc: release 1.5 with the reset crossings mended (runs S112 and T49). Its figures were recorded
@@ -57,7 +123,7 @@ Release 1.6 is not signed off, for the same single item as releases 1.4 and 1.5:
 capacity, 17, 18 and 27 tracks with the south pins a pitch west, in place and a pitch east, where none is wanted. The slice
 is release 1.5's, so the figures are the same, within release 1.4's worst of 51 and sum of 67, which the margin check holds.
 
-1.2 Changes since release 1.5
+2.2 Changes since release 1.5
 -----------------------------
 
 The top's RTL takes the other domain's reset into each link through ``ela_link_reset`` and passes each FIFO pointer through a
@@ -66,10 +132,10 @@ third register (specification, section 2.1; reset crossing record). The slice's 
 joins CI and ``make signoff``, and ``make check-link-reset`` with its bad case joins ``make checks``. The ``bench_cycles`` goal
 of both levels follows the mended RTL's 108,599 cycles.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Result
+3.1 Result
 ----------
 
 Release 1.5 is commit 82d04de: release 1.4 with spare cells in the base layers of both levels (runs S112 and T48).
@@ -102,7 +168,7 @@ Release 1.5 is not signed off, for the same single item as release 1.4: the slic
 within release 1.4's worst of 51 and sum of 67, which the margin check holds, and the item stands in the pending list with
 its cause. The detailed routes are clean, and the release goes on from S112 and T48, its best routed databases.
 
-2.2 Changes since release 1.4
+3.2 Changes since release 1.4
 -----------------------------
 
 Both levels carry spare clusters and gate groups (specification, section 10), placed by the flow's placement and clock tree
@@ -111,10 +177,10 @@ remain. The margin check reports the item open within release 1.4's figures and 
 outlines and pins are as in release 1.4, and the trial metal-only changes that prove the spares are built outside the
 release (spare record, section 5). The figures against release 1.4 are in the spare record, section 6.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Result
+4.1 Result
 ----------
 
 Release 1.4 is commit ac604a9: both levels built afresh at the capture clock of 7.5 ns, the SoC's 133 MHz
@@ -148,7 +214,7 @@ and RTL have missed that target (speed grade record, section 6), the release goe
 databases, with the item open. Their detailed routes are clean, and ``make handoff`` builds the hand-off views from that
 commit (integration notes, section 1).
 
-3.2 Changes since release 1.3
+4.2 Changes since release 1.3
 -----------------------------
 
 The capture clock's period, the bounds that follow from it and the slice's port budgets change (specification, sections 2
@@ -157,10 +223,10 @@ slice's change count is a balanced adder tree, its line store row is turned so t
 its change registers stand with the middle bit plane, and a Metal1 band keeps the router's wires clear of the macros. The
 runs at 8.0 ns are part of ``make signoff``. The figures against release 1.3 are in the speed grade record, section 5.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Result
+5.1 Result
 ----------
 
 Release 1.3 is commit 413a31f: both levels built afresh from the RTL with the slice's clock gates (runs S37 and T41). On the
@@ -193,7 +259,7 @@ then the project's scripts with their bad cases, and the hand-off folder with it
 The clone's final databases equal those of runs S37 and T41 in the project's checkout file for file (``final.def`` of the
 slice ``c43eed3a…``, of the top ``6e829f85…``, the slice's GDS ``027cf029…`` and the top's ``3aa5a7ab…``, by md5).
 
-4.2 Changes since release 1.2
+5.2 Changes since release 1.2
 -----------------------------
 
 The RTL of release 1.3 is frozen at commit 2f0d0c6. The patches of ECO 1 are applied to ``rtl/`` and ``tb/``, so the
@@ -218,7 +284,7 @@ testbench in ``tb/`` is that of release 1.2, which stands in the lock with ``con
 - The four-state run watches the slice's SRAM control registers, and ``make signoff`` runs the bad cases of the scan flush
   and the four-state run, among them a control gate blind to reset.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the project's checkout on commit
@@ -238,16 +304,16 @@ wire_length_um         1,708,131, 3,149,471    1,701,885, 3,203,358
 synth_cells            16,551, 12,920          16,486, 12,920
 =====================  ======================  ======================
 
-4.4 Not checked there
+5.4 Not checked there
 ---------------------
 
 The release run does not compare the LEF of either level with that of release 1.2; that was done once on the builds of S37
 and T41 (power record, section 5). The top's DRC leaves the kit's extra rules out, as at every release.
 
-4.5 Closed and open items
+5.5 Closed and open items
 -------------------------
 
-Every change of section 3.2 is closed, both levels pass the release bars, and ``signoff/pending`` is empty. These items
+Every change of section 5.2 is closed, both levels pass the release bars, and ``signoff/pending`` is empty. These items
 stay open:
 
 - The slice's 135 south pins moved 0.96 um east. Three floorplans that kept them in place overflowed in global route, so
@@ -255,12 +321,12 @@ stay open:
 - The probe byte gates (about 1 mW a slice) and the log memories' gates (about 0.8 mW in the top) were not taken.
 - Slice mutant 104, in the new control gate's enable, survives because no port shows it (run record, Mutant survivors of
   both levels, section 6).
-- The open items of release 1.1 (section 5.6).
+- The open items of release 1.1 (section 7.6).
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Result
+6.1 Result
 ----------
 
 Release 1.2 is commit 8649915: release 1.1 with functional ECO 1 on its routed top.
@@ -294,7 +360,7 @@ for file (``final.def`` of the slice ``fcce911e…``, of the top of 1.1 ``0f94ae
 after the ECO ``a2f7ae7c…``, and the ECO's GDS ``35a645b3…``, by md5). The slice and the top
 of release 1.1 came out as in that release.
 
-5.2 Changes since release 1.1
+6.2 Changes since release 1.1
 -----------------------------
 
 Release 1.2 changed the RTL of release 1.1 by functional ECO 1, whose RTL and testbench patches were applied to copies
@@ -316,7 +382,7 @@ under ``build/`` (run record of ECO 1). The changes are listed with the files as
   models of the typical corner are compared with flat timing too (integration notes, section 1.3).
 - The scan flush and the four-state run read the ECO's chain record and watched the new register.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The ECO's figures were recorded first by a whole ``make signoff SIGNOFF_FLAGS=--record`` in the
@@ -338,7 +404,7 @@ excepted_endpoints     9,026               9,028
 synth_cells            12,889              12,920
 =====================  ==================  ==================
 
-5.4 Against the README
+6.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's reports and the
@@ -352,14 +418,14 @@ share 0.702% and 0.700%, utilization 69.3% and 51.2%, TopMetal2 no wider than 4 
 2,004 um on TopMetal1 and 2,412 um on Metal5, and flat setup +0.096 ns with hold +0.055 and
 +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-5.5 Not checked there
+6.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as both top configurations
 leave them out. The ECO's abstract was compared with that of 1.1 and routed by the project's
 router on a test die, and by no other router.
 
-5.6 Closed and open items
+6.6 Closed and open items
 -------------------------
 
 Every change of section 4.2 was closed, all three configurations passed the release bars, and
@@ -371,10 +437,10 @@ Every change of section 4.2 was closed, all three configurations passed the rele
 - A bit set one cycle early was not run as a bad design. Release 1.3 runs it.
 - The open items of release 1.1 (section 5.6), which the ECO did not change.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Result
+7.1 Result
 ----------
 
 Release 1.1 is commit 96ed9b4. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
@@ -401,7 +467,7 @@ The clone's final databases equal those of runs S33 and T35 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``0f94aeeb…``, by md5). The slice is
 that of release 1.0.
 
-6.2 Changes since release 1.0
+7.2 Changes since release 1.0
 -----------------------------
 
 The changes are listed with the runs that decided them.
@@ -425,7 +491,7 @@ The changes are listed with the runs that decided them.
 - The top's 14 added timed and excepted endpoints of T31 are traced to antenna diode inputs
   (section 6.3).
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures were recorded first by whole runs with ``--record`` on the build of S33 and T35 in
@@ -449,7 +515,7 @@ The hold slack of 1.0 was that of ``scan_in`` in shift, which the delay cells at
 raised. The cell area and power rose with the top's clock buffers (run record, Top global route
 without overflow, section 3).
 
-6.4 Against the README
+7.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the record run's report and the
@@ -463,14 +529,14 @@ of 20, IR drop 0.248% and 0.210%, 0.598% and 0.546%, tap spread 16 ps and 15 ps,
 69.3% and 51.2%, no plain channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup
 +0.096 ns with hold +0.055 and +0.307 ns in func and +0.094 and +0.322 ns in shift.
 
-6.5 Not checked there
+7.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration
 leaves them out. The top's abstract was routed by the project's router on a test die, and by
 no other router.
 
-6.6 Closed and open items
+7.6 Closed and open items
 -------------------------
 
 Every change of section 5.2 was closed, both levels passed the release bars, and
@@ -484,10 +550,10 @@ of the run table and of the integration notes.
 - The chip's constraints lack the reconvergence credit on outputs (up to 0.164 ns).
 - No router other than the project's has read the abstract.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Result
+8.1 Result
 ----------
 
 Release 1.0 is commit 4a701c5. ``make signoff SIGNOFF_FLAGS=--release`` was run from a clean
@@ -513,7 +579,7 @@ The clone's final databases equal those of runs S33 and T31 in the project's che
 file (``final.def`` of the slice ``fcce911e…``, of the top ``c911ff52…``). Every project script
 passed and caught its bad input, the abstract and model checks among them.
 
-7.2 Frozen design
+8.2 Frozen design
 -----------------
 
 The RTL of releases 1.0 and 1.1 was frozen at commit 9191da6. The outline is derived from the
@@ -523,7 +589,7 @@ slice is 1032 x 1200 um, the spine 199.68 um and the band 300 um wide, so the di
 (71,533 without buffers) and 18 macros, against about 120,000 cells planned, so
 ``SAMPLE_BYTES`` is at its largest value, 16.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The sign-off command does not take ``--record`` together with ``--release``::
@@ -581,7 +647,7 @@ constraints, so each of these diode pins is excepted where it is timed. The exce
 themselves were not listed one by one: their count rose by the same 14 under the same
 exceptions, and the attribution to these pins is by that reasoning.
 
-7.4 Against the README
+8.4 Against the README
 ----------------------
 
 Each figure of the README's table of targets was compared with the release run's report and
@@ -594,7 +660,7 @@ and 0.210%, 0.287% and 0.278%, tap spread 10 ps and 6 ps, insertion 2.601 and 1.
 channel, TopMetal2 no wider than 4 um, no layer fault, and flat setup +0.099 ns with hold
 +0.093 and +0.313 ns in func and +0.079 and +0.313 ns in shift.
 
-7.5 Not checked there
+8.5 Not checked there
 ---------------------
 
 The release run takes the kit's extra DRC rules at the slice only, as the top's configuration

@@ -525,7 +525,7 @@ At release 1.3's outline, the main region's cells and horizontal wires fill the 
 the rails, and the target asks for no edge over capacity anywhere in three placements. No setting, floorplan or placement
 change of sections 6.2 and 6.4 reaches it, nor did the one RTL trial or 47% more rows. The item stays in
 ``signoff/pending`` with the 1.4 build's figures, and release 1.4 goes on from runs S56 and T43 with that item not signed
-off (release record, section 3).
+off (release record, section 4).
 
 7 Not met and not checked
 =========================

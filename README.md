@@ -5,12 +5,12 @@ byte-change encoding, keeps the records in 18 SRAM macros and returns them over 
 the top `ela_top`, which is the signed-off block, and the capture slice `ela_slice`, hardened once and placed four times as
 `u_slice0` to `u_slice3`.
 
-Release 1.7 (runs S112 and T50) is the released design. It is release 1.6 with its FIFO crossings mended: the FIFO pointers
-have no reset and step only while their own domain's reset is released, everything that decides a FIFO's write changes only
-at a clock edge, and each pointer crosses in two registers again. No FIFO entry is then written while the other side can read
-it, a reset of one domain alone, asserted at any moment, leaves the other domain's logic consistent (specification, section
-2.1), and the workload is back at 105,815 cycles. Only the top changed. The slice is that of release 1.5, and both close the
-capture clock at 7.5 ns, the SoC's 133 MHz grade.
+Release 1.7 (commit 45910b5, runs S112 and T50) is the released design. It is release 1.6 with its FIFO crossings mended:
+the FIFO pointers have no reset and step only while their own domain's reset is released, everything that decides a FIFO's
+write changes only at a clock edge, and each pointer crosses in two registers again. No FIFO entry is then written while the
+other side can read it, a reset of one domain alone, asserted at any moment, leaves the other domain's logic consistent
+(specification, section 2.1), and the workload is back at 105,815 cycles. Only the top changed. The slice is that of release
+1.5, and both close the capture clock at 7.5 ns, the SoC's 133 MHz grade.
 
 Every release from 1.0 on gave SIGNOFF PASS at both levels with every project script passing in its release run. One
 target of the project's own, the slice's global-route margin, joined the pending list after release 1.3, and no release
@@ -35,7 +35,7 @@ runs and trials in `runs/spare_cells.rst`, and the speed grade's paths, runs and
 
 | Target | Specification | Release 1.7 (S112, T50) | Release 1.6 (S112, T49) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels (30 and 31 checks in the record run) | PASS, 31 and 32 checks, lock and record compared | record run, release run |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels with the release bars, lock and record compared (31 and 32 checks) | the same | record run, release run |
 | Reset crossings | no register, clock gate or memory input takes data or enable from logic that a reset clears asynchronously while the other domain can read it, unless protected as the specification states | none unprotected, followed edge by edge; 9 in release 1.6's RTL, the entries of both FIFOs among them | none by the one-hop check of release 1.6 | `make reset-crossings` |
 | Clear paths of the link resets | met in one cycle, or held by a qualifier of the link | capture link -0.264 ns on 9 endpoints held by their qualifiers (+1.51 ns and more through them), debug link +3.569 ns, edge-asserted resets +0.530 and +4.035 ns; hold +0.170 ns and more fast | capture link -0.362 ns on 13 held endpoints, debug link +3.087 ns; hold +0.177 and +0.196 ns | `make check-link-reset` |
 | Open gates of the FIFO pointers | a reset's fall reaches the pointers within the pins' 7.5 ns bound | +1.304 ns from `rst_n`, +2.280 ns from `dbg_rst_n` (7 pointer bits each) | not checked | `make check-link-reset` |
@@ -107,7 +107,7 @@ Each release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean cl
 
 | Release | Commit | Runs | Release run | Content |
 |---|---|---|---|---|
-| 1.7 | this build | S112, T50 | not yet run | FIFO crossings mended, not signed off for one pending item |
+| 1.7 | 45910b5 | S112, T50 | 62 min 48 s | FIFO crossings mended, not signed off for one pending item |
 | 1.6 | b7ee3dc | S112, T49 | 66 min 40 s | reset crossings mended, not signed off for one pending item |
 | 1.5 | 82d04de | S112, T48 | 60 min 24 s | spare cells in both levels, not signed off for one pending item |
 | 1.4 | ac604a9 | S56, T43 | 49 min 26 s | capture clock at 7.5 ns (133 MHz grade), not signed off for one pending item |
@@ -116,9 +116,9 @@ Each release below passed `make signoff SIGNOFF_FLAGS=--release` from a clean cl
 | 1.1 | 96ed9b4 | S33, T35 | 41 min 11 s | timing models, chip budgets, top global route without overflow |
 | 1.0 | 4a701c5 | S33, T31 | 32 min 0 s | first release |
 
-Releases 1.4 to 1.6 gave SIGNOFF PASS at both levels with every project script passing in their release runs, and are
+Releases 1.4 to 1.7 gave SIGNOFF PASS at both levels with every project script passing in their release runs, and are
 released with the slice's global-route item open in `signoff/pending`, so they are not signed off (release record,
-sections 2 to 4). Release 1.3 passed its release run before that item joined the pending list.
+sections 1 to 4). Release 1.3 passed its release run before that item joined the pending list.
 
 A release is rebuilt from a clean clone of its commit with `make route-all` for the layout of both levels, and `make eco1`
 in addition for release 1.2, whose top is the one after the ECO. `make signoff SIGNOFF_FLAGS=--release` in such a clone runs
@@ -151,8 +151,9 @@ above them. `make spare-trials` builds the two trial metal-only changes on the r
 (spare record, section 5), outside `make signoff` and CI, and `make spare-trial-bad` shows their stage stopping on a moved
 cell. Their patches and frozen databases are those of release 1.5, so they run at commit 82d04de. `make reset-crossings`
 traces the RTL's reset crossings edge by edge and `make reset-crossings-bad` shows the check failing on three patched
-copies, and `make check-link-reset` times the links' clear paths and the FIFO pointers' open gates on the routed top. After a sign-off run, `python3
-scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the workload's power by class, unit and register group.
+copies, and `make check-link-reset` times the links' clear paths and the FIFO pointers' open gates on the routed top.
+After a sign-off run, `python3 scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the workload's power by class,
+unit and register group.
 
 No SDC sets a clock-path transition limit, so no clock-slew script is needed.
 
