@@ -225,6 +225,8 @@ Record                                 Runs         Decision
 3. Full flow
 ------------
 
+CI's script was run from a clean clone of commit 8c0f526, which names release 1.7, with an empty HOME and passed in 29 min
+23 s, with final databases equal to those of runs S112 and T50.
 CI's script was run from clean clones of commits c4a6705, with the reset crossings mended and their checks, and 7ddf7c5,
 which names release 1.6, with an empty HOME and passed in 31 min 14 s and 35 min 18 s, with final databases equal to those
 of runs S112 and T49.
