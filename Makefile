@@ -73,15 +73,16 @@ clean-level:
 # Both levels from the RTL to GDS and views, the sign-off command on each level, then the
 # project's own scripts: the reset crossings of the RTL, and on the routed layouts the
 # measurements, their bad cases, the scan flush and the four-state reset run, the bench at the
-# 125 MHz grade on the RTL and the routed netlists, the hand-off folder with the top's views and
-# their checks, and the slice's global-route margin.
+# 125 MHz grade and the slice's ring node bench on the RTL and the routed netlists, the hand-off
+# folder with the top's views and their checks, and the slice's global-route margin.
 # Every part runs, and make fails at the end if any part failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 signoff_parts  = signoff-ela_slice signoff-ela_top reset-crossings reset-crossings-bad checks checks-bad scan-routed scan-routed-bad xcheck-routed \
                  xcheck-routed-bad handoff-folder check-lef-bad check-abstract-bad check-abstract-route-bad \
-                 check-budgets-bad check-model-bad check-model-arc-bad bench-8ns bench-8ns-bad grt-margin
+                 check-budgets-bad check-model-bad check-model-arc-bad bench-8ns bench-8ns-bad bench-ring bench-ring-bad \
+                 grt-margin
 
 .PHONY: signoff signoff-ela_slice signoff-ela_top scan-routed scan-routed-bad xcheck-routed xcheck-routed-bad
 

@@ -13,11 +13,14 @@ CI_MAKE     = $(MAKE) THREADS=8 CPUS=0-7
 ci: ci-resets ci-flow ci-function ci-route-gate ci-early ci-floorplan ci-equiv
 	@echo "ci: every check ran"
 
-# Function: lock, design list, bench, mutants and coverage at both levels
+# Function: lock, design list, bench, mutants and coverage at both levels, and the slice's ring
+# node bench on its RTL and routed netlist, seen failing on a bad ring node
 # The top simulates each slice as the slice's routed netlist, so the flow runs first.
 ci-function: ci-flow
 	signoff run signoff/ela_slice.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_slice
 	signoff run signoff/ela_top.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ela_top
+	$(CI_MAKE) bench-ring
+	$(CI_MAKE) bench-ring-bad
 
 # Reset crossings of the RTL, and the check seen failing on both bad cases
 ci-resets:

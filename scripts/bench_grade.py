@@ -74,6 +74,14 @@ def build_sources(design_files, netlists):
     return kept + netlists
 
 
+# Log name of a run: its test, else its plusargs
+def run_name(entry):
+    first = entry.split()[0]
+    if first.startswith("+test="):
+        return first[len("+test="):]
+    return ",".join(item.lstrip("+") for item in entry.split())
+
+
 def run_logged(command, log_path, timeout, folder=None):
     start = time.monotonic()
     with open(log_path, "w") as log:
@@ -142,7 +150,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--period", required=True)
-    parser.add_argument("--test", action="append", required=True, help="test name of a bench entry")
+    parser.add_argument("--test", action="append", default=[], help="test name of a bench entry")
+    parser.add_argument("--bench", help="TOP=FILE:FILE, another bench of the design in place of its own")
+    parser.add_argument("--entry", action="append", default=[], help="plusargs of a run of that bench")
     parser.add_argument("--build", action="append", required=True,
                         help="NAME=NETLIST:NETLIST, or NAME= for the RTL")
     parser.add_argument("--model", action="append", default=[])
@@ -158,7 +168,14 @@ def main():
     # Design and bench
     design = json.load(open(args.design))
     bench = design["bench"]
-    entries = bench_entries(bench, args.test)
+    if args.bench:
+        top, _, listed = args.bench.partition("=")
+        bench = {"top": top, "files": [path for path in listed.split(":") if path], "plusargs": args.entry}
+        entries = args.entry
+    else:
+        entries = bench_entries(bench, args.test)
+    if not entries:
+        fail("no run given")
     design_files = [os.path.abspath(path) for path in design["files"]]
     bench_files = [os.path.abspath(path) for path in bench["files"]]
     for path in design_files + bench_files + args.model:
@@ -195,7 +212,7 @@ def main():
                                       plusargs=" ".join(plusargs)).split()
         else:
             command = [os.path.join(folder, "obj", "bench"), *VERILATOR_RUN, *plusargs]
-        log_path = os.path.join(folder, entry.split()[0][len("+test="):] + ".log")
+        log_path = os.path.join(folder, run_name(entry) + ".log")
         code, seconds = run_logged(command, log_path, args.timeout, folder if netlists else None)
         problem, cycles = verdict(code, log_path, args.timeout)
         results[(name, entry)] = (problem, cycles, seconds)

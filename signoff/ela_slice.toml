@@ -57,6 +57,14 @@ modes     = ["func", "shift"]
 driver    = "sg13g2_buf_4"
 load_ff   = 20.0
 
+# Ring node bench
+# The slice's ring pins, driven and checked directly: a served write's data word and a passing
+# read's data word never reach the top's ports.
+[[extra_bench]]
+top      = "ela_slice_ring_tb"
+files    = ["tb/ela_slice_ring_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # Scan chains, stitched in layout
 [[inserted]]
 hold   = { scan_en = 0 }
