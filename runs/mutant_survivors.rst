@@ -257,3 +257,78 @@ in every functional run, so the mutants equal the design in functional mode, and
 scan shift the links would follow their synchronizers' second stages, which are scan flip-flops, instead of the pins. The
 sign-off's mutants run the bench on the RTL alone, and the scan flush runs only on the routed netlists, so neither was run on
 these mutants.
+
+10. Ring node answers at the slice's pins
+-----------------------------------------
+
+The slice's ring node registers, with the first word of a packet, whether the packet is a read that it serves
+(``served_read``), and in that case replaces the data word with the register's value. With ``|`` in place of ``&`` in that
+line (``serve | (operation == RING_READ)``), a served write is answered with the register's value before the write (0 when
+the write is refused) in place of the written data, and a read on its way to a later slice leaves with this slice's value of
+the same address, or 0. The interface description (section 3, configuration ring) gives the data word of a write's answer and
+of every passing packet unchanged. Applied to a copy of the RTL, the fault passes all 12 runs of the slice's sign-off bench
+(``signoff run --only bench``, the top's bench with the faulty ring node in all four slices).
+
+No port of the top can show this fault. The ring master takes only the status from a write's answer, and the WRITE response
+carries the command's own data (interface description, section 2.1). A read passes the slices before its target, and the
+target replaces the data word with its own register value, or 0, whatever the word held on arrival. After the target the
+packet is an answer, which every slice passes unchanged but for the hops. The top's ports are therefore the same with and
+without the fault in every run.
+
+The slice's own pins show it, so the ring node has a bench of its own, ``tb/ela_slice_ring_tb.sv``, written from the
+interface description and run as an extra bench of ``ela_slice``. It drives ``ring_in`` as the previous node, with writes and
+reads of every listed and unlisted address served by the slice, requests passing to later slices and answers passing through,
+and checks every word on ``ring_out`` two cycles later: the answer's operation, hops, status and address, the data word of
+every read against a model of the register table, and every other data word unchanged. Three captures check that writes of
+capture settings are refused while ``cap_run`` is high and until ``cap_idle`` rises, and change nothing. A second reset
+checks the reset values. Each run sends about 4,600 packets over 38,000 cycles.
+
+The bench runs in three places, listed in this table.
+
+================================  ===========================================  ===========================================
+Place                             Builds                                       Runs
+================================  ===========================================  ===========================================
+``make bench-ring``               the RTL as the sign-off command builds a     seeds 1 to 3, in CI and ``make signoff``
+                                  bench, the slice's routed netlist in four
+                                  states
+``make bench-ring-bad``           the RTL with the fault                       seeds 1 to 3, each must fail on a data word
+sign-off mutants and coverage     the RTL                                      seeds 1 to 3, at the slice
+================================  ===========================================  ===========================================
+
+The command counts an extra bench toward the mutant and coverage bars except at a release, where the design's own bench
+must meet them alone, and its gate-level runs take the design's own bench only. The fault is kept in
+``tests/cases/ring_write_answer_read.patch``.
+
+The runs of the bench at commit a8155b0 are listed in this table.
+
+==========================================  ========================================  ==============================================
+Run                                         Result                                    First line of a failing run
+==========================================  ========================================  ==============================================
+``make bench-ring``, RTL                    3 of 3 pass, 0.6 to 0.7 s each            none
+``make bench-ring``, slice S112 routed      3 of 3 pass, 2.8 to 3.5 s each            none
+``make bench-ring-bad``                     3 of 3 fail, 1,569 to 1,690 checks        ``second word 0000, expected 1821, for packet
+                                                                                      90f6 1821`` (a read passing with hops 1)
+served writes alone (scratch copy)          2 of 2 fail (seeds 1 and 2)               ``second word 0000, expected 0e25, for packet
+                                                                                      4041 0e25`` (a write served here)
+``signoff --only ...`` at the slice         lock, design, bench, coverage, gatesim    none
+                                            and mutants pass; mutants 27/30 and
+                                            18/20 with the same survivors as
+                                            section 9, branches 99.3%
+==========================================  ========================================  ==============================================
+
+The scratch copy set ``served_read`` from ``serve`` alone, so that only served writes were wrong. It is not kept.
+
+The bench leaves these points unchecked or checked loosely:
+
+- The cycle in which the slice decides BUSY is not stated, so a write from four cycles before to two after a change of
+  ``cap_run`` or ``cap_idle`` may be answered OK or BUSY, and the model follows the answer.
+- ``STATUS`` bit 0 between the fall of ``cap_run`` and the rise of ``cap_idle``, its segment field within 20 cycles of a
+  ``cap_next``, and ``WPTR`` during a capture (only that the value was on the ``wptr`` pins near the read) are not exact.
+  Traffic pauses for the first 12 cycles of each capture.
+- Packets follow each other with at least two idle cycles, since the ring carries one packet at a time. Back-to-back packets
+  (``+gap_min=0``) passed seeds 1 to 5 outside the committed runs.
+- No reset meets a travelling packet, and no packet outside the interface's table (operation 0, bits 9:8 set) is sent.
+- The bench runs with ``SAMPLE_BYTES`` at 16, since a bench may not override the parameter. The fault acts on the answer
+  path alike at any width.
+- The slice's assertions are held off from the start until two cycles into the first reset, because a reset synchronizer
+  that starts low in a two-state run has no edge to clear the registers before the first clock edge.

@@ -51,6 +51,7 @@ runs and trials in `runs/spare_cells.rst`, and the speed grade's paths, runs and
 | Samples per capture cycle, sustained | at least 1.0 | 1.0 | 1.0 | bench `workload` |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | every run passes, lines 100%, branches 99.3% (slice) and 98.2% (top), mutants 27/30 and 18/20 (slice), 26/30 and 18/20 (top) | the same but the top's branches 98.7% and mutants 27/30 and 19/20 | sign-off, `runs/mutant_survivors.rst` |
 | Faults of `STATUS.triggered` and of a closed gate | the bench catches each | 7 of 7 at the top, 1 of 1 at the slice | the same | sign-off faults |
+| Ring node at the slice's pins | every word as the interface's ring section gives it | 6 of 6 runs pass on the RTL and the routed slice, and all 3 fail on a bad ring node (bench added after the release, commit a8155b0) | not checked | `make bench-ring bench-ring-bad` |
 | Die area and pins | outline 6,112,000 um2 top and 1,238,400 um2 slice, pins kept | both outlines and every pin as in 1.6; the slice's LEF equal, the top's differing in antenna data alone | as in 1.5, LEFs differing in antenna data alone | `scripts/compare_lef.py` |
 | Partition utilization | 62% at start | slice 71.7% routed, top 50.8% | 71.7%, 51.2% | `make check-utilization` |
 | Tap arrivals | within 150 ps at both corners | 12 ps slow (1.100 to 1.111 ns), 11 ps fast (0.462 to 0.473 ns) | 0 ps, 4 ps | `make check-clock` |
@@ -78,6 +79,12 @@ Release 1.7 closed these items:
 - The path from each reset pin's fall to the pointers that it stops is timed by `make check-link-reset`.
 - The workload is back at 105,815 cycles, release 1.3's figure, which the `bench_cycles` goal of both levels holds again.
 
+Since release 1.7, with its RTL unchanged, the slice's ring node has a bench of its own at the slice's pins. A served
+write answered with the register's value, or a read that takes a slice's value on its way to a later one, changes no port
+of the top, because the ring master drops a write answer's data word and a read's target replaces the word. The bench
+checks every word that leaves the slice's ring pins, and `make bench-ring-bad` shows it failing on that fault
+(`runs/mutant_survivors.rst`, section 10).
+
 These items are open:
 
 - The slice's global route is not free of overflow and has no margin: 17, 18 and 27 tracks over capacity with the south
@@ -97,6 +104,9 @@ These items are open:
   before they are read, and takes the Gray pointers' one-bit step on trust from the RTL. The bench's port monitor counts
   edges from the reset pin, and the `resets` run failed with seeds 2, 3 and 6 in a review pass, on one word of a LOG
   response in its set-up, with the cause not analysed (`runs/reset_crossings.rst`, section 15).
+- The ring node bench leaves the BUSY decision within a few cycles of a change of `cap_run` or `cap_idle`, parts of
+  `STATUS` and `WPTR` during a capture, resets that meet a travelling packet and packets outside the interface's table
+  unchecked, and runs with `SAMPLE_BYTES` at 16 only (`runs/mutant_survivors.rst`, section 10).
 - The west pins of the top stay near the global router's limit, the chip's constraints lack the reconvergence credit on
   outputs, and no router other than the project's has read the top's abstract.
 
@@ -134,13 +144,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the reset-crossing check of the RTL with its bad cases, the sign-off command's lock, design, bench, mutant and
-coverage checks, the flow at full size to GDS, a gate that holds each routed level's violations and slack to
+coverage checks, the slice's ring node bench with its bad case, the flow at full size to GDS, a gate that holds each routed level's violations and slack to
 `signoff/pending`, the early sign-off, the floorplan and scan check and the equivalence of each level's last netlist to
 its RTL, all at both levels, and each project check once on a bad input.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs the sign-off command on each level, then
 the reset-crossing check and the project's own scripts on both, each with its bad-input case, the runs at 8.0 ns (`make
-bench-8ns`), and gathers the hand-off folder with its checks. `make handoff` builds both levels and gathers their views
+bench-8ns`) and of the ring node bench (`make bench-ring`), and gathers the hand-off folder with its checks. `make handoff` builds both levels and gathers their views
 into `build/handoff` with a manifest (integration notes, section 1), and `make check-lef LEF_REFERENCE=DIR` compares each
 level's LEF with that of an earlier release. Other targets are `make synth|place|cts|grt|route|eco|gds
 LEVEL=ela_slice|ela_top`, `make views`, `make checks` and `make check-spares`, which lists each level's spare cells
@@ -151,7 +161,9 @@ above them. `make spare-trials` builds the two trial metal-only changes on the r
 (spare record, section 5), outside `make signoff` and CI, and `make spare-trial-bad` shows their stage stopping on a moved
 cell. Their patches and frozen databases are those of release 1.5, so they run at commit 82d04de. `make reset-crossings`
 traces the RTL's reset crossings edge by edge and `make reset-crossings-bad` shows the check failing on three patched
-copies, and `make check-link-reset` times the links' clear paths and the FIFO pointers' open gates on the routed top.
+copies, and `make check-link-reset` times the links' clear paths and the FIFO pointers' open gates on the routed top. `make bench-ring`
+runs the slice's ring node bench on its RTL and routed netlist, and `make bench-ring-bad` on a copy of the RTL with a bad
+ring node.
 After a sign-off run, `python3 scripts/power_breakdown.py LEVEL build/signoff/LEVEL` gives the workload's power by class,
 unit and register group.
 
