@@ -328,7 +328,7 @@ The bench leaves these points unchecked or checked loosely:
 - Packets follow each other with at least two idle cycles, since the ring carries one packet at a time. Back-to-back packets
   (``+gap_min=0``) passed seeds 1 to 5 outside the committed runs.
 - No reset meets a travelling packet, and no packet outside the interface's table (operation 0, bits 9:8 set) is sent.
-- The bench runs with ``SAMPLE_BYTES`` at 16, since a bench may not override the parameter. The fault acts on the answer
-  path alike at any width.
+- The committed runs have ``SAMPLE_BYTES`` at 16, since a bench may not override the parameter. In a scratch copy with the
+  package's ``SAMPLE_BYTES`` at 8, seeds 1 to 3 passed on the RTL and failed with the fault (1,532 to 1,621 checks).
 - The slice's assertions are held off from the start until two cycles into the first reset, because a reset synchronizer
   that starts low in a two-state run has no edge to clear the registers before the first clock edge.

@@ -106,7 +106,7 @@ These items are open:
   response in its set-up, with the cause not analysed (`runs/reset_crossings.rst`, section 15).
 - The ring node bench leaves the BUSY decision within a few cycles of a change of `cap_run` or `cap_idle`, parts of
   `STATUS` and `WPTR` during a capture, resets that meet a travelling packet and packets outside the interface's table
-  unchecked, and runs with `SAMPLE_BYTES` at 16 only (`runs/mutant_survivors.rst`, section 10).
+  unchecked, and its committed runs have `SAMPLE_BYTES` at 16 only (`runs/mutant_survivors.rst`, section 10).
 - The west pins of the top stay near the global router's limit, the chip's constraints lack the reconvergence credit on
   outputs, and no router other than the project's has read the top's abstract.
 
