@@ -225,6 +225,9 @@ Record                                 Runs         Decision
 3. Full flow
 ------------
 
+CI's script was run from a clean clone of commit c9989f3, which adds the slice's ring node bench and its bad case, with an
+empty HOME and passed in 20 min 15 s, with final databases equal to those of runs S112 and T50. The later commit 512e2ee
+changes only the mutant record and the README.
 CI's script was run from a clean clone of commit 8c0f526, which names release 1.7, with an empty HOME and passed in 29 min
 23 s, with final databases equal to those of runs S112 and T50.
 CI's script was run from clean clones of commits c4a6705, with the reset crossings mended and their checks, and 7ddf7c5,
